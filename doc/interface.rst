@@ -1,0 +1,284 @@
+Interface
+=========
+
+``calcorr`` takes sixteen receiver sample streams and a noise reference on
+``clk_sample``, returns the realigned receiver streams, drives the switching
+state of the correlated noise source, and exchanges packets with the host over
+a 32-bit link on ``clk_link``. This chapter gives what is seen at the ports, in
+enough detail to check the block from its pins. Cycle numbers count rising
+edges of ``clk_sample`` unless a link cycle is named.
+
+Ports
+-----
+
+All ports are active high unless the name ends in ``_n``. Receiver ``r`` uses
+bits ``[6r+5:6r]`` of ``adc_rx_data`` and ``[8r+7:8r]`` of ``aligned_data``.
+
+=================== ===== ===== ============ ===========================================
+Port                Dir   Width Clock        Description
+=================== ===== ===== ============ ===========================================
+``clk_sample``      in    1     --           sample clock, 135 MHz
+``rst_sample_n``    in    1     async        sample-domain reset, asserted low
+``clk_link``        in    1     --           link clock, 50 MHz, asynchronous
+``rst_link_n``      in    1     async        link-domain reset, asserted low
+``adc_rx_data``     in    96    clk_sample   receiver samples, 6-bit two's complement
+``adc_ref_data``    in    6     clk_sample   noise reference sample, 6-bit two's complement
+``aligned_data``    out   128   clk_sample   realigned receiver samples, 8-bit two's complement
+``fe_state``        out   2     clk_sample   switching state of the correlated noise source
+``fe_dwell_start``  out   1     clk_sample   high in the first cycle of every dwell
+``fe_cycle_start``  out   1     clk_sample   high in the first cycle of every Walsh cycle
+``link_in_data``    in    32    clk_link     host to block word
+``link_in_valid``   in    1     clk_link     host offers ``link_in_data``
+``link_in_ready``   out   1     clk_link     block takes the word offered
+``link_out_data``   out   32    clk_link     block to host word
+``link_out_valid``  out   1     clk_link     block offers ``link_out_data``
+``link_out_ready``  in    1     clk_link     host takes the word offered
+``tck``             in    1     --           test clock, 20 MHz, asynchronous
+``trst_n``          in    1     async        test reset, asserted low
+``tms``             in    1     tck          test mode select
+``tdi``             in    1     tck          test data in
+``tdo``             out   1     tck          test data out, changes on the falling edge
+``scan_en``         in    1     --           scan shift enable
+``scan_mode``       in    1     --           scan test mode, holds resets and the clock mux
+``scan_in``         in    8     clk_sample   scan chain inputs
+``scan_out``        out   8     clk_sample   scan chain outputs
+=================== ===== ===== ============ ===========================================
+
+A word moves on the link in each ``clk_link`` cycle in which valid and ready
+are both high at the rising edge. A word once offered stays on the port, with
+valid high, until it is taken. Ready may change in any cycle.
+
+Sample path
+-----------
+
+The sample of receiver ``r`` captured at edge ``n`` is written ``x_r(n)``. The
+block computes
+
+.. math::
+
+   y_r(n) = \mathrm{sat}_8\left(\left\lfloor \frac{\sum_{i=0}^{3} c_{r,i}\, x_r(n-i) + 8}{16} \right\rfloor\right)
+
+where ``c_{r,i}`` are the receiver's signed 8-bit coefficients and
+:math:`\mathrm{sat}_8` clips to -128 and 127. A coefficient of 64 gives a gain
+of four, so a 6-bit input fills the 8-bit output. ``y_r(n)`` is on
+``aligned_data`` from edge ``n + 6`` until edge ``n + 7``, which is a latency of
+7 cycles for every receiver. The coefficients that apply to ``y_r(n)`` are those
+active for sample ``n`` (see Configuration).
+
+Each receiver output and the reference are requantized as follows.
+
+==================== ================================= =========================================
+Stream               One-bit value ``s``               Two-bit value ``q``
+==================== ================================= =========================================
+receiver ``y_r``     +1 if ``y >= 0``, else -1         ``s`` times 3 if ``|y| > thr_r``, else ``s``
+reference ``x_ref``  +1 if ``x >= 0``, else -1         ``s`` times 3 if ``|x| > thr_ref``, else ``s``
+==================== ================================= =========================================
+
+Walsh sequence and windows
+--------------------------
+
+A Walsh cycle has 16 dwells of ``D`` cycles each. Dwell ``i`` uses switching
+state ``pattern[i]``. Let ``t_i`` be the edge at which ``fe_state`` changes to
+``pattern[i]``. ``fe_dwell_start`` is high from edge ``t_i`` to edge
+``t_i + 1``, and ``fe_cycle_start`` too for ``i = 0``, so that ``t_{i+1} = t_i + D`` and dwell 0
+of the next cycle starts at ``t_0 + 16 D``. The samples of dwell ``i`` are those
+captured at edges ``t_i + off`` to ``t_{i+1} + off - 1``, where ``off`` is the
+loaded blanking offset. It covers the latency of the front end and the ADC.
+
+With ``L`` one-bit lags (``ONEBIT_LAGS``, 16 in this build) the windows of
+dwell ``i`` are:
+
+============================== ======================================================= ================
+Window                         Samples ``n`` (capture edges)                           Length
+============================== ======================================================= ================
+blanking                       ``t_i + off`` to ``t_i + off + 31``                     32
+correlation                    ``t_i + off + 32 + L/2`` to ``t_{i+1} + off - L/2 - 1`` ``D - 32 - L``
+power                          ``t_i + off + 32`` to ``t_{i+1} + off - 1``             ``D - 32``
+============================== ======================================================= ================
+
+For every sample ``n`` in the correlation window of a dwell in state ``k`` the
+block adds, for receiver ``r``:
+
+* one-bit lag slot ``j`` (0 to ``L - 1``, lag ``j - L/2``):
+  ``s(y_r(n)) * s(x_ref(n - j + L/2))``
+* two-bit lag slot ``j`` (0 to 3, lag ``j - 2``):
+  ``q(y_r(n)) * q(x_ref(n - j + 2))``
+
+so a positive lag pairs a receiver sample with an older reference sample, and
+an impulse that reaches a receiver and the reference at the same edge lands in
+slot ``L/2`` (one-bit) and slot 2 (two-bit). For every sample ``n`` in the power
+window the block adds ``x(n)^2`` for each of the 17 inputs. Sums are kept per
+state over all dwells of that state in the Walsh cycle, as 32-bit two's
+complement values. Every dwell is integrated, including the first after a
+restart.
+
+Results
+-------
+
+The results of Walsh cycle ``w`` are sent during cycle ``w + 1`` as 18 packets
+in this order: one result packet for each receiver 0 to 15, one for the power
+sums (source 16), and a status packet. A cycle's results are complete when all
+18 packets have left. Readout of cycle ``w`` starts after its last dump, which
+ends inside the blanking of dwell 0 of cycle ``w + 1``, and must end before the
+swap, which comes at sample ``t_0 + off`` of cycle ``w + 2``. At ``D = 512`` the
+1,422 words of a cycle fill 47% of the 3,034 link cycles that it lasts. If the readout has not
+finished at the swap it is abandoned: the packet in progress is completed with
+zero words up to its declared length and closed with an error trailer, the
+rest of the cycle's packets are not sent, and the overrun counter increments.
+
+Packet format
+-------------
+
+Packets in both directions have the same framing. The link has no end-of-packet
+signal, so the length in the header frames the packet.
+
+============ ========================================================================
+Word         Content
+============ ========================================================================
+header       ``[31:24]`` sync ``0xC5``, ``[23:20]`` type, ``[19:8]`` length ``N``,
+             ``[7:0]`` check: ``[31:24] ^ [23:16] ^ [15:8]``
+1 to ``N``   body
+trailer      CRC of the header and body words
+============ ========================================================================
+
+The CRC is CRC-32 with polynomial ``0x04C11DB7``, initial value ``0xFFFFFFFF``,
+each word fed from bit 31 to bit 0, no reflection and no final inversion
+(CRC-32/MPEG-2). An error trailer is the bitwise inverse of the correct CRC.
+
+Host to block
+~~~~~~~~~~~~~
+
+==== ========= ====== ==================================================================
+Type Name      ``N``  Body
+==== ========= ====== ==================================================================
+1    write     2      register address, register value
+2    commit    1      ``[7:0]`` number of write packets in the load, ``[31:8]`` zero
+==== ========= ====== ==================================================================
+
+The decoder expects a header. A word that is not a valid header (wrong sync or
+check, unknown type, or a length that does not match the type) is discarded and
+counted as a header error, and the next word is tried as a header. After a
+valid header the decoder takes ``N`` body words and the trailer whatever they
+hold. If the trailer does not match, the packet is dropped and counted as a
+CRC error. If the address is unknown or a value is out of range, the packet is
+dropped and counted as a range error. Only a packet that passes every check
+takes effect.
+
+A load is any number of write packets followed by one commit packet. The commit
+names the number of write packets accepted since the previous commit. If the
+number differs from the count the block holds, the commit is refused and
+counted, and every shadow register is restored from its active value. The
+count clears on a commit, accepted or refused, and on either functional
+reset. From the acceptance of a commit until the load is applied or refused,
+``link_in_ready`` stays low once the decoder holds the next packet.
+
+Registers
+~~~~~~~~~
+
+Writes go to shadow registers. A committed load is applied at the start of the
+next Walsh cycle: the pattern and dwell from edge ``t_0``, every other value
+from sample ``t_0 + off``. The load then has a new configuration number.
+
+============= ======== ========== ============================================ =========
+Address       Name     Bits       Range                                        Reset
+============= ======== ========== ============================================ =========
+0x00 to 0x0F  coef_r   ``[8i+7:8i]`` coefficient ``c_{r,i}``, any              ``c_0 = 64``, others 0
+0x10 to 0x1F  thr_r    ``[6:0]``  0 to 127, upper bits zero                    32
+0x20          thr_ref  ``[4:0]``  0 to 31, upper bits zero                     8
+0x21          dwell    ``[11:0]`` 512 to 2,048, upper bits zero                512
+0x22          pattern  ``[2i+1:2i]`` state of dwell ``i``, any                 0xE4E4E4E4
+0x23          offset   ``[7:0]``  0 to 255, upper bits zero                    0
+============= ======== ========== ============================================ =========
+
+A load that changes ``offset`` restarts the sequence. At the edge ``t_0`` where
+it is applied, the Walsh cycle still being integrated is discarded: its last
+dwell is not integrated further and it is not read out. Integration starts
+again with dwell 0 under the new offset, and a readout in progress goes on. A
+load that leaves ``offset`` unchanged loses no cycle.
+
+Block to host
+~~~~~~~~~~~~~
+
+======== ====== ====== ===========================================================
+Type     Name   ``N``  Body
+======== ====== ====== ===========================================================
+8        result 2+4M   meta 0, meta 1, then ``M`` sums for state 0, 1, 2 and 3
+9        status 4      counters
+======== ====== ====== ===========================================================
+
+``M`` is ``L + 4`` for a receiver (one-bit slots 0 to ``L - 1``, then two-bit slots
+0 to 3) and 17 for the power sums (receivers 0 to 15, then the reference).
+
+========= ============================================================================
+Word      Fields
+========= ============================================================================
+meta 0    ``[31:16]`` Walsh cycle number, ``[15:8]`` configuration number,
+          ``[7]`` overrun in the previous cycle, ``[6:5]`` zero, ``[4:0]`` source
+meta 1    ``[31:20]`` dwell ``D``, ``[19:15]`` to ``[4:0]`` dwells of state 3, 2, 1, 0
+status 0  ``[31:16]`` CRC errors, ``[15:0]`` header errors
+status 1  ``[31:16]`` range errors, ``[15:0]`` refused commits
+status 2  ``[31:16]`` overruns, ``[15:0]`` applied commits
+status 3  ``[31:16]`` Walsh cycle number, ``[15:8]`` configuration number, ``[7:0]`` offset
+========= ============================================================================
+
+A state with no dwell in the cycle reads as zero sums with a count of zero.
+Every counter is 16 bits and wraps. Walsh cycles are numbered from 0 after a
+sample-domain reset, a discarded cycle included. The configuration number is 0
+after reset and increments at every applied load. Meta words and the status
+packet describe the cycle whose results they carry, from a copy taken at its
+end.
+
+Resets
+------
+
+Each reset asserts asynchronously and is released through a synchronizer in its
+own domain. No port accepts a transfer while the logic behind it is in reset.
+
+================= ========================================================================
+Reset             Effect
+================= ========================================================================
+``rst_sample_n``  Configuration returns to its reset values, the sequence restarts at
+                  dwell 0 of Walsh cycle 0 after release, and the readout FIFO clears.
+                  ``link_in_ready`` is low during the reset, and the decoder drops a packet
+                  in progress. The link output holds any offered word until it is taken,
+                  then completes the packet in progress with zero words and an error
+                  trailer.
+``rst_link_n``    The decoder and link output reset, ``link_in_ready`` and ``link_out_valid``
+                  are low, and the readout FIFO clears. The readout in progress is
+                  abandoned and counted as an overrun. Readout starts again with the next
+                  completed cycle. The sample domain keeps running.
+``trst_n``        The test access port resets to Test-Logic-Reset with IDCODE selected.
+================= ========================================================================
+
+The readout FIFO is reset as one unit: either functional reset clears both of
+its pointers, and neither side moves until both domains are out of reset.
+
+Test access port
+----------------
+
+The port follows IEEE 1149.1 with a 4-bit instruction register (capture value
+``0b0101``).
+
+=========== ====== ===============================================================
+Instruction Code   Data register
+=========== ====== ===============================================================
+IDCODE      0001   32 bits, ``0x0CA1C001``
+MBIST       1000   20 bits: update ``[0]`` starts a run; capture ``[0]`` done,
+                   ``[1]`` any failure, ``[19:2]`` failure of each SRAM
+BYPASS      1111   1 bit; every unlisted code also selects it
+=========== ====== ===============================================================
+
+While MBIST is the current instruction both functional domains are held in
+reset and the readout FIFO's read port runs on ``clk_sample``. A run tests
+every SRAM with a March C- algorithm at full speed. Failure bits 0 to 15 are
+the receivers' SRAMs, bit 16 the power SRAM and bit 17 the readout FIFO.
+Selecting another instruction ends the mode, restores the read clock and
+releases both resets, after which the block behaves as after a reset of both
+domains.
+
+Scan
+----
+
+In scan shift ``scan_en`` and ``scan_mode`` are high and both functional clocks
+run at 25 MHz. Eight chains run from ``scan_in[k]`` to ``scan_out[k]``. In
+functional operation ``scan_en`` and ``scan_mode`` are low and ``scan_out`` is 0.
