@@ -63,7 +63,7 @@ where ``c_{r,i}`` are the receiver's signed 8-bit coefficients and
 of four, so a 6-bit input fills the 8-bit output. ``y_r(n)`` is on
 ``aligned_data`` from edge ``n + 6`` until edge ``n + 7``, which is a latency of
 7 cycles for every receiver. The coefficients that apply to ``y_r(n)`` are those
-active for sample ``n`` (see Configuration).
+active for sample ``n`` (see Registers).
 
 Each receiver output and the reference are requantized as follows.
 
@@ -168,27 +168,31 @@ A load is any number of write packets followed by one commit packet. The commit
 names the number of write packets accepted since the previous commit. If the
 number differs from the count the block holds, the commit is refused and
 counted, and every shadow register is restored from its active value. The
-count clears on a commit, accepted or refused, and on either functional
-reset. From the acceptance of a commit until the load is applied or refused,
-``link_in_ready`` stays low once the decoder holds the next packet.
+count is kept modulo 256 and clears on a commit, accepted or refused, and on
+either functional reset. From the acceptance of a commit until the load is
+applied or refused, ``link_in_ready`` stays low once the decoder holds the
+next packet.
 
 Registers
 ~~~~~~~~~
 
 Writes go to shadow registers. A committed load is applied at the start of the
 next Walsh cycle: the pattern and dwell from edge ``t_0``, every other value
-from sample ``t_0 + off``. The load then has a new configuration number.
+from sample ``t_0 + off``, with ``off`` taken from the load being applied. The
+load then has a new configuration number. A commit that arrives shortly
+before a boundary can be applied at the following one instead, and the
+configuration number in the results tells which cycle first used the load.
 
-============= ======== ========== ============================================ =========
-Address       Name     Bits       Range                                        Reset
-============= ======== ========== ============================================ =========
-0x00 to 0x0F  coef_r   ``[8i+7:8i]`` coefficient ``c_{r,i}``, any              ``c_0 = 64``, others 0
-0x10 to 0x1F  thr_r    ``[6:0]``  0 to 127, upper bits zero                    32
-0x20          thr_ref  ``[4:0]``  0 to 31, upper bits zero                     8
-0x21          dwell    ``[11:0]`` 512 to 2,048, upper bits zero                512
-0x22          pattern  ``[2i+1:2i]`` state of dwell ``i``, any                 0xE4E4E4E4
-0x23          offset   ``[7:0]``  0 to 255, upper bits zero                    0
-============= ======== ========== ============================================ =========
+============ ======= ============= ============================= ======================
+Address      Name    Bits          Range                         Reset
+============ ======= ============= ============================= ======================
+0x00 to 0x0F coef_r  ``[8i+7:8i]`` coefficient ``c_{r,i}``, any  ``c_0 = 64``, others 0
+0x10 to 0x1F thr_r   ``[6:0]``     0 to 127, upper bits zero     32
+0x20         thr_ref ``[4:0]``     0 to 31, upper bits zero      8
+0x21         dwell   ``[11:0]``    512 to 2,048, upper bits zero 512
+0x22         pattern ``[2i+1:2i]`` state of dwell ``i``, any     0xE4E4E4E4
+0x23         offset  ``[7:0]``     0 to 255, upper bits zero     0
+============ ======= ============= ============================= ======================
 
 A load that changes ``offset`` restarts the sequence. At the edge ``t_0`` where
 it is applied, the Walsh cycle still being integrated is discarded: its last
@@ -246,7 +250,9 @@ Reset             Effect
 ``rst_link_n``    The decoder and link output reset, ``link_in_ready`` and ``link_out_valid``
                   are low, and the readout FIFO clears. The readout in progress is
                   abandoned and counted as an overrun. Readout starts again with the next
-                  completed cycle. The sample domain keeps running.
+                  completed cycle. The write count clears and, unless an accepted commit
+                  is waiting, every shadow register is restored from its active value.
+                  The sample domain keeps running.
 ``trst_n``        The test access port resets to Test-Logic-Reset with IDCODE selected.
 ================= ========================================================================
 

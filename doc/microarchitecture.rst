@@ -42,17 +42,17 @@ at the macro's pin edge, so it is valid two cycles after the read is issued.
 Each BIST clock pin shares the net of its functional clock pin, and both
 ``*_DLY`` pins are tied high.
 
-========================= ===== ===================================================
-Port                      Dir   Description
-========================= ===== ===================================================
-``rd_clk``, ``wr_clk``    in    port A and port B clocks
-``rd_en``, ``rd_addr[7:0]`` in  read request (port A)
-``rd_data[31:0]``         out   registered read data, two ``rd_clk`` cycles after request
-``wr_en``, ``wr_addr[7:0]``, ``wr_data[31:0]`` in  write request (port B)
-``bist_en``               in    BIST owns both ports (static during a run)
-``bist_rd_en``, ``bist_rd_addr[7:0]`` in  BIST read
+============================================================= === =========================================================
+Port                                                          Dir Description
+============================================================= === =========================================================
+``rd_clk``, ``wr_clk``                                        in  port A and port B clocks
+``rd_en``, ``rd_addr[7:0]``                                   in  read request (port A)
+``rd_data[31:0]``                                             out registered read data, two ``rd_clk`` cycles after request
+``wr_en``, ``wr_addr[7:0]``, ``wr_data[31:0]``                in  write request (port B)
+``bist_en``                                                   in  BIST owns both ports (static during a run)
+``bist_rd_en``, ``bist_rd_addr[7:0]``                         in  BIST read
 ``bist_wr_en``, ``bist_wr_addr[7:0]``, ``bist_wr_data[31:0]`` in  BIST write
-========================= ===== ===================================================
+============================================================= === =========================================================
 
 ``mbist_engine #(NUM)`` has the ports ``clk``, ``rst_n``, ``run``, ``done``,
 ``fail[NUM-1:0]``, the shared BIST outputs ``bist_en``, ``bist_rd_en``,
@@ -121,36 +121,37 @@ Every ``rxquad`` port is registered inside the partition next to its pin, and
 every top-level signal into a partition leaves a register of the top. Sample
 ``n`` is the sample captured by the top's input register at edge ``n``.
 
-=========================================== ===== ====== ===================================================
-Port                                        Dir   Edge   Description
-=========================================== ===== ====== ===================================================
-``clk_sample``                              in    south  sample clock, pin at the centre of the south edge
-``rst_sample_n``                            in    south  functional reset, synchronized in the top
-``rst_bist_n``                              in    south  reset of the march engine
-``part_id[1:0]``                            in    south  tied to the instance number
-``rx_data[23:0]``                           in    south  ``x(n)`` of receivers ``4p`` to ``4p+3``, in the cycle after edge ``n``
-``aligned_data[31:0]``                      out   north  ``y(n)`` of the four receivers, after edge ``n + 5``
-``ref_q[1:0]``                              in    south  reference of sample ``n``: ``[1]`` negative, ``[0]`` magnitude above ``thr_ref``
-``ctl_integrate``                           in    south  receiver sample ``n`` lies in a correlation window
-``ctl_dump``                                in    south  high for ``n`` one past the end of a correlation window
-``ctl_state[1:0]``, ``ctl_half``, ``ctl_first`` in south  state, half and first-dwell flag of the dwell that the dump closes
-``ctl_apply``                               in    south  active coefficients and thresholds take the shadows from sample ``n``
-``ctl_revert``                              in    south  shadows take the active values
-``cfg_we``, ``cfg_addr[7:0]``, ``cfg_data[31:0]`` in south  configuration write, decoded with ``part_id``
-``req_valid_in``, ``req_rx_in[3:0]``, ``req_addr_in[7:0]`` in east  read request from the east neighbour or the sequencer
-``req_valid_out``, ``req_rx_out[3:0]``, ``req_addr_out[7:0]`` out west  the request, one cycle later
-``rsp_valid_in``, ``rsp_data_in[31:0]``     in    west   response words from the west neighbour
-``rsp_valid_out``, ``rsp_data_out[31:0]``   out   east   the neighbour's words and this partition's own
-``bist_run``                                in    west   start of a march run
-``bist_done``, ``bist_fail[3:0]``           out   west   march result, one fail bit per receiver SRAM
-``scan_en``, ``scan_mode``, ``scan_in[7:0]`` in   west   scan controls and chain inputs
-``scan_out[7:0]``                           out   east   chain outputs
-=========================================== ===== ====== ===================================================
+============================================================= === ===== ================================================================================
+Port                                                          Dir Edge  Description
+============================================================= === ===== ================================================================================
+``clk_sample``                                                in  south sample clock, pin at the centre of the south edge
+``rst_sample_n``                                              in  south functional reset, synchronized in the top
+``rst_bist_n``                                                in  south reset of the march engine
+``part_id[1:0]``                                              in  south tied to the instance number
+``rx_data[23:0]``                                             in  south ``x(n)`` of receivers ``4p`` to ``4p+3``, in the cycle after edge ``n``
+``aligned_data[31:0]``                                        out north ``y(n)`` of the four receivers, after edge ``n + 5``
+``ref_q[1:0]``                                                in  south reference of sample ``n``: ``[1]`` negative, ``[0]`` magnitude above ``thr_ref``
+``ctl_integrate``                                             in  south receiver sample ``n`` lies in a correlation window
+``ctl_dump``                                                  in  south high for ``n`` one past the end of a correlation window
+``ctl_state[1:0]``, ``ctl_half``, ``ctl_first``               in  south state, half and first-dwell flag of the dwell that the dump closes
+``ctl_apply``                                                 in  south active coefficients and thresholds take the shadows from sample ``n``
+``ctl_revert``                                                in  south shadows take the active values
+``cfg_we``, ``cfg_addr[7:0]``, ``cfg_data[31:0]``             in  south configuration write, decoded with ``part_id``
+``req_valid_in``, ``req_rx_in[3:0]``, ``req_addr_in[7:0]``    in  east  read request from the east neighbour or the sequencer
+``req_valid_out``, ``req_rx_out[3:0]``, ``req_addr_out[7:0]`` out west  the request, ``HOP_CYCLES`` cycles later
+``rsp_valid_in``, ``rsp_data_in[31:0]``                       in  west  response words from the west neighbour
+``rsp_valid_out``, ``rsp_data_out[31:0]``                     out east  the neighbour's words and this partition's own
+``bist_run``                                                  in  west  start of a march run
+``bist_done``, ``bist_fail[3:0]``                             out west  march result, one fail bit per receiver SRAM
+``scan_en``, ``scan_mode``, ``scan_in[7:0]``                  in  west  scan controls and chain inputs
+``scan_out[7:0]``                                             out east  chain outputs
+============================================================= === ===== ================================================================================
 
 ``ref_q`` and the ``ctl_`` signals of sample ``n`` reach the partition pins
 ``REF_LEAD`` cycles after ``rx_data`` of the same sample (``calcorr_pkg``). A
 partition answers a request whose ``req_rx_in[3:2]`` equals ``part_id``; its word
 leaves on ``rsp_data_out`` ``RSP_LATENCY`` cycles after the request is on its
 ``req_*_in`` pins. A request or a word passes a partition that does not answer
-in ``HOP_CYCLES`` cycles, from its input register to its output register. The sequencer issues
+in ``HOP_CYCLES`` cycles from pin to pin, through its input register and its
+output register. The sequencer issues
 no request that reaches a partition while a dump uses its SRAM's read port.

@@ -1,0 +1,210 @@
+Design review
+=============
+
+The plan was checked against the specification before design work began, by
+working concrete cases through it and recomputing its budgets. Findings R1 to
+R8 and the lesser points L1 to L7 come from the first check, C1 to C4 from a
+second check of the revised plan, and S1 was found while the specification
+was written. The fixes below are part of the plan and the interface. The runs
+are named by the testbench's plusargs, and each is planned for the case in its
+row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Planned test or run
+   * - R1
+     - The reference reaches the correlator a few cycles after the receiver
+       sample of the same index. A delay line on the reference can only make
+       it older, so negative lags are never formed and the peak sits at a
+       positive lag.
+     - high
+     - The receiver's requantized stream is delayed on its correlator branch
+       until the middle reference tap is lag zero, and the aligned output is
+       taken ahead of that delay (Plan, Lag alignment).
+     - ``lags``, with pure-delay FIR coefficients and one pseudo-random sign
+       sequence on every receiver and the reference, which must peak in
+       slot ``L/2``, with offsets of ``-L/2`` and ``L/2 - 1`` samples landing
+       in slots 0 and ``L - 1``.
+   * - R2
+     - At dwell 512 and 16 lags, the lagged products at each end of the
+       window pair a settled receiver sample with a reference sample from the
+       blanking or from the next dwell. Up to 8 products per lag are wrong in
+       every dwell, in the same state pairs in each cycle.
+     - medium
+     - A product is accumulated only while the receiver sample and every
+       reference sample that it meets lie in the settled part of one dwell,
+       which gives ``D - 32 - L`` products per lag. The power detectors have
+       their own window of ``D - 32``.
+     - ``step``, with a step of correlated power at every transition, checked
+       against the model's product count per lag.
+   * - R3
+     - At 24 lags a dump of 28 words through the five-stage read-add-write
+       pipeline takes 33 cycles, one more than the blanking, if it starts at
+       the transition.
+     - medium
+     - The accumulators freeze ``L/2`` cycles before the transition, which
+       gives the dump 44 cycles to the end of the blanking at 24 lags (Plan,
+       Dump).
+     - RTL assertion on the last dump write, in ``workload`` at 16 lags and
+       in ``scripts/sim_lags24.sh`` at 24 lags, both at dwell 512.
+   * - R4
+     - A link-domain reset alone in mid-readout clears the FIFO's read pointer
+       but not its write pointer. The link resends stale words, and the Gray
+       pointer jumps several bits in one asynchronous step.
+     - high
+     - The FIFO is reset as one unit. Either reset clears both pointers and
+       their synchronizers, neither side moves until both domains are out of
+       reset, and the readout restarts with the next completed cycle.
+     - ``resets``, which resets each domain alone in mid-readout and makes a
+       transfer in the first cycle after each reset ends.
+   * - R5
+     - A new pattern and dwell apply at the boundary after cycle ``k``, while
+       cycle ``k`` is read out during cycle ``k + 1``. Headers built from the
+       active table give wrong dwell counts and replace three states' sums by
+       zeros.
+     - high
+     - At each swap the Walsh cycle number, configuration number, dwell
+       length and dwell count of each state are copied for the completed
+       half, and headers and zero substitution use that copy.
+     - ``reconfig``, with pattern and dwell changed at one boundary.
+   * - R6
+     - A coefficient load takes a few hundred sample cycles to cross and
+       travel west. A boundary in the middle of it commits some receivers a
+       cycle before the others, and a write can reach ``u_rxquad3`` before
+       ``u_rxquad0``.
+     - medium
+     - A load ends with a commit packet. The commit request is raised once
+       the last write has left the broadcast pipeline, and the load is applied
+       at the next boundary under a new configuration number.
+     - ``straddle``, with a load timed to straddle a boundary, checked against the
+       model.
+   * - R7
+     - A header announces 16 words and the sender stops after 5 and starts a
+       new packet. The decoder takes the new header as payload, later parses
+       payload as headers, and a stray match can set a dwell of 40.
+     - medium
+     - In-band framing with a sync code, length and check in the header and a
+       CRC in the trailer. A packet takes effect only if its CRC matches and
+       all values are in range, and otherwise it is dropped and counted by
+       cause while the decoder hunts for the next header.
+     - ``badpkt``, with a truncated packet followed by a good one, a corrupted
+       header, a bad CRC and an out-of-range dwell.
+   * - R8
+     - BIST started in dwell 8 during the readout loses dumps, sends march
+       data as results, leaves later dwells adding onto the march background,
+       and switches the FIFO's read clock through a plain mux with an
+       asynchronous select.
+     - medium
+     - The MBIST instruction holds both functional domains in reset and
+       switches the read clock through a glitch-free mux. Leaving it restores
+       the clock and releases the resets, so operation restarts with a new
+       Walsh cycle. Each BIST clock pin shares its functional clock net.
+     - ``bist``, with BIST started in mid-readout, then normal results checked
+       after it ends.
+   * - L1
+     - The rule that no read reaches an SRAM during its dump must count the
+       request latency to each partition, which differs by up to six cycles.
+     - low
+     - The sequencer issues requests only in a quiet window of each dwell,
+       from ``2 x 32 + L`` cycles after its start until ``L/2 + 16`` cycles
+       before its end, which clears the dumps at all partitions (Plan,
+       Readout).
+     - ``backpressure`` and ``workload``, in which any collision corrupts a
+       sum that the model checks.
+   * - L2
+     - In scan shift a reset synchronizer or the FIFO clock mux would follow
+       the shifted data and reset or reclock part of a chain.
+     - low
+     - ``scan_mode`` holds every reset synchronizer output inactive and the
+       mux select on ``clk_link``.
+     - Scan shift simulation through every chain on the final netlists.
+   * - L3
+     - The 4.1 ns output delay of the ``fe_`` outputs leaves about 2 ns for
+       clock latency and clock to output, less than the tree's latency.
+     - low
+     - The ``fe_`` registers take an early branch of the clock trunk beside
+       their pins, and the tree's insertion delay is bounded so that they stay
+       within the 0.7 ns skew window.
+     - Port budgets and skew in sign-off, and the flat timing check across
+       the hierarchy.
+   * - L4
+     - The SRAM inputs need up to about 1 ns of hold at the slow corner, and
+       the hold buffers have nowhere to go along a crowded pin edge.
+     - low
+     - A 16 um strip along each pin edge is held at 30% placement density.
+     - Hold at both corners in sign-off, and the floorplan check in CI for
+       the strip.
+   * - L5
+     - Partition Metal5 straps run parallel to the rails and to an upright
+       SRAM's Metal4 supply pins, so they cross neither.
+     - low
+     - The rails are fed from TopMetal1 crossings, and the SRAM pins through
+       Metal5 straps laid over them and joined to TopMetal1.
+     - Power-grid and static IR checks of the partition in sign-off.
+   * - L6
+     - The top's bands are fed north-south only through the channels and the
+       ends, far from the taps.
+     - low
+     - The top grid is sized from an IR estimate at the first placement.
+     - Static IR of the top in sign-off, with the power-virus activity.
+   * - L7
+     - At 52% utilization the partition has little spare area in a 6:1
+       outline.
+     - low
+     - The outline is derived again from the first synthesis by the formula
+       in Plan, Partition outline.
+     - Utilization check of the placed partition in CI.
+   * - C1
+     - At dwell 2,048 load A is committed early in a Walsh cycle and waits
+       for the boundary. Load B's coefficient writes for receivers 0 to 7
+       reach the shadows, and at the boundary A's commit applies the mixed
+       configuration under A's number.
+     - high
+     - From the acceptance of a commit until the load is applied or refused,
+       ``link_in_ready`` stays low once the decoder holds the next packet.
+     - ``longdwell``, with a second load sent behind a waiting commit.
+   * - C2
+     - At dwell 512, 16 lags and offset 200, a commit applied at the front-end
+       boundary ``T`` changes the coefficients while the old cycle's last
+       dwell is still integrated until ``T + 192``.
+     - medium
+     - Pattern and dwell change at ``t_0``, every other value at sample
+       ``t_0 + off``. A load that changes the offset restarts the sequence
+       and discards the cycle still being integrated.
+     - ``reconfig``, with loads at offset 200, and a load that changes the offset.
+   * - C3
+     - A commit applies a load one of whose writes was dropped, or whose
+       earlier writes a sample-domain reset between two packets cleared.
+     - high
+     - The commit carries the load's count of write packets, which clears on
+       either reset. A mismatch refuses the commit, counts it and restores
+       the shadows from the active values.
+     - ``badpkt`` (a write of a load dropped for its CRC) and ``resets`` (a
+       sample-domain reset between two writes of a load).
+   * - C4
+     - A result packet is cut short, at the swap or by a sample-domain reset
+       that clears the FIFO in mid-packet and withdraws an offered word. The
+       link has no last signal, so the host reads the next good packet as
+       body and loses it.
+     - high
+     - One packet per SRAM. A packet that cannot be finished is filled with
+       zero words to its declared length and closed with an inverted CRC. The
+       link output stage is reset only by ``rst_link_n``, holds each offered
+       word until it is taken and completes a packet cut by a sample reset.
+     - ``backpressure`` (a readout abandoned at the swap) and ``resets`` (a
+       sample-domain reset in mid-packet).
+   * - S1
+     - A link-domain reset cuts a load after some of its writes reached the
+       shadows. The count clears, and the next load's commit matches its own
+       count and applies the stale writes with it.
+     - medium
+     - A link-domain reset also restores the shadows from the active values,
+       unless an accepted commit is waiting.
+     - ``resets``, with a link-domain reset between two writes of a load, then a
+       short load whose commit matches.

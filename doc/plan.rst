@@ -1,0 +1,753 @@
+Plan
+====
+
+``calcorr`` is the noise-injection calibration correlator of a 16-channel
+L-band synthetic-aperture radiometer, in IHP SG13G2 at a sample clock of
+135 MHz. It is a strip with an aspect ratio of 6:1 between the ADC capture
+block to the south and the visibility correlator to the north. It realigns
+sixteen receiver streams with a fractional-delay FIR, correlates each of them
+against the noise reference separately for the four switching states of the
+correlated noise source, drives that source's Walsh sequence, and sends the
+sums as packets over a 32-bit link at its east end. What is seen at the ports
+is specified in the chapter Interface and the module boundaries in the chapter
+Microarchitecture.
+
+Design
+------
+
+The block is built as one top level and four instances of one hardened
+partition.
+
+================ =================================== ================================================ ==========================
+Level            Instances                           Content                                          Estimate
+================ =================================== ================================================ ==========================
+``calcorr``      1                                   I/O staging, reference broadcast, Walsh          about 13,000 cells,
+                                                     sequencer, power detectors, configuration,       2 SRAMs
+                                                     link unit, readout, TAP and BIST controller
+``rxquad``       4, ``u_rxquad0`` to ``u_rxquad3``   four receiver slices, reference delay line,      about 18,000 cells,
+                 from west to east                   read responder, march engine                     4 SRAMs each
+================ =================================== ================================================ ==========================
+
+All 18 SRAMs are ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (702.83 x 136.97 um,
+signal pins on one long edge). Each receiver has one for its lag sums, and the
+top has one for the power sums and one for the readout FIFO.
+
+Samples enter on the south edge beneath their receiver, are registered in the
+top's south band and pass straight up into the partition above. In the
+partition each receiver has a 4-tap FIR whose output leaves on the partition's
+north edge and is registered again in the top's north band beside its pins.
+The FIR output is also requantized to one bit and to two bits, delayed on the
+correlator branch and multiplied against the taps of a reference delay line
+that the four receivers of a partition share. The products are summed in
+flip-flop accumulators over the settled part of each dwell. At the end of the
+dwell the accumulators freeze and are added into the receiver's SRAM by
+read-add-write, at the address of the dwell's switching state. Each SRAM holds
+two halves that swap at each Walsh-cycle boundary, and the readout sequencer
+at the east end reads the completed half while the other one fills.
+
+The reference pin lies at the centre of the south edge. The reference is
+requantized there and broadcast through a balanced pipeline, together with
+the controls of the Walsh sequencer beside it, so that every partition
+receives a given sample in the same cycle. The power detectors square the 17
+staged inputs in the south band and dump their sums through a shift chain
+into the power SRAM at the east end. The specification asks for the total
+power of the 17 inputs per state, and the block keeps the sum of each input
+separately, from which the total follows.
+
+Configuration packets arrive at the link unit at the east end. Each checked
+write crosses into the sample domain and travels west along the south band as
+a pipelined broadcast, which each partition decodes with its tied
+``part_id``. Result words travel the other way. Read requests go west from
+the readout sequencer, and each partition forwards its western neighbour's
+words east and inserts its own, so that the words reach the readout FIFO at
+the east end.
+
+Clocks, modes and crossings
+---------------------------
+
+============== ========= ========= ======================== ========================
+Clock          Period    Frequency Entry                    Reset
+============== ========= ========= ======================== ========================
+``clk_sample`` 7.407 ns  135 MHz   centre of the south edge ``rst_sample_n``
+``clk_link``   20 ns     50 MHz    east end                 ``rst_link_n``
+``tck``        50 ns     20 MHz    west end                 ``trst_n``
+============== ========= ========= ======================== ========================
+
+The three clocks are asynchronous to each other. No clock is divided or
+generated inside the block. The only clock switch is the glitch-free mux that
+moves the readout FIFO's read port from ``clk_link`` to ``clk_sample`` during
+memory BIST.
+
+====== ==================== ================== ======== ===============================================
+Mode   ``clk_sample``       ``clk_link``       ``tck``  Conditions
+====== ==================== ================== ======== ===============================================
+func   7.407 ns             20 ns              50 ns    ``scan_en`` and ``scan_mode`` low
+shift  40 ns                40 ns              50 ns    ``scan_en`` and ``scan_mode`` high
+bist   7.407 ns             20 ns              50 ns    MBIST selected, FIFO read port on ``clk_sample``
+====== ==================== ================== ======== ===============================================
+
+The setup uncertainty is 220 ps and the hold uncertainty 50 ps in all modes.
+Setup is closed at the slow corner (1.08 V, 125 C) with 5% OCV, and hold at
+both the slow and the fast corner.
+
+Signals cross between the domains only at these points:
+
+* configuration items from ``clk_link`` to ``clk_sample``, by a handshake
+  with held data
+* error counters from ``clk_link`` to ``clk_sample``, by the same kind of
+  handshake, so that a copy can be taken at each swap
+* readout words from ``clk_sample`` to ``clk_link``, through the readout FIFO
+  with Gray-coded pointers of 9 bits
+* BIST start, done and fail between ``tck`` and ``clk_sample``, through
+  two-flop synchronizers
+* each functional reset into the other functional domain, through a reset
+  synchronizer
+
+Sample path and latency
+-----------------------
+
+Sample ``n`` is the sample captured by the top's input register at edge
+``n``. Its realigned value passes seven registers.
+
+======== ===================================== ==========
+Edge     Register                              Level
+======== ===================================== ==========
+``n``    input register in the south band      top
+``n+1``  partition input register              partition
+``n+2``  FIR products                          partition
+``n+3``  FIR pair sums                         partition
+``n+4``  FIR sum, scaling and saturation       partition
+``n+5``  partition output register             partition
+``n+6``  output register in the north band     top
+======== ===================================== ==========
+
+The value is on ``aligned_data`` from edge ``n + 6`` until edge ``n + 7``, so
+the latency is 7 cycles against the specification's limit of 10, with 3
+cycles in reserve. All receivers pass the same registers in identical
+partitions and identical staging, so the latency is the same for all of them.
+The reserve is not used. A stage added later would change the latency that
+the interface states.
+
+Lag alignment
+-------------
+
+The reference reaches the partitions later than the receiver samples because
+it is requantized and broadcast from the centre of the strip. A delay line on
+the reference can only make the reference older, so the receiver's
+requantized stream is delayed on its correlator branch until the middle tap of
+the reference line holds the reference sample of the same index. The aligned
+output is taken ahead of that delay and keeps its latency.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 10 28
+
+   * - Symbol
+     - Meaning
+     - Value
+     - Source
+   * - ``REF_LEAD``
+     - cycles by which ``ref_q`` and the ``ctl_`` signals of sample ``n``
+       reach the partition pins after ``rx_data`` of sample ``n``
+     - 3
+     - ``calcorr_pkg``
+   * - ``F``
+     - FIR stages after the partition input register
+     - 3
+     - ``fir4`` (products, pair sums, result)
+   * - ``Q``
+     - requantizer register after the FIR
+     - 1
+     - ``rx_slice``, first stage of the branch register
+   * - ``A``
+     - reference stages between the partition input register and tap 0 of
+       the reference line
+     - 0
+     - ``ref_delay`` (tap 0 is the pin register)
+   * - ``C``
+     - delay on the receiver's correlator branch
+     - ``L/2 - 1``
+     - ``rx_slice`` (``BRANCH_DELAY``)
+
+``REF_LEAD`` is made of the requantizer register at the centre of the south
+band, one register on each of the west and east branches and one beside the
+pins of each partition (``ref_broadcast``). Each branch register feeds two
+partitions, so the run of about 2 mm from the centre to the outer partitions
+is split into two stages, and every partition sees the same three.
+
+Receiver sample ``n`` is at the multiplier inputs after edge
+``n + 1 + F + Q + C``. Tap ``k`` of the reference line holds reference sample
+``n`` after edge ``n + REF_LEAD + 1 + A + k``. Lag zero is the middle tap, ``k = L/2``, so
+
+.. math::
+
+   C = \mathrm{REF\_LEAD} + A + L/2 - F - Q
+
+With these stage counts ``C = L/2 - 1``, which is 5, 7 and 11 cycles at
+``L`` = 12, 16 and 24, and the receiver slice uses that delay. At that
+delay tap ``j`` holds reference sample ``n + L/2 - j`` when receiver sample
+``n`` arrives, which is the pairing of one-bit slot ``j`` in the interface.
+Receiver sample ``n`` and reference sample ``n`` therefore meet after edge
+``n + REF_LEAD + 1 + L/2``, which is ``n + 12`` at ``L = 16``. The two-bit slots 0 to 3 use
+taps ``L/2 - 2`` to ``L/2 + 1`` of the same line, so they need no delay of
+their own. The line carries the sign of the reference on all ``L`` taps and
+its magnitude bit only on those four middle taps.
+
+The ``ctl_`` signals of sample ``n`` arrive with reference sample ``n``, so
+they are delayed by ``1 + A + L/2`` cycles in the partition (9 cycles at
+``L = 16``) to meet receiver sample ``n`` at the accumulators. A register
+after the multipliers delays a product and its control alike and leaves
+``C`` unchanged (the accumulators register the products and the integrate
+flag together).
+
+Walsh sequence and windows
+--------------------------
+
+The sequencer keeps two timelines. The front-end timeline changes
+``fe_state`` at the dwell boundaries ``t_i``. The correlator timeline is the
+same sequence ``off`` cycles later, at samples ``t_i + off``, and it sets the
+blanking, the integration windows, the dumps and the swap. It is a second
+dwell counter, started by a countdown of ``off`` cycles at each front-end
+cycle start. Because ``off`` is at most 255 and a Walsh cycle at least 8,192
+cycles, the countdown never has two cycle starts pending, so one countdown
+register serves and no delay line is needed.
+
+The windows are defined in the interface (Walsh sequence and windows). A
+product is accumulated only while the receiver sample and every reference
+sample that it meets lie in the settled part of one dwell, so each lag has
+``D - 32 - L`` products per dwell and each power sum ``D - 32`` terms.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``D``
+     - ``L``
+     - Products per lag and dwell
+     - Power terms per dwell
+     - Products per lag, state and cycle
+   * - 512
+     - 12
+     - 468
+     - 480
+     - 1,872
+   * - 512
+     - 16
+     - 464
+     - 480
+     - 1,856
+   * - 512
+     - 24
+     - 456
+     - 480
+     - 1,824
+   * - 2,048
+     - 12
+     - 2,004
+     - 2,016
+     - 8,016
+   * - 2,048
+     - 16
+     - 2,000
+     - 2,016
+     - 8,000
+   * - 2,048
+     - 24
+     - 1,992
+     - 2,016
+     - 7,968
+
+The last column assumes the reset pattern ``0xE4E4E4E4``, which uses each
+state in four dwells of the cycle.
+
+Accumulators
+------------
+
+The accumulators hold the sum of one dwell and must not overflow at the
+longest dwell and the fewest lags (``D`` = 2,048, ``L`` = 12, 2,004 products).
+The SRAM words hold the sum over up to 16 dwells of one state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sum
+     - Largest term
+     - Largest per dwell
+     - Accumulator
+     - Largest per cycle
+     - SRAM word
+   * - one-bit lag
+     - 1
+     - 2,004
+     - 12 bits, signed
+     - 32,064
+     - 32 bits, signed
+   * - two-bit lag
+     - 9 (3 x 3)
+     - 18,036
+     - 16 bits, signed
+     - 288,576
+     - 32 bits, signed
+   * - power
+     - 1,024 (-32 squared)
+     - 2,064,384
+     - 21 bits, unsigned
+     - 33,030,144
+     - 32 bits
+
+A receiver slice therefore holds ``12 L + 64`` accumulator bits, 256 at
+``L = 16`` and 352 at ``L = 24``.
+
+Dump
+----
+
+The accumulators freeze when the correlation window ends, ``L/2`` cycles
+before the correlator-side transition, and their ``N = L + 4`` words are added
+into the SRAM through a pipeline of ``P = 5`` stages (address, read, pin-edge
+register, add, write). Port A reads and port B writes, so a word can be read
+while an earlier one is written. The first dwell of a state in a Walsh cycle
+writes without adding, so no clearing pass is needed, and each dump carries
+the half and state of the dwell that it closes, because the last dump of a
+cycle runs after the swap.
+
+The dump takes ``N + P`` cycles from the freeze. It must end inside the
+blanking, which ends ``L/2 + 32`` cycles after the freeze, and at the latest
+before the next correlation window opens ``L/2 + 32 + L/2`` cycles after the
+freeze, when the accumulators start again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``L``
+     - ``N``
+     - ``N + P`` needed
+     - ``L/2 + 32`` (blanking ends)
+     - ``L/2 + 32 + L/2`` (next window)
+     - Margin to the end of the blanking
+   * - 12
+     - 16
+     - 21
+     - 38
+     - 44
+     - 17
+   * - 16
+     - 20
+     - 25
+     - 40
+     - 48
+     - 15
+   * - 24
+     - 28
+     - 33
+     - 44
+     - 56
+     - 11
+
+The partition starts the dump's reads two cycles before the accumulators
+freeze, because the read data arrives two cycles after the address, so the
+last write comes earlier than the ``N + P`` counted here. An assertion in the
+RTL checks that the last write of each dump comes no later than
+``L/2 + 32`` cycles after the freeze.
+
+The power sums freeze at the correlator-side transition, which ends their
+window, and are loaded into the shift chain in one cycle, so the power
+accumulators start the next window free. The 17 words reach the power SRAM
+one per cycle and take ``17 + P = 22`` cycles against the 32 cycles of
+blanking.
+
+Readout
+-------
+
+The readout of a completed half starts after its last dump and must end
+before the next swap, one Walsh cycle later. A cycle's results are 18 packets
+(see Interface, Results). A result packet holds a header, two meta words,
+``4 M`` sums and a trailer, and the status packet a header, four counter words
+and a trailer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``L``
+     - Receiver packet (``M = L + 4``)
+     - Power packet (``M = 17``)
+     - Status packet
+     - Words per cycle
+     - Link load at ``D = 512``
+   * - 12
+     - 68
+     - 72
+     - 6
+     - 1,166
+     - 38%
+   * - 16
+     - 84
+     - 72
+     - 6
+     - 1,422
+     - 47%
+   * - 24
+     - 116
+     - 72
+     - 6
+     - 1,934
+     - 64%
+
+At ``D = 512`` a Walsh cycle lasts 8,192 sample cycles, which is 3,034 link
+cycles, and the link moves one word per link cycle. At ``L = 16`` the host
+can therefore hold ``link_out_ready`` low for about 1,600 link cycles in each
+Walsh cycle before an overrun, and about 1,100 at ``L = 24``. A longer dwell
+only adds to that margin.
+
+The FIFO is one 256 x 32 SRAM, written on ``clk_sample`` and read on
+``clk_link``. The sequencer issues a read only when it has reserved a FIFO
+place for the word, so the FIFO cannot overflow. The words in flight are
+bounded by the round trip of a request. A request from the sequencer passes
+``3 - p`` partitions on its way to partition ``p`` at ``HOP_CYCLES`` = 2 each,
+the answer takes ``RSP_LATENCY`` = 4 cycles, and the word passes the same
+partitions again, so the round trip is ``4 + 4 (3 - p)`` cycles plus the top's
+staging, at most about 20 cycles. The read side drains at 50 MHz while the
+sequencer can fill at 135 MHz, so a full FIFO of 256 words feeds the link for
+about 690 sample cycles, far longer than any pause of the sequencer (the
+switch between partitions, which waits for the previous partition's last
+word, or a dump window). The depth is set by the smallest 32-bit two-port
+macro with a BIST port, not by the traffic.
+
+A dump owns port A of the SRAMs that it updates, and a request reaches the
+partitions with latencies that differ by up to ``3 x HOP_CYCLES`` = 6 cycles.
+The sequencer therefore issues requests only in a quiet window of each dwell
+on the correlator timeline, from ``2 x 32 + L`` cycles after the dwell starts
+until ``L/2 + 16`` cycles before it ends. The window starts well after the
+last dump write and ends more than a request's latency before the next
+freeze, at all partitions and for the power SRAM. At ``L = 16`` and
+``D = 512`` it is open for 408 of the 512 cycles, so the sequencer can still
+issue about 0.8 words per sample cycle, more than twice the rate of the
+link.
+
+A packet that cannot be finished is still sent to its declared length, so
+that the host does not lose the packet after it. A packet abandoned at the swap
+is filled by the readout sequencer with zero words and closed with an error
+trailer (the inverse of the correct CRC). A packet cut by a sample-domain
+reset is filled in the same way by the link output stage, which is reset only
+by ``rst_link_n``, holds each offered word until it is taken, and counts the
+words of each packet against the length in its header.
+
+Configuration path
+------------------
+
+The decoder checks each packet in the link domain (see Interface, Host to
+block). A checked write crosses to ``cfg_unit`` in the sample domain as one
+configuration item. ``cfg_unit`` writes the top's shadow registers, counts the
+write modulo 256 and sends it west along the south band through one register
+per partition, and each partition takes the writes addressed to its
+receivers. A write has reached every partition 8 cycles after it moved
+(``SETTLE_CYCLES``).
+
+A commit item is decided only after that settling time. If the count in the
+packet differs from the count held, the load is refused, and ``ctl_revert``
+restores every shadow register in the top and the partitions from the active
+values. If they agree, the commit request goes to the sequencer, which applies
+the load at the next Walsh-cycle boundary that is at least 32 cycles away
+(``APPLY_LEAD``), so that the readout can stop before a restart. The pattern
+and the dwell take effect at the front-end boundary ``t_0``, and
+``ctl_apply`` makes every other value active from sample ``t_0 + off``, the
+correlator-side boundary, so that the last dwell of the old cycle is
+integrated with the old values throughout. A load that changes the offset
+restarts the sequence at ``t_0`` and discards the cycle still being
+integrated, because that cycle's last dwell would otherwise end at a moved
+boundary.
+
+``cfg_unit`` takes the commit item only 8 cycles after the load has been
+applied or refused (``HOLD_CYCLES``), when ``ctl_apply`` or ``ctl_revert`` has
+reached every partition, and the link unit acknowledges an item only after it
+has moved. The decoder therefore stalls behind a waiting commit once it holds
+the next packet, and a second load cannot reach the shadows while the first
+waits for its boundary. The stall lasts at most one Walsh cycle and a few tens
+of cycles, about 243 us (12,136 link cycles) at ``D = 2,048``.
+
+``cfg_unit`` sees a link-domain reset through its synchronized copy. It then
+clears the count and, unless an accepted commit is waiting, restores the
+shadows (Interface, Resets), so that a load cut by the reset is not applied
+together with a later one.
+
+Resets
+------
+
+Each reset asserts asynchronously and is released by a synchronizer in its
+own domain (``reset_sync``). The effect of each reset at the ports is given in
+the interface (Resets). Inside the block the rules are these.
+
+* Each functional reset is also synchronized into the other functional
+  domain, asserting asynchronously, so that ``link_in_ready`` is low as soon
+  as either reset is asserted and no port takes a transfer while the logic
+  behind it is in reset.
+* The readout FIFO is reset as one unit. Either reset clears both pointers
+  and their synchronizers, and neither side moves until both domains are out
+  of reset. ``fifo_flush`` tells the readout sequencer in the sample domain
+  that the link domain is in reset, so that it abandons the readout and counts
+  the overrun.
+* A sample-domain reset alone leaves the link output stage running. It holds
+  the word on offer and completes the packet in progress as described under
+  Readout.
+* A link-domain reset alone leaves the sequencer, the integration and the
+  dumps running. The readout restarts with the next completed cycle.
+* While MBIST is the current instruction both functional resets are held, and
+  leaving the instruction releases them as a reset of both domains does.
+* In scan mode ``scan_mode`` holds every reset synchronizer output inactive.
+
+Test
+----
+
+The TAP follows IEEE 1149.1 in the ``tck`` domain and is not on the scan
+chains. Its instructions and the MBIST data register are given in the
+interface (Test access port). The BIST controller in the top starts the
+march engine of each partition (four SRAMs each) and its own engine for the
+power SRAM and the FIFO SRAM, so all 18 SRAMs are tested together at speed on
+``clk_sample``. March C- makes 10 accesses per address, so a run takes about
+2,600 cycles, about 19 us. The engines drive the macros' BIST ports and
+compare the registered read data. Each BIST clock pin shares the net of its
+functional clock pin, because the read-data arcs of the macro start only at
+the functional clock pins.
+
+Scan uses mux-D flops in 8 chains. Chain ``k`` runs from ``scan_in[k]`` at the
+west end through the top's flops at the west end, through chain ``k`` of each
+partition from west to east, and through the top's remaining flops back to
+``scan_out[k]``. A lockup latch sits at each partition boundary and at each
+change of clock along a chain. Clock gates take ``scan_en`` on their test
+enable, and in scan mode ``scan_mode`` holds the reset synchronizers and the
+select of the FIFO clock mux on ``clk_link``. A chain is about ``R / 8`` flops
+long, where ``R`` is the number of scan flops of the top and its four
+partitions, and shifts in ``R / 8 x 40 ns``. ``R`` comes from the first
+synthesis.
+
+Floorplan
+---------
+
+The die height is set by the two neighbouring blocks, about 950 um, and the
+6:1 outline makes it about 5,700 um wide. The outline is fixed at RTL freeze.
+
+============== ============================= =====================================================================
+Region         Size                          Content
+============== ============================= =====================================================================
+south band     about 60 um high              sample input registers under each receiver, reference pin and
+                                             broadcast, Walsh sequencer and ``fe_`` outputs at the centre, power
+                                             detectors, configuration and request pipelines
+partitions     about 1,250 x 800 um each,    ``u_rxquad0`` to ``u_rxquad3`` from west to east
+               channels of 20 um
+north band     about 40 um high              realigned output registers under their pins
+west end       about 100 um wide             TAP, BIST controller, scan and test pins
+east end       about 450 um wide             link interface, packet decoder, readout sequencer and FIFO, power
+                                             SRAM, both SRAMs turned beside the link pins
+============== ============================= =====================================================================
+
+The channels between partitions carry no logic and stay within the
+specification's limit of 30 um.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+Partition utilization is the standard-cell area over the core area less the
+SRAMs and their halos. Flops are counted at the area of their scan
+equivalents, because the scan swap comes before placement. Each SRAM stands
+upright with a halo of 6 um on its pin edge, 3 um on its back and 3 um at its
+ends, so the four SRAMs keep out
+
+.. math::
+
+   A_\mathrm{SRAM} = 4 \times (136.97 + 6 + 3) \times (702.83 + 2 \times 3) = 413{,}872\ \mathrm{um^2}
+
+The partition is 800 um high, which leaves a core of 209 rows (790.02 um)
+inside a margin of 4 um. The core width follows from the cell area
+``A_cells`` of the first synthesis:
+
+.. math::
+
+   W_\mathrm{core} = \frac{A_\mathrm{cells} / 0.52 + A_\mathrm{SRAM}}{790.02\ \mathrm{um}}
+
+rounded up to a multiple of four sites. The planned width of about 1,250 um
+holds about 295,000 um2 of cells at 52%. ``A_cells``, the core width and the
+resulting die width are to be filled in from the first synthesis. If the
+partitions come out wider than planned, the die grows beyond 6:1 at the fixed
+height, so a large excess has to be met in the design, not in the outline.
+
+Receiver slice
+~~~~~~~~~~~~~~
+
+Each partition is four slices of a quarter of its width, about 310 um. The
+SRAM stands at the west side of its slice with its pin edge facing east and is
+pushed to the north of the core, and the FIR runs beneath it along the south
+edge. The correlator, the accumulators and the dump logic sit in the logic
+column along the pin edge, which must be at least 120 um wide. A strip of
+16 um beside each pin edge is held at 30% placement density so that the hold
+buffers of the SRAM inputs still fit after the clock tree. The receiver's
+sample pins are on the partition's south edge under its slice, and its aligned
+pins on the north edge above it.
+
+Pins
+~~~~
+
+======================================= ============ ============================================
+Pins                                    Edge         Position
+======================================= ============ ============================================
+``adc_rx_data``                         south        under the slice of each receiver
+``adc_ref_data``, ``clk_sample``,       south        centre
+``rst_sample_n``, ``fe_*``
+``aligned_data``                        north        above the slice of each receiver
+``clk_link``, ``rst_link_n``,           east         east end
+``link_*``
+``tck``, ``trst_n``, ``tms``, ``tdi``,  west         west end
+``tdo``, ``scan_*``
+======================================= ============ ============================================
+
+The partition's pins follow the same plan. Its clock, reset, ``ref_q``,
+``ctl_`` and configuration pins lie at the centre of its south edge,
+``rx_data`` under each slice and ``aligned_data`` above it. The request input,
+the response output and ``scan_out`` are on the east edge, and the request
+output, the response input, the BIST and scan controls and ``scan_in`` on the
+west edge, all near the south.
+
+Clock tree
+----------
+
+``clk_sample`` enters at the centre of the south edge. The top's tree is a
+trunk balanced by delay to the four partition clock pins at the centres of
+the partitions' south edges and to the top's own bands. The partitions are
+not placed symmetrically about the die centre, because the east end is wider
+than the west end, so the trunk is balanced by its delay and not by its
+length. The top's tree allows for each partition's own insertion delay as its
+timing view gives it. Skew across the hierarchy must stay within 0.7 ns and is
+measured on flat timing of the whole block.
+
+The ``fe_`` output registers take an early branch of the trunk near the clock
+entry, beside their pins, because their output budget leaves little room for
+clock latency (see Port budgets). They still belong to the 0.7 ns skew
+window, so the latest sink of the tree may be at most 0.7 ns later than them,
+which bounds the insertion delay of the whole tree at the slow corner to about
+2.2 ns.
+
+``clk_link`` enters at the east end and serves only the east end, and ``tck``
+enters at the west end and serves only the TAP and the BIST controller.
+
+Port budgets
+~~~~~~~~~~~~
+
+All port delays are relative to the clock at the block's pins, with the
+setup uncertainty of 220 ps.
+
+============== ============== ============ ======================================================
+Ports          External delay Left inside  Use
+============== ============== ============ ======================================================
+``adc_*``      3.0 ns input   4.19 ns      wire to the input register and its setup, with the
+                                           register's clock latency added to the budget
+``aligned_*``  3.3 ns output  3.89 ns      clock latency, clock to output and the short wire from
+                                           the north band
+``fe_*``       4.1 ns output  3.09 ns      clock latency, clock to output and the wire to the pin
+``link_*``     10 ns both     9.78 ns      any path within the east end
+============== ============== ============ ======================================================
+
+For the ``fe_`` outputs about 1 ns of the 3.09 ns is kept for the output
+buffer, the wire and the port load, which leaves about 2 ns for the clock
+latency of the registers and their clock-to-output delay. The library gives
+about 0.45 to 0.6 ns clock to output for a plain flop at the slow corner, so
+the branch may have a latency of about 1.5 ns.
+
+The minimum input delay is 0 ns, so at the fast corner each input path must
+be slower than the clock latency of its register. The input registers of the
+samples and the link get hold buffers for that, sized at the fast corner.
+
+SRAM timing
+~~~~~~~~~~~
+
+The slow library gives 5.15 to 5.57 ns from the read clock to ``A_DOUT``,
+depending on load. Of the 7.407 ns period 1.62 ns remains after the worst of
+these and the uncertainty, and it must cover the wire to the capturing flop,
+its setup and the clock skew between macro and flop, which leaves about
+1.5 ns of wire and skew. The read data is therefore registered in a flop
+placed at the macro's pin edge before any logic, and the add of the dump
+comes in the following cycle.
+
+The SRAM inputs have large hold requirements at the slow corner, 0.85 to
+1.0 ns on the address pins at clock slews up to 0.2 ns (up to 1.38 ns at the
+slowest slew in the table), and up to 1.2 ns on the data and mask pins. The
+fast corner asks up to 0.64 ns. All input paths into a macro therefore get
+hold buffers, and the low-density strip along each pin edge keeps room for
+them.
+
+Power grid
+----------
+
+The partition routes on Metal1 to Metal5. Its grid is Metal1 rails, Metal5
+straps and TopMetal1 straps (2.2 um wide at a pitch of 75.6 um), which are
+also its supply pins. Metal5 runs parallel to the rails and to the Metal4
+supply pins of an upright SRAM, so the rails are fed from TopMetal1 crossings
+and the SRAM pins through Metal5 straps laid over them and joined to
+TopMetal1.
+
+The top routes signals up to TopMetal1 and uses TopMetal2 for power only. Its
+TopMetal2 straps run east to west across the whole strip and join each
+partition's TopMetal1 pins, and its TopMetal1 straps serve the bands, the
+channels and the ends. Between the TopMetal2 straps the top has north-south
+paths only in the channels and at the ends, so the south and north bands are
+fed a long way from the taps. The top grid is sized from an IR estimate at the
+first placement.
+
+A VDD and VSS strap pair on the centreline carries the six taps of each rail
+at
+
+.. math::
+
+   x_k = \frac{(2k + 1)\,W}{12}, \qquad k = 0, \ldots, 5
+
+which is 475, 1,425, 2,375, 3,325, 4,275 and 5,225 um for a width ``W`` of
+5,700 um. For a strap with a uniform load, the drop midway between two taps
+spaced ``W/6`` apart and the drop at an end that overhangs the last tap by
+``W/12`` are equal (both ``j r W^2 / 288``, with ``j`` the current and ``r`` the
+resistance, each per unit length), so this spacing leaves no end of the strip worse
+off than its middle. The current peaks midway between taps, where the final
+clock buffers and the SRAM pin edges also lie, so the grid is sized for that
+peak from the start and no strap is added later over a pin edge.
+
+Static drop is linear in current, so the specification's limit of 2% per rail
+at 1.25 times the power-virus power is 1.6% at the power-virus power. The
+drops of the two levels add, and the budget is shared as follows.
+
+=========== ===================== ===========================
+Level       Share at virus power  At 1.2 V
+=========== ===================== ===========================
+top         1.0%                  12 mV
+partition   0.6%                  7.2 mV
+total       1.6%                  19.2 mV (24 mV at 1.25 x)
+=========== ===================== ===========================
+
+Workloads and throughput
+------------------------
+
+The testbench runs the partitions as RTL and checks each packet against a
+reference model. Two of its runs define the workloads of the block.
+
+=============== ================================================================================
+Run             Stimulus
+=============== ================================================================================
+sustained       ``workload``, with dwell 512, correlated noise with injection on every
+                receiver and the readout streaming to a host that is always ready
+power virus     ``virus``, with full-scale uncorrelated noise on every input, dwell 512
+                and ``link_out_ready`` always high
+=============== ================================================================================
+
+The sustained run reports ``walsh_delivered_pct``, the share of completed
+Walsh cycles whose 18 packets all arrived on the link, matched the model and
+arrived before the next swap. Its limit is 100%. The power-virus run gives the
+switching activity for the power and IR analysis, and the project's own
+check requires its power to be at least that of the sustained run.
+
+Figures still open
+------------------
+
+============================================== ===================================================
+Figure                                         Source
+============================================== ===================================================
+top staging on the request and response chains RTL of ``readout_seq`` and ``calcorr``
+``A_cells``, partition core and die width      first synthesis of ``rxquad``
+die width ``W`` and tap positions              first synthesis of both levels, fixed at RTL freeze
+scan flop count ``R`` and chain length         first synthesis with scan
+clock insertion delays                         first clock tree of each level
+top grid strap widths and pitches              IR estimate at the first top placement
+============================================== ===================================================
