@@ -63,7 +63,8 @@ where ``c_{r,i}`` are the receiver's signed 8-bit coefficients and
 of four, so a 6-bit input fills the 8-bit output. ``y_r(n)`` is on
 ``aligned_data`` from edge ``n + 6`` until edge ``n + 7``, which is a latency of
 7 cycles for every receiver. The coefficients that apply to ``y_r(n)`` are those
-active for sample ``n`` (see Registers).
+active for sample ``n - 4`` (see Registers), so a new set is first used for
+``y_r(t_0 + off + 4)``, which lies inside the blanking.
 
 Each receiver output and the reference are requantized as follows.
 

@@ -450,7 +450,11 @@ the load at the next Walsh-cycle boundary that is at least 32 cycles away
 and the dwell take effect at the front-end boundary ``t_0``, and
 ``ctl_apply`` makes every other value active from sample ``t_0 + off``, the
 correlator-side boundary, so that the last dwell of the old cycle is
-integrated with the old values throughout. A load that changes the offset
+integrated with the old values throughout. The partition receives
+``ctl_apply`` three cycles behind the sample it belongs to, when the filter has
+already started on the next four outputs, so the coefficients change four
+samples later than the thresholds. Both changes fall inside the blanking and
+no sum sees them. A load that changes the offset
 restarts the sequence at ``t_0`` and discards the cycle still being
 integrated, because that cycle's last dwell would otherwise end at a moved
 boundary.
