@@ -86,7 +86,7 @@ of the next cycle starts at ``t_0 + 16 D``. The samples of dwell ``i`` are those
 captured at edges ``t_i + off`` to ``t_{i+1} + off - 1``, where ``off`` is the
 loaded blanking offset. It covers the latency of the front end and the ADC.
 
-With ``L`` one-bit lags (``ONEBIT_LAGS``, 16 in this build) the windows of
+With ``L`` one-bit lags (``ONEBIT_LAGS``, 24 in this build) the windows of
 dwell ``i`` are:
 
 ============================== ======================================================= ================
@@ -122,7 +122,7 @@ sums (source 16), and a status packet. A cycle's results are complete when all
 18 packets have left. Readout of cycle ``w`` starts after its last dump, which
 ends inside the blanking of dwell 0 of cycle ``w + 1``, and must end before the
 swap, which comes at sample ``t_0 + off`` of cycle ``w + 2``. At ``D = 512`` the
-1,422 words of a cycle fill 47% of the 3,034 link cycles that it lasts. If the readout has not
+1,934 words of a cycle fill 64% of the 3,034 link cycles that it lasts. If the readout has not
 finished at the swap it is abandoned: the packet in progress is completed with
 zero words up to its declared length and closed with an error trailer, the
 rest of the cycle's packets are not sent, and the overrun counter increments.

@@ -2,7 +2,7 @@ package calcorr_pkg;
 
   // sizing
 `ifndef CALCORR_ONEBIT_LAGS
-`define CALCORR_ONEBIT_LAGS 16
+`define CALCORR_ONEBIT_LAGS 24
 `endif
   localparam int ONEBIT_LAGS = `CALCORR_ONEBIT_LAGS;
   localparam int TWOBIT_LAGS = 4;
