@@ -1,0 +1,82 @@
+module handshake_crossing #(
+  parameter int WIDTH = 32
+) (
+  input  logic             src_clk,
+  input  logic             src_rst_n,
+  input  logic             src_clear,
+  input  logic             src_valid,
+  output logic             src_ready,
+  input  logic [WIDTH-1:0] src_data,
+  input  logic             dst_clk,
+  input  logic             dst_rst_n,
+  input  logic             dst_clear,
+  output logic             dst_valid,
+  input  logic             dst_ready,
+  output logic [WIDTH-1:0] dst_data
+);
+
+  logic             request;
+  logic             acknowledge;
+  logic             request_at_dst;
+  logic             acknowledge_at_src;
+  logic [WIDTH-1:0] held_data;
+
+  // source side
+  assign src_ready = !request && !acknowledge_at_src && !src_clear;
+
+  always_ff @(posedge src_clk or negedge src_rst_n) begin
+    if (!src_rst_n) begin
+      request <= 1'b0;
+    end else if (src_clear) begin
+      request <= 1'b0;
+    end else if (src_valid && src_ready) begin
+      request <= 1'b1;
+    end else if (acknowledge_at_src) begin
+      request <= 1'b0;
+    end
+  end
+
+  // The held word has no reset, so that a source reset cannot change it while
+  // the destination is taking it.
+  always_ff @(posedge src_clk) begin
+    if (src_valid && src_ready) begin
+      held_data <= src_data;
+    end
+  end
+
+  sync_bit u_acknowledge_at_src (
+    .clk   (src_clk),
+    .rst_n (src_rst_n),
+    .d     (acknowledge),
+    .q     (acknowledge_at_src)
+  );
+
+  // destination side
+  sync_bit u_request_at_dst (
+    .clk   (dst_clk),
+    .rst_n (dst_rst_n),
+    .d     (request),
+    .q     (request_at_dst)
+  );
+
+  always_ff @(posedge dst_clk or negedge dst_rst_n) begin
+    if (!dst_rst_n) begin
+      dst_valid <= 1'b0;
+      acknowledge <= 1'b0;
+      dst_data <= '0;
+    end else begin
+      if (request_at_dst && !acknowledge && !dst_valid && !dst_clear) begin
+        dst_valid <= 1'b1;
+        dst_data <= held_data;
+      end else if (dst_valid && dst_ready) begin
+        dst_valid <= 1'b0;
+        acknowledge <= 1'b1;
+      end
+
+      if (acknowledge && !request_at_dst) begin
+        acknowledge <= 1'b0;
+      end
+    end
+  end
+
+endmodule

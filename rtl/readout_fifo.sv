@@ -1,0 +1,204 @@
+module readout_fifo (
+  input  logic        clk_sample,
+  input  logic        rst_sample_n,
+  input  logic        sample_clear,
+  input  logic        wr_en,
+  input  logic [31:0] wr_data,
+  output logic [8:0]  free,
+  input  logic        clk_link,
+  input  logic        rst_link_n,
+  input  logic        link_clear,
+  input  logic        clk_fifo_rd,
+  output logic        head_valid,
+  output logic [31:0] head_data,
+  input  logic        head_take,
+  input  logic        bist_en,
+  input  logic        bist_rd_en,
+  input  logic [7:0]  bist_rd_addr,
+  input  logic        bist_wr_en,
+  input  logic [7:0]  bist_wr_addr,
+  input  logic [31:0] bist_wr_data,
+  output logic [31:0] bist_rd_data
+);
+
+  localparam logic [8:0] PLACES = 9'd256;
+  localparam logic [2:0] CREDITS = 3'd4;
+
+  function automatic logic [8:0] to_gray(input logic [8:0] binary);
+    return binary ^ (binary >> 1);
+  endfunction
+
+  function automatic logic [8:0] from_gray(input logic [8:0] gray);
+    logic [8:0] binary;
+    binary[8] = gray[8];
+    for (int i = 7; i >= 0; i--) begin
+      binary[i] = binary[i+1] ^ gray[i];
+    end
+    return binary;
+  endfunction
+
+  logic        write_accept;
+  logic        write_valid;
+  logic [7:0]  write_address;
+  logic [31:0] write_word;
+  logic [8:0]  write_pointer;
+  logic [8:0]  write_gray;
+  logic [8:0]  read_gray_at_sample;
+  logic [8:0]  read_binary_at_sample;
+  logic [8:0]  write_gray_at_link;
+  logic [8:0]  write_binary_at_link;
+  logic [8:0]  issue_pointer;
+  logic [8:0]  done_pointer;
+  logic [8:0]  read_gray;
+  logic        issue;
+  logic        read_enable;
+  logic [7:0]  read_address;
+  logic        read_pending;
+  logic        read_arrived;
+  logic [31:0] read_data;
+  logic [2:0]  credit;
+  logic [2:0]  stored;
+  logic [1:0]  buffer_write_index;
+  logic [1:0]  buffer_read_index;
+  logic [31:0] buffer [4];
+
+  // write side
+  assign write_accept = wr_en && !sample_clear;
+
+  always_ff @(posedge clk_sample or negedge rst_sample_n) begin
+    if (!rst_sample_n) begin
+      write_valid <= 1'b0;
+      write_address <= '0;
+      write_pointer <= '0;
+      write_gray <= '0;
+      read_binary_at_sample <= '0;
+      free <= '0;
+    end else if (sample_clear) begin
+      write_valid <= 1'b0;
+      write_address <= '0;
+      write_pointer <= '0;
+      write_gray <= '0;
+      read_binary_at_sample <= '0;
+      free <= '0;
+    end else begin
+      write_valid <= write_accept;
+      if (write_accept) begin
+        write_address <= write_pointer[7:0];
+        write_pointer <= write_pointer + 9'd1;
+      end
+      write_gray <= to_gray(write_pointer);
+      read_binary_at_sample <= from_gray(read_gray_at_sample);
+      free <= PLACES - (write_pointer + {8'd0, write_accept} - read_binary_at_sample);
+    end
+  end
+
+  always_ff @(posedge clk_sample) begin
+    if (write_accept) begin
+      write_word <= wr_data;
+    end
+  end
+
+  // pointers across
+  for (genvar bit_index = 0; bit_index < 9; bit_index++) begin : g_pointer_sync
+    sync_bit u_write_gray_at_link (
+      .clk   (clk_link),
+      .rst_n (rst_link_n),
+      .d     (write_gray[bit_index]),
+      .q     (write_gray_at_link[bit_index])
+    );
+
+    sync_bit u_read_gray_at_sample (
+      .clk   (clk_sample),
+      .rst_n (rst_sample_n),
+      .d     (read_gray[bit_index]),
+      .q     (read_gray_at_sample[bit_index])
+    );
+  end
+
+  // read side
+  // A read is issued only against a credit, one for each word in flight or
+  // buffered, so the four-word buffer covers the SRAM's two-cycle read and keeps
+  // one word per cycle flowing under back-pressure.
+  assign issue = !link_clear
+      && write_binary_at_link != issue_pointer
+      && (credit != CREDITS || head_take);
+
+  always_ff @(posedge clk_link or negedge rst_link_n) begin
+    if (!rst_link_n) begin
+      write_binary_at_link <= '0;
+      issue_pointer <= '0;
+      done_pointer <= '0;
+      read_gray <= '0;
+      read_enable <= 1'b0;
+      read_address <= '0;
+      read_pending <= 1'b0;
+      read_arrived <= 1'b0;
+      credit <= '0;
+      stored <= '0;
+      buffer_write_index <= '0;
+      buffer_read_index <= '0;
+    end else if (link_clear) begin
+      write_binary_at_link <= '0;
+      issue_pointer <= '0;
+      done_pointer <= '0;
+      read_gray <= '0;
+      read_enable <= 1'b0;
+      read_address <= '0;
+      read_pending <= 1'b0;
+      read_arrived <= 1'b0;
+      credit <= '0;
+      stored <= '0;
+      buffer_write_index <= '0;
+      buffer_read_index <= '0;
+    end else begin
+      write_binary_at_link <= from_gray(write_gray_at_link);
+      read_enable <= issue;
+      if (issue) begin
+        read_address <= issue_pointer[7:0];
+        issue_pointer <= issue_pointer + 9'd1;
+      end
+      read_pending <= read_enable;
+      read_arrived <= read_pending;
+      if (read_arrived) begin
+        buffer_write_index <= buffer_write_index + 2'd1;
+        done_pointer <= done_pointer + 9'd1;
+      end
+      read_gray <= to_gray(done_pointer);
+      if (head_take) begin
+        buffer_read_index <= buffer_read_index + 2'd1;
+      end
+      credit <= credit + {2'd0, issue} - {2'd0, head_take};
+      stored <= stored + {2'd0, read_arrived} - {2'd0, head_take};
+    end
+  end
+
+  always_ff @(posedge clk_link) begin
+    if (read_arrived) begin
+      buffer[buffer_write_index] <= read_data;
+    end
+  end
+
+  assign head_valid = stored != 3'd0;
+  assign head_data = buffer[buffer_read_index];
+
+  // storage
+  sram_2p_256x32 u_sram (
+    .rd_clk       (clk_fifo_rd),
+    .wr_clk       (clk_sample),
+    .rd_en        (read_enable),
+    .rd_addr      (read_address),
+    .rd_data      (read_data),
+    .wr_en        (write_valid),
+    .wr_addr      (write_address),
+    .wr_data      (write_word),
+    .bist_en      (bist_en),
+    .bist_rd_en   (bist_rd_en),
+    .bist_rd_addr (bist_rd_addr),
+    .bist_wr_en   (bist_wr_en),
+    .bist_wr_addr (bist_wr_addr),
+    .bist_wr_data (bist_wr_data)
+  );
+
+  assign bist_rd_data = read_data;
+
+endmodule
