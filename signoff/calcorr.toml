@@ -25,3 +25,45 @@ sdc = ["constraints/calcorr_bist.sdc"]
 [power]
 workload = "test=virus"
 mode = "func"
+
+# partition views follow once the partition is placed
+[[macro]]
+name = "rxquad"
+
+# the read clock of the readout FIFO during memory BIST
+[[timing.clock]]
+name = "clk_fifo_rd"
+modes = ["bist"]
+period_ns = 7.407
+uncertainty_ns = [0.05, 0.22]
+
+# test access port, driven and sampled by the tester on tck
+[[timing.port]]
+name = "tms"
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "tdi"
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "tdo"
+output_ns = [0.0, 10.0]
+
+# scan pins take the tester's share of a shift cycle
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+# in shift mode the functional ports keep their functional budgets
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 40

@@ -25,3 +25,11 @@ sdc = ["constraints/rxquad_bist.sdc"]
 [power]
 workload = "test=virus"
 mode = "func"
+
+# every partition port meets a top register within 60% of the period
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
