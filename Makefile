@@ -1,0 +1,90 @@
+all:
+
+include tools/tools.mk
+
+OPENROAD ?= openroad
+PYTHON ?= python3
+
+FLOW_BASE = flow/common.tcl flow/checks.tcl
+PNR_STAGES = 1_floorplan:floorplan 2_macros:macros 3_pins:pins 4_scan_swap:scan_swap \
+  5_pdn:pdn 6_global_place:place 7_scan_stitch:scan_stitch 8_detail_place:detail_place
+VIEW_CORNERS = slow typ fast
+
+all: place picture ir views check-floorplan
+
+# placement stages of one level, each from the database of the one before
+# $(1) level, $(2) inputs of the first stage, $(3) further inputs of the IR estimate
+define pnr_level
+$(1)_FIRST_INPUTS = $(2)
+$(1)_PREVIOUS = $$($(1)_FIRST_INPUTS)
+$$(foreach pair,$$(PNR_STAGES),$$(eval $$(call pnr_stage,$(1),$$(word 1,$$(subst :, ,$$(pair))),$$(word 2,$$(subst :, ,$$(pair))))))
+
+build/$(1)/pnr/reports/summary.txt: build/$(1)/pnr/8_detail_place.odb flow/report.tcl flow/$(1).tcl $$(FLOW_BASE)
+	LEVEL=$(1) $$(PNR) flow/report.tcl > build/$(1)/pnr/logs/report.log 2>&1 || (tail -20 build/$(1)/pnr/logs/report.log; exit 1)
+
+build/$(1)/pnr/$(1)_placed.png: build/$(1)/pnr/8_detail_place.odb flow/image.tcl
+	LEVEL=$(1) QT_QPA_PLATFORM=offscreen $$(OPENROAD) -no_splash -exit flow/image.tcl > build/$(1)/pnr/logs/image.log 2>&1 || (tail -20 build/$(1)/pnr/logs/image.log; exit 1)
+
+build/$(1)/pnr/reports/ir_VDD.rpt: build/$(1)/pnr/8_detail_place.odb flow/ir.tcl flow/$(1).tcl $$(FLOW_BASE) $(3)
+	LEVEL=$(1) $$(PNR) flow/ir.tcl > build/$(1)/pnr/logs/ir.log 2>&1 || (tail -20 build/$(1)/pnr/logs/ir.log; exit 1)
+
+$(1)-synth: build/$(1)/synth/$(1).v
+$(1)-floorplan: build/$(1)/pnr/5_pdn.odb
+$(1)-place: build/$(1)/pnr/reports/summary.txt
+$(1)-picture: build/$(1)/pnr/$(1)_placed.png
+$(1)-ir: build/$(1)/pnr/reports/ir_VDD.rpt
+$(1)-check: build/$(1)/pnr/8_detail_place.odb scripts/check_floorplan.py
+	$$(PYTHON) scripts/check_floorplan.py $(1) build/$(1)/pnr/8_detail_place.def
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-picture $(1)-ir $(1)-check
+endef
+
+# $(1) level, $(2) stage, $(3) script
+define pnr_stage
+build/$(1)/pnr/$(2).odb: $$($(1)_PREVIOUS) flow/$(3).tcl flow/$(1).tcl $$(FLOW_BASE)
+	@mkdir -p build/$(1)/pnr/logs
+	LEVEL=$(1) $$(PNR) flow/$(3).tcl > build/$(1)/pnr/logs/$(2).log 2>&1 || (tail -20 build/$(1)/pnr/logs/$(2).log; exit 1)
+$(1)_PREVIOUS = build/$(1)/pnr/$(2).odb
+endef
+
+# views of a placed level, one session a corner
+define views
+$(1)_VIEWS = build/$(1)/views/$(1).lef $$(foreach corner,$$(VIEW_CORNERS),build/$(1)/views/$(1)_$$(corner).lib)
+
+build/$(1)/views/$(1).lef: build/$(1)/pnr/8_detail_place.odb flow/abstract.tcl
+	@mkdir -p build/$(1)/views
+	LEVEL=$(1) VIEW=lef $$(PNR) flow/abstract.tcl > build/$(1)/views/lef.log 2>&1 || (tail -20 build/$(1)/views/lef.log; exit 1)
+
+build/$(1)/views/$(1)_%.lib: build/$(1)/pnr/8_detail_place.odb flow/abstract.tcl constraints/$(1).sdc
+	@mkdir -p build/$(1)/views
+	LEVEL=$(1) VIEW=$$* $$(PNR) flow/abstract.tcl > build/$(1)/views/$$*.log 2>&1 || (tail -20 build/$(1)/views/$$*.log; exit 1)
+
+$(1)-views: $$($(1)_VIEWS)
+.PHONY: $(1)-views
+endef
+
+$(eval $(call views,rxquad))
+$(eval $(call views,calcorr))
+
+$(eval $(call pnr_level,rxquad,build/rxquad/synth/rxquad.v constraints/rxquad.sdc))
+$(eval $(call pnr_level,calcorr,build/calcorr/synth/calcorr.v constraints/calcorr.sdc $(rxquad_VIEWS),build/rxquad/pnr/reports/ir_VDD.rpt))
+
+floorplan: rxquad-floorplan calcorr-floorplan
+place: rxquad-place calcorr-place
+picture: rxquad-picture calcorr-picture
+ir: rxquad-ir calcorr-ir
+views: rxquad-views calcorr-views
+check-floorplan: rxquad-check calcorr-check
+
+# CI: the partition through global placement and scan stitching, whose
+# stages stop on an unconstrained endpoint, a constraint that matches
+# nothing, an illegal macro or an open supply
+ci-place: build/rxquad/pnr/7_scan_stitch.odb
+
+test-check-floorplan:
+	! $(PYTHON) scripts/check_floorplan.py rxquad tests/cases/check_floorplan_bad.def
+
+clean-pnr:
+	rm -rf build/rxquad/pnr build/rxquad/views build/calcorr/pnr build/calcorr/views
+
+.PHONY: all synth floorplan place picture ir views check-floorplan ci-place test-check-floorplan clean-pnr

@@ -1,0 +1,20 @@
+source [file join [file dirname [info script]] common.tcl]
+
+set view $::env(VIEW)
+set view_dir build/$level/views
+file mkdir $view_dir
+
+if {$view eq "lef"} {
+  load_stage 8_detail_place
+  write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
+  exit
+}
+
+# Each corner is written in a session of its own, because with several
+# loaded every view takes the slow corner's clock to output. The clock
+# port's driver is left out, or the model counts it into every arc.
+load_stage 8_detail_place $view
+set sdc_for_views 1
+read_constraints
+estimate_parasitics -placement
+write_timing_model -library_name ${level}_$view -cell_name $level $view_dir/${level}_$view.lib

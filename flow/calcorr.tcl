@@ -1,0 +1,76 @@
+# partition views
+set partition_master rxquad
+set partition_views build/rxquad/views
+lappend macro_lefs $partition_views/rxquad.lef
+foreach corner {slow typ fast} {
+  lappend macro_libs_$corner $partition_views/rxquad_$corner.lib
+}
+
+# outline
+set outline_rule strip
+set die_height 950.0
+set core_margin 3.6
+set min_south_band 60.0
+set north_band 40.0
+set west_end 100.0
+set east_end 450.0
+# Each channel must hold a VDD and a VSS strap clear of the partitions,
+# because the bands are fed only through the channels and the ends.
+set channel 30.0
+
+# partitions and memories
+set macro_rule strip
+set partition_halo 2.0
+set sram_halo_pin_edge 6.0
+set sram_halo_back 3.0
+set sram_halo_ends 3.0
+set hold_strip_width 16.0
+set hold_strip_density 30
+set link_sram_pattern *link*
+
+# pins
+set pin_layer_vertical Metal4
+set pin_layer_horizontal Metal3
+set pin_pitch_tracks {bottom 4 top 4 left 2 right 2}
+set pin_plan {
+  {bottom centre {clk_sample}}
+  {bottom centre {rst_sample_n adc_ref_data*}}
+  {bottom centre {fe_*}}
+  {bottom under {adc_rx_data*} rx_data}
+  {top under {aligned_data*} aligned_data}
+  {right south {clk_link rst_link_n link_*}}
+  {left south {tck trst_n tms tdi tdo scan_*}}
+}
+
+# grid
+set rail_width 0.44
+set strap_layer TopMetal1
+set strap_width 4.4
+set strap_pitch 37.8
+set macro_strap_layer Metal5
+set top_strap_layer TopMetal2
+set top_strap_width 10.0
+set top_strap_pitch 100.0
+set centre_strap_width 20.0
+set band_strap_width 30.0
+set partition_edge_strap 4.0
+set taps 6
+set tap_length 20.0
+
+# routing
+set max_signal_layer TopMetal1
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+
+# scan
+set scan_exclude {u_test.u_tap.*}
+
+# placement
+set regions {
+  south {south_band} {rx_sample* ref_sample* u_walsh.* u_ref.* u_power.* u_cfg.*}
+  west {west_end} {u_test.u_tap.* u_test.u_mbist.*}
+  east {east_end} {u_link.* u_readout.* u_mbist.* u_test.u_fifo_clock.*}
+  north {north_band} {aligned_data*}
+}
+set place_density 0.62
+set setup_margin 0.05
+set partition_clock_pin clk_sample

@@ -1,0 +1,204 @@
+set level $::env(LEVEL)
+set flow_dir [file dirname [file normalize [info script]]]
+set result_dir build/$level/pnr
+file mkdir $result_dir
+
+set_thread_count 4
+
+# kit
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set cell_lib_slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib_fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set cell_lib_typ $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set site_name CoreSite
+
+set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set macro_lefs [list $sram_dir/lef/$sram_master.lef]
+set macro_libs_slow [list $sram_dir/lib/${sram_master}_slow_1p08V_125C.lib]
+set macro_libs_fast [list $sram_dir/lib/${sram_master}_fast_1p32V_m55C.lib]
+set macro_libs_typ [list $sram_dir/lib/${sram_master}_typ_1p20V_25C.lib]
+
+# inputs of the level
+set netlist build/$level/synth/$level.v
+if {[info exists ::env(NETLIST)]} {
+  set netlist $::env(NETLIST)
+}
+set sdc_file constraints/$level.sdc
+if {[info exists ::env(SDC)]} {
+  set sdc_file $::env(SDC)
+}
+
+# cells the flow never adds
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
+
+# scan
+set scan_chains 8
+set scan_enable_port scan_en
+set scan_enable_pin SCE
+set scan_data_pin SCD
+set scan_clock_pin CLK
+set scan_out_pin Q
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_column_width 20.0
+set tie_cell_pattern sg13g2_tie*
+set lockup_master sg13g2_dllrq_1
+# Names keep the netlist's escaped brackets.
+set sync_first_stages {{*.stage\\\[0\\\]*}}
+set tie_high_master sg13g2_tiehi
+
+# routing
+set min_signal_layer Metal2
+set max_signal_layer Metal5
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+source $flow_dir/$level.tcl
+source $flow_dir/checks.tcl
+
+proc um {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc snap {value step} {
+  return [expr {round(double($value) / $step) * $step}]
+}
+
+proc read_libraries {corner} {
+  set libs [concat [set ::cell_lib_$corner] [set ::macro_libs_$corner]]
+  foreach lib $libs {
+    read_liberty $lib
+  }
+}
+
+proc load_netlist {} {
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  foreach lef $::macro_lefs {
+    read_lef $lef
+  }
+  read_libraries slow
+  read_verilog $::netlist
+  link_design $::level
+}
+
+proc load_stage {stage {corner slow}} {
+  read_libraries $corner
+  read_db $::result_dir/$stage.odb
+}
+
+proc save_stage {stage} {
+  write_db $::result_dir/$stage.odb
+}
+
+# A pattern that matches nothing only warns, so the messages are read back
+# and turned into an error.
+proc read_constraints {} {
+  utl::teeStringBegin
+  read_sdc $::sdc_file
+  set messages [utl::teeStringEnd]
+  set unmatched [regexp -all -line {^.*(not found|does nothing|matches nothing|no objects).*$} $messages]
+  if {$unmatched > 0} {
+    fail "$unmatched constraints in $::sdc_file match nothing"
+  }
+  source $::platform_dir/setRC.tcl
+  set_dont_use $::dont_use_cells
+}
+
+proc set_layer_limits {} {
+  set_routing_layers -signal $::min_signal_layer-$::max_signal_layer -clock $::min_signal_layer-$::max_signal_layer
+  foreach {layer adjustment} $::layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
+proc fail {message} {
+  puts "FAIL: $message"
+  exit 1
+}
+
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return [sort_by_name $found]
+}
+
+proc sort_by_name {insts} {
+  set named {}
+  foreach inst $insts {
+    lappend named [list [$inst getName] $inst]
+  }
+  set sorted {}
+  foreach pair [lsort -dictionary -index 0 $named] {
+    lappend sorted [lindex $pair 1]
+  }
+  return $sorted
+}
+
+proc block_macros {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend found $inst
+    }
+  }
+  return [sort_by_name $found]
+}
+
+# scan twin of a plain flop: sg13g2_dfrbp_1 becomes sg13g2_sdfrbp_1
+proc scan_twin {master} {
+  set name [$master getName]
+  if {![regexp {^sg13g2_(df[a-z]*)_([0-9]+)$} $name -> kind drive]} {
+    return ""
+  }
+  set twin [[ord::get_db] findMaster sg13g2_s${kind}_$drive]
+  if {$twin eq "NULL"} {
+    return ""
+  }
+  return $twin
+}
+
+proc core_site {} {
+  foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite $::site_name]
+    if {$site ne "NULL"} {
+      return $site
+    }
+  }
+  fail "no site $::site_name"
+}
+
+proc master_area {master} {
+  return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+proc standard_cell_area {} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller]} {
+      continue
+    }
+    set area [expr {$area + [master_area $master]}]
+  }
+  return $area
+}

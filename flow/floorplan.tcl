@@ -1,0 +1,84 @@
+source [file join [file dirname [info script]] common.tcl]
+
+load_netlist
+read_constraints
+
+set site [core_site]
+set site_width [um [$site getWidth]]
+set row_height [um [$site getHeight]]
+
+# outline
+set sram [[ord::get_db] findMaster $sram_master]
+set sram_long [um [$sram getWidth]]
+set sram_short [um [$sram getHeight]]
+set sram_count [llength [instances_of $sram_master]]
+
+if {$outline_rule eq "area"} {
+  # Flops are counted at their scan twin's area because the swap comes
+  # before placement.
+  set cell_area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    set twin [scan_twin $master]
+    if {$twin ne ""} {
+      set master $twin
+    }
+    set cell_area [expr {$cell_area + [master_area $master]}]
+  }
+
+  set sram_column [expr {$sram_short + $sram_halo_pin_edge + $sram_halo_back}]
+  set sram_keepout [expr {$sram_count * $sram_column * ($sram_long + 2 * $sram_halo_ends)}]
+
+  set core_height [expr {floor(($die_height - 2 * ceil($core_margin / $row_height) * $row_height) / $row_height) * $row_height}]
+  set core_width [expr {($cell_area / $utilization + $sram_keepout) / $core_height}]
+  set slice_step [expr {$slices * $site_width}]
+  set core_width [expr {ceil($core_width / $slice_step) * $slice_step}]
+
+  set logic_column [expr {$core_width / $slices - $sram_column}]
+  if {$logic_column < $min_logic_column} {
+    fail "logic column of [format %.1f $logic_column] um is under $min_logic_column um"
+  }
+  if {$sram_long + 2 * $sram_halo_ends > $core_height} {
+    fail "receiver memory does not fit the core height"
+  }
+
+  set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
+  set die_width [expr {$core_width + 2 * $margin_x}]
+  puts [format "outline: cells %.0f um2, memories with halos %.0f um2, core %.2f x %.2f um" \
+    $cell_area $sram_keepout $core_width $core_height]
+} else {
+  # strip of west end, partitions and channels, east end
+  set partition [[ord::get_db] findMaster $partition_master]
+  set partition_width [um [$partition getWidth]]
+  set partition_height [um [$partition getHeight]]
+  set partition_count [llength [instances_of $partition_master]]
+  set core_width [expr {$west_end + $partition_count * $partition_width + ($partition_count - 1) * $channel + $east_end}]
+  set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+  set core_height [expr {floor(($die_height - 2 * ceil($core_margin / $row_height) * $row_height) / $row_height) * $row_height}]
+  if {$min_south_band + $partition_height + $north_band > $core_height} {
+    fail "bands and partitions do not fit the core height of $core_height um"
+  }
+  set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
+  set die_width [expr {$core_width + 2 * $margin_x}]
+  puts [format "outline: %d partitions of %.2f x %.2f um, core %.2f x %.2f um" \
+    $partition_count $partition_width $partition_height $core_width $core_height]
+}
+
+set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
+set core [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core -site $site_name
+
+# The kit's tracks miss the cells' pins. Tracks at the site width across and
+# the Metal1 pitch along the rows (a ninth of the row) put every pin on one.
+set track_step_y [um [[[[ord::get_db] getTech] findLayer Metal1] getPitch]]
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch $site_width -y_offset 0 -y_pitch $track_step_y
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+
+report_design_area
+save_stage 1_floorplan

@@ -1,0 +1,51 @@
+# outline
+set outline_rule area
+set utilization 0.52
+set die_height 800.0
+set core_margin 3.6
+set slices 4
+
+# receiver memories
+set macro_rule receiver_columns
+set sram_halo_pin_edge 6.0
+set sram_halo_back 3.0
+set sram_halo_ends 3.0
+
+# Cells may stand along a memory's pin edge, but only at low density, so that
+# hold buffers for its inputs still fit after the clock tree.
+set hold_strip_width 16.0
+set hold_strip_density 30
+
+# narrowest logic column
+set min_logic_column 120.0
+
+# pins: edge, where along it, and the ports
+# The chains' east and west pins come in the same order from the south, so
+# that each meets its neighbour's across a channel without a jog.
+set pin_layer_vertical Metal4
+set pin_layer_horizontal Metal3
+set pin_pitch_tracks {bottom 4 top 4 left 2 right 2}
+set pin_plan {
+  {bottom centre {clk_sample}}
+  {bottom centre {rst_sample_n rst_bist_n part_id* ref_q* ctl_*}}
+  {bottom centre {cfg_we cfg_addr* cfg_data*}}
+  {bottom slice {rx_data*}}
+  {top slice {aligned_data*}}
+  {right south {req_valid_in req_rx_in* req_addr_in* rsp_valid_out rsp_data_out* scan_out*}}
+  {left south {req_valid_out req_rx_out* req_addr_out* rsp_valid_in rsp_data_in* scan_in*}}
+  {left south {bist_* scan_en scan_mode}}
+}
+
+# grid
+set rail_width 0.44
+set strap_layer TopMetal1
+set strap_width 4.4
+set strap_pitch 37.8
+set macro_strap_layer Metal5
+
+# scan
+set scan_exclude {}
+
+# placement
+set place_density 0.62
+set setup_margin 0.05
