@@ -24,6 +24,7 @@
     "rtl/ref_broadcast.sv",
     "rtl/ref_delay.sv",
     "rtl/reset_handshake.sv",
+    "rtl/reset_stage.sv",
     "rtl/reset_sync.sv",
     "rtl/rx_slice.sv",
     "rtl/rxquad.sv",

@@ -55,6 +55,7 @@
       "rtl/sync_bit.sv",
       "rtl/test_unit.sv",
       "rtl/walsh_seq.sv",
+      "rtl/reset_stage.sv",
       "tb/calcorr_model.sv",
       "tb/calcorr_tb.sv"
     ],

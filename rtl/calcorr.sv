@@ -92,9 +92,56 @@ module calcorr
   logic [PARTITIONS-1:0][7:0]  part_addr;
   logic [PARTITIONS-1:0][31:0] part_data;
 
+  // reset distribution
+  // Each region gets its own release register, so that the synchronized
+  // reset crosses the strip to a handful of flops and each region's large
+  // reset net starts beside it.
+  logic [3:0] rst_rxquad_n;
+  logic [3:0] rst_bist_rxquad_n;
+  logic       rst_centre_n;
+  logic       rst_east_n;
+  logic       rst_bist_east_n;
+
+  for (genvar part = 0; part < PARTITIONS; part++) begin : g_reset
+    reset_stage u_reset_rxquad (
+      .clk       (clk_sample),
+      .rst_n     (rst_sample_sync_n),
+      .scan_mode (scan_mode),
+      .rst_out_n (rst_rxquad_n[part])
+    );
+
+    reset_stage u_reset_bist_rxquad (
+      .clk       (clk_sample),
+      .rst_n     (rst_bist_n),
+      .scan_mode (scan_mode),
+      .rst_out_n (rst_bist_rxquad_n[part])
+    );
+  end
+
+  reset_stage u_reset_centre (
+    .clk       (clk_sample),
+    .rst_n     (rst_sample_sync_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (rst_centre_n)
+  );
+
+  reset_stage u_reset_east (
+    .clk       (clk_sample),
+    .rst_n     (rst_sample_sync_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (rst_east_n)
+  );
+
+  reset_stage u_reset_bist_east (
+    .clk       (clk_sample),
+    .rst_n     (rst_bist_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (rst_bist_east_n)
+  );
+
   cfg_unit u_cfg (
     .clk             (clk_sample),
-    .rst_n           (rst_sample_sync_n),
+    .rst_n           (rst_east_n),
     .link_reset      (fifo_flush),
     .cfg_valid       (cfg_valid),
     .cfg_ready       (cfg_ready),
@@ -142,7 +189,7 @@ module calcorr
 
   walsh_seq u_walsh (
     .clk             (clk_sample),
-    .rst_n           (rst_sample_sync_n),
+    .rst_n           (rst_centre_n),
     .dwell_shadow    (dwell_shadow),
     .dwell_active    (dwell_active),
     .pattern_shadow  (pattern_shadow),
@@ -189,7 +236,7 @@ module calcorr
 
   ref_broadcast u_ref (
     .clk            (clk_sample),
-    .rst_n          (rst_sample_sync_n),
+    .rst_n          (rst_centre_n),
     .ref_sample     (ref_sample),
     .thr_ref        (thr_ref),
     .integrate      (ctl_integrate),
@@ -222,7 +269,7 @@ module calcorr
 
   power_det u_power (
     .clk          (clk_sample),
-    .rst_n        (rst_sample_sync_n),
+    .rst_n        (rst_centre_n),
     .rx_sample    (rx_sample),
     .ref_sample   (ref_sample),
     .window       (power_window),
@@ -258,8 +305,8 @@ module calcorr
 
   rxquad u_rxquad0 (
     .clk_sample     (clk_sample),
-    .rst_sample_n   (rst_sample_sync_n),
-    .rst_bist_n     (rst_bist_n),
+    .rst_sample_n   (rst_rxquad_n[0]),
+    .rst_bist_n     (rst_bist_rxquad_n[0]),
     .part_id        (2'd0),
     .rx_data        (rx_sample[24*0 +: 24]),
     .aligned_data   (aligned_part[32*0 +: 32]),
@@ -295,8 +342,8 @@ module calcorr
 
   rxquad u_rxquad1 (
     .clk_sample     (clk_sample),
-    .rst_sample_n   (rst_sample_sync_n),
-    .rst_bist_n     (rst_bist_n),
+    .rst_sample_n   (rst_rxquad_n[1]),
+    .rst_bist_n     (rst_bist_rxquad_n[1]),
     .part_id        (2'd1),
     .rx_data        (rx_sample[24*1 +: 24]),
     .aligned_data   (aligned_part[32*1 +: 32]),
@@ -332,8 +379,8 @@ module calcorr
 
   rxquad u_rxquad2 (
     .clk_sample     (clk_sample),
-    .rst_sample_n   (rst_sample_sync_n),
-    .rst_bist_n     (rst_bist_n),
+    .rst_sample_n   (rst_rxquad_n[2]),
+    .rst_bist_n     (rst_bist_rxquad_n[2]),
     .part_id        (2'd2),
     .rx_data        (rx_sample[24*2 +: 24]),
     .aligned_data   (aligned_part[32*2 +: 32]),
@@ -369,8 +416,8 @@ module calcorr
 
   rxquad u_rxquad3 (
     .clk_sample     (clk_sample),
-    .rst_sample_n   (rst_sample_sync_n),
-    .rst_bist_n     (rst_bist_n),
+    .rst_sample_n   (rst_rxquad_n[3]),
+    .rst_bist_n     (rst_bist_rxquad_n[3]),
     .part_id        (2'd3),
     .rx_data        (rx_sample[24*3 +: 24]),
     .aligned_data   (aligned_part[32*3 +: 32]),
@@ -422,7 +469,7 @@ module calcorr
 
   readout_seq u_readout (
     .clk             (clk_sample),
-    .rst_n           (rst_sample_sync_n),
+    .rst_n           (rst_east_n),
     .quiet           (quiet),
     .cycle_done      (cycle_done),
     .done_cycle      (done_cycle),
@@ -456,7 +503,7 @@ module calcorr
     .clk_sample        (clk_sample),
     .clk_link          (clk_link),
     .clk_fifo_rd       (clk_fifo_rd),
-    .rst_sample_sync_n (rst_sample_sync_n),
+    .rst_sample_sync_n (rst_east_n),
     .rst_link_sync_n   (rst_link_sync_n),
     .link_in_data      (link_in_data),
     .link_in_valid     (link_in_valid),
@@ -490,7 +537,7 @@ module calcorr
     .NUM (2)
   ) u_mbist (
     .clk          (clk_sample),
-    .rst_n        (rst_bist_n),
+    .rst_n        (rst_bist_east_n),
     .run          (bist_run),
     .done         (bist_done[PARTITIONS]),
     .fail         (bist_fail[17:16]),

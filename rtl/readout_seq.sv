@@ -43,7 +43,7 @@ module readout_seq
 
   // Places kept free for words that the FIFO has taken but not yet counted
   // in fifo_free, because its count lags the write port by a few cycles.
-  localparam int FREE_MARGIN = 4;
+  localparam int FREE_MARGIN = 5;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -296,10 +296,13 @@ module readout_seq
   assign state_unused = (done_counts[5*response_state +: 5] == 5'd0);
   assign returned_word = state_unused ? 32'd0 : (power_valid[1] ? power_rd_data : rsp_data_reg);
 
-  // FIFO write stage and running CRC
+  // word stage
   logic [31:0] next_word;
-  logic [31:0] crc_base;
-  logic [31:0] crc_next;
+  logic [31:0] stage_word;
+  logic        stage_valid;
+  logic        stage_header;
+  logic        stage_trailer;
+  logic        stage_fill;
 
   always_comb begin
     next_word = '0;
@@ -309,16 +312,38 @@ module readout_seq
       next_word = local_word;
     end else if (write_response) begin
       next_word = returned_word;
-    end else if (write_trailer) begin
-      next_word = fill ? ~crc : crc;
     end
   end
 
-  assign crc_base = write_header ? 32'hFFFF_FFFF : crc;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+      stage_header <= 1'b0;
+      stage_trailer <= 1'b0;
+      stage_fill <= 1'b0;
+    end else begin
+      stage_valid <= write_header || write_local || write_fill || write_response || write_trailer;
+      stage_header <= write_header;
+      stage_trailer <= write_trailer;
+      stage_fill <= fill;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_word <= next_word;
+  end
+
+  // running CRC and FIFO write register
+  // The CRC is taken from the registered word, so the trailer leaves one stage
+  // later than its packet's last word and the CRC step has a cycle of its own.
+  logic [31:0] crc_base;
+  logic [31:0] crc_next;
+
+  assign crc_base = stage_header ? 32'hFFFF_FFFF : crc;
 
   crc32_word u_crc (
     .crc_in  (crc_base),
-    .data_in (next_word),
+    .data_in (stage_word),
     .crc_out (crc_next)
   );
 
@@ -327,15 +352,19 @@ module readout_seq
       fifo_wr_en <= 1'b0;
       crc <= '1;
     end else begin
-      fifo_wr_en <= write_header || write_local || write_fill || write_response || write_trailer;
-      if (write_header || write_local || write_fill || write_response) begin
+      fifo_wr_en <= stage_valid;
+      if (stage_valid && !stage_trailer) begin
         crc <= crc_next;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    fifo_wr_data <= next_word;
+    if (stage_trailer) begin
+      fifo_wr_data <= stage_fill ? ~crc : crc;
+    end else begin
+      fifo_wr_data <= stage_word;
+    end
   end
 
 endmodule
