@@ -88,3 +88,22 @@ clean-pnr:
 	rm -rf build/rxquad/pnr build/rxquad/views build/calcorr/pnr build/calcorr/views
 
 .PHONY: all synth floorplan place picture ir views check-floorplan ci-place test-check-floorplan clean-pnr
+
+# continuous integration
+# The function checks, the partition through detailed placement with the
+# floorplan check, equivalence of its netlist, and the early constraint checks of
+# both levels. Each sign-off run has its own folder, because a run empties it.
+SIGNOFF ?= signoff
+CI_CORES ?= 8
+
+ci: ci-function rxquad-check test-check-floorplan equiv-rxquad ci-early
+
+ci-function:
+	$(SIGNOFF) run signoff/calcorr.toml --only lock,design,bench -j $(CI_CORES) --out build/signoff/ci-calcorr-function
+	$(SIGNOFF) run signoff/rxquad.toml --only lock,design -j $(CI_CORES) --out build/signoff/ci-rxquad-function
+
+ci-early: build/rxquad/pnr/8_detail_place.odb build/calcorr/synth/calcorr.v
+	$(SIGNOFF) run signoff/rxquad.toml --early build/rxquad/pnr/8_detail_place.def -j $(CI_CORES) --out build/signoff/ci-rxquad-early
+	$(SIGNOFF) run signoff/calcorr.toml --early build/calcorr/synth/calcorr.v -j $(CI_CORES) --out build/signoff/ci-calcorr-early
+
+.PHONY: ci ci-function ci-early

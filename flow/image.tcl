@@ -7,4 +7,8 @@ foreach lef $macro_lefs {
 }
 read_def $result_dir/8_detail_place.def
 
-save_image -width 1600 $result_dir/${level}_placed.png
+# supply straps hide the cells, so the picture leaves them out
+save_image -width 1600 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  $result_dir/${level}_placed.png
