@@ -56,12 +56,15 @@ module cfg_unit
   logic       decide;
   logic       count_match;
   logic [4:0] thr_ref_shadow;
+  logic       link_reset_seen;
+  logic       link_reset_start;
 
   assign cfg_ready = ((phase == IDLE) && !cfg_commit) || ((phase == ACK) && cfg_commit);
   assign write_move = cfg_valid && cfg_ready && !cfg_commit;
   assign decide = (phase == SETTLE) && (settle == 4'd0);
   assign count_match = (expected == load_count);
   assign commit_request = (phase == REQUEST);
+  assign link_reset_start = link_reset && !link_reset_seen;
 
   // load sequencing
   always_ff @(posedge clk or negedge rst_n) begin
@@ -72,10 +75,12 @@ module cfg_unit
       load_count <= '0;
       expected <= '0;
       revert <= 1'b0;
+      link_reset_seen <= 1'b0;
       applied_commits <= '0;
       refused_commits <= '0;
     end else begin
       revert <= 1'b0;
+      link_reset_seen <= link_reset;
 
       if (write_move) begin
         settle <= 4'(SETTLE_CYCLES);
@@ -95,6 +100,10 @@ module cfg_unit
 
       case (phase)
         IDLE: begin
+          // a load cut by a link reset must not reach a later commit
+          if (link_reset_start) begin
+            revert <= 1'b1;
+          end
           if (cfg_valid && cfg_commit) begin
             expected <= cfg_data[7:0];
             phase <= SETTLE;
