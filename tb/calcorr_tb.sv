@@ -1,0 +1,1347 @@
+`timescale 1ns / 1ps
+
+module calcorr_tb;
+
+  import calcorr_pkg::*;
+  import calcorr_model::*;
+
+  // scheduling margins in clk_sample cycles
+  localparam int GUARD = 400;
+  localparam int NEAR = 150;
+  localparam int ANCHOR_LIMIT = 64;
+
+  // link cycles after a reset in which words already on their way may still leave
+  localparam int RESET_CUT_CYCLES = 6;
+  localparam int BIST_GRACE_CYCLES = 16;
+
+  localparam int MODE_NOISE = 0;
+  localparam int MODE_VIRUS = 1;
+  localparam int MODE_STEP = 2;
+  localparam int MODE_LAGS = 3;
+
+  localparam int OUTCOME_ON_TIME = 1;
+  localparam int OUTCOME_LATE = 2;
+  localparam int OUTCOME_MISMATCH = 3;
+  localparam int OUTCOME_ABANDONED = 4;
+
+  logic clk_sample;
+  logic rst_sample_n;
+  logic clk_link;
+  logic rst_link_n;
+  logic [6*RECEIVERS-1:0] adc_rx_data;
+  logic [5:0] adc_ref_data;
+  logic [8*RECEIVERS-1:0] aligned_data;
+  logic [1:0] fe_state;
+  logic fe_dwell_start;
+  logic fe_cycle_start;
+  logic [31:0] link_in_data;
+  logic link_in_valid;
+  logic link_in_ready;
+  logic [31:0] link_out_data;
+  logic link_out_valid;
+  logic link_out_ready;
+  logic tck;
+  logic trst_n;
+  logic tms;
+  logic tdi;
+  logic tdo;
+  logic scan_en;
+  logic scan_mode;
+  logic [7:0] scan_in;
+  logic [7:0] scan_out;
+
+  calcorr dut (
+    .clk_sample(clk_sample),
+    .rst_sample_n(rst_sample_n),
+    .clk_link(clk_link),
+    .rst_link_n(rst_link_n),
+    .adc_rx_data(adc_rx_data),
+    .adc_ref_data(adc_ref_data),
+    .aligned_data(aligned_data),
+    .fe_state(fe_state),
+    .fe_dwell_start(fe_dwell_start),
+    .fe_cycle_start(fe_cycle_start),
+    .link_in_data(link_in_data),
+    .link_in_valid(link_in_valid),
+    .link_in_ready(link_in_ready),
+    .link_out_data(link_out_data),
+    .link_out_valid(link_out_valid),
+    .link_out_ready(link_out_ready),
+    .tck(tck),
+    .trst_n(trst_n),
+    .tms(tms),
+    .tdi(tdi),
+    .tdo(tdo),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // initialized at declaration because gate-level runs fill every other variable at random
+  bit prepared = 0;
+  bit started = 0;
+  reference_model model = null;
+  string test_name;
+  real sample_period;
+  int sample_edge;
+  int link_cycle;
+  int errors;
+  int notes;
+
+  // stimulus
+  int stimulus_mode;
+  int zero_until;
+  int gain[4];
+  int step_level[4];
+  int delay[RECEIVERS];
+  int noise_amplitude;
+  int common_noise[256];
+  int stim_rx[RECEIVERS];
+  int stim_ref;
+
+  // sample domain
+  bit anchor_armed;
+  int release_edge;
+  int aligned_from;
+  bit bist_active;
+  int fe_failures;
+  int aligned_failures;
+  int aligned_first_bad;
+  int aligned_last_bad;
+  int aligned_bad_samples;
+
+  // link input
+  word_t send_queue[$];
+  bit send_enable;
+  bit in_offered;
+  bit in_taken;
+  int words_accepted;
+  int sample_reset_request;
+  int link_reset_request;
+
+  // link output
+  int ready_percent;
+  bit ready_hold_low;
+  bit ready_bursts;
+  int burst_left;
+  bit out_waiting;
+  word_t out_waiting_data;
+
+  // result checking
+  cycle_result expected_cycles[$];
+  int packet_index;
+  word_queue_t received;
+  int arrival[$];
+  int received_length;
+  int old_generation_until;
+  int reset_cut_cycle;
+  bit bist_drop_pending;
+  bit overrun_allowed;
+  int abandon_count;
+  int cut_count;
+  int packet_failures;
+  int packets_matched;
+  int cycle_outcome[int];
+  bit cycle_bad[int];
+  int cycle_words[int];
+
+  // loads
+  word_t load_address[$];
+  word_t load_value[$];
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40) $display("FAIL %0.1f ns: %s", $realtime, message);
+    else if (errors == 41) $display("FAIL further failures not shown");
+  endfunction
+
+  function automatic void note(string message);
+    notes++;
+    $display("NOTE %0.1f ns: %s", $realtime, message);
+  endfunction
+
+  function automatic int cycle_key(int generation, int number);
+    return generation * 65536 + number;
+  endfunction
+
+  function automatic int clip6(int value);
+    if (value > 31) return 31;
+    if (value < -32) return -32;
+    return value;
+  endfunction
+
+  function automatic int uniform(int limit);
+    return int'($urandom_range(2 * limit)) - limit;
+  endfunction
+
+  function automatic int common(int n);
+    return common_noise[(n + 256) % 256];
+  endfunction
+
+  // clocks
+
+  initial begin
+    sample_period = 7.407;
+    void'($value$plusargs("period_ns=%f", sample_period));
+    clk_sample = 0;
+    forever #(sample_period / 2.0) clk_sample = ~clk_sample;
+  end
+
+  initial begin
+    clk_link = 0;
+    forever #10.0 clk_link = ~clk_link;
+  end
+
+  initial begin
+    tck = 0;
+    forever #25.0 tck = ~tck;
+  end
+
+  // stimulus
+
+  function automatic void make_sample(int n);
+    int state;
+    int position;
+    int weight;
+    int sign;
+    int level;
+    common_noise[(n + 32) % 256] = int'($urandom_range(12)) + int'($urandom_range(12)) - 12;
+    stim_ref = 0;
+    foreach (stim_rx[r]) stim_rx[r] = 0;
+    if (n <= zero_until) return;
+    model.sample_view(n, state, position);
+    case (stimulus_mode)
+      MODE_VIRUS: begin
+        stim_ref = int'($urandom_range(63)) - 32;
+        foreach (stim_rx[r]) stim_rx[r] = int'($urandom_range(63)) - 32;
+      end
+      MODE_STEP: begin
+        if (state < 0) return;
+        level = step_level[state];
+        sign = state % 2 == 0 ? 1 : -1;
+        stim_ref = position < BLANK_CYCLES ? -level : level;
+        foreach (stim_rx[r]) stim_rx[r] = sign * (level + r % 3);
+      end
+      MODE_LAGS: begin
+        if (state < 0) return;
+        if (state < 2) begin
+          if (position % 64 == 50) begin
+            stim_ref = -20;
+            foreach (stim_rx[r]) stim_rx[r] = -20;
+          end
+        end else begin
+          stim_ref = common(n);
+          foreach (stim_rx[r]) stim_rx[r] = common(n - delay[r]);
+        end
+      end
+      default: begin
+        weight = state < 0 ? 0 : gain[state];
+        if (state >= 0 && position < BLANK_CYCLES) weight = int'($urandom_range(8));
+        stim_ref = clip6(common(n) + uniform(2));
+        foreach (stim_rx[r]) stim_rx[r] = clip6((weight * common(n - delay[r])) / 4 + uniform(noise_amplitude));
+      end
+    endcase
+  endfunction
+
+  // sample domain, one step per clk_sample edge
+
+  function automatic void check_fe(int e);
+    if (fe_state !== 2'(model.state_now) || fe_dwell_start !== model.dwell_start_now
+        || fe_cycle_start !== model.cycle_start_now) begin
+      fe_failures++;
+      if (fe_failures <= 10)
+        fail($sformatf("edge %0d: fe_state %b fe_dwell_start %b fe_cycle_start %b, expected %b %b %b",
+                       e, fe_state, fe_dwell_start, fe_cycle_start, 2'(model.state_now),
+                       model.dwell_start_now, model.cycle_start_now));
+      else errors++;
+    end
+  endfunction
+
+  function automatic void check_aligned(int e);
+    int n;
+    bit bad;
+    logic [7:0] expected;
+    n = e - 6;
+    bad = 0;
+    for (int r = 0; r < RECEIVERS; r++) begin
+      expected = 8'(model.aligned(r, n));
+      if (aligned_data[8*r +: 8] !== expected) begin
+        bad = 1;
+        aligned_failures++;
+        if (aligned_failures <= 6)
+          fail($sformatf("aligned_data receiver %0d sample %0d: expected %02h got %02h (previous coefficients give %02h)",
+                         r, n, expected, aligned_data[8*r +: 8], 8'(model.aligned_before(r, n))));
+        else errors++;
+      end
+    end
+    if (bad) begin
+      if (aligned_bad_samples == 0) aligned_first_bad = n;
+      aligned_last_bad = n;
+      aligned_bad_samples++;
+    end
+  endfunction
+
+  function automatic void sample_step();
+    int e;
+    sample_edge++;
+    e = sample_edge;
+
+    if (rst_sample_n === 1'b1 && !bist_active) begin
+      if (!model.running) begin
+        if (anchor_armed) begin
+          if (fe_cycle_start === 1'b1) begin
+            model.start(e);
+            aligned_from = e + 14;
+            zero_until = e + 4;
+            check_fe(e);
+          end else if (fe_dwell_start === 1'b1) begin
+            fail($sformatf("edge %0d: fe_dwell_start before the first fe_cycle_start after reset", e));
+          end else if (e > release_edge + ANCHOR_LIMIT) begin
+            fail($sformatf("no fe_cycle_start within %0d cycles of the reset release", ANCHOR_LIMIT));
+            anchor_armed = 0;
+          end
+        end
+      end else begin
+        model.advance(e);
+        check_fe(e);
+      end
+      if (model.running && e >= aligned_from) check_aligned(e);
+      if (e > release_edge + 4 && scan_out !== 8'h00) fail($sformatf("scan_out %02h in functional operation", scan_out));
+    end
+
+    make_sample(e + 1);
+    for (int r = 0; r < RECEIVERS; r++) adc_rx_data[6*r +: 6] = 6'(stim_rx[r]);
+    adc_ref_data = 6'(stim_ref);
+    model.push_sample(e + 1, stim_rx, stim_ref);
+    model.integrate(e + 1 - HALF_LAGS);
+    while (model.completed.size() > 0) expected_cycles.push_back(model.completed.pop_front());
+  endfunction
+
+  always @(negedge clk_sample) if (prepared) sample_step();
+
+  // resets, applied at a link clock edge so that no transfer is in flight
+
+  function automatic void sample_reset_asserted();
+    rst_sample_n = 0;
+    model.sample_reset();
+    anchor_armed = 0;
+    zero_until = 32'h7FFF_FFFF;
+    old_generation_until = link_cycle + RESET_CUT_CYCLES;
+    reset_cut_cycle = link_cycle;
+  endfunction
+
+  function automatic void sample_reset_released();
+    rst_sample_n = 1;
+    release_edge = sample_edge;
+    anchor_armed = 1;
+  endfunction
+
+  function automatic void link_reset_asserted();
+    cycle_result c;
+    rst_link_n = 0;
+    model.link_reset();
+    out_waiting = 0;
+
+    // the readout in progress is abandoned and counted
+    if (expected_cycles.size() > 0 && expected_cycles[0].generation == model.generation) begin
+      c = expected_cycles[0];
+      model.abandon_edges.push_back(sample_edge);
+      abandon_count++;
+      cycle_outcome[cycle_key(c.generation, c.number)] = OUTCOME_ABANDONED;
+      void'(expected_cycles.pop_front());
+    end else begin
+      note("link reset with no readout in progress");
+    end
+    packet_index = 0;
+    received.delete();
+    arrival.delete();
+  endfunction
+
+  task automatic set_sample_reset(bit level);
+    sample_reset_request = level;
+    while (sample_reset_request != -1) @(negedge clk_sample);
+  endtask
+
+  task automatic set_link_reset(bit level);
+    link_reset_request = level;
+    while (link_reset_request != -1) @(negedge clk_sample);
+  endtask
+
+  // link, one step per clk_link edge
+
+  function automatic bit near_swap();
+    int previous_swap;
+    int next_swap;
+    if (!model.running) return 1;
+    previous_swap = model.current.start_edge + model.current.offset;
+    next_swap = model.next_cycle_edge() + model.current.offset;
+    return (sample_edge - previous_swap < NEAR && previous_swap - sample_edge < NEAR) || next_swap - sample_edge < NEAR;
+  endfunction
+
+  function automatic void accept_input(word_t w);
+    int header_before;
+    int crc_before;
+    int range_before;
+    int refused_before;
+    bit pending_before;
+    if (model.holding()) fail($sformatf("link took word %08h while a commit waits and the next packet is already held", w));
+    header_before = model.header_errors;
+    crc_before = model.crc_errors;
+    range_before = model.range_errors;
+    refused_before = model.refused;
+    pending_before = model.pending;
+    model.link_word(w);
+    words_accepted++;
+    if ((model.header_errors != header_before || model.crc_errors != crc_before
+         || model.range_errors != range_before || model.refused != refused_before) && near_swap())
+      fail("bench timing: a counter changed too close to a swap");
+    if (model.pending && !pending_before && (!model.running || model.next_cycle_edge() - sample_edge < NEAR))
+      fail("bench timing: a commit was accepted too close to a Walsh-cycle boundary");
+  endfunction
+
+  function automatic bit result_header(word_t w);
+    if (!header_framed(w)) return 0;
+    if (w[23:20] == TYPE_RESULT) return w[19:8] == RESULT_LENGTH || w[19:8] == POWER_LENGTH;
+    if (w[23:20] == TYPE_STATUS) return w[19:8] == STATUS_LENGTH;
+    return 0;
+  endfunction
+
+  function automatic string packet_name(cycle_result c, int index);
+    if (index < RECEIVERS) return $sformatf("cycle %0d receiver %0d", c.number, index);
+    if (index == RECEIVERS) return $sformatf("cycle %0d power", c.number);
+    return $sformatf("cycle %0d status", c.number);
+  endfunction
+
+  function automatic bit same_words(word_queue_t a, word_queue_t b);
+    if (a.size() != b.size()) return 0;
+    foreach (a[i]) if (a[i] !== b[i]) return 0;
+    return 1;
+  endfunction
+
+  // a packet completed with zero words and an error trailer after a cut
+  function automatic bit cut_form(word_queue_t got, word_queue_t expected, output int first_zero);
+    int last;
+    first_zero = 0;
+    if (got.size() != expected.size() || got[0] !== expected[0]) return 0;
+    last = got.size() - 1;
+    first_zero = last;
+    while (first_zero > 1 && got[first_zero - 1] == 0) first_zero--;
+    for (int i = 1; i < first_zero; i++) if (got[i] !== expected[i]) return 0;
+    return got[last] == ~crc32_words(got, last);
+  endfunction
+
+  function automatic void finish_cycle(cycle_result c, int outcome);
+    int key;
+    key = cycle_key(c.generation, c.number);
+    if (outcome != OUTCOME_ABANDONED && cycle_bad.exists(key)) outcome = OUTCOME_MISMATCH;
+    cycle_outcome[key] = outcome;
+    void'(expected_cycles.pop_front());
+    packet_index = 0;
+  endfunction
+
+  function automatic void abandon_front(string how);
+    cycle_result c;
+    c = expected_cycles[0];
+    if (!overrun_allowed) fail($sformatf("readout of cycle %0d abandoned (%s) although the link kept up", c.number, how));
+    if (model.swap_edge_of.exists(c.swap_serial + 1)) model.abandon_edges.push_back(model.swap_edge_of[c.swap_serial + 1]);
+    else model.abandon_edges.push_back(sample_edge);
+    abandon_count++;
+    finish_cycle(c, OUTCOME_ABANDONED);
+  endfunction
+
+  function automatic void packet_done();
+    cycle_result c;
+    word_queue_t expected;
+    int first_zero;
+    int differing;
+    int first_difference;
+    int key;
+
+    // a sample reset lets only the packet already on its way finish
+    while (expected_cycles.size() > 0 && expected_cycles[0].generation != model.generation
+           && arrival[0] > old_generation_until) begin
+      void'(expected_cycles.pop_front());
+      packet_index = 0;
+    end
+    if (expected_cycles.size() == 0) begin
+      fail($sformatf("unexpected packet, header %08h meta %08h", received[0], received[1]));
+      return;
+    end
+
+    c = expected_cycles[0];
+    expected = model.expected_packet(c, packet_index);
+    if (same_words(received, expected)) begin
+      packets_matched++;
+      packet_index++;
+      if (packet_index == CYCLE_PACKETS)
+        finish_cycle(c, c.generation == model.generation && model.swap_serial == c.swap_serial ? OUTCOME_ON_TIME : OUTCOME_LATE);
+      return;
+    end
+
+    if (cut_form(received, expected, first_zero)) begin
+      cut_count++;
+      if (c.generation != model.generation) begin
+        if (first_zero > 1 && arrival[first_zero - 1] > reset_cut_cycle + RESET_CUT_CYCLES)
+          fail($sformatf("%s: result words still sent %0d link cycles after the sample reset",
+                         packet_name(c, packet_index), arrival[first_zero - 1] - reset_cut_cycle));
+        while (expected_cycles.size() > 0 && expected_cycles[0].generation != model.generation) void'(expected_cycles.pop_front());
+        packet_index = 0;
+        return;
+      end
+      if (model.swap_serial <= c.swap_serial)
+        fail($sformatf("%s closed with an error trailer before the next swap", packet_name(c, packet_index)));
+      abandon_front("packet cut");
+      return;
+    end
+
+    // the block went on to a later cycle: a restart discarded the front one, or a swap cut it at a packet boundary
+    if (expected_cycles.size() > 1 && received[0][23:20] == TYPE_RESULT && received[1][4:0] == 0
+        && received[1][31:16] != c.number[15:0]) begin
+      for (int i = 1; i < expected_cycles.size(); i++) begin
+        cycle_result target;
+        if (received[1][31:16] != expected_cycles[i].number[15:0]) continue;
+        target = expected_cycles[i];
+        while (expected_cycles[0] != target) begin
+          if (expected_cycles[0].optional && packet_index == 0) begin
+            note($sformatf("cycle %0d, integrated across an offset change from zero, was discarded", expected_cycles[0].number));
+            expected_cycles[0].discarded = 1;
+            void'(expected_cycles.pop_front());
+          end else begin
+            if (model.swap_serial <= expected_cycles[0].swap_serial)
+              fail($sformatf("cycle %0d left unfinished before the next swap", expected_cycles[0].number));
+            abandon_front("packets missing");
+          end
+        end
+        packet_done();
+        return;
+      end
+    end
+
+    // mismatch
+    differing = 0;
+    first_difference = -1;
+    foreach (received[i]) begin
+      if (i >= expected.size() || received[i] !== expected[i]) begin
+        differing++;
+        if (first_difference < 0) first_difference = i;
+      end
+    end
+    packet_failures++;
+    key = cycle_key(c.generation, c.number);
+    cycle_bad[key] = 1;
+    if (packet_failures <= 12)
+      fail($sformatf("%s word %0d of %0d: expected %08h got %08h (%0d words differ)",
+                     packet_name(c, packet_index), first_difference, received.size(),
+                     first_difference < expected.size() ? expected[first_difference] : 32'hx,
+                     received[first_difference], differing));
+    else errors++;
+    packet_index++;
+    if (packet_index == CYCLE_PACKETS) finish_cycle(c, OUTCOME_MISMATCH);
+  endfunction
+
+  function automatic void receive_word(word_t w);
+    if (received.size() == 0) begin
+      if (!result_header(w)) begin
+        fail($sformatf("link word %08h where a packet header was expected", w));
+        return;
+      end
+      received_length = int'(w[19:8]) + 2;
+    end
+    received.push_back(w);
+    arrival.push_back(link_cycle);
+    if (expected_cycles.size() > 0) begin
+      if (cycle_words.exists(cycle_key(expected_cycles[0].generation, expected_cycles[0].number)))
+        cycle_words[cycle_key(expected_cycles[0].generation, expected_cycles[0].number)]++;
+      else cycle_words[cycle_key(expected_cycles[0].generation, expected_cycles[0].number)] = 1;
+    end
+    if (received.size() == received_length) begin
+      packet_done();
+      received.delete();
+      arrival.delete();
+    end
+  endfunction
+
+  task automatic link_step();
+    bit link_held;
+    bit input_blocked;
+    link_cycle++;
+
+    if (sample_reset_request == 0) sample_reset_asserted();
+    if (sample_reset_request == 1) sample_reset_released();
+    sample_reset_request = -1;
+    if (link_reset_request == 0) link_reset_asserted();
+    if (link_reset_request == 1) rst_link_n = 1;
+    link_reset_request = -1;
+
+    if (in_offered && in_taken) begin
+      void'(send_queue.pop_front());
+      in_offered = 0;
+    end
+    in_taken = 0;
+    if (!in_offered && send_enable && send_queue.size() > 0) begin
+      link_in_data = send_queue[0];
+      in_offered = 1;
+    end
+    link_in_valid = in_offered;
+
+    if (ready_bursts && burst_left == 0 && $urandom_range(299) == 0) burst_left = 20;
+    if (burst_left > 0) burst_left--;
+    link_out_ready = !ready_hold_low && burst_left == 0 && $urandom_range(99) < ready_percent;
+
+    // read the outputs only after the new inputs have settled, so that a path from ready or valid to the
+    // other side shows in the transfer decided here
+    #0.1;
+
+    link_held = !rst_link_n || (bist_active && link_cycle > old_generation_until);
+    input_blocked = link_held || !rst_sample_n;
+    if (link_cycle > 16 && rst_link_n && ($isunknown(link_in_ready) || $isunknown(link_out_valid)))
+      fail("link_in_ready or link_out_valid unknown after reset");
+    if (input_blocked && link_in_ready === 1'b1) fail("link_in_ready high while the logic behind it is in reset");
+    if (link_held && link_out_valid === 1'b1) fail("link_out_valid high while the link domain is in reset");
+    if (out_waiting && !link_held && (link_out_valid !== 1'b1 || link_out_data !== out_waiting_data))
+      fail($sformatf("offered word %08h withdrawn before it was taken (valid %b data %08h)",
+                     out_waiting_data, link_out_valid, link_out_data));
+
+    if (link_in_valid && link_in_ready === 1'b1 && !input_blocked) begin
+      in_taken = 1;
+      accept_input(link_in_data);
+    end
+    out_waiting = 0;
+    if (link_out_valid === 1'b1 && !link_held) begin
+      if (link_out_ready) receive_word(link_out_data);
+      else begin
+        out_waiting = 1;
+        out_waiting_data = link_out_data;
+      end
+    end
+
+    // entering memory test resets the link domain too, which truncates the packet in progress
+    if (bist_drop_pending && link_cycle > old_generation_until) begin
+      bist_drop_pending = 0;
+      received.delete();
+      arrival.delete();
+      while (expected_cycles.size() > 0 && expected_cycles[0].generation != model.generation) void'(expected_cycles.pop_front());
+      packet_index = 0;
+    end
+  endtask
+
+  always @(negedge clk_link) if (prepared) link_step();
+
+  always @(tdo) if (prepared && trst_n === 1'b1 && tck === 1'b1) fail("tdo changed while tck was high");
+
+  // test access port
+
+  task automatic tap_clock(bit mode, bit data, output bit captured);
+    @(negedge tck);
+    tms = mode;
+    tdi = data;
+    @(posedge tck);
+    captured = tdo;
+  endtask
+
+  task automatic tap_ir(logic [3:0] instruction, output logic [3:0] captured);
+    bit unused;
+    bit out;
+    tap_clock(1, 0, unused);
+    tap_clock(1, 0, unused);
+    tap_clock(0, 0, unused);
+    tap_clock(0, 0, unused);
+    for (int i = 0; i < 4; i++) begin
+      tap_clock(i == 3, instruction[i], out);
+      captured[i] = out;
+    end
+    if (instruction == 4'b1000) bist_enter();
+    else if (bist_active) bist_exit();
+    tap_clock(1, 0, unused);
+    tap_clock(0, 0, unused);
+  endtask
+
+  task automatic tap_dr(int length, logic [31:0] data, output logic [31:0] captured);
+    bit unused;
+    bit out;
+    captured = 0;
+    tap_clock(1, 0, unused);
+    tap_clock(0, 0, unused);
+    tap_clock(0, 0, unused);
+    for (int i = 0; i < length; i++) begin
+      tap_clock(i == length - 1, data[i], out);
+      captured[i] = out;
+    end
+    tap_clock(1, 0, unused);
+    tap_clock(0, 0, unused);
+  endtask
+
+  task automatic tap_check_idcode();
+    logic [3:0] captured_ir;
+    logic [31:0] captured;
+    tap_ir(4'b0001, captured_ir);
+    if (captured_ir !== 4'b0101) fail($sformatf("instruction register captured %b, expected 0101", captured_ir));
+    tap_dr(32, 0, captured);
+    if (captured !== IDCODE) fail($sformatf("IDCODE read %08h, expected %08h", captured, IDCODE));
+  endtask
+
+  task automatic tap_reset();
+    bit unused;
+    @(negedge tck);
+    trst_n = 0;
+    repeat (3) @(negedge tck);
+    trst_n = 1;
+    tap_clock(0, 0, unused);
+  endtask
+
+  function automatic void bist_enter();
+    bist_active = 1;
+    send_enable = 0;
+    model.sample_reset();
+    model.link_reset();
+    anchor_armed = 0;
+    zero_until = 32'h7FFF_FFFF;
+    old_generation_until = link_cycle + BIST_GRACE_CYCLES;
+    reset_cut_cycle = link_cycle;
+    bist_drop_pending = 1;
+    out_waiting = 0;
+  endfunction
+
+  function automatic void bist_exit();
+    bist_active = 0;
+    release_edge = sample_edge;
+    anchor_armed = 1;
+  endfunction
+
+  // sequencing helpers
+
+  task automatic start_run();
+    repeat (16) @(negedge clk_sample);
+    $display("run %s, %0d one-bit lags, clk_sample period %0.3f ns", test_name, ONEBIT_LAGS, sample_period);
+    sample_reset_request = 1;
+    link_reset_request = 1;
+    while (sample_reset_request != -1 || link_reset_request != -1) @(negedge clk_sample);
+    tap_reset();
+    wait_anchor();
+  endtask
+
+  task automatic wait_anchor();
+    while (!model.running) @(negedge clk_sample);
+  endtask
+
+  task automatic wait_cycle(int number);
+    while (!(model.running && model.cycle_count >= number)) @(negedge clk_sample);
+  endtask
+
+  task automatic wait_edges(int count);
+    repeat (count) @(negedge clk_sample);
+  endtask
+
+  task automatic wait_words(int number, int count);
+    int key;
+    key = cycle_key(model.generation, number);
+    while (!(cycle_words.exists(key) && cycle_words[key] >= count)) @(negedge clk_link);
+  endtask
+
+  task automatic wait_done(int number);
+    int key;
+    key = cycle_key(model.generation, number);
+    while (!cycle_outcome.exists(key)) @(negedge clk_link);
+  endtask
+
+  task automatic wait_sent();
+    while (send_queue.size() > 0) @(negedge clk_link);
+  endtask
+
+  // waits until a burst of this many words can be accepted away from every boundary
+  task automatic wait_quiet(int words);
+    forever begin
+      if (model.running && send_queue.size() == 0
+          && sample_edge > model.current.start_edge + model.current.offset + GUARD
+          && sample_edge + 3 * words + GUARD < model.next_cycle_edge()) break;
+      @(negedge clk_sample);
+    end
+  endtask
+
+  function automatic void send(word_queue_t words);
+    foreach (words[i]) send_queue.push_back(words[i]);
+  endfunction
+
+  function automatic void load_add(word_t address, word_t value);
+    load_address.push_back(address);
+    load_value.push_back(value);
+  endfunction
+
+  task automatic load_send();
+    word_queue_t words;
+    foreach (load_address[i]) begin
+      word_queue_t packet;
+      packet = write_packet(load_address[i], load_value[i]);
+      foreach (packet[j]) words.push_back(packet[j]);
+    end
+    begin
+      word_queue_t packet;
+      packet = commit_packet(load_address.size());
+      foreach (packet[j]) words.push_back(packet[j]);
+    end
+    load_address.delete();
+    load_value.delete();
+    wait_quiet(words.size());
+    send(words);
+    wait_sent();
+  endtask
+
+  function automatic word_t coefficients(int c0, int c1, int c2, int c3);
+    return {8'(c3), 8'(c2), 8'(c1), 8'(c0)};
+  endfunction
+
+  // four-tap fractional delays of 1, 1.25, 1.5 and 1.75 samples, gain 64
+  function automatic word_t fraction_set(int index);
+    case (index % 4)
+      0: return coefficients(0, 64, 0, 0);
+      1: return coefficients(-3, 52, 18, -3);
+      2: return coefficients(-4, 36, 36, -4);
+      default: return coefficients(-3, 18, 52, -3);
+    endcase
+  endfunction
+
+  function automatic word_t pattern_of(int states[WALSH_DWELLS]);
+    word_t p;
+    p = 0;
+    for (int i = 0; i < WALSH_DWELLS; i++) p[2*i +: 2] = 2'(states[i]);
+    return p;
+  endfunction
+
+  function automatic cycle_result find_cycle(int number);
+    foreach (model.cycles[i]) if (model.cycles[i].number == number) return model.cycles[i];
+    return null;
+  endfunction
+
+  function automatic void noise_defaults();
+    stimulus_mode = MODE_NOISE;
+    gain = '{0, 2, 4, 8};
+    noise_amplitude = 6;
+    foreach (delay[r]) delay[r] = r % 4;
+  endfunction
+
+  // runs
+
+  task automatic test_workload();
+    int delivered;
+    int measured;
+    noise_defaults();
+    ready_percent = 90;
+    start_run();
+
+    for (int r = 0; r < RECEIVERS; r++) begin
+      load_add(ADDR_COEF + r, fraction_set(r));
+      load_add(ADDR_THR + r, 20 + r);
+    end
+    load_add(ADDR_THR_REF, 6);
+    load_send();
+
+    measured = 4;
+    delivered = 0;
+    for (int number = 0; number < measured; number++) begin
+      wait_done(number);
+      if (cycle_outcome[cycle_key(model.generation, number)] == OUTCOME_ON_TIME) delivered++;
+    end
+    $display("FIGURE walsh_delivered_pct %0.1f", 100.0 * delivered / measured);
+  endtask
+
+  task automatic test_virus();
+    stimulus_mode = MODE_VIRUS;
+    ready_percent = 100;
+    start_run();
+
+    for (int r = 0; r < RECEIVERS; r++) begin
+      load_add(ADDR_COEF + r, {8'($urandom_range(254) + 1), 8'($urandom_range(254) + 1),
+                               8'($urandom_range(254) + 1), 8'($urandom_range(254) + 1)});
+      load_add(ADDR_THR + r, 40 + 4 * r);
+    end
+    load_add(ADDR_THR_REF, 16);
+    load_send();
+
+    wait_done(0);
+    wait_done(1);
+  endtask
+
+  task automatic test_lags();
+    cycle_result c;
+    int expected_slot;
+    int wrong;
+    stimulus_mode = MODE_LAGS;
+    ready_percent = 100;
+    for (int r = 0; r < RECEIVERS; r++) delay[r] = -HALF_LAGS + (r * (ONEBIT_LAGS - 1) + 7) / 15;
+    start_run();
+    wait_done(0);
+
+    // the stimulus must put each peak where the run claims
+    c = find_cycle(0);
+    wrong = 0;
+    for (int r = 0; r < RECEIVERS; r++)
+      for (int k = 0; k < 4; k++) begin
+        expected_slot = k < 2 ? HALF_LAGS : HALF_LAGS + delay[r];
+        if (c.peak_slot(r, k, 0, ONEBIT_LAGS) != expected_slot) wrong++;
+        if (k >= 2 && c.lag_sum[r][k][expected_slot] != c.products[k]) wrong++;
+        if (k < 2 && c.peak_slot(r, k, ONEBIT_LAGS, TWOBIT_LAGS) != ONEBIT_LAGS + 2) wrong++;
+      end
+    if (wrong > 0) fail($sformatf("model: %0d lag peaks are not where the stimulus puts them", wrong));
+  endtask
+
+  task automatic test_step();
+    cycle_result c;
+    int window;
+    int sign;
+    int wrong;
+    stimulus_mode = MODE_STEP;
+    step_level = '{3, 9, 16, 28};
+    ready_percent = 100;
+    start_run();
+    wait_done(0);
+
+    // constant levels give every one-bit lag exactly one product per sample of the window
+    c = find_cycle(0);
+    window = int'(DWELL_RESET) - BLANK_CYCLES - ONEBIT_LAGS;
+    wrong = 0;
+    for (int k = 0; k < 4; k++) begin
+      if (c.products[k] != c.counts[k] * window) wrong++;
+      sign = k % 2 == 0 ? 1 : -1;
+      for (int r = 0; r < RECEIVERS; r++) if (!c.one_bit_all(r, k, sign * c.counts[k] * window)) wrong++;
+    end
+    if (wrong > 0) fail($sformatf("model: %0d product counts or one-bit sums differ from the window length", wrong));
+  endtask
+
+  task automatic test_resets();
+    noise_defaults();
+    ready_percent = 100;
+    start_run();
+
+    // sample-domain reset in mid-readout, a write offered throughout and after it
+    wait_words(0, 300);
+    set_sample_reset(0);
+    send(write_packet(ADDR_THR + 0, 50));
+    wait_edges(20);
+    set_sample_reset(1);
+    wait_anchor();
+    wait_sent();
+    wait_quiet(3);
+    send(commit_packet(1));
+    wait_sent();
+
+    // link-domain reset in mid-readout, which drops the uncommitted write before it, with the next
+    // packet offered throughout and after it
+    wait_words(0, 400);
+    send(write_packet(ADDR_COEF + 5, coefficients(0, 0, 0, 64)));
+    wait_sent();
+    repeat (40) @(negedge clk_link);
+    set_link_reset(0);
+    send(write_packet(ADDR_COEF + 1, coefficients(0, 0, 64, 0)));
+    repeat (8) @(negedge clk_link);
+    set_link_reset(1);
+    wait_sent();
+    wait_quiet(3);
+    send(commit_packet(1));
+    wait_sent();
+
+    // test reset while results stream
+    wait_words(1, 300);
+    tap_reset();
+    tap_check_idcode();
+
+    wait_done(1);
+    wait_cycle(2);
+    wait_edges(200);
+  endtask
+
+  task automatic test_reconfig();
+    int states[WALSH_DWELLS];
+    noise_defaults();
+    ready_percent = 100;
+    start_run();
+
+    // nonzero offset
+    load_add(ADDR_OFFSET, 200);
+    load_send();
+
+    // pattern and dwell at one boundary, with coefficients and thresholds under the offset
+    wait_cycle(1);
+    for (int i = 0; i < WALSH_DWELLS; i++) states[i] = i % 3;
+    load_add(ADDR_PATTERN, pattern_of(states));
+    load_add(ADDR_DWELL, 520);
+    for (int r = 0; r < 4; r++) begin
+      load_add(ADDR_COEF + r, fraction_set(r + 1));
+      load_add(ADDR_THR + r, 12 + 10 * r);
+    end
+    load_add(ADDR_THR_REF, 3);
+    load_send();
+
+    // offset change, while a slow link keeps the previous readout going across the restart
+    wait_cycle(2);
+    ready_percent = 40;
+    load_add(ADDR_OFFSET, 100);
+    load_send();
+    wait_cycle(3);
+    wait_edges(1500);
+    ready_percent = 100;
+
+    wait_done(1);
+    wait_done(3);
+  endtask
+
+  task automatic test_straddle();
+    int before_boundary;
+    int commit_accepted;
+    int held_off;
+    noise_defaults();
+    ready_percent = 100;
+    start_run();
+
+    // sixteen writes starting shortly before the end of cycle 0, the commit after it
+    wait_cycle(0);
+    while (sample_edge < model.next_cycle_edge() - 60) @(negedge clk_sample);
+    for (int r = 0; r < RECEIVERS; r++) send(write_packet(ADDR_COEF + r, fraction_set(r + 2)));
+    send(commit_packet(RECEIVERS));
+
+    // a second load right behind it must wait for the first to apply
+    for (int r = 0; r < 4; r++) send(write_packet(ADDR_COEF + r, coefficients(0, 0, 0, 64)));
+    send(write_packet(ADDR_THR + 4, 90));
+    send(commit_packet(5));
+
+    before_boundary = -1;
+    commit_accepted = -1;
+    held_off = -1;
+    while (send_queue.size() > 0) begin
+      if (before_boundary < 0 && model.cycle_count >= 1) before_boundary = words_accepted;
+      if (commit_accepted < 0 && model.pending) commit_accepted = words_accepted;
+      if (held_off < 0 && model.cycle_count >= 2) held_off = words_accepted - commit_accepted;
+      @(negedge clk_link);
+    end
+    $display("straddle: %0d of %0d words of the first load were accepted before the boundary, %0d words while its commit waited",
+             before_boundary, 4 * RECEIVERS + 3, held_off);
+    if (held_off < 0) fail("the second load finished before the first load applied");
+    if (before_boundary <= 4 || before_boundary >= 4 * RECEIVERS)
+      note("the first load did not straddle the boundary");
+
+    wait_done(1);
+    wait_done(2);
+  endtask
+
+  task automatic test_badpkt();
+    word_queue_t packet;
+    noise_defaults();
+    ready_percent = 100;
+    start_run();
+    wait_quiet(80);
+
+    // truncated packet followed by a good one
+    packet = write_packet(ADDR_THR_REF, 12);
+    void'(packet.pop_back());
+    void'(packet.pop_back());
+    send(packet);
+    send(write_packet(ADDR_THR + 0, 20));
+
+    // corrupted header
+    packet = write_packet(ADDR_THR + 1, 40);
+    packet[0][7:0] = packet[0][7:0] ^ 8'h01;
+    send(packet);
+
+    // bad CRC
+    packet = write_packet(ADDR_THR + 2, 44);
+    packet[3] = packet[3] ^ 32'h0000_0100;
+    send(packet);
+
+    // out of range
+    send(write_packet(ADDR_DWELL, 511));
+    send(write_packet(ADDR_DWELL, 2049));
+    send(write_packet(ADDR_THR + 3, 128));
+    send(write_packet(ADDR_THR_REF, 32));
+    send(write_packet(ADDR_OFFSET, 256));
+    send(write_packet(32'h24, 0));
+
+    // a load with one packet dropped is refused and its writes are lost
+    send(write_packet(ADDR_COEF + 3, coefficients(0, 0, 64, 0)));
+    packet = write_packet(ADDR_THR + 5, 60);
+    packet[3] = ~packet[3];
+    send(packet);
+    send(write_packet(ADDR_THR + 6, 50));
+    send(commit_packet(3));
+
+    // a good load afterwards
+    send(write_packet(ADDR_THR + 7, 24));
+    send(write_packet(ADDR_THR_REF, 12));
+    send(commit_packet(2));
+    wait_sent();
+    if (model.header_errors == 0 || model.crc_errors < 3 || model.range_errors != 6 || model.refused != 1 || !model.pending)
+      fail($sformatf("model: header %0d crc %0d range %0d refused %0d pending %0d after the bad packets",
+                     model.header_errors, model.crc_errors, model.range_errors, model.refused, model.pending));
+
+    // more errors in cycle 1
+    wait_cycle(1);
+    wait_quiet(10);
+    packet = commit_packet(0);
+    packet[0] = {packet[0][31:8], ~packet[0][7:0]};
+    send(packet);
+    packet = write_packet(ADDR_THR + 8, 30);
+    packet[3] = packet[3] ^ 32'h8000_0000;
+    send(packet);
+    wait_sent();
+
+    wait_done(1);
+  endtask
+
+  task automatic test_bist();
+    logic [3:0] captured_ir;
+    logic [31:0] status;
+    int polls;
+    bit unused;
+    noise_defaults();
+    ready_percent = 100;
+    start_run();
+    tap_check_idcode();
+    tap_ir(4'b1111, captured_ir);
+    tap_dr(1, 0, status);
+    if (status[0] !== 1'b0) fail("BYPASS captured 1");
+
+    // memory test entered while results stream
+    wait_words(0, 400);
+    tap_ir(4'b1000, captured_ir);
+    tap_dr(20, 1, status);
+    if (status[0] !== 1'b0) fail($sformatf("memory test reports done before its first run, status %05h", status[19:0]));
+    repeat (BIST_GRACE_CYCLES) @(negedge clk_link);
+    send(write_packet(ADDR_COEF + 2, coefficients(0, 0, 0, 64)));
+    send_enable = 1;
+    polls = 0;
+    do begin
+      repeat (600) @(negedge tck);
+      tap_dr(20, 1, status);
+      polls++;
+    end while (status[0] !== 1'b1 && polls < 20);
+    if (status[0] !== 1'b1) fail($sformatf("memory test not done after %0d polls, status %05h", polls, status[19:0]));
+    if (status[19:1] !== 0) fail($sformatf("memory test failure, status %05h", status[19:0]));
+    $display("memory test done after %0d polls, status %05h", polls, status[19:0]);
+
+    // leaving the mode restarts both domains from reset values
+    tap_ir(4'b0001, captured_ir);
+    tap_dr(32, 0, status);
+    if (status !== IDCODE) fail($sformatf("IDCODE read %08h after memory test", status));
+    wait_anchor();
+    wait_sent();
+    wait_quiet(3);
+    send(commit_packet(1));
+    wait_sent();
+
+    wait_done(0);
+    wait_edges(200);
+  endtask
+
+  task automatic test_backpressure();
+    noise_defaults();
+    ready_percent = 100;
+    start_run();
+
+    // a stall across the swap abandons the readout of cycle 0
+    wait_words(0, 200);
+    overrun_allowed = 1;
+    ready_hold_low = 1;
+    while (model.swap_serial < 2) @(negedge clk_sample);
+    wait_edges(300);
+    ready_hold_low = 0;
+    wait_done(0);
+    overrun_allowed = 0;
+
+    // random stalls that the readout of cycle 1 must absorb
+    ready_percent = 75;
+    ready_bursts = 1;
+    wait_done(1);
+    if (abandon_count != 1) fail($sformatf("%0d readouts abandoned, expected 1", abandon_count));
+    if (cut_count != 1) fail($sformatf("%0d packets closed with an error trailer, expected 1", cut_count));
+  endtask
+
+  task automatic test_longdwell();
+    noise_defaults();
+    ready_percent = 95;
+    start_run();
+    load_add(ADDR_DWELL, DWELL_MAX);
+    load_send();
+    wait_done(0);
+    wait_done(1);
+  endtask
+
+  // main
+
+  initial begin
+    model = new();
+    errors = 0;
+    notes = 0;
+    sample_edge = 0;
+    link_cycle = 0;
+    zero_until = 32'h7FFF_FFFF;
+    foreach (common_noise[i]) common_noise[i] = 0;
+    foreach (stim_rx[r]) stim_rx[r] = 0;
+    stim_ref = 0;
+    foreach (gain[k]) gain[k] = 0;
+    foreach (step_level[k]) step_level[k] = 0;
+    foreach (delay[r]) delay[r] = 0;
+    noise_amplitude = 0;
+    stimulus_mode = MODE_NOISE;
+    anchor_armed = 0;
+    release_edge = 0;
+    aligned_from = 0;
+    bist_active = 0;
+    fe_failures = 0;
+    aligned_failures = 0;
+    aligned_bad_samples = 0;
+    aligned_first_bad = 0;
+    aligned_last_bad = 0;
+    send_enable = 1;
+    in_offered = 0;
+    in_taken = 0;
+    words_accepted = 0;
+    sample_reset_request = -1;
+    link_reset_request = -1;
+    ready_percent = 100;
+    ready_hold_low = 0;
+    ready_bursts = 0;
+    burst_left = 0;
+    out_waiting = 0;
+    out_waiting_data = 0;
+    packet_index = 0;
+    received_length = 0;
+    old_generation_until = 0;
+    reset_cut_cycle = 0;
+    bist_drop_pending = 0;
+    overrun_allowed = 0;
+    abandon_count = 0;
+    cut_count = 0;
+    packet_failures = 0;
+    packets_matched = 0;
+
+    rst_sample_n = 0;
+    rst_link_n = 0;
+    trst_n = 0;
+    tms = 1;
+    tdi = 0;
+    scan_en = 0;
+    scan_mode = 0;
+    scan_in = 0;
+    adc_rx_data = 0;
+    adc_ref_data = 0;
+    link_in_data = 0;
+    link_in_valid = 0;
+    link_out_ready = 0;
+
+    prepared = 1;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!(test_name inside {"workload", "virus", "lags", "step", "resets", "reconfig", "straddle", "badpkt",
+                            "bist", "backpressure", "longdwell"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+    started = 1;
+  end
+
+  // one block per run, because the simulator compiles each block into one function and a single
+  // block holding every run took minutes to build
+  initial begin
+    wait (started);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "virus") begin
+      test_virus();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "lags") begin
+      test_lags();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "step") begin
+      test_step();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "resets") begin
+      test_resets();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reconfig") begin
+      test_reconfig();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "straddle") begin
+      test_straddle();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "badpkt") begin
+      test_badpkt();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "bist") begin
+      test_bist();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "backpressure") begin
+      test_backpressure();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "longdwell") begin
+      test_longdwell();
+      finish_run();
+    end
+  end
+
+  // watchdog
+  initial begin
+    #1_000_000.0;
+    fail("watchdog: the run did not finish");
+    finish_run();
+  end
+
+  task automatic finish_run();
+    if (aligned_bad_samples > 0)
+      $display("aligned_data wrong in %0d samples between %0d and %0d", aligned_bad_samples, aligned_first_bad, aligned_last_bad);
+    $display("%0d sample cycles, %0d link words accepted, %0d packets matched, %0d readouts abandoned, %0d failures",
+             sample_edge, words_accepted, packets_matched, abandon_count, errors);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
+endmodule
