@@ -94,7 +94,8 @@
   "spec": "doc/plan.rst",
   "model": "tb/calcorr_model.sv",
   "macros": [
-    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "rxquad"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -457,87 +457,94 @@ module calcorr_tb;
     int differing;
     int first_difference;
     int key;
+    bit again;
 
-    // a sample reset lets only the packet already on its way finish
-    while (expected_cycles.size() > 0 && expected_cycles[0].generation != model.generation
-           && arrival[0] > old_generation_until) begin
-      void'(expected_cycles.pop_front());
-      packet_index = 0;
-    end
-    if (expected_cycles.size() == 0) begin
-      fail($sformatf("unexpected packet, header %08h meta %08h", received[0], received[1]));
-      return;
-    end
-
-    c = expected_cycles[0];
-    expected = model.expected_packet(c, packet_index);
-    if (same_words(received, expected)) begin
-      packets_matched++;
-      packet_index++;
-      if (packet_index == CYCLE_PACKETS)
-        finish_cycle(c, c.generation == model.generation && model.swap_serial == c.swap_serial ? OUTCOME_ON_TIME : OUTCOME_LATE);
-      return;
-    end
-
-    if (cut_form(received, expected, first_zero)) begin
-      cut_count++;
-      if (c.generation != model.generation) begin
-        if (first_zero > 1 && arrival[first_zero - 1] > reset_cut_cycle + RESET_CUT_CYCLES)
-          fail($sformatf("%s: result words still sent %0d link cycles after the sample reset",
-                         packet_name(c, packet_index), arrival[first_zero - 1] - reset_cut_cycle));
-        while (expected_cycles.size() > 0 && expected_cycles[0].generation != model.generation) void'(expected_cycles.pop_front());
+    // a packet found to belong to a later cycle is matched again from the top
+    do begin
+      again = 0;
+      // a sample reset lets only the packet already on its way finish
+      while (expected_cycles.size() > 0 && expected_cycles[0].generation != model.generation
+             && arrival[0] > old_generation_until) begin
+        void'(expected_cycles.pop_front());
         packet_index = 0;
+      end
+      if (expected_cycles.size() == 0) begin
+        fail($sformatf("unexpected packet, header %08h meta %08h", received[0], received[1]));
         return;
       end
-      if (model.swap_serial <= c.swap_serial)
-        fail($sformatf("%s closed with an error trailer before the next swap", packet_name(c, packet_index)));
-      abandon_front("packet cut");
-      return;
-    end
 
-    // the block went on to a later cycle: a restart discarded the front one, or a swap cut it at a packet boundary
-    if (expected_cycles.size() > 1 && received[0][23:20] == TYPE_RESULT && received[1][4:0] == 0
-        && received[1][31:16] != c.number[15:0]) begin
-      for (int i = 1; i < expected_cycles.size(); i++) begin
-        cycle_result target;
-        if (received[1][31:16] != expected_cycles[i].number[15:0]) continue;
-        target = expected_cycles[i];
-        while (expected_cycles[0] != target) begin
-          if (expected_cycles[0].optional && packet_index == 0) begin
-            note($sformatf("cycle %0d, integrated across an offset change from zero, was discarded", expected_cycles[0].number));
-            expected_cycles[0].discarded = 1;
-            void'(expected_cycles.pop_front());
-          end else begin
-            if (model.swap_serial <= expected_cycles[0].swap_serial)
-              fail($sformatf("cycle %0d left unfinished before the next swap", expected_cycles[0].number));
-            abandon_front("packets missing");
-          end
+      c = expected_cycles[0];
+      expected = model.expected_packet(c, packet_index);
+      if (same_words(received, expected)) begin
+        packets_matched++;
+        packet_index++;
+        if (packet_index == CYCLE_PACKETS)
+          finish_cycle(c, c.generation == model.generation && model.swap_serial == c.swap_serial ? OUTCOME_ON_TIME : OUTCOME_LATE);
+        return;
+      end
+
+      if (cut_form(received, expected, first_zero)) begin
+        cut_count++;
+        if (c.generation != model.generation) begin
+          if (first_zero > 1 && arrival[first_zero - 1] > reset_cut_cycle + RESET_CUT_CYCLES)
+            fail($sformatf("%s: result words still sent %0d link cycles after the sample reset",
+                           packet_name(c, packet_index), arrival[first_zero - 1] - reset_cut_cycle));
+          while (expected_cycles.size() > 0 && expected_cycles[0].generation != model.generation) void'(expected_cycles.pop_front());
+          packet_index = 0;
+          return;
         end
-        packet_done();
+        if (model.swap_serial <= c.swap_serial)
+          fail($sformatf("%s closed with an error trailer before the next swap", packet_name(c, packet_index)));
+        abandon_front("packet cut");
         return;
       end
-    end
 
-    // mismatch
-    differing = 0;
-    first_difference = -1;
-    foreach (received[i]) begin
-      if (i >= expected.size() || received[i] !== expected[i]) begin
-        differing++;
-        if (first_difference < 0) first_difference = i;
+      // the block went on to a later cycle: a restart discarded the front one, or a swap cut it at a packet boundary
+      if (expected_cycles.size() > 1 && received[0][23:20] == TYPE_RESULT && received[1][4:0] == 0
+          && received[1][31:16] != c.number[15:0]) begin
+        for (int i = 1; i < expected_cycles.size(); i++) begin
+          cycle_result target;
+          if (received[1][31:16] != expected_cycles[i].number[15:0]) continue;
+          target = expected_cycles[i];
+          while (expected_cycles[0] != target) begin
+            if (expected_cycles[0].optional && packet_index == 0) begin
+              note($sformatf("cycle %0d, integrated across an offset change from zero, was discarded", expected_cycles[0].number));
+              expected_cycles[0].discarded = 1;
+              void'(expected_cycles.pop_front());
+            end else begin
+              if (model.swap_serial <= expected_cycles[0].swap_serial)
+                fail($sformatf("cycle %0d left unfinished before the next swap", expected_cycles[0].number));
+              abandon_front("packets missing");
+            end
+          end
+          again = 1;
+          break;
+        end
       end
-    end
-    packet_failures++;
-    key = cycle_key(c.generation, c.number);
-    cycle_bad[key] = 1;
-    if (packet_failures <= 12)
-      fail($sformatf("%s word %0d of %0d: expected %08h got %08h (%0d words differ)",
-                     packet_name(c, packet_index), first_difference, received.size(),
-                     first_difference < expected.size() ? expected[first_difference] : 32'hx,
-                     received[first_difference], differing));
-    else errors++;
-    packet_index++;
-    if (packet_index == CYCLE_PACKETS) finish_cycle(c, OUTCOME_MISMATCH);
+      if (again) continue;
+
+      // mismatch
+      differing = 0;
+      first_difference = -1;
+      foreach (received[i]) begin
+        if (i >= expected.size() || received[i] !== expected[i]) begin
+          differing++;
+          if (first_difference < 0) first_difference = i;
+        end
+      end
+      packet_failures++;
+      key = cycle_key(c.generation, c.number);
+      cycle_bad[key] = 1;
+      if (packet_failures <= 12)
+        fail($sformatf("%s word %0d of %0d: expected %08h got %08h (%0d words differ)",
+                       packet_name(c, packet_index), first_difference, received.size(),
+                       first_difference < expected.size() ? expected[first_difference] : 32'hx,
+                       received[first_difference], differing));
+      else errors++;
+      packet_index++;
+      if (packet_index == CYCLE_PACKETS) finish_cycle(c, OUTCOME_MISMATCH);
+
+    end while (again);
   endfunction
 
   function automatic void receive_word(word_t w);
