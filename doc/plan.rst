@@ -28,6 +28,12 @@ Level            Instances                           Content                    
                  from west to east                   read responder, march engine                     4 SRAMs each
 ================ =================================== ================================================ ==========================
 
+The number of one-bit lags per receiver, ``ONEBIT_LAGS`` (``L`` below), may
+lie between 12 and 24 with the same throughput, and it moves the partition's
+size more than anything else. The first synthesis gave 14,031 cells at 16 lags
+and 16,411 at 24, so this build uses 24 lags, which comes nearest the planned
+18,000 cells.
+
 All 18 SRAMs are ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (702.83 x 136.97 um,
 signal pins on one long edge). Each receiver has one for its lag sums, and the
 top has one for the power sums and one for the readout FIFO.
@@ -188,14 +194,14 @@ With these stage counts ``C = L/2 - 1``, which is 5, 7 and 11 cycles at
 delay tap ``j`` holds reference sample ``n + L/2 - j`` when receiver sample
 ``n`` arrives, which is the pairing of one-bit slot ``j`` in the interface.
 Receiver sample ``n`` and reference sample ``n`` therefore meet after edge
-``n + REF_LEAD + 1 + L/2``, which is ``n + 12`` at ``L = 16``. The two-bit slots 0 to 3 use
+``n + REF_LEAD + 1 + L/2``, which is ``n + 16`` at ``L = 24``. The two-bit slots 0 to 3 use
 taps ``L/2 - 2`` to ``L/2 + 1`` of the same line, so they need no delay of
 their own. The line carries the sign of the reference on all ``L`` taps and
 its magnitude bit only on those four middle taps.
 
 The ``ctl_`` signals of sample ``n`` arrive with reference sample ``n``, so
-they are delayed by ``1 + A + L/2`` cycles in the partition (9 cycles at
-``L = 16``) to meet receiver sample ``n`` at the accumulators. A register
+they are delayed by ``1 + A + L/2`` cycles in the partition (13 cycles at
+``L = 24``) to meet receiver sample ``n`` at the accumulators. A register
 after the multipliers delays a product and its control alike and leaves
 ``C`` unchanged (the accumulators register the products and the integrate
 flag together).
@@ -417,9 +423,9 @@ The sequencer therefore issues requests only in a quiet window of each dwell
 on the correlator timeline, from ``2 x 32 + L`` cycles after the dwell starts
 until ``L/2 + 16`` cycles before it ends. The window starts well after the
 last dump write and ends more than a request's latency before the next
-freeze, at all partitions and for the power SRAM. At ``L = 16`` and
-``D = 512`` it is open for 408 of the 512 cycles, so the sequencer can still
-issue about 0.8 words per sample cycle, more than twice the rate of the
+freeze, at all partitions and for the power SRAM. At ``L = 24`` and
+``D = 512`` it is open for 396 of the 512 cycles, so the sequencer can still
+issue about 0.77 words per sample cycle, more than twice the rate of the
 link.
 
 A packet that cannot be finished is still sent to its declared length, so
