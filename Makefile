@@ -7,13 +7,25 @@ PYTHON ?= python3
 
 FLOW_BASE = flow/common.tcl flow/checks.tcl
 PNR_STAGES = 1_floorplan:floorplan 2_macros:macros 3_pins:pins 4_scan_swap:scan_swap \
-  5_pdn:pdn 6_global_place:place 7_scan_stitch:scan_stitch 8_detail_place:detail_place
+  5_pdn:pdn 6_global_place:place 7_scan_stitch:scan_stitch 8_detail_place:detail_place \
+  9_cts:cts 10_global_route:global_route 11_detail_route:detail_route 12_final:final
 VIEW_CORNERS = slow typ fast
+
+# cell layouts for the GDS
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MASTER = RM_IHPSG13_2P_256x32_c2_bm_bist
+GDS_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM_MASTER).lef
+GDS_CELLS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(SRAM_MASTER).gds
+# The SRAM's layout holds a few placeholder cells that are empty on purpose.
+GDS_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+PYTHON_EXE ?= python3
 
 all: place picture ir views check-floorplan
 
-# placement stages of one level, each from the database of the one before
-# $(1) level, $(2) inputs of the first stage, $(3) further inputs of the IR estimate
+# layout stages of one level, each from the database of the one before
+# $(1) level, $(2) inputs of the first stage, $(3) further inputs of the IR estimate,
+# $(4) layouts and abstracts of hardened blocks for the GDS
 define pnr_level
 $(1)_FIRST_INPUTS = $(2)
 $(1)_PREVIOUS = $$($(1)_FIRST_INPUTS)
@@ -28,15 +40,25 @@ build/$(1)/pnr/$(1)_placed.png: build/$(1)/pnr/8_detail_place.odb flow/image.tcl
 build/$(1)/pnr/reports/ir_VDD.rpt: build/$(1)/pnr/8_detail_place.odb flow/ir.tcl flow/$(1).tcl $$(FLOW_BASE) $(3)
 	LEVEL=$(1) $$(PNR) flow/ir.tcl > build/$(1)/pnr/logs/ir.log 2>&1 || (tail -20 build/$(1)/pnr/logs/ir.log; exit 1)
 
+build/$(1)/gds/$(1).gds: build/$(1)/pnr/12_final.odb flow/gds.py $(4)
+	@mkdir -p build/$(1)/gds
+	$$(PYTHON_EXE) flow/gds.py --tech $$(PLATFORM_DIR)/sg13g2.lyt --map $$(PLATFORM_DIR)/sg13g2.map \
+	  --def build/$(1)/pnr/12_final.def $$(addprefix --lef ,$$(GDS_LEFS) $$(filter %.lef,$(4))) \
+	  $$(addprefix --gds ,$$(GDS_CELLS) $$(filter %.gds,$(4))) --allow-empty '$$(GDS_EMPTY)' \
+	  $$@ > build/$(1)/gds/gds.log 2>&1 || (tail -20 build/$(1)/gds/gds.log; exit 1)
+
 $(1)-synth: build/$(1)/synth/$(1).v
 $(1)-floorplan: build/$(1)/pnr/5_pdn.odb
 $(1)-place: build/$(1)/pnr/reports/summary.txt
+$(1)-cts: build/$(1)/pnr/9_cts.odb
+$(1)-route: build/$(1)/pnr/12_final.odb
+$(1)-gds: build/$(1)/gds/$(1).gds
 $(1)-picture: build/$(1)/pnr/$(1)_placed.png
 $(1)-ir: build/$(1)/pnr/reports/ir_VDD.rpt
 $(1)-check: build/$(1)/pnr/8_detail_place.odb scripts/check_floorplan.py
 	$$(PYTHON) scripts/check_floorplan.py $(1) build/$(1)/pnr/8_detail_place.def
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-picture $(1)-ir $(1)-check
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-gds $(1)-picture $(1)-ir $(1)-check
 endef
 
 # $(1) level, $(2) stage, $(3) script
@@ -47,19 +69,23 @@ build/$(1)/pnr/$(2).odb: $$($(1)_PREVIOUS) flow/$(3).tcl flow/$(1).tcl $$(FLOW_B
 $(1)_PREVIOUS = build/$(1)/pnr/$(2).odb
 endef
 
-# views of a placed level, one session a corner
+# views of a routed level, one session a corner
 define views
 $(1)_VIEWS = build/$(1)/views/$(1).lef $$(foreach corner,$$(VIEW_CORNERS),build/$(1)/views/$(1)_$$(corner).lib)
 
-build/$(1)/views/$(1).lef: build/$(1)/pnr/8_detail_place.odb flow/abstract.tcl
+build/$(1)/views/$(1).lef: build/$(1)/pnr/12_final.odb flow/abstract.tcl
 	@mkdir -p build/$(1)/views
 	LEVEL=$(1) VIEW=lef $$(PNR) flow/abstract.tcl > build/$(1)/views/lef.log 2>&1 || (tail -20 build/$(1)/views/lef.log; exit 1)
 
-build/$(1)/views/$(1)_%.lib: build/$(1)/pnr/8_detail_place.odb flow/abstract.tcl constraints/$(1).sdc
+build/$(1)/views/$(1).v: build/$(1)/pnr/12_final.odb flow/abstract.tcl
+	@mkdir -p build/$(1)/views
+	LEVEL=$(1) VIEW=netlist $$(PNR) flow/abstract.tcl > build/$(1)/views/netlist.log 2>&1 || (tail -20 build/$(1)/views/netlist.log; exit 1)
+
+build/$(1)/views/$(1)_%.lib: build/$(1)/views/$(1).v flow/abstract.tcl constraints/$(1).sdc
 	@mkdir -p build/$(1)/views
 	LEVEL=$(1) VIEW=$$* $$(PNR) flow/abstract.tcl > build/$(1)/views/$$*.log 2>&1 || (tail -20 build/$(1)/views/$$*.log; exit 1)
 
-$(1)-views: $$($(1)_VIEWS)
+$(1)-views: $$($(1)_VIEWS) build/$(1)/views/$(1).v
 .PHONY: $(1)-views
 endef
 
@@ -67,10 +93,13 @@ $(eval $(call views,rxquad))
 $(eval $(call views,calcorr))
 
 $(eval $(call pnr_level,rxquad,build/rxquad/synth/rxquad.v constraints/rxquad.sdc))
-$(eval $(call pnr_level,calcorr,build/calcorr/synth/calcorr.v constraints/calcorr.sdc $(rxquad_VIEWS),build/rxquad/pnr/reports/ir_VDD.rpt))
+$(eval $(call pnr_level,calcorr,build/calcorr/synth/calcorr.v constraints/calcorr.sdc $(rxquad_VIEWS),build/rxquad/pnr/reports/ir_VDD.rpt,build/rxquad/views/rxquad.lef build/rxquad/gds/rxquad.gds))
 
 floorplan: rxquad-floorplan calcorr-floorplan
 place: rxquad-place calcorr-place
+cts: rxquad-cts calcorr-cts
+route: rxquad-route calcorr-route
+gds: rxquad-gds calcorr-gds
 picture: rxquad-picture calcorr-picture
 ir: rxquad-ir calcorr-ir
 views: rxquad-views calcorr-views
@@ -85,9 +114,9 @@ test-check-floorplan:
 	! $(PYTHON) scripts/check_floorplan.py rxquad tests/cases/check_floorplan_bad.def
 
 clean-pnr:
-	rm -rf build/rxquad/pnr build/rxquad/views build/calcorr/pnr build/calcorr/views
+	rm -rf build/rxquad/pnr build/rxquad/views build/rxquad/gds build/calcorr/pnr build/calcorr/views build/calcorr/gds
 
-.PHONY: all synth floorplan place picture ir views check-floorplan ci-place test-check-floorplan clean-pnr
+.PHONY: all synth floorplan place cts route gds picture ir views check-floorplan ci-place test-check-floorplan clean-pnr
 
 # continuous integration
 # The function checks, the partition through detailed placement with the
@@ -99,7 +128,7 @@ CI_CORES ?= 8
 ci: ci-function rxquad-check test-check-floorplan equiv-rxquad ci-early
 
 ci-function:
-	$(SIGNOFF) run signoff/calcorr.toml --only lock,design,bench -j $(CI_CORES) --out build/signoff/ci-calcorr-function
+	$(SIGNOFF) run signoff/calcorr.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff/ci-calcorr-function
 	$(SIGNOFF) run signoff/rxquad.toml --only lock,design -j $(CI_CORES) --out build/signoff/ci-rxquad-function
 
 ci-early: build/rxquad/pnr/8_detail_place.odb build/calcorr/synth/calcorr.v
@@ -107,3 +136,14 @@ ci-early: build/rxquad/pnr/8_detail_place.odb build/calcorr/synth/calcorr.v
 	$(SIGNOFF) run signoff/calcorr.toml --early build/calcorr/synth/calcorr.v -j $(CI_CORES) --out build/signoff/ci-calcorr-early
 
 .PHONY: ci ci-function ci-early
+
+# own checks
+include tools/checks.mk
+
+check-scan: check-scan-rxquad check-scan-calcorr
+check-bist: check-bist-calcorr
+check-x: check-x-rtl check-x-netlist
+check-latency: check-latency-calcorr
+test-own-checks: test-scan-case test-scan-crossed-case test-bist-case test-x-case test-latency-case
+
+.PHONY: check-scan check-bist check-x check-latency test-own-checks
