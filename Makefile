@@ -138,7 +138,7 @@ ci-early: build/rxquad/pnr/8_detail_place.odb build/calcorr/synth/calcorr.v
 .PHONY: ci ci-function ci-early
 
 # own checks
--include tools/checks.mk
+include tools/checks.mk
 
 check-scan: check-scan-rxquad check-scan-calcorr
 check-bist: check-bist-calcorr

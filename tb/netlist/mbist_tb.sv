@@ -23,7 +23,7 @@ module mbist_tb;
   logic tms;
   logic tdi;
   logic tdo;
-  int   failed = 0;
+  int failed = 0;
 
   tap_driver u_tap (
     .tck (tck),
