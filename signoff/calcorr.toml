@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/calcorr/synth/calcorr.v"
-def = "build/calcorr/pnr/final.def"
-gds = "build/calcorr/final.gds"
+def = "build/calcorr/pnr/12_final.def"
+gds = "build/calcorr/gds/calcorr.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -26,9 +26,12 @@ sdc = ["constraints/calcorr_bist.sdc"]
 workload = "test=virus"
 mode = "func"
 
-# partition views follow once the partition is placed
+# the routed partition's views
 [[macro]]
 name = "rxquad"
+lef = "build/rxquad/views/rxquad.lef"
+gds = "build/rxquad/gds/rxquad.gds"
+lib = { slow = "build/rxquad/views/rxquad_slow.lib", typical = "build/rxquad/views/rxquad_typ.lib", fast = "build/rxquad/views/rxquad_fast.lib" }
 
 # the read clock of the readout FIFO during memory BIST
 [[timing.clock]]

@@ -2,10 +2,14 @@ include = "signoff/rxquad.limits.toml"
 design = "designs/rxquad.json"
 patience = 2
 
+# a finished build can be judged from a copy with -D build=FOLDER
+[vars]
+build = "build/rxquad"
+
 [files]
-synth = "build/rxquad/synth/rxquad.v"
-def = "build/rxquad/pnr/final.def"
-gds = "build/rxquad/final.gds"
+synth = "$build/synth/rxquad.v"
+def = "$build/pnr/12_final.def"
+gds = "$build/gds/rxquad.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -33,3 +37,15 @@ input_pct = [0.0, 60.0]
 output_pct = [0.0, 60.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# scan is stitched after placement, so the RTL has only the ports
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the top holds the partition's resets in scan mode, so the partition reads no scan_mode of its own; the port keeps both levels' scan controls alike"
