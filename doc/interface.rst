@@ -46,7 +46,9 @@ Port                Dir   Width Clock        Description
 
 A word moves on the link in each ``clk_link`` cycle in which valid and ready
 are both high at the rising edge. A word once offered stays on the port, with
-valid high, until it is taken. Ready may change in any cycle.
+valid high, until it is taken. Ready may change in any cycle. While
+``link_out_valid`` is low, ``link_out_data`` keeps the last word offered, or
+zero after a reset of the link domain.
 
 Sample path
 -----------
@@ -260,6 +262,11 @@ Reset             Effect
 The readout FIFO is reset as one unit: either functional reset clears both of
 its pointers, and neither side moves until both domains are out of reset.
 
+After ``rst_link_n`` rises, the link domain leaves reset only once the readout
+FIFO's read clock runs on ``clk_link`` again and both sides of the FIFO are out
+of reset. ``link_in_ready`` and ``link_out_valid`` are therefore low at the
+first ten rising edges of ``clk_link``.
+
 Test access port
 ----------------
 
@@ -282,6 +289,16 @@ the receivers' SRAMs, bit 16 the power SRAM and bit 17 the readout FIFO.
 Selecting another instruction ends the mode, restores the read clock and
 releases both resets, after which the block behaves as after a reset of both
 domains.
+
+Bit 0 of the MBIST register is written at every Update-DR. A run starts when
+it changes from 0 to 1, and writing 0 stops a run in progress, which then never
+reports done. The captured value reads 0 once MBIST is selected and from the
+start of each run until that run has finished, and then holds the run's result
+until the next run starts. A run makes ten accesses to each of the 256 words of
+every SRAM, one per ``clk_sample`` cycle, so done reads 0 at any Capture-DR
+less than 2,560 ``clk_sample`` cycles after the Update-DR that started the run.
+It reads 1 at every Capture-DR from 2,600 ``clk_sample`` cycles plus 4 ``tck``
+cycles after that Update-DR.
 
 Scan
 ----

@@ -14,6 +14,16 @@ module calcorr_tb;
   localparam int RESET_CUT_CYCLES = 6;
   localparam int BIST_GRACE_CYCLES = 16;
 
+  // rising edges of clk_link after rst_link_n rises at which the link stays idle
+  localparam int LINK_RECOVERY_EDGES = 10;
+
+  localparam real TCK_PERIOD = 50.0;
+
+  // memory test run: ten operations on each of 256 words, and the bound on done
+  localparam int MBIST_MARCH_CYCLES = 2560;
+  localparam int MBIST_DONE_CYCLES = 2600;
+  localparam int MBIST_DONE_TCK = 4;
+
   localparam int MODE_NOISE = 0;
   localparam int MODE_VIRUS = 1;
   localparam int MODE_STEP = 2;
@@ -88,6 +98,8 @@ module calcorr_tb;
   int link_cycle;
   int errors;
   int notes;
+  realtime tap_capture_time;
+  realtime tap_update_time;
 
   // stimulus
   int stimulus_mode;
@@ -119,6 +131,7 @@ module calcorr_tb;
   int words_accepted;
   int sample_reset_request;
   int link_reset_request;
+  int link_release_cycle;
 
   // link output
   int ready_percent;
@@ -127,6 +140,7 @@ module calcorr_tb;
   int burst_left;
   bit out_waiting;
   word_t out_waiting_data;
+  word_t out_last_data;
 
   // result checking
   cycle_result expected_cycles[$];
@@ -195,7 +209,7 @@ module calcorr_tb;
 
   initial begin
     tck = 0;
-    forever #25.0 tck = ~tck;
+    forever #(TCK_PERIOD / 2.0) tck = ~tck;
   end
 
   // stimulus
@@ -578,7 +592,10 @@ module calcorr_tb;
     if (sample_reset_request == 1) sample_reset_released();
     sample_reset_request = -1;
     if (link_reset_request == 0) link_reset_asserted();
-    if (link_reset_request == 1) rst_link_n = 1;
+    if (link_reset_request == 1) begin
+      rst_link_n = 1;
+      link_release_cycle = link_cycle;
+    end
     link_reset_request = -1;
 
     if (in_offered && in_taken) begin
@@ -609,6 +626,19 @@ module calcorr_tb;
     if (out_waiting && !link_held && (link_out_valid !== 1'b1 || link_out_data !== out_waiting_data))
       fail($sformatf("offered word %08h withdrawn before it was taken (valid %b data %08h)",
                      out_waiting_data, link_out_valid, link_out_data));
+
+    // recovery from a link reset
+    if (rst_link_n && link_cycle - link_release_cycle < LINK_RECOVERY_EDGES
+        && (link_in_ready === 1'b1 || link_out_valid === 1'b1))
+      fail($sformatf("link_in_ready %b link_out_valid %b %0d link cycles after rst_link_n rose",
+                     link_in_ready, link_out_valid, link_cycle - link_release_cycle));
+
+    // an idle link output keeps its last word
+    if (!rst_link_n) begin
+      if (link_out_data !== 32'd0) fail($sformatf("link_out_data %08h while the link domain is in reset", link_out_data));
+    end else if (link_out_valid !== 1'b1 && link_out_data !== out_last_data && !(bist_active && link_out_data === 32'd0))
+      fail($sformatf("link_out_data changed from %08h to %08h while link_out_valid was low", out_last_data, link_out_data));
+    out_last_data = link_out_data;
 
     if (link_in_valid && link_in_ready === 1'b1 && !input_blocked) begin
       in_taken = 1;
@@ -671,9 +701,75 @@ module calcorr_tb;
     tap_clock(1, 0, unused);
     tap_clock(0, 0, unused);
     tap_clock(0, 0, unused);
+    tap_capture_time = $realtime;
     for (int i = 0; i < length; i++) begin
       tap_clock(i == length - 1, data[i], out);
       captured[i] = out;
+    end
+    tap_clock(1, 0, unused);
+    tap_clock(0, 0, unused);
+    tap_update_time = $realtime;
+  endtask
+
+  // instruction scan through Pause-IR after two bits, for codes other than MBIST
+  task automatic tap_ir_paused(logic [3:0] instruction, output logic [3:0] captured);
+    bit unused;
+    bit out;
+    tap_clock(1, 0, unused);
+    tap_clock(1, 0, unused);
+    tap_clock(0, 0, unused);
+    tap_clock(0, 0, unused);
+    for (int i = 0; i < 4; i++) begin
+      tap_clock(i == 1 || i == 3, instruction[i], out);
+      captured[i] = out;
+      if (i == 1) begin
+        tap_clock(0, 0, unused);
+        tap_clock(0, 0, unused);
+        tap_clock(1, 0, unused);
+        tap_clock(0, 0, unused);
+      end
+    end
+    tap_clock(1, 0, unused);
+    tap_clock(0, 0, unused);
+  endtask
+
+  // two data scans joined at Update-DR, with no pass through Run-Test/Idle
+  task automatic tap_dr_twice(output logic [31:0] first, output logic [31:0] second);
+    bit unused;
+    bit out;
+    first = 0;
+    second = 0;
+    tap_clock(1, 0, unused);
+    for (int scan = 0; scan < 2; scan++) begin
+      tap_clock(0, 0, unused);
+      tap_clock(0, 0, unused);
+      for (int i = 0; i < 32; i++) begin
+        tap_clock(i == 31, 0, out);
+        if (scan == 0) first[i] = out;
+        else second[i] = out;
+      end
+      tap_clock(1, 0, unused);
+      tap_clock(scan == 0, 0, unused);
+    end
+  endtask
+
+  // data scan through Pause-DR halfway
+  task automatic tap_dr_paused(int length, logic [31:0] data, output logic [31:0] captured);
+    bit unused;
+    bit out;
+    captured = 0;
+    tap_clock(1, 0, unused);
+    tap_clock(0, 0, unused);
+    tap_clock(0, 0, unused);
+    for (int i = 0; i < length; i++) begin
+      tap_clock(i == length / 2 - 1 || i == length - 1, data[i], out);
+      captured[i] = out;
+      if (i == length / 2 - 1) begin
+        tap_clock(0, 0, unused);
+        tap_clock(0, 0, unused);
+        tap_clock(1, 0, unused);
+        tap_clock(0, 0, unused);
+      end
     end
     tap_clock(1, 0, unused);
     tap_clock(0, 0, unused);
@@ -695,6 +791,63 @@ module calcorr_tb;
     repeat (3) @(negedge tck);
     trst_n = 1;
     tap_clock(0, 0, unused);
+  endtask
+
+  task automatic tap_tms_reset();
+    bit unused;
+    repeat (5) tap_clock(1, 0, unused);
+    if (bist_active) bist_exit();
+    tap_clock(0, 0, unused);
+  endtask
+
+  task automatic tap_check_bypass(logic [3:0] instruction);
+    logic [3:0] captured_ir;
+    logic [31:0] pattern;
+    logic [31:0] captured;
+    pattern = $urandom() | 32'h8000_0001;
+    tap_ir(instruction, captured_ir);
+    tap_dr(32, pattern, captured);
+    if (captured !== {pattern[30:0], 1'b0})
+      fail($sformatf("instruction %b: shifted %08h through the data register and read %08h, expected a one-bit bypass",
+                     instruction, pattern, captured));
+  endtask
+
+  // memory test scan: capture the status and write the run bit
+  task automatic mbist_scan(bit run, output logic [19:0] status);
+    logic [31:0] captured;
+    tap_dr(20, {31'd0, run}, captured);
+    status = captured[19:0];
+  endtask
+
+  // a capture that must come after a given time, or before it
+  task automatic mbist_scan_after(realtime earliest, bit run, output logic [19:0] status);
+    while ($realtime < earliest - 3 * TCK_PERIOD) @(negedge tck);
+    mbist_scan(run, status);
+    if (tap_capture_time < earliest) fail("bench timing: a memory test capture came too early");
+  endtask
+
+  task automatic mbist_scan_before(realtime latest, bit run, output logic [19:0] status);
+    while ($realtime < latest - 6 * TCK_PERIOD) @(negedge tck);
+    mbist_scan(run, status);
+    if (tap_capture_time >= latest) fail("bench timing: a memory test capture came too late");
+  endtask
+
+  // starts a run and checks when it reports done
+  task automatic mbist_run(string name);
+    logic [19:0] status;
+    realtime start;
+    mbist_scan(1, status);
+    start = tap_update_time;
+    if (status[0] !== 1'b0) fail($sformatf("%s: done read before the run started, status %05h", name, status));
+
+    // a capture near the end of the march reads not done and leaves the run going
+    mbist_scan_before(start + MBIST_MARCH_CYCLES * sample_period, 1, status);
+    if (status[0] !== 1'b0) fail($sformatf("%s: done read %0.1f us after the start, status %05h",
+                                           name, (tap_capture_time - start) / 1000.0, status));
+    mbist_scan_after(start + MBIST_DONE_CYCLES * sample_period + MBIST_DONE_TCK * TCK_PERIOD, 1, status);
+    if (status[0] !== 1'b1) fail($sformatf("%s: not done %0.1f us after the start, status %05h",
+                                           name, (tap_capture_time - start) / 1000.0, status));
+    if (status[19:1] !== 0) fail($sformatf("%s: memory failure, status %05h", name, status));
   endtask
 
   function automatic void bist_enter();
@@ -932,10 +1085,11 @@ module calcorr_tb;
     send(commit_packet(1));
     wait_sent();
 
-    // link-domain reset in mid-readout, which drops the uncommitted write before it, with the next
+    // link-domain reset in mid-readout, which drops the uncommitted writes before it, with the next
     // packet offered throughout and after it
     wait_words(0, 400);
     send(write_packet(ADDR_COEF + 5, coefficients(0, 0, 0, 64)));
+    send(write_packet(ADDR_THR_REF, 1));
     wait_sent();
     repeat (40) @(negedge clk_link);
     set_link_reset(0);
@@ -952,9 +1106,16 @@ module calcorr_tb;
     tap_reset();
     tap_check_idcode();
 
+    // cycle 2 is the first under the load committed after the link reset
     wait_done(1);
-    wait_cycle(2);
-    wait_edges(200);
+    wait_done(2);
+
+    // a sample reset of one link cycle in the middle of a dwell
+    while (sample_edge != model.dwell_edge + int'(DWELL_RESET) / 2) @(negedge clk_sample);
+    set_sample_reset(0);
+    set_sample_reset(1);
+    wait_anchor();
+    wait_done(0);
   endtask
 
   task automatic test_reconfig();
@@ -1035,7 +1196,7 @@ module calcorr_tb;
     noise_defaults();
     ready_percent = 100;
     start_run();
-    wait_quiet(80);
+    wait_quiet(130);
 
     // truncated packet followed by a good one
     packet = write_packet(ADDR_THR_REF, 12);
@@ -1067,7 +1228,7 @@ module calcorr_tb;
     packet = write_packet(ADDR_THR + 5, 60);
     packet[3] = ~packet[3];
     send(packet);
-    send(write_packet(ADDR_THR + 6, 50));
+    for (int r = 0; r < RECEIVERS; r++) send(write_packet(ADDR_THR + r, 90 - 2 * r));
     send(commit_packet(3));
 
     // a good load afterwards
@@ -1079,15 +1240,16 @@ module calcorr_tb;
       fail($sformatf("model: header %0d crc %0d range %0d refused %0d pending %0d after the bad packets",
                      model.header_errors, model.crc_errors, model.range_errors, model.refused, model.pending));
 
-    // more errors in cycle 1
+    // more errors in cycle 1, while the status of cycle 0 is still to be sent
     wait_cycle(1);
-    wait_quiet(10);
+    wait_quiet(14);
     packet = commit_packet(0);
     packet[0] = {packet[0][31:8], ~packet[0][7:0]};
     send(packet);
     packet = write_packet(ADDR_THR + 8, 30);
     packet[3] = packet[3] ^ 32'h8000_0000;
     send(packet);
+    send(write_packet(ADDR_DWELL, 100));
     wait_sent();
 
     wait_done(1);
@@ -1095,53 +1257,105 @@ module calcorr_tb;
 
   task automatic test_bist();
     logic [3:0] captured_ir;
-    logic [31:0] status;
-    int polls;
-    bit unused;
+    logic [31:0] captured;
+    logic [31:0] second;
+    logic [19:0] status;
     noise_defaults();
     ready_percent = 100;
     start_run();
+
+    // IDCODE from Test-Logic-Reset, with no instruction scan
+    tap_dr(32, 0, captured);
+    if (captured !== IDCODE) fail($sformatf("data register read %08h after the test reset, expected IDCODE", captured));
     tap_check_idcode();
-    tap_ir(4'b1111, captured_ir);
-    tap_dr(1, 0, status);
-    if (status[0] !== 1'b0) fail("BYPASS captured 1");
+
+    // BYPASS on its own code and on unlisted ones
+    tap_check_bypass(4'b1111);
+    tap_check_bypass(4'b0110);
+    tap_check_bypass(4'b0000);
+
+    // a data scan leaves the instruction as it was
+    tap_dr(32, 32'hFFFF_FFFF, captured);
+    if (captured !== 32'hFFFF_FFFE) fail($sformatf("BYPASS changed by a data scan, read %08h", captured));
+
+    // two scans back to back
+    tap_ir(4'b0001, captured_ir);
+    tap_dr_twice(captured, second);
+    if (captured !== IDCODE || second !== IDCODE)
+      fail($sformatf("back-to-back data scans read %08h and %08h, expected IDCODE twice", captured, second));
+
+    // IDCODE again from BYPASS through Test-Logic-Reset on tms alone
+    tap_check_bypass(4'b1111);
+    tap_tms_reset();
+    tap_dr(32, 32'hFFFF_FFFF, captured);
+    if (captured !== IDCODE) fail($sformatf("data register read %08h after five tms high, expected IDCODE", captured));
+
+    // both pause states
+    tap_ir_paused(4'b1010, captured_ir);
+    if (captured_ir !== 4'b0101) fail($sformatf("instruction register captured %b through Pause-IR", captured_ir));
+    tap_ir_paused(4'b0001, captured_ir);
+    tap_dr_paused(32, 32'h1234_5678, captured);
+    if (captured !== IDCODE) fail($sformatf("IDCODE read %08h through Pause-DR", captured));
 
     // memory test entered while results stream
     wait_words(0, 400);
     tap_ir(4'b1000, captured_ir);
-    tap_dr(20, 1, status);
-    if (status[0] !== 1'b0) fail($sformatf("memory test reports done before its first run, status %05h", status[19:0]));
     repeat (BIST_GRACE_CYCLES) @(negedge clk_link);
     send(write_packet(ADDR_COEF + 2, coefficients(0, 0, 0, 64)));
     send_enable = 1;
-    polls = 0;
-    do begin
-      repeat (600) @(negedge tck);
-      tap_dr(20, 1, status);
-      polls++;
-    end while (status[0] !== 1'b1 && polls < 20);
-    if (status[0] !== 1'b1) fail($sformatf("memory test not done after %0d polls, status %05h", polls, status[19:0]));
-    if (status[19:1] !== 0) fail($sformatf("memory test failure, status %05h", status[19:0]));
-    $display("memory test done after %0d polls, status %05h", polls, status[19:0]);
+    mbist_run("first run");
+
+    // the result stays until the next run starts
+    mbist_scan(0, status);
+    mbist_scan(1, status);
+    if (status[0] !== 1'b1) fail($sformatf("result of the first run lost before the next start, status %05h", status));
+
+    // a run stopped halfway never reports done, and a run after it takes the full time
+    wait_edges(MBIST_MARCH_CYCLES / 2);
+    mbist_scan(0, status);
+    if (status[0] !== 1'b0) fail($sformatf("stopped run: done read halfway, status %05h", status));
+    wait_edges(MBIST_DONE_CYCLES);
+    mbist_scan(0, status);
+    if (status[0] !== 1'b0) fail($sformatf("stopped run reports done, status %05h", status));
+    mbist_run("run after a stop");
 
     // leaving the mode restarts both domains from reset values
     tap_ir(4'b0001, captured_ir);
-    tap_dr(32, 0, status);
-    if (status !== IDCODE) fail($sformatf("IDCODE read %08h after memory test", status));
+    tap_dr(32, 0, captured);
+    if (captured !== IDCODE) fail($sformatf("IDCODE read %08h after memory test", captured));
     wait_anchor();
     wait_sent();
     wait_quiet(3);
     send(commit_packet(1));
     wait_sent();
+    wait_done(0);
 
+    // Test-Logic-Reset straight after entering the mode ends it as well
+    tap_ir(4'b1000, captured_ir);
+    tap_tms_reset();
+    wait_anchor();
+
+    // a second entry starts with no result
+    tap_ir(4'b1000, captured_ir);
+    mbist_scan(0, status);
+    if (status !== 0) fail($sformatf("memory test entered again: status %05h before any run", status));
+    mbist_run("run after entering again");
+    tap_ir(4'b0001, captured_ir);
+    wait_anchor();
     wait_done(0);
     wait_edges(200);
   endtask
 
   task automatic test_backpressure();
+    int states[WALSH_DWELLS];
     noise_defaults();
     ready_percent = 100;
     start_run();
+
+    // state 3 has no dwell from cycle 1 on, so the readout after the cut substitutes zeros
+    for (int i = 0; i < WALSH_DWELLS; i++) states[i] = i % 3;
+    load_add(ADDR_PATTERN, pattern_of(states));
+    load_send();
 
     // a stall across the swap abandons the readout of cycle 0
     wait_words(0, 200);
@@ -1209,6 +1423,8 @@ module calcorr_tb;
     burst_left = 0;
     out_waiting = 0;
     out_waiting_data = 0;
+    out_last_data = 0;
+    link_release_cycle = 0;
     packet_index = 0;
     received_length = 0;
     old_generation_until = 0;
@@ -1220,9 +1436,9 @@ module calcorr_tb;
     packet_failures = 0;
     packets_matched = 0;
 
-    rst_sample_n = 0;
-    rst_link_n = 0;
-    trst_n = 0;
+    rst_sample_n = 1;
+    rst_link_n = 1;
+    trst_n = 1;
     tms = 1;
     tdi = 0;
     scan_en = 0;
@@ -1233,6 +1449,15 @@ module calcorr_tb;
     link_in_data = 0;
     link_in_valid = 0;
     link_out_ready = 0;
+
+    // The resets fall after time zero, ahead of the first clock edge, so that
+    // every flop sees an edge on its asynchronous reset whatever value a
+    // gate-level run gives it at the start.
+    #1.0;
+    trst_n = 0;
+    #1.0;
+    rst_sample_n = 0;
+    rst_link_n = 0;
 
     prepared = 1;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
