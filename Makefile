@@ -147,3 +147,13 @@ check-latency: check-latency-calcorr
 test-own-checks: test-scan-case test-scan-crossed-case test-bist-case test-x-case test-latency-case
 
 .PHONY: check-scan check-bist check-x check-latency test-own-checks
+
+# own timing and power checks
+include tools/timing.mk
+
+check-flat-timing: check-flat-timing-calcorr
+check-skew: check-skew-calcorr
+check-power: check-power-calcorr
+test-timing-checks: test-flat-timing-case test-skew-case test-power-case
+
+.PHONY: check-flat-timing check-skew check-power test-timing-checks

@@ -58,8 +58,25 @@ set taps 6
 set tap_length 20.0
 
 # routing
+# The trunks to the far partitions run about 2.5 mm, which on the lower
+# layers adds half a nanosecond to the tree.
 set max_signal_layer TopMetal1
+set min_clock_layer Metal4
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# The east end of the south band and the channel beside the power SRAM fill
+# up at the partition's adjustments, so the top's routes reserve less.
+set route_layer_adjustments {Metal2 0.4 Metal3 0.25 Metal4 0.1 Metal5 0.05 TopMetal1 0.05}
+
+# clock tree
+# The front-end controls have 4.1 ns of output delay, so their registers
+# take an early branch of the sample clock. Routing slows the tree by about
+# 0.3 ns more than the short branch, so a lead of 0.15 ns at placement ends
+# near 0.3 ns, inside the 0.5 ns that port registers may lie from the mean.
+set early_branch_ports {fe_*}
+set early_branch_clock clk_sample
+set early_branch_lead 0.15
+set early_branch_buffer sg13g2_buf_4
+set early_branch_buffer_delay 0.2
 
 # scan
 set scan_exclude {u_test.u_tap.*}

@@ -50,13 +50,47 @@ set lockup_master sg13g2_dllrq_1
 set sync_first_stages {{*.stage\\\[0\\\]*}}
 set tie_high_master sg13g2_tiehi
 
+# repair corners and modes
+set repair_corners {slow fast}
+set test_modes {shift bist}
+
+# clock tree
+# The libraries limit every pin to a fanout of 8, clock pins too, so no leaf
+# cluster may be larger.
+set clock_gate_master sg13g2_slgcp_1
+set clock_mux_master sg13g2_mux2_1
+set cts_cluster_size 8
+set cts_max_skew 0.15
+set clock_buffer_pattern {^sg13g2_(buf|inv)_}
+set small_clock_buffer sg13g2_buf_8
+
+# repair after the tree
+# Constant nets such as scan_mode get no slew repair, so long wires are
+# split for length alone.
+set max_wire_length 800
+# Hold into the SRAMs comes out short at sign-off unless repaired with this
+# margin.
+set hold_margin 0.1
+
 # routing
 set min_signal_layer Metal2
 set max_signal_layer Metal5
+set min_clock_layer Metal2
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set diode_master sg13g2_antennanp
+set antenna_ratio_margin 20
+set route_threads 8
+
+# fill and extraction
+set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set rc_rules $platform_dir/IHP_rcx_patterns.rules
 
 source $flow_dir/$level.tcl
 source $flow_dir/checks.tcl
+
+if {![info exists route_layer_adjustments]} {
+  set route_layer_adjustments $layer_adjustments
+}
 
 proc um {dbu} {
   return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
@@ -88,8 +122,18 @@ proc load_netlist {} {
   link_design $::level
 }
 
-proc load_stage {stage {corner slow}} {
-  read_libraries $corner
+# One corner is read as the default one, several as named corners.
+proc load_stage {stage {corners slow}} {
+  if {[llength $corners] == 1} {
+    read_libraries $corners
+  } else {
+    define_corners {*}$corners
+    foreach corner $corners {
+      foreach lib [concat [set ::cell_lib_$corner] [set ::macro_libs_$corner]] {
+        read_liberty -corner $corner $lib
+      }
+    }
+  }
   read_db $::result_dir/$stage.odb
 }
 
@@ -99,20 +143,40 @@ proc save_stage {stage} {
 
 # A pattern that matches nothing only warns, so the messages are read back
 # and turned into an error.
-proc read_constraints {} {
+proc read_constraints {{mode func} {file ""}} {
+  if {$file eq ""} {
+    set file $::sdc_file
+  }
+  set_mode $mode
+  unset -nocomplain ::sdc_mode
   utl::teeStringBegin
-  read_sdc $::sdc_file
+  read_sdc $file
   set messages [utl::teeStringEnd]
   set unmatched [regexp -all -line {^.*(not found|does nothing|matches nothing|no objects).*$} $messages]
   if {$unmatched > 0} {
-    fail "$unmatched constraints in $::sdc_file match nothing"
+    fail "$unmatched constraints in $file match nothing"
   }
   source $::platform_dir/setRC.tcl
   set_dont_use $::dont_use_cells
 }
 
+# Shift and BIST time some crossings between the functional clocks as one
+# clock, which the functional constraints cut, so repairs after the tree
+# see those modes too.
+proc add_test_modes {} {
+  foreach mode $::test_modes {
+    set_mode $mode
+    foreach corner $::repair_corners {
+      define_scene ${mode}_$corner -mode $mode -liberty [concat [set ::cell_lib_$corner] [set ::macro_libs_$corner]]
+    }
+    read_constraints $mode constraints/${::level}_$mode.sdc
+    set_propagated_clock [all_clocks]
+  }
+  set_mode func
+}
+
 proc set_layer_limits {} {
-  set_routing_layers -signal $::min_signal_layer-$::max_signal_layer -clock $::min_signal_layer-$::max_signal_layer
+  set_routing_layers -signal $::min_signal_layer-$::max_signal_layer -clock $::min_clock_layer-$::max_signal_layer
   foreach {layer adjustment} $::layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }

@@ -5,7 +5,19 @@ read_constraints
 set_layer_limits
 
 # repair
+# Every port that switches gets a buffer of its own, so that its slew and
+# load do not depend on the logic behind it.
 estimate_parasitics -placement
+buffer_ports
+
+# Later repairs would rebuffer a port's net and drop its buffer, so the nets
+# between the ports and their buffers are held.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] == 1} {
+    set_dont_touch [$net getName]
+  }
+}
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 

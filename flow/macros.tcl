@@ -118,6 +118,7 @@ if {$macro_rule eq "strip"} {
     } else {
       set sram_x [expr {ceil(($x + $channel) / $site_width) * $site_width}]
       set side east
+      set channel_sram $inst
     }
     set orientation [face_pins $inst $sram_x [expr {$top - $sram_height}] $side {R90 R270 MXR90 MYR90}]
     $inst setPlacementStatus FIRM
@@ -133,14 +134,17 @@ if {$macro_rule eq "strip"} {
     puts [format "memory %s at (%.2f, %.2f) %s" [$inst getName] $sram_x [expr {$top - $sram_height}] $orientation]
   }
   # No rows in the channels, so that no rail and no via down to one takes
-  # their tracks.
+  # their tracks. The gap between the last partition and the power SRAM is
+  # kept free too, because the wires between the south band and the east
+  # end's upper part cross there.
   cut_rows -halo_width_x $partition_halo -halo_width_y $partition_halo
   set block [ord::get_db_block]
+  set walls [concat $partitions [list $channel_sram]]
   foreach row [$block getRows] {
     set box [$row getBBox]
-    for {set i 1} {$i < [llength $partitions]} {incr i} {
-      set west_box [[lindex $partitions [expr {$i - 1}]] getBBox]
-      set east_box [[lindex $partitions $i] getBBox]
+    for {set i 1} {$i < [llength $walls]} {incr i} {
+      set west_box [[lindex $walls [expr {$i - 1}]] getBBox]
+      set east_box [[lindex $walls $i] getBBox]
       if {[$box xMin] >= [$west_box xMax] && [$box xMax] <= [$east_box xMin] && [$box yMin] >= [$west_box yMin]} {
         odb::dbRow_destroy $row
         break

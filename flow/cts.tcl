@@ -1,0 +1,153 @@
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage 8_detail_place $repair_corners
+read_constraints
+set_layer_limits
+estimate_parasitics -placement
+
+# clock gates and the clock mux of the RTL
+set kept [instances_of $clock_gate_master]
+foreach gate $kept {
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $clock_mux_master} {
+      lappend kept [$iterm getInst]
+    }
+  }
+}
+set kept [lsort -unique $kept]
+set kept_masters [lmap inst $kept {$inst getMaster}]
+
+# tree
+# With the clock gates and the mux dont_touch, the tree builder delays the
+# whole sample clock by about 0.4 ns. They are held only after the tree, and
+# any cell that it resized goes back to the RTL's.
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -no_gate_clones
+report_cts
+foreach inst $kept master $kept_masters {
+  if {[$inst getMaster] ne $master} {
+    $inst swapMaster $master
+  }
+  set_dont_touch [$inst getName]
+}
+
+# early branch
+# The registers behind these ports take their clock from a buffer high in
+# the tree, so that they switch ahead of the mean arrival by about the lead.
+if {[info exists early_branch_ports]} {
+  set ::clock_tree_built 1
+  estimate_parasitics -placement
+  set block [ord::get_db_block]
+
+  proc late_arrival {iterm} {
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    utl::teeStringBegin
+    report_arrival -scene slow -digits 4 [get_pins $name]
+    set text [utl::teeStringEnd]
+    if {![regexp {\^\) r [0-9.-]+:([0-9.-]+)} $text -> late]} {
+      fail "no rising clock arrival at $name"
+    }
+    return $late
+  }
+
+  set registers [lmap cell [get_fanin -to [get_ports $early_branch_ports] -startpoints_only -only_cells -flat] {
+    $block findInst [get_full_name $cell]
+  }]
+  set clock_pins [lmap inst $registers {$inst findITerm $scan_clock_pin}]
+  set target [expr {[mean_clock_arrival $early_branch_clock slow] - $early_branch_lead}]
+
+  # Climb from the first register towards the root and keep the last net
+  # of the register's own polarity that is early enough for one buffer.
+  set net [[lindex $clock_pins 0] getNet]
+  set inverted 0
+  set tap ""
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    if {!$inverted && [late_arrival $driver] + $early_branch_buffer_delay <= $target} {
+      set tap $net
+      break
+    }
+    if {[string match *inv* [[[$driver getInst] getMaster] getName]]} {
+      set inverted [expr {!$inverted}]
+    }
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  if {$tap eq ""} {
+    fail "no net of the tree is early enough for [llength $registers] registers behind $early_branch_ports"
+  }
+
+  set branch [odb::dbInst_create $block [[ord::get_db] findMaster $early_branch_buffer] early_branch]
+  set branch_net [odb::dbNet_create $block early_branch_clock]
+  $branch_net setSigType CLOCK
+  [$branch findITerm A] connect $tap
+  [$branch findITerm X] connect $branch_net
+  set x 0
+  set y 0
+  foreach iterm $clock_pins {
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $branch_net
+    # leaf buffers left without loads go
+    if {[llength [$old getITerms]] == 1} {
+      set leaf [[$old getFirstOutput] getInst]
+      odb::dbInst_destroy $leaf
+      odb::dbNet_destroy $old
+    }
+    lassign [[$iterm getInst] getOrigin] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+  }
+  $branch setLocation [expr {$x / [llength $clock_pins]}] [expr {$y / [llength $clock_pins]}]
+  $branch setPlacementStatus PLACED
+  detailed_placement
+  puts "early branch: [llength $registers] registers from [$tap getName], aim [format %.3f $target] ns"
+}
+
+# small clocks
+# The tree builder may leave a clock of ten registers or fewer on its
+# port's net, which sign-off counts as a clock without a tree.
+set block [ord::get_db_block]
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set bterm [$block findBTerm [get_full_name $source]]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$bterm getNet]
+    set loads [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+    if {[llength [lsearch -all -regexp $loads $clock_buffer_pattern]] == 0} {
+      insert_buffer -net [$net getName] -buffer_cell $small_clock_buffer \
+        -buffer_name [$net getName]_root -net_name [$net getName]_root
+      puts "clock [get_name $clock]: root buffer added for [llength $loads] loads"
+    }
+  }
+}
+
+# Port budgets count from the mean arrival of the tree, so the constraints
+# are read again once it stands.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+add_test_modes
+estimate_parasitics -placement
+
+# repair
+repair_design -max_wire_length $max_wire_length
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+report_clock_skew
+report_clock_latency
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_design_area
+save_stage 9_cts
