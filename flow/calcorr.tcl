@@ -79,7 +79,13 @@ set early_branch_buffer sg13g2_buf_4
 set early_branch_buffer_delay 0.2
 
 # scan
+# The TAP and the memory test controller run on the test clock, which the
+# tester drives through the TAP's own protocol, so that scan never shifts
+# them: they stay off the chains and keep the TAP usable during scan.
 set scan_exclude {u_test.u_tap.*}
+set scan_exclude_clocks {tck}
+# The scan outputs rest at 0 outside scan, as the interface specifies.
+set scan_out_gate {sg13g2_and2_1 A B X scan_mode}
 
 # placement
 set regions {

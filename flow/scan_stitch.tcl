@@ -114,10 +114,72 @@ proc stitch {chain elements} {
   set out [$::block findBTerm $::scan_out_port\[$chain\]]
   set old [$out getNet]
   $out disconnect
+  if {[info exists ::scan_out_gate]} {
+    set data [gate_scan_out $chain $out $data]
+  }
   $out connect $data
   if {$old ne "NULL"} {
-    drop_constant $old
+    drop_dead $old
   }
+}
+
+# A scan output that must rest at 0 outside scan gets an AND gate with the
+# test mode port, as the RTL has it, next to the port.
+proc gate_scan_out {chain port data} {
+  lassign $::scan_out_gate master data_pin enable_pin out_pin enable_port
+  set gate [odb::dbInst_create $::block [[ord::get_db] findMaster $master] scan_out_gate_$chain]
+  [$gate findITerm $data_pin] connect $data
+  [$gate findITerm $enable_pin] connect [port_net $enable_port]
+  set gated [new_net]
+  [$gate findITerm $out_pin] connect $gated
+  set box [$port getBBox]
+  set core [$::block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  return $gated
+}
+
+# A net left without readers goes, with its driver where that is a tie or a
+# gate whose outputs nobody reads, and so on back through the gate's inputs.
+proc drop_dead {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver ne ""} {
+    set master [$driver getMaster]
+    if {[$master isBlock] || [$master isSequential]} {
+      return
+    }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      set other [$iterm getNet]
+      if {$other eq "NULL" || $other eq $net} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        return
+      }
+      if {[$iterm isInputSignal]} {
+        lappend inputs $other
+      }
+    }
+    odb::dbInst_destroy $driver
+    foreach other [lsort -unique $inputs] {
+      drop_dead $other
+    }
+  }
+  odb::dbNet_destroy $net
 }
 
 # no synchronizer's first stage at a chain's end

@@ -9,6 +9,34 @@ if {$scan_enable eq "NULL"} {
   fail "port $scan_enable_port has no net"
 }
 
+# Flops kept off the chains: those named in scan_exclude, the first stage of
+# every synchronizer, whose output must reach only its second stage, and
+# flops on the clocks in scan_exclude_clocks. Clocks are looked up before
+# the first edit, which would else make the timer update for every flop.
+set exclude [concat $scan_exclude $sync_first_stages]
+set excluded_by_clock {}
+if {[info exists scan_exclude_clocks]} {
+  read_constraints
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [$inst findITerm $scan_clock_pin] eq "NULL"} {
+      continue
+    }
+    set clocks [get_property [get_pins [$inst getName]/$scan_clock_pin] clocks]
+    foreach clock $clocks {
+      if {[lsearch -exact $scan_exclude_clocks [get_property $clock name]] >= 0} {
+        lappend excluded_by_clock [$inst getName]
+        break
+      }
+    }
+  }
+  puts "scan swap: [llength $excluded_by_clock] flops on $scan_exclude_clocks kept off the chains"
+  if {[llength $excluded_by_clock] == 0} {
+    fail "no flop is clocked by $scan_exclude_clocks"
+  }
+}
+set excluded_by_clock [lsort $excluded_by_clock]
+
 # twin with the same name and nets, scan data left for the stitch
 set swapped 0
 set kept 0
@@ -19,7 +47,7 @@ foreach inst [$block getInsts] {
   }
   set twin [scan_twin $master]
   set name [$inst getName]
-  if {$twin eq "" || [matches_any $name $scan_exclude]} {
+  if {$twin eq "" || [matches_any $name $exclude] || [lsearch -sorted -exact $excluded_by_clock $name] >= 0} {
     incr kept
     continue
   }

@@ -11,6 +11,9 @@ BUFFER = re.compile(r"^sg13g2_(buf|dlygate4sd\d)_\d+$")
 INVERTER = re.compile(r"^sg13g2_inv_\d+$")
 CLOCK_GATE = re.compile(r"^sg13g2_(s?lgcp)_\d+$")
 MUX = re.compile(r"^sg13g2_mux2_\d+$")
+AND2 = re.compile(r"^sg13g2_and2_\d+$")
+# the port that holds scan mode, which may gate a chain's way out
+SCAN_MODE = "scan_mode"
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|\S")
 
 
@@ -254,6 +257,10 @@ class Design:
                     pending.append((module.pin_nets.get((inst, "X")), inverted))
                 elif INVERTER.match(master) and pin == "A":
                     pending.append((module.pin_nets.get((inst, "Y")), not inverted))
+                elif AND2.match(master) and pin in ("A", "B"):
+                    other = module.pin_nets.get((inst, "B" if pin == "A" else "A"))
+                    if self.clock_source(module, other) == SCAN_MODE:
+                        pending.append((module.pin_nets.get((inst, "X")), inverted))
         return found
 
     def output_net(self, module, inst, pin):
