@@ -30,6 +30,10 @@ sdc = ["constraints/calcorr_bist.sdc"]
 [power]
 workload = "test=virus"
 mode = "func"
+# The six supply taps of each rail on the TopMetal2 centre straps, at
+# x = (2k + 1) W / 12 of the 5993.28 um die, as the floorplan places them.
+sources.VDD = [["TopMetal2", 499.44, 486.39], ["TopMetal2", 1498.32, 486.39], ["TopMetal2", 2497.20, 486.39], ["TopMetal2", 3496.08, 486.39], ["TopMetal2", 4494.96, 486.39], ["TopMetal2", 5493.84, 486.39]]
+sources.VSS = [["TopMetal2", 499.44, 462.39], ["TopMetal2", 1498.32, 462.39], ["TopMetal2", 2497.20, 462.39], ["TopMetal2", 3496.08, 462.39], ["TopMetal2", 4494.96, 462.39], ["TopMetal2", 5493.84, 462.39]]
 
 # the routed partition's views
 [[macro]]
