@@ -37,6 +37,8 @@ PIN_RULES = {
 }
 BITS_PER_RECEIVER = {"rx_data": 6, "adc_rx_data": 6, "aligned_data": 8}
 RECEIVERS_PER_PARTITION = 4
+# the test mode port, which may gate a chain's way out
+SCAN_MODE_PORT = "scan_mode"
 PASS_THROUGH = {"buf": "X", "dlygate4sd1": "X", "dlygate4sd2": "X", "dlygate4sd3": "X", "inv": "Y"}
 
 failures = []
@@ -312,7 +314,21 @@ def check_scan(design, settings):
             elif pin == "A" and kind(masters[inst]) in PASS_THROUGH and depth < 30:
                 out = net_of.get((inst, PASS_THROUGH[kind(masters[inst])]))
                 found.extend(next_step(out, chain, depth + 1, inverted ^ (kind(masters[inst]) == "inv")))
+            elif pin in ("A", "B") and kind(masters[inst]) == "and2" and depth < 30:
+                other = net_of.get((inst, "B" if pin == "A" else "A"))
+                if from_port(other, SCAN_MODE_PORT):
+                    found.extend(next_step(net_of.get((inst, "X")), chain, depth + 1, inverted))
         return found
+
+    # whether a net is the port's, through buffers
+    def from_port(net, port, depth=0):
+        for inst, pin in terms.get(net, []):
+            if inst == "PIN":
+                if pin == port:
+                    return True
+            elif pin == PASS_THROUGH.get(kind(masters[inst])) and kind(masters[inst]) != "inv" and depth < 30:
+                return from_port(net_of.get((inst, "A")), port, depth + 1)
+        return False
 
     scan_flops = {n for n, m in masters.items() if m.startswith("sg13g2_sdf")}
     seen = set()
