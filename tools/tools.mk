@@ -13,12 +13,12 @@ RTL_FILES ?= rtl/calcorr_pkg.sv $(filter-out rtl/calcorr_pkg.sv,$(sort $(wildcar
 # synthesis
 SYNTH_SCRIPT = tools/synth.tcl
 
-build/rxquad/synth/rxquad.v: $(RTL_FILES) constraints/rxquad.sdc $(SYNTH_SCRIPT)
+build/rxquad/synth/rxquad.v: $(call stamp,$(RTL_FILES) constraints/rxquad.sdc $(SYNTH_SCRIPT))
 	rm -rf build/rxquad/synth
 	mkdir -p build/rxquad/synth
 	$(SYNTH) $(SYNTH_SCRIPT) rxquad build/rxquad/synth $(RTL_FILES) > build/rxquad/synth/synth.log 2>&1
 
-build/calcorr/synth/calcorr.v: $(RTL_FILES) constraints/calcorr.sdc $(SYNTH_SCRIPT)
+build/calcorr/synth/calcorr.v: $(call stamp,$(RTL_FILES) constraints/calcorr.sdc $(SYNTH_SCRIPT))
 	rm -rf build/calcorr/synth
 	mkdir -p build/calcorr/synth
 	$(SYNTH) $(SYNTH_SCRIPT) calcorr build/calcorr/synth $(RTL_FILES) > build/calcorr/synth/synth.log 2>&1
@@ -30,7 +30,7 @@ synth: build/rxquad/synth/rxquad.v build/calcorr/synth/calcorr.v
 # so it runs in the real build folder with every input one level down.
 EQUIV_DIR = $(realpath build)/rxquad
 
-build/rxquad/ref/rxquad.v: $(RTL_FILES)
+build/rxquad/ref/rxquad.v: $(call stamp,$(RTL_FILES))
 	mkdir -p build/rxquad/ref
 	$(SYNTH) ref --top rxquad --lib $(CELL_LIB_SLOW) --lib $(SRAM_LIB_SLOW) \
 	  --findings build/rxquad/ref/findings.txt -o $@ $(RTL_FILES) 2> build/rxquad/ref/ref.log
