@@ -1,5 +1,18 @@
 all:
 
+# content stamps
+# A stage depends on the stamps of its inputs, which change only when an
+# input's content does, so that a new checkout or a rebuilt but unchanged
+# database redoes nothing after it.
+STAMP_DIR = build/stamps
+stamp = $(addprefix $(STAMP_DIR)/,$(addsuffix .sha,$(1)))
+
+$(STAMP_DIR)/%.sha: % .FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
+
+.FORCE:
+
 include tools/tools.mk
 
 OPENROAD ?= openroad
@@ -31,16 +44,16 @@ $(1)_FIRST_INPUTS = $(2)
 $(1)_PREVIOUS = $$($(1)_FIRST_INPUTS)
 $$(foreach pair,$$(PNR_STAGES),$$(eval $$(call pnr_stage,$(1),$$(word 1,$$(subst :, ,$$(pair))),$$(word 2,$$(subst :, ,$$(pair))))))
 
-build/$(1)/pnr/reports/summary.txt: build/$(1)/pnr/8_detail_place.odb flow/report.tcl flow/$(1).tcl $$(FLOW_BASE)
+build/$(1)/pnr/reports/summary.txt: $$(call stamp,build/$(1)/pnr/8_detail_place.odb flow/report.tcl flow/$(1).tcl $$(FLOW_BASE))
 	LEVEL=$(1) $$(PNR) flow/report.tcl > build/$(1)/pnr/logs/report.log 2>&1 || (tail -20 build/$(1)/pnr/logs/report.log; exit 1)
 
-build/$(1)/pnr/$(1)_placed.png: build/$(1)/pnr/8_detail_place.odb flow/image.tcl
+build/$(1)/pnr/$(1)_placed.png: $$(call stamp,build/$(1)/pnr/8_detail_place.odb flow/image.tcl)
 	LEVEL=$(1) QT_QPA_PLATFORM=offscreen $$(OPENROAD) -no_splash -exit flow/image.tcl > build/$(1)/pnr/logs/image.log 2>&1 || (tail -20 build/$(1)/pnr/logs/image.log; exit 1)
 
-build/$(1)/pnr/reports/ir_VDD.rpt: build/$(1)/pnr/8_detail_place.odb flow/ir.tcl flow/$(1).tcl $$(FLOW_BASE) $(3)
+build/$(1)/pnr/reports/ir_VDD.rpt: $$(call stamp,build/$(1)/pnr/8_detail_place.odb flow/ir.tcl flow/$(1).tcl $$(FLOW_BASE) $(3))
 	LEVEL=$(1) $$(PNR) flow/ir.tcl > build/$(1)/pnr/logs/ir.log 2>&1 || (tail -20 build/$(1)/pnr/logs/ir.log; exit 1)
 
-build/$(1)/gds/$(1).gds: build/$(1)/pnr/12_final.odb flow/gds.py $(4)
+build/$(1)/gds/$(1).gds: $$(call stamp,build/$(1)/pnr/12_final.odb flow/gds.py $(4))
 	@mkdir -p build/$(1)/gds
 	$$(PYTHON_EXE) flow/gds.py --tech $$(PLATFORM_DIR)/sg13g2.lyt --map $$(PLATFORM_DIR)/sg13g2.map \
 	  --def build/$(1)/pnr/12_final.def $$(addprefix --lef ,$$(GDS_LEFS) $$(filter %.lef,$(4))) \
@@ -63,7 +76,7 @@ endef
 
 # $(1) level, $(2) stage, $(3) script
 define pnr_stage
-build/$(1)/pnr/$(2).odb: $$($(1)_PREVIOUS) flow/$(3).tcl flow/$(1).tcl $$(FLOW_BASE)
+build/$(1)/pnr/$(2).odb: $$(call stamp,$$($(1)_PREVIOUS) flow/$(3).tcl flow/$(1).tcl $$(FLOW_BASE))
 	@mkdir -p build/$(1)/pnr/logs
 	LEVEL=$(1) $$(PNR) flow/$(3).tcl > build/$(1)/pnr/logs/$(2).log 2>&1 || (tail -20 build/$(1)/pnr/logs/$(2).log; exit 1)
 $(1)_PREVIOUS = build/$(1)/pnr/$(2).odb
@@ -73,15 +86,15 @@ endef
 define views
 $(1)_VIEWS = build/$(1)/views/$(1).lef $$(foreach corner,$$(VIEW_CORNERS),build/$(1)/views/$(1)_$$(corner).lib)
 
-build/$(1)/views/$(1).lef: build/$(1)/pnr/12_final.odb flow/abstract.tcl
+build/$(1)/views/$(1).lef: $$(call stamp,build/$(1)/pnr/12_final.odb flow/abstract.tcl)
 	@mkdir -p build/$(1)/views
 	LEVEL=$(1) VIEW=lef $$(PNR) flow/abstract.tcl > build/$(1)/views/lef.log 2>&1 || (tail -20 build/$(1)/views/lef.log; exit 1)
 
-build/$(1)/views/$(1).v: build/$(1)/pnr/12_final.odb flow/abstract.tcl
+build/$(1)/views/$(1).v: $$(call stamp,build/$(1)/pnr/12_final.odb flow/abstract.tcl)
 	@mkdir -p build/$(1)/views
 	LEVEL=$(1) VIEW=netlist $$(PNR) flow/abstract.tcl > build/$(1)/views/netlist.log 2>&1 || (tail -20 build/$(1)/views/netlist.log; exit 1)
 
-build/$(1)/views/$(1)_%.lib: build/$(1)/views/$(1).v flow/abstract.tcl constraints/$(1).sdc
+build/$(1)/views/$(1)_%.lib: $$(call stamp,build/$(1)/views/$(1).v flow/abstract.tcl constraints/$(1).sdc)
 	@mkdir -p build/$(1)/views
 	LEVEL=$(1) VIEW=$$* $$(PNR) flow/abstract.tcl > build/$(1)/views/$$*.log 2>&1 || (tail -20 build/$(1)/views/$$*.log; exit 1)
 
@@ -157,3 +170,19 @@ check-power: check-power-calcorr
 test-timing-checks: test-flat-timing-case test-skew-case test-power-case
 
 .PHONY: check-flat-timing check-skew check-power test-timing-checks
+
+# sign-off of both levels, from the sources to GDS: the sign-off command on
+# the partition and on the top, then the own checks. Every step runs, and the
+# target fails if any failed. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_CORES ?= 8
+SIGNOFF_ARGS ?=
+OWN_CHECKS = check-floorplan check-scan check-bist check-x check-latency check-flat-timing check-skew check-power
+
+signoff: gds views ir picture
+	@status=0; \
+	$(SIGNOFF) run signoff/rxquad.toml -j $(SIGNOFF_CORES) --out build/signoff/rxquad $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run signoff/calcorr.toml -j $(SIGNOFF_CORES) --out build/signoff/calcorr $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	exit $$status
+
+.PHONY: signoff
