@@ -61,6 +61,11 @@ set_load 0.180 [get_ports {link_in_ready link_out_* tdo scan_out*}]
 
 set_max_fanout 8 [current_design]
 
+# Crossings and resets run up to the length of the strip. A transition limit
+# makes repair buffer those wires with cells strong enough that the slow
+# corner's wire capacitance moves them little.
+set_max_transition 0.75 [current_design]
+
 source /opt/signoff/sdc.tcl
 set sample [at_mean_arrival clk_sample]
 set link [at_mean_arrival clk_link]

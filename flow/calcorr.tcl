@@ -8,7 +8,8 @@ foreach corner {slow typ fast} {
 
 # outline
 set outline_rule strip
-set die_height 950.0
+set die_height 952.56
+set aspect 6.0
 set core_margin 3.6
 set min_south_band 60.0
 set north_band 40.0
@@ -85,7 +86,7 @@ set early_branch_buffer_delay 0.2
 set scan_exclude {u_test.u_tap.*}
 set scan_exclude_clocks {tck}
 # The scan outputs rest at 0 outside scan, as the interface specifies.
-set scan_out_gate {sg13g2_and2_1 A B X scan_mode}
+set scan_out_gate {sg13g2_and2_1 A B X scan_mode sg13g2_buf_2}
 
 # placement
 set regions {
@@ -95,5 +96,7 @@ set regions {
   north {north_band} {aligned_data*}
 }
 set place_density 0.62
-set setup_margin 0.05
+# The layout extracts at nominal RC, and the slow corner's wires carry 12% more
+# capacitance, which on the paths across the strip is worth about 0.5 ns.
+set setup_margin 0.3
 set partition_clock_pin clk_sample

@@ -32,7 +32,7 @@ if {$outline_rule eq "area"} {
   set sram_column [expr {$sram_short + $sram_halo_pin_edge + $sram_halo_back}]
   set sram_keepout [expr {$sram_count * $sram_column * ($sram_long + 2 * $sram_halo_ends)}]
 
-  set core_height [expr {floor(($die_height - 2 * ceil($core_margin / $row_height) * $row_height) / $row_height) * $row_height}]
+  set core_height [expr {floor(($die_height - 2 * ceil($core_margin / $row_height) * $row_height) / $row_height + 1e-6) * $row_height}]
   set core_width [expr {($cell_area / $utilization + $sram_keepout) / $core_height}]
   set slice_step [expr {$slices * $site_width}]
   set core_width [expr {ceil($core_width / $slice_step) * $slice_step}]
@@ -55,16 +55,27 @@ if {$outline_rule eq "area"} {
   set partition_width [um [$partition getWidth]]
   set partition_height [um [$partition getHeight]]
   set partition_count [llength [instances_of $partition_master]]
+  set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
   set core_width [expr {$west_end + $partition_count * $partition_width + ($partition_count - 1) * $channel + $east_end}]
-  set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-  set core_height [expr {floor(($die_height - 2 * ceil($core_margin / $row_height) * $row_height) / $row_height) * $row_height}]
+  set core_width [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
+
+  # A fixed aspect sets the width, and the east end takes what the
+  # partitions leave.
+  if {[info exists aspect]} {
+    set die_width [expr {floor($aspect * $die_height / $site_width + 1e-6) * $site_width}]
+    if {$die_width - 2 * $margin_x < $core_width} {
+      fail [format "west end, partitions, channels and east end need a core of %.2f um, the %.1f:1 outline gives %.2f um" \
+        $core_width $aspect [expr {$die_width - 2 * $margin_x}]]
+    }
+    set core_width [expr {$die_width - 2 * $margin_x}]
+  }
+  set core_height [expr {floor(($die_height - 2 * ceil($core_margin / $row_height) * $row_height) / $row_height + 1e-6) * $row_height}]
   if {$min_south_band + $partition_height + $north_band > $core_height} {
     fail "bands and partitions do not fit the core height of $core_height um"
   }
-  set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
   set die_width [expr {$core_width + 2 * $margin_x}]
-  puts [format "outline: %d partitions of %.2f x %.2f um, core %.2f x %.2f um" \
-    $partition_count $partition_width $partition_height $core_width $core_height]
+  puts [format "outline: %d partitions of %.2f x %.2f um, core %.2f x %.2f um, die %.2f x %.2f um" \
+    $partition_count $partition_width $partition_height $core_width $core_height $die_width $die_height]
 }
 
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]

@@ -124,21 +124,30 @@ proc stitch {chain elements} {
 }
 
 # A scan output that must rest at 0 outside scan gets an AND gate with the
-# test mode port, as the RTL has it, next to the port.
+# test mode port, as the RTL has it, and a buffer next to the port. The port
+# buffering of placement passes over it, because the functional constraints
+# hold it at 0.
 proc gate_scan_out {chain port data} {
-  lassign $::scan_out_gate master data_pin enable_pin out_pin enable_port
+  lassign $::scan_out_gate master data_pin enable_pin out_pin enable_port buffer_master
   set gate [odb::dbInst_create $::block [[ord::get_db] findMaster $master] scan_out_gate_$chain]
   [$gate findITerm $data_pin] connect $data
   [$gate findITerm $enable_pin] connect [port_net $enable_port]
   set gated [new_net]
   [$gate findITerm $out_pin] connect $gated
+  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $buffer_master] scan_out_buffer_$chain]
+  [$buffer findITerm A] connect $gated
+  set buffered [new_net]
+  [$buffer findITerm X] connect $buffered
+
   set box [$port getBBox]
   set core [$::block getCoreArea]
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
-  $gate setLocation $x $y
-  $gate setPlacementStatus PLACED
-  return $gated
+  foreach inst [list $gate $buffer] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  return $buffered
 }
 
 # A net left without readers goes, with its driver where that is a tie or a

@@ -31,9 +31,9 @@ sdc = ["constraints/calcorr_bist.sdc"]
 workload = "test=virus"
 mode = "func"
 # The six supply taps of each rail on the TopMetal2 centre straps, at
-# x = (2k + 1) W / 12 of the 5993.28 um die, as the floorplan places them.
-sources.VDD = [["TopMetal2", 499.44, 486.39], ["TopMetal2", 1498.32, 486.39], ["TopMetal2", 2497.20, 486.39], ["TopMetal2", 3496.08, 486.39], ["TopMetal2", 4494.96, 486.39], ["TopMetal2", 5493.84, 486.39]]
-sources.VSS = [["TopMetal2", 499.44, 462.39], ["TopMetal2", 1498.32, 462.39], ["TopMetal2", 2497.20, 462.39], ["TopMetal2", 3496.08, 462.39], ["TopMetal2", 4494.96, 462.39], ["TopMetal2", 5493.84, 462.39]]
+# x = (2k + 1) W / 12 of the 5715.36 um die, as the floorplan places them.
+sources.VDD = [["TopMetal2", 476.28, 488.28], ["TopMetal2", 1428.84, 488.28], ["TopMetal2", 2381.40, 488.28], ["TopMetal2", 3333.96, 488.28], ["TopMetal2", 4286.52, 488.28], ["TopMetal2", 5239.08, 488.28]]
+sources.VSS = [["TopMetal2", 476.28, 464.28], ["TopMetal2", 1428.84, 464.28], ["TopMetal2", 2381.40, 464.28], ["TopMetal2", 3333.96, 464.28], ["TopMetal2", 4286.52, 464.28], ["TopMetal2", 5239.08, 464.28]]
 
 # the routed partition's views
 [[macro]]
