@@ -28,6 +28,7 @@
     "rtl/reset_sync.sv",
     "rtl/rx_slice.sv",
     "rtl/rxquad.sv",
+    "rtl/scan_lockup.sv",
     "rtl/sram_2p_256x32.sv",
     "rtl/sync_bit.sv",
     "rtl/test_unit.sv",

@@ -89,14 +89,21 @@ proc drop_constant {net} {
 }
 
 # An element is an instance with its scan input, scan output, clock pin and
-# clock. A partition boundary gets a lockup latch as a change of clock does.
+# clock, and where the scan output is on another instance, that one. A
+# partition boundary gets a lockup latch as a change of clock does.
 proc stitch {chain elements} {
   set data [port_net $::scan_in_port\[$chain\]]
   set previous {}
   foreach element $elements {
-    lassign $element inst in_pin out_pin clock_pin clock
+    lassign $element inst in_pin out_pin clock_pin clock out_inst
+    if {$out_inst eq ""} {
+      set out_inst $inst
+    }
     if {[llength $previous] > 0} {
-      lassign $previous last_inst last_in last_out last_clock_pin last_clock
+      lassign $previous last_inst last_in last_out last_clock_pin last_clock last_out_inst
+      if {$last_out_inst ne ""} {
+        set last_inst $last_out_inst
+      }
       if {$last_clock ne $clock || [[$last_inst getMaster] isBlock] || [[$inst getMaster] isBlock]} {
         set data [lockup $last_inst $last_out $last_clock_pin $data]
       }
@@ -108,7 +115,7 @@ proc stitch {chain elements} {
       drop_constant $old
     }
     $iterm connect $data
-    set data [output_net $inst $out_pin]
+    set data [output_net $out_inst $out_pin]
     set previous $element
   }
   set out [$::block findBTerm $::scan_out_port\[$chain\]]
@@ -289,9 +296,11 @@ if {![info exists partition_master]} {
     for {set i $chain} {$i < [llength $west]} {incr i $scan_chains} {
       lappend elements [lindex $west $i]
     }
-    foreach inst $partitions {
-      lappend elements [list $inst $scan_in_port\[$chain\] $scan_out_port\[$chain\] $partition_clock_pin $sample_clock]
-    }
+    # The RTL joins the partitions' chains through lockup latches of its
+    # own, so the partitions stand as one element from the first one's scan
+    # input to the last one's scan output.
+    lappend elements [list [lindex $partitions 0] $scan_in_port\[$chain\] $scan_out_port\[$chain\] \
+      $partition_clock_pin $sample_clock [lindex $partitions end]]
     if {$chain < $north_chains} {
       set way [lindex $ways 0]
       set share $north_chains

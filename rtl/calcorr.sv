@@ -300,8 +300,20 @@ module calcorr
   logic [7:0]                  west_req_addr;
   logic [127:0]                aligned_part;
   logic [PARTITIONS:0][7:0]    scan_chain;
+  logic [PARTITIONS-1:1][7:0]  scan_chain_locked;
 
   assign scan_chain[0] = scan_in;
+
+  // lockup latches between partitions
+  for (genvar p = 1; p < PARTITIONS; p++) begin : g_partition_lockup
+    for (genvar c = 0; c < 8; c++) begin : g_chain
+      scan_lockup u_lockup (
+        .clk (clk_sample),
+        .d   (scan_chain[p][c]),
+        .q   (scan_chain_locked[p][c])
+      );
+    end
+  end
 
   rxquad u_rxquad0 (
     .clk_sample     (clk_sample),
@@ -373,7 +385,7 @@ module calcorr
     .bist_fail      (bist_fail[4*1 +: 4]),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        (scan_chain[1]),
+    .scan_in        (scan_chain_locked[1]),
     .scan_out       (scan_chain[2])
   );
 
@@ -410,7 +422,7 @@ module calcorr
     .bist_fail      (bist_fail[4*2 +: 4]),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        (scan_chain[2]),
+    .scan_in        (scan_chain_locked[2]),
     .scan_out       (scan_chain[3])
   );
 
@@ -447,7 +459,7 @@ module calcorr
     .bist_fail      (bist_fail[4*3 +: 4]),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        (scan_chain[3]),
+    .scan_in        (scan_chain_locked[3]),
     .scan_out       (scan_chain[4])
   );
 

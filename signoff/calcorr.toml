@@ -89,7 +89,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 [[allow]]
 what = "latch"
-names = ["scan_lockup_*"]
+names = ["scan_lockup_*", "g_partition_lockup*"]
 reason = "lockup latches between scan chain segments of different clocks or partitions"
 
 # crossings
