@@ -56,6 +56,7 @@
       "rtl/test_unit.sv",
       "rtl/walsh_seq.sv",
       "rtl/reset_stage.sv",
+      "rtl/scan_lockup.sv",
       "tb/calcorr_model.sv",
       "tb/calcorr_tb.sv"
     ],
