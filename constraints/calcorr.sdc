@@ -108,6 +108,14 @@ set_input_delay {*}$sample -min 0.0 [get_ports {scan_en scan_mode scan_in*}]
 set_output_delay {*}$sample -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$sample -min 0.0 [get_ports scan_out*]
 
+# scan_en switches only between the tester's shift pulses, 40 ns apart, so
+# its paths into the link domain are bounded by a link period. As a crossing
+# from clk_sample, its bound would also count the sample clock's latency to
+# the reference register, which the tester's scan_en does not follow.
+if {$sdc_mode ne "shift"} {
+    set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk_link] $link_period
+}
+
 # asynchronous resets
 # A reset asserts without a clock and is released by a synchronizer of its own
 # domain, so its port has no input delay. The bound brings the assertion to every
