@@ -21,7 +21,7 @@ PYTHON ?= python3
 FLOW_BASE = flow/common.tcl flow/checks.tcl
 PNR_STAGES = 1_floorplan:floorplan 2_macros:macros 3_pins:pins 4_scan_swap:scan_swap \
   5_pdn:pdn 6_global_place:place 7_scan_stitch:scan_stitch 8_detail_place:detail_place \
-  9_cts:cts 10_global_route:global_route 11_detail_route:detail_route 12_final:final
+  9_cts:cts 10_global_route:global_route 11_detail_route:detail_route 11_eco:eco 12_final:final
 VIEW_CORNERS = slow typ fast
 
 # cell layouts for the GDS

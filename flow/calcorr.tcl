@@ -8,10 +8,10 @@ foreach corner {slow typ fast} {
 
 # outline
 set outline_rule strip
-set die_height 952.56
+set die_height 975.24
 set aspect 6.0
 set core_margin 3.6
-set min_south_band 60.0
+set min_south_band 100.0
 set north_band 40.0
 set west_end 100.0
 set east_end 450.0
@@ -98,5 +98,7 @@ set regions {
 set place_density 0.62
 # The layout extracts at nominal RC, and the slow corner's wires carry 12% more
 # capacitance, which on the paths across the strip is worth about 0.5 ns.
-set setup_margin 0.3
+set setup_margin 0.5
+# the power detectors' constants span the south band
+set tie_separation 5.0
 set partition_clock_pin clk_sample

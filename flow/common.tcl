@@ -49,6 +49,7 @@ set lockup_master sg13g2_dllrq_1
 # Names keep the netlist's escaped brackets.
 set sync_first_stages {{*.stage\\\[0\\\]*}}
 set tie_high_master sg13g2_tiehi
+set tie_low_master sg13g2_tielo
 
 # repair corners and modes
 set repair_corners {slow fast}
@@ -71,6 +72,9 @@ set max_wire_length 800
 # Hold into the SRAMs comes out short at sign-off unless repaired with this
 # margin.
 set hold_margin 0.1
+# Sign-off's fast corner read some routed input paths 0.1 ns tighter than the
+# layout's own extraction, so the routed repair keeps more.
+set eco_hold_margin 0.15
 
 # routing
 set min_signal_layer Metal2
@@ -173,6 +177,44 @@ proc add_test_modes {} {
     set_propagated_clock [all_clocks]
   }
   set_mode func
+}
+
+# Repair may buffer the net of a tie cell. Such a chain carries a constant, so
+# the timer never checks its transitions, and a long one breaks the slew
+# limit. The buffers go, a level at a time, and every tied pin gets a tie
+# cell of its own.
+proc untie_buffers {} {
+  if {![info exists ::tie_separation]} {
+    return
+  }
+  set block [ord::get_db_block]
+  set removed 0
+  for {set round 0} {$round < 50} {incr round} {
+    set names {}
+    foreach inst [$block getInsts] {
+      if {![regexp {^sg13g2_(buf|dlygate4sd\d)_\d+$} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+        continue
+      }
+      set net [[$inst findITerm A] getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match $::tie_cell_pattern [[[$iterm getInst] getMaster] getName]]} {
+          lappend names [$inst getName]
+          break
+        }
+      }
+    }
+    if {[llength $names] == 0} {
+      break
+    }
+    remove_buffers {*}$names
+    incr removed [llength $names]
+  }
+  repair_tie_fanout -separation $::tie_separation $::tie_low_master/L_LO
+  repair_tie_fanout -separation $::tie_separation $::tie_high_master/L_HI
+  puts "constants: $removed buffers behind tie cells removed"
 }
 
 proc set_layer_limits {} {

@@ -141,6 +141,7 @@ estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+untie_buffers
 detailed_placement
 check_placement -verbose
 

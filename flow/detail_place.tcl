@@ -20,6 +20,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+untie_buffers
 
 # legalize
 detailed_placement

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage 11_detail_route $repair_corners
+load_stage 11_eco $repair_corners
 set report_dir $result_dir/reports
 file mkdir $report_dir
 

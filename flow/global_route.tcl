@@ -63,6 +63,7 @@ global_route -start_incremental
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+untie_buffers
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -1,7 +1,7 @@
 # outline
 set outline_rule area
 set utilization 0.52
-set die_height 842.94
+set die_height 824.04
 set core_margin 3.6
 set slices 4
 
