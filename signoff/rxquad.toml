@@ -49,3 +49,9 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what = "unread_input"
 names = ["scan_mode"]
 reason = "the top holds the partition's resets in scan mode, so the partition reads no scan_mode of its own; the port keeps both levels' scan controls alike"
+
+# march timing, the request chain and memory contents after a march, which the top's pins hide
+[[extra_bench]]
+top = "rxquad_tb"
+files = ["tb/calcorr_model.sv", "tb/rxquad_tb.sv"]
+plusargs = ["+part=0", "+part=3"]
