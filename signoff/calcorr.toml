@@ -31,9 +31,9 @@ sdc = ["constraints/calcorr_bist.sdc"]
 workload = "test=virus"
 mode = "func"
 # The six supply taps of each rail on the TopMetal2 centre straps, at
-# x = (2k + 1) W / 12 of the 5715.36 um die, as the floorplan places them.
-sources.VDD = [["TopMetal2", 476.28, 488.28], ["TopMetal2", 1428.84, 488.28], ["TopMetal2", 2381.40, 488.28], ["TopMetal2", 3333.96, 488.28], ["TopMetal2", 4286.52, 488.28], ["TopMetal2", 5239.08, 488.28]]
-sources.VSS = [["TopMetal2", 476.28, 464.28], ["TopMetal2", 1428.84, 464.28], ["TopMetal2", 2381.40, 464.28], ["TopMetal2", 3333.96, 464.28], ["TopMetal2", 4286.52, 464.28], ["TopMetal2", 5239.08, 464.28]]
+# x = (2k + 1) W / 12 of the 5851.20 um die, as the floorplan places them.
+sources.VDD = [["TopMetal2", 487.60, 499.62], ["TopMetal2", 1462.80, 499.62], ["TopMetal2", 2438.00, 499.62], ["TopMetal2", 3413.20, 499.62], ["TopMetal2", 4388.40, 499.62], ["TopMetal2", 5363.60, 499.62]]
+sources.VSS = [["TopMetal2", 487.60, 475.62], ["TopMetal2", 1462.80, 475.62], ["TopMetal2", 2438.00, 475.62], ["TopMetal2", 3413.20, 475.62], ["TopMetal2", 4388.40, 475.62], ["TopMetal2", 5363.60, 475.62]]
 
 # the routed partition's views
 [[macro]]
