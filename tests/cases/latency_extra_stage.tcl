@@ -7,6 +7,9 @@ foreach flop [$block getInsts] {
   if {![regexp {^rx_sample\\?\[(\d+)\\?\]} [$flop getName] -> bit] || $bit < 30 || $bit > 35} {
     continue
   }
+  if {[$flop findITerm Q] eq "NULL"} {
+    continue
+  }
   set sample [[$flop findITerm Q] getNet]
   set delayed [odb::dbNet_create $block case_rx_delayed_$bit]
   foreach load [$sample getITerms] {
