@@ -142,7 +142,7 @@ ci: ci-function rxquad-check test-check-floorplan equiv-rxquad ci-early
 
 ci-function:
 	$(SIGNOFF) run signoff/calcorr.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff/ci-calcorr-function
-	$(SIGNOFF) run signoff/rxquad.toml --only lock,design -j $(CI_CORES) --out build/signoff/ci-rxquad-function
+	$(SIGNOFF) run signoff/rxquad.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff/ci-rxquad-function
 
 ci-early: build/rxquad/pnr/8_detail_place.odb build/calcorr/synth/calcorr.v
 	$(SIGNOFF) run signoff/rxquad.toml --early build/rxquad/pnr/8_detail_place.def -j $(CI_CORES) --out build/signoff/ci-rxquad-early
