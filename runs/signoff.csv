@@ -1,4 +1,18 @@
 name,figure,value
+calcorr,bench_walsh_delivered_pct,100
+calcorr,cell_area_um2,337727
+calcorr,core_area_um2,5.65466e+06
+calcorr,die_area_um2,5.70632e+06
+calcorr,excepted_endpoints,4644
+calcorr,exceptions,24
+calcorr,hold_slack_ns,0.147149
+calcorr,max_delays_ns,117.407
+calcorr,period_ns,7.407
+calcorr,power_mw,162.74
+calcorr,setup_slack_ns,0.693353
+calcorr,synth_cells,11957
+calcorr,timed_endpoints,28120
+calcorr,wire_length_um,1.47922e+06
 rxquad,bench_walsh_delivered_pct,100
 rxquad,cell_area_um2,373627
 rxquad,core_area_um2,1.05032e+06
