@@ -208,3 +208,31 @@ row.
        unless an accepted commit is waiting.
      - ``resets``, with a link-domain reset between two writes of a load, then a
        short load whose commit matches.
+
+Points found in verification
+----------------------------
+
+The partition's own testbench found one weakness that no run of the top can
+reach. It is left in the RTL and listed here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - W1
+     - At the partition's pins, ``bist_run`` falling and rising again within
+       3 to 5 cycles, while the march engine drains, is not taken as a new
+       start. The engine raises ``bist_done`` 8 cycles after the stop with no
+       march run and no failure flagged, a false pass.
+     - low
+     - None at RTL freeze. The top drives ``bist_run`` from the TAP through a
+       synchronizer, so a stop and a new start are at least 4 tck (27
+       ``clk_sample`` cycles) apart, and the drain takes 5.
+     - Partition testbench, which checks that ``bist_done`` and ``bist_fail``
+       clear within 64 cycles of a stop. The short restart itself is not
+       tested, because the RTL fails it.

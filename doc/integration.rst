@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``calcorr`` is delivered as one hard block, a strip of about 5,700 x 950 um
+``calcorr`` is delivered as one hard block, a strip of 5,851.20 x 975.24 um
 that contains four placed instances of the partition ``rxquad``. It sits
 between the ADC capture block to the south and the visibility correlator to
 the north, and it is integrated as a single macro. The partition views are
@@ -10,12 +10,11 @@ needed only to rebuild the block.
 State of delivery
 -----------------
 
-The design is not signed off. The layout has so far been taken through
-placement only, so there is no routed database, no GDS, no SPEF and no
-sign-off timing or IR result yet. Timing views written before routing are
-estimates, and so are all clock latencies given here. The die width, the tap
-positions and the partition outline are fixed at RTL freeze from the first
-synthesis (Plan, Figures still open).
+The design is not signed off. Both levels are routed to GDS, and the run
+table of the repository lists what each whole sign-off run passed and what
+is still open. The outline, the tap positions and the partition outline are
+fixed at RTL freeze (Plan, RTL freeze). Clock latencies in this chapter are
+the plan's bounds, and the Liberty views of the routed block replace them.
 
 Views
 -----
@@ -26,11 +25,11 @@ the partition.
 ======= =========================================================== =======================================
 View    Content                                                     Produced from
 ======= =========================================================== =======================================
-GDS     block with its partitions merged, and the partition         routed layout, not yet reached
-LEF     outline, pins, obstructions, supply taps on TopMetal2       floorplan and placement
-Liberty slow corner (1.08 V, 125 C) and fast corner (1.32 V, -40 C) placed layout until a routed one exists
-netlist Verilog after scan stitching, partitions as instances       placed layout
-SPEF    one per corner                                              routed layout, not yet reached
+GDS     block with its partitions merged, and the partition         routed layout
+LEF     outline, pins, obstructions, supply taps on TopMetal2       routed layout
+Liberty slow corner (1.08 V, 125 C) and fast corner (1.32 V, -40 C) routed layout, one corner a session
+netlist Verilog after scan stitching, partitions as instances       routed layout
+SPEF    nominal extraction                                          routed layout
 SDC     one per mode: ``func``, ``shift`` and ``bist``              constraints of each mode
 ======= =========================================================== =======================================
 

@@ -531,20 +531,29 @@ synthesis.
 Floorplan
 ---------
 
-The die height is set by the two neighbouring blocks, about 950 um, and the
-6:1 outline makes it about 5,700 um wide. The outline is fixed at RTL freeze.
+The die height is set by the two neighbouring blocks to about 950 um, and the
+outline is 6:1. It was fixed at RTL freeze from the first synthesis, as
+Partition outline derives it.
+
+=============== ==================== ==============================================
+Outline         Size                 Note
+=============== ==================== ==============================================
+die             5,851.20 x 975.24 um 5.706 mm2, aspect 6:1 to within a site
+core            5,843.52 x 967.68 um 256 rows, margins 3.84 um across, 3.78 um up
+partition       1,294.08 x 824.04 um core 1,286.40 x 816.48 um, 216 rows, 52.0%
+=============== ==================== ==============================================
 
 ============== ============================= =====================================================================
 Region         Size                          Content
 ============== ============================= =====================================================================
-south band     about 60 um high              sample input registers under each receiver, reference pin and
+south band     100 um high                   sample input registers under each receiver, reference pin and
                                              broadcast, Walsh sequencer and ``fe_`` outputs at the centre, power
                                              detectors, configuration and request pipelines
-partitions     about 1,250 x 800 um each,    ``u_rxquad0`` to ``u_rxquad3`` from west to east
-               channels of 20 um
+partitions     1,294.08 x 824.04 um each,    ``u_rxquad0`` to ``u_rxquad3`` from west to east
+               channels of 30 um
 north band     about 40 um high              realigned output registers under their pins
 west end       about 100 um wide             TAP, BIST controller, scan and test pins
-east end       about 450 um wide             link interface, packet decoder, readout sequencer and FIFO, power
+east end       477.20 um wide                link interface, packet decoder, readout sequencer and FIFO, power
                                              SRAM, both SRAMs turned beside the link pins
 ============== ============================= =====================================================================
 
@@ -564,19 +573,29 @@ ends, so the four SRAMs keep out
 
    A_\mathrm{SRAM} = 4 \times (136.97 + 6 + 3) \times (702.83 + 2 \times 3) = 413{,}872\ \mathrm{um^2}
 
-The partition is 800 um high, which leaves a core of 209 rows (790.02 um)
-inside a margin of 4 um. The core width follows from the cell area
-``A_cells`` of the first synthesis:
+The core height ``H_core`` is a whole number of rows inside a margin of one
+row. The core width follows from the cell area ``A_cells`` of the first
+synthesis:
 
 .. math::
 
-   W_\mathrm{core} = \frac{A_\mathrm{cells} / 0.52 + A_\mathrm{SRAM}}{790.02\ \mathrm{um}}
+   W_\mathrm{core} = \frac{A_\mathrm{cells} / 0.52 + A_\mathrm{SRAM}}{H_\mathrm{core}}
 
-rounded up to a multiple of four sites. The planned width of about 1,250 um
-holds about 295,000 um2 of cells at 52%. ``A_cells``, the core width and the
-resulting die width are to be filled in from the first synthesis. If the
-partitions come out wider than planned, the die grows beyond 6:1 at the fixed
-height, so a large excess has to be met in the design, not in the outline.
+rounded up to a multiple of four sites. A taller partition is narrower at the
+same utilization, and the top must hold four partitions, three channels of
+30 um, a west end of 100 um and an east end of at least 450 um in a width of
+six times its height. The height is the least that meets both, with a south
+band of 100 um and a north band of 40 um.
+
+With ``A_cells`` = 330,217 um2 (ONEBIT_LAGS = 24, flops at their scan
+twins' area), 216 rows give ``H_core`` = 816.48 um and ``W_core`` =
+1,286.40 um, a partition of 1,294.08 x 824.04 um. The top then needs 256 rows
+(967.68 um), a die height of 975.24 um and a width of 5,851.20 um, which
+leaves 477.20 um for the east end. The south band carries the configuration
+writes, the reference broadcast and the power detectors' sums along the
+strip. At 62 um it overflowed global routing under the east partitions, and
+at 100 um it routes. At 800 um the partitions had come out 1,336.32 um wide
+and the die 6.31:1.
 
 Receiver slice
 ~~~~~~~~~~~~~~
@@ -706,8 +725,9 @@ at
 
    x_k = \frac{(2k + 1)\,W}{12}, \qquad k = 0, \ldots, 5
 
-which is 475, 1,425, 2,375, 3,325, 4,275 and 5,225 um for a width ``W`` of
-5,700 um. For a strap with a uniform load, the drop midway between two taps
+which is 487.60, 1,462.80, 2,438.00, 3,413.20, 4,388.40 and 5,363.60 um for
+the frozen width ``W`` of 5,851.20 um, on the VDD strap at y = 499.62 um and
+the VSS strap at y = 475.62 um. For a strap with a uniform load, the drop midway between two taps
 spaced ``W/6`` apart and the drop at an end that overhangs the last tap by
 ``W/12`` are equal (both ``j r W^2 / 288``, with ``j`` the current and ``r`` the
 resistance, each per unit length), so this spacing leaves no end of the strip worse
@@ -748,16 +768,25 @@ arrived before the next swap. Its limit is 100%. The power-virus run gives the
 switching activity for the power and IR analysis, and the project's own
 check requires its power to be at least that of the sustained run.
 
-Figures still open
-------------------
+RTL freeze
+----------
 
-============================================== ===================================================
-Figure                                         Source
-============================================== ===================================================
-top staging on the request and response chains RTL of ``readout_seq`` and ``calcorr``
-``A_cells``, partition core and die width      first synthesis of ``rxquad``
-die width ``W`` and tap positions              first synthesis of both levels, fixed at RTL freeze
-scan flop count ``R`` and chain length         first synthesis with scan
-clock insertion delays                         first clock tree of each level
-top grid strap widths and pitches              IR estimate at the first top placement
-============================================== ===================================================
+The RTL is frozen. After the freeze an RTL change needs a reason from a
+report, a review or a failing test, which its commit states. The figures left
+open by the plan were taken from the first synthesis and the first routed
+build, and are fixed with it.
+
+=================================== ===================================================
+Figure                              Frozen value
+=================================== ===================================================
+one-bit lags                        24 (``ONEBIT_LAGS``)
+``A_cells`` of a partition          330,217 um2, flops at their scan twins' area
+die                                 5,851.20 x 975.24 um, 5.706 mm2, 6:1
+partition                           1,294.08 x 824.04 um, 52.0% utilization
+taps                                x = (2k + 1) W / 12 on the centre straps
+scan flops ``R``                    15,104 (2,692 in the top, 3,103 in each partition)
+chain length                        1,858 to 1,939 flops, 77.6 us of shift at 25 MHz
+=================================== ===================================================
+
+Clock insertion delays and slack are results of the layout, not part of the
+freeze. They are recorded with each run.

@@ -14,7 +14,16 @@ placement-first   rxquad  detailed placement  +0.835   0        +0.547   1      
 placement-first   calcorr detailed placement  +0.215   0        +0.754   556        --    310,578
 signoff-first     rxquad  GDS, sign-off       +0.367   0        +0.078   0          0     373,001
 signoff-first     calcorr GDS, flat timing    +0.700   0        +0.056   61         0     --
+signoff-top-1     calcorr GDS, sign-off       --       --       -0.015   61         --    --
+outline-6to1      calcorr global route        -0.603   -3.684   +0.034   4,782      --    --
+signoff-freeze    rxquad  GDS, sign-off       +0.816   0        +0.159   0          0     373,627
+signoff-freeze    calcorr GDS, sign-off       +0.693   0        +0.147   28         0     337,727
 ================= ======= =================== ======== ======== ======== ========== ===== =============
 
-The bench's figure ``walsh_delivered_pct`` is recorded with the bench runs in
-``bench-first.rst``.
+From ``signoff-top-1`` on, WNS, TNS and hold are the sign-off command's, and
+the flat timing check's where the stage stops before sign-off.
+``outline-6to1`` gathers the builds on the 6:1 outline with a 62 um south
+band: timing is the first one's, and the overflow the last one's, which the
+router stopped. ``signoff-top-1`` was stopped in its DRC check, and its
+setup figure was not recorded. The bench's figure ``walsh_delivered_pct`` is
+100% in every run.
