@@ -4,7 +4,9 @@ Sign-off at RTL freeze
 Both levels were rebuilt from the sources, routed to GDS and run through the
 whole sign-off command from commit 126bd6d: the partition first, then the
 top with the partition's views, GDS and passing run. The own checks ran on the
-same netlists.
+same netlists. ``make signoff`` at commit f46f039 rebuilt nothing, since no
+input had changed, repeated both sign-off runs with SIGNOFF PASS (the top's
+figures within 2% of the record) and passed every own check.
 
 ================= ============================== ==============================
 Check             ``rxquad``                     ``calcorr``

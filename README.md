@@ -13,7 +13,10 @@ partition `rxquad`, with 18 two-port SRAMs.
 
 Both levels are routed to GDS and passed the whole sign-off command, SIGNOFF
 PASS for `rxquad` (29 checks) and for `calcorr` (30 checks), from commit
-126bd6d, and the project's own checks pass on the same netlists. Static IR
+126bd6d, and the project's own checks pass on the same netlists. `make
+signoff` at commit f46f039 repeated both runs with the same verdicts, the top's
+figures within 2% of the recorded ones, and every own check passing. The
+design is signed off. Static IR
 drop at the power-virus power is 0.240% at the top and 0.045% in the
 partition, against limits of 1.0% and 0.6%.
 
