@@ -9,6 +9,13 @@ cells = 26000
 [limits]
 ir_drop_pct = 1.0
 
+# Each rail enters at six TopMetal2 taps, evenly spaced along the centreline
+# where the chip's straps cross: x = (2k + 1) W / 12 of the 5,851.20 um die,
+# on the centre strap pair (VDD 12 um above the centreline, VSS 12 um below).
+[power]
+sources.VDD = [["TopMetal2", 487.60, 499.62], ["TopMetal2", 1462.80, 499.62], ["TopMetal2", 2438.00, 499.62], ["TopMetal2", 3413.20, 499.62], ["TopMetal2", 4388.40, 499.62], ["TopMetal2", 5363.60, 499.62]]
+sources.VSS = [["TopMetal2", 487.60, 475.62], ["TopMetal2", 1462.80, 475.62], ["TopMetal2", 2438.00, 475.62], ["TopMetal2", 3413.20, 475.62], ["TopMetal2", 4388.40, 475.62], ["TopMetal2", 5363.60, 475.62]]
+
 [routing]
 top_layer = "TopMetal1"
 top_supply_layer = "TopMetal2"
@@ -74,3 +81,9 @@ output_ns = [0.0, 10.0]
 [[goal]]
 figure = "bench_walsh_delivered_pct"
 min = 100
+
+# outline at RTL freeze: partitions of 1,294.08 x 824.04 um at 52% utilization,
+# and a 6:1 die of 5,851.20 x 975.24 um around them
+[[goal]]
+figure = "die_area_um2"
+max = 5706400

@@ -30,10 +30,6 @@ sdc = ["constraints/calcorr_bist.sdc"]
 [power]
 workload = "test=virus"
 mode = "func"
-# The six supply taps of each rail on the TopMetal2 centre straps, at
-# x = (2k + 1) W / 12 of the 5851.20 um die, as the floorplan places them.
-sources.VDD = [["TopMetal2", 487.60, 499.62], ["TopMetal2", 1462.80, 499.62], ["TopMetal2", 2438.00, 499.62], ["TopMetal2", 3413.20, 499.62], ["TopMetal2", 4388.40, 499.62], ["TopMetal2", 5363.60, 499.62]]
-sources.VSS = [["TopMetal2", 487.60, 475.62], ["TopMetal2", 1462.80, 475.62], ["TopMetal2", 2438.00, 475.62], ["TopMetal2", 3413.20, 475.62], ["TopMetal2", 4388.40, 475.62], ["TopMetal2", 5363.60, 475.62]]
 
 # the routed partition's views
 [[macro]]
