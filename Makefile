@@ -186,3 +186,59 @@ signoff: gds views ir picture
 	exit $$status
 
 .PHONY: signoff
+
+# reports for the run records
+# Each level's cells by the stage that added them and by kind, the routed
+# utilization on the floorplan's definition, and the layout's own hold slack
+# at the fast corner against the sign-off run in SIGNOFF_OUT_<level>.
+REPORT_DIR = build/reports
+CELL_STAGES = 1_floorplan 4_scan_swap 6_global_place 7_scan_stitch 8_detail_place 9_cts 10_global_route 11_detail_route 11_eco 12_final
+SIGNOFF_OUT_rxquad ?= build/signoff/rxquad
+SIGNOFF_OUT_calcorr ?= build/signoff/calcorr
+
+define cell_origin
+$(REPORT_DIR)/$(1)/cell_origin.txt: $$(call stamp,$$(foreach stage,$$(CELL_STAGES),build/$(1)/pnr/$$(stage).odb) scripts/cell_list.tcl scripts/cell_origin.py)
+	@mkdir -p $(REPORT_DIR)/$(1)/cells
+	for stage in $$(CELL_STAGES); do \
+	  DATABASE=build/$(1)/pnr/$$$$stage.odb CELL_LIST=$(REPORT_DIR)/$(1)/cells/$$$$stage.txt $$(PNR) scripts/cell_list.tcl \
+	    > $(REPORT_DIR)/$(1)/cells/$$$$stage.log 2>&1 || { tail -5 $(REPORT_DIR)/$(1)/cells/$$$$stage.log; exit 1; }; \
+	done
+	$$(PYTHON) scripts/cell_origin.py $(1) $$(foreach stage,$$(CELL_STAGES),$(REPORT_DIR)/$(1)/cells/$$(stage).txt) > $$@
+endef
+$(eval $(call cell_origin,rxquad))
+$(eval $(call cell_origin,calcorr))
+
+$(REPORT_DIR)/%/hold_compare.txt: .FORCE
+	@mkdir -p $(REPORT_DIR)/$*
+	LEVEL=$* SPEF=build/$*/pnr/12_final.spef OUT=$(REPORT_DIR)/$*/hold_own.txt $(PNR) scripts/hold_endpoints.tcl \
+	  > $(REPORT_DIR)/$*/hold_own.log 2>&1 || { tail -5 $(REPORT_DIR)/$*/hold_own.log; exit 1; }
+	LEVEL=$* SPEF=$(SIGNOFF_OUT_$*)/parasitics/fast_1p32V_m40C.spef OUT=$(REPORT_DIR)/$*/hold_signoff.txt $(PNR) scripts/hold_endpoints.tcl \
+	  > $(REPORT_DIR)/$*/hold_signoff.log 2>&1 || { tail -5 $(REPORT_DIR)/$*/hold_signoff.log; exit 1; }
+	$(PYTHON) scripts/hold_compare.py $(REPORT_DIR)/$*/hold_own.txt $(REPORT_DIR)/$*/hold_signoff.txt \
+	  $(SIGNOFF_OUT_$*)/timing/func/fast_1p32V_m40C/sta.tsv > $@
+
+routed-utilization: build/rxquad/pnr/12_final.odb scripts/check_floorplan.py
+	$(PYTHON) scripts/check_floorplan.py rxquad build/rxquad/pnr/12_final.def
+
+# worst setup path at the slow corner and worst hold path at the fast one, by
+# level and mode, from the sign-off reports
+worst-paths:
+	@mkdir -p $(REPORT_DIR)
+	@rm -f $(REPORT_DIR)/worst_paths.txt
+	for level in rxquad calcorr; do for mode in func shift bist; do \
+	  case $$level in rxquad) timing=$(SIGNOFF_OUT_rxquad)/timing/$$mode;; *) timing=$(SIGNOFF_OUT_calcorr)/timing/$$mode;; esac; \
+	  for check in "slow_1p08V_125C/setup.rpt:setup" "fast_1p32V_m40C/hold.rpt:hold"; do \
+	    $(PYTHON) scripts/path_excerpt.py $$timing/$${check%%:*} "$$level $$mode $${check##*:}=" >> $(REPORT_DIR)/worst_paths.txt || exit 1; \
+	  done; \
+	  for check in "slow_1p08V_125C/setup.rpt:setup" "fast_1p32V_m40C/hold.rpt:hold"; do \
+	    $(PYTHON) scripts/path_excerpt.py $$timing/$${check%%:*} "$$level $$mode $${check##*:}" >> $(REPORT_DIR)/worst_paths.txt || exit 1; \
+	  done; \
+	done; done
+	@grep "=" $(REPORT_DIR)/worst_paths.txt
+
+cell-origin: $(REPORT_DIR)/rxquad/cell_origin.txt $(REPORT_DIR)/calcorr/cell_origin.txt
+	@cat $^
+hold-compare: $(REPORT_DIR)/rxquad/hold_compare.txt $(REPORT_DIR)/calcorr/hold_compare.txt
+	@cat $^
+
+.PHONY: routed-utilization cell-origin hold-compare worst-paths

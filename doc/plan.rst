@@ -19,19 +19,25 @@ The block is built as one top level and four instances of one hardened
 partition.
 
 ================ =================================== ================================================ ==========================
-Level            Instances                           Content                                          Estimate
+Level            Instances                           Content                                          Cells after routing
 ================ =================================== ================================================ ==========================
-``calcorr``      1                                   I/O staging, reference broadcast, Walsh          about 13,000 cells,
-                                                     sequencer, power detectors, configuration,       2 SRAMs
+``calcorr``      1                                   I/O staging, reference broadcast, Walsh          18,977 (11,957
+                                                     sequencer, power detectors, configuration,       synthesized), 2 SRAMs
                                                      link unit, readout, TAP and BIST controller
-``rxquad``       4, ``u_rxquad0`` to ``u_rxquad3``   four receiver slices, reference delay line,      about 18,000 cells,
-                 from west to east                   read responder, march engine                     4 SRAMs each
+``rxquad``       4, ``u_rxquad0`` to ``u_rxquad3``   four receiver slices, reference delay line,      20,715 (16,407
+                 from west to east                   read responder, march engine                     synthesized), 4 SRAMs each
 ================ =================================== ================================================ ==========================
+
+The plan's first estimate was about 18,000 cells in a partition and 13,000 at
+the top, 85,000 in all. The routed block has 4 x 20,715 + 18,977 = 101,837
+standard cells, fill, decap and antenna cells aside. The function is the
+planned one, and the difference lies in the cells that the layout adds to the
+synthesized netlist (Cell count below).
 
 The number of one-bit lags per receiver, ``ONEBIT_LAGS`` (``L`` below), may
 lie between 12 and 24 with the same throughput, and it moves the partition's
 size more than anything else. The first synthesis gave 14,031 cells at 16 lags
-and 16,411 at 24, so this build uses 24 lags, which comes nearest the planned
+and 16,407 at 24, so this build uses 24 lags, which comes nearest the planned
 18,000 cells.
 
 All 18 SRAMs are ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (702.83 x 136.97 um,
@@ -565,7 +571,14 @@ Partition outline
 
 Partition utilization is the standard-cell area over the core area less the
 SRAMs and their halos. Flops are counted at the area of their scan
-equivalents, because the scan swap comes before placement. Each SRAM stands
+equivalents, because the scan swap comes before placement. The
+specification's 52% is measured at the floorplan, on the synthesized netlist,
+because it sizes the outline, and the outline is fixed before the layout adds
+its buffers. On the same definition the partition reads 55.2% after detailed
+placement and 58.7% after routing (351,531 and 373,627 um2 over 636,448 um2,
+``check-floorplan`` and ``make routed-utilization`` on the routed build of
+run ``signoff-lock``). The 6.7 points between floorplan and routing are the
+repair, clock tree, hold and tie cells of Cell count below. Each SRAM stands
 upright with a halo of 6 um on its pin edge, 3 um on its back and 3 um at its
 ends, so the four SRAMs keep out
 
@@ -767,6 +780,39 @@ Walsh cycles whose 18 packets all arrived on the link, matched the model and
 arrived before the next swap. Its limit is 100%. The power-virus run gives the
 switching activity for the power and IR analysis, and the project's own
 check requires its power to be at least that of the sustained run.
+
+Cell count
+----------
+
+The layout adds buffers and tie cells to the synthesized netlist at each stage.
+``make cell-origin`` names the stage at which each routed cell first appears
+and sorts the cells by kind. Counts are standard cells, with fill, decap and
+antenna cells aside, from the routed build of run ``signoff-lock``.
+
+========================================= ============ ============
+Kind                                      ``rxquad``   ``calcorr``
+========================================= ============ ============
+synthesized netlist                       16,407       11,957
+synthesized cells that repair removed     -900         -407
+or rebuilt
+repair buffers and resized gates          2,831        3,306
+(placement, clock tree, global route)
+tie cells, one per tied pin               791          1,625
+clock tree buffers                        536          623
+hold buffers                              826          1,528
+port buffers                              224          313
+scan lockups and scan-out gates added     0            32
+by the stitch
+after routing                             20,715       18,977
+========================================= ============ ============
+
+Scan itself adds no cell in a partition, because each flop is swapped for its
+scan twin in place and the chains run through the scan data pins. The 24
+lockup latches between partitions at the top are in the RTL and count with the
+synthesized netlist. Tie cells are many because every tied pin gets a tie cell
+of its own within 5 um, after repair had buffered tie nets into long chains
+(run ``signoff-freeze``). Of the hold buffers, 374 in a partition and 1,146 at
+the top come from the hold repair on the routed layout.
 
 RTL freeze
 ----------

@@ -18,6 +18,8 @@ signoff-top-1     calcorr GDS, sign-off       --       --       -0.015   61     
 outline-6to1      calcorr global route        -0.603   -3.684   +0.034   4,782      --    --
 signoff-freeze    rxquad  GDS, sign-off       +0.816   0        +0.159   0          0     373,627
 signoff-freeze    calcorr GDS, sign-off       +0.693   0        +0.147   28         0     337,727
+signoff-lock      rxquad  GDS, release        +0.816   0        +0.159   0          0     373,627
+signoff-lock      calcorr GDS, release        +0.693   0        +0.147   28         0     337,727
 ================= ======= =================== ======== ======== ======== ========== ===== =============
 
 From ``signoff-top-1`` on, WNS, TNS and hold are the sign-off command's, and
@@ -25,5 +27,6 @@ the flat timing check's where the stage stops before sign-off.
 ``outline-6to1`` gathers the builds on the 6:1 outline with a 62 um south
 band: timing is the first one's, and the overflow the last one's, which the
 router stopped. ``signoff-top-1`` was stopped in its DRC check, and its
-setup figure was not recorded. The bench's figure ``walsh_delivered_pct`` is
+setup figure was not recorded. ``signoff-lock`` is the builds of
+``signoff-freeze`` under the locked outline and taps, run with ``--release``. The bench's figure ``walsh_delivered_pct`` is
 100% in every run.

@@ -128,7 +128,8 @@ def read_def(path):
     nets = {}
     net_layers = set()
     for words in statements(text, "NETS"):
-        nets[words[1]] = re.findall(r"\( (\S+) (\S+) \)", " ".join(words))
+        # connections come ahead of the first option, routed wires after it
+        nets[words[1]] = re.findall(r"\( (\S+) (\S+) \)", " ".join(words).split(" + ")[0])
         net_layers.update(re.findall(r"(?:ROUTED|NEW) (\w+)", " ".join(words)))
     return {"die": die, "rows": rows, "components": components, "pins": pins,
             "blockages": blockages, "special_layers": special_layers, "nets": nets, "net_layers": net_layers}
