@@ -241,4 +241,8 @@ cell-origin: $(REPORT_DIR)/rxquad/cell_origin.txt $(REPORT_DIR)/calcorr/cell_ori
 hold-compare: $(REPORT_DIR)/rxquad/hold_compare.txt $(REPORT_DIR)/calcorr/hold_compare.txt
 	@cat $^
 
-.PHONY: routed-utilization cell-origin hold-compare worst-paths
+# pin tables of the integration notes, from the top's LEF view
+doc-pins: build/calcorr/views/calcorr.lef scripts/pin_table.py
+	$(PYTHON) scripts/pin_table.py build/calcorr/views/calcorr.lef -o doc/pins.rst
+
+.PHONY: routed-utilization cell-origin hold-compare worst-paths doc-pins

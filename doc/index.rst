@@ -19,4 +19,5 @@ The manual has five chapters.
 * `Design review <design_review.html>`_ lists the faults found in the plan,
   their fixes and the runs planned for them.
 * `Integration notes <integration.html>`_ are for the chip integrator: views,
-  pins, supplies, clocks, resets and the host side of the link.
+  pins, supplies and tap currents, keep-outs, clocks, resets, port timing,
+  the link, power, scan and memory BIST.

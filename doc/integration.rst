@@ -2,91 +2,238 @@ Integration notes
 =================
 
 ``calcorr`` is delivered as one hard block, a strip of 5,851.20 x 975.24 um
-that contains four placed instances of the partition ``rxquad``. It sits
-between the ADC capture block to the south and the visibility correlator to
-the north, and it is integrated as a single macro. The partition views are
-needed only to rebuild the block.
-
-State of delivery
------------------
-
-The design is not signed off. Both levels are routed to GDS, and the run
-table of the repository lists what each whole sign-off run passed and what
-is still open. The outline, the tap positions and the partition outline are
-fixed at RTL freeze (Plan, RTL freeze). Clock latencies in this chapter are
-the plan's bounds, and the Liberty views of the routed block replace them.
+that contains four placed instances of the partition ``rxquad``. It is placed
+in orientation N between the ADC capture block to the south and the
+visibility correlator to the north, and it is integrated as a single macro.
+The partition views are needed only to rebuild the block. Figures in this
+chapter come from the build of run ``signoff-freeze`` unless another source
+is named.
 
 Views
 -----
 
-The block is handed over in the following views, each for the top and for
-the partition.
+``make handoff`` writes the views of each level, the top and the partition,
+into ``build/handoff/<level>/`` together with a manifest that lists them.
 
-======= =========================================================== =======================================
-View    Content                                                     Produced from
-======= =========================================================== =======================================
-GDS     block with its partitions merged, and the partition         routed layout
-LEF     outline, pins, obstructions, supply taps on TopMetal2       routed layout
-Liberty slow corner (1.08 V, 125 C) and fast corner (1.32 V, -40 C) routed layout, one corner a session
-netlist Verilog after scan stitching, partitions as instances       routed layout
-SPEF    nominal extraction                                          routed layout
-SDC     one per mode: ``func``, ``shift`` and ``bist``              constraints of each mode
-======= =========================================================== =======================================
+======= =============================================================== ======================================
+View    Content                                                         Made from
+======= =============================================================== ======================================
+LEF     outline, signal pins with antenna data, supply taps on          routed layout
+        TopMetal2, obstruction of every layer over the outline
+GDS     block with its partitions merged                                routed layout
+netlist Verilog after scan stitching, partitions as instances           routed layout
+Liberty slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast           routed netlist and its extraction, one
+        (1.32 V, -40 C)                                                 corner a session
+SPEF    one extraction per corner, slow, typical and fast               routed layout
+SDC     one per mode, ``func``, ``shift`` and ``bist``                  constraints of each mode
+======= =============================================================== ======================================
 
 The SRAM's fast model is characterized at -55 C, not at the -40 C of the
 standard cells, so the fast corner combines the two temperatures. Note this
 when the chip's hold analysis uses the block's fast view.
 
-Pins and supplies
------------------
+Pins
+----
 
 The pin plan is given in Plan, Pins. The ADC's sample pins must face
-``adc_rx_data`` of each receiver under its slice, and the visibility
-correlator's inputs must face ``aligned_data`` above the same slice, because
-the block registers each stream beside its pins and has no wire budget for a
-long run inside it.
+``adc_rx_data`` of each receiver, and the visibility correlator's inputs must
+face ``aligned_data`` of the same receiver, because the block registers each
+stream beside its pins and has no wire budget for a long run inside it. The
+tables below are generated from the LEF view.
 
-The block routes signals up to TopMetal1 and uses TopMetal2 for its own power
-grid. Each of VDD and VSS enters at six TopMetal2 taps on the strap pair along
-the centreline of the strip, at ``x = (2k + 1) W / 12`` for ``k`` = 0 to 5,
-where the chip's straps must cross. The chip must not route signals over the
-block on TopMetal2. The IR budget of the block assumes ideal supplies at the
-six taps, so the drop of the chip's grid up to the taps is not part of the
-block's 2%.
+.. include:: pins.rst
+
+Supplies
+--------
+
+VDD and VSS enter only at six TopMetal2 taps each, 20 x 20 um pin boxes on the
+centre strap pair of the strip at ``x = (2k + 1) W / 12`` (Plan, Power grid).
+At the power-virus power of 162.7 mW (sign-off of ``calcorr``, typical corner)
+each rail carries 135.6 mA at 1.2 V, and 169.5 mA at 1.25 times that power.
+The split over the taps below is that of the sign-off's static IR solution,
+which holds every tap at the same ideal voltage. A chip grid that feeds the
+taps unequally moves current between them, so the split is an estimate for the
+chip.
+
+=== ========== ========== ========== ================== ================== ============================
+Tap x (um)     VDD y (um) VSS y (um) VDD, virus (mA)    VSS, virus (mA)    Larger rail at 1.25 x (mA)
+=== ========== ========== ========== ================== ================== ============================
+0   487.60     499.62     475.62     23.8               23.8               29.8
+1   1,462.80   499.62     475.62     20.8               21.0               26.2
+2   2,438.00   499.62     475.62     21.6               22.1               27.7
+3   3,413.20   499.62     475.62     25.9               25.1               32.4
+4   4,388.40   499.62     475.62     21.9               22.8               28.6
+5   5,363.60   499.62     475.62     21.6               20.8               27.0
+=== ========== ========== ========== ================== ================== ============================
+
+The specification's limit of 2% per rail at 1.25 times the power-virus power is
+shared between the block's two levels and the chip's grid up to the taps. The
+block's own drop is the sum of the worst drops of its two levels, which the
+sign-off measured at the virus power with ideal supplies at the taps (top)
+and at the partition's TopMetal1 pins (partition). Static drop scales with current, so the block's share at 1.25
+times the power is 1.25 times that sum, and the rest of the 2% is left for the
+chip's grid up to the taps.
+
+==== ==================== ==================== ===================== ======================
+Rail Top, virus           Partition, virus     Block at 1.25 x       Left to the chip
+==== ==================== ==================== ===================== ======================
+VDD  2.64 mV (0.220%)     0.55 mV (0.045%)     3.98 mV (0.332%)      20.0 mV (1.668%)
+VSS  2.88 mV (0.240%)     0.49 mV (0.041%)     4.21 mV (0.351%)      19.8 mV (1.649%)
+==== ==================== ==================== ===================== ======================
+
+The chip's drop from its supply to the taps must therefore stay within
+19.8 mV on VSS and 20.0 mV on VDD with 169.5 mA through each rail's six taps.
+These shares rest on the measured drops of this layout. The block's own
+limits (1.0% for the top and 0.6% for the partition at the virus power) add up
+to the whole 2% at 1.25 times the power, so a rebuilt block must be measured
+again before the chip relies on a share.
+
+Routing and keep-outs
+---------------------
+
+The partitions route signals up to Metal5 and carry their grid on Metal1,
+Metal5 and TopMetal1. The top routes signals up to TopMetal1 and uses TopMetal2
+for its grid alone. The LEF view obstructs every layer from Metal1 to
+TopMetal2 over the whole outline, so no layer is left to the chip above the
+strip, and the chip's signals must route around it. The block's supply shapes
+stay at least 3.1 um inside the outline on every layer. Its signal wires
+reach the edges at the pins and in places run along them (``clk_sample`` on
+Metal5 at y = 0.84 um), so an abutting neighbour must keep the kit's spacing
+from the outline on every layer.
+
+TopMetal2 carries eleven VSS and VDD strap pairs along the whole strip (VSS
+from x = 20.82 to 5,820.96 um, VDD from x = 35.53 to 5,835.67 um). The taps
+lie on the centre pair. A TopMetal2 wire from outside the outline cannot
+reach a tap without crossing a strap of the other net, so the chip's power
+plan must define how its supply lands on the tap boxes.
+
+===================== ========== ========== ==========
+Pair                  VSS y (um) VDD y (um) Width (um)
+===================== ========== ========== ==========
+south band            37.81      71.81      30
+over the partitions   112.84     126.84     10
+over the partitions   204.79     218.79     10
+over the partitions   296.73     310.73     10
+over the partitions   388.68     402.68     10
+centre, taps          475.62     499.62     20
+over the partitions   566.27     580.27     10
+over the partitions   651.92     665.92     10
+over the partitions   737.58     751.58     10
+over the partitions   823.23     837.23     10
+north band            942.67     958.67     12
+===================== ========== ========== ==========
 
 Clocks
 ------
 
-============== ========================== ===================================================
-Clock          Entry                      Latency to expect at the slow corner
-============== ========================== ===================================================
-``clk_sample`` centre of the south edge   up to about 2.2 ns to any register, about 1.5 ns to
-                                          the ``fe_`` output registers
-``clk_link``   east end                   a short local tree
-``tck``        west end                   a short local tree
-============== ========================== ===================================================
+The three clocks are asynchronous to each other, and the block divides or
+generates none of them. Every signal that passes between them goes through a
+synchronizer, a handshake with held data or the readout FIFO's Gray-coded
+pointers, as listed in Plan, Clocks, modes and crossings, so the chip needs no
+phase relation between them in functional operation or memory BIST.
 
-The latencies are the plan's bounds (Plan, Clock tree), and the values in the
-Liberty view replace them once the clock tree is built. All port delays are
-specified against the clock at the block's pin, so the chip's tree must
-deliver ``clk_sample`` to the ADC capture block, the visibility correlator and
-this block with the skew that those budgets assume. The block divides no
-clock. In scan shift both functional clocks are driven at 25 MHz from the
-chip.
+============== ============================ ==================== ========= ==================================
+Clock          Pin                          ``func``, ``bist``   ``shift`` Serves
+============== ============================ ==================== ========= ==================================
+``clk_sample`` south edge, x = 2,926.08 um  7.407 ns (135 MHz)   40 ns     datapath, partitions, BIST engines
+``clk_link``   east edge, y = 5.04 um       20 ns (50 MHz)       40 ns     link unit, readout FIFO read side
+``tck``        west edge, y = 20.16 um      50 ns (20 MHz)       50 ns     TAP and BIST controller
+============== ============================ ==================== ========= ==================================
 
-Resets and test pins
---------------------
+The port budgets count from the mean clock arrival at the top level's
+registers (the reference pin of each port delay in the constraints), not from
+the clock pin. The chip's tree must therefore reach the block's clock pins
+earlier than the neighbours' registers by the mean arrival below, or the budgets of Port timing shift by the difference. The
+Liberty views carry the block's clock tree path for the chip's own timing.
 
-Both functional resets are asserted at power-up and released while their
-clocks run, in either order. The Walsh sequence starts at dwell 0 once
-``rst_sample_n`` is released, and the readout FIFO moves once both are
-released. Either functional reset may be asserted alone at any time, with the
-effects given in Interface, Resets.
+============== ============================== ====================== ====================== ======================
+Clock          Mean arrival, slow/typ/fast    Liberty, slow          Liberty, typical       Liberty, fast
+============== ============================== ====================== ====================== ======================
+``clk_sample`` 1.929 / 1.240 / 0.844 ns       1.43 to 1.86 ns        0.94 to 1.23 ns        0.65 to 0.85 ns
+``clk_link``   1.853 / 1.204 / 0.831 ns       1.66 to 1.79 ns        1.10 to 1.17 ns        0.75 to 0.83 ns
+``tck``        0.842 / 0.529 / 0.354 ns       0.80 to 0.82 ns        0.53 to 0.54 ns        0.36 to 0.38 ns
+============== ============================== ====================== ====================== ======================
 
-``trst_n`` must be asserted at power-up. A TAP left to power up in an
-arbitrary state could select MBIST, which holds both functional domains in
-reset. ``scan_en`` and ``scan_mode`` must be held low in functional
-operation.
+The mean arrivals are the sign-off's figures for the ``func`` mode, with the
+driving cell of the constraints at the pin. The Liberty columns give the
+minimum and maximum clock tree path of the rising edge at an input transition
+of 0.1 ns. The ``fe_`` output registers take an early branch of the
+``clk_sample`` tree and lie 0.354 ns ahead of the mean at the slow corner.
+
+In shift mode ``clk_sample`` and ``clk_link`` are timed as one clock with
+equal arrival at the two pins, because the chains pass between their flops.
+The chip must then drive both from the same tester clock and balance the two
+pins. ``tck`` is not a shift clock and may stay low during scan.
+
+Resets
+------
+
+Each reset asserts asynchronously, so no clock is needed to enter it. The
+functional resets are released through synchronizers in their own domain, and
+their clocks must run for the release.
+
+================ ========================================= ===================================================
+Reset            Release                                   Also held
+================ ========================================= ===================================================
+``rst_sample_n`` two flops on ``clk_sample`` at the west   while MBIST is the current instruction
+                 end, then one release register in each
+                 partition, the centre and the east end,
+                 three edges in all
+``rst_link_n``   two flops on ``clk_link``, and not before until the readout FIFO's read clock is back on
+                 the readout FIFO's read clock runs on     ``clk_link`` after MBIST
+                 ``clk_link``
+``trst_n``       none, IEEE 1149.1 test reset of the TAP   no
+================ ========================================= ===================================================
+
+The march engines take their own synchronized copy of ``rst_sample_n``, which
+MBIST does not hold. Each functional reset is also passed to the other
+functional domain through a handshake, so that the readout FIFO is cleared as
+one unit. A reset of one domain alone leaves the other domain running. A
+sample-domain reset restarts the Walsh sequence and clears the configuration,
+and a link-domain reset abandons the readout in progress and counts an
+overrun, with the effects at the ports given in Interface, Resets. Results
+reach the link only while both domains are out of reset and both clocks run.
+
+Both functional resets must be asserted at power-up and released while their
+clocks run, in either order. ``trst_n`` must also be asserted at power-up,
+because a TAP left in an arbitrary state could select MBIST, which holds both
+functional domains in reset. A chip that never uses the TAP can tie ``trst_n``
+low. ``scan_en`` and ``scan_mode`` must be held low in functional operation.
+``scan_mode`` high holds every reset synchronizer released, and ``scan_en``
+high shifts the chains.
+
+Port timing
+-----------
+
+External delays are given as minimum to maximum in ns against the clock named,
+counted from the mean arrival at the block's registers (see Clocks). Plan,
+Port budgets derives what the functional budgets leave inside the block. The
+timing of every mode assumes an ``sg13g2_buf_4`` driving each input and the
+loads given, with transitions of at most 0.75 ns at every pin.
+
+===================================================== ================ ================ ================ ===========
+Ports                                                 Clock            ``func``,        ``shift``        Load
+                                                                       ``bist``
+===================================================== ================ ================ ================ ===========
+``adc_rx_data``, ``adc_ref_data``                     ``clk_sample``   in 0 to 3.0      in 0 to 3.0
+``aligned_data``                                      ``clk_sample``   out 0 to 3.3     out 0 to 3.3     40 fF
+``fe_state``, ``fe_dwell_start``, ``fe_cycle_start``  ``clk_sample``   out 0 to 4.1     out 0 to 4.1     40 fF
+``link_in_data``, ``link_in_valid``,                  ``clk_link``     in 0 to 10       in 0 to 10
+``link_out_ready``
+``link_in_ready``, ``link_out_data``,                 ``clk_link``     out 0 to 10      out 0 to 10      180 fF
+``link_out_valid``
+``tms``, ``tdi``                                      ``tck``, falling in 0 to 5.0      in 0 to 5.0
+``tdo``                                               ``tck``          out 0 to 10      out 0 to 10      180 fF
+``scan_en``, ``scan_mode``, ``scan_in``               ``clk_sample``   in 0 to 2.22     in 0 to 12
+``scan_out``                                          ``clk_sample``   out 0 to 2.22    out 0 to 12      180 fF
+===================================================== ================ ================ ================ ===========
+
+The loads stand for a neighbour's input within about 200 um of ``aligned_data``
+and the ``fe_`` pins, and for up to 1 mm of wire on the link, test and scan
+outputs. The scan pins take 30% of the ``clk_sample`` period in every mode.
+The resets have no input delay. The block bounds the path from each reset pin
+to the synchronizers of its domain to one period of that domain's clock, so
+the chip's reset may change at any time but must be free of glitches.
 
 Link
 ----
@@ -97,8 +244,8 @@ host side must observe the following.
 * A word offered on ``link_in_data`` stays there with ``link_in_valid`` high
   until it is taken.
 * After a commit, ``link_in_ready`` can stay low until the load is applied at
-  the next Walsh-cycle boundary, for up to one Walsh cycle (Plan,
-  Configuration path).
+  the next Walsh-cycle boundary, up to about 243 us at the longest dwell
+  (Plan, Configuration path).
 * A refused commit leaves the configuration unchanged, so the load must be
   sent again in full.
 * Every trailer must be checked. An inverted CRC marks a packet completed
@@ -109,3 +256,114 @@ host side must observe the following.
 
 The time for which the host may hold ``link_out_ready`` low in each Walsh
 cycle without losing results is derived in Plan, Readout.
+
+Power
+-----
+
+All figures are taken at the typical corner. For the power-virus run the
+sign-off counts each partition copy with the partition's own run over the
+whole virus run, and the flat check takes the second Walsh cycle of
+the flat netlist. The two figures differ in window and in how the partitions
+are counted. The tap currents and the IR drops
+above rest on the sign-off figure, the larger one. The sustained workload was
+measured on the flat block alone.
+
+============================== ============================================= ==========
+Level and run                  Source                                        Power
+============================== ============================================= ==========
+``rxquad``, one copy, virus    sign-off of ``rxquad``                        34.2 mW
+``calcorr`` with its four      sign-off of ``calcorr``                       162.7 mW
+partitions, virus
+top's own cells, virus         same run, less its SRAMs and partitions       25.6 mW
+whole block flat, virus        ``check-power``, 60.7 us                      135.7 mW
+whole block flat, sustained    ``check-power``, 60.7 us                      130.0 mW
+============================== ============================================= ==========
+
+Scan
+----
+
+Scan uses mux-D flops in 8 chains. Chain ``k`` runs from ``scan_in[k]``
+through the top's flops at the west end, chain ``k`` of ``u_rxquad0`` to
+``u_rxquad3``, and the rest of the top's flops to ``scan_out[k]``. Each chain
+holds 5 lockup latches, three between the partitions and one at each end of
+the partition group. The ``tck`` flops of the TAP and the BIST controller are
+on no chain. The chains below passed a shift of 256 bits without loss on the
+routed netlist (``check-scan``).
+
+====== ===== =================== ================= ======================
+Chain  Flops On ``clk_sample``   On ``clk_link``   On the FIFO read clock
+====== ===== =================== ================= ======================
+0      1,936 1,750               174               12
+1      1,939 1,753               175               11
+2      1,939 1,754               176               9
+3 to 7 1,858 1,857               1                 0
+====== ===== =================== ================= ======================
+
+The 15,104 scan flops load in 1,939 shift cycles, 77.6 us at 25 MHz.
+``scan_mode`` is held high for the whole test. It holds every reset
+synchronizer released, so the reset pins do not reach the functional flops,
+and it keeps the readout FIFO's read clock on ``clk_link``.
+
+======= ============= =========== ================================================
+Step    ``scan_mode`` ``scan_en`` Clocks
+======= ============= =========== ================================================
+shift   1             1           ``clk_sample`` and ``clk_link`` together at 40 ns
+capture 1             0           one pulse on both, at the shift rate
+======= ============= =========== ================================================
+
+No mode times a capture with ``scan_mode`` high at the functional period, so a
+capture at speed is not covered by the sign-off, and ``check-scan`` simulates
+shift alone. ``scan_out`` reads 0 while ``scan_mode`` is low.
+
+Memory BIST
+-----------
+
+The TAP starts a March C- run of all 18 SRAMs at full speed on ``clk_sample``.
+The instruction codes and the 20-bit MBIST register are given in Interface,
+Test access port. A run needs ``clk_sample`` and ``clk_link`` running and
+``rst_sample_n`` released, because the march engines and the switch of the
+FIFO's read clock work on them. ``rst_link_n`` may stay asserted, and leaving
+MBIST then waits for its release.
+
+#. Release ``trst_n`` and move the TAP to Run-Test/Idle. A scan of IDCODE
+   (``0001``) reads ``0x0CA1C001``.
+#. Load the instruction MBIST (``1000``). Both functional domains go into
+   reset and the FIFO's read port moves to ``clk_sample``, which takes about
+   seven ``tck`` cycles. An Update-DR before then is ignored, so wait in
+   Run-Test/Idle (``check-bist`` waits 40 ``tck`` cycles).
+#. Shift 20 bits into the MBIST register with bit 0 set. The Update-DR starts
+   the run.
+#. Poll by shifting the same 20 bits again. Every Update-DR writes bit 0, and
+   a 0 stops the run, which then never reports done. The captured bit 0,
+   shifted out first, is done.
+#. When done reads 1, bit 1 is set if any SRAM failed and bits 2 to 19 name
+   the failing SRAMs (table below). The value holds until the next run starts.
+#. Load IDCODE or BYPASS. The read clock returns to ``clk_link``, both resets
+   are released, and the block restarts as after a reset of both domains.
+
+A run makes ten accesses to each of the 256 words of every SRAM, one per
+``clk_sample`` cycle, which is 2,560 cycles. With the engines' entry and
+drain and the crossings, done rises at the TAP about 2,572 ``clk_sample``
+cycles and 3 ``tck`` cycles after the Update-DR that started the run (19.2 us
+at 135 MHz and 20 MHz, from the RTL of the march engine and the BIST
+controller). The interface guarantees done from 2,600 ``clk_sample`` cycles
+plus 4 ``tck`` cycles, which is 390 ``tck`` cycles at the nominal clocks, so a
+poll no earlier than that reads the result. ``check-bist`` polls every 45
+``tck`` cycles and read done 22.5 us after the start, with no failure.
+
+============ ========================== ============================================
+MBIST bits   SRAM                       Instance
+============ ========================== ============================================
+2 to 5       receivers 0 to 3           ``u_rxquad0.gen_receiver[0:3].u_sram.u_mem``
+6 to 9       receivers 4 to 7           ``u_rxquad1.gen_receiver[0:3].u_sram.u_mem``
+10 to 13     receivers 8 to 11          ``u_rxquad2.gen_receiver[0:3].u_sram.u_mem``
+14 to 17     receivers 12 to 15         ``u_rxquad3.gen_receiver[0:3].u_sram.u_mem``
+18           power sums                 ``u_power.u_sram.u_mem``
+19           readout FIFO               ``u_link.u_fifo.u_sram.u_mem``
+============ ========================== ============================================
+
+State of delivery
+-----------------
+
+The figures of the release run are entered here when the views are handed
+over.
