@@ -50,6 +50,10 @@ build/$(1)/pnr/reports/summary.txt: $$(call stamp,build/$(1)/pnr/8_detail_place.
 build/$(1)/pnr/$(1)_placed.png: $$(call stamp,build/$(1)/pnr/8_detail_place.odb flow/image.tcl)
 	LEVEL=$(1) QT_QPA_PLATFORM=offscreen $$(OPENROAD) -no_splash -exit flow/image.tcl > build/$(1)/pnr/logs/image.log 2>&1 || (tail -20 build/$(1)/pnr/logs/image.log; exit 1)
 
+build/$(1)/pnr/$(1)_routed.png: $$(call stamp,build/$(1)/pnr/12_final.odb flow/image.tcl scripts/png_marks.py)
+	LEVEL=$(1) IMAGE_STAGE=12_final QT_QPA_PLATFORM=offscreen $$(OPENROAD) -no_splash -exit flow/image.tcl > build/$(1)/pnr/logs/image_routed.log 2>&1 || (tail -20 build/$(1)/pnr/logs/image_routed.log; exit 1)
+	$$(PYTHON) scripts/png_marks.py $$@ $$@ build/$(1)/pnr/$(1)_routed_taps.txt
+
 build/$(1)/pnr/reports/ir_VDD.rpt: $$(call stamp,build/$(1)/pnr/8_detail_place.odb flow/ir.tcl flow/$(1).tcl $$(FLOW_BASE) $(3))
 	LEVEL=$(1) $$(PNR) flow/ir.tcl > build/$(1)/pnr/logs/ir.log 2>&1 || (tail -20 build/$(1)/pnr/logs/ir.log; exit 1)
 
@@ -66,7 +70,7 @@ $(1)-place: build/$(1)/pnr/reports/summary.txt
 $(1)-cts: build/$(1)/pnr/9_cts.odb
 $(1)-route: build/$(1)/pnr/12_final.odb
 $(1)-gds: build/$(1)/gds/$(1).gds
-$(1)-picture: build/$(1)/pnr/$(1)_placed.png
+$(1)-picture: build/$(1)/pnr/$(1)_placed.png build/$(1)/pnr/$(1)_routed.png
 $(1)-ir: build/$(1)/pnr/reports/ir_VDD.rpt
 $(1)-check: build/$(1)/pnr/8_detail_place.odb scripts/check_floorplan.py
 	$$(PYTHON) scripts/check_floorplan.py $(1) build/$(1)/pnr/8_detail_place.def

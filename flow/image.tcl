@@ -1,15 +1,36 @@
 source [file join [file dirname [info script]] common.tcl]
 
+set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "8_detail_place"}]
+set name [dict get {8_detail_place placed 12_final routed} $stage]
+
 read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $macro_lefs {
   read_lef $lef
 }
-read_def $result_dir/8_detail_place.def
+read_def $result_dir/$stage.def
+
+# supply taps on the top supply layer, for the marks drawn later
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set marks [open $result_dir/${level}_${name}_taps.txt w]
+puts $marks "die [um [$die dx]] [um [$die dy]]"
+foreach net_name {VDD VSS} colour {ff2020 2060ff} {
+  foreach pin [[$block findBTerm $net_name] getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[info exists top_strap_layer] && [[$box getTechLayer] getName] eq $top_strap_layer} {
+        puts $marks [format "%.2f,%.2f,%s" [um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+          [um [expr {([$box yMin] + [$box yMax]) / 2}]] $colour]
+      }
+    }
+  }
+}
+close $marks
 
 # supply straps hide the cells, so the picture leaves them out
-set width [dict get {rxquad 800 calcorr 1600} $level]
+set width [dict get [dict create placed {rxquad 800 calcorr 1600} routed {rxquad 600 calcorr 1600}] $name $level]
 save_image -width $width \
+  -area [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]] \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
-  $result_dir/${level}_placed.png
+  $result_dir/${level}_${name}.png
