@@ -191,6 +191,16 @@ signoff: gds views ir picture
 
 .PHONY: signoff
 
+# release: the sign-off of both levels from the sources with the own checks,
+# then the release bars of the sign-off command on both levels
+release: signoff
+	@status=0; \
+	$(SIGNOFF) run signoff/rxquad.toml --release -j $(SIGNOFF_CORES) --out build/signoff/rxquad-release || status=1; \
+	$(SIGNOFF) run signoff/calcorr.toml --release -j $(SIGNOFF_CORES) --out build/signoff/calcorr-release || status=1; \
+	exit $$status
+
+.PHONY: release
+
 # reports for the run records
 # Each level's cells by the stage that added them and by kind, the routed
 # utilization on the floorplan's definition, and the layout's own hold slack
