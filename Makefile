@@ -133,7 +133,7 @@ test-check-floorplan:
 clean-pnr:
 	rm -rf build/rxquad/pnr build/rxquad/views build/rxquad/gds build/calcorr/pnr build/calcorr/views build/calcorr/gds
 
-.PHONY: all synth floorplan place cts route gds picture ir views check-floorplan ci-place test-check-floorplan clean-pnr
+.PHONY: all synth floorplan place cts route gds picture ir views handoff check-floorplan ci-place test-check-floorplan clean-pnr
 
 # continuous integration
 # The function checks, the partition through detailed placement with the
@@ -142,7 +142,7 @@ clean-pnr:
 SIGNOFF ?= signoff
 CI_CORES ?= 8
 
-ci: ci-function rxquad-check test-check-floorplan equiv-rxquad ci-early
+ci: ci-function rxquad-check test-check-floorplan test-check-views equiv-rxquad ci-early
 
 ci-function:
 	$(SIGNOFF) run signoff/calcorr.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff/ci-calcorr-function
@@ -175,12 +175,14 @@ test-timing-checks: test-flat-timing-case test-skew-case test-power-case
 
 .PHONY: check-flat-timing check-skew check-power test-timing-checks
 
+include handoff.mk
+
 # sign-off of both levels, from the sources to GDS: the sign-off command on
 # the partition and on the top, then the own checks. Every step runs, and the
 # target fails if any failed. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS ?=
-OWN_CHECKS = check-floorplan check-scan check-bist check-x check-latency check-flat-timing check-skew check-power
+OWN_CHECKS = check-floorplan check-scan check-bist check-x check-latency check-flat-timing check-skew check-power check-views
 
 signoff: gds views ir picture
 	@status=0; \

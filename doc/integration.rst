@@ -28,6 +28,16 @@ SPEF    one extraction per corner, slow, typical and fast               routed l
 SDC     one per mode, ``func``, ``shift`` and ``bist``                  constraints of each mode
 ======= =============================================================== ======================================
 
+Each mode's SDC is read on the routed layout and written out whole, with the
+port delays referred to register clock pins of this netlist, so it needs no
+other file. The Liberty views are written from the nominal extraction, while
+the slow and fast SPEF take 1.12 and 0.88 times the nominal capacitance, as
+the sign-off does, so the slow view is slightly optimistic against the slow
+SPEF. ``make check-views`` holds every view to the LEF's pins and directions
+and each port's arcs to its budget at all three corners. On the release
+build it passes with at least 1.918 ns of setup and 0.109 ns of hold margin
+at the top's ports (``link_out_ready`` at the fast corner).
+
 The SRAM's fast model is characterized at -55 C, not at the -40 C of the
 standard cells, so the fast corner combines the two temperatures. Note this
 when the chip's hold analysis uses the block's fast view.

@@ -671,8 +671,13 @@ enters at the west end and serves only the TAP and the BIST controller.
 Port budgets
 ~~~~~~~~~~~~
 
-All port delays are relative to the clock at the block's pins, with the
-setup uncertainty of 220 ps.
+All port delays count from the mean clock arrival at the block's registers,
+which is how the constraints set them and the sign-off reads them, with the
+setup uncertainty of 220 ps. The chip's clock tree therefore reaches the
+block's clock pins earlier than its own registers by the block's mean
+insertion delay, as the top's tree does for the partitions (Integration
+notes, Clocks). Counted from the pins instead, the inputs would need up to
+0.66 ns more hold delay at the fast corner.
 
 ============== ============== ============ ======================================================
 Ports          External delay Left inside  Use
@@ -692,8 +697,10 @@ about 0.45 to 0.6 ns clock to output for a plain flop at the slow corner, so
 the branch may have a latency of about 1.5 ns.
 
 The minimum input delay is 0 ns, so at the fast corner each input path must
-be slower than the clock latency of its register. The input registers of the
-samples and the link get hold buffers for that, sized at the fast corner.
+be slower than its register's clock arrival less the mean arrival, plus the
+hold time. The input registers of the samples and the link get hold buffers
+for that, sized at the fast corner. ``make check-views`` reads each port's arcs
+in the hand-off Liberty views against these budgets at every corner.
 
 SRAM timing
 ~~~~~~~~~~~

@@ -1,0 +1,109 @@
+# hand-off views
+# Each view is copied from the build, or written from the routed database, into
+# one folder with a manifest. A copy follows the stamp of its source and a
+# written view the stamps of its inputs, so only what changed is redone.
+HANDOFF_DIR = build/handoff
+HANDOFF_LEVELS = rxquad calcorr
+HANDOFF_MODES = func shift bist
+PNR_TOOL = $(firstword $(PNR))
+GDS_TOOL = $(notdir $(firstword $(PYTHON_EXE)))
+
+handoff_sdc_source = constraints/$(1)$(if $(filter-out func,$(2)),_$(2)).sdc
+handoff_entry = --file '$(1)' '$(2)' '$(3)' '$(4)'
+
+# $(1) level
+define handoff_level
+$(1)_HANDOFF_COPIES = $(1).lef $(1).v $$(foreach corner,$$(VIEW_CORNERS),$(1)_$$(corner).lib)
+$(1)_HANDOFF = $(HANDOFF_DIR)/$(1)/$(1).gds $$(addprefix $(HANDOFF_DIR)/$(1)/,$$($(1)_HANDOFF_COPIES)) \
+  $$(foreach corner,$$(VIEW_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$$(corner).spef) \
+  $$(foreach mode,$$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(1)_$$(mode).sdc)
+$(1)_HANDOFF_ENTRIES = $$(call handoff_entry,$(1)/$(1).gds,$$(GDS_TOOL),flow/gds.py,$(1)-gds) \
+  $$(call handoff_entry,$(1)/$(1).lef,$$(PNR_TOOL),flow/abstract.tcl VIEW=lef,$(1)-views) \
+  $$(call handoff_entry,$(1)/$(1).v,$$(PNR_TOOL),flow/abstract.tcl VIEW=netlist,$(1)-views) \
+  $$(foreach corner,$$(VIEW_CORNERS),$$(call handoff_entry,$(1)/$(1)_$$(corner).lib,$$(PNR_TOOL),flow/abstract.tcl VIEW=$$(corner),$(1)-views)) \
+  $$(foreach corner,$$(VIEW_CORNERS),$$(call handoff_entry,$(1)/$(1)_$$(corner).spef,$$(PNR_TOOL),flow/spef.tcl CORNER=$$(corner),handoff)) \
+  $$(foreach mode,$$(HANDOFF_MODES),$$(call handoff_entry,$(1)/$(1)_$$(mode).sdc,$$(PNR_TOOL),flow/sdc.tcl MODE=$$(mode) from $$(call handoff_sdc_source,$(1),$$(mode)),handoff))
+
+$(HANDOFF_DIR)/$(1)/$(1).gds: $$(call stamp,build/$(1)/gds/$(1).gds)
+	@mkdir -p $$(@D)
+	cp build/$(1)/gds/$(1).gds $$@.part && mv $$@.part $$@
+
+$$(addprefix $(HANDOFF_DIR)/$(1)/,$$($(1)_HANDOFF_COPIES)): $(HANDOFF_DIR)/$(1)/%: $$(call stamp,build/$(1)/views/%)
+	@mkdir -p $$(@D)
+	cp build/$(1)/views/$$* $$@.part && mv $$@.part $$@
+
+$(HANDOFF_DIR)/$(1)/$(1)_%.spef: $$(call stamp,build/$(1)/pnr/12_final.odb flow/spef.tcl flow/$(1).tcl $$(FLOW_BASE))
+	@mkdir -p $$(@D) build/$(1)/views
+	LEVEL=$(1) CORNER=$$* SPEF=$$@.part $$(PNR) flow/spef.tcl > build/$(1)/views/spef_$$*.log 2>&1 \
+	  || (tail -20 build/$(1)/views/spef_$$*.log; rm -f $$@.part; exit 1)
+	mv $$@.part $$@
+
+$$(foreach mode,$$(HANDOFF_MODES),$$(eval $$(call handoff_sdc,$(1),$$(mode))))
+endef
+
+# The mode's constraints are read on the routed layout with the hand-off's
+# parasitics and written out whole, so that the file stands alone.
+# $(1) level, $(2) mode
+define handoff_sdc
+$(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc: $$(call stamp,build/$(1)/pnr/12_final.odb flow/sdc.tcl flow/$(1).tcl $$(FLOW_BASE) \
+  constraints/$(1).sdc $$(call handoff_sdc_source,$(1),$(2))) $(HANDOFF_DIR)/$(1)/$(1)_slow.spef $(HANDOFF_DIR)/$(1)/$(1)_fast.spef
+	@mkdir -p $$(@D) build/$(1)/views
+	LEVEL=$(1) MODE=$(2) SPEF_DIR=$(HANDOFF_DIR)/$(1) SDC_OUT=$$@.part $$(PNR) flow/sdc.tcl > build/$(1)/views/sdc_$(2).log 2>&1 \
+	  || (tail -20 build/$(1)/views/sdc_$(2).log; rm -f $$@.part; exit 1)
+	mv $$@.part $$@
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+
+HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$($(level)_HANDOFF))
+
+$(HANDOFF_DIR)/manifest.tsv: $(HANDOFF_FILES) scripts/handoff_manifest.py .FORCE
+	@$(PYTHON) scripts/handoff_manifest.py $(HANDOFF_DIR) --out $@ $(foreach level,$(HANDOFF_LEVELS),$($(level)_HANDOFF_ENTRIES))
+
+handoff: $(HANDOFF_DIR)/manifest.tsv
+
+# check of the hand-off views
+# Port budgets count from the mean clock arrival at the registers, as the
+# constraints and the sign-off set them, so both levels are read from the
+# pin plus the insertion delay of their view. The top's tree delivers the
+# partition's clock early by that delay, and the chip's tree must do the same
+# for the block (Integration notes, Clocks). scan_out is held at 0 in
+# functional operation, so the functional views have no arc there. The tester
+# drives tms and tdi from the falling edge of tck.
+CHECK_VIEWS_rxquad = --limits signoff/rxquad.limits.toml --limits signoff/rxquad.toml \
+  --sdc constraints/rxquad.sdc --reference registers
+CHECK_VIEWS_calcorr = --limits signoff/calcorr.limits.toml --limits signoff/calcorr.toml \
+  --sdc constraints/calcorr.sdc --ports doc/interface.rst --static scan_out --launch-fall tck \
+  --reference registers
+
+# $(1) level, $(2) LEF, $(3) Liberty file with % for the corner
+check_views = $(PYTHON) scripts/check_views.py $(1) $(CHECK_VIEWS_$(1)) --lef $(2) \
+  $(foreach corner,$(VIEW_CORNERS),--lib $(corner)=$(subst %,$(corner),$(3)))
+
+define check_views_level
+check-views-$(1): $(HANDOFF_DIR)/$(1)/$(1).lef $$(foreach corner,$$(VIEW_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$$(corner).lib) scripts/check_views.py
+	@mkdir -p $$(CHECK_DIR)/views
+	@$$(call check_views,$(1),$(HANDOFF_DIR)/$(1)/$(1).lef,$(HANDOFF_DIR)/$(1)/$(1)_%.lib) > $$(CHECK_DIR)/views/$(1).txt; \
+	  status=$$$$?; cat $$(CHECK_DIR)/views/$(1).txt; exit $$$$status
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call check_views_level,$(level))))
+
+check-views: $(addprefix check-views-,$(HANDOFF_LEVELS))
+
+# the good case must pass, and each bad case fail with its own message
+VIEWS_CASES = $(CHECK_DIR)/views_cases
+views_case = $(call check_views,rxquad,tests/cases/$(1),tests/cases/$(2)) > $(VIEWS_CASES)/$(3).txt
+
+test-check-views:
+	@mkdir -p $(VIEWS_CASES)
+	$(call views_case,views_short.lef,views_short.lib,short) || { cat $(VIEWS_CASES)/short.txt; exit 1; }
+	! $(call views_case,views_pin_flipped.lef,views_short.lib,flipped)
+	grep -q '^FAIL: rxquad slow: pin aligned_data\[1\] is an input in the LEF and an output in the Liberty$$' \
+	  $(VIEWS_CASES)/flipped.txt || { cat $(VIEWS_CASES)/flipped.txt; exit 1; }
+	! $(call views_case,views_short.lef,views_output_late.lib,late)
+	grep -q '^FAIL: rxquad slow: aligned_data clock to output misses its budget by .* at aligned_data\[1\]$$' \
+	  $(VIEWS_CASES)/late.txt || { cat $(VIEWS_CASES)/late.txt; exit 1; }
+	@echo "test-check-views: the good case passes and each bad case fails as expected"
+
+.PHONY: check-views $(addprefix check-views-,$(HANDOFF_LEVELS)) test-check-views
