@@ -526,10 +526,14 @@ the functional clock pins.
 Scan uses mux-D flops in 8 chains. Chain ``k`` runs from ``scan_in[k]`` at the
 west end through the top's flops at the west end, through chain ``k`` of each
 partition from west to east, and through the top's remaining flops back to
-``scan_out[k]``. A lockup latch sits at each partition boundary and at each
-change of clock along a chain. Clock gates take ``scan_en`` on their test
-enable, and in scan mode ``scan_mode`` holds the reset synchronizers and the
-select of the FIFO clock mux on ``clk_link``. A chain is about ``R / 8`` flops
+``scan_out[k]``. Each chain holds five lockup latches: three between the
+partitions, which stand in the RTL, and one at each end of the partition
+group, which the stitch adds. The top's flops of ``clk_sample`` and
+``clk_link`` follow one another along a chain without a lockup at each change
+of clock, so the tester pulses both clocks as one in shift. The only clock
+gates are the two of the FIFO clock mux, whose test enable is held at 0, and
+in scan mode ``scan_mode`` holds the reset synchronizers and the select of
+the FIFO clock mux on ``clk_link``. A chain is about ``R / 8`` flops
 long, where ``R`` is the number of scan flops of the top and its four
 partitions, and shifts in ``R / 8 x 40 ns``. ``R`` comes from the first
 synthesis.
