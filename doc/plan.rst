@@ -531,7 +531,8 @@ partitions, which stand in the RTL, and one at each end of the partition
 group, which the stitch adds. The top's flops of ``clk_sample`` and
 ``clk_link`` follow one another along a chain without a lockup at each change
 of clock, so the tester pulses both clocks as one in shift. The only clock
-gates are the two of the FIFO clock mux, whose test enable is held at 0, and
+gates are the two of the FIFO clock mux. ``scan_mode`` holds the one of
+``clk_link`` open, and the test enable of the other is tied to 0. Also
 in scan mode ``scan_mode`` holds the reset synchronizers and the select of
 the FIFO clock mux on ``clk_link``. A chain is about ``R / 8`` flops
 long, where ``R`` is the number of scan flops of the top and its four
