@@ -38,19 +38,24 @@ endef
 $(eval $(call ir_level,calcorr,$(IR_ACTIVITY_DIR)/power.tsv $(call stamp,build/rxquad/views/rxquad.lef build/rxquad/views/rxquad_typ.lib)))
 $(eval $(call ir_level,rxquad,$(IR_DIR)/calcorr_summary.tsv))
 
-runs/ir_%.png: $(IR_DIR)/ir_%.png
-	cp $< $@
+IR_BUILT_PICTURES = $(patsubst runs/%,$(IR_DIR)/%,$(IR_PICTURES))
 
 # The report is written whatever the margin, and ir-maps reads its verdict.
-runs/ir-virus.rst: $(IR_DIR)/calcorr_summary.tsv $(IR_DIR)/rxquad_summary.tsv scripts/ir_report.py $(IR_PICTURES)
+# It names the pictures as ir-record commits them.
+$(IR_DIR)/ir-virus.rst: $(IR_DIR)/calcorr_summary.tsv $(IR_DIR)/rxquad_summary.tsv scripts/ir_report.py $(IR_BUILT_PICTURES)
 	$(PYTHON) scripts/ir_report.py --top $(IR_DIR)/calcorr_summary.tsv --partition $(IR_DIR)/rxquad_summary.tsv \
 	  --signoff-dir $(IR_SIGNOFF_DIR) --target 'make ir-maps' --commit '$(IR_COMMIT)' --pictures $(IR_PICTURES) \
 	  --output $@ > $(IR_DIR)/margin.txt; \
 	grep -q -E '^(PASS|FAIL): ' $(IR_DIR)/margin.txt || { cat $(IR_DIR)/margin.txt; rm -f $@; exit 1; }
 
-ir-maps: runs/ir-virus.rst $(IR_PICTURES)
+ir-maps: $(IR_DIR)/ir-virus.rst $(IR_BUILT_PICTURES)
 	@cat $(IR_DIR)/margin.txt
 	@grep -q '^PASS: ' $(IR_DIR)/margin.txt
+
+# the report and pictures of the run record
+ir-record: ir-maps
+	cp $(IR_DIR)/ir-virus.rst runs/ir-virus.rst
+	cp $(IR_BUILT_PICTURES) runs/
 
 # The partition fed at a single landing, as if the top's straps met it only
 # once, must break the margin.
@@ -66,4 +71,4 @@ test-ir-case: $(IR_DIR)/calcorr_summary.tsv
 	  --output $(IR_CASE_DIR)/ir-virus.rst > $(IR_CASE_DIR)/margin.txt
 	grep -E '^FAIL: VDD .* with both levels is above 2%' $(IR_CASE_DIR)/margin.txt
 
-.PHONY: ir-maps test-ir-case
+.PHONY: ir-maps ir-record test-ir-case
