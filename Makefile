@@ -171,18 +171,19 @@ include tools/timing.mk
 check-flat-timing: check-flat-timing-calcorr
 check-skew: check-skew-calcorr
 check-power: check-power-calcorr
-test-timing-checks: test-flat-timing-case test-skew-case test-power-case
+test-timing-checks: test-flat-timing-case test-skew-case test-power-case test-ir-case
 
 .PHONY: check-flat-timing check-skew check-power test-timing-checks
 
 include handoff.mk
+include tools/ir.mk
 
 # sign-off of both levels, from the sources to GDS: the sign-off command on
 # the partition and on the top, then the own checks. Every step runs, and the
 # target fails if any failed. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS ?=
-OWN_CHECKS = check-floorplan check-scan check-bist check-x check-latency check-flat-timing check-skew check-power check-views
+OWN_CHECKS = check-floorplan check-scan check-bist check-x check-latency check-flat-timing check-skew check-power check-views ir-maps
 
 signoff: gds views ir picture
 	@status=0; \
