@@ -142,7 +142,7 @@ clean-pnr:
 SIGNOFF ?= signoff
 CI_CORES ?= 8
 
-ci: ci-function rxquad-check test-check-floorplan test-check-views equiv-rxquad ci-early
+ci: ci-function model-test rxquad-check test-check-floorplan test-check-views equiv-rxquad ci-early
 
 ci-function:
 	$(SIGNOFF) run signoff/calcorr.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff/ci-calcorr-function

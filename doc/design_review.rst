@@ -235,4 +235,6 @@ reach. It is left in the RTL and listed here.
        ``clk_sample`` cycles) apart, and the drain takes 5.
      - Partition testbench, which checks that ``bist_done`` and ``bist_fail``
        clear within 64 cycles of a stop. The short restart itself is not
-       tested, because the RTL fails it.
+       tested, because the RTL fails it. The top testbench's ``bist`` run
+       restarts a march 4 tck after a stop, the soonest the TAP allows, and
+       checks that a full march runs.

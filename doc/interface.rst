@@ -171,8 +171,10 @@ A load is any number of write packets followed by one commit packet. The commit
 names the number of write packets accepted since the previous commit. If the
 number differs from the count the block holds, the commit is refused and
 counted, and every shadow register is restored from its active value. The
-count is kept modulo 256 and clears on a commit, accepted or refused, and on
-either functional reset. From the acceptance of a commit until the load is
+restore comes before any write that follows the commit, however soon, so a
+load sent straight behind a refused commit loses none of its writes. The count
+is kept modulo 256 and clears on a commit, accepted or refused, and on either
+functional reset. From the acceptance of a commit until the load is
 applied or refused, ``link_in_ready`` stays low once the decoder holds the
 next packet.
 
@@ -299,6 +301,22 @@ every SRAM, one per ``clk_sample`` cycle, so done reads 0 at any Capture-DR
 less than 2,560 ``clk_sample`` cycles after the Update-DR that started the run.
 It reads 1 at every Capture-DR from 2,600 ``clk_sample`` cycles plus 4 ``tck``
 cycles after that Update-DR.
+
+A scan that goes from Capture-DR to Update-DR without passing Shift-DR writes
+the captured bit 0 back. It therefore stops a run that has not finished, and
+after a finished run has been stopped it starts a new one. Two Update-DRs are
+at least 4 ``tck`` cycles (27 ``clk_sample`` cycles) apart, which is the
+soonest a run can start again after a stop, and every run started from the
+port is a full run.
+
+Leaving the mode, whether by another instruction, Test-Logic-Reset or
+``trst_n``, abandons a run in progress and clears bit 0 and the result. The
+next entry therefore reads 0, and its first write of 1 starts a run. A reset of
+the sample domain during the mode stops the march engines and leaves bit 0 as
+it is. A run that has not finished, or one started during the reset, starts
+from its beginning when ``rst_sample_n`` rises, and the bounds on done then
+count from that edge. A run that has finished keeps its result. A reset of the
+link domain does not disturb a run.
 
 Scan
 ----

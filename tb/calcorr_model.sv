@@ -30,6 +30,12 @@ package calcorr_model;
     word_t value;
   } item_t;
 
+  // memory test
+  localparam int MBIST_MARCH_CYCLES = 2560;
+  localparam int MBIST_DONE_CYCLES = 2600;
+  localparam int MBIST_DONE_TCK = 4;
+  localparam int DONE_FREE = -1;
+
   // arithmetic
 
   function automatic int sat8(int value);
@@ -678,6 +684,94 @@ package calcorr_model;
 
     function bit holding();
       return pending && held.size() > 0;
+    endfunction
+
+  endclass
+
+  // MBIST data register as the test access port shows it. Between the two bounds
+  // on done the captured value is free, and a run stopped or reset there leaves it
+  // free until the next start.
+  class mbist_register;
+    real sample_period;
+    real tck_period;
+    bit run_bit;
+    bit started;
+    bit stopped;
+    bit finished;
+    bit unsure;
+    bit in_reset;
+    bit resetting;
+    realtime start_time;
+
+    function new(real sample_period, real tck_period);
+      this.sample_period = sample_period;
+      this.tck_period = tck_period;
+      resetting = 0;
+      clear();
+    endfunction
+
+    // entering or leaving the mode
+    function void clear();
+      run_bit = 0;
+      started = 0;
+      stopped = 0;
+      finished = 0;
+      unsure = 0;
+      in_reset = 0;
+    endfunction
+
+    function int done_due(realtime t);
+      realtime elapsed;
+      if (finished) return 1;
+      if (unsure) return DONE_FREE;
+      if (!started || stopped || in_reset) return 0;
+      elapsed = t - start_time;
+      if (elapsed < MBIST_MARCH_CYCLES * sample_period) return 0;
+      if (elapsed >= MBIST_DONE_CYCLES * sample_period + MBIST_DONE_TCK * tck_period) return 1;
+      return DONE_FREE;
+    endfunction
+
+    // a done read inside the free window settles that the run has finished
+    function void captured(realtime t, bit done);
+      if (done && started && !stopped && !in_reset && done_due(t) == DONE_FREE) finished = 1;
+    endfunction
+
+    // bit 0 written at Update-DR
+    function void update(realtime t, bit value);
+      int due;
+      due = done_due(t);
+      if (value && !run_bit) begin
+        started = 1;
+        stopped = 0;
+        finished = 0;
+        unsure = 0;
+        in_reset = resetting;
+        start_time = t;
+      end else if (!value && run_bit && started && !stopped) begin
+        if (due == 1) finished = 1;
+        if (due == DONE_FREE) unsure = 1;
+        stopped = 1;
+      end
+      run_bit = value;
+    endfunction
+
+    // A sample-domain reset keeps a finished run's result and starts an
+    // unfinished march again when it ends.
+    function void sample_reset_asserted(realtime t);
+      int due;
+      resetting = 1;
+      if (!started || stopped || finished || unsure) return;
+      due = done_due(t);
+      if (due == 1) finished = 1;
+      else if (due == DONE_FREE) unsure = 1;
+      else in_reset = 1;
+    endfunction
+
+    function void sample_reset_released(realtime t);
+      resetting = 0;
+      if (!in_reset) return;
+      in_reset = 0;
+      start_time = t;
     endfunction
 
   endclass

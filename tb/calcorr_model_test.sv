@@ -134,12 +134,79 @@ module calcorr_model_test;
     expect_value("words per cycle", CYCLE_WORDS, 16 * (RESULT_LENGTH + 2) + POWER_LENGTH + 2 + 6);
   endtask
 
+
+  task automatic test_mbist();
+    mbist_register b;
+    real period;
+    realtime start;
+    realtime bound;
+    period = 7.407;
+    b = new(period, 50.0);
+    bound = MBIST_DONE_CYCLES * period + MBIST_DONE_TCK * 50.0;
+    expect_value("no run yet", b.done_due(1000.0), 0);
+
+    // a run, its result held across a stop, and a restart
+    start = 1000.0;
+    b.update(start, 1);
+    expect_value("in the march", b.done_due(start + (MBIST_MARCH_CYCLES - 1) * period), 0);
+    expect_value("end of the march", b.done_due(start + (MBIST_MARCH_CYCLES + 10) * period), DONE_FREE);
+    expect_value("after the bound", b.done_due(start + bound), 1);
+    b.update(start + bound + 100.0, 0);
+    expect_value("result after a stop", b.done_due(start + bound + 200.0), 1);
+    start = start + bound + 300.0;
+    b.update(start, 1);
+    expect_value("restart", b.done_due(start + 100.0), 0);
+
+    // a stop in the march, and one in the free window
+    b.update(start + 1000.0, 0);
+    expect_value("stopped run", b.done_due(start + 2.0 * bound), 0);
+    start = start + 2.0 * bound;
+    b.update(start, 1);
+    b.update(start + (MBIST_MARCH_CYCLES + 10) * period, 0);
+    expect_value("stopped in the free window", b.done_due(start + 2.0 * bound), DONE_FREE);
+
+    // a done read in the free window settles the run
+    start = start + 2.0 * bound;
+    b.update(start, 1);
+    b.captured(start + (MBIST_MARCH_CYCLES + 20) * period, 1);
+    b.update(start + (MBIST_MARCH_CYCLES + 30) * period, 0);
+    expect_value("done read before a stop", b.done_due(start + 2.0 * bound), 1);
+
+    // a sample-domain reset in the march starts it again, and one after it keeps the result
+    start = start + 2.0 * bound;
+    b.update(start, 1);
+    b.sample_reset_asserted(start + 5000.0);
+    expect_value("in reset", b.done_due(start + 5100.0), 0);
+    b.sample_reset_released(start + 5200.0);
+    expect_value("march again", b.done_due(start + 5200.0 + (MBIST_MARCH_CYCLES - 1) * period), 0);
+    expect_value("done after the reset", b.done_due(start + 5200.0 + bound), 1);
+    b.sample_reset_asserted(start + 5200.0 + bound + 100.0);
+    b.sample_reset_released(start + 5200.0 + bound + 200.0);
+    expect_value("result kept across a reset", b.done_due(start + 5200.0 + bound + 300.0), 1);
+
+    // a run started during a sample-domain reset begins when the reset ends
+    start = start + 2.0 * bound;
+    b.update(start, 0);
+    b.sample_reset_asserted(start + 100.0);
+    b.update(start + 200.0, 1);
+    b.sample_reset_released(start + 5000.0);
+    expect_value("started in reset", b.done_due(start + 5000.0 + (MBIST_MARCH_CYCLES - 1) * period), 0);
+    expect_value("done from the end of the reset", b.done_due(start + 5000.0 + bound), 1);
+
+    // entering or leaving the mode clears both
+    b.clear();
+    expect_value("mode change", b.done_due(start + 4.0 * bound), 0);
+    b.update(start + 4.0 * bound, 1);
+    expect_value("first run after a mode change", b.started, 1);
+  endtask
+
   initial begin
     test_crc();
     test_fir();
     test_framing();
     test_decoder();
     test_windows();
+    test_mbist();
     $display("model self-test: %0d failures", errors);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");

@@ -19,11 +19,6 @@ module calcorr_tb;
 
   localparam real TCK_PERIOD = 50.0;
 
-  // memory test run: ten operations on each of 256 words, and the bound on done
-  localparam int MBIST_MARCH_CYCLES = 2560;
-  localparam int MBIST_DONE_CYCLES = 2600;
-  localparam int MBIST_DONE_TCK = 4;
-
   localparam int MODE_NOISE = 0;
   localparam int MODE_VIRUS = 1;
   localparam int MODE_STEP = 2;
@@ -92,6 +87,7 @@ module calcorr_tb;
   bit prepared = 0;
   bit started = 0;
   reference_model model = null;
+  mbist_register mbist = null;
   string test_name;
   real sample_period;
   int sample_edge;
@@ -100,6 +96,7 @@ module calcorr_tb;
   int notes;
   realtime tap_capture_time;
   realtime tap_update_time;
+  string mbist_step;
 
   // stimulus
   int stimulus_mode;
@@ -338,6 +335,7 @@ module calcorr_tb;
 
   function automatic void sample_reset_asserted();
     rst_sample_n = 0;
+    mbist.sample_reset_asserted($realtime);
     model.sample_reset();
     anchor_armed = 0;
     zero_until = 32'h7FFF_FFFF;
@@ -347,6 +345,7 @@ module calcorr_tb;
 
   function automatic void sample_reset_released();
     rst_sample_n = 1;
+    mbist.sample_reset_released($realtime);
     release_edge = sample_edge;
     anchor_armed = 1;
   endfunction
@@ -788,6 +787,7 @@ module calcorr_tb;
     bit unused;
     @(negedge tck);
     trst_n = 0;
+    if (bist_active) bist_exit();
     repeat (3) @(negedge tck);
     trst_n = 1;
     tap_clock(0, 0, unused);
@@ -812,11 +812,61 @@ module calcorr_tb;
                      instruction, pattern, captured));
   endtask
 
-  // memory test scan: capture the status and write the run bit
+  // memory test scan: capture the status, check it and write the run bit
+  function automatic void mbist_check(logic [19:0] status);
+    int due;
+    due = mbist.done_due(tap_capture_time);
+    if (due != DONE_FREE && status[0] !== 1'(due))
+      fail($sformatf("%s: done read %b, expected %0d, status %05h", mbist_step, status[0], due, status));
+    if (status[0] !== 1'b1 && status !== 0) fail($sformatf("%s: status %05h without done", mbist_step, status));
+    if (status[19:1] !== 0) fail($sformatf("%s: memory failure, status %05h", mbist_step, status));
+    mbist.captured(tap_capture_time, status[0]);
+  endfunction
+
   task automatic mbist_scan(bit run, output logic [19:0] status);
     logic [31:0] captured;
     tap_dr(20, {31'd0, run}, captured);
     status = captured[19:0];
+    mbist_check(status);
+    mbist.update(tap_update_time, run);
+  endtask
+
+  // Capture-DR straight to Update-DR writes the captured bit 0 back
+  task automatic mbist_scan_unshifted(bit from_update);
+    bit unused;
+    int due;
+    if (!from_update) tap_clock(1, 0, unused);
+    tap_clock(0, 0, unused);
+    tap_capture_time = $realtime + TCK_PERIOD;
+    due = mbist.done_due(tap_capture_time);
+    if (due == DONE_FREE) fail($sformatf("%s: bench timing: a scan with no shift while done is free", mbist_step));
+    tap_clock(1, 0, unused);
+    tap_clock(1, 0, unused);
+    tap_clock(0, 0, unused);
+    tap_update_time = $realtime;
+    mbist.update(tap_update_time, due == 1);
+  endtask
+
+  // a stop, and Update-DR again four tck cycles later
+  task automatic mbist_stop_restart(output logic [19:0] status);
+    logic [31:0] captured;
+    bit unused;
+    bit out;
+    captured = 0;
+    tap_clock(1, 0, unused);
+    tap_clock(0, 0, unused);
+    tap_clock(0, 0, unused);
+    tap_capture_time = $realtime;
+    for (int i = 0; i < 20; i++) begin
+      tap_clock(i == 19, 0, out);
+      captured[i] = out;
+    end
+    tap_clock(1, 0, unused);
+    status = captured[19:0];
+    mbist_check(status);
+    tap_clock(1, 0, unused);
+    mbist.update($realtime, 0);
+    mbist_scan_unshifted(1);
   endtask
 
   // a capture that must come after a given time, or before it
@@ -832,26 +882,26 @@ module calcorr_tb;
     if (tap_capture_time >= latest) fail("bench timing: a memory test capture came too late");
   endtask
 
-  // starts a run and checks when it reports done
+  // a run from a given start, read near the end of its march and after the bound on done
+  task automatic mbist_follow(string name, realtime start);
+    logic [19:0] status;
+    mbist_step = name;
+    mbist_scan_before(start + MBIST_MARCH_CYCLES * sample_period, 1, status);
+    mbist_scan_after(start + MBIST_DONE_CYCLES * sample_period + MBIST_DONE_TCK * TCK_PERIOD, 1, status);
+    if (status[0] !== 1'b1)
+      fail($sformatf("%s: not done %0.1f us after the start", name, (tap_capture_time - start) / 1000.0));
+  endtask
+
   task automatic mbist_run(string name);
     logic [19:0] status;
-    realtime start;
+    mbist_step = name;
     mbist_scan(1, status);
-    start = tap_update_time;
-    if (status[0] !== 1'b0) fail($sformatf("%s: done read before the run started, status %05h", name, status));
-
-    // a capture near the end of the march reads not done and leaves the run going
-    mbist_scan_before(start + MBIST_MARCH_CYCLES * sample_period, 1, status);
-    if (status[0] !== 1'b0) fail($sformatf("%s: done read %0.1f us after the start, status %05h",
-                                           name, (tap_capture_time - start) / 1000.0, status));
-    mbist_scan_after(start + MBIST_DONE_CYCLES * sample_period + MBIST_DONE_TCK * TCK_PERIOD, 1, status);
-    if (status[0] !== 1'b1) fail($sformatf("%s: not done %0.1f us after the start, status %05h",
-                                           name, (tap_capture_time - start) / 1000.0, status));
-    if (status[19:1] !== 0) fail($sformatf("%s: memory failure, status %05h", name, status));
+    mbist_follow(name, tap_update_time);
   endtask
 
   function automatic void bist_enter();
     bist_active = 1;
+    mbist.clear();
     send_enable = 0;
     model.sample_reset();
     model.link_reset();
@@ -865,6 +915,7 @@ module calcorr_tb;
 
   function automatic void bist_exit();
     bist_active = 0;
+    mbist.clear();
     release_edge = sample_edge;
     anchor_armed = 1;
   endfunction
@@ -1231,7 +1282,7 @@ module calcorr_tb;
     for (int r = 0; r < RECEIVERS; r++) send(write_packet(ADDR_THR + r, 90 - 2 * r));
     send(commit_packet(3));
 
-    // a good load afterwards
+    // a good load straight behind it, on a register that the refused load wrote
     send(write_packet(ADDR_THR + 7, 24));
     send(write_packet(ADDR_THR_REF, 12));
     send(commit_packet(2));
@@ -1260,6 +1311,7 @@ module calcorr_tb;
     logic [31:0] captured;
     logic [31:0] second;
     logic [19:0] status;
+    realtime start;
     noise_defaults();
     ready_percent = 100;
     start_run();
@@ -1306,11 +1358,13 @@ module calcorr_tb;
     mbist_run("first run");
 
     // the result stays until the next run starts
+    mbist_step = "stop after the first run";
     mbist_scan(0, status);
     mbist_scan(1, status);
     if (status[0] !== 1'b1) fail($sformatf("result of the first run lost before the next start, status %05h", status));
 
     // a run stopped halfway never reports done, and a run after it takes the full time
+    mbist_step = "run stopped halfway";
     wait_edges(MBIST_MARCH_CYCLES / 2);
     mbist_scan(0, status);
     if (status[0] !== 1'b0) fail($sformatf("stopped run: done read halfway, status %05h", status));
@@ -1337,9 +1391,84 @@ module calcorr_tb;
 
     // a second entry starts with no result
     tap_ir(4'b1000, captured_ir);
+    mbist_step = "second entry";
     mbist_scan(0, status);
     if (status !== 0) fail($sformatf("memory test entered again: status %05h before any run", status));
     mbist_run("run after entering again");
+
+    // a restart four tck cycles after a stop, the soonest the port allows, is a full run
+    mbist_step = "restart four tck cycles after a stop";
+    mbist_stop_restart(status);
+    mbist_follow("run restarted four tck cycles after a stop", tap_update_time);
+
+    // a scan with no shift in mid-run writes 0 back and stops the run
+    mbist_step = "stop by a scan with no shift";
+    mbist_scan(0, status);
+    mbist_scan(1, status);
+    wait_edges(MBIST_MARCH_CYCLES / 2);
+    mbist_scan_unshifted(0);
+    mbist_run("run started straight after a stop in mid-run");
+
+    // a sample-domain reset starts an unfinished march again, and a run started during it, when it ends
+    mbist_step = "sample reset in mid-run";
+    mbist_scan(0, status);
+    mbist_scan(1, status);
+    wait_edges(MBIST_MARCH_CYCLES / 2);
+    set_sample_reset(0);
+    mbist_scan(1, status);
+    set_sample_reset(1);
+    mbist_follow("run started again by a sample reset", mbist.start_time);
+    mbist_step = "sample reset after the end of a run";
+    set_sample_reset(0);
+    wait_edges(20);
+    set_sample_reset(1);
+    mbist_scan(1, status);
+    mbist_step = "run started during a sample reset";
+    set_sample_reset(0);
+    mbist_scan(0, status);
+    mbist_scan(1, status);
+    wait_edges(MBIST_MARCH_CYCLES / 2);
+    set_sample_reset(1);
+    mbist_follow("run started during a sample reset", mbist.start_time);
+
+    // a link-domain reset leaves a run going
+    mbist_step = "link reset in mid-run";
+    mbist_scan(0, status);
+    mbist_scan(1, status);
+    start = tap_update_time;
+    wait_edges(MBIST_MARCH_CYCLES / 2);
+    set_link_reset(0);
+    repeat (8) @(negedge clk_link);
+    set_link_reset(1);
+    mbist_follow("run across a link reset", start);
+
+    // results again after the resets in the mode
+    tap_ir(4'b0001, captured_ir);
+    wait_anchor();
+    wait_done(0);
+
+    // a test reset in mid-run ends the mode
+    tap_ir(4'b1000, captured_ir);
+    mbist_step = "test reset in mid-run";
+    mbist_scan(1, status);
+    wait_edges(MBIST_MARCH_CYCLES / 2);
+    tap_reset();
+    tap_dr(32, 0, captured);
+    if (captured !== IDCODE) fail($sformatf("IDCODE read %08h after a test reset in mid-run", captured));
+    wait_anchor();
+
+    // leaving the mode in mid-run clears the run bit and the result
+    tap_ir(4'b1000, captured_ir);
+    mbist_step = "entry after a test reset";
+    mbist_scan(0, status);
+    mbist_scan(1, status);
+    wait_edges(MBIST_MARCH_CYCLES / 2);
+    tap_ir(4'b0001, captured_ir);
+    wait_anchor();
+    tap_ir(4'b1000, captured_ir);
+    mbist_step = "entry after leaving in mid-run";
+    mbist_scan(0, status);
+    mbist_run("run after leaving the mode in mid-run");
     tap_ir(4'b0001, captured_ir);
     wait_anchor();
     wait_done(0);
@@ -1459,6 +1588,7 @@ module calcorr_tb;
     rst_sample_n = 0;
     rst_link_n = 0;
 
+    mbist = new(sample_period, TCK_PERIOD);
     prepared = 1;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!(test_name inside {"workload", "virus", "lags", "step", "resets", "reconfig", "straddle", "badpkt",
