@@ -6,7 +6,8 @@ that contains four placed instances of the partition ``rxquad``. It is placed
 in orientation N between the ADC capture block to the south and the
 visibility correlator to the north, and it is integrated as a single macro.
 The partition views are needed only to rebuild the block. Figures in this
-chapter come from the build of run ``signoff-freeze`` unless another source
+chapter come from the build of run ``signoff-freeze``, which run
+``release-1.0`` rebuilt figure for figure, unless another source
 is named.
 
 Views
@@ -375,5 +376,8 @@ MBIST bits   SRAM                       Instance
 State of delivery
 -----------------
 
-The figures of the release run are entered here when the views are handed
-over.
+Release 1.0 is commit a614c57 (run ``release-1.0``). Both levels pass the
+whole sign-off under the locked limits and the release bars, and every own
+check passes on the final netlists. The views of ``build/handoff/`` and their
+manifest are written from that build by ``make handoff``. What stays open is
+listed in the run record of the release.

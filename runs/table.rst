@@ -20,6 +20,8 @@ signoff-freeze    rxquad  GDS, sign-off       +0.816   0        +0.159   0      
 signoff-freeze    calcorr GDS, sign-off       +0.693   0        +0.147   28         0     337,727
 signoff-lock      rxquad  GDS, release        +0.816   0        +0.159   0          0     373,627
 signoff-lock      calcorr GDS, release        +0.693   0        +0.147   28         0     337,727
+release-1.0       rxquad  GDS, release        +0.816   0        +0.159   0          0     373,627
+release-1.0       calcorr GDS, release        +0.693   0        +0.147   28         0     337,727
 ================= ======= =================== ======== ======== ======== ========== ===== =============
 
 From ``signoff-top-1`` on, WNS, TNS and hold are the sign-off command's, and
@@ -28,5 +30,7 @@ the flat timing check's where the stage stops before sign-off.
 band: timing is the first one's, and the overflow the last one's, which the
 router stopped. ``signoff-top-1`` was stopped in its DRC check, and its
 setup figure was not recorded. ``signoff-lock`` is the builds of
-``signoff-freeze`` under the locked outline and taps, run with ``--release``. The bench's figure ``walsh_delivered_pct`` is
+``signoff-freeze`` under the locked outline and taps, run with ``--release``.
+``release-1.0`` is a clean checkout of commit a614c57 built from the sources
+by ``make release``. The bench's figure ``walsh_delivered_pct`` is
 100% in every run.
