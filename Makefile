@@ -175,8 +175,8 @@ test-timing-checks: test-flat-timing-case test-skew-case test-power-case test-ir
 
 .PHONY: check-flat-timing check-skew check-power test-timing-checks
 
-include handoff.mk
 include tools/ir.mk
+include handoff.mk
 
 # sign-off of both levels, from the sources to GDS: the sign-off command on
 # the partition and on the top, then the own checks. Every step runs, and the
@@ -195,11 +195,13 @@ signoff: gds views ir picture
 .PHONY: signoff
 
 # release: the sign-off of both levels from the sources with the own checks,
-# then the release bars of the sign-off command on both levels
+# then the release bars of the sign-off command on both levels, and the
+# hand-off views
 release: signoff
 	@status=0; \
 	$(SIGNOFF) run signoff/rxquad.toml --release -j $(SIGNOFF_CORES) --out build/signoff/rxquad-release || status=1; \
 	$(SIGNOFF) run signoff/calcorr.toml --release -j $(SIGNOFF_CORES) --out build/signoff/calcorr-release || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 .PHONY: release

@@ -1,6 +1,7 @@
 # hand-off views
 # Each view is copied from the build, or written from the routed database, into
-# one folder with a manifest. A copy follows the stamp of its source and a
+# one folder with a manifest, together with the power-virus activity and the
+# static IR maps of each level. A copy follows the stamp of its source and a
 # written view the stamps of its inputs, so only what changed is redone.
 HANDOFF_DIR = build/handoff
 HANDOFF_LEVELS = rxquad calcorr
@@ -23,6 +24,25 @@ $(1)_HANDOFF_ENTRIES = $$(call handoff_entry,$(1)/$(1).gds,$$(GDS_TOOL),flow/gds
   $$(foreach corner,$$(VIEW_CORNERS),$$(call handoff_entry,$(1)/$(1)_$$(corner).lib,$$(PNR_TOOL),flow/abstract.tcl VIEW=$$(corner),$(1)-views)) \
   $$(foreach corner,$$(VIEW_CORNERS),$$(call handoff_entry,$(1)/$(1)_$$(corner).spef,$$(PNR_TOOL),flow/spef.tcl CORNER=$$(corner),handoff)) \
   $$(foreach mode,$$(HANDOFF_MODES),$$(call handoff_entry,$(1)/$(1)_$$(mode).sdc,$$(PNR_TOOL),flow/sdc.tcl MODE=$$(mode) from $$(call handoff_sdc_source,$(1),$$(mode)),handoff))
+
+$(1)_HANDOFF += $(HANDOFF_DIR)/$(1)/$(1)_virus.saif.gz \
+  $$(foreach net,VDD VSS,$(HANDOFF_DIR)/$(1)/$(1)_ir_$$(net).csv $(HANDOFF_DIR)/$(1)/$(1)_ir_$$(net).png)
+$(1)_HANDOFF_ENTRIES += $$(call handoff_entry,$(1)/$(1)_virus.saif.gz,$$(PNR_TOOL),scripts/ir_activity.tcl,ir-maps) \
+  $$(foreach net,VDD VSS,$$(call handoff_entry,$(1)/$(1)_ir_$$(net).csv,$$(PNR_TOOL),scripts/ir_map.tcl,ir-maps) \
+    $$(call handoff_entry,$(1)/$(1)_ir_$$(net).png,$$(notdir $$(firstword $$(PYTHON))),scripts/ir_picture.py,ir-maps))
+
+# the power-virus activity and the static IR map of each rail
+$(HANDOFF_DIR)/$(1)/$(1)_virus.saif.gz: $(IR_ACTIVITY_DIR)/power.tsv
+	@mkdir -p $$(@D)
+	cp $(IR_ACTIVITY_DIR)/$(1).saif.gz $$@
+
+$(HANDOFF_DIR)/$(1)/$(1)_ir_%.csv: $(IR_DIR)/$(1)_summary.tsv
+	@mkdir -p $$(@D)
+	cp $(IR_DIR)/$(1)_$$*.csv $$@
+
+$(HANDOFF_DIR)/$(1)/$(1)_ir_%.png: $(IR_DIR)/ir_$(1)_%.png
+	@mkdir -p $$(@D)
+	cp $$< $$@
 
 $(HANDOFF_DIR)/$(1)/$(1).gds: $$(call stamp,build/$(1)/gds/$(1).gds)
 	@mkdir -p $$(@D)
@@ -55,10 +75,16 @@ endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 
-HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$($(level)_HANDOFF))
+# the tables of the IR maps
+$(HANDOFF_DIR)/ir-virus.rst: $(IR_DIR)/ir-virus.rst
+	@mkdir -p $(@D)
+	cp $< $@
+
+HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$($(level)_HANDOFF)) $(HANDOFF_DIR)/ir-virus.rst
 
 $(HANDOFF_DIR)/manifest.tsv: $(HANDOFF_FILES) scripts/handoff_manifest.py .FORCE
-	@$(PYTHON) scripts/handoff_manifest.py $(HANDOFF_DIR) --out $@ $(foreach level,$(HANDOFF_LEVELS),$($(level)_HANDOFF_ENTRIES))
+	@$(PYTHON) scripts/handoff_manifest.py $(HANDOFF_DIR) --out $@ $(foreach level,$(HANDOFF_LEVELS),$($(level)_HANDOFF_ENTRIES)) \
+	  $(call handoff_entry,ir-virus.rst,$(notdir $(firstword $(PYTHON))),scripts/ir_report.py,ir-maps)
 
 handoff: $(HANDOFF_DIR)/manifest.tsv
 

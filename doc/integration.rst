@@ -27,6 +27,10 @@ Liberty slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast           routed n
         (1.32 V, -40 C)                                                 corner a session
 SPEF    one extraction per corner, slow, typical and fast               routed layout
 SDC     one per mode, ``func``, ``shift`` and ``bist``                  constraints of each mode
+SAIF    activity of the power-virus run, top and busiest partition      virus run played on the flat routed
+        copy                                                            netlist
+IR map  static drop of each rail, voltage per grid node and a picture,  routed layout, SAIF and the taps
+        with the tables of run ``ir-virus``
 ======= =============================================================== ======================================
 
 Each mode's SDC is read on the routed layout and written out whole, with the

@@ -94,14 +94,15 @@ test-own-checks test-timing-checks test-check-floorplan test-check-views`.
 
     make release
 
-runs `make signoff` and then the release bars of the sign-off command on both
-levels.
+runs `make signoff`, then the release bars of the sign-off command on both
+levels, and then `make handoff`.
 
     make handoff
 
 writes the hand-off views of both levels into `build/handoff/`: GDS, the
 routed netlist with its scan chains, LEF, Liberty at the slow, typical and
-fast corners, SPEF of each extraction corner, the SDC of each mode, and a
+fast corners, SPEF of each extraction corner, the SDC of each mode, the
+power-virus activity as SAIF and the static IR maps of each rail, and a
 manifest of the files with the tool, script and commit that made each.
 
 Other targets: `make synth`, `make place`, `make route`, `make gds`, `make views`
