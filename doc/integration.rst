@@ -380,7 +380,7 @@ MBIST bits   SRAM                       Instance
 State of delivery
 -----------------
 
-Release 1.0 is commit a614c57 (run ``release-1.0``). Both levels pass the
+Release 1.0 is commit 95f1da0 (run ``release-1.0``). Both levels pass the
 whole sign-off under the locked limits and the release bars, and every own
 check passes on the final netlists. The views of ``build/handoff/`` and their
 manifest are written from that build by ``make handoff``. What stays open is

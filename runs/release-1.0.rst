@@ -1,16 +1,19 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit a614c57. A clean checkout of that commit with an empty
+Release 1.0 is commit 95f1da0. A clean checkout of that commit with an empty
 build folder ran ``make release``: synthesis and layout of both levels to GDS,
 the views, the sign-off command on the partition and then on the top, every
-own check on the final netlists, and then the sign-off command's release bars
-on both levels, each run in a folder of its own. Every step passed, in 51
-minutes on 12 cores. The layouts came out equal to those of runs
+own check on the final netlists, the sign-off command's release bars on both
+levels, each run in a folder of its own, and the hand-off. Every step passed,
+in 49 minutes on 12 cores. The layouts came out equal to those of runs
 ``signoff-freeze`` and ``signoff-lock``, figure for figure, and a run of the
 top with ``--record`` left ``runs/signoff.csv`` unchanged. ``make handoff``
-then wrote the 24 hand-off files of both levels from the same build in 10 s,
-with a manifest that names commit a614c57 and no local change.
+wrote 35 files for both levels, with a manifest that names commit 95f1da0 and
+no local change. A first release run at commit a614c57 had passed the same
+way; the hand-off then took in the power-virus SAIF and the IR maps, and the
+release was made again. The bench runs took 6.1 s (partition) and 6.7 s (top)
+of simulation, against 40 s.
 
 Sign-off
 --------
@@ -69,7 +72,8 @@ Closed
   drops at 1.25 times the virus power are 0.187% on VDD and 0.212% on VSS on
   the maps, and 0.332% and 0.351% when the sign-off's worst points are simply
   added, against 2% per rail.
-* ``make handoff`` writes the hand-off views of both levels with a manifest,
+* ``make handoff`` writes the hand-off views of both levels with the SAIF
+  and IR maps and a manifest,
   and ``check-views`` holds them to the LEF and the port budgets.
 * The integration notes give pins, taps and their currents, keep-outs,
   clocks, resets, port timing, scan, memory BIST and power.

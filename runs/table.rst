@@ -31,6 +31,6 @@ band: timing is the first one's, and the overflow the last one's, which the
 router stopped. ``signoff-top-1`` was stopped in its DRC check, and its
 setup figure was not recorded. ``signoff-lock`` is the builds of
 ``signoff-freeze`` under the locked outline and taps, run with ``--release``.
-``release-1.0`` is a clean checkout of commit a614c57 built from the sources
+``release-1.0`` is a clean checkout of commit 95f1da0 built from the sources
 by ``make release``. The bench's figure ``walsh_delivered_pct`` is
 100% in every run.

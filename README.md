@@ -37,7 +37,7 @@ Each figure names the run that made it. Run records are in `runs/`.
 
 ## Release 1.0
 
-Release 1.0 is commit a614c57. From a clean checkout of it, `make release`
+Release 1.0 is commit 95f1da0. From a clean checkout of it, `make release`
 rebuilt both levels from the sources to GDS and gave SIGNOFF PASS for
 `rxquad` (29 checks) and `calcorr` (31 checks), both under the locked limits
 and under the release bars (`--release`), with scan shift through every chain,
