@@ -24,9 +24,9 @@ $(IR_ACTIVITY_DIR)/power.tsv: $(call stamp,$(POWER_RUNS)/virus.vcd $(FLAT_TOP_NE
 
 # $(1) level, $(2) what its map needs besides its layout
 define ir_level
-$(IR_DIR)/$(1)_summary.tsv: $(2) $$(call stamp,build/$(1)/pnr/12_final.odb build/$(1)/pnr/12_final.spef \
+$(IR_DIR)/$(1)_summary.tsv: $(2) $$(call stamp,build/$(1)/pnr/$$(FINAL_$(1)).odb build/$(1)/pnr/$$(FINAL_$(1)).spef \
     scripts/ir_map.tcl flow/$(1).tcl $$(FLOW_BASE) constraints/$(1).sdc)
-	LEVEL=$(1) IR_DIR=$(IR_DIR) IR_ACTIVITY_DIR=$(IR_ACTIVITY_DIR) $$(IR_PNR) scripts/ir_map.tcl \
+	LEVEL=$(1) STAGE=$$(FINAL_$(1)) IR_DIR=$(IR_DIR) IR_ACTIVITY_DIR=$(IR_ACTIVITY_DIR) $$(IR_PNR) scripts/ir_map.tcl \
 	  > $(IR_DIR)/$(1).log 2>&1 || { tail -20 $(IR_DIR)/$(1).log; rm -f $$@; exit 1; }
 	@grep '^PASS: ' $(IR_DIR)/$(1).log || { echo "FAIL: no verdict in $(IR_DIR)/$(1).log"; rm -f $$@; exit 1; }
 
@@ -35,7 +35,7 @@ $(foreach net,VDD VSS,$(IR_DIR)/ir_$(1)_$(net).png): $(IR_DIR)/ir_$(1)_%.png: $(
 	  --sources $(IR_DIR)/$(1)_sources_$$*.txt --net $$* --width $(IR_WIDTH_$(1)) $$@
 endef
 
-$(eval $(call ir_level,calcorr,$(IR_ACTIVITY_DIR)/power.tsv $(call stamp,build/rxquad/views/rxquad.lef build/rxquad/views/rxquad_typ.lib)))
+$(eval $(call ir_level,calcorr,$(IR_ACTIVITY_DIR)/power.tsv $(call stamp,$(PARTITION_ECO)/views/rxquad.lef $(PARTITION_ECO)/views/rxquad_typ.lib)))
 $(eval $(call ir_level,rxquad,$(IR_DIR)/calcorr_summary.tsv))
 
 IR_BUILT_PICTURES = $(patsubst runs/%,$(IR_DIR)/%,$(IR_PICTURES))
@@ -64,7 +64,7 @@ IR_CASE_DIR = $(CHECK_DIR)/case_ir
 test-ir-case: $(IR_DIR)/calcorr_summary.tsv
 	rm -rf $(IR_CASE_DIR) && mkdir -p $(IR_CASE_DIR)
 	for net in VDD VSS; do head -1 $(IR_DIR)/rxquad_sources_$$net.txt > $(IR_CASE_DIR)/rxquad_sources_$$net.txt; done
-	LEVEL=rxquad IR_DIR=$(IR_CASE_DIR) IR_ACTIVITY_DIR=$(IR_ACTIVITY_DIR) $(IR_PNR) scripts/ir_map.tcl \
+	LEVEL=rxquad STAGE=$(FINAL_rxquad) IR_DIR=$(IR_CASE_DIR) IR_ACTIVITY_DIR=$(IR_ACTIVITY_DIR) $(IR_PNR) scripts/ir_map.tcl \
 	  > $(IR_CASE_DIR)/rxquad.log 2>&1 || { tail -20 $(IR_CASE_DIR)/rxquad.log; exit 1; }
 	! $(PYTHON) scripts/ir_report.py --top $(IR_DIR)/calcorr_summary.tsv --partition $(IR_CASE_DIR)/rxquad_summary.tsv \
 	  --signoff-dir $(IR_SIGNOFF_DIR) --target 'make test-ir-case' --commit '$(IR_COMMIT)' \
