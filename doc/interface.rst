@@ -318,6 +318,43 @@ from its beginning when ``rst_sample_n`` rises, and the bounds on done then
 count from that edge. A run that has finished keeps its result. A reset of the
 link domain does not disturb a run.
 
+Partition march pins
+--------------------
+
+Each partition ``rxquad`` tests its four SRAMs through its pins ``bist_run``,
+``bist_done`` and ``bist_fail[3:0]`` (bit ``i`` for its receiver ``i``). At these
+pins a start is the edge of ``clk_sample`` at which ``bist_run`` is first
+sampled high, a stop the edge at which it is first sampled low, and cycle
+``n`` of a run is the edge ``n`` cycles after its start.
+
+============================================ ====== ============================================
+Figure                                       Cycles Counted from
+============================================ ====== ============================================
+``bist_done`` low up to and including cycle  2,559  the last start
+``bist_done`` high from cycle                2,600  the last start, while ``bist_run`` stays high
+``bist_done`` low from cycle                 2      a stop, until a later march has run in full
+a start is taken at the latest in cycle      8      the stop before it, at once if later
+============================================ ====== ============================================
+
+A start is always taken, whatever the spacing after the stop before it, from
+one cycle up, and wherever that stop fell in a run: in the entry just after a
+start, in the march, in its last cycles or after done. A start that comes
+less than 8 cycles after a stop, while the engine still enters or drains, may
+wait for the drain until 8 cycles after the stop. The march it begins runs in
+full, and ``bist_done`` rises in the same cycle of the run as after a start
+with no stop in the 8 cycles before it, later only by that wait. The bounds
+in the table hold for every start. While ``bist_done`` is high,
+``bist_fail[i]`` is high if SRAM ``i`` failed in the march since the last
+start. While it is low, ``bist_fail`` may show a march in progress or one that
+was stopped.
+
+A stop ends the run. Until the second cycle after it the pins still show the
+run as if it had not stopped, so a march that ends just then may raise
+``bist_done`` for a cycle. From that cycle ``bist_done`` is low until a
+later march has run in full, and a stop after done clears ``bist_fail``
+with it. The top drives ``bist_run`` from the MBIST register, whose start
+comes at least 27 cycles after a stop, so no start from the port waits.
+
 Scan
 ----
 
