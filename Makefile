@@ -15,6 +15,11 @@ $(STAMP_DIR)/%.sha: % .FORCE
 
 include tools/tools.mk
 
+# The partition ships as release 1.0's routed layout with the ECO of
+# release 1.1 (eco.mk); the top ships as release 1.0's routed layout.
+FINAL_rxquad = 15_eco_final
+FINAL_calcorr = 12_final
+
 OPENROAD ?= openroad
 PYTHON ?= python3
 
@@ -34,7 +39,7 @@ GDS_CELLS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(SRAM_MASTER
 GDS_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 PYTHON_EXE ?= python3
 
-all: place picture ir views check-floorplan
+all: place picture ir views check-floorplan eco-route eco-gds eco-views
 
 # layout stages of one level, each from the database of the one before
 # $(1) level, $(2) inputs of the first stage, $(3) further inputs of the IR estimate,
@@ -142,11 +147,12 @@ clean-pnr:
 SIGNOFF ?= signoff
 CI_CORES ?= 8
 
-ci: ci-function model-test rxquad-check test-check-floorplan test-check-views equiv-rxquad ci-early
+ci: ci-function eco-miss model-test rxquad-check test-check-floorplan test-check-views equiv-rxquad equiv-rxquad-eco ci-early
 
-ci-function:
-	$(SIGNOFF) run signoff/calcorr.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff/ci-calcorr-function
-	$(SIGNOFF) run signoff/rxquad.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff/ci-rxquad-function
+# the function checks of release 1.1, on the patched RTL and testbench
+ci-function: eco-sources
+	$(SIGNOFF) run signoff/calcorr_eco.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff/ci-calcorr-function
+	$(SIGNOFF) run signoff/rxquad_eco.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff/ci-rxquad-function
 
 ci-early: build/rxquad/pnr/8_detail_place.odb build/calcorr/synth/calcorr.v
 	$(SIGNOFF) run signoff/rxquad.toml --early build/rxquad/pnr/8_detail_place.def -j $(CI_CORES) --out build/signoff/ci-rxquad-early
@@ -175,6 +181,8 @@ test-timing-checks: test-flat-timing-case test-skew-case test-power-case test-ir
 
 .PHONY: check-flat-timing check-skew check-power test-timing-checks
 
+include eco.mk
+include tools/eco.mk
 include tools/ir.mk
 include handoff.mk
 
@@ -185,10 +193,10 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS ?=
 OWN_CHECKS = check-floorplan check-scan check-bist check-x check-latency check-flat-timing check-skew check-power check-views ir-maps
 
-signoff: gds views ir picture
+signoff: eco-sources eco-gds eco-views ir picture
 	@status=0; \
-	$(SIGNOFF) run signoff/rxquad.toml -j $(SIGNOFF_CORES) --out build/signoff/rxquad $(SIGNOFF_ARGS) || status=1; \
-	$(SIGNOFF) run signoff/calcorr.toml -j $(SIGNOFF_CORES) --out build/signoff/calcorr $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run signoff/rxquad_eco.toml -j $(SIGNOFF_CORES) --out build/signoff/rxquad $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run signoff/calcorr_eco.toml -j $(SIGNOFF_CORES) --out build/signoff/calcorr $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 
@@ -199,8 +207,8 @@ signoff: gds views ir picture
 # hand-off views
 release: signoff
 	@status=0; \
-	$(SIGNOFF) run signoff/rxquad.toml --release -j $(SIGNOFF_CORES) --out build/signoff/rxquad-release || status=1; \
-	$(SIGNOFF) run signoff/calcorr.toml --release -j $(SIGNOFF_CORES) --out build/signoff/calcorr-release || status=1; \
+	$(SIGNOFF) run signoff/rxquad_eco.toml --release -j $(SIGNOFF_CORES) --out build/signoff/rxquad-release || status=1; \
+	$(SIGNOFF) run signoff/calcorr_eco.toml --release -j $(SIGNOFF_CORES) --out build/signoff/calcorr-release || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
 
@@ -260,8 +268,38 @@ cell-origin: $(REPORT_DIR)/rxquad/cell_origin.txt $(REPORT_DIR)/calcorr/cell_ori
 hold-compare: $(REPORT_DIR)/rxquad/hold_compare.txt $(REPORT_DIR)/calcorr/hold_compare.txt
 	@cat $^
 
+# Port arcs of each level's views written from the layout's own nominal
+# extraction, as release 1.0 wrote them, against those of the views written
+# from each corner's sign-off extraction.
+VIEWS_NOMINAL_DIR = $(REPORT_DIR)/views_nominal
+
+views-compare: $(rxquad_ECO_VIEWS) $(calcorr_ECO_VIEWS) scripts/views_compare.py scripts/check_views.py
+	@mkdir -p $(VIEWS_NOMINAL_DIR)
+	for level in rxquad calcorr; do \
+	  stage=$$(case $$level in rxquad) echo $(FINAL_rxquad);; *) echo $(FINAL_calcorr);; esac); \
+	  for corner in $(VIEW_CORNERS); do \
+	    LEVEL=$$level STAGE=$$stage VIEW_DIR=$(VIEWS_NOMINAL_DIR)/$$level VIEW=$$corner SPEF=build/$$level/pnr/$$stage.spef \
+	      $(PNR) flow/views.tcl > $(VIEWS_NOMINAL_DIR)/$$level-$$corner.log 2>&1 || { tail -5 $(VIEWS_NOMINAL_DIR)/$$level-$$corner.log; exit 1; }; \
+	  done; \
+	done
+	$(call check_views,rxquad,$(PARTITION_ECO)/views/rxquad.lef,$(VIEWS_NOMINAL_DIR)/rxquad/rxquad_%.lib) > $(VIEWS_NOMINAL_DIR)/rxquad_nominal.txt || true
+	$(call check_views,rxquad,$(PARTITION_ECO)/views/rxquad.lef,$(PARTITION_ECO)/views/rxquad_%.lib) > $(VIEWS_NOMINAL_DIR)/rxquad_corner.txt || true
+	$(call check_views,calcorr,$(TOP_ECO)/views/calcorr.lef,$(VIEWS_NOMINAL_DIR)/calcorr/calcorr_%.lib) > $(VIEWS_NOMINAL_DIR)/calcorr_nominal.txt || true
+	$(call check_views,calcorr,$(TOP_ECO)/views/calcorr.lef,$(TOP_ECO)/views/calcorr_%.lib) > $(VIEWS_NOMINAL_DIR)/calcorr_corner.txt || true
+	for level in rxquad calcorr; do \
+	  echo "$$level"; \
+	  $(PYTHON) scripts/views_compare.py $(VIEWS_NOMINAL_DIR)/$${level}_nominal.txt $(VIEWS_NOMINAL_DIR)/$${level}_corner.txt || exit 1; \
+	done | tee $(VIEWS_NOMINAL_DIR)/compare.txt
+
+# boundary slack of the top's sign-off: release 1.0's run, kept in
+# SIGNOFF_BEFORE_calcorr, against the current one
+SIGNOFF_BEFORE_calcorr ?= build/signoff/calcorr-1.0
+
+boundary-slack:
+	$(PYTHON) scripts/boundary_slack.py --run 1.0 $(SIGNOFF_BEFORE_calcorr) --run now $(SIGNOFF_OUT_calcorr)
+
 # pin tables of the integration notes, from the top's LEF view
 doc-pins: build/calcorr/views/calcorr.lef scripts/pin_table.py
 	$(PYTHON) scripts/pin_table.py build/calcorr/views/calcorr.lef -o doc/pins.rst
 
-.PHONY: routed-utilization cell-origin hold-compare worst-paths doc-pins
+.PHONY: routed-utilization cell-origin hold-compare worst-paths doc-pins views-compare boundary-slack

@@ -213,7 +213,8 @@ Points found in verification
 ----------------------------
 
 The partition's own testbench found one weakness that no run of the top can
-reach. It is left in the RTL and listed here.
+reach. It was left in the RTL at freeze and is fixed in release 1.1 by an ECO
+on release 1.0's routed partition.
 
 .. list-table::
    :header-rows: 1
@@ -226,15 +227,18 @@ reach. It is left in the RTL and listed here.
      - Test or run
    * - W1
      - At the partition's pins, ``bist_run`` falling and rising again within
-       3 to 5 cycles, while the march engine drains, is not taken as a new
-       start. The engine raises ``bist_done`` 8 cycles after the stop with no
-       march run and no failure flagged, a false pass.
+       1 to 7 cycles, while the march engine enters or drains, is not taken as
+       a new start. The engine raises ``bist_done`` a few cycles after the new
+       start with no march run and no failure flagged, a false pass. The top
+       cannot make that spacing, because its TAP puts a stop and a new start at
+       least 27 ``clk_sample`` cycles apart.
      - low
-     - None at RTL freeze. The top drives ``bist_run`` from the TAP through a
-       synchronizer, so a stop and a new start are at least 4 tck (27
-       ``clk_sample`` cycles) apart, and the drain takes 5.
-     - Partition testbench, which checks that ``bist_done`` and ``bist_fail``
-       clear within 64 cycles of a stop. The short restart itself is not
-       tested, because the RTL fails it. The top testbench's ``bist`` run
-       restarts a march 4 tck after a stop, the soonest the TAP allows, and
-       checks that a full march runs.
+     - Release 1.1: the partition holds the engine's run low for 8 cycles
+       after every stop, longer than the entry and drain, so a start that comes
+       sooner waits and runs a full march (``eco/march_restart.patch``). The
+       change is built as a functional ECO on release 1.0's routed partition.
+     - The partition testbench's restart case: stops at seven points of a run,
+       each followed by a start 1 to 9, 12 and 30 cycles later. It fails on
+       release 1.0's RTL and routed netlist (``make eco-miss``,
+       ``make eco-miss-netlist``) and passes on the ECO's routed netlist
+       (``make check-restart``) and in sign-off.

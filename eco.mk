@@ -1,0 +1,132 @@
+# release 1.1: the march restart fix as an ECO on release 1.0's routed partition
+# The RTL and test changes are patches that are applied to a copy of rtl/ and
+# tb/, which stay as release 1.0 so that its databases are built again as
+# they were. The top keeps release 1.0's layout and takes the patched
+# partition's views and GDS.
+ECO_DIR = build/eco
+ECO_SOURCE_DIR = $(ECO_DIR)/src
+ECO_PATCHES = eco/march_restart.patch eco/march_restart_test.patch
+ECO_RTL_FILES = $(addprefix $(ECO_SOURCE_DIR)/,$(RTL_FILES))
+ECO_TB_FILES = $(addprefix $(ECO_SOURCE_DIR)/,$(wildcard tb/*.sv tb/*.f tb/netlist/*.sv tb/netlist/*.v))
+ECO_CELL_PATCH = eco/march_restart_cells.txt
+ECO_FROZEN = signoff/rxquad_eco_removed.toml
+PARTITION_ECO = build/rxquad/eco
+TOP_ECO = build/calcorr/eco
+
+$(ECO_SOURCE_DIR)/applied: $(call stamp,$(RTL_FILES) $(wildcard tb/*.sv tb/*.f tb/netlist/*.sv tb/netlist/*.v) $(ECO_PATCHES))
+	rm -rf $(ECO_SOURCE_DIR) && mkdir -p $(ECO_SOURCE_DIR)
+	cp -r rtl tb $(ECO_SOURCE_DIR)/
+	for file in $(ECO_PATCHES); do patch --quiet --no-backup-if-mismatch -p1 -d $(ECO_SOURCE_DIR) < $$file || exit 1; done
+	touch $@
+
+$(ECO_RTL_FILES) $(ECO_TB_FILES): $(ECO_SOURCE_DIR)/applied ;
+
+eco-sources: $(ECO_SOURCE_DIR)/applied
+
+# The test patch alone, on release 1.0's RTL, must fail the partition's
+# restart case: the case that the fix answers.
+ECO_MISS_DIR = $(ECO_DIR)/miss
+
+$(ECO_MISS_DIR)/applied: $(call stamp,$(RTL_FILES) $(wildcard tb/*.sv tb/*.f) eco/march_restart_test.patch)
+	rm -rf $(ECO_MISS_DIR) && mkdir -p $(ECO_MISS_DIR)/src
+	cp -r rtl tb $(ECO_MISS_DIR)/src/
+	patch --quiet --no-backup-if-mismatch -p1 -d $(ECO_MISS_DIR)/src < eco/march_restart_test.patch
+	touch $@
+
+.PHONY: eco-sources
+
+# the patch: cones of the changed registers from the new synthesis, and the
+# start database's gates that then drive nothing
+ECO_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM_MASTER).lef
+ECO_LIBERTY = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+$(PARTITION_ECO)/start_netlist.v: $(call stamp,build/rxquad/pnr/12_final.odb scripts/netlist_write.tcl)
+	@mkdir -p $(PARTITION_ECO)
+	DATABASE=build/rxquad/pnr/12_final.odb NETLIST=$@ $(PNR) scripts/netlist_write.tcl > $@.log 2>&1 || (tail -20 $@.log; exit 1)
+
+$(PARTITION_ECO)/patch.txt: $(call stamp,build/rxquad/synth/rxquad.v $(PARTITION_ECO)/synth/rxquad.v $(PARTITION_ECO)/start_netlist.v scripts/eco_patch.py)
+	$(PYTHON) scripts/eco_patch.py --old build/rxquad/synth/rxquad.v --new $(PARTITION_ECO)/synth/rxquad.v \
+	  --routed $(PARTITION_ECO)/start_netlist.v $(addprefix --lef ,$(ECO_LEFS)) --liberty $(ECO_LIBERTY) \
+	  --frozen $(PARTITION_ECO)/removed.toml -o $@
+
+# The committed patch and its list of removed cells must be what the
+# generator gives.
+eco-patch-check: $(PARTITION_ECO)/patch.txt
+	@cmp -s $< $(ECO_CELL_PATCH) || { echo "FAIL: $(ECO_CELL_PATCH) differs from $<; make eco-patch-update"; exit 1; }
+	@cmp -s $(PARTITION_ECO)/removed.toml $(ECO_FROZEN) || { echo "FAIL: $(ECO_FROZEN) differs from $(PARTITION_ECO)/removed.toml; make eco-patch-update"; exit 1; }
+	@echo "eco-patch-check: $(ECO_CELL_PATCH) and $(ECO_FROZEN) are the generator's"
+
+eco-patch-update: $(PARTITION_ECO)/patch.txt
+	cp $< $(ECO_CELL_PATCH)
+	cp $(PARTITION_ECO)/removed.toml $(ECO_FROZEN)
+
+.PHONY: eco-patch-check eco-patch-update
+
+# ECO stages on the routed partition
+build/rxquad/pnr/13_eco_patch.odb: $(call stamp,build/rxquad/pnr/12_final.odb $(ECO_CELL_PATCH) flow/eco_patch.tcl flow/rxquad.tcl $(FLOW_BASE)) | eco-patch-check
+	@mkdir -p build/rxquad/pnr/logs
+	LEVEL=rxquad ECO_PATCH=$(ECO_CELL_PATCH) $(PNR) flow/eco_patch.tcl > build/rxquad/pnr/logs/13_eco_patch.log 2>&1 \
+	  || (tail -20 build/rxquad/pnr/logs/13_eco_patch.log; exit 1)
+
+build/rxquad/pnr/14_eco_route.odb: $(call stamp,build/rxquad/pnr/13_eco_patch.odb flow/eco_route.tcl flow/rxquad.tcl $(FLOW_BASE))
+	LEVEL=rxquad $(PNR) flow/eco_route.tcl > build/rxquad/pnr/logs/14_eco_route.log 2>&1 \
+	  || (tail -20 build/rxquad/pnr/logs/14_eco_route.log; exit 1)
+
+build/rxquad/pnr/15_eco_final.odb: $(call stamp,build/rxquad/pnr/14_eco_route.odb flow/eco_final.tcl flow/rxquad.tcl $(FLOW_BASE))
+	LEVEL=rxquad $(PNR) flow/eco_final.tcl > build/rxquad/pnr/logs/15_eco_final.log 2>&1 \
+	  || (tail -20 build/rxquad/pnr/logs/15_eco_final.log; exit 1)
+
+build/rxquad/pnr/15_eco_final.def build/rxquad/pnr/15_eco_final.spef: build/rxquad/pnr/15_eco_final.odb ;
+
+# The top's layout of release 1.1 is release 1.0's, unchanged.
+$(TOP_ECO)/calcorr.def: $(call stamp,build/calcorr/pnr/12_final.def)
+	@mkdir -p $(@D)
+	cp build/calcorr/pnr/12_final.def $@
+
+# GDS: the patched partition, and the top's release 1.0 layout around it
+define eco_gds
+$(1): $$(call stamp,$(2) flow/gds.py $(3))
+	@mkdir -p $$(@D)
+	$$(PYTHON_EXE) flow/gds.py --tech $$(PLATFORM_DIR)/sg13g2.lyt --map $$(PLATFORM_DIR)/sg13g2.map \
+	  --def $(2) $$(addprefix --lef ,$$(GDS_LEFS) $$(filter %.lef,$(3))) \
+	  $$(addprefix --gds ,$$(GDS_CELLS) $$(filter %.gds,$(3))) --allow-empty '$$(GDS_EMPTY)' \
+	  $$@ > $$(@D)/gds.log 2>&1 || (tail -20 $$(@D)/gds.log; exit 1)
+endef
+
+$(eval $(call eco_gds,$(PARTITION_ECO)/gds/rxquad.gds,build/rxquad/pnr/15_eco_final.def,))
+$(eval $(call eco_gds,$(TOP_ECO)/gds/calcorr.gds,$(TOP_ECO)/calcorr.def,$(PARTITION_ECO)/views/rxquad.lef $(PARTITION_ECO)/gds/rxquad.gds))
+
+# Views of each level, each corner's Liberty from the parasitics that
+# sign-off extracts at that corner, in a timer session of its own.
+ECO_SPEF_slow = slow_1p08V_125C
+ECO_SPEF_typ = typ_1p20V_25C
+ECO_SPEF_fast = fast_1p32V_m40C
+
+# $(1) level, $(2) final stage, $(3) folder, $(4) sign-off configuration, $(5) what its extraction needs,
+# $(6) the final DEF
+define eco_views
+$(1)_ECO_VIEWS = $(3)/views/$(1).lef $$(foreach corner,$$(VIEW_CORNERS),$(3)/views/$(1)_$$(corner).lib)
+
+$(3)/views/$(1).lef $(3)/views/$(1).v: $(3)/views/$(1).%: $$(call stamp,build/$(1)/pnr/$(2).odb flow/views.tcl)
+	@mkdir -p $(3)/views
+	LEVEL=$(1) STAGE=$(2) VIEW_DIR=$(3)/views VIEW=$$(if $$(filter lef,$$*),lef,netlist) $$(PNR) flow/views.tcl \
+	  > $(3)/views/$$*.log 2>&1 || (tail -20 $(3)/views/$$*.log; exit 1)
+
+$(3)/extraction/report.json: $$(call stamp,$(6) $(4) $(5))
+	$$(SIGNOFF) run $(4) --only parasitics -j 4 --out $(3)/extraction > $(3)/extraction.log 2>&1 \
+	  || (tail -20 $(3)/extraction.log; exit 1)
+	@grep -q '^PASS  parasitics' $(3)/extraction.log || (tail -20 $(3)/extraction.log; exit 1)
+
+$(3)/views/$(1)_%.lib: $$(call stamp,$(3)/views/$(1).v flow/views.tcl constraints/$(1).sdc) $(3)/extraction/report.json
+	LEVEL=$(1) STAGE=$(2) VIEW_DIR=$(3)/views VIEW=$$* SPEF=$(3)/extraction/parasitics/$$(ECO_SPEF_$$*).spef \
+	  $$(PNR) flow/views.tcl > $(3)/views/$$*.log 2>&1 || (tail -20 $(3)/views/$$*.log; exit 1)
+endef
+
+$(eval $(call eco_views,rxquad,15_eco_final,$(PARTITION_ECO),signoff/rxquad_eco.toml,$(PARTITION_ECO)/gds/rxquad.gds,build/rxquad/pnr/15_eco_final.def))
+$(eval $(call eco_views,calcorr,12_final,$(TOP_ECO),signoff/calcorr_eco.toml,$(rxquad_ECO_VIEWS) $(PARTITION_ECO)/gds/rxquad.gds $(TOP_ECO)/gds/calcorr.gds,$(TOP_ECO)/calcorr.def))
+
+eco-route: build/rxquad/pnr/15_eco_final.odb
+eco-gds: $(PARTITION_ECO)/gds/rxquad.gds $(TOP_ECO)/gds/calcorr.gds
+eco-views: $(rxquad_ECO_VIEWS) $(PARTITION_ECO)/views/rxquad.v $(calcorr_ECO_VIEWS) $(TOP_ECO)/views/calcorr.v
+
+.PHONY: eco-route eco-gds eco-views
