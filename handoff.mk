@@ -6,6 +6,8 @@
 HANDOFF_DIR = build/handoff
 HANDOFF_LEVELS = rxquad calcorr
 HANDOFF_MODES = func shift bist
+HANDOFF_SOURCE_rxquad = $(PARTITION_ECO)
+HANDOFF_SOURCE_calcorr = $(TOP_ECO)
 PNR_TOOL = $(firstword $(PNR))
 GDS_TOOL = $(notdir $(firstword $(PYTHON_EXE)))
 
@@ -18,11 +20,11 @@ $(1)_HANDOFF_COPIES = $(1).lef $(1).v $$(foreach corner,$$(VIEW_CORNERS),$(1)_$$
 $(1)_HANDOFF = $(HANDOFF_DIR)/$(1)/$(1).gds $$(addprefix $(HANDOFF_DIR)/$(1)/,$$($(1)_HANDOFF_COPIES)) \
   $$(foreach corner,$$(VIEW_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$$(corner).spef) \
   $$(foreach mode,$$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(1)_$$(mode).sdc)
-$(1)_HANDOFF_ENTRIES = $$(call handoff_entry,$(1)/$(1).gds,$$(GDS_TOOL),flow/gds.py,$(1)-gds) \
-  $$(call handoff_entry,$(1)/$(1).lef,$$(PNR_TOOL),flow/abstract.tcl VIEW=lef,$(1)-views) \
-  $$(call handoff_entry,$(1)/$(1).v,$$(PNR_TOOL),flow/abstract.tcl VIEW=netlist,$(1)-views) \
-  $$(foreach corner,$$(VIEW_CORNERS),$$(call handoff_entry,$(1)/$(1)_$$(corner).lib,$$(PNR_TOOL),flow/abstract.tcl VIEW=$$(corner),$(1)-views)) \
-  $$(foreach corner,$$(VIEW_CORNERS),$$(call handoff_entry,$(1)/$(1)_$$(corner).spef,$$(PNR_TOOL),flow/spef.tcl CORNER=$$(corner),handoff)) \
+$(1)_HANDOFF_ENTRIES = $$(call handoff_entry,$(1)/$(1).gds,$$(GDS_TOOL),flow/gds.py,eco-gds) \
+  $$(call handoff_entry,$(1)/$(1).lef,$$(PNR_TOOL),flow/views.tcl VIEW=lef,eco-views) \
+  $$(call handoff_entry,$(1)/$(1).v,$$(PNR_TOOL),flow/views.tcl VIEW=netlist,eco-views) \
+  $$(foreach corner,$$(VIEW_CORNERS),$$(call handoff_entry,$(1)/$(1)_$$(corner).lib,$$(PNR_TOOL),flow/views.tcl VIEW=$$(corner) on the $$(corner) SPEF,eco-views)) \
+  $$(foreach corner,$$(VIEW_CORNERS),$$(call handoff_entry,$(1)/$(1)_$$(corner).spef,signoff,signoff/$(1)_eco.toml --only parasitics,eco-views)) \
   $$(foreach mode,$$(HANDOFF_MODES),$$(call handoff_entry,$(1)/$(1)_$$(mode).sdc,$$(PNR_TOOL),flow/sdc.tcl MODE=$$(mode) from $$(call handoff_sdc_source,$(1),$$(mode)),handoff))
 
 $(1)_HANDOFF += $(HANDOFF_DIR)/$(1)/$(1)_virus.saif.gz \
@@ -44,19 +46,18 @@ $(HANDOFF_DIR)/$(1)/$(1)_ir_%.png: $(IR_DIR)/ir_$(1)_%.png
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$(1)/$(1).gds: $$(call stamp,build/$(1)/gds/$(1).gds)
+$(HANDOFF_DIR)/$(1)/$(1).gds: $$(call stamp,$$(HANDOFF_SOURCE_$(1))/gds/$(1).gds)
 	@mkdir -p $$(@D)
-	cp build/$(1)/gds/$(1).gds $$@.part && mv $$@.part $$@
+	cp $$(HANDOFF_SOURCE_$(1))/gds/$(1).gds $$@.part && mv $$@.part $$@
 
-$$(addprefix $(HANDOFF_DIR)/$(1)/,$$($(1)_HANDOFF_COPIES)): $(HANDOFF_DIR)/$(1)/%: $$(call stamp,build/$(1)/views/%)
+$$(addprefix $(HANDOFF_DIR)/$(1)/,$$($(1)_HANDOFF_COPIES)): $(HANDOFF_DIR)/$(1)/%: $$(call stamp,$$(HANDOFF_SOURCE_$(1))/views/%)
 	@mkdir -p $$(@D)
-	cp build/$(1)/views/$$* $$@.part && mv $$@.part $$@
+	cp $$(HANDOFF_SOURCE_$(1))/views/$$* $$@.part && mv $$@.part $$@
 
-$(HANDOFF_DIR)/$(1)/$(1)_%.spef: $$(call stamp,build/$(1)/pnr/12_final.odb flow/spef.tcl flow/$(1).tcl $$(FLOW_BASE))
-	@mkdir -p $$(@D) build/$(1)/views
-	LEVEL=$(1) CORNER=$$* SPEF=$$@.part $$(PNR) flow/spef.tcl > build/$(1)/views/spef_$$*.log 2>&1 \
-	  || (tail -20 build/$(1)/views/spef_$$*.log; rm -f $$@.part; exit 1)
-	mv $$@.part $$@
+# the parasitics that sign-off extracts, from which the Liberty views are written
+$(HANDOFF_DIR)/$(1)/$(1)_%.spef: $$(HANDOFF_SOURCE_$(1))/extraction/report.json
+	@mkdir -p $$(@D)
+	cp $$(HANDOFF_SOURCE_$(1))/extraction/parasitics/$$(ECO_SPEF_$$*).spef $$@.part && mv $$@.part $$@
 
 $$(foreach mode,$$(HANDOFF_MODES),$$(eval $$(call handoff_sdc,$(1),$$(mode))))
 endef
@@ -65,10 +66,10 @@ endef
 # parasitics and written out whole, so that the file stands alone.
 # $(1) level, $(2) mode
 define handoff_sdc
-$(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc: $$(call stamp,build/$(1)/pnr/12_final.odb flow/sdc.tcl flow/$(1).tcl $$(FLOW_BASE) \
+$(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc: $$(call stamp,build/$(1)/pnr/$$(FINAL_$(1)).odb flow/sdc.tcl flow/$(1).tcl $$(FLOW_BASE) \
   constraints/$(1).sdc $$(call handoff_sdc_source,$(1),$(2))) $(HANDOFF_DIR)/$(1)/$(1)_slow.spef $(HANDOFF_DIR)/$(1)/$(1)_fast.spef
 	@mkdir -p $$(@D) build/$(1)/views
-	LEVEL=$(1) MODE=$(2) SPEF_DIR=$(HANDOFF_DIR)/$(1) SDC_OUT=$$@.part $$(PNR) flow/sdc.tcl > build/$(1)/views/sdc_$(2).log 2>&1 \
+	LEVEL=$(1) MODE=$(2) STAGE=$$(FINAL_$(1)) SPEF_DIR=$(HANDOFF_DIR)/$(1) SDC_OUT=$$@.part $$(PNR) flow/sdc.tcl > build/$(1)/views/sdc_$(2).log 2>&1 \
 	  || (tail -20 build/$(1)/views/sdc_$(2).log; rm -f $$@.part; exit 1)
 	mv $$@.part $$@
 endef

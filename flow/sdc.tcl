@@ -10,7 +10,8 @@ if {$mode ne "func"} {
 
 # The port delays count from the mean clock arrival at the registers, which
 # needs the routed tree and its parasitics before the constraints are read.
-load_stage 12_final $repair_corners
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "12_final"}]
+load_stage $stage $repair_corners
 foreach corner $repair_corners {
   read_spef -corner $corner $spef_dir/${level}_$corner.spef
 }

@@ -2,7 +2,8 @@
 # from the routed database and one SPEF
 source [file join [file dirname [info script]] .. flow common.tcl]
 
-load_stage 12_final fast
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "12_final"}]
+load_stage $stage fast
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

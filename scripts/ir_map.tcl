@@ -5,12 +5,13 @@ set activity_dir $::env(IR_ACTIVITY_DIR)
 file mkdir $ir_dir
 
 # routed layout at the typical corner
-load_stage 12_final typ
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "12_final"}]
+load_stage $stage typ
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-read_spef $result_dir/12_final.spef
+read_spef $result_dir/$stage.spef
 
 # layer resistances
 # The routing estimates store their per-length wire values in the technology

@@ -292,6 +292,7 @@ def main():
     rows = []
     failures = []
     verdicts = []
+    block_worst = []
     for rail in RAILS:
         at_pins = max(p[rail] for p in partitions)
         own = number(part, f"{rail}_worst_V")
@@ -301,12 +302,26 @@ def main():
                      f"{stacked / SUPPLY * 100:.3f}", f"{alone * 1e3:.3f}", f"{alone / SUPPLY * 100:.3f}"])
         verdicts.append(f"{rail} {stacked * 1e3:.2f} mV ({stacked / SUPPLY * 100:.3f}%) with both levels, "
                         f"{alone * 1e3:.2f} mV ({alone / SUPPLY * 100:.3f}%) in the top's own cells")
+        # the worst cell of the whole block on this rail, and where it lies
+        if alone >= stacked:
+            name, x, y, _ = first(top, f"{rail}_worst_pin")
+            x, y = float(x), float(y)
+            block_worst.append(f"{rail} {alone / SUPPLY * 100:.3f}% at the top's ``{name}`` "
+                               f"({x:.0f}, {y:.0f}) um, in {top_region(x, y, partitions)}")
+        else:
+            copy = max(partitions, key=lambda p: p[rail])
+            name, x, y, _ = first(part, f"{rail}_worst_pin")
+            x, y = float(x) + copy["box"][0], float(y) + copy["box"][1]
+            block_worst.append(f"{rail} {stacked / SUPPLY * 100:.3f}% at ``{name}`` of ``{copy['name']}`` "
+                               f"({x:.0f}, {y:.0f}) um")
         for where, value in (("with both levels", stacked), ("in the top's own cells", alone)):
             if value / SUPPLY * 100 > args.limit_pct:
                 failures.append(f"{rail} {value * 1e3:.2f} mV ({value / SUPPLY * 100:.3f}%) {where} "
                                 f"is above {args.limit_pct:g}%")
     out.append(table(["Rail", "Top at the pins (mV)", "Partition (mV)", f"Both x {args.factor:g} (mV)",
                       "Both (%)", f"Top alone x {args.factor:g} (mV)", "Top alone (%)"], rows))
+    out.append("")
+    out.append("The worst cell of the block on each rail, at that power: " + "; ".join(block_worst) + ".")
     out.append("")
     if failures:
         out.append("The margin is not met: " + ", ".join(failures) + ".")
@@ -388,6 +403,7 @@ def main():
         sys.exit(1)
     print("PASS: " + "; ".join(verdicts) + f", at {args.factor:g} times the virus power against "
           f"{args.limit_pct:g}%")
+    print("worst cell of the block: " + "; ".join(block_worst))
 
 
 if __name__ == "__main__":
