@@ -125,8 +125,16 @@ endef
 $(eval $(call eco_views,rxquad,15_eco_final,$(PARTITION_ECO),signoff/rxquad_eco.toml,$(PARTITION_ECO)/gds/rxquad.gds,build/rxquad/pnr/15_eco_final.def))
 $(eval $(call eco_views,calcorr,12_final,$(TOP_ECO),signoff/calcorr_eco.toml,$(rxquad_ECO_VIEWS) $(PARTITION_ECO)/gds/rxquad.gds $(TOP_ECO)/gds/calcorr.gds,$(TOP_ECO)/calcorr.def))
 
+# the routed partition with the patch's cells marked
+build/rxquad/pnr/rxquad_eco.png: $(call stamp,build/rxquad/pnr/15_eco_final.odb $(ECO_CELL_PATCH) flow/image.tcl scripts/png_marks.py)
+	LEVEL=rxquad IMAGE_STAGE=15_eco_final ECO_PATCH=$(ECO_CELL_PATCH) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/image.tcl \
+	  > build/rxquad/pnr/logs/image_eco.log 2>&1 || (tail -20 build/rxquad/pnr/logs/image_eco.log; exit 1)
+	$(PYTHON) scripts/png_marks.py $@ $@ build/rxquad/pnr/rxquad_eco_taps.txt
+
+eco-picture: build/rxquad/pnr/rxquad_eco.png
+
 eco-route: build/rxquad/pnr/15_eco_final.odb
 eco-gds: $(PARTITION_ECO)/gds/rxquad.gds $(TOP_ECO)/gds/calcorr.gds
 eco-views: $(rxquad_ECO_VIEWS) $(PARTITION_ECO)/views/rxquad.v $(calcorr_ECO_VIEWS) $(TOP_ECO)/views/calcorr.v
 
-.PHONY: eco-route eco-gds eco-views
+.PHONY: eco-route eco-gds eco-views eco-picture

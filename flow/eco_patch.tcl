@@ -369,6 +369,16 @@ foreach net [$block getNets] {
   $net setDoNotTouch 0
 }
 puts "eco: [expr {[llength [$block getInsts]] - $before_repair}] cells added by repair"
+set patch_names [lmap inst $added {$inst getName}]
+set added {}
+foreach name $patch_names {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    puts $changes "repair removed $name"
+  } else {
+    lappend added $inst
+  }
+}
 foreach inst [$block getInsts] {
   if {![dict exists $start_cells [$inst getName]] && [lsearch -exact $added $inst] < 0} {
     puts $changes "repair [$inst getName] [[$inst getMaster] getName]"

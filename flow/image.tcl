@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "8_detail_place"}]
-set name [dict get {8_detail_place placed 12_final routed} $stage]
+set name [dict get {8_detail_place placed 12_final routed 15_eco_final eco} $stage]
 
 read_lef $tech_lef
 read_lef $cell_lef
@@ -25,10 +25,28 @@ foreach net_name {VDD VSS} colour {ff2020 2060ff} {
     }
   }
 }
+
+# the cells that an ECO patch added, in green
+if {[info exists ::env(ECO_PATCH)]} {
+  set patch [open $::env(ECO_PATCH) r]
+  while {[gets $patch line] >= 0} {
+    if {[regexp {^(cell|register) (\S+) } $line -> kind inst_name]} {
+      # repair may have taken a patch cell out again
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set box [$inst getBBox]
+      puts $marks [format "%.2f,%.2f,20b020" [um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    }
+  }
+  close $patch
+}
 close $marks
 
 # supply straps hide the cells, so the picture leaves them out
-set width [dict get [dict create placed {rxquad 800 calcorr 1600} routed {rxquad 600 calcorr 1600}] $name $level]
+set width [dict get [dict create placed {rxquad 800 calcorr 1600} routed {rxquad 600 calcorr 1600} eco {rxquad 800}] $name $level]
 save_image -width $width \
   -area [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]] \
   -display_option {Nets/Power false} \
