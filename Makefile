@@ -39,7 +39,7 @@ GDS_CELLS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(SRAM_MASTER
 GDS_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 PYTHON_EXE ?= python3
 
-all: place picture ir views check-floorplan eco-route eco-gds eco-views
+all: place picture ir views check-floorplan eco-route eco-gds eco-views eco-picture
 
 # layout stages of one level, each from the database of the one before
 # $(1) level, $(2) inputs of the first stage, $(3) further inputs of the IR estimate,
@@ -167,7 +167,8 @@ check-scan: check-scan-rxquad check-scan-calcorr
 check-bist: check-bist-calcorr
 check-x: check-x-rtl check-x-netlist
 check-latency: check-latency-calcorr
-test-own-checks: test-scan-case test-scan-crossed-case test-bist-case test-x-case test-latency-case
+test-own-checks: test-scan-case test-scan-crossed-case test-bist-case test-x-case test-latency-case \
+  eco-miss test-eco-patch-check
 
 .PHONY: check-scan check-bist check-x check-latency test-own-checks
 
@@ -191,7 +192,8 @@ include handoff.mk
 # target fails if any failed. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS ?=
-OWN_CHECKS = check-floorplan check-scan check-bist check-x check-latency check-flat-timing check-skew check-power check-views ir-maps
+OWN_CHECKS = check-floorplan check-scan check-bist check-x check-latency check-flat-timing check-skew check-power check-views ir-maps \
+  eco-patch-check eco-miss-netlist check-restart
 
 signoff: eco-sources eco-gds eco-views ir picture
 	@status=0; \

@@ -56,11 +56,19 @@ eco-patch-check: $(PARTITION_ECO)/patch.txt
 	@cmp -s $(PARTITION_ECO)/removed.toml $(ECO_FROZEN) || { echo "FAIL: $(ECO_FROZEN) differs from $(PARTITION_ECO)/removed.toml; make eco-patch-update"; exit 1; }
 	@echo "eco-patch-check: $(ECO_CELL_PATCH) and $(ECO_FROZEN) are the generator's"
 
+# A committed patch that lacks one line must fail the check.
+test-eco-patch-check: $(PARTITION_ECO)/patch.txt
+	@mkdir -p $(CHECK_DIR)/case_eco_patch
+	head -n -1 $(ECO_CELL_PATCH) > $(CHECK_DIR)/case_eco_patch/cells.txt
+	! $(MAKE) -s eco-patch-check ECO_CELL_PATCH=$(CHECK_DIR)/case_eco_patch/cells.txt > $(CHECK_DIR)/case_eco_patch/check.txt 2>&1
+	grep -q '^FAIL: $(CHECK_DIR)/case_eco_patch/cells.txt differs from' $(CHECK_DIR)/case_eco_patch/check.txt
+	@echo "test-eco-patch-check: a stale patch fails as expected"
+
 eco-patch-update: $(PARTITION_ECO)/patch.txt
 	cp $< $(ECO_CELL_PATCH)
 	cp $(PARTITION_ECO)/removed.toml $(ECO_FROZEN)
 
-.PHONY: eco-patch-check eco-patch-update
+.PHONY: eco-patch-check eco-patch-update test-eco-patch-check
 
 # ECO stages on the routed partition
 build/rxquad/pnr/13_eco_patch.odb: $(call stamp,build/rxquad/pnr/12_final.odb $(ECO_CELL_PATCH) flow/eco_patch.tcl flow/rxquad.tcl $(FLOW_BASE)) | eco-patch-check
