@@ -23,9 +23,10 @@ LEF     outline, signal pins with antenna data, supply taps on          routed l
         TopMetal2, obstruction of every layer over the outline
 GDS     block with its partitions merged                                routed layout
 netlist Verilog after scan stitching, partitions as instances           routed layout
-Liberty slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast           routed netlist and its extraction, one
-        (1.32 V, -40 C)                                                 corner a session
-SPEF    one extraction per corner, slow, typical and fast               routed layout
+Liberty slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast           routed netlist and the sign-off's
+        (1.32 V, -40 C)                                                 extraction of that corner, one corner
+                                                                        a session
+SPEF    one extraction per corner, slow, typical and fast               the sign-off's extraction
 SDC     one per mode, ``func``, ``shift`` and ``bist``                  constraints of each mode
 SAIF    activity of the power-virus run, top and busiest partition      virus run played on the flat routed
         copy                                                            netlist
@@ -35,13 +36,16 @@ IR map  static drop of each rail, voltage per grid node and a picture,  routed l
 
 Each mode's SDC is read on the routed layout and written out whole, with the
 port delays referred to register clock pins of this netlist, so it needs no
-other file. The Liberty views are written from the nominal extraction, while
-the slow and fast SPEF take 1.12 and 0.88 times the nominal capacitance, as
-the sign-off does, so the slow view is slightly optimistic against the slow
-SPEF. ``make check-views`` holds every view to the LEF's pins and directions
-and each port's arcs to its budget at all three corners. On the release
-build it passes with at least 1.918 ns of setup and 0.109 ns of hold margin
-at the top's ports (``link_out_ready`` at the fast corner).
+other file. Each corner's Liberty view is written from the SPEF that the
+sign-off extracts at that corner, which takes 1.12 times the nominal wire
+capacitance at the slow corner and 0.88 times at the fast one, and the
+hand-off's SPEF files are those extractions. ``make check-views`` holds every
+view to the LEF's pins and directions and each port's arcs to its budget at
+all three corners. On the release 1.1 build it passes with at least 1.893 ns
+of setup margin (``fe_state[0]`` at the slow corner) and 0.079 ns of hold
+margin (``link_out_ready`` at the fast corner) at the top's ports. Release
+1.0's views, written from the layout's own nominal extraction, read these
+hold requirements up to 0.15 ns lower (run ``release-1.1``).
 
 The SRAM's fast model is characterized at -55 C, not at the -40 C of the
 standard cells, so the fast corner combines the two temperatures. Note this
@@ -164,9 +168,9 @@ Liberty views carry the block's clock tree path for the chip's own timing.
 ============== ============================== ====================== ====================== ======================
 Clock          Mean arrival, slow/typ/fast    Liberty, slow          Liberty, typical       Liberty, fast
 ============== ============================== ====================== ====================== ======================
-``clk_sample`` 1.929 / 1.240 / 0.844 ns       1.43 to 1.86 ns        0.94 to 1.23 ns        0.65 to 0.85 ns
-``clk_link``   1.853 / 1.204 / 0.831 ns       1.66 to 1.79 ns        1.10 to 1.17 ns        0.75 to 0.83 ns
-``tck``        0.842 / 0.529 / 0.354 ns       0.80 to 0.82 ns        0.53 to 0.54 ns        0.36 to 0.38 ns
+``clk_sample`` 1.929 / 1.240 / 0.844 ns       1.55 to 2.00 ns        1.00 to 1.31 ns        0.68 to 0.91 ns
+``clk_link``   1.853 / 1.204 / 0.831 ns       1.81 to 1.94 ns        1.17 to 1.25 ns        0.80 to 0.87 ns
+``tck``        0.842 / 0.529 / 0.354 ns       0.83 ns                0.54 ns                0.37 ns
 ============== ============================== ====================== ====================== ======================
 
 The mean arrivals are the sign-off's figures for the ``func`` mode, with the

@@ -848,3 +848,38 @@ chain length                        1,858 to 1,939 flops, 77.6 us of shift at 25
 
 Clock insertion delays and slack are results of the layout, not part of the
 freeze. They are recorded with each run.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 changes the partition's RTL after the freeze for one reason, the
+false pass of Design review, W1. The change holds the march engine's run low
+for 8 cycles after every stop (Interface, Partition march pins). It is made as
+a functional ECO on release 1.0's routed partition, so that every other cell
+and wire of the signed-off layout stays where it is. The RTL and test changes
+are patches in ``eco/`` that are applied to a copy of ``rtl/`` and ``tb/``,
+which stay as release 1.0, so that ``make`` still builds release 1.0's
+databases from the same sources.
+
+=============== ==============================================================
+Stage           Content
+=============== ==============================================================
+patch           the registers whose fan-in differs between the synthesis of
+                release 1.0 and of the patched RTL, their cones from the new
+                netlist, and the routed gates that then drive nothing
+                (``scripts/eco_patch.py``, committed as
+                ``eco/march_restart_cells.txt``)
+13_eco_patch    the patch applied with every start cell locked, new cells at
+                the weighted middle of their pins, new registers on nearby
+                clock, reset and scan-enable leaves with room under the fanout
+                limit and in the nearest chain, repair of the patch's nets
+                only, incremental global routing
+14_eco_route    detailed routing of the changed nets, antenna repair
+15_eco_final    fill, checks, DEF, extraction and timing reports
+=============== ==============================================================
+
+The top keeps release 1.0's layout and reads the patched partition through
+its new views. Both levels' Liberty views are written from the sign-off's
+extraction at each corner. The sign-off of each level checks the ECO with
+``[frozen]`` against release 1.0's routed DEF, and the partition's with
+``equiv`` against the synthesis of the patched RTL.

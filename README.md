@@ -70,16 +70,22 @@ The test command, which CI runs on a clean clone:
     make ci
 
 It runs the function checks of the sign-off command (lock, design
-description, every bench run, coverage and mutants) for both levels and the
-reference model's own test, synthesizes and places the partition with the
-floorplan check, checks that the floorplan and view checks fail on their bad
-cases, proves the partition's netlist equal to its RTL, and runs the early
-constraint checks of both levels.
+description, every bench run, coverage and mutants) for both levels of release
+1.1 and the reference model's own test, shows the partition's restart case
+failing on release 1.0's RTL (`eco-miss`), synthesizes and places the
+partition with the floorplan check, checks that the floorplan and view checks
+fail on their bad cases, proves the netlists of release 1.0's and of the
+patched partition RTL equal to their RTL, and runs the early constraint checks
+of both levels.
 
     make signoff
 
-rebuilds both levels from the sources to GDS, runs the sign-off command on the
-partition and then on the top, and then the project's own checks: flat timing
+rebuilds both levels of release 1.0 from the sources to GDS, applies the ECO
+of release 1.1 to the routed partition (`eco.mk`), writes the views of both
+levels from the sign-off's extraction at each corner, runs the sign-off
+command on the partition and then on the top, and then the project's own
+checks: the restart case on release 1.0's routed netlist, where it must fail,
+and on the patched one (`eco-miss-netlist`, `check-restart`), flat timing
 across the hierarchy in every mode at the slow and fast corners
 (`check-flat-timing`), sample-clock skew (`check-skew`), utilization, pins and
 scan targets of the placed design (`check-floorplan`), scan shift through every
@@ -106,7 +112,12 @@ power-virus activity as SAIF and the static IR maps of each rail, and a
 manifest of the files with the tool, script and commit that made each.
 
 Other targets: `make synth`, `make place`, `make route`, `make gds`, `make views`
-(LEF, Liberty for each corner, netlist and SPEF of both levels), `make picture`
+(release 1.0's views, which the top's layout reads), `make eco-route`, `make
+eco-gds`, `make eco-views` and `make eco-picture` (release 1.1's ECO stages,
+GDS, views and the partition with the patch's cells marked), `make
+eco-patch-check` (the committed cell patch against its generator), `make
+views-compare` and `make boundary-slack` (views from nominal against corner
+parasitics, and the top's partition paths against release 1.0's run), `make picture`
 (placed and routed layouts), `make ir` (IR estimates at placement), `make
 ir-maps` and `make ir-record` (the power-virus activity as SAIF and the IR
 maps, and their copy into `runs/`), `make cell-origin`, `make hold-compare`,
@@ -132,6 +143,8 @@ for pictures, Verilator for the sign-off bench, KLayout for GDS.
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout stages (floorplan, macros, pins, scan, power grid, placement, clock tree, routing, routed hold repair, fill, GDS, views) |
 | `tools/` | synthesis script and the make includes that name the tools |
+| `eco/` | release 1.1: the RTL and test patches and the generated cell patch of the ECO |
+| `eco.mk` | release 1.1: ECO stages, views from the sign-off's extraction, GDS |
 | `handoff.mk` | hand-off views and their check |
 | `signoff/` | sign-off configurations, locked limits and open items |
 | `doc/` | specification, interface, microarchitecture, design review, integration notes |
