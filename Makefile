@@ -39,7 +39,7 @@ GDS_CELLS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(SRAM_MASTER
 GDS_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 PYTHON_EXE ?= python3
 
-all: place picture ir views check-floorplan eco-route eco-gds eco-views eco-picture
+all: place picture ir views check-floorplan eco-route eco-top eco-gds eco-views eco-picture
 
 # layout stages of one level, each from the database of the one before
 # $(1) level, $(2) inputs of the first stage, $(3) further inputs of the IR estimate,
@@ -195,7 +195,7 @@ SIGNOFF_ARGS ?=
 OWN_CHECKS = check-floorplan check-scan check-bist check-x check-latency check-flat-timing check-skew check-power check-views ir-maps \
   eco-patch-check eco-miss-netlist check-restart
 
-signoff: eco-sources eco-gds eco-views ir picture
+signoff: eco-sources eco-top eco-gds eco-views ir picture
 	@status=0; \
 	$(SIGNOFF) run signoff/rxquad_eco.toml -j $(SIGNOFF_CORES) --out build/signoff/rxquad $(SIGNOFF_ARGS) || status=1; \
 	$(SIGNOFF) run signoff/calcorr_eco.toml -j $(SIGNOFF_CORES) --out build/signoff/calcorr $(SIGNOFF_ARGS) || status=1; \

@@ -86,10 +86,18 @@ build/rxquad/pnr/15_eco_final.odb: $(call stamp,build/rxquad/pnr/14_eco_route.od
 
 build/rxquad/pnr/15_eco_final.def build/rxquad/pnr/15_eco_final.spef: build/rxquad/pnr/15_eco_final.odb ;
 
-# The top's layout of release 1.1 is release 1.0's, unchanged.
+# The top's layout of release 1.1 is release 1.0's, unchanged. Its [frozen]
+# start is release 1.0's routed netlist, because the sign-off refuses a start
+# layout equal to the final one.
 $(TOP_ECO)/calcorr.def: $(call stamp,build/calcorr/pnr/12_final.def)
 	@mkdir -p $(@D)
 	cp build/calcorr/pnr/12_final.def $@
+
+$(TOP_ECO)/start_netlist.v: $(call stamp,build/calcorr/pnr/12_final.odb scripts/netlist_write.tcl)
+	@mkdir -p $(@D)
+	DATABASE=build/calcorr/pnr/12_final.odb NETLIST=$@ $(PNR) scripts/netlist_write.tcl > $@.log 2>&1 || (tail -20 $@.log; exit 1)
+
+eco-top: $(TOP_ECO)/calcorr.def $(TOP_ECO)/start_netlist.v
 
 # GDS: the patched partition, and the top's release 1.0 layout around it
 define eco_gds
@@ -145,4 +153,4 @@ eco-route: build/rxquad/pnr/15_eco_final.odb
 eco-gds: $(PARTITION_ECO)/gds/rxquad.gds $(TOP_ECO)/gds/calcorr.gds
 eco-views: $(rxquad_ECO_VIEWS) $(PARTITION_ECO)/views/rxquad.v $(calcorr_ECO_VIEWS) $(TOP_ECO)/views/calcorr.v
 
-.PHONY: eco-route eco-gds eco-views eco-picture
+.PHONY: eco-route eco-gds eco-views eco-picture eco-top

@@ -16,6 +16,15 @@ gds = "$build/eco/gds/rxquad.gds"
 start = "$build/pnr/12_final.def"
 keep = ["pins", "outline", "placement"]
 
+# the ECO's own targets: every start cell keeps its place and its size
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
