@@ -359,6 +359,7 @@ foreach net [$block getNets] {
 report_checks -path_delay max -fields {cap slew fanout} -digits 3
 report_checks -path_delay min -digits 3
 set before_repair [llength [$block getInsts]]
+set patch_names [lmap inst $added {$inst getName}]
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
@@ -369,7 +370,6 @@ foreach net [$block getNets] {
   $net setDoNotTouch 0
 }
 puts "eco: [expr {[llength [$block getInsts]] - $before_repair}] cells added by repair"
-set patch_names [lmap inst $added {$inst getName}]
 set added {}
 foreach name $patch_names {
   set inst [$block findInst $name]
