@@ -26,7 +26,7 @@ foreach net_name {VDD VSS} colour {ff2020 2060ff} {
   }
 }
 
-# the cells that an ECO patch added, in green
+# the cells that an ECO patch added, in magenta
 if {[info exists ::env(ECO_PATCH)]} {
   set patch [open $::env(ECO_PATCH) r]
   while {[gets $patch line] >= 0} {
@@ -37,7 +37,7 @@ if {[info exists ::env(ECO_PATCH)]} {
         continue
       }
       set box [$inst getBBox]
-      puts $marks [format "%.2f,%.2f,20b020" [um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      puts $marks [format "%.2f,%.2f,ff00ff" [um [expr {([$box xMin] + [$box xMax]) / 2}]] \
         [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
     }
   }
@@ -47,8 +47,12 @@ close $marks
 
 # supply straps hide the cells, so the picture leaves them out
 set width [dict get [dict create placed {rxquad 800 calcorr 1600} routed {rxquad 600 calcorr 1600} eco {rxquad 800}] $name $level]
+# the ECO's picture shows the cells alone, so that its marks stand out
+set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
+if {$name eq "eco"} {
+  lappend options -display_option {Nets/Signal false} -display_option {Nets/Clock false}
+}
 save_image -width $width \
   -area [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]] \
-  -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} \
+  {*}$options \
   $result_dir/${level}_${name}.png
