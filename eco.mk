@@ -86,6 +86,10 @@ build/rxquad/pnr/15_eco_final.odb: $(call stamp,build/rxquad/pnr/14_eco_route.od
 
 build/rxquad/pnr/15_eco_final.def build/rxquad/pnr/15_eco_final.spef: build/rxquad/pnr/15_eco_final.odb ;
 
+# DEF and SPEF are written by the final stage with its database
+build/rxquad/pnr/12_final.def build/rxquad/pnr/12_final.spef: build/rxquad/pnr/12_final.odb ;
+build/calcorr/pnr/12_final.def build/calcorr/pnr/12_final.spef: build/calcorr/pnr/12_final.odb ;
+
 # The top's layout of release 1.1 is release 1.0's, unchanged. Its [frozen]
 # start is release 1.0's routed netlist, because the sign-off refuses a start
 # layout equal to the final one.
