@@ -50,3 +50,37 @@ check-restart: $(ECO_SOURCE_DIR)/applied $(RXQUAD_NETLIST)
 .PHONY: eco-miss eco-miss-netlist check-restart
 
 model-test: $(ECO_SOURCE_DIR)/applied
+
+# Release 1.0's surviving mutants of the march engine, each a patch on the
+# patched sources, against the partition's testbench. The top's testbench is
+# left out, because a patch of the engine changes all five engines there. A
+# survivor is reported, and a mutant whose run gives no verdict fails.
+RESTART_MUTANT_DIR = build/restart_mutants
+RESTART_MUTANTS = $(basename $(notdir $(wildcard tests/cases/restart_mutants/*.patch)))
+RESTART_MUTANT_VERDICTS = $(foreach mutant,$(RESTART_MUTANTS),$(RESTART_MUTANT_DIR)/$(mutant)/verdict.txt)
+
+# one line a mutant: killed with the first failing line, survived, or cannot run
+$(RESTART_MUTANT_DIR)/%/verdict.txt: tests/cases/restart_mutants/%.patch $(ECO_SOURCE_DIR)/applied .FORCE
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@cp -r $(ECO_SOURCE_DIR)/rtl $(ECO_SOURCE_DIR)/tb $(@D)/
+	@cd $(@D); \
+	if ! patch --no-backup-if-mismatch -p1 < $(CURDIR)/$< > patch.log 2>&1; then \
+	  echo "$* cannot run: the patch does not apply, see $(@D)/patch.log" > verdict.txt; \
+	  exit 0; \
+	fi; \
+	$(CHECK_SIM) $(RXQUAD_RTL_FILES) $(RESTART_BENCH) $(CHECK_MODELS) --top rxquad_tb +part=0 > sim.log 2>&1; \
+	echo "simulator exit $$?" >> sim.log; \
+	if grep -q -x 'BENCH FAIL' sim.log; then \
+	  echo "$* killed: $$(grep -m 1 '^FAIL' sim.log || echo 'BENCH FAIL')" > verdict.txt; \
+	elif grep -q -x 'BENCH PASS' sim.log && grep -q -x 'simulator exit 0' sim.log; then \
+	  echo "$* survived" > verdict.txt; \
+	else \
+	  echo "$* cannot run: $$(tail -1 sim.log), see $(@D)/sim.log" > verdict.txt; \
+	fi
+
+restart-mutants: $(ECO_SOURCE_DIR)/applied $(RESTART_MUTANT_VERDICTS)
+	@cat $(RESTART_MUTANT_VERDICTS) | sort -V
+	@! grep -q ' cannot run' $(RESTART_MUTANT_VERDICTS) || { echo "FAIL: restart-mutants: a mutant cannot run"; exit 1; }
+
+.PHONY: restart-mutants
