@@ -103,7 +103,7 @@ build/$(1)/views/$(1).v: $$(call stamp,build/$(1)/pnr/12_final.odb flow/abstract
 	@mkdir -p build/$(1)/views
 	LEVEL=$(1) VIEW=netlist $$(PNR) flow/abstract.tcl > build/$(1)/views/netlist.log 2>&1 || (tail -20 build/$(1)/views/netlist.log; exit 1)
 
-build/$(1)/views/$(1)_%.lib: $$(call stamp,build/$(1)/views/$(1).v flow/abstract.tcl constraints/$(1).sdc)
+$$(filter %.lib,$$($(1)_VIEWS)): build/$(1)/views/$(1)_%.lib: $$(call stamp,build/$(1)/views/$(1).v flow/abstract.tcl constraints/$(1).sdc)
 	@mkdir -p build/$(1)/views
 	LEVEL=$(1) VIEW=$$* $$(PNR) flow/abstract.tcl > build/$(1)/views/$$*.log 2>&1 || (tail -20 build/$(1)/views/$$*.log; exit 1)
 

@@ -137,7 +137,7 @@ $(3)/extraction/report.json: $$(call stamp,$(6) $(4) $(5))
 	  || (tail -20 $(3)/extraction.log; exit 1)
 	@grep -q '^PASS  parasitics' $(3)/extraction.log || (tail -20 $(3)/extraction.log; exit 1)
 
-$(3)/views/$(1)_%.lib: $$(call stamp,$(3)/views/$(1).v flow/views.tcl constraints/$(1).sdc) $(3)/extraction/report.json
+$$(filter %.lib,$$($(1)_ECO_VIEWS)): $(3)/views/$(1)_%.lib: $$(call stamp,$(3)/views/$(1).v flow/views.tcl constraints/$(1).sdc) $(3)/extraction/report.json
 	LEVEL=$(1) STAGE=$(2) VIEW_DIR=$(3)/views VIEW=$$* SPEF=$(3)/extraction/parasitics/$$(ECO_SPEF_$$*).spef \
 	  $$(PNR) flow/views.tcl > $(3)/views/$$*.log 2>&1 || (tail -20 $(3)/views/$$*.log; exit 1)
 endef
