@@ -313,12 +313,13 @@ routed netlist (``check-scan``).
 Chain  Flops On ``clk_sample``   On ``clk_link``   On the FIFO read clock
 ====== ===== =================== ================= ======================
 0      1,936 1,750               174               12
-1      1,939 1,753               175               11
+1      1,955 1,769               175               11
 2      1,939 1,754               176               9
 3 to 7 1,858 1,857               1                 0
 ====== ===== =================== ================= ======================
 
-The 15,104 scan flops load in 1,939 shift cycles, 77.6 us at 25 MHz.
+The 15,120 scan flops load in 1,955 shift cycles, 78.2 us at 25 MHz. Chain 1
+holds the four registers that release 1.1 added to each partition.
 ``scan_mode`` is held high for the whole test. It holds every reset
 synchronizer released, so the reset pins do not reach the functional flops,
 and it keeps the readout FIFO's read clock on ``clk_link``.

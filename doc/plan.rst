@@ -878,7 +878,9 @@ patch           the registers whose fan-in differs between the synthesis of
 15_eco_final    fill, checks, DEF, extraction and timing reports
 =============== ==============================================================
 
-The top keeps release 1.0's layout and reads the patched partition through
+The patch adds four registers to each partition, so the block holds 15,120
+scan flops and its longest chain 1,955 (Integration notes, Scan). The top
+keeps release 1.0's layout and reads the patched partition through
 its new views. Both levels' Liberty views are written from the sign-off's
 extraction at each corner. The sign-off of each level checks the ECO with
 ``[frozen]`` against release 1.0's routed DEF, and the partition's with
