@@ -6,9 +6,9 @@ that contains four placed instances of the partition ``rxquad``. It is placed
 in orientation N between the ADC capture block to the south and the
 visibility correlator to the north, and it is integrated as a single macro.
 The partition views are needed only to rebuild the block. Figures in this
-chapter come from the build of run ``signoff-freeze``, which run
-``release-1.0`` rebuilt figure for figure, unless another source
-is named.
+chapter come from the build of run ``signoff-freeze``, which runs
+``release-1.0`` and ``release-1.1`` rebuilt figure for figure at the top,
+unless another source is named.
 
 Views
 -----
@@ -385,8 +385,13 @@ MBIST bits   SRAM                       Instance
 State of delivery
 -----------------
 
-Release 1.0 is commit 95f1da0 (run ``release-1.0``). Both levels pass the
-whole sign-off under the locked limits and the release bars, and every own
+Release 1.1 is commit 76981a9 (run ``release-1.1``). It keeps release 1.0's
+top layout (commit 95f1da0) and changes each partition by a functional ECO,
+so that a start of the memory test at the partition's pins is taken at any
+spacing after a stop (Interface, Partition march pins). The top's pins and
+the TAP's procedure are unchanged. Each corner's Liberty view and
+SPEF now come from the sign-off's extraction of that corner. Both levels pass
+the whole sign-off under the locked limits and the release bars, and every own
 check passes on the final netlists. The views of ``build/handoff/`` and their
 manifest are written from that build by ``make handoff``. What stays open is
 listed in the run record of the release.

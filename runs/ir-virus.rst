@@ -1,13 +1,13 @@
 Static IR drop at the power-virus activity
 ==========================================
 
-Written by scripts/ir_report.py for ``make ir-maps`` at commit d58f3a1.
+Written by scripts/ir_report.py for ``make ir-maps`` at commit 76981a9.
 
 The testbench's power-virus run (full-scale uncorrelated noise on every input,
 dwell 512, readout streaming) is played on the flat routed netlist at the
 typical corner. The activity of its second Walsh cycle, the window of the power
 check, is written as SAIF for the top and for the busiest partition copy,
-u_rxquad2 at 28.87 mW. The four copies lie between 28.61 and 28.87 mW, within
+u_rxquad2 at 28.92 mW. The four copies lie between 28.66 and 28.92 mW, within
 0.9%, because each receives the same full-scale noise. Each level's routed
 database is solved with that activity, its extracted parasitics and the kit's
 layer resistances. The top is fed at its six TopMetal2 taps per rail and holds
@@ -17,8 +17,8 @@ from above.
 
 The SAIF files are build/ir/activity/calcorr.saif.gz and rxquad.saif.gz, and
 each loads with ``read_saif -scope`` and the level's name. On them the timer
-gives the top's cells 21.13 mW and the partition's 28.99 mW, against 20.75 and
-28.87 mW from the played energy, because it shares a cell's internal power
+gives the top's cells 21.13 mW and the partition's 29.03 mW, against 20.75 and
+28.92 mW from the played energy, because it shares a cell's internal power
 among its inputs by their activity.
 
 Worst points
@@ -27,10 +27,10 @@ Worst points
 =======  ====  ==========  ==========  =========  =========  ============  ===========  =================================================================
 Level    Rail  Power (mW)  Worst (mV)  Worst (%)  Mean (mV)  Place (um)    Source (um)  Cell at the worst point
 =======  ====  ==========  ==========  =========  =========  ============  ===========  =================================================================
-calcorr  VDD   136.1       2.828       0.236      1.640      3465.8, 83.7  419          ``clkbuf_leaf_3_clk_sample``
-calcorr  VSS   136.1       2.792       0.233      1.670      3465.8, 86.5  393          ``clkbuf_leaf_3_clk_sample``
-rxquad   VDD   29.0        0.471       0.039      0.064      960.1, 400.2  18           ``gen_receiver[3].u_slice.u_accum.twobit_sum[1][10]$_DFFE_PN0P_``
-rxquad   VSS   29.0        0.761       0.063      0.064      644.6, 268.7  18           ``clkbuf_2_0_0_clk_sample``
+calcorr  VDD   136.3       2.829       0.236      1.640      3465.8, 83.7  419          ``clkbuf_leaf_3_clk_sample``
+calcorr  VSS   136.3       2.794       0.233      1.680      3465.8, 86.5  393          ``clkbuf_leaf_3_clk_sample``
+rxquad   VDD   29.0        0.472       0.039      0.064      960.1, 400.2  18           ``gen_receiver[3].u_slice.u_accum.twobit_sum[1][10]$_DFFE_PN0P_``
+rxquad   VSS   29.0        0.765       0.064      0.064      644.6, 268.7  18           ``clkbuf_2_0_0_clk_sample``
 =======  ====  ==========  ==========  =========  =========  ============  ===========  =================================================================
 
 Source is the distance from the worst point to the nearest tap at the top, and
@@ -43,8 +43,8 @@ Level    Rail  Cells                                                            
 =======  ====  ====================================================================  ==========  =======================================================================================================================================================
 calcorr  VDD   9 registers, 4 clock buffers, 30 logic cells, 78 fill cells           101         ``clkbuf_4_3__f_clk_sample``, ``clkbuf_leaf_3_clk_sample``, ``clkbuf_5_4_0_clk_sample``, ``clkbuf_leaf_110_clk_sample``
 calcorr  VSS   9 registers, 4 clock buffers, 29 logic cells, 71 fill cells, 1 macro  99          ``u_rxquad2``, ``clkbuf_4_3__f_clk_sample``, ``clkbuf_leaf_3_clk_sample``, ``clkbuf_5_4_0_clk_sample``, ``clkbuf_leaf_110_clk_sample``
-rxquad   VDD   9 registers, 2 clock buffers, 25 logic cells, 41 fill cells, 1 macro  88          ``gen_receiver[3].u_sram.u_mem``, ``clkbuf_4_9_0_clk_sample``, ``clkbuf_leaf_352_clk_sample``
-rxquad   VSS   6 registers, 4 clock buffers, 31 logic cells, 37 fill cells, 1 macro  128         ``gen_receiver[2].u_sram.u_mem``, ``clkbuf_1_0_0_clk_sample``, ``clkbuf_2_0_0_clk_sample``, ``clkbuf_2_1_0_clk_sample``, ``clkbuf_leaf_138_clk_sample``
+rxquad   VDD   9 registers, 2 clock buffers, 26 logic cells, 42 fill cells, 1 macro  88          ``gen_receiver[3].u_sram.u_mem``, ``clkbuf_4_9_0_clk_sample``, ``clkbuf_leaf_352_clk_sample``
+rxquad   VSS   6 registers, 4 clock buffers, 31 logic cells, 36 fill cells, 1 macro  128         ``gen_receiver[2].u_sram.u_mem``, ``clkbuf_1_0_0_clk_sample``, ``clkbuf_2_0_0_clk_sample``, ``clkbuf_2_1_0_clk_sample``, ``clkbuf_leaf_138_clk_sample``
 =======  ====  ====================================================================  ==========  =======================================================================================================================================================
 
 The top's worst VDD and VSS point lies at ``clkbuf_leaf_3_clk_sample`` in the
@@ -67,25 +67,25 @@ halo and the hold-buffer rows.
 =======  ================================  ========  ========  =========  =============  ==========
 Level    Memory                            VDD (mV)  VSS (mV)  Registers  Clock buffers  Power (uW)
 =======  ================================  ========  ========  =========  =============  ==========
-calcorr  ``u_link.u_fifo.u_sram.u_mem``    1.135     1.086     98         17             419
-calcorr  ``u_power.u_sram.u_mem``          1.259     1.195     97         12             645
-rxquad   ``gen_receiver[0].u_sram.u_mem``  0.210     0.177     119        14             750
-rxquad   ``gen_receiver[1].u_sram.u_mem``  0.239     0.307     109        13             884
-rxquad   ``gen_receiver[2].u_sram.u_mem``  0.360     0.237     100        18             736
+calcorr  ``u_link.u_fifo.u_sram.u_mem``    1.136     1.087     98         17             419
+calcorr  ``u_power.u_sram.u_mem``          1.260     1.196     97         12             645
+rxquad   ``gen_receiver[0].u_sram.u_mem``  0.212     0.178     119        14             752
+rxquad   ``gen_receiver[1].u_sram.u_mem``  0.240     0.312     109        13             885
+rxquad   ``gen_receiver[2].u_sram.u_mem``  0.361     0.237     100        18             740
 rxquad   ``gen_receiver[3].u_sram.u_mem``  0.364     0.464     99         11             670
 =======  ================================  ========  ========  =========  =============  ==========
 
-The pin edges see at most 0.464 mV in the partition, against its worst of 0.761
-mV, and 1.259 mV at the top, against 2.828 mV. The top's grid gives the
+The pin edges see at most 0.464 mV in the partition, against its worst of 0.765
+mV, and 1.260 mV at the top, against 2.829 mV. The top's grid gives the
 partitions' supply pins 1.20 to 1.32 mV.
 
 =============  ================  ====================  ====================
 Copy           Virus power (mW)  VDD at its pins (mV)  VSS at its pins (mV)
 =============  ================  ====================  ====================
-``u_rxquad0``  28.66             1.197                 1.225
-``u_rxquad1``  28.61             1.291                 1.239
-``u_rxquad2``  28.87             1.321                 1.273
-``u_rxquad3``  28.84             1.302                 1.260
+``u_rxquad0``  28.71             1.199                 1.227
+``u_rxquad1``  28.66             1.293                 1.241
+``u_rxquad2``  28.92             1.323                 1.275
+``u_rxquad3``  28.88             1.304                 1.261
 =============  ================  ====================  ====================
 
 The solver spreads a macro's power over its supply pins and reports the worst
@@ -102,9 +102,13 @@ top's own cells see the top's drop alone.
 ====  ====================  ==============  ================  ========  =====================  =============
 Rail  Top at the pins (mV)  Partition (mV)  Both x 1.25 (mV)  Both (%)  Top alone x 1.25 (mV)  Top alone (%)
 ====  ====================  ==============  ================  ========  =====================  =============
-VDD   1.321                 0.471           2.240             0.187     3.535                  0.295
-VSS   1.273                 0.761           2.543             0.212     3.490                  0.291
+VDD   1.323                 0.472           2.244             0.187     3.536                  0.295
+VSS   1.275                 0.765           2.550             0.213     3.493                  0.291
 ====  ====================  ==============  ================  ========  =====================  =============
+
+The worst cell of the block on each rail, at that power: VDD 0.295% at the
+top's ``clkbuf_leaf_3_clk_sample`` (3466, 84) um, in the south band; VSS 0.291%
+at the top's ``clkbuf_leaf_3_clk_sample`` (3466, 87) um, in the south band.
 
 Both rails meet the specification's 2% per rail.
 
@@ -140,10 +144,10 @@ compare both solves at the cell of the worst point here.
 =======  ====  =============  =============  =========  =========  =========================  =========================  =====================
 Level    Rail  Sign-off (mW)  Sign-off (mV)  Here (mW)  Here (mV)  Sign-off at the cell (mV)  Cell power, sign-off (uW)  Cell power, here (uW)
 =======  ====  =============  =============  =========  =========  =========================  =========================  =====================
-calcorr  VDD   163.0          2.640          136.1      2.828      2.638                      34.5                       34.5
-calcorr  VSS   163.0          2.880          136.1      2.792      2.883                      34.5                       34.5
-rxquad   VDD   34.2           0.545          29.0       0.471      0.313                      4.7                        3.2
-rxquad   VSS   34.2           0.488          29.0       0.761      0.423                      22.1                       22.2
+calcorr  VDD   163.0          2.640          136.3      2.829      2.639                      34.5                       34.5
+calcorr  VSS   163.0          2.880          136.3      2.794      2.884                      34.5                       34.5
+rxquad   VDD   34.2           0.544          29.0       0.472      0.314                      4.7                        3.2
+rxquad   VSS   34.2           0.489          29.0       0.765      0.425                      22.0                       22.1
 =======  ====  =============  =============  =========  =========  =========================  =========================  =====================
 
 At the cells of the worst points here, the top's drop is 0.97 to 1.07 times the

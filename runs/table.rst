@@ -22,6 +22,8 @@ signoff-lock      rxquad  GDS, release        +0.816   0        +0.159   0      
 signoff-lock      calcorr GDS, release        +0.693   0        +0.147   28         0     337,727
 release-1.0       rxquad  GDS, release        +0.816   0        +0.159   0          0     373,627
 release-1.0       calcorr GDS, release        +0.693   0        +0.147   28         0     337,727
+release-1.1       rxquad  ECO, GDS, release   +0.639   0        +0.159   0          0     374,420
+release-1.1       calcorr GDS, release        +0.693   0        +0.147   28         0     337,727
 ================= ======= =================== ======== ======== ======== ========== ===== =============
 
 From ``signoff-top-1`` on, WNS, TNS and hold are the sign-off command's, and
@@ -32,5 +34,7 @@ router stopped. ``signoff-top-1`` was stopped in its DRC check, and its
 setup figure was not recorded. ``signoff-lock`` is the builds of
 ``signoff-freeze`` under the locked outline and taps, run with ``--release``.
 ``release-1.0`` is a clean checkout of commit 95f1da0 built from the sources
-by ``make release``. The bench's figure ``walsh_delivered_pct`` is
+by ``make release``. ``release-1.1`` is the same for release 1.1: release
+1.0's layouts, the ECO on the partition and the top unchanged around it; its
+overflow is release 1.0's placement's. The bench's figure ``walsh_delivered_pct`` is
 100% in every run.

@@ -7,7 +7,7 @@ filters, correlates each against the noise reference over 24 one-bit and 4
 two-bit lags for every switching state of the correlated noise source, drives
 that source's Walsh sequence, and sends the sums as packets over a 32-bit
 link. It is a 6:1 strip of one top level and four copies of the hardened
-partition `rxquad`, with 18 two-port SRAMs and 101,837 standard cells.
+partition `rxquad`, with 18 two-port SRAMs and 102,101 standard cells.
 
 ![calcorr routed, partitions u_rxquad0 to u_rxquad3, supply taps marked (VDD red, VSS blue)](runs/calcorr_routed.png)
 
@@ -17,48 +17,63 @@ Each figure names the run that made it. Run records are in `runs/`.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Sample clock, setup at the slow corner | 135 MHz (7.407 ns) | partition +0.816 ns, top +0.693 ns; flat across the hierarchy +0.567 ns | `release-1.0` |
-| Hold, fast corner | 0 ns | partition +0.159 ns, top +0.147 ns; flat +0.155 ns | `release-1.0` |
-| Timing in every mode (func, shift, bist) | met | met at slow and fast, both levels and flat | `release-1.0` |
+| Sample clock, setup at the slow corner | 135 MHz (7.407 ns) | partition +0.639 ns, top +0.693 ns; flat across the hierarchy +0.567 ns | `release-1.1` |
+| Hold, fast corner | 0 ns | partition +0.159 ns, top +0.147 ns; flat +0.155 ns | `release-1.1` |
+| Timing in every mode (func, shift, bist) | met | met at slow and fast, both levels and flat | `release-1.1` |
 | Partition utilization | 52% at the floorplan | 52.0% at the floorplan, 55.2% placed, 58.7% routed | `signoff-lock` |
-| Channels between partitions | at most 30 um | 30 um | `release-1.0` |
-| Outline, 6:1 | die area at most 5,706,400 um2 | 5,851.20 x 975.24 um, 5,706,344 um2 | `release-1.0` |
-| Sample input to realigned output | at most 10 cycles, equal for all receivers | 7 cycles on every receiver, routed netlist | `release-1.0` |
-| Walsh cycles delivered in the sustained run | 100% | 100% (bench `workload`) | `release-1.0` |
-| Static IR drop at the power-virus power, per level | partition 0.6%, top 1.0% | partition VDD 0.045%, VSS 0.041%; top VDD 0.220%, VSS 0.240% | `release-1.0` |
-| Static IR drop, both levels at 1.25 times the virus power | 2% per rail | VDD 0.332%, VSS 0.351% (sum of the worst points); 0.187% and 0.212% on the maps | `signoff-lock`, `ir-virus` |
-| Sample-clock skew across the hierarchy | 0.7 ns | 0.439 ns slow, 0.196 ns fast | `release-1.0` |
-| Power-virus power at least the sustained workload's | ratio at least 1 | 135.7 mW against 130.0 mW (1.044), flat netlist, typical corner | `release-1.0` |
-| Power, virus run | | 162.7 mW with the partitions (34.2 mW each), typical corner | `release-1.0` |
-| Memory BIST and scan shift on the final netlists | pass | BIST passes; 8 chains of 1,858 to 1,939 flops shift without loss | `release-1.0` |
-| Mutants caught at the release bars | 85% of 30, 70% of 20 | partition 26 of 30 and 14 of 20, top 28 of 30 and 17 of 20 | `release-1.0` |
-| Hand-off views against the LEF and the port budgets | agree, met | agree; port margins at least 1.918 ns setup, 0.109 ns hold | `release-1.0` |
-| Cells | about 85,000 | 4 x 20,715 + 18,977 = 101,837 routed, fill, decap and antenna cells aside (Plan, Cell count) | `signoff-lock` |
+| Channels between partitions | at most 30 um | 30 um | `release-1.1` |
+| Outline, 6:1 | die area at most 5,706,400 um2 | 5,851.20 x 975.24 um, 5,706,324 um2 | `release-1.1` |
+| Sample input to realigned output | at most 10 cycles, equal for all receivers | 7 cycles on every receiver, routed netlist | `release-1.1` |
+| Walsh cycles delivered in the sustained run | 100% | 100% (bench `workload`) | `release-1.1` |
+| Static IR drop at the power-virus power, per level | partition 0.6%, top 1.0% | partition VDD 0.045%, VSS 0.041%; top VDD 0.220%, VSS 0.240% | `release-1.1` |
+| Static IR drop, every cell of the block at 1.25 times the virus power | 2% per rail | VDD 0.295%, VSS 0.291%, both at the top's clock buffer `clkbuf_leaf_3_clk_sample` (3466, 84) um in the south band under `u_rxquad2`; a partition's cells with the top's drop at its pins, 0.187% and 0.213% | `release-1.1`, `ir-virus` |
+| Sample-clock skew across the hierarchy | 0.7 ns | 0.439 ns slow, 0.196 ns fast | `release-1.1` |
+| Power-virus power at least the sustained workload's | ratio at least 1 | 135.9 mW against 130.2 mW (1.044), flat netlist, typical corner | `release-1.1` |
+| Power, virus run | | 163.0 mW with the partitions (34.2 mW each), typical corner | `release-1.1` |
+| Memory BIST and scan shift on the final netlists | pass | BIST passes; 8 chains of 1,858 to 1,955 flops shift without loss | `release-1.1` |
+| Partition march restart at any spacing (Design review, W1) | a full march after every start | fails on release 1.0, passes on the ECO's routed netlist | `release-1.1` |
+| Mutants caught at the release bars | 85% of 30, 70% of 20 | partition 26 of 30 and 14 of 20, top 28 of 30 and 17 of 20 | `release-1.1` |
+| Hand-off views against the LEF and the port budgets | agree, met | agree; port margins at least 1.893 ns setup, 0.079 ns hold | `release-1.1` |
+| Cells | about 85,000 | 4 x 20,781 + 18,977 = 102,101 routed, fill, decap and antenna cells aside (Plan, Cell count) | `release-1.1` |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 95f1da0. From a clean checkout of it, `make release`
-rebuilt both levels from the sources to GDS and gave SIGNOFF PASS for
-`rxquad` (29 checks) and `calcorr` (31 checks), both under the locked limits
-and under the release bars (`--release`), with scan shift through every chain,
-memory BIST through the TAP and every other own check passing on the final
-netlists in the same run (runs/release-1.0.rst). The design is signed off.
-The RTL is frozen (Plan, RTL freeze), and `signoff/pending` lists no open
-item.
+Release 1.1 is commit 76981a9 (runs/release-1.1.rst). It changes two things
+against release 1.0 (commit 95f1da0):
+
+- A partition now takes a start of its memory test at any spacing after a
+  stop, where release 1.0 could raise `bist_done` with no march run (Design
+  review, W1). The RTL change and its test are patches in `eco/`, and the
+  change is built as a functional ECO on release 1.0's routed partition:
+  305 cells added, 239 removed, no start cell moved or resized, 845 nets
+  rerouted. The restart case fails on release 1.0's RTL and routed netlist and
+  passes on release 1.1's.
+- Each corner's Liberty view of both levels is written from the sign-off's
+  extraction at that corner, and the hand-off's SPEF are those extractions.
+
+The top keeps release 1.0's layout and reads the patched partition through
+its new views. From a clean checkout of the release commit, `make release`
+gave SIGNOFF PASS at both levels under `make signoff` and under the release
+bars, with `[frozen]` and `equiv` among the checks, and every own check passed
+on the final netlists. The design is signed off.
+
+The sign-off refuses a `[frozen]` start layout that equals the final one, so
+the top's `[frozen]` compares ports, netlist and clock tree with release 1.0's
+routed netlist. Its placement, pins and outline are release 1.0's routed DEF
+itself, which no check of the sign-off compares with itself.
 
 What stays open:
 
-- The partition's mutants are caught exactly at the release bars (26 of 30,
-  14 of 20) by the top's testbench, which is the one that counts at a
-  release. The record lists each survivor and why no test in the
-  specification's terms sees it.
+- The partition's mutants are caught exactly at the release bars, 26 of 30
+  and 14 of 20, by the top's testbench. The record lists each survivor and
+  the new verdicts of release 1.0's guard survivors against the restart case.
 - An SRAM fault cannot be made from the RTL testbench, so the march engines'
   failure path is tested only on the netlist, by the bad case of `check-bist`.
-- A restart of a partition's march engine within 3 to 5 cycles of a stop
-  gives a false done (Design review, W1). The TAP cannot reach it.
+- The restart hold of 8 cycles is exactly the engine's worst case.
+- The ECO copies the changed cones whole; the partition's setup slack fell
+  from +0.816 to +0.639 ns.
 - Capture at speed in scan is not timed, and the scan check simulates shift
   only.
-- The Liberty views are written from the nominal extraction.
 - The chip's supply must land on the TopMetal2 taps through the block's own
   TopMetal2 straps, which the chip's power plan has to define (Integration
   notes).
