@@ -879,7 +879,9 @@ patch           the registers whose fan-in differs between the synthesis of
 =============== ==============================================================
 
 The patch adds four registers to each partition, so the block holds 15,120
-scan flops and its longest chain 1,955 (Integration notes, Scan). The top
+scan flops and its longest chain 1,955 (Integration notes, Scan). It adds 305
+cells to a partition and removes 239, which leaves 20,781 after routing
+(run ``release-1.1``). The top
 keeps release 1.0's layout and reads the patched partition through
 its new views. Both levels' Liberty views are written from the sign-off's
 extraction at each corner. The sign-off of each level checks the ECO with
