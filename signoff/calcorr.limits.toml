@@ -9,12 +9,12 @@ cells = 26000
 [limits]
 ir_drop_pct = 1.0
 
-# Each rail enters at six TopMetal2 taps, evenly spaced along the centreline
-# where the chip's straps cross: x = (2k + 1) W / 12 of the 5,851.20 um die,
-# on the centre strap pair (VDD 12 um above the centreline, VSS 12 um below).
+# Each rail enters at six TopMetal2 taps, on the centreline (y = 487.62 um) where
+# the chip's strap pairs cross the strip north to south at x = (2k + 1) W / 12 of
+# the 5,851.20 um die: VDD 20 um west and VSS 20 um east of each crossing.
 [power]
-sources.VDD = [["TopMetal2", 487.60, 499.62], ["TopMetal2", 1462.80, 499.62], ["TopMetal2", 2438.00, 499.62], ["TopMetal2", 3413.20, 499.62], ["TopMetal2", 4388.40, 499.62], ["TopMetal2", 5363.60, 499.62]]
-sources.VSS = [["TopMetal2", 487.60, 475.62], ["TopMetal2", 1462.80, 475.62], ["TopMetal2", 2438.00, 475.62], ["TopMetal2", 3413.20, 475.62], ["TopMetal2", 4388.40, 475.62], ["TopMetal2", 5363.60, 475.62]]
+sources.VDD = [["TopMetal2", 467.60, 487.62], ["TopMetal2", 1442.80, 487.62], ["TopMetal2", 2418.00, 487.62], ["TopMetal2", 3393.20, 487.62], ["TopMetal2", 4368.40, 487.62], ["TopMetal2", 5343.60, 487.62]]
+sources.VSS = [["TopMetal2", 507.60, 487.62], ["TopMetal2", 1482.80, 487.62], ["TopMetal2", 2458.00, 487.62], ["TopMetal2", 3433.20, 487.62], ["TopMetal2", 4408.40, 487.62], ["TopMetal2", 5383.60, 487.62]]
 
 [routing]
 top_layer = "TopMetal1"
