@@ -16,9 +16,10 @@ $(STAMP_DIR)/%.sha: % .FORCE
 include tools/tools.mk
 
 # The partition ships as release 1.0's routed layout with the ECO of
-# release 1.1 (eco.mk); the top ships as release 1.0's routed layout.
+# release 1.1 (eco.mk); the top ships as release 1.0's routed layout with the
+# supply landing of release 1.2 (supply.mk).
 FINAL_rxquad = 15_eco_final
-FINAL_calcorr = 12_final
+FINAL_calcorr = 13_supply
 
 OPENROAD ?= openroad
 PYTHON ?= python3
@@ -39,7 +40,7 @@ GDS_CELLS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(SRAM_MASTER
 GDS_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 PYTHON_EXE ?= python3
 
-all: place picture ir views check-floorplan eco-route eco-top eco-gds eco-views eco-picture
+all: place picture ir views check-floorplan eco-route eco-top eco-gds eco-views eco-picture supply-picture
 
 # layout stages of one level, each from the database of the one before
 # $(1) level, $(2) inputs of the first stage, $(3) further inputs of the IR estimate,
@@ -183,6 +184,7 @@ test-timing-checks: test-flat-timing-case test-skew-case test-power-case test-ir
 .PHONY: check-flat-timing check-skew check-power test-timing-checks
 
 include eco.mk
+include supply.mk
 include tools/eco.mk
 include tools/ir.mk
 include handoff.mk
@@ -193,9 +195,9 @@ include handoff.mk
 SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS ?=
 OWN_CHECKS = check-floorplan check-scan check-bist check-x check-latency check-flat-timing check-skew check-power check-views ir-maps \
-  eco-patch-check eco-miss-netlist check-restart
+  eco-patch-check eco-miss-netlist check-restart check-landing
 
-signoff: eco-sources eco-top eco-gds eco-views ir picture
+signoff: eco-sources eco-top eco-gds eco-views ir picture supply-picture
 	@status=0; \
 	$(SIGNOFF) run signoff/rxquad_eco.toml -j $(SIGNOFF_CORES) --out build/signoff/rxquad $(SIGNOFF_ARGS) || status=1; \
 	$(SIGNOFF) run signoff/calcorr_eco.toml -j $(SIGNOFF_CORES) --out build/signoff/calcorr $(SIGNOFF_ARGS) || status=1; \

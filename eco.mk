@@ -90,20 +90,15 @@ build/rxquad/pnr/15_eco_final.def build/rxquad/pnr/15_eco_final.spef: build/rxqu
 build/rxquad/pnr/12_final.def build/rxquad/pnr/12_final.spef: build/rxquad/pnr/12_final.odb ;
 build/calcorr/pnr/12_final.def build/calcorr/pnr/12_final.spef: build/calcorr/pnr/12_final.odb ;
 
-# The top's layout of release 1.1 is release 1.0's, unchanged. Its [frozen]
-# start is release 1.0's routed netlist, because the sign-off refuses a start
-# layout equal to the final one.
-$(TOP_ECO)/calcorr.def: $(call stamp,build/calcorr/pnr/12_final.def)
+# The top's layout is release 1.1's routed top with the supply landing of
+# release 1.2 (supply.mk).
+$(TOP_ECO)/calcorr.def: $(call stamp,build/calcorr/pnr/13_supply.def)
 	@mkdir -p $(@D)
-	cp build/calcorr/pnr/12_final.def $@
+	cp build/calcorr/pnr/13_supply.def $@
 
-$(TOP_ECO)/start_netlist.v: $(call stamp,build/calcorr/pnr/12_final.odb scripts/netlist_write.tcl)
-	@mkdir -p $(@D)
-	DATABASE=build/calcorr/pnr/12_final.odb NETLIST=$@ $(PNR) scripts/netlist_write.tcl > $@.log 2>&1 || (tail -20 $@.log; exit 1)
+eco-top: $(TOP_ECO)/calcorr.def
 
-eco-top: $(TOP_ECO)/calcorr.def $(TOP_ECO)/start_netlist.v
-
-# GDS: the patched partition, and the top's release 1.0 layout around it
+# GDS: the patched partition, and the top's layout around it
 define eco_gds
 $(1): $$(call stamp,$(2) flow/gds.py $(3))
 	@mkdir -p $$(@D)
@@ -123,14 +118,15 @@ ECO_SPEF_typ = typ_1p20V_25C
 ECO_SPEF_fast = fast_1p32V_m40C
 
 # $(1) level, $(2) final stage, $(3) folder, $(4) sign-off configuration, $(5) what its extraction needs,
-# $(6) the final DEF
+# $(6) the final DEF, $(7) a script that finishes the LEF view
 define eco_views
 $(1)_ECO_VIEWS = $(3)/views/$(1).lef $$(foreach corner,$$(VIEW_CORNERS),$(3)/views/$(1)_$$(corner).lib)
 
-$(3)/views/$(1).lef $(3)/views/$(1).v: $(3)/views/$(1).%: $$(call stamp,build/$(1)/pnr/$(2).odb flow/views.tcl)
+$(3)/views/$(1).lef $(3)/views/$(1).v: $(3)/views/$(1).%: $$(call stamp,build/$(1)/pnr/$(2).odb flow/views.tcl $(7))
 	@mkdir -p $(3)/views
 	LEVEL=$(1) STAGE=$(2) VIEW_DIR=$(3)/views VIEW=$$(if $$(filter lef,$$*),lef,netlist) $$(PNR) flow/views.tcl \
 	  > $(3)/views/$$*.log 2>&1 || (tail -20 $(3)/views/$$*.log; exit 1)
+	$(if $(7),$$(if $$(filter lef,$$*),$$(PYTHON) $(7) $$@ -o $$@ >> $(3)/views/lef.log || (tail -5 $(3)/views/lef.log; exit 1)))
 
 $(3)/extraction/report.json: $$(call stamp,$(6) $(4) $(5))
 	$$(SIGNOFF) run $(4) --only parasitics -j 4 --out $(3)/extraction > $(3)/extraction.log 2>&1 \
@@ -143,7 +139,8 @@ $$(filter %.lib,$$($(1)_ECO_VIEWS)): $(3)/views/$(1)_%.lib: $$(call stamp,$(3)/v
 endef
 
 $(eval $(call eco_views,rxquad,15_eco_final,$(PARTITION_ECO),signoff/rxquad_eco.toml,$(PARTITION_ECO)/gds/rxquad.gds,build/rxquad/pnr/15_eco_final.def))
-$(eval $(call eco_views,calcorr,12_final,$(TOP_ECO),signoff/calcorr_eco.toml,$(rxquad_ECO_VIEWS) $(PARTITION_ECO)/gds/rxquad.gds $(TOP_ECO)/gds/calcorr.gds,$(TOP_ECO)/calcorr.def))
+# The top's LEF view obstructs TopMetal2 only between its landing stripes.
+$(eval $(call eco_views,calcorr,13_supply,$(TOP_ECO),signoff/calcorr_eco.toml,$(rxquad_ECO_VIEWS) $(PARTITION_ECO)/gds/rxquad.gds $(TOP_ECO)/gds/calcorr.gds,$(TOP_ECO)/calcorr.def,scripts/lef_landing.py))
 
 # the routed partition with the patch's cells marked
 build/rxquad/pnr/rxquad_eco.png: $(call stamp,build/rxquad/pnr/15_eco_final.odb $(ECO_CELL_PATCH) flow/image.tcl scripts/png_marks.py)

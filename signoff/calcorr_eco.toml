@@ -3,7 +3,8 @@ name = "calcorr"
 design = "designs/calcorr_eco.json"
 patience = 4
 
-# release 1.1: release 1.0's top layout around the partition patched by its ECO
+# release 1.2: the supply landing as a metal-only ECO of release 1.1's routed
+# top, around the partition patched by its ECO
 [vars]
 build = "build/calcorr"
 partition = "build/rxquad/eco"
@@ -13,12 +14,17 @@ synth = "$build/synth/calcorr.v"
 def = "$build/eco/calcorr.def"
 gds = "$build/eco/gds/calcorr.gds"
 
-# The top's layout is release 1.0's routed DEF itself, so placement, pins and
-# outline are equal by construction; sign-off refuses a start layout that
-# equals the final one, so the start is release 1.0's routed netlist.
+# Only TopMetal2 and TopVia2 change, so every layer below them is compared
+# with release 1.1's routed top. The layout writes each TopVia2 on TopMetal1,
+# its lower layer, so the supply nets' new and removed TopVia2 arrays count
+# as TopMetal1 changes of VDD and VSS; check-metal-only compares those nets'
+# own TopMetal1 wires instead.
 [frozen]
-start = "$build/eco/start_netlist.v"
-keep = ["ports", "netlist", "clock_tree"]
+start = "$build/pnr/12_final.def"
+keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "outline"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
+except = ["VDD", "VSS"]
+reason = "the supply nets gain TopVia2 arrays under their landing stripes and lose those under the cut straps, which the layout lists on TopMetal1; their supply pins move onto the stripes"
 
 # the ECO's own targets: the top's cells stay as they are
 [[goal]]
