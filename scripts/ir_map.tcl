@@ -113,7 +113,7 @@ proc write_taps {net_name volts file} {
   foreach pin [$bterm getBPins] {
     foreach box [$pin getBoxes] {
       puts $output [format "%.3f, %.3f, %.3f, %.2f" [um [expr {([$box xMin] + [$box xMax]) / 2}]] \
-        [um [expr {([$box yMin] + [$box yMax]) / 2}]] [um [$box dy]] $volts]
+        [um [expr {([$box yMin] + [$box yMax]) / 2}]] [um [expr {min([$box dx], [$box dy])}]] $volts]
       incr count
     }
   }

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 # marks on a layout picture that covers exactly the die
 # usage: png_marks.py IN.png OUT.png MARKS
-# MARKS holds a line 'die WIDTH HEIGHT' and lines x,y,rrggbb, in um
+# MARKS holds a line 'die WIDTH HEIGHT' and lines x,y,rrggbb (a diamond) or
+# x0,y0,x1,y1,rrggbb (an outlined box), in um
 import struct
 import sys
 import zlib
@@ -86,6 +87,18 @@ def diamond(image, column, row, size, colour):
                 image[y, x] = (255, 255, 255)
 
 
+def box(image, corners, colour):
+    height, width, _ = image.shape
+    (column0, row0), (column1, row1) = corners
+    column0, column1 = sorted((max(0, column0), min(width - 1, column1)))
+    row0, row1 = sorted((max(0, row0), min(height - 1, row1)))
+    for thickness in range(2):
+        image[row0:row1 + 1, min(column0 + thickness, width - 1)] = colour
+        image[row0:row1 + 1, max(column1 - thickness, 0)] = colour
+        image[min(row0 + thickness, height - 1), column0:column1 + 1] = colour
+        image[max(row1 - thickness, 0), column0:column1 + 1] = colour
+
+
 def main():
     if len(sys.argv) != 4:
         sys.exit("usage: png_marks.py IN.png OUT.png MARKS")
@@ -98,13 +111,18 @@ def main():
     size = max(3, width // 250)
     for mark in lines[3:]:
         try:
-            x, y, colour = mark.split(",")
+            *numbers, colour = mark.split(",")
             rgb = tuple(int(colour[i:i + 2], 16) for i in (0, 2, 4))
-            column = round(float(x) / die_width * (width - 1))
-            row = round((1 - float(y) / die_height) * (height - 1))
+            if len(numbers) not in (2, 4):
+                raise ValueError(mark)
+            points = [(round(float(x) / die_width * (width - 1)), round((1 - float(y) / die_height) * (height - 1)))
+                      for x, y in zip(numbers[0::2], numbers[1::2])]
         except ValueError:
             sys.exit(f"FAIL: cannot read the mark '{mark}'")
-        diamond(image, column, row, size, rgb)
+        if len(points) == 1:
+            diamond(image, *points[0], size, rgb)
+        else:
+            box(image, points, rgb)
     write_png(sys.argv[2], image)
 
 
