@@ -5,9 +5,9 @@ FLAT_CORNERS = slow fast
 SKEW_LIMIT = 0.7
 
 # routed netlists, written again from their databases when those are newer
-FLAT_TOP_NETLIST ?= build/calcorr/pnr/12_final_netlist.v
+FLAT_TOP_NETLIST ?= build/calcorr/pnr/$(FINAL_calcorr)_netlist.v
 FLAT_PARTITION_NETLIST ?= build/rxquad/pnr/$(FINAL_rxquad)_netlist.v
-FLAT_TOP_SPEF = build/calcorr/pnr/12_final.spef
+FLAT_TOP_SPEF = build/calcorr/pnr/$(FINAL_calcorr).spef
 FLAT_PARTITION_SPEF = build/rxquad/pnr/$(FINAL_rxquad).spef
 FLAT_INPUTS = TOP_NETLIST=$(1) PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
   TOP_SPEF=$(FLAT_TOP_SPEF) PARTITION_SPEF=$(FLAT_PARTITION_SPEF)
