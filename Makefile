@@ -169,7 +169,7 @@ check-bist: check-bist-calcorr
 check-x: check-x-rtl check-x-netlist
 check-latency: check-latency-calcorr
 test-own-checks: test-scan-case test-scan-crossed-case test-bist-case test-x-case test-latency-case \
-  eco-miss test-eco-patch-check
+  eco-miss test-eco-patch-check test-check-landing test-check-metal-only
 
 .PHONY: check-scan check-bist check-x check-latency test-own-checks
 
@@ -195,7 +195,7 @@ include handoff.mk
 SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS ?=
 OWN_CHECKS = check-floorplan check-scan check-bist check-x check-latency check-flat-timing check-skew check-power check-views ir-maps \
-  eco-patch-check eco-miss-netlist check-restart check-landing
+  eco-patch-check eco-miss-netlist check-restart check-landing check-metal-only
 
 signoff: eco-sources eco-top eco-gds eco-views ir picture supply-picture
 	@status=0; \

@@ -40,3 +40,37 @@ test-check-landing: build/calcorr/pnr/12_final.def build/calcorr/views/calcorr.l
 	@echo "test-check-landing: release 1.1's top fails as expected"
 
 .PHONY: supply-picture check-landing test-check-landing
+
+# current into each tap at the workload's power, from the top's sign-off run;
+# sign-off feeds each tap over a square as wide as its landing stripe
+TAP_HALF_WIDTH = 15
+
+tap-currents: scripts/tap_currents.py
+	$(PYTHON) scripts/tap_currents.py --limits signoff/calcorr.limits.toml --ir-dir $(SIGNOFF_OUT_calcorr)/ir \
+	  --half $(TAP_HALF_WIDTH) --power-mw $$($(PYTHON) -c "import json; print(json.load(open('$(SIGNOFF_OUT_calcorr)/report.json'))['figures']['power_mw'])")
+
+.PHONY: tap-currents
+
+# The ECO changes the top in TopMetal2 and TopVia2 of the supply nets alone,
+# compared with release 1.1's routed top.
+SUPPLY_START = build/calcorr/pnr/12_final.def
+SUPPLY_FINAL = $(TOP_ECO)/calcorr.def
+SUPPLY_LEFS = $(GDS_LEFS) $(PARTITION_ECO)/views/rxquad.lef
+SUPPLY_CASES = $(CHECK_DIR)/metal_only
+check_metal_only = $(PYTHON) scripts/check_metal_only.py $(1) $(2) $(addprefix --lef ,$(SUPPLY_LEFS))
+
+check-metal-only: $(SUPPLY_START) $(SUPPLY_FINAL) $(SUPPLY_LEFS) scripts/check_metal_only.py
+	$(call check_metal_only,$(SUPPLY_START),$(SUPPLY_FINAL))
+
+# a TopMetal1 supply strap moved 2 um east must fail
+test-check-metal-only: $(SUPPLY_START) $(SUPPLY_FINAL) $(SUPPLY_LEFS) scripts/check_metal_only.py
+	@mkdir -p $(SUPPLY_CASES)
+	awk '/^SPECIALNETS/ { special = 1 } \
+	  special && !moved && $$2 == "TopMetal1" && $$3 > 0 && $$8 ~ /^[0-9]+$$/ && $$12 ~ /^[0-9]+$$/ \
+	  { $$8 += 2000; $$12 += 2000; moved = 1 } { print }' $(SUPPLY_FINAL) > $(SUPPLY_CASES)/moved.def
+	! $(call check_metal_only,$(SUPPLY_START),$(SUPPLY_CASES)/moved.def) > $(SUPPLY_CASES)/moved.txt
+	grep -q '^FAIL: special wires: 2 differing, first: VDD TopMetal1 ' $(SUPPLY_CASES)/moved.txt \
+	  || { cat $(SUPPLY_CASES)/moved.txt; exit 1; }
+	@echo "test-check-metal-only: a moved TopMetal1 supply strap fails as expected"
+
+.PHONY: check-metal-only test-check-metal-only
