@@ -150,8 +150,8 @@ CI_CORES ?= 8
 
 ci: ci-function eco-miss model-test rxquad-check test-check-floorplan test-check-views equiv-rxquad equiv-rxquad-eco ci-early
 
-# the function checks of release 1.1, on the patched RTL and testbench
-ci-function: eco-sources
+# the function checks of the released RTL and testbench
+ci-function:
 	$(SIGNOFF) run signoff/calcorr_eco.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff/ci-calcorr-function
 	$(SIGNOFF) run signoff/rxquad_eco.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff/ci-rxquad-function
 
@@ -169,7 +169,7 @@ check-bist: check-bist-calcorr
 check-x: check-x-rtl check-x-netlist
 check-latency: check-latency-calcorr
 test-own-checks: test-scan-case test-scan-crossed-case test-bist-case test-x-case test-latency-case \
-  eco-miss test-eco-patch-check test-check-landing test-check-metal-only
+  eco-miss test-eco-patch-check test-sources-1.0 test-check-start test-check-landing test-check-metal-only
 
 .PHONY: check-scan check-bist check-x check-latency test-own-checks
 
@@ -195,9 +195,9 @@ include handoff.mk
 SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS ?=
 OWN_CHECKS = check-floorplan check-scan check-bist check-x check-latency check-flat-timing check-skew check-power check-views ir-maps \
-  eco-patch-check eco-miss-netlist check-restart check-landing check-metal-only
+  check-start eco-patch-check eco-miss-netlist check-restart check-landing check-metal-only
 
-signoff: eco-sources eco-top eco-gds eco-views ir picture supply-picture
+signoff: eco-top eco-gds eco-views ir picture supply-picture
 	@status=0; \
 	$(SIGNOFF) run signoff/rxquad_eco.toml -j $(SIGNOFF_CORES) --out build/signoff/rxquad $(SIGNOFF_ARGS) || status=1; \
 	$(SIGNOFF) run signoff/calcorr_eco.toml -j $(SIGNOFF_CORES) --out build/signoff/calcorr $(SIGNOFF_ARGS) || status=1; \

@@ -1,39 +1,66 @@
 # release 1.1: the march restart fix as an ECO on release 1.0's routed partition
-# The RTL and test changes are patches that are applied to a copy of rtl/ and
-# tb/, which stay as release 1.0 so that its databases are built again as
-# they were. The top keeps release 1.0's layout and takes the patched
-# partition's views and GDS.
-ECO_DIR = build/eco
-ECO_SOURCE_DIR = $(ECO_DIR)/src
+# rtl/ and tb/ hold release 1.1, and the ECO's RTL and test changes stay in
+# eco/ as patches. Release 1.0's sources are made from them by taking the
+# patches out again, and release 1.0's databases are built from that copy.
+# The top keeps release 1.0's layout and takes the patched partition's views
+# and GDS.
 ECO_PATCHES = eco/march_restart.patch eco/march_restart_test.patch
-ECO_RTL_FILES = $(addprefix $(ECO_SOURCE_DIR)/,$(RTL_FILES))
-ECO_TB_FILES = $(addprefix $(ECO_SOURCE_DIR)/,$(wildcard tb/*.sv tb/*.f tb/netlist/*.sv tb/netlist/*.v))
 ECO_CELL_PATCH = eco/march_restart_cells.txt
 ECO_FROZEN = signoff/rxquad_eco_removed.toml
 PARTITION_ECO = build/rxquad/eco
 TOP_ECO = build/calcorr/eco
 
-$(ECO_SOURCE_DIR)/applied: $(call stamp,$(RTL_FILES) $(wildcard tb/*.sv tb/*.f tb/netlist/*.sv tb/netlist/*.v) $(ECO_PATCHES))
-	rm -rf $(ECO_SOURCE_DIR) && mkdir -p $(ECO_SOURCE_DIR)
-	cp -r rtl tb $(ECO_SOURCE_DIR)/
-	for file in $(ECO_PATCHES); do patch --quiet --no-backup-if-mismatch -p1 -d $(ECO_SOURCE_DIR) < $$file || exit 1; done
+# release 1.0's sources
+SOURCES_1_0_SCRIPT = scripts/release_1_0_sources.sh
+
+$(SOURCES_1_0_DIR)/made: $(call stamp,$(wildcard rtl/*.sv tb/*.sv tb/*.f tb/netlist/*.sv tb/netlist/*.v) $(ECO_PATCHES) $(SOURCES_1_0_SCRIPT))
+	bash $(SOURCES_1_0_SCRIPT) . $(SOURCES_1_0_DIR)
 	touch $@
 
-$(ECO_RTL_FILES) $(ECO_TB_FILES): $(ECO_SOURCE_DIR)/applied ;
+$(RTL_1_0_FILES): $(SOURCES_1_0_DIR)/made ;
 
-eco-sources: $(ECO_SOURCE_DIR)/applied
+sources-1.0: $(SOURCES_1_0_DIR)/made
 
-# The test patch alone, on release 1.0's RTL, must fail the partition's
-# restart case: the case that the fix answers.
-ECO_MISS_DIR = $(ECO_DIR)/miss
+# A changed file and a patch that no longer reverses must each fail the step.
+SOURCES_1_0_CASE = $(CHECK_DIR)/case_sources_1_0
 
-$(ECO_MISS_DIR)/applied: $(call stamp,$(RTL_FILES) $(wildcard tb/*.sv tb/*.f) eco/march_restart_test.patch)
-	rm -rf $(ECO_MISS_DIR) && mkdir -p $(ECO_MISS_DIR)/src
-	cp -r rtl tb $(ECO_MISS_DIR)/src/
-	patch --quiet --no-backup-if-mismatch -p1 -d $(ECO_MISS_DIR)/src < eco/march_restart_test.patch
-	touch $@
+test-sources-1.0:
+	rm -rf $(SOURCES_1_0_CASE)
+	mkdir -p $(SOURCES_1_0_CASE)/changed $(SOURCES_1_0_CASE)/unpatched
+	cp -r rtl tb eco $(SOURCES_1_0_CASE)/changed/
+	echo "// changed" >> $(SOURCES_1_0_CASE)/changed/rtl/fir4.sv
+	! bash $(SOURCES_1_0_SCRIPT) $(SOURCES_1_0_CASE)/changed $(SOURCES_1_0_CASE)/changed/out > $(SOURCES_1_0_CASE)/changed.txt 2>&1
+	grep -q -x 'rtl/fir4.sv: FAILED' $(SOURCES_1_0_CASE)/changed.txt
+	cp -r rtl tb eco $(SOURCES_1_0_CASE)/unpatched/
+	sed -i '/assign march_run/d' $(SOURCES_1_0_CASE)/unpatched/rtl/rxquad.sv
+	! bash $(SOURCES_1_0_SCRIPT) $(SOURCES_1_0_CASE)/unpatched $(SOURCES_1_0_CASE)/unpatched/out > $(SOURCES_1_0_CASE)/unpatched.txt 2>&1
+	grep -q '^FAIL: eco/march_restart.patch does not reverse cleanly' $(SOURCES_1_0_CASE)/unpatched.txt
+	@echo "test-sources-1.0: a changed file and a patch that does not reverse fail as expected"
 
-.PHONY: eco-sources
+# Release 1.0's netlists and routed layouts, the start of both ECOs, must be
+# built again exactly as they were released.
+START_SHA256 = \
+  6b34c3fba7a7db10e8e86e940d4e7d799e48efda7c7a06b45919ceb74458d246 build/rxquad/synth/rxquad.v \
+  74c24cf48aea645571a10ded2c4eba2041a0d3784624658ac670fdeb89235321 build/calcorr/synth/calcorr.v \
+  8c7181c650488c189e3b479a90d6c9cb9d2d842d5891cebc589dbdd6d5712166 build/rxquad/pnr/12_final.def \
+  dac2a1152fcbaf17fefb546d2ebc66405bc146ce40bd0ed98f15769a345a57a1 build/calcorr/pnr/12_final.def
+
+check-start:
+	@printf '%s  %s\n' $(START_SHA256) | sha256sum --check --strict \
+	  || { echo "FAIL: check-start: a start database is not release 1.0's"; exit 1; }
+
+# a wrong checksum for the partition's netlist must fail the check
+WRONG_SHA256 = 0000000000000000000000000000000000000000000000000000000000000000
+
+test-check-start:
+	@mkdir -p $(CHECK_DIR)/case_start
+	! $(MAKE) -s check-start START_SHA256="$(WRONG_SHA256) $(wordlist 2,$(words $(START_SHA256)),$(START_SHA256))" \
+	  > $(CHECK_DIR)/case_start/check.txt 2>&1
+	grep -q -x 'build/rxquad/synth/rxquad.v: FAILED' $(CHECK_DIR)/case_start/check.txt
+	grep -q '^FAIL: check-start:' $(CHECK_DIR)/case_start/check.txt
+	@echo "test-check-start: a wrong checksum fails as expected"
+
+.PHONY: sources-1.0 test-sources-1.0 check-start test-check-start
 
 # the patch: cones of the changed registers from the new synthesis, and the
 # start database's gates that then drive nothing

@@ -1,6 +1,6 @@
 include = "signoff/calcorr.limits.toml"
 name = "calcorr"
-design = "designs/calcorr_eco.json"
+design = "design.json"
 patience = 4
 
 # release 1.2: the supply landing as a metal-only ECO of release 1.1's routed

@@ -1,6 +1,6 @@
 include = ["signoff/rxquad.limits.toml", "signoff/rxquad_eco_removed.toml"]
 name = "rxquad"
-design = "designs/rxquad_eco.json"
+design = "designs/rxquad.json"
 patience = 2
 
 # release 1.1: the march restart fix as an ECO on release 1.0's routed partition
@@ -67,5 +67,5 @@ reason = "the top holds the partition's resets in scan mode, so the partition re
 # march timing, the request chain and memory contents after a march, which the top's pins hide
 [[extra_bench]]
 top = "rxquad_tb"
-files = ["build/eco/src/tb/calcorr_model.sv", "build/eco/src/tb/rxquad_tb.sv"]
+files = ["tb/calcorr_model.sv", "tb/rxquad_tb.sv"]
 plusargs = ["+part=0", "+part=3"]

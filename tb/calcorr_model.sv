@@ -776,4 +776,67 @@ package calcorr_model;
 
   endclass
 
+  // bist_done at a partition's pins (Interface, Partition march pins)
+  // A start or a stop is the edge at which bist_run is first sampled at its new
+  // value. For MBIST_STOP_CYCLES edges after a stop the pins still show the run
+  // that the stop ended. A start less than MBIST_START_DELAY cycles after a stop
+  // can be taken as late as MBIST_START_DELAY cycles after the stop, and the
+  // bounds on done still count from the start itself.
+  localparam int MBIST_STOP_CYCLES = 2;
+  localparam int MBIST_START_DELAY = 8;
+  localparam int NO_EDGE = -1000000;
+
+  class march_pins;
+    bit run_bit;
+    int start_edge;
+    int stop_edge;
+    int stopped_start;
+
+    function new();
+      run_bit = 0;
+      start_edge = NO_EDGE;
+      stop_edge = NO_EDGE;
+      stopped_start = NO_EDGE;
+    endfunction
+
+    // bist_run as sampled at edge e, edge after edge
+    function void sample(int e, bit value);
+      if (value && !run_bit) start_edge = e;
+      if (!value && run_bit) begin
+        stop_edge = e;
+        stopped_start = start_edge;
+      end
+      run_bit = value;
+    endfunction
+
+    // bist_done of a run that has run without a stop from edge s
+    static function int run_done(int s, int e);
+      if (s == NO_EDGE || e - s < MBIST_MARCH_CYCLES) return 0;
+      if (e - s >= MBIST_DONE_CYCLES) return 1;
+      return DONE_FREE;
+    endfunction
+
+    // bist_done after edge e: 0, 1 or DONE_FREE
+    function int done_due(int e);
+      if (e < stop_edge + MBIST_STOP_CYCLES) return run_done(stopped_start, e);
+      if (run_bit) return run_done(start_edge, e);
+      return 0;
+    endfunction
+
+    // the earliest and latest edges at which bist_done may rise for the last start
+    function int earliest_done();
+      return start_edge + MBIST_MARCH_CYCLES;
+    endfunction
+
+    function int latest_done();
+      return start_edge + MBIST_DONE_CYCLES;
+    endfunction
+
+    // the latest edge at which the last start is taken
+    function int latest_taken();
+      if (stop_edge < start_edge && stop_edge + MBIST_START_DELAY > start_edge) return stop_edge + MBIST_START_DELAY;
+      return start_edge;
+    endfunction
+  endclass
+
 endpackage

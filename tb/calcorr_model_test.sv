@@ -200,6 +200,66 @@ module calcorr_model_test;
     expect_value("first run after a mode change", b.started, 1);
   endtask
 
+  // a partition's bist_done, edge by edge; sample is called only where bist_run changes
+  task automatic test_march_pins();
+    march_pins p;
+    int s;
+    int t;
+    p = new();
+    expect_value("pins: no run yet", p.done_due(5), 0);
+
+    // a run to done, with the bounds counted from the start edge
+    s = 10;
+    p.sample(s, 1);
+    expect_value("pins: in the march", p.done_due(s + MBIST_MARCH_CYCLES - 1), 0);
+    expect_value("pins: end of the march", p.done_due(s + MBIST_MARCH_CYCLES), DONE_FREE);
+    expect_value("pins: at the bound", p.done_due(s + MBIST_DONE_CYCLES), 1);
+    expect_value("pins: earliest done", p.earliest_done(), s + MBIST_MARCH_CYCLES);
+    expect_value("pins: latest done", p.latest_done(), s + MBIST_DONE_CYCLES);
+    expect_value("pins: taken at once", p.latest_taken(), s);
+
+    // a stop after done holds done for two edges; a start one cycle later counts afresh
+    t = s + 3000;
+    p.sample(t, 0);
+    expect_value("pins: stop after done, edge 0", p.done_due(t), 1);
+    expect_value("pins: stop after done, edge 1", p.done_due(t + 1), 1);
+    p.sample(t + 1, 1);
+    expect_value("pins: restart at spacing 1, old run", p.done_due(t + 1), 1);
+    expect_value("pins: restart at spacing 1, stop seen", p.done_due(t + 2), 0);
+    expect_value("pins: restart at spacing 1, in the march", p.done_due(t + 1 + MBIST_MARCH_CYCLES - 1), 0);
+    expect_value("pins: restart at spacing 1, done", p.done_due(t + 1 + MBIST_DONE_CYCLES), 1);
+    expect_value("pins: restart at spacing 1, taken by", p.latest_taken(), t + MBIST_START_DELAY);
+
+    // a stop mid-march, and a start 8 cycles later
+    s = t + 1;
+    t = s + 1000;
+    p.sample(t, 0);
+    expect_value("pins: stopped mid-march", p.done_due(t + 1), 0);
+    expect_value("pins: stopped, long after", p.done_due(s + 2 * MBIST_DONE_CYCLES), 0);
+    p.sample(t + 8, 1);
+    expect_value("pins: restart at spacing 8", p.done_due(t + 8 + MBIST_MARCH_CYCLES - 1), 0);
+    expect_value("pins: restart at spacing 8, done", p.done_due(t + 8 + MBIST_DONE_CYCLES), 1);
+    expect_value("pins: restart at spacing 8, taken at once", p.latest_taken(), t + 8);
+
+    // a stop as the march ends leaves done free until it is seen, and a quick start counts afresh
+    s = t + 8;
+    t = s + MBIST_MARCH_CYCLES + 8;
+    p.sample(t, 0);
+    p.sample(t + 1, 1);
+    expect_value("pins: stop at the end, edge 0", p.done_due(t), DONE_FREE);
+    expect_value("pins: stop at the end, edge 1", p.done_due(t + 1), DONE_FREE);
+    expect_value("pins: stop at the end, seen", p.done_due(t + MBIST_STOP_CYCLES), 0);
+    expect_value("pins: restart at the end, in the march", p.done_due(t + 1 + MBIST_MARCH_CYCLES - 1), 0);
+    expect_value("pins: restart at the end, earliest", p.earliest_done(), t + 1 + MBIST_MARCH_CYCLES);
+
+    // one cycle high: the run is stopped before its march can end
+    s = t + 1 + 5000;
+    p.sample(s - 1, 0);
+    p.sample(s, 1);
+    p.sample(s + 1, 0);
+    expect_value("pins: one cycle high", p.done_due(s + MBIST_DONE_CYCLES), 0);
+  endtask
+
   initial begin
     test_crc();
     test_fir();
@@ -207,6 +267,7 @@ module calcorr_model_test;
     test_decoder();
     test_windows();
     test_mbist();
+    test_march_pins();
     $display("model self-test: %0d failures", errors);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");

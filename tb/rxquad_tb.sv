@@ -100,6 +100,15 @@ module rxquad_tb;
   logic [31:0] memory[SLICES][256];
   logic [31:0] word_due[int];
   logic [11:0] request_due[int];
+  // a read-back that counts wrong words instead of failing on each
+  bit tally = 0;
+  int tally_count = 0;
+  // bist_done as the model gives it from bist_run, checked in every cycle
+  march_pins pins = null;
+  bit done_wrong = 0;
+  bit fail_set = 0;
+  // cycle of a run in which bist_done rises after a start with no stop shortly before it
+  int done_cycle = -1;
 
   function automatic void fail(string message);
     errors++;
@@ -117,6 +126,11 @@ module rxquad_tb;
 
   always @(posedge clk_sample) cycle <= cycle + 1;
 
+  function automatic void word_fail(string message);
+    if (tally) tally_count++;
+    else fail(message);
+  endfunction
+
   task automatic wait_cycles(int count);
     repeat (count) @(negedge clk_sample);
   endtask
@@ -126,20 +140,20 @@ module rxquad_tb;
   always @(negedge clk_sample) begin
     if (checking) begin
       if (word_due.exists(cycle)) begin
-        if (rsp_valid_out !== 1'b1) fail($sformatf("no word on rsp_data_out, expected %h", word_due[cycle]));
+        if (rsp_valid_out !== 1'b1) word_fail($sformatf("no word on rsp_data_out, expected %h", word_due[cycle]));
         else if (rsp_data_out !== word_due[cycle])
-          fail($sformatf("rsp_data_out %h, expected %h", rsp_data_out, word_due[cycle]));
+          word_fail($sformatf("rsp_data_out %h, expected %h", rsp_data_out, word_due[cycle]));
         word_due.delete(cycle);
       end else if (rsp_valid_out !== 1'b0) begin
-        fail("rsp_valid_out without a word due");
+        word_fail("rsp_valid_out without a word due");
       end
       if (request_due.exists(cycle)) begin
-        if (req_valid_out !== 1'b1) fail($sformatf("request %h not forwarded west", request_due[cycle]));
+        if (req_valid_out !== 1'b1) word_fail($sformatf("request %h not forwarded west", request_due[cycle]));
         else if ({req_rx_out, req_addr_out} !== request_due[cycle])
-          fail($sformatf("forwarded request %h, expected %h", {req_rx_out, req_addr_out}, request_due[cycle]));
+          word_fail($sformatf("forwarded request %h, expected %h", {req_rx_out, req_addr_out}, request_due[cycle]));
         request_due.delete(cycle);
       end else if (req_valid_out !== 1'b0) begin
-        fail($sformatf("req_valid_out for request %h, which this partition answers", {req_rx_out, req_addr_out}));
+        word_fail($sformatf("req_valid_out for request %h, which this partition answers", {req_rx_out, req_addr_out}));
       end
     end
   end
@@ -186,7 +200,7 @@ module rxquad_tb;
     rsp_valid_in = 0;
     wait_cycles(RSP_LATENCY + 2);
     if (word_due.size() != 0 || request_due.size() != 0)
-      fail($sformatf("%0d words and %0d requests still outstanding", word_due.size(), request_due.size()));
+      word_fail($sformatf("%0d words and %0d requests still outstanding", word_due.size(), request_due.size()));
   endtask
 
   // one dwell: a correlation window of constant inputs and its dump
@@ -248,9 +262,124 @@ module rxquad_tb;
     end
     if (bist_fail !== 4'b0000) fail($sformatf("bist_fail %b", bist_fail));
     $display("march done %0d cycles after bist_run rose", risen);
+    // risen counts from the cycle before the start's edge
+    done_cycle = risen - 1;
     bist_run = 0;
     wait_cycles(RELEASE_CYCLES);
     if (bist_done !== 1'b0 || bist_fail !== 4'b0000) fail("bist_done or bist_fail held after bist_run fell");
+  endtask
+
+  // bist_done against the model in every cycle, from bist_run as each edge samples it; a wrong
+  // value is reported where it starts. The SRAMs are good, so bist_fail stays clear.
+  always @(posedge clk_sample) begin
+    if (pins != null) pins.sample(cycle + 1, bist_run);
+  end
+
+  always @(negedge clk_sample) begin
+    int due;
+    if (checking && pins != null) begin
+      due = pins.done_due(cycle);
+      if (due != DONE_FREE && bist_done !== 1'(due) && !done_wrong)
+        fail($sformatf("bist_done %b, expected %0d, %0d cycles after the last start", bist_done, due,
+                       cycle - pins.start_edge));
+      done_wrong = due != DONE_FREE && bist_done !== 1'(due);
+      if (bist_fail !== 4'b0000 && !fail_set) fail($sformatf("bist_fail %b", bist_fail));
+      fail_set = bist_fail !== 4'b0000;
+    end
+  end
+
+  // restart: a stop and a start at every spacing, from several points of a run (Interface,
+  // Partition march pins). Points are the cycles that bist_run is high before the stop. In this
+  // build the engine issues its operations in cycles 4 to 2,563 of a run and done rises in cycle
+  // 2,569, so 2,556 stops the march in its last operations, 2,564 in its drain and 2,568 as done
+  // rises; 1,000 stops it in its third element, with ones in the upper words. The run after the
+  // last start must be a full one: done in the cycle of an undisturbed run, later only by the
+  // wait that the stop allows, no failure, and every word cleared, which a march that stopped
+  // short leaves with the dump's sums or the ones of the first march.
+  localparam int AFTER_DONE = 0;
+  localparam int RESTART_POINTS = 7;
+  localparam int RESTART_SPACINGS = 11;
+  int restart_point[RESTART_POINTS] = '{1, 2, 1000, 2556, 2564, 2568, AFTER_DONE};
+  int restart_spacing[RESTART_SPACINGS] = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 12, 30};
+
+  function automatic string point_name(int point);
+    if (point == AFTER_DONE) return "stop after done";
+    return $sformatf("stop in cycle %0d of the run", point);
+  endfunction
+
+  task automatic restart(int point, int spacing, output bit passed);
+    int errors_before;
+    int stop_edge;
+    int last_start;
+    int risen;
+    int late;
+    bit marked;
+    errors_before = errors;
+    // words that only a full march after the last start clears
+    marked = point == AFTER_DONE || point <= 1000;
+    if (marked && point != AFTER_DONE) dwell(20, 3, 1, 1, 2'b01);
+    bist_run = 1;
+    if (point == AFTER_DONE) begin
+      wait_cycles(DONE_CYCLES + 1);
+      dwell(20, 3, 1, 1, 2'b01);
+    end else begin
+      wait_cycles(point);
+    end
+    bist_run = 0;
+    stop_edge = cycle + 1;
+    wait_cycles(spacing);
+    bist_run = 1;
+    last_start = cycle + 1;
+    wait_cycles(1);
+    late = pins.latest_taken() - last_start;
+    risen = -1;
+    // done of the run that the stop ended may show until the stop is seen
+    while (cycle - last_start < DONE_CYCLES + 20) begin
+      wait_cycles(1);
+      if (risen < 0 && cycle >= stop_edge + MBIST_STOP_CYCLES && bist_done === 1'b1) risen = cycle - last_start;
+    end
+    if (risen < 0) fail($sformatf("%s, start %0d later: bist_done did not rise", point_name(point), spacing));
+    else if (risen < pins.earliest_done() - last_start || risen > pins.latest_done() - last_start)
+      fail($sformatf("%s, start %0d later: bist_done rose %0d cycles after the last start, bounds %0d to %0d",
+                     point_name(point), spacing, risen, pins.earliest_done() - last_start,
+                     pins.latest_done() - last_start));
+    else if (risen < done_cycle || risen > done_cycle + late)
+      fail($sformatf("%s, start %0d later: bist_done rose %0d cycles after the last start, expected %0d to %0d (an undisturbed run's %0d plus the wait after the stop)",
+                     point_name(point), spacing, risen, done_cycle, done_cycle + late, done_cycle));
+    if (bist_fail !== 4'b0000)
+      fail($sformatf("%s, start %0d later: bist_fail %b", point_name(point), spacing, bist_fail));
+    foreach (memory[r, a]) memory[r][a] = '0;
+    if (marked) begin
+      tally = 1;
+      tally_count = 0;
+      read_back();
+      tally = 0;
+      if (tally_count != 0)
+        fail($sformatf("%s, start %0d later: %0d words read back wrong after the march",
+                       point_name(point), spacing, tally_count));
+    end
+    bist_run = 0;
+    wait_cycles(16);
+    passed = errors == errors_before;
+  endtask
+
+  task automatic restarts();
+    bit passed;
+    string failed;
+    int count;
+    for (int p = 0; p < RESTART_POINTS; p++) begin
+      failed = "";
+      count = 0;
+      for (int i = 0; i < RESTART_SPACINGS; i++) begin
+        restart(restart_point[p], restart_spacing[i], passed);
+        if (!passed) begin
+          failed = $sformatf("%s %0d", failed, restart_spacing[i]);
+          count++;
+        end
+      end
+      if (count == 0) $display("restart, %s: passes at every spacing", point_name(restart_point[p]));
+      else $display("restart, %s: fails at spacing%s", point_name(restart_point[p]), failed);
+    end
   endtask
 
   // sequence
@@ -291,6 +420,7 @@ module rxquad_tb;
     rst_sample_n = 1;
     rst_bist_n = 1;
     wait_cycles(4);
+    pins = new();
     checking = 1;
     if (bist_done !== 1'b0 || bist_fail !== 4'b0000) fail("bist_done or bist_fail set after reset");
 
@@ -311,12 +441,14 @@ module rxquad_tb;
     dwell(30, 2, 1, 1, 2'b11);
     read_back();
 
+    restarts();
+
     finish_run();
   end
 
   // watchdog
   initial begin
-    #200_000.0;
+    #4_000_000.0;
     fail("watchdog: the run did not finish");
     finish_run();
   end

@@ -108,11 +108,11 @@ test-latency-case: $(CHECK_DIR)/cases/latency_extra_stage.v $(RXQUAD_NETLIST)
 .PHONY: check-scan-rxquad check-scan-calcorr check-bist-calcorr check-x-rtl check-x-netlist check-latency-calcorr
 .PHONY: test-scan-case test-scan-crossed-case test-bist-case test-x-case test-latency-case
 
-# the reference model's own test, on the testbench of release 1.1
+# the reference model's own test
 model-test:
 	@mkdir -p $(CHECK_DIR)
-	cd $(ECO_SOURCE_DIR) && timeout $(CHECK_TIMEOUT) $(SIM) --seed $(CHECK_SEED) -f tb/files.f tb/calcorr_model_test.sv --top calcorr_model_test \
-	  > $(CURDIR)/$(CHECK_DIR)/model_test.log 2>&1 || { tail -20 $(CURDIR)/$(CHECK_DIR)/model_test.log; exit 1; }
+	timeout $(CHECK_TIMEOUT) $(SIM) --seed $(CHECK_SEED) -f tb/files.f tb/calcorr_model_test.sv --top calcorr_model_test \
+	  > $(CHECK_DIR)/model_test.log 2>&1 || { tail -20 $(CHECK_DIR)/model_test.log; exit 1; }
 	@grep -q -x 'BENCH PASS' $(CHECK_DIR)/model_test.log && ! grep -q 'BENCH FAIL' $(CHECK_DIR)/model_test.log \
 	  || { tail -20 $(CHECK_DIR)/model_test.log; echo "FAIL: the model test does not pass"; exit 1; }
 	@grep 'model self-test' $(CHECK_DIR)/model_test.log

@@ -1,16 +1,16 @@
-# synthesis of the partition's patched RTL, for the ECO's cones and its equivalence
-$(PARTITION_ECO)/synth/rxquad.v: $(call stamp,$(ECO_RTL_FILES) constraints/rxquad.sdc $(SYNTH_SCRIPT))
+# synthesis of the partition's release 1.1 RTL, for the ECO's cones and its equivalence
+$(PARTITION_ECO)/synth/rxquad.v: $(call stamp,$(RTL_FILES) constraints/rxquad.sdc $(SYNTH_SCRIPT))
 	rm -rf $(PARTITION_ECO)/synth
 	mkdir -p $(PARTITION_ECO)/synth
-	$(SYNTH) $(SYNTH_SCRIPT) rxquad $(PARTITION_ECO)/synth $(ECO_RTL_FILES) > $(PARTITION_ECO)/synth/synth.log 2>&1
+	$(SYNTH) $(SYNTH_SCRIPT) rxquad $(PARTITION_ECO)/synth $(RTL_FILES) > $(PARTITION_ECO)/synth/synth.log 2>&1
 
-# equivalence of that netlist with the patched RTL
+# equivalence of that netlist with its RTL
 ECO_EQUIV_DIR = $(realpath build)/rxquad/eco
 
-$(PARTITION_ECO)/ref/rxquad.v: $(call stamp,$(ECO_RTL_FILES))
+$(PARTITION_ECO)/ref/rxquad.v: $(call stamp,$(RTL_FILES))
 	mkdir -p $(PARTITION_ECO)/ref
 	$(SYNTH) ref --top rxquad --lib $(CELL_LIB_SLOW) --lib $(SRAM_LIB_SLOW) \
-	  --findings $(PARTITION_ECO)/ref/findings.txt -o $@ $(ECO_RTL_FILES) 2> $(PARTITION_ECO)/ref/ref.log
+	  --findings $(PARTITION_ECO)/ref/findings.txt -o $@ $(RTL_FILES) 2> $(PARTITION_ECO)/ref/ref.log
 
 equiv-rxquad-eco: $(PARTITION_ECO)/synth/rxquad.v $(PARTITION_ECO)/ref/rxquad.v tools/rxquad_equiv.yaml
 	mkdir -p $(PARTITION_ECO)/equiv
@@ -20,50 +20,48 @@ equiv-rxquad-eco: $(PARTITION_ECO)/synth/rxquad.v $(PARTITION_ECO)/ref/rxquad.v 
 
 .PHONY: equiv-rxquad-eco
 
-# The partition's restart case of release 1.1: it fails on release 1.0's RTL
-# and routed netlist, with the test patch alone, and passes on the patched
-# routed netlist. Stops in the middle of a march are the case of the fix.
+# The partition's restart case of release 1.1: the testbench in tb/ fails on
+# release 1.0's RTL and routed netlist, and passes on the patched routed
+# netlist. Stops in the middle of a march are the case of the fix.
 RXQUAD_RTL_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/rxquad.json'))['files']))")
 RESTART_BENCH = tb/calcorr_model.sv tb/rxquad_tb.sv
 RESTART_MID_MARCH = restart, stop in cycle 1000 of the run:
 
-# $(1) run, $(2) folder of the bench, $(3) design, $(4) BENCH verdict, $(5) verdict of the mid-march stops
+# $(1) run, $(2) design, $(3) BENCH verdict, $(4) verdict of the mid-march stops
 define restart_case
 	@mkdir -p $(CHECK_DIR)/$(1)
-	cd $(2) && $(CHECK_SIM) $(3) $(RESTART_BENCH) $(CHECK_MODELS) --top rxquad_tb +part=0 > $(CURDIR)/$(CHECK_DIR)/$(1)/sim.log 2>&1; \
-	  echo "simulator exit $$?" >> $(CURDIR)/$(CHECK_DIR)/$(1)/sim.log
+	$(CHECK_SIM) $(2) $(RESTART_BENCH) $(CHECK_MODELS) --top rxquad_tb +part=0 > $(CHECK_DIR)/$(1)/sim.log 2>&1; \
+	  echo "simulator exit $$?" >> $(CHECK_DIR)/$(1)/sim.log
 	@grep -E '^(restart, |BENCH )' $(CHECK_DIR)/$(1)/sim.log
-	@grep -q -x 'BENCH $(4)' $(CHECK_DIR)/$(1)/sim.log && grep -q -x '$(RESTART_MID_MARCH) $(5)' $(CHECK_DIR)/$(1)/sim.log \
-	  || { tail -5 $(CHECK_DIR)/$(1)/sim.log; echo "FAIL: $(1): expected BENCH $(4) and '$(RESTART_MID_MARCH) $(5)'"; exit 1; }
-	@echo "$(1): BENCH $(4) as expected"
+	@grep -q -x 'BENCH $(3)' $(CHECK_DIR)/$(1)/sim.log && grep -q -x '$(RESTART_MID_MARCH) $(4)' $(CHECK_DIR)/$(1)/sim.log \
+	  || { tail -5 $(CHECK_DIR)/$(1)/sim.log; echo "FAIL: $(1): expected BENCH $(3) and '$(RESTART_MID_MARCH) $(4)'"; exit 1; }
+	@echo "$(1): BENCH $(3) as expected"
 endef
 
-eco-miss: $(ECO_MISS_DIR)/applied
-	$(call restart_case,eco_miss_rtl,$(ECO_MISS_DIR)/src,$(RXQUAD_RTL_FILES),FAIL,fails at spacing 1 2 3 4 5)
+eco-miss: $(SOURCES_1_0_DIR)/made
+	$(call restart_case,eco_miss_rtl,$(addprefix $(SOURCES_1_0_DIR)/,$(RXQUAD_RTL_FILES)),FAIL,fails at spacing 1 2 3 4 5)
 
-eco-miss-netlist: $(ECO_MISS_DIR)/applied build/rxquad/pnr/12_final_netlist.v
-	$(call restart_case,eco_miss_netlist,$(ECO_MISS_DIR)/src,rtl/calcorr_pkg.sv $(CURDIR)/build/rxquad/pnr/12_final_netlist.v,FAIL,fails at spacing 1 2 3 4 5)
+eco-miss-netlist: build/rxquad/pnr/12_final_netlist.v
+	$(call restart_case,eco_miss_netlist,rtl/calcorr_pkg.sv build/rxquad/pnr/12_final_netlist.v,FAIL,fails at spacing 1 2 3 4 5)
 
-check-restart: $(ECO_SOURCE_DIR)/applied $(RXQUAD_NETLIST)
-	$(call restart_case,restart_netlist,$(ECO_SOURCE_DIR),rtl/calcorr_pkg.sv $(CURDIR)/$(RXQUAD_NETLIST),PASS,passes at every spacing)
+check-restart: $(RXQUAD_NETLIST)
+	$(call restart_case,restart_netlist,rtl/calcorr_pkg.sv $(RXQUAD_NETLIST),PASS,passes at every spacing)
 
 .PHONY: eco-miss eco-miss-netlist check-restart
 
-model-test: $(ECO_SOURCE_DIR)/applied
-
-# Release 1.0's surviving mutants of the march engine, each a patch on the
-# patched sources, against the partition's testbench. The top's testbench is
-# left out, because a patch of the engine changes all five engines there. A
-# survivor is reported, and a mutant whose run gives no verdict fails.
+# Release 1.0's surviving mutants of the march engine, each a patch on rtl/,
+# against the partition's testbench. The top's testbench is left out, because
+# a patch of the engine changes all five engines there. A survivor is
+# reported, and a mutant whose run gives no verdict fails.
 RESTART_MUTANT_DIR = build/restart_mutants
 RESTART_MUTANTS = $(basename $(notdir $(wildcard tests/cases/restart_mutants/*.patch)))
 RESTART_MUTANT_VERDICTS = $(foreach mutant,$(RESTART_MUTANTS),$(RESTART_MUTANT_DIR)/$(mutant)/verdict.txt)
 
 # one line a mutant: killed with the first failing line, survived, or cannot run
-$(RESTART_MUTANT_DIR)/%/verdict.txt: tests/cases/restart_mutants/%.patch $(ECO_SOURCE_DIR)/applied .FORCE
+$(RESTART_MUTANT_DIR)/%/verdict.txt: tests/cases/restart_mutants/%.patch .FORCE
 	@rm -rf $(@D)
 	@mkdir -p $(@D)
-	@cp -r $(ECO_SOURCE_DIR)/rtl $(ECO_SOURCE_DIR)/tb $(@D)/
+	@cp -r rtl tb $(@D)/
 	@cd $(@D); \
 	if ! patch --no-backup-if-mismatch -p1 < $(CURDIR)/$< > patch.log 2>&1; then \
 	  echo "$* cannot run: the patch does not apply, see $(@D)/patch.log" > verdict.txt; \
@@ -79,7 +77,7 @@ $(RESTART_MUTANT_DIR)/%/verdict.txt: tests/cases/restart_mutants/%.patch $(ECO_S
 	  echo "$* cannot run: $$(tail -1 sim.log), see $(@D)/sim.log" > verdict.txt; \
 	fi
 
-restart-mutants: $(ECO_SOURCE_DIR)/applied $(RESTART_MUTANT_VERDICTS)
+restart-mutants: $(RESTART_MUTANT_VERDICTS)
 	@cat $(RESTART_MUTANT_VERDICTS) | sort -V
 	@! grep -q ' cannot run' $(RESTART_MUTANT_VERDICTS) || { echo "FAIL: restart-mutants: a mutant cannot run"; exit 1; }
 
