@@ -242,3 +242,40 @@ on release 1.0's routed partition.
        release 1.0's RTL and routed netlist (``make eco-miss``,
        ``make eco-miss-netlist``) and passes on the ECO's routed netlist
        (``make check-restart``) and in sign-off.
+
+Points found after release
+--------------------------
+
+A check of the released hand-off against the chip's power plan found that its
+supply could not be connected. It is fixed in release 1.2 by an ECO on the
+top's TopMetal2 and TopVia2 alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - P1
+     - A chip VDD strap on TopMetal2 that comes from the north or south to the
+       tap at x = 487.60 um crosses five of the top's strip-long VSS straps on
+       the same layer before it reaches the centre pair, a short, and the same
+       holds for VSS. The LEF view obstructs TopMetal2 over the whole outline,
+       so the chip has no legal way to feed the block, and the IR figures of
+       releases 1.0 and 1.1 assume a supply that cannot be connected.
+     - high
+     - Release 1.2: the chip's straps cross the strip as pairs at
+       x = (2k + 1) W / 12 (VDD 20 um west, VSS 20 um east). The top's
+       TopMetal2 gets a full-height landing stripe of each net under each chip
+       strap, the top's own straps are cut where they would cross a stripe of
+       the other net, and the taps lie where the stripes meet the centreline.
+       The LEF view gives the stripes as the supply pins and obstructs
+       TopMetal2 only between them (Plan, Power grid).
+     - ``make check-landing`` draws each chip strap over the routed top and
+       its LEF view and finds it on its own net alone, and
+       ``make test-check-landing`` sees release 1.1's top fail it. The top's
+       sign-off with ``[frozen]`` against release 1.1's routed top, its IR at
+       the new taps, and ``make ir-maps`` at 1.25 times the virus power.

@@ -65,47 +65,71 @@ tables below are generated from the LEF view.
 Supplies
 --------
 
-VDD and VSS enter only at six TopMetal2 taps each, 20 x 20 um pin boxes on the
-centre strap pair of the strip at ``x = (2k + 1) W / 12`` (Plan, Power grid).
-At the power-virus power of 162.7 mW (sign-off of ``calcorr``, typical corner)
-each rail carries 135.6 mA at 1.2 V, and 169.5 mA at 1.25 times that power.
-The split over the taps below is that of the sign-off's static IR solution,
-which holds every tap at the same ideal voltage. A chip grid that feeds the
-taps unequally moves current between them, so the split is an estimate for the
-chip.
+The chip feeds each rail over six TopMetal2 straps 20 um wide that cross the
+strip from north to south, one pair at each of the crossings
+``x = (2k + 1) W / 12`` (Plan, Power grid): VDD centred 20 um west of the
+crossing and VSS 20 um east of it. Under each strap the block has a landing
+stripe of the same net, 30 um wide over the full height, which is the supply
+pin of the LEF view (six pin shapes a rail, Routing and keep-outs). A strap
+must run over its stripe from edge to edge of the strip, touching no other
+TopMetal2 of the block, and ``make check-landing`` draws each strap over the
+routed layout and the LEF view to show that it does. The taps of the sign-off
+lie where the stripes meet the centreline, y = 487.62 um.
 
-=== ========== ========== ========== ================== ================== ============================
-Tap x (um)     VDD y (um) VSS y (um) VDD, virus (mA)    VSS, virus (mA)    Larger rail at 1.25 x (mA)
-=== ========== ========== ========== ================== ================== ============================
-0   487.60     499.62     475.62     23.8               23.8               29.8
-1   1,462.80   499.62     475.62     20.8               21.0               26.2
-2   2,438.00   499.62     475.62     21.6               22.1               27.7
-3   3,413.20   499.62     475.62     25.9               25.1               32.4
-4   4,388.40   499.62     475.62     21.9               22.8               28.6
-5   5,363.60   499.62     475.62     21.6               20.8               27.0
-=== ========== ========== ========== ================== ================== ============================
+At the power-virus power of 162.95 mW (sign-off of ``calcorr``, typical
+corner) each rail carries 135.8 mA at 1.2 V, and 169.7 mA at 1.25 times that
+power. The split over the taps below is that of the sign-off's static IR
+solution, which holds every tap at the same ideal voltage (``make
+tap-currents``). A chip grid that feeds the taps unequally moves current
+between them, so the split is an estimate for the chip. The VSS tap of the
+east crossing carries little, because the VSS straps east of it hold no other
+stripe and feed only the east end.
+
+=== ========== ========== ================== ================== ============================
+Tap VDD x (um) VSS x (um) VDD, virus (mA)    VSS, virus (mA)    Larger rail at 1.25 x (mA)
+=== ========== ========== ================== ================== ============================
+0   467.60     507.60     18.5               30.7               38.4
+1   1,442.80   1,482.80   17.8               19.4               24.2
+2   2,418.00   2,458.00   25.8               19.9               32.3
+3   3,393.20   3,433.20   26.8               29.5               36.9
+4   4,368.40   4,408.40   22.0               29.3               36.6
+5   5,343.60   5,383.60   25.0               7.0                31.2
+=== ========== ========== ================== ================== ============================
 
 The specification's limit of 2% per rail at 1.25 times the power-virus power is
 shared between the block's two levels and the chip's grid up to the taps. The
 block's own drop is the sum of the worst drops of its two levels, which the
 sign-off measured at the virus power with ideal supplies at the taps (top)
-and at the partition's TopMetal1 pins (partition). Static drop scales with current, so the block's share at 1.25
-times the power is 1.25 times that sum, and the rest of the 2% is left for the
-chip's grid up to the taps.
+and at the partition's TopMetal1 pins (partition). Static drop scales with
+current, so the block's share at 1.25 times the power is 1.25 times that sum,
+and the rest of the 2% is left for the chip's grid up to the taps.
 
 ==== ==================== ==================== ===================== ======================
 Rail Top, virus           Partition, virus     Block at 1.25 x       Left to the chip
 ==== ==================== ==================== ===================== ======================
-VDD  2.64 mV (0.220%)     0.55 mV (0.045%)     3.98 mV (0.332%)      20.0 mV (1.668%)
-VSS  2.88 mV (0.240%)     0.49 mV (0.041%)     4.21 mV (0.351%)      19.8 mV (1.649%)
+VDD  6.58 mV (0.548%)     0.54 mV (0.045%)     8.90 mV (0.742%)      15.10 mV (1.258%)
+VSS  1.32 mV (0.110%)     0.49 mV (0.041%)     2.26 mV (0.188%)      21.74 mV (1.812%)
 ==== ==================== ==================== ===================== ======================
 
-The chip's drop from its supply to the taps must therefore stay within
-19.8 mV on VSS and 20.0 mV on VDD with 169.5 mA through each rail's six taps.
-These shares rest on the measured drops of this layout. The block's own
-limits (1.0% for the top and 0.6% for the partition at the virus power) add up
-to the whole 2% at 1.25 times the power, so a rebuilt block must be measured
-again before the chip relies on a share.
+The top's worst VDD drop lies in the east end (``_12459_`` at 5,563, 756
+um). The VDD straps east of the last VSS stripe hold no VDD
+stripe, so the east end is fed only through the bands' Metal1 rails. In the
+same way the VSS straps west of the first VDD stripe hold no VSS stripe. The
+sign-off's solver joins the pins of one net of a partition, so the first
+partition carries that west end's VSS in its own grid. The project's own map
+(``make ir-maps``), which takes each partition pin as a current sink of its
+own and plays the busiest window of the virus run, reads the block's drop at
+1.25 times the power as 1.162% on VDD and 1.569% on VSS, which leaves 0.838%
+and 0.431% to the chip. The chip should plan for the smaller shares until the
+two ends are joined to their rails inside the block.
+
+The chip's drop from its supply to the taps must therefore stay within 15.10 mV
+on VDD and 21.74 mV on VSS by the sign-off's figures, with 169.7 mA through
+each rail's six taps. These shares rest on the measured drops of this layout
+(run ``release-1.2``). The block's own limits (1.0% for the top and 0.6% for
+the partition at the virus power) add up to the whole 2% at 1.25 times the
+power, so a rebuilt block must be measured again before the chip relies on a
+share.
 
 Routing and keep-outs
 ---------------------
@@ -113,18 +137,40 @@ Routing and keep-outs
 The partitions route signals up to Metal5 and carry their grid on Metal1,
 Metal5 and TopMetal1. The top routes signals up to TopMetal1 and uses TopMetal2
 for its grid alone. The LEF view obstructs every layer from Metal1 to
-TopMetal2 over the whole outline, so no layer is left to the chip above the
-strip, and the chip's signals must route around it. The block's supply shapes
-stay at least 3.1 um inside the outline on every layer. Its signal wires
-reach the edges at the pins and in places run along them (``clk_sample`` on
-Metal5 at y = 0.84 um), so an abutting neighbour must keep the kit's spacing
-from the outline on every layer.
+TopMetal1 over the whole outline, and TopMetal2 everywhere but in the twelve
+landing stripes, which are the supply pins. The chip's signals must route
+around the strip, and on TopMetal2 the chip may cross it only with its supply
+straps, each over the stripe of its own net. The block's supply shapes stay at
+least 3.1 um inside the outline on every layer below TopMetal2, and the
+stripes run to the north and south edges. Its signal wires reach the edges at
+the pins and in places run along them (``clk_sample`` on Metal5 at y = 0.84
+um), so an abutting neighbour must keep the kit's spacing from the outline on
+every layer.
 
-TopMetal2 carries eleven VSS and VDD strap pairs along the whole strip (VSS
-from x = 20.82 to 5,820.96 um, VDD from x = 35.53 to 5,835.67 um). The taps
-lie on the centre pair. A TopMetal2 wire from outside the outline cannot
-reach a tap without crossing a strap of the other net, so the chip's power
-plan must define how its supply lands on the tap boxes.
+============ ================================ ================================
+Crossing     VDD stripe x (um)                VSS stripe x (um)
+============ ================================ ================================
+0            452.60 to 482.60                 492.60 to 522.60
+1            1,427.80 to 1,457.80             1,467.80 to 1,497.80
+2            2,403.00 to 2,433.00             2,443.00 to 2,473.00
+3            3,378.20 to 3,408.20             3,418.20 to 3,448.20
+4            4,353.40 to 4,383.40             4,393.40 to 4,423.40
+5            5,328.60 to 5,358.60             5,368.60 to 5,398.60
+============ ================================ ================================
+
+Each stripe is 30 um wide, from y = 0 to 975.24 um. The block's metal of the
+other net lies at least 5 um beyond a stripe's edges (the cut straps) and 10 um
+beyond them (the pair's other stripe), so a chip strap of 20 um centred on the
+stripe keeps TopMetal2's wide-line spacing of 5 um from it. The LEF
+obstruction abuts the stripes, so a router that reads the LEF alone keeps a
+strap at least 2 um inside them, which allows a strap of up to 26 um centred
+on its stripe.
+
+Eleven VSS and VDD strap pairs run east to west along the strip (VSS from
+x = 20.82 to 5,820.96 um, VDD from x = 35.53 to 5,835.67 um). Each strap is cut
+5 um short of every stripe of the other net and runs through the stripes of
+its own net. The straps lie inside the obstruction, so the chip sees them only
+through the stripes.
 
 ===================== ========== ========== ==========
 Pair                  VSS y (um) VDD y (um) Width (um)
@@ -134,7 +180,7 @@ over the partitions   112.84     126.84     10
 over the partitions   204.79     218.79     10
 over the partitions   296.73     310.73     10
 over the partitions   388.68     402.68     10
-centre, taps          475.62     499.62     20
+centre                475.62     499.62     20
 over the partitions   566.27     580.27     10
 over the partitions   651.92     665.92     10
 over the partitions   737.58     751.58     10

@@ -736,29 +736,49 @@ and the SRAM pins through Metal5 straps laid over them and joined to
 TopMetal1.
 
 The top routes signals up to TopMetal1 and uses TopMetal2 for power only. Its
-TopMetal2 straps run east to west across the whole strip and join each
-partition's TopMetal1 pins, and its TopMetal1 straps serve the bands, the
-channels and the ends. Between the TopMetal2 straps the top has north-south
-paths only in the channels and at the ends, so the south and north bands are
-fed a long way from the taps. The top grid is sized from an IR estimate at the
+TopMetal2 straps run east to west and join each partition's TopMetal1 pins,
+and its TopMetal1 straps serve the bands, the channels and the ends. Between
+the TopMetal2 straps the top has north-south paths only in the channels, at
+the ends and in the landing stripes, so the south and north bands are fed a
+long way from the taps. The top grid is sized from an IR estimate at the
 first placement.
 
-A VDD and VSS strap pair on the centreline carries the six taps of each rail
-at
+The chip's supply crosses the strip north to south on TopMetal2 as six pairs
+of straps 20 um wide, centred on
 
 .. math::
 
    x_k = \frac{(2k + 1)\,W}{12}, \qquad k = 0, \ldots, 5
 
 which is 487.60, 1,462.80, 2,438.00, 3,413.20, 4,388.40 and 5,363.60 um for
-the frozen width ``W`` of 5,851.20 um, on the VDD strap at y = 499.62 um and
-the VSS strap at y = 475.62 um. For a strap with a uniform load, the drop midway between two taps
-spaced ``W/6`` apart and the drop at an end that overhangs the last tap by
-``W/12`` are equal (both ``j r W^2 / 288``, with ``j`` the current and ``r`` the
-resistance, each per unit length), so this spacing leaves no end of the strip worse
-off than its middle. The current peaks midway between taps, where the final
-clock buffers and the SRAM pin edges also lie, so the grid is sized for that
-peak from the start and no strap is added later over a pin edge.
+the frozen width ``W`` of 5,851.20 um, with VDD 20 um west and VSS 20 um east
+of each crossing. For a strap with a uniform load, the drop midway between two
+feeds spaced ``W/6`` apart and the drop at an end that overhangs the last feed
+by ``W/12`` are equal (both ``j r W^2 / 288``, with ``j`` the current and
+``r`` the resistance, each per unit length), so this spacing leaves no end of
+the strip worse off than its middle. The current peaks midway between feeds,
+where the final clock buffers and the SRAM pin edges also lie, so the grid is
+sized for that peak from the start and no strap is added later over a pin
+edge.
+
+Since release 1.2 the top's TopMetal2 holds a landing stripe of each net under
+each chip strap, over the full height of the die. A stripe is 30 um wide, the
+strap's 20 um and TopMetal2's wide-line spacing of 5 um on either side, so a
+chip strap placed anywhere on it keeps that spacing to the block's other
+metal, and the stripes of a pair stay 10 um apart. The east-west straps of the
+other net stop 5 um short of a stripe, and TopVia2 joins each stripe to every
+TopMetal1 strap and partition pin of its net along their whole overlap. The
+taps are where the stripes meet the centreline (y = 487.62 um), and the LEF
+view gives the stripes as the supply pins.
+
+The cut straps are fed from one end. Every VSS segment between two VDD stripes
+holds one VSS stripe at its west end, and every VDD segment one VDD stripe at
+its east end. West of the first VDD stripe the VSS straps hold no stripe at
+all, and neither do the VDD straps east of the last VSS stripe. Those two
+islands reach their rail only through lower metal, the first partition's own
+grid for the west end's VSS, and the bands' Metal1 rails for both. The drop
+therefore peaks in the west end on VSS and in the east end on VDD (Release 1.2
+ECO).
 
 Static drop is linear in current, so the specification's limit of 2% per rail
 at 1.25 times the power-virus power is 1.6% at the power-virus power. The
@@ -841,7 +861,8 @@ one-bit lags                        24 (``ONEBIT_LAGS``)
 ``A_cells`` of a partition          330,217 um2, flops at their scan twins' area
 die                                 5,851.20 x 975.24 um, 5.706 mm2, 6:1
 partition                           1,294.08 x 824.04 um, 52.0% utilization
-taps                                x = (2k + 1) W / 12 on the centre straps
+taps                                x = (2k + 1) W / 12 on the centre straps (since release 1.2,
+                                    20 um west and east of it on the centreline)
 scan flops ``R``                    15,104 (2,692 in the top, 3,103 in each partition)
 chain length                        1,858 to 1,939 flops, 77.6 us of shift at 25 MHz
 =================================== ===================================================
@@ -857,15 +878,19 @@ false pass of Design review, W1. The change holds the march engine's run low
 for 8 cycles after every stop (Interface, Partition march pins). It is made as
 a functional ECO on release 1.0's routed partition, so that every other cell
 and wire of the signed-off layout stays where it is. The RTL and test changes
-are patches in ``eco/`` that are applied to a copy of ``rtl/`` and ``tb/``,
-which stay as release 1.0, so that ``make`` still builds release 1.0's
-databases from the same sources.
+are kept as patches in ``eco/``. Since release 1.2 they are folded into
+``rtl/`` and ``tb/``, which hold the released sources, and
+``scripts/release_1_0_sources.sh`` makes release 1.0's sources from them by
+taking the patches out again and checks every file against release 1.0's
+checksums. ``make`` builds release 1.0's databases, the start of both ECOs,
+from that copy, and ``make check-start`` holds their netlists and routed DEFs
+to release 1.0's checksums.
 
 =============== ==============================================================
 Stage           Content
 =============== ==============================================================
 patch           the registers whose fan-in differs between the synthesis of
-                release 1.0 and of the patched RTL, their cones from the new
+                release 1.0 and of release 1.1's RTL, their cones from the new
                 netlist, and the routed gates that then drive nothing
                 (``scripts/eco_patch.py``, committed as
                 ``eco/march_restart_cells.txt``)
@@ -886,4 +911,53 @@ keeps release 1.0's layout and reads the patched partition through
 its new views. Both levels' Liberty views are written from the sign-off's
 extraction at each corner. The sign-off of each level checks the ECO with
 ``[frozen]`` against release 1.0's routed DEF, and the partition's with
-``equiv`` against the synthesis of the patched RTL.
+``equiv`` against the synthesis of release 1.1's RTL.
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 changes the top's TopMetal2 and TopVia2 after release for one
+reason, Design review, P1: the chip's supply could not reach the taps. The
+change is a metal-only ECO on release 1.1's routed top, ``13_supply``
+(``flow/eco_supply.tcl``), which takes the taps from the locked limits and
+finds every other object in the database.
+
+=============== ==============================================================
+Step            Content
+=============== ==============================================================
+stripes         a VDD or VSS stripe 30 um wide over the full height, centred
+                on each tap
+straps          each east-west TopMetal2 strap cut 5 um short of every stripe
+                of the other net
+TopVia2         kept where the TopMetal2 above stays whole, removed where a
+                strap is cut over it or where a stripe joins its TopMetal1
+                along the whole overlap, and a smaller array where a cut end
+                leaves room for one
+pins            the stripes as the supply pins, on TopMetal2
+views           the LEF view's TopMetal2 obstruction cut into the columns
+                between the stripes (``scripts/lef_landing.py``)
+=============== ==============================================================
+
+The stripes' width was chosen from the top's IR map at the virus power
+(``make ir-maps``, worst drop of the top's own cells and pins). A wider stripe
+joins more TopMetal1 under it, but the drop hardly moves, because it is set
+by the two islands of Power grid, which no TopMetal2 shape can reach. The same
+map with the straps left whole, which would short a chip strap to the other
+net, shows the islands' cost.
+
+============================================== ============ ============
+Top's TopMetal2, same taps                     VDD (mV)     VSS (mV)
+============================================== ============ ============
+stripes 24 um, straps cut 2 um short           11.27        14.65
+stripes 30 um, straps cut 5 um short (built)   11.16        14.30
+stripes 40 um, straps cut 10 um short          10.62        13.99
+stripes 30 um, straps left whole (not legal)   1.15         1.16
+============================================== ============ ============
+
+The map takes each partition as a current sink at each of its pins, so the
+first partition's pins west of the first VDD stripe draw their current
+through the west end's island. In the partition itself its own Metal5 straps
+join those pins to the ones east of the stripe. The sign-off's solver joins a
+macro's pins of one net, and reads the top's drop at 0.548% on VDD, in the
+east end, and 0.110% on VSS (run ``release-1.2``). The east end's VDD island
+holds no partition, so both solvers find it.
