@@ -74,3 +74,10 @@ test-check-metal-only: $(SUPPLY_START) $(SUPPLY_FINAL) $(SUPPLY_LEFS) scripts/ch
 	@echo "test-check-metal-only: a moved TopMetal1 supply strap fails as expected"
 
 .PHONY: check-metal-only test-check-metal-only
+
+# TopMetal2's global density, which the kit bounds to 25% to 70% and the
+# sign-off's DRC leaves out
+tm2-density: $(TOP_ECO)/gds/calcorr.gds scripts/layer_density.py
+	$(PYTHON_EXE) scripts/layer_density.py $(TOP_ECO)/gds/calcorr.gds 134 0
+
+.PHONY: tm2-density
