@@ -15,6 +15,10 @@ build/calcorr/pnr/calcorr_supply.png: $(call stamp,build/calcorr/pnr/13_supply.d
 
 supply-picture: build/calcorr/pnr/calcorr_supply.png
 
+# the pictures of the run record
+supply-record: supply-picture
+	cp build/calcorr/pnr/calcorr_supply.png build/calcorr/pnr/calcorr_supply_crossing.png runs/
+
 # Each chip strap must touch TopMetal2 of its own net only and lie on its
 # landing stripe from edge to edge, in the routed layout and in the LEF view.
 LANDING_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
@@ -39,7 +43,7 @@ test-check-landing: build/calcorr/pnr/12_final.def build/calcorr/views/calcorr.l
 	  $(CHECK_DIR)/landing/release_1_1.txt || { cat $(CHECK_DIR)/landing/release_1_1.txt; exit 1; }
 	@echo "test-check-landing: release 1.1's top fails as expected"
 
-.PHONY: supply-picture check-landing test-check-landing
+.PHONY: supply-picture supply-record check-landing test-check-landing
 
 # current into each tap at the workload's power, from the top's sign-off run;
 # sign-off feeds each tap over a square as wide as its landing stripe
