@@ -1,7 +1,8 @@
 Static IR drop at the power-virus activity
 ==========================================
 
-Written by scripts/ir_report.py for ``make ir-maps`` at commit 76981a9.
+Written by scripts/ir_report.py for ``make ir-maps`` at commit 3c98a21 with
+local changes.
 
 The testbench's power-virus run (full-scale uncorrelated noise on every input,
 dwell 512, readout streaming) is played on the flat routed netlist at the
@@ -24,14 +25,14 @@ among its inputs by their activity.
 Worst points
 ------------
 
-=======  ====  ==========  ==========  =========  =========  ============  ===========  =================================================================
-Level    Rail  Power (mW)  Worst (mV)  Worst (%)  Mean (mV)  Place (um)    Source (um)  Cell at the worst point
-=======  ====  ==========  ==========  =========  =========  ============  ===========  =================================================================
-calcorr  VDD   136.3       2.829       0.236      1.640      3465.8, 83.7  419          ``clkbuf_leaf_3_clk_sample``
-calcorr  VSS   136.3       2.794       0.233      1.680      3465.8, 86.5  393          ``clkbuf_leaf_3_clk_sample``
-rxquad   VDD   29.0        0.472       0.039      0.064      960.1, 400.2  18           ``gen_receiver[3].u_slice.u_accum.twobit_sum[1][10]$_DFFE_PN0P_``
-rxquad   VSS   29.0        0.765       0.064      0.064      644.6, 268.7  18           ``clkbuf_2_0_0_clk_sample``
-=======  ====  ==========  ==========  =========  =========  ============  ===========  =================================================================
+=======  ====  ==========  ==========  =========  =========  ===================  ===========  =================================================================
+Level    Rail  Power (mW)  Worst (mV)  Worst (%)  Mean (mV)  Place (um)           Source (um)  Cell at the worst point
+=======  ====  ==========  ==========  =========  =========  ===================  ===========  =================================================================
+calcorr  VDD   136.3       11.158      0.930      3.490      5565.4, 755.5        348          ``clkbuf_7_15_0_clk_sample``
+calcorr  VSS   136.3       14.297      1.191      2.310      macro's supply pins  235          ``u_rxquad0``
+rxquad   VDD   29.0        0.472       0.039      0.069      960.1, 400.2         18           ``gen_receiver[3].u_slice.u_accum.twobit_sum[1][10]$_DFFE_PN0P_``
+rxquad   VSS   29.0        0.765       0.064      0.065      644.6, 268.7         30           ``clkbuf_2_0_0_clk_sample``
+=======  ====  ==========  ==========  =========  =========  ===================  ===========  =================================================================
 
 Source is the distance from the worst point to the nearest tap at the top, and
 to the nearest strap landing in the partition.
@@ -41,16 +42,16 @@ Within 20 um of each worst point:
 =======  ====  ====================================================================  ==========  =======================================================================================================================================================
 Level    Rail  Cells                                                                 Power (uW)  Macros and clock buffers
 =======  ====  ====================================================================  ==========  =======================================================================================================================================================
-calcorr  VDD   9 registers, 4 clock buffers, 30 logic cells, 78 fill cells           101         ``clkbuf_4_3__f_clk_sample``, ``clkbuf_leaf_3_clk_sample``, ``clkbuf_5_4_0_clk_sample``, ``clkbuf_leaf_110_clk_sample``
-calcorr  VSS   9 registers, 4 clock buffers, 29 logic cells, 71 fill cells, 1 macro  99          ``u_rxquad2``, ``clkbuf_4_3__f_clk_sample``, ``clkbuf_leaf_3_clk_sample``, ``clkbuf_5_4_0_clk_sample``, ``clkbuf_leaf_110_clk_sample``
+calcorr  VDD   10 registers, 2 clock buffers, 56 logic cells, 23 fill cells          86          ``clkbuf_7_15_0_clk_sample``, ``clkbuf_leaf_220_clk_sample``
+calcorr  VSS   1 macro                                                               0           ``u_rxquad0``
 rxquad   VDD   9 registers, 2 clock buffers, 26 logic cells, 42 fill cells, 1 macro  88          ``gen_receiver[3].u_sram.u_mem``, ``clkbuf_4_9_0_clk_sample``, ``clkbuf_leaf_352_clk_sample``
 rxquad   VSS   6 registers, 4 clock buffers, 31 logic cells, 36 fill cells, 1 macro  128         ``gen_receiver[2].u_sram.u_mem``, ``clkbuf_1_0_0_clk_sample``, ``clkbuf_2_0_0_clk_sample``, ``clkbuf_2_1_0_clk_sample``, ``clkbuf_leaf_138_clk_sample``
 =======  ====  ====================================================================  ==========  =======================================================================================================================================================
 
-The top's worst VDD and VSS point lies at ``clkbuf_leaf_3_clk_sample`` in the
-south band, 53 um along the strip from the tap at x = 3413.2 um and 67 um from
-the centre line of ``u_rxquad2``, where the band is farthest from the channels
-that feed it. The partition's worst VDD point lies 12 um from the back of
+The top's worst VDD point lies at ``clkbuf_7_15_0_clk_sample`` in the east end,
+222 um along the strip from the tap at x = 5343.6 um. The top's worst VSS point
+lies at ``u_rxquad0`` in a channel, 234 um along the strip from the tap at x =
+507.6 um. The partition's worst VDD point lies 12 um from the back of
 ``gen_receiver[3].u_sram.u_mem``, away from its pin edge, where the Metal1
 rails end at the memory's halo. The partition's worst VSS point lies 6 um from
 the back of ``gen_receiver[2].u_sram.u_mem``, away from its pin edge, where the
@@ -67,8 +68,8 @@ halo and the hold-buffer rows.
 =======  ================================  ========  ========  =========  =============  ==========
 Level    Memory                            VDD (mV)  VSS (mV)  Registers  Clock buffers  Power (uW)
 =======  ================================  ========  ========  =========  =============  ==========
-calcorr  ``u_link.u_fifo.u_sram.u_mem``    1.136     1.087     98         17             419
-calcorr  ``u_power.u_sram.u_mem``          1.260     1.196     97         12             645
+calcorr  ``u_link.u_fifo.u_sram.u_mem``    11.089    0.370     98         17             419
+calcorr  ``u_power.u_sram.u_mem``          11.158    0.476     97         12             645
 rxquad   ``gen_receiver[0].u_sram.u_mem``  0.212     0.178     119        14             752
 rxquad   ``gen_receiver[1].u_sram.u_mem``  0.240     0.312     109        13             885
 rxquad   ``gen_receiver[2].u_sram.u_mem``  0.361     0.237     100        18             740
@@ -76,16 +77,16 @@ rxquad   ``gen_receiver[3].u_sram.u_mem``  0.364     0.464     99         11    
 =======  ================================  ========  ========  =========  =============  ==========
 
 The pin edges see at most 0.464 mV in the partition, against its worst of 0.765
-mV, and 1.260 mV at the top, against 2.829 mV. The top's grid gives the
-partitions' supply pins 1.20 to 1.32 mV.
+mV, and 11.158 mV at the top, against 14.297 mV. The top's grid gives the
+partitions' supply pins 1.51 to 14.30 mV.
 
 =============  ================  ====================  ====================
 Copy           Virus power (mW)  VDD at its pins (mV)  VSS at its pins (mV)
 =============  ================  ====================  ====================
-``u_rxquad0``  28.71             1.199                 1.227
-``u_rxquad1``  28.66             1.293                 1.241
-``u_rxquad2``  28.92             1.323                 1.275
-``u_rxquad3``  28.88             1.304                 1.261
+``u_rxquad0``  28.71             1.511                 14.297
+``u_rxquad1``  28.66             1.507                 1.804
+``u_rxquad2``  28.92             1.549                 1.770
+``u_rxquad3``  28.88             1.678                 1.791
 =============  ================  ====================  ====================
 
 The solver spreads a macro's power over its supply pins and reports the worst
@@ -102,13 +103,13 @@ top's own cells see the top's drop alone.
 ====  ====================  ==============  ================  ========  =====================  =============
 Rail  Top at the pins (mV)  Partition (mV)  Both x 1.25 (mV)  Both (%)  Top alone x 1.25 (mV)  Top alone (%)
 ====  ====================  ==============  ================  ========  =====================  =============
-VDD   1.323                 0.472           2.244             0.187     3.536                  0.295
-VSS   1.275                 0.765           2.550             0.213     3.493                  0.291
+VDD   1.678                 0.472           2.688             0.224     13.947                 1.162
+VSS   14.297                0.765           18.828            1.569     17.871                 1.489
 ====  ====================  ==============  ================  ========  =====================  =============
 
-The worst cell of the block on each rail, at that power: VDD 0.295% at the
-top's ``clkbuf_leaf_3_clk_sample`` (3466, 84) um, in the south band; VSS 0.291%
-at the top's ``clkbuf_leaf_3_clk_sample`` (3466, 87) um, in the south band.
+The worst cell of the block on each rail, at that power: VDD 1.162% at the
+top's ``clkbuf_7_15_0_clk_sample`` (5565, 755) um, in the east end; VSS 1.569%
+at ``clkbuf_2_0_0_clk_sample`` of ``u_rxquad0`` (749, 375) um.
 
 Both rails meet the specification's 2% per rail.
 
@@ -144,16 +145,17 @@ compare both solves at the cell of the worst point here.
 =======  ====  =============  =============  =========  =========  =========================  =========================  =====================
 Level    Rail  Sign-off (mW)  Sign-off (mV)  Here (mW)  Here (mV)  Sign-off at the cell (mV)  Cell power, sign-off (uW)  Cell power, here (uW)
 =======  ====  =============  =============  =========  =========  =========================  =========================  =====================
-calcorr  VDD   163.0          2.640          136.3      2.829      2.639                      34.5                       34.5
-calcorr  VSS   163.0          2.880          136.3      2.794      2.884                      34.5                       34.5
+calcorr  VDD   163.0          6.580          136.3      11.158     6.580                      40.6                       44.3
+calcorr  VSS   163.0          1.320          136.3      14.297     0.672                      0.0                        28709.4
 rxquad   VDD   34.2           0.544          29.0       0.472      0.314                      4.7                        3.2
 rxquad   VSS   34.2           0.489          29.0       0.765      0.425                      22.0                       22.1
 =======  ====  =============  =============  =========  =========  =========================  =========================  =====================
 
-At the cells of the worst points here, the top's drop is 0.97 to 1.07 times the
-sign-off's and the partition's 1.50 to 1.80 times, with the cell powers given
-above. The partition's worst points sit where Metal1 rails end beside a memory,
-so they follow each solve's Metal1 and via resistances more than the power.
+At the cells of the worst points here, the top's drop is 1.70 to 21.28 times
+the sign-off's and the partition's 1.50 to 1.80 times, with the cell powers
+given above. The partition's worst points sit where Metal1 rails end beside a
+memory, so they follow each solve's Metal1 and via resistances more than the
+power.
 
 Pictures
 --------

@@ -5,11 +5,11 @@ calcorr,core_area_um2,5.65466e+06
 calcorr,die_area_um2,5.70632e+06
 calcorr,excepted_endpoints,4644
 calcorr,exceptions,24
-calcorr,hold_slack_ns,0.147149
+calcorr,hold_slack_ns,0.147147
 calcorr,max_delays_ns,117.407
 calcorr,period_ns,7.407
-calcorr,power_mw,162.74
-calcorr,setup_slack_ns,0.693353
+calcorr,power_mw,162.951
+calcorr,setup_slack_ns,0.69229
 calcorr,synth_cells,11957
 calcorr,timed_endpoints,28120
 calcorr,wire_length_um,1.47922e+06
