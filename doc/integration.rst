@@ -19,8 +19,9 @@ into ``build/handoff/<level>/`` together with a manifest that lists them.
 ======= =============================================================== ======================================
 View    Content                                                         Made from
 ======= =============================================================== ======================================
-LEF     outline, signal pins with antenna data, supply taps on          routed layout
-        TopMetal2, obstruction of every layer over the outline
+LEF     outline, signal pins with antenna data, supply pins on the      routed layout
+        TopMetal2 landing stripes, obstruction of every layer over the
+        outline, on TopMetal2 between the stripes
 GDS     block with its partitions merged                                routed layout
 netlist Verilog after scan stitching, partitions as instances           routed layout
 Liberty slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast           routed netlist and the sign-off's

@@ -938,12 +938,14 @@ views           the LEF view's TopMetal2 obstruction cut into the columns
                 between the stripes (``scripts/lef_landing.py``)
 =============== ==============================================================
 
-The stripes' width was chosen from the top's IR map at the virus power
-(``make ir-maps``, worst drop of the top's own cells and pins). A wider stripe
-joins more TopMetal1 under it, but the drop hardly moves, because it is set
-by the two islands of Power grid, which no TopMetal2 shape can reach. The same
-map with the straps left whole, which would short a chip strap to the other
-net, shows the islands' cost.
+The stripes' and straps' widths were chosen from the top's IR map at the
+virus power (``make ir-maps``, worst drop of the top's own cells and pins). A
+wider stripe joins more TopMetal1 under it, and a wider strap carries more
+current along the strip, but the drop hardly moves with either, because it is
+set by the two islands of Power grid, which no TopMetal2 shape can reach. The
+stripes therefore take the width that the chip strap's spacing asks for, and
+the straps keep their width. The same map with the straps left whole, which
+would short a chip strap to the other net, shows the islands' cost.
 
 ============================================== ============ ============
 Top's TopMetal2, same taps                     VDD (mV)     VSS (mV)
@@ -951,6 +953,7 @@ Top's TopMetal2, same taps                     VDD (mV)     VSS (mV)
 stripes 24 um, straps cut 2 um short           11.27        14.65
 stripes 30 um, straps cut 5 um short (built)   11.16        14.30
 stripes 40 um, straps cut 10 um short          10.62        13.99
+stripes 30 um, every strap 10 um wider         11.03        13.79
 stripes 30 um, straps left whole (not legal)   1.15         1.16
 ============================================== ============ ============
 

@@ -24,6 +24,8 @@ release-1.0       rxquad  GDS, release        +0.816   0        +0.159   0      
 release-1.0       calcorr GDS, release        +0.693   0        +0.147   28         0     337,727
 release-1.1       rxquad  ECO, GDS, release   +0.639   0        +0.159   0          0     374,420
 release-1.1       calcorr GDS, release        +0.693   0        +0.147   28         0     337,727
+release-1.2       rxquad  ECO, GDS, release   +0.639   0        +0.159   0          0     374,420
+release-1.2       calcorr ECO, GDS, release   +0.692   0        +0.147   28         0     337,727
 ================= ======= =================== ======== ======== ======== ========== ===== =============
 
 From ``signoff-top-1`` on, WNS, TNS and hold are the sign-off command's, and
@@ -36,5 +38,7 @@ setup figure was not recorded. ``signoff-lock`` is the builds of
 ``release-1.0`` is a clean checkout of commit 95f1da0 built from the sources
 by ``make release``. ``release-1.1`` is the same for release 1.1: release
 1.0's layouts, the ECO on the partition and the top unchanged around it; its
-overflow is release 1.0's placement's. The bench's figure ``walsh_delivered_pct`` is
-100% in every run.
+overflow is release 1.0's placement's. ``release-1.2`` is the same for
+release 1.2: release 1.1's layouts with the supply landing on the top's
+TopMetal2 and TopVia2. The bench's figure ``walsh_delivered_pct`` is 100% in
+every run.

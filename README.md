@@ -11,72 +11,94 @@ partition `rxquad`, with 18 two-port SRAMs and 102,101 standard cells.
 
 ![calcorr routed, partitions u_rxquad0 to u_rxquad3, supply taps marked (VDD red, VSS blue)](runs/calcorr_routed.png)
 
+![calcorr TopMetal2 of release 1.2, the chip's strap pairs outlined and the taps marked (VDD red, VSS blue)](runs/calcorr_supply.png)
+
 ## Targets and results
 
 Each figure names the run that made it. Run records are in `runs/`.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Sample clock, setup at the slow corner | 135 MHz (7.407 ns) | partition +0.639 ns, top +0.693 ns; flat across the hierarchy +0.567 ns | `release-1.1` |
-| Hold, fast corner | 0 ns | partition +0.159 ns, top +0.147 ns; flat +0.155 ns | `release-1.1` |
-| Timing in every mode (func, shift, bist) | met | met at slow and fast, both levels and flat | `release-1.1` |
+| Sample clock, setup at the slow corner | 135 MHz (7.407 ns) | partition +0.639 ns, top +0.692 ns; flat across the hierarchy +0.566 ns | `release-1.2` |
+| Hold, fast corner | 0 ns | partition +0.159 ns, top +0.147 ns; flat +0.155 ns | `release-1.2` |
+| Timing in every mode (func, shift, bist) | met | met at slow and fast, both levels and flat | `release-1.2` |
 | Partition utilization | 52% at the floorplan | 52.0% at the floorplan, 55.2% placed, 58.7% routed | `signoff-lock` |
-| Channels between partitions | at most 30 um | 30 um | `release-1.1` |
-| Outline, 6:1 | die area at most 5,706,400 um2 | 5,851.20 x 975.24 um, 5,706,324 um2 | `release-1.1` |
-| Sample input to realigned output | at most 10 cycles, equal for all receivers | 7 cycles on every receiver, routed netlist | `release-1.1` |
-| Walsh cycles delivered in the sustained run | 100% | 100% (bench `workload`) | `release-1.1` |
-| Static IR drop at the power-virus power, per level | partition 0.6%, top 1.0% | partition VDD 0.045%, VSS 0.041%; top VDD 0.220%, VSS 0.240% | `release-1.1` |
-| Static IR drop, every cell of the block at 1.25 times the virus power | 2% per rail | VDD 0.295%, VSS 0.291%, both at the top's clock buffer `clkbuf_leaf_3_clk_sample` (3466, 84) um in the south band under `u_rxquad2`; a partition's cells with the top's drop at its pins, 0.187% and 0.213% | `release-1.1`, `ir-virus` |
-| Sample-clock skew across the hierarchy | 0.7 ns | 0.439 ns slow, 0.196 ns fast | `release-1.1` |
-| Power-virus power at least the sustained workload's | ratio at least 1 | 135.9 mW against 130.2 mW (1.044), flat netlist, typical corner | `release-1.1` |
-| Power, virus run | | 163.0 mW with the partitions (34.2 mW each), typical corner | `release-1.1` |
-| Memory BIST and scan shift on the final netlists | pass | BIST passes; 8 chains of 1,858 to 1,955 flops shift without loss | `release-1.1` |
-| Partition march restart at any spacing (Design review, W1) | a full march after every start | fails on release 1.0, passes on the ECO's routed netlist | `release-1.1` |
-| Mutants caught at the release bars | 85% of 30, 70% of 20 | partition 26 of 30 and 14 of 20, top 28 of 30 and 17 of 20 | `release-1.1` |
-| Hand-off views against the LEF and the port budgets | agree, met | agree; port margins at least 1.893 ns setup, 0.079 ns hold | `release-1.1` |
-| Cells | about 85,000 | 4 x 20,781 + 18,977 = 102,101 routed, fill, decap and antenna cells aside (Plan, Cell count) | `release-1.1` |
+| Channels between partitions | at most 30 um | 30 um | `release-1.2` |
+| Outline, 6:1 | die area at most 5,706,400 um2 | 5,851.20 x 975.24 um, 5,706,324 um2 | `release-1.2` |
+| Sample input to realigned output | at most 10 cycles, equal for all receivers | 7 cycles on every receiver, routed netlist | `release-1.2` |
+| Walsh cycles delivered in the sustained run | 100% | 100% (bench `workload`) | `release-1.2` |
+| Static IR drop at the power-virus power, per level, at the chip's strap pairs | partition 0.6%, top 1.0% | partition VDD 0.045%, VSS 0.041%; top VDD 0.548% (east end), VSS 0.110% | `release-1.2` |
+| Static IR drop, every cell of the block at 1.25 times the virus power | 2% per rail | VDD 1.162% at the top's `clkbuf_7_15_0_clk_sample` (5565, 755) um in the east end; VSS 1.569% at `clkbuf_2_0_0_clk_sample` of `u_rxquad0` (749, 375) um with the top's drop at its pins (the top's own cells 1.489%); the chip keeps 0.838% and 0.431% (Integration notes, Supplies) | `release-1.2`, `ir-virus` |
+| Sample-clock skew across the hierarchy | 0.7 ns | 0.439 ns slow, 0.196 ns fast | `release-1.2` |
+| Power-virus power at least the sustained workload's | ratio at least 1 | 135.9 mW against 130.2 mW (1.044), flat netlist, typical corner | `release-1.2` |
+| Power, virus run | | 163.0 mW with the partitions (34.2 mW each), typical corner, 135.8 mA a rail over six taps of 7.0 to 30.7 mA | `release-1.2` |
+| Chip supply straps on TopMetal2 land on their own net alone (Design review, P1) | every strap, routed layout and LEF view | 12 of 12 in both views; release 1.1's top fails | `release-1.2` |
+| Memory BIST and scan shift on the final netlists | pass | BIST passes; 8 chains of 1,858 to 1,955 flops shift without loss | `release-1.2` |
+| Partition march restart at any spacing (Design review, W1) | a full march after every start | fails on release 1.0, passes on the ECO's routed netlist | `release-1.2` |
+| Mutants caught at the release bars | 85% of 30, 70% of 20 | partition 26 of 30 and 14 of 20, top 28 of 30 and 17 of 20 | `release-1.2` |
+| Hand-off views against the LEF and the port budgets | agree, met | agree; port margins at least 1.893 ns setup, 0.079 ns hold | `release-1.2` |
+| Cells | about 85,000 | 4 x 20,781 + 18,977 = 102,101 routed, fill, decap and antenna cells aside (Plan, Cell count) | `release-1.2` |
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 76981a9 (runs/release-1.1.rst). It changes two things
-against release 1.0 (commit 95f1da0):
+Release 1.2 is commit 3c98a21 (runs/release-1.2.rst). It changes two
+things against release 1.1 (commit 76981a9):
 
-- A partition now takes a start of its memory test at any spacing after a
-  stop, where release 1.0 could raise `bist_done` with no march run (Design
-  review, W1). The RTL change and its test are patches in `eco/`, and the
-  change is built as a functional ECO on release 1.0's routed partition:
-  305 cells added, 239 removed, no start cell moved or resized, 845 nets
-  rerouted. The restart case fails on release 1.0's RTL and routed netlist and
-  passes on release 1.1's.
-- Each corner's Liberty view of both levels is written from the sign-off's
-  extraction at that corner, and the hand-off's SPEF are those extractions.
+- The chip's supply can now reach the block (Design review, P1). The chip's
+  straps cross the strip north to south as a VDD and VSS pair at each of six
+  crossings, and the top's TopMetal2 gives each strap a full-height landing
+  stripe of its own net, 30 um wide, with the top's own east-west straps cut
+  5 um short of every stripe of the other net. The stripes are the supply
+  pins of the LEF view, which obstructs TopMetal2 only between them. The
+  taps of the locked limits lie where the stripes meet the centreline. The
+  change is a metal-only ECO on release 1.1's routed top: TopMetal2 and
+  TopVia2 alone, no cell added, removed, moved or resized.
+- `rtl/` and `tb/` hold the released RTL and testbench of release 1.1, with
+  the ECO patches folded in. Release 1.0's sources, from which the start
+  databases of both ECOs are built, are made by taking the patches out again,
+  and are checked against release 1.0's checksums, as are the rebuilt start
+  netlists and routed DEFs (`check-start`).
 
-The top keeps release 1.0's layout and reads the patched partition through
-its new views. From a clean checkout of the release commit, `make release`
-gave SIGNOFF PASS at both levels under `make signoff` and under the release
-bars, with `[frozen]` and `equiv` among the checks, and every own check passed
-on the final netlists. The design is signed off.
+The partition is release 1.1's. From a clean checkout of the release commit,
+`make release` gave SIGNOFF PASS at both levels under `make signoff` and under
+the release bars, with `[frozen]` and `equiv` among the checks, and every own
+check passed. `check-landing` finds each chip strap on its own net alone in
+the routed layout and the LEF view, and release 1.1's top fails it.
+`check-metal-only` finds the top changed only in TopMetal2 and TopVia2 of VDD
+and VSS. The design is signed off.
 
-The sign-off refuses a `[frozen]` start layout that equals the final one, so
-the top's `[frozen]` compares ports, netlist and clock tree with release 1.0's
-routed netlist. Its placement, pins and outline are release 1.0's routed DEF
-itself, which no check of the sign-off compares with itself.
+The top's `[frozen]` keeps ports, netlist, clock tree, placement, base layers
+and outline, and every layer from Metal1 to TopMetal1, against release 1.1's
+routed top. It excepts the supply nets VDD and VSS, because the layout lists
+each TopVia2 on TopMetal1, its lower layer, so the new and removed TopVia2
+arrays count as TopMetal1 changes of those nets. `check-metal-only` stands in
+for the excepted part.
 
 What stays open:
 
+- The cut straps leave two islands that no TopMetal2 shape can reach: the VSS
+  straps west of the first VDD stripe and the VDD straps east of the last VSS
+  stripe. They reach their rail through the first partition's grid and the
+  bands' Metal1 rails. The top's drop rose from 0.220% to 0.548% on VDD (in
+  the east end) at the virus power, within its limit of 1.0%, and the own map
+  at 1.25 times that power reads 1.162% on VDD and 1.569% on VSS against 2%,
+  which leaves the chip 0.838% and 0.431% (Integration notes, Supplies). The
+  own map takes each partition pin as a current sink of its own and so leaves
+  out the first partition's grid under the west end's island: there the top's
+  own VSS drop, 1.489% at 1.25 times the power, is above the top's share of
+  1.25%, while the sign-off's 0.110% meets it. Joining the ends to their rails
+  needs TopMetal1, which a metal-only change of TopMetal2 cannot touch.
 - The partition's mutants are caught exactly at the release bars, 26 of 30
-  and 14 of 20, by the top's testbench. The record lists each survivor and
-  the new verdicts of release 1.0's guard survivors against the restart case.
+  and 14 of 20, by the top's testbench.
 - An SRAM fault cannot be made from the RTL testbench, so the march engines'
   failure path is tested only on the netlist, by the bad case of `check-bist`.
 - The restart hold of 8 cycles is exactly the engine's worst case.
-- The ECO copies the changed cones whole; the partition's setup slack fell
-  from +0.816 to +0.639 ns.
+- The ECO of release 1.1 copies the changed cones whole; the partition's
+  setup slack fell from +0.816 to +0.639 ns.
 - Capture at speed in scan is not timed, and the scan check simulates shift
   only.
-- The chip's supply must land on the TopMetal2 taps through the block's own
-  TopMetal2 straps, which the chip's power plan has to define (Integration
-  notes).
+- The sign-off's DRC leaves TopMetal2's global density out; `make
+  tm2-density` reads 32.93% against the kit's 25% to 70%.
 
 ## Build and test
 
@@ -85,22 +107,28 @@ The test command, which CI runs on a clean clone:
     make ci
 
 It runs the function checks of the sign-off command (lock, design
-description, every bench run, coverage and mutants) for both levels of release
-1.1 and the reference model's own test, shows the partition's restart case
-failing on release 1.0's RTL (`eco-miss`), synthesizes and places the
+description, every bench run, coverage and mutants) for both levels of the
+released RTL and testbench in `rtl/` and `tb/`, and the reference model's own
+test, makes release 1.0's sources by taking the ECO patches out again and
+checks them against release 1.0's checksums, shows the partition's restart
+case failing on release 1.0's RTL (`eco-miss`), synthesizes and places the
 partition with the floorplan check, checks that the floorplan and view checks
-fail on their bad cases, proves the netlists of release 1.0's and of the
-patched partition RTL equal to their RTL, and runs the early constraint checks
-of both levels.
+fail on their bad cases, proves the partition netlists of release 1.0's and of
+the released RTL equal to their RTL, and runs the early constraint checks of
+both levels.
 
     make signoff
 
-rebuilds both levels of release 1.0 from the sources to GDS, applies the ECO
-of release 1.1 to the routed partition (`eco.mk`), writes the views of both
-levels from the sign-off's extraction at each corner, runs the sign-off
-command on the partition and then on the top, and then the project's own
-checks: the restart case on release 1.0's routed netlist, where it must fail,
-and on the patched one (`eco-miss-netlist`, `check-restart`), flat timing
+rebuilds both levels of release 1.0 from its sources to GDS, applies the ECO
+of release 1.1 to the routed partition (`eco.mk`) and the supply landing of
+release 1.2 to the routed top (`supply.mk`), writes the views of both levels
+from the sign-off's extraction at each corner, runs the sign-off command on
+the partition and then on the top, and then the project's own checks: the
+start databases against release 1.0's checksums (`check-start`), the chip's
+strap pairs over the top's layout and LEF view (`check-landing`), the top's
+change confined to TopMetal2 and TopVia2 (`check-metal-only`), the restart
+case on release 1.0's routed netlist, where it must fail, and on the patched
+one (`eco-miss-netlist`, `check-restart`), flat timing
 across the hierarchy in every mode at the slow and fast corners
 (`check-flat-timing`), sample-clock skew (`check-skew`), utilization, pins and
 scan targets of the placed design (`check-floorplan`), scan shift through every
@@ -130,6 +158,11 @@ Other targets: `make synth`, `make place`, `make route`, `make gds`, `make views
 (release 1.0's views, which the top's layout reads), `make eco-route`, `make
 eco-gds`, `make eco-views` and `make eco-picture` (release 1.1's ECO stages,
 GDS, views and the partition with the patch's cells marked), `make
+supply-picture`, `make supply-record`, `make tap-currents` and `make
+tm2-density` (the top's TopMetal2 with the chip's straps outlined and its copy
+into `runs/`, each tap's current from the top's sign-off run, and TopMetal2's
+global density), `make
+sources-1.0` (release 1.0's sources in `build/src-1.0/`), `make
 eco-patch-check` (the committed cell patch against its generator), `make
 views-compare` and `make boundary-slack` (views from nominal against corner
 parasitics, and the top's partition paths against release 1.0's run), `make picture`
@@ -146,20 +179,22 @@ The project needs the installed sign-off command `signoff`, which is the
 project's sign-off and is configured in `signoff/`. Synthesis, the router,
 the simulator and the equivalence checker are named, with their versions and
 the steps they run, in `tools/README.rst`. Open tools do the rest: OpenROAD
-for pictures, Verilator for the sign-off bench, KLayout for GDS.
+for pictures and, through its Python database, the landing and metal-only
+checks, Verilator for the sign-off bench, KLayout for GDS.
 
 ## Layout of the repository
 
 | Folder | Content |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file |
-| `tb/` | top-level testbench and reference model |
+| `rtl/` | SystemVerilog, one module per file, as released (release 1.1) |
+| `tb/` | testbenches and reference model, as released (release 1.1) |
 | `tests/cases/` | test inputs written for this project |
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout stages (floorplan, macros, pins, scan, power grid, placement, clock tree, routing, routed hold repair, fill, GDS, views) |
 | `tools/` | synthesis script and the make includes that name the tools |
 | `eco/` | release 1.1: the RTL and test patches and the generated cell patch of the ECO |
-| `eco.mk` | release 1.1: ECO stages, views from the sign-off's extraction, GDS |
+| `eco.mk` | release 1.0's sources, release 1.1's ECO stages, views from the sign-off's extraction, GDS |
+| `supply.mk` | release 1.2: the supply landing on the routed top, its picture and checks |
 | `handoff.mk` | hand-off views and their check |
 | `signoff/` | sign-off configurations, locked limits and open items |
 | `doc/` | specification, interface, microarchitecture, design review, integration notes |
