@@ -1,5 +1,5 @@
 CHECK_DIR = build/checks
-CHECK_STAGES = 15_eco_final 12_final 11_detail_route 10_global_route 9_cts 8_detail_place
+CHECK_STAGES = 12_final 11_detail_route 10_global_route 9_cts 8_detail_place
 CHECK_SEED ?= 1
 CHECK_TIMEOUT ?= 300
 

@@ -1,5 +1,7 @@
 SYNTH = gatesyn
 PNR = laypnr -exit -no_splash
+# the router's own settings, read by every layout stage
+export LAYOUT_SETTINGS = tools/layout_settings.tcl
 SIM = poppy sim
 SIM_BUILD = poppy verilate
 EQUIV = eqcheck
@@ -10,35 +12,30 @@ SRAM_LIB_SLOW = $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow
 
 RTL_FILES ?= rtl/calcorr_pkg.sv $(filter-out rtl/calcorr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-# Release 1.0's synthesis is the start of the ECOs, so it reads release 1.0's
-# RTL, which eco.mk makes from rtl/ and the ECO patches.
-SOURCES_1_0_DIR = build/src-1.0
-RTL_1_0_FILES = $(addprefix $(SOURCES_1_0_DIR)/,$(RTL_FILES))
-
 # synthesis
 SYNTH_SCRIPT = tools/synth.tcl
 
-build/rxquad/synth/rxquad.v: $(call stamp,$(RTL_1_0_FILES) constraints/rxquad.sdc $(SYNTH_SCRIPT))
+build/rxquad/synth/rxquad.v: $(call stamp,$(RTL_FILES) constraints/rxquad.sdc $(SYNTH_SCRIPT))
 	rm -rf build/rxquad/synth
 	mkdir -p build/rxquad/synth
-	$(SYNTH) $(SYNTH_SCRIPT) rxquad build/rxquad/synth $(RTL_1_0_FILES) > build/rxquad/synth/synth.log 2>&1
+	$(SYNTH) $(SYNTH_SCRIPT) rxquad build/rxquad/synth $(RTL_FILES) > build/rxquad/synth/synth.log 2>&1
 
-build/calcorr/synth/calcorr.v: $(call stamp,$(RTL_1_0_FILES) constraints/calcorr.sdc $(SYNTH_SCRIPT))
+build/calcorr/synth/calcorr.v: $(call stamp,$(RTL_FILES) constraints/calcorr.sdc $(SYNTH_SCRIPT))
 	rm -rf build/calcorr/synth
 	mkdir -p build/calcorr/synth
-	$(SYNTH) $(SYNTH_SCRIPT) calcorr build/calcorr/synth $(RTL_1_0_FILES) > build/calcorr/synth/synth.log 2>&1
+	$(SYNTH) $(SYNTH_SCRIPT) calcorr build/calcorr/synth $(RTL_FILES) > build/calcorr/synth/synth.log 2>&1
 
 synth: build/rxquad/synth/rxquad.v build/calcorr/synth/calcorr.v
 
-# equivalence of release 1.0's partition netlist with its RTL
+# equivalence of the partition's netlist with its RTL
 # The checker refuses a path through a link and inputs in its working folder,
 # so it runs in the real build folder with every input one level down.
 EQUIV_DIR = $(realpath build)/rxquad
 
-build/rxquad/ref/rxquad.v: $(call stamp,$(RTL_1_0_FILES))
+build/rxquad/ref/rxquad.v: $(call stamp,$(RTL_FILES))
 	mkdir -p build/rxquad/ref
 	$(SYNTH) ref --top rxquad --lib $(CELL_LIB_SLOW) --lib $(SRAM_LIB_SLOW) \
-	  --findings build/rxquad/ref/findings.txt -o $@ $(RTL_1_0_FILES) 2> build/rxquad/ref/ref.log
+	  --findings build/rxquad/ref/findings.txt -o $@ $(RTL_FILES) 2> build/rxquad/ref/ref.log
 
 equiv-rxquad: build/rxquad/synth/rxquad.v build/rxquad/ref/rxquad.v tools/rxquad_equiv.yaml
 	mkdir -p build/rxquad/equiv

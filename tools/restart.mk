@@ -1,28 +1,6 @@
-# synthesis of the partition's release 1.1 RTL, for the ECO's cones and its equivalence
-$(PARTITION_ECO)/synth/rxquad.v: $(call stamp,$(RTL_FILES) constraints/rxquad.sdc $(SYNTH_SCRIPT))
-	rm -rf $(PARTITION_ECO)/synth
-	mkdir -p $(PARTITION_ECO)/synth
-	$(SYNTH) $(SYNTH_SCRIPT) rxquad $(PARTITION_ECO)/synth $(RTL_FILES) > $(PARTITION_ECO)/synth/synth.log 2>&1
-
-# equivalence of that netlist with its RTL
-ECO_EQUIV_DIR = $(realpath build)/rxquad/eco
-
-$(PARTITION_ECO)/ref/rxquad.v: $(call stamp,$(RTL_FILES))
-	mkdir -p $(PARTITION_ECO)/ref
-	$(SYNTH) ref --top rxquad --lib $(CELL_LIB_SLOW) --lib $(SRAM_LIB_SLOW) \
-	  --findings $(PARTITION_ECO)/ref/findings.txt -o $@ $(RTL_FILES) 2> $(PARTITION_ECO)/ref/ref.log
-
-equiv-rxquad-eco: $(PARTITION_ECO)/synth/rxquad.v $(PARTITION_ECO)/ref/rxquad.v tools/rxquad_equiv.yaml
-	mkdir -p $(PARTITION_ECO)/equiv
-	sed -e 's|@CELL_LIB@|$(CELL_LIB_SLOW)|' -e 's|@SRAM_LIB@|$(SRAM_LIB_SLOW)|' \
-	  tools/rxquad_equiv.yaml > $(PARTITION_ECO)/equiv/job.yaml
-	cd $(ECO_EQUIV_DIR) && $(EQUIV) --config equiv/job.yaml
-
-.PHONY: equiv-rxquad-eco
-
 # The partition's restart case of release 1.1: the testbench in tb/ fails on
-# release 1.0's RTL and routed netlist, and passes on the patched routed
-# netlist. Stops in the middle of a march are the case of the fix.
+# release 1.0's RTL and passes on the routed netlist. Stops in the middle of
+# a march are the case of the fix.
 RXQUAD_RTL_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/rxquad.json'))['files']))")
 RESTART_BENCH = tb/calcorr_model.sv tb/rxquad_tb.sv
 RESTART_MID_MARCH = restart, stop in cycle 1000 of the run:
@@ -41,13 +19,10 @@ endef
 eco-miss: $(SOURCES_1_0_DIR)/made
 	$(call restart_case,eco_miss_rtl,$(addprefix $(SOURCES_1_0_DIR)/,$(RXQUAD_RTL_FILES)),FAIL,fails at spacing 1 2 3 4 5)
 
-eco-miss-netlist: build/rxquad/pnr/12_final_netlist.v
-	$(call restart_case,eco_miss_netlist,rtl/calcorr_pkg.sv build/rxquad/pnr/12_final_netlist.v,FAIL,fails at spacing 1 2 3 4 5)
-
 check-restart: $(RXQUAD_NETLIST)
 	$(call restart_case,restart_netlist,rtl/calcorr_pkg.sv $(RXQUAD_NETLIST),PASS,passes at every spacing)
 
-.PHONY: eco-miss eco-miss-netlist check-restart
+.PHONY: eco-miss check-restart
 
 # Release 1.0's surviving mutants of the march engine, each a patch on rtl/,
 # against the partition's testbench. The top's testbench is left out, because
