@@ -191,6 +191,9 @@ set saif_dir $::env(IR_ACTIVITY_DIR)
 file mkdir $saif_dir
 set top_pins [write_saif $saif_dir/calcorr.saif.gz calcorr $top_cells ""]
 set partition_pins [write_saif $saif_dir/rxquad.saif.gz rxquad [dict get $partition_cells $busiest] $busiest/]
+foreach partition $partitions {
+  write_saif $saif_dir/rxquad_$partition.saif.gz rxquad [dict get $partition_cells $partition] $partition/
+}
 
 # power table
 set output [open $saif_dir/power.tsv w]
@@ -205,7 +208,7 @@ puts $output "busiest\t$busiest\t[format %.6e [dict get $level_power $busiest]]"
 puts $output "window\t[format %.3f [expr {$from * $unit * 1e6}]]\t[format %.3f [expr {$seconds * 1e6}]]"
 close $output
 
-puts [format "window %.2f us from %.2f us, %d top pins and %d pins of %s written" \
+puts [format "window %.2f us from %.2f us, %d top pins and %d pins of each partition copy written, %s the busiest" \
   [expr {$seconds * 1e6}] [expr {$from * $unit * 1e6}] $top_pins $partition_pins $busiest]
 puts [format "PASS: $mode $corner virus %.3f mW, top %.3f mW, busiest copy %s %.3f mW" [expr {$total * 1e3}] \
   [expr {[dict get $level_power top] * 1e3}] $busiest [expr {[dict get $level_power $busiest] * 1e3}]]

@@ -139,7 +139,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--cells", required=True)
     parser.add_argument("--summary", required=True)
-    parser.add_argument("--sources", required=True)
+    parser.add_argument("--sources", help="sources to mark, if not the ones the summary names")
     parser.add_argument("--net", required=True, choices=("VDD", "VSS"))
     parser.add_argument("--width", type=int, required=True)
     parser.add_argument("output")
@@ -152,7 +152,7 @@ def main():
     worst_name, worst_x, worst_y, _ = summary[f"{args.net}_worst_pin"][0]
     worst_x, worst_y = float(worst_x), float(worst_y)
     power = float(summary["power_W"][0][0])
-    sources = read_sources(args.sources)
+    sources = read_sources(args.sources or summary[f"{args.net}_sources"][0][0])
 
     # geometry of the picture
     margin = 12
@@ -215,9 +215,13 @@ def main():
         left, bottom = to_pixel(x0, y0)
         right, top = to_pixel(x1, y1)
         draw_box(image, left, top, right, bottom, WHITE)
-        if level == "calcorr" and name.startswith("u_rxquad"):
-            label = f"{name} {value * 1e3:.2f} mV"
-            draw_text(image, left + 6, top + 6, label, WHITE, 2)
+
+    # partition copies, solved flat with the top
+    for name, _, _, x0, y0, x1, y1 in summary.get("copy", []):
+        left, bottom = to_pixel(float(x0), float(y0))
+        right, top = to_pixel(float(x1), float(y1))
+        draw_box(image, left, top, right, bottom, WHITE)
+        draw_text(image, left + 6, top + 6, name, WHITE, 2)
 
     # sources: taps of the top as squares, landings on the partition as dots
     for x, y, size in sources:
@@ -249,10 +253,13 @@ def main():
 
     # title
     percent = worst_volts / 1.2 * 100
-    title = (f"{level} {args.net} static drop, virus power {power * 1e3:.1f} mW, "
+    what = "static drop"
+    if f"{args.net}_copy" in summary:
+        what = f"own part in {summary[f'{args.net}_copy'][0][0]}"
+    title = (f"{level} {args.net} {what}, virus power {power * 1e3:.1f} mW, "
              f"worst {worst_volts * 1e3:.2f} mV ({percent:.3f}%) at {worst_name}")
     if text_width(title, 2) > args.width - 2 * margin:
-        title = f"{level} {args.net} static drop, worst {worst_volts * 1e3:.2f} mV ({percent:.3f}%)"
+        title = f"{level} {args.net} {what}, worst {worst_volts * 1e3:.2f} mV ({percent:.3f}%)"
     draw_text(image, margin, 8, title, WHITE, 2)
 
     # colour scale and key

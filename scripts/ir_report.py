@@ -2,47 +2,56 @@
 
 import argparse
 import csv
-import math
 import os
 import sys
 import textwrap
+import tomllib
 
 SUPPLY = 1.2
 RAILS = ("VDD", "VSS")
 KIND_NAMES = {
     "register": ("register", "registers"), "clock_buffer": ("clock buffer", "clock buffers"),
     "clock_gate": ("clock gate", "clock gates"), "logic": ("logic cell", "logic cells"),
-    "fill": ("fill cell", "fill cells"), "macro": ("macro", "macros"),
+    "macro": ("macro", "macros"),
 }
 
 
-def read_summary(path):
+def fail(message):
+    print(f"FAIL: {message}")
+    sys.exit(1)
+
+
+def read_summary(path, keys):
     summary = {}
-    with open(path) as source:
-        for line in source:
-            fields = line.rstrip("\n").split("\t")
-            summary.setdefault(fields[0], []).append(fields[1:])
-    for key in ("level", "power_W", "busiest", "die") + tuple(
-            f"{rail}_{item}" for rail in RAILS
-            for item in ("worst_V", "average_V", "worst_pin", "near_counts", "near_power_W", "nearest_source")):
+    try:
+        with open(path) as source:
+            for line in source:
+                fields = line.rstrip("\n").split("\t")
+                summary.setdefault(fields[0], []).append(fields[1:])
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    for key in keys:
         if key not in summary:
-            sys.exit(f"FAIL: {path} has no {key}")
+            fail(f"{path} has no {key}")
     return summary
 
 
-def first(summary, key):
-    return summary[key][0]
+def share(limits_path):
+    try:
+        limits = tomllib.load(open(limits_path, "rb"))
+        return float(limits["limits"]["ir_drop_pct"])
+    except (OSError, KeyError, ValueError) as error:
+        fail(f"cannot read the IR share of {limits_path}: {error}")
 
 
-def number(summary, key):
-    return float(first(summary, key)[0])
+def pct(volts, factor=1.0):
+    return volts * factor / SUPPLY * 100
 
 
 def counts_text(field):
     words = field.split()
     pairs = dict(zip(words[0::2], (int(count) for count in words[1::2])))
-    order = ("register", "clock_buffer", "clock_gate", "logic", "fill", "macro")
-    return ", ".join(f"{pairs[kind]} {KIND_NAMES[kind][pairs[kind] != 1]}" for kind in order if pairs.get(kind))
+    return ", ".join(f"{pairs[kind]} {KIND_NAMES[kind][pairs[kind] != 1]}" for kind in KIND_NAMES if pairs.get(kind))
 
 
 def table(headings, rows):
@@ -56,90 +65,70 @@ def table(headings, rows):
     return "\n".join(lines)
 
 
-def macros(summary):
-    found = []
-    for fields in summary.get("macro", []):
-        name, master, vdd, vss, power, x0, y0, x1, y1 = fields
-        found.append({"name": name, "master": master, "VDD": float(vdd), "VSS": float(vss), "power": float(power),
-                      "box": tuple(float(value) for value in (x0, y0, x1, y1))})
-    return found
-
-
-def pin_edges(summary):
-    found = []
-    for fields in summary.get("pin_edge", []):
-        name, vdd, vss, power, counts, box = fields
-        found.append({"name": name, "VDD": float(vdd), "VSS": float(vss), "power": float(power),
-                      "counts": counts, "box": tuple(float(value) for value in box.split())})
-    return found
-
-
-def distance_to_box(x, y, box):
-    x0, y0, x1, y1 = box
-    return math.hypot(max(x0 - x, 0.0, x - x1), max(y0 - y, 0.0, y - y1))
-
-
-def top_region(x, y, partitions):
-    boxes = [partition["box"] for partition in partitions]
-    if y < min(box[1] for box in boxes):
-        return "the south band"
-    if y > max(box[3] for box in boxes):
-        return "the north band"
-    if x < min(box[0] for box in boxes):
-        return "the west end"
-    if x > max(box[2] for box in boxes):
-        return "the east end"
-    return "a channel"
-
-
-def signoff_rail(directory, level, rail, cell):
-    folder = os.path.join(directory, level)
-    log = os.path.join(folder, "ir", f"{rail}.log")
-    voltages = os.path.join(folder, "ir", f"{rail}.voltage.csv")
-    powers = os.path.join(folder, "power", "instances.tsv")
-    if not all(os.path.isfile(path) for path in (log, voltages, powers)):
+def signoff_worst(directory, level, rail):
+    log = os.path.join(directory, level, "ir", f"{rail}.log")
+    if not os.path.isfile(log):
         return None
     figures = {}
     with open(log) as source:
         for line in source:
-            for key, label in (("worst", "Worstcase IR drop"), ("power", "Total power"), ("supply", "Supply voltage")):
+            for key, label in (("worst", "Worstcase IR drop"), ("power", "Total power")):
                 if line.startswith(label):
                     figures[key] = float(line.split(":")[1].split()[0])
-    if set(figures) != {"worst", "power", "supply"}:
-        sys.exit(f"FAIL: cannot read {log}")
-    nominal = figures["supply"] if rail == "VDD" else 0.0
-    with open(voltages) as source:
+    if set(figures) != {"worst", "power"}:
+        fail(f"cannot read {log}")
+    return figures
+
+
+def signoff_at(directory, rail, cell):
+    path = os.path.join(directory, "calcorr", "ir", f"{rail}.voltage.csv")
+    if not os.path.isfile(path):
+        return None
+    nominal = SUPPLY if rail == "VDD" else 0.0
+    found = None
+    with open(path) as source:
         for row in csv.DictReader(source):
             if row["Instance"].replace("\\", "") == cell:
-                figures["at_cell"] = max(figures.get("at_cell", 0.0), abs(float(row["Voltage"]) - nominal))
-    with open(powers) as source:
-        for row in csv.DictReader(source, delimiter="\t"):
-            if row["instance"].replace("\\", "") == cell:
-                figures["cell_power"] = float(row["total_w"])
-    return figures
+                drop = abs(float(row["Voltage"]) - nominal)
+                found = drop if found is None else max(found, drop)
+    return found
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
     parser.add_argument("--partition", required=True)
+    parser.add_argument("--top-limits", required=True)
+    parser.add_argument("--partition-limits", required=True)
     parser.add_argument("--signoff-dir", required=True)
     parser.add_argument("--target", required=True)
     parser.add_argument("--commit", required=True)
     parser.add_argument("--factor", type=float, default=1.25)
     parser.add_argument("--limit-pct", type=float, default=2.0)
+    parser.add_argument("--cell-goal-pct", type=float, default=1.0)
+    parser.add_argument("--top-goal-pct", type=float, default=1.0)
     parser.add_argument("--pictures", nargs="*", default=[])
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
-    top = read_summary(args.top)
-    part = read_summary(args.partition)
-    levels = (("calcorr", top), ("rxquad", part))
-    top_macros = macros(top)
-    partitions = [macro for macro in top_macros if macro["master"] == "rxquad"]
-    if not partitions:
-        sys.exit(f"FAIL: {args.top} lists no partition")
-    busiest = first(top, "busiest")[0]
+    keys = ["level", "die", "power_W", "own_power_W", "played_power_W", "copy"] + [
+        f"{rail}_{item}" for rail in RAILS
+        for item in ("worst", "top_worst", "landing_worst", "partition", "region", "tap", "sources")]
+    top = read_summary(args.top, keys)
+    part = read_summary(args.partition, ["level"] + [f"{rail}_copy" for rail in RAILS])
+    top_share = share(args.top_limits)
+    partition_share = share(args.partition_limits)
+    factor = args.factor
+
+    copies = [{"name": name, "power": float(power), "played": float(played)}
+              for name, power, played, *_ in top["copy"]]
+    worst = {rail: top[f"{rail}_worst"][0] for rail in RAILS}
+    top_worst = {rail: top[f"{rail}_top_worst"][0] for rail in RAILS}
+    landing_worst = {rail: top[f"{rail}_landing_worst"][0] for rail in RAILS}
+    per_copy = {rail: {fields[0]: fields for fields in top[f"{rail}_partition"]} for rail in RAILS}
+    for rail in RAILS:
+        if sorted(per_copy[rail]) != sorted(copy["name"] for copy in copies):
+            fail(f"{args.top} gives no {rail} figures of every copy")
 
     out = []
     out.append("Static IR drop at the power-virus activity")
@@ -149,196 +138,183 @@ def main():
     out.append("")
 
     # method
-    busiest_power = next(p["power"] for p in partitions if p["name"] == busiest)
-    low = min(p["power"] for p in partitions)
+    low = min(copy["played"] for copy in copies)
+    high = max(copy["played"] for copy in copies)
     out.append(
         "The testbench's power-virus run (full-scale uncorrelated noise on every input, dwell 512, readout "
         "streaming) is played on the flat routed netlist at the typical corner. The activity of its second "
-        "Walsh cycle, the window of the power check, is written as SAIF for the top and for the busiest "
-        f"partition copy, {busiest} at {busiest_power * 1e3:.2f} mW. The four copies lie between "
-        f"{low * 1e3:.2f} and {busiest_power * 1e3:.2f} mW, within {(busiest_power / low - 1) * 100:.1f}%, "
-        "because each receives the same full-scale noise. Each level's routed database is solved with "
-        "that activity, its extracted parasitics and the kit's layer resistances. The top is fed at its six "
-        "TopMetal2 taps per rail and holds each partition as a macro at that copy's own virus power. The "
-        "partition is fed where the top's TopMetal2 straps land on its TopMetal1 pins, as it is joined "
-        "from above.")
+        "Walsh cycle, the window of the power check, is written as SAIF for the top and for each partition "
+        f"copy, whose powers lie between {low * 1e3:.2f} and {high * 1e3:.2f} mW. Each level's timer session "
+        "reads its own routed database, extracted parasitics and SAIF, and gives every cell its power, each "
+        "copy on its own activity.")
     out.append("")
     out.append(
-        "The SAIF files are build/ir/activity/calcorr.saif.gz and rxquad.saif.gz, and each loads with "
-        "``read_saif -scope`` and the level's name. On them the timer gives the top's cells "
-        f"{number(top, 'own_power_W') * 1e3:.2f} mW and the partition's {number(part, 'own_power_W') * 1e3:.2f} "
-        f"mW, against {number(top, 'played_power_W') * 1e3:.2f} and {number(part, 'played_power_W') * 1e3:.2f} "
-        "mW from the played energy, because it shares a cell's internal power among its inputs by their "
-        "activity.")
+        "Both levels are solved as one grid per rail. The top's routed layout holds each copy's cells and "
+        "supply wiring in place of the copy, so a copy's Metal5 and TopMetal1 grid joins its supply pins "
+        "as drawn, and the top's TopMetal2 lands on them through its own TopVia2. Fill, decap and antenna "
+        "cells are left out. Each rail is fed at its six taps, each over a square as wide as the TopMetal2 "
+        "landing stripe under it, with the kit's layer resistances. A zero-power probe sits on TopMetal1 "
+        "under every TopVia2 where the top lands on a copy, and gives the drop at the copy's supply pins.")
+    out.append("")
+    out.append(
+        f"On the SAIF the timer gives the top's cells {float(top['own_power_W'][0][0]) * 1e3:.2f} mW against "
+        f"{float(top['played_power_W'][0][0]) * 1e3:.2f} mW from the played energy, and the copies "
+        f"{min(copy['power'] for copy in copies) * 1e3:.2f} to {max(copy['power'] for copy in copies) * 1e3:.2f} "
+        "mW, because it shares a cell's internal power among its inputs by their activity. The solve "
+        f"draws {float(top['power_W'][0][0]) * 1e3:.2f} mW in all.")
     out.append("")
 
-    # worst points
-    out.append("Worst points")
+    # worst cells
+    out.append("Worst cells")
+    out.append("-----------")
+    out.append("")
+    rows = []
+    for rail in RAILS:
+        for label, fields in (("strip", worst[rail]), ("top's own", top_worst[rail])):
+            name, level, copy, kind, x, y, drop, power, tap_x, distance, counts, near_power = fields
+            where = level if copy == "-" else f"{level} ({copy})"
+            rows.append([rail, label, f"``{name}``", where, f"{float(x):.1f}, {float(y):.1f}",
+                         f"{float(drop) * 1e3:.3f}", f"{pct(float(drop), factor):.3f}",
+                         f"{float(distance):.0f}", counts_text(counts), f"{float(near_power) * 1e6:.0f}"])
+    out.append(f"Drops are at the virus power, and the percentages at {factor:g} times it. The last columns "
+               f"give the distance to the nearest tap and the cells within 20 um.")
+    out.append("")
+    out.append(table(["Rail", "Over", "Cell", "Level", "Place (um)", "Drop (mV)", f"x {factor:g} (%)",
+                      "Tap (um)", "Cells within 20 um", "Their power (uW)"], rows))
+    out.append("")
+
+    # levels' shares
+    out.append("Shares of the levels")
+    out.append("--------------------")
+    out.append("")
+    out.append(
+        f"The top's own drop is the worst over its own cells and the copies' supply pins, against its share "
+        f"of {top_share:g}% at the virus power. A partition cell's own part is its drop less the drop at the "
+        f"nearest landing on its copy, against the partition's share of {partition_share:g}%.")
+    out.append("")
+    rows = []
+    top_own = {}
+    partition_own = {}
+    for rail in RAILS:
+        own_cells = float(top_worst[rail][6])
+        pins = float(landing_worst[rail][3])
+        top_own[rail] = max(own_cells, pins)
+        copy_name = max(per_copy[rail], key=lambda name: float(per_copy[rail][name][5]))
+        partition_own[rail] = (float(per_copy[rail][copy_name][5]), copy_name, per_copy[rail][copy_name][6])
+        rows.append([rail, f"{own_cells * 1e3:.3f}", f"{pins * 1e3:.3f} (``{landing_worst[rail][0]}``)",
+                     f"{pct(top_own[rail]):.3f}", f"{partition_own[rail][0] * 1e3:.3f} (``{copy_name}``)",
+                     f"{pct(partition_own[rail][0]):.3f}"])
+    out.append(table(["Rail", "Top's cells (mV)", "Copies' pins (mV)", "Top's own (%)", "Partition's own (mV)",
+                      "Partition's own (%)"], rows))
+    out.append("")
+    rows = []
+    for copy in copies:
+        row = [f"``{copy['name']}``", f"{copy['power'] * 1e3:.2f}"]
+        for rail in RAILS:
+            fields = per_copy[rail][copy["name"]]
+            row += [f"{float(fields[1]) * 1e3:.3f} to {float(fields[2]) * 1e3:.3f}", f"{float(fields[3]) * 1e3:.3f}",
+                    f"{float(fields[5]) * 1e3:.3f}"]
+        rows.append(row)
+    out.append(table(["Copy", "Power (mW)", "VDD pins (mV)", "VDD cells (mV)", "VDD own (mV)", "VSS pins (mV)",
+                      "VSS cells (mV)", "VSS own (mV)"], rows))
+    out.append("")
+    out.append("Pins give the least and most drop over a copy's landings, cells the worst cell of the copy.")
+    out.append("")
+
+    # ends and crossings
+    out.append("Ends and crossings")
+    out.append("------------------")
+    out.append("")
+    out.append(
+        "Each crossing of the chip's strap pairs spans a sixth of the strip around its taps. The west end "
+        "(x below 100 um) and east end (x above 5,400 um) are the top's own area beyond the outer copies, "
+        "and the first and sixth crossings are given without them.")
+    out.append("")
+    regions = {rail: top[f"{rail}_region"] for rail in RAILS}
+    rows = []
+    for index, fields in enumerate(regions["VDD"]):
+        other = regions["VSS"][index]
+        row = [fields[0], f"{float(fields[1]):.0f} to {float(fields[2]):.0f}"]
+        for values in (fields, other):
+            drop = float(values[3])
+            place = values[4] if values[5] == "-" else f"{values[4]} of {values[5]}"
+            row += [f"{drop * 1e3:.3f}", f"{pct(drop, factor):.3f}", f"``{place}``"]
+        rows.append(row)
+    out.append(table(["Region", "x (um)", "VDD (mV)", f"x {factor:g} (%)", "VDD worst cell", "VSS (mV)",
+                      f"x {factor:g} (%)", "VSS worst cell"], rows))
+    out.append("")
+    middle = {rail: max(float(fields[3]) for fields in regions[rail] if fields[0].startswith("crossing")
+                        and fields[0] not in ("crossing 1", "crossing 6")) for rail in RAILS}
+    ends = {rail: {fields[0]: float(fields[3]) for fields in regions[rail]} for rail in RAILS}
+    out.append(
+        "The middle crossings (2 to 5) reach at most " + " and ".join(
+            f"{middle[rail] * 1e3:.3f} mV on {rail}" for rail in RAILS) + ". The west end with the first crossing "
+        "reaches " + " and ".join(
+            f"{max(ends[rail]['west end'], ends[rail]['crossing 1']) * 1e3:.3f} mV on {rail}" for rail in RAILS)
+        + ", the east end " + " and ".join(f"{ends[rail]['east end'] * 1e3:.3f} mV on {rail}" for rail in RAILS)
+        + ".")
+    out.append("")
+
+    # taps
+    out.append("Tap currents")
     out.append("------------")
     out.append("")
     rows = []
-    for level, summary in levels:
-        for rail in RAILS:
-            worst = number(summary, f"{rail}_worst_V")
-            name, x, y, _ = first(summary, f"{rail}_worst_pin")
-            source = first(summary, f"{rail}_nearest_source")
-            place = f"{float(x):.1f}, {float(y):.1f}"
-            if f"{rail}_worst_in_macro" in summary:
-                place = "macro's supply pins"
-            rows.append([level, rail, f"{number(summary, 'power_W') * 1e3:.1f}", f"{worst * 1e3:.3f}",
-                         f"{worst / SUPPLY * 100:.3f}", f"{number(summary, f'{rail}_average_V') * 1e3:.3f}",
-                         place, f"{float(source[0]):.0f}", f"``{name}``"])
-    out.append(table(["Level", "Rail", "Power (mW)", "Worst (mV)", "Worst (%)", "Mean (mV)", "Place (um)",
-                      "Source (um)", "Cell at the worst point"], rows))
-    out.append("")
-    out.append("Source is the distance from the worst point to the nearest tap at the top, and to the nearest "
-               "strap landing in the partition.")
-    out.append("")
-
-    rows = []
-    for level, summary in levels:
-        for rail in RAILS:
-            named = first(summary, f"{rail}_near_named")
-            named = named[0].split() if named and named[0] else []
-            names = ", ".join(f"``{entry.split(':')[1]}``" for entry in named) or "none"
-            rows.append([level, rail, counts_text(first(summary, f"{rail}_near_counts")[0]),
-                         f"{number(summary, f'{rail}_near_power_W') * 1e6:.0f}", names])
-    out.append("Within 20 um of each worst point:")
-    out.append("")
-    out.append(table(["Level", "Rail", "Cells", "Power (uW)", "Macros and clock buffers"], rows))
-    out.append("")
-
-    # where the peaks lie
-    sentences = []
-    top_cells = {}
     for rail in RAILS:
-        top_cells.setdefault(first(top, f"{rail}_worst_pin")[0], []).append(rail)
-    for cell, rails in top_cells.items():
-        name, x, y, _ = first(top, f"{rails[0]}_worst_pin")
-        x, y = float(x), float(y)
-        source = first(top, f"{rails[0]}_nearest_source")
-        region = top_region(x, y, partitions)
-        sentence = (f"The top's worst {' and '.join(rails)} point lies at ``{cell}`` in {region}, "
-                    f"{abs(x - float(source[1])):.0f} um along the strip from the tap at x = {float(source[1]):.1f} um")
-        below = [p for p in partitions if p["box"][0] <= x <= p["box"][2]]
-        if region in ("the south band", "the north band") and below:
-            centre = (below[0]["box"][0] + below[0]["box"][2]) / 2
-            sentence += (f" and {abs(x - centre):.0f} um from the centre line of ``{below[0]['name']}``, where "
-                         "the band is farthest from the channels that feed it")
-        sentences.append(sentence + ".")
-    edges = pin_edges(part)
-    at_back = []
-    for rail in RAILS:
-        name, x, y, _ = first(part, f"{rail}_worst_pin")
-        x, y = float(x), float(y)
-        memory = min(macros(part), key=lambda macro: distance_to_box(x, y, macro["box"]))
-        edge = next(edge for edge in edges if edge["name"] == memory["name"])
-        if distance_to_box(x, y, memory["box"]) <= 20.0 and distance_to_box(x, y, edge["box"]) > 40.0:
-            at_back.append(rail)
-            sentences.append(
-                f"The partition's worst {rail} point lies "
-                f"{distance_to_box(x, y, memory['box']):.0f} um from the back of ``{memory['name']}``, "
-                "away from its pin edge, where the Metal1 rails end at the memory's halo.")
-        else:
-            sentences.append(
-                f"The partition's worst {rail} point lies {distance_to_box(x, y, edge['box']):.0f} um from the "
-                f"pin edge of ``{memory['name']}``.")
-    out.append(" ".join(sentences))
+        currents = [float(fields[2]) for fields in top[f"{rail}_tap"]]
+        rows.append([rail] + [f"{value * 1e3:.2f}" for value in currents] + [f"{sum(currents) * 1e3:.2f}"])
+    taps = len(top["VDD_tap"])
+    out.append("The current into each tap is summed over the wires and vias that leave its square, west to east.")
     out.append("")
-
-    # named risk
-    out.append("Memory pin edges")
-    out.append("----------------")
-    out.append("")
-    rows = []
-    for level, summary in levels:
-        for edge in pin_edges(summary):
-            counts = dict(zip(edge["counts"].split()[0::2], edge["counts"].split()[1::2]))
-            rows.append([level, f"``{edge['name']}``", f"{edge['VDD'] * 1e3:.3f}", f"{edge['VSS'] * 1e3:.3f}",
-                         counts.get("register", "0"), counts.get("clock_buffer", "0"), f"{edge['power'] * 1e6:.0f}"])
-    out.append("The plan (Power grid) expects the current to peak midway between the taps, where the last "
-               "clock buffers stand beside each memory's read-add-write loop on its pin edge. The strip below "
-               "reaches 40 um out from each pin edge, past the halo and the hold-buffer rows.")
-    out.append("")
-    out.append(table(["Level", "Memory", "VDD (mV)", "VSS (mV)", "Registers", "Clock buffers", "Power (uW)"],
-                     rows))
-    out.append("")
-    strip_worst = {level: max(max(edge["VDD"], edge["VSS"]) for edge in pin_edges(summary))
-                   for level, summary in levels}
-    level_worst = {level: max(number(summary, f"{rail}_worst_V") for rail in RAILS) for level, summary in levels}
-    out.append(
-        f"The pin edges see at most {strip_worst['rxquad'] * 1e3:.3f} mV in the partition, against its worst of "
-        f"{level_worst['rxquad'] * 1e3:.3f} mV, and {strip_worst['calcorr'] * 1e3:.3f} mV at the top, against "
-        f"{level_worst['calcorr'] * 1e3:.3f} mV. The top's grid gives the partitions' supply pins "
-        f"{min(min(p['VDD'], p['VSS']) for p in partitions) * 1e3:.2f} to "
-        f"{max(max(p['VDD'], p['VSS']) for p in partitions) * 1e3:.2f} mV.")
-    out.append("")
-    rows = [[f"``{p['name']}``", f"{p['power'] * 1e3:.2f}", f"{p['VDD'] * 1e3:.3f}", f"{p['VSS'] * 1e3:.3f}"]
-            for p in partitions]
-    out.append(table(["Copy", "Virus power (mW)", "VDD at its pins (mV)", "VSS at its pins (mV)"], rows))
-    out.append("")
-    out.append("The solver spreads a macro's power over its supply pins and reports the worst of them.")
+    out.append(table(["Rail"] + [f"Tap {index + 1} (mA)" for index in range(taps)] + ["Sum (mA)"], rows))
     out.append("")
 
     # margin
     out.append("Margin")
     out.append("------")
     out.append("")
-    out.append(f"Static drop is linear in current, so the drops at {args.factor:g} times the virus power are "
-               "the ones above scaled by that factor. A partition's cells see the top's drop at that copy's "
-               "supply pins and the partition's own worst on top of it. The top's own cells see the top's drop "
-               "alone.")
-    out.append("")
-    rows = []
     failures = []
     verdicts = []
-    block_worst = []
+    goals = []
+    rows = []
     for rail in RAILS:
-        at_pins = max(p[rail] for p in partitions)
-        own = number(part, f"{rail}_worst_V")
-        stacked = (at_pins + own) * args.factor
-        alone = number(top, f"{rail}_worst_V") * args.factor
-        rows.append([rail, f"{at_pins * 1e3:.3f}", f"{own * 1e3:.3f}", f"{stacked * 1e3:.3f}",
-                     f"{stacked / SUPPLY * 100:.3f}", f"{alone * 1e3:.3f}", f"{alone / SUPPLY * 100:.3f}"])
-        verdicts.append(f"{rail} {stacked * 1e3:.2f} mV ({stacked / SUPPLY * 100:.3f}%) with both levels, "
-                        f"{alone * 1e3:.2f} mV ({alone / SUPPLY * 100:.3f}%) in the top's own cells")
-        # the worst cell of the whole block on this rail, and where it lies
-        if alone >= stacked:
-            name, x, y, _ = first(top, f"{rail}_worst_pin")
-            x, y = float(x), float(y)
-            block_worst.append(f"{rail} {alone / SUPPLY * 100:.3f}% at the top's ``{name}`` "
-                               f"({x:.0f}, {y:.0f}) um, in {top_region(x, y, partitions)}")
-        else:
-            copy = max(partitions, key=lambda p: p[rail])
-            name, x, y, _ = first(part, f"{rail}_worst_pin")
-            x, y = float(x) + copy["box"][0], float(y) + copy["box"][1]
-            block_worst.append(f"{rail} {stacked / SUPPLY * 100:.3f}% at ``{name}`` of ``{copy['name']}`` "
-                               f"({x:.0f}, {y:.0f}) um")
-        for where, value in (("with both levels", stacked), ("in the top's own cells", alone)):
-            if value / SUPPLY * 100 > args.limit_pct:
-                failures.append(f"{rail} {value * 1e3:.2f} mV ({value / SUPPLY * 100:.3f}%) {where} "
-                                f"is above {args.limit_pct:g}%")
-    out.append(table(["Rail", "Top at the pins (mV)", "Partition (mV)", f"Both x {args.factor:g} (mV)",
-                      "Both (%)", f"Top alone x {args.factor:g} (mV)", "Top alone (%)"], rows))
-    out.append("")
-    out.append("The worst cell of the block on each rail, at that power: " + "; ".join(block_worst) + ".")
+        cell = float(worst[rail][6])
+        rows.append([rail, f"{pct(cell, factor):.3f}", f"{args.limit_pct:g}", f"{pct(top_own[rail]):.3f}",
+                     f"{top_share:g}", f"{pct(partition_own[rail][0]):.3f}", f"{partition_share:g}"])
+        verdicts.append(f"{rail} worst cell {pct(cell, factor):.3f}% at {factor:g} times, top's own "
+                        f"{pct(top_own[rail]):.3f}%, partition's own {pct(partition_own[rail][0]):.3f}%")
+        if pct(cell, factor) > args.limit_pct:
+            failures.append(f"{rail} worst cell {cell * factor * 1e3:.2f} mV ({pct(cell, factor):.3f}%) at "
+                            f"{factor:g} times is above {args.limit_pct:g}%")
+        if pct(top_own[rail]) > top_share:
+            failures.append(f"{rail} top's own drop {pct(top_own[rail]):.3f}% is above its share of {top_share:g}%")
+        if pct(partition_own[rail][0]) > partition_share:
+            failures.append(f"{rail} own part of {partition_own[rail][1]} {pct(partition_own[rail][0]):.3f}% is "
+                            f"above the partition's share of {partition_share:g}%")
+        goals.append(f"{rail} worst cell {pct(cell, factor):.3f}% at {factor:g} times against "
+                     f"{args.cell_goal_pct:g}% ({'met' if pct(cell, factor) <= args.cell_goal_pct else 'missed'}), "
+                     f"top's own {pct(top_own[rail]):.3f}% against {args.top_goal_pct:g}% "
+                     f"({'met' if pct(top_own[rail]) <= args.top_goal_pct else 'missed'})")
+    out.append(table(["Rail", f"Worst cell x {factor:g} (%)", "Limit (%)", "Top's own (%)", "Share (%)",
+                      "Partition's own (%)", "Share (%)"], rows))
     out.append("")
     if failures:
         out.append("The margin is not met: " + ", ".join(failures) + ".")
     else:
-        out.append(f"Both rails meet the specification's {args.limit_pct:g}% per rail.")
+        out.append(f"Both rails meet the specification's {args.limit_pct:g}% per rail and both levels' shares.")
+    out.append("")
+    out.append(f"The current work aims at {args.cell_goal_pct:g}% for the worst cell at {factor:g} times and "
+               f"{args.top_goal_pct:g}% for the top's own drop at the virus power: " + "; ".join(goals) + ".")
     out.append("")
 
     # resistances
     out.append("Layer resistances")
     out.append("-----------------")
     out.append("")
-    out.append("The routed database holds the routing estimates' wire values as sheet resistances, so the kit's "
-               "are put back before the solve. The figures are ohms per square, or per cut.")
+    out.append("The solve takes the kit's sheet and cut resistances, in ohms per square or per cut.")
     out.append("")
-    rows = [[name, f"{float(database):.4g}", f"{float(kit):.4g}"] for name, database, kit in top.get("resistance", [])
-            if float(database) != float(kit)]
-    out.append(table(["Layer", "Database", "Kit"], rows))
+    rows = [[name, f"{float(kit):.4g}"] for name, _, kit in top.get("resistance", [])]
+    out.append(table(["Layer", "Kit"], rows))
     out.append("")
 
     # sign-off
@@ -347,40 +323,31 @@ def main():
     out.append("")
     rows = []
     missing = []
-    for level, summary in levels:
-        for rail in RAILS:
-            cell = first(summary, f"{rail}_worst_pin")[0]
-            figures = signoff_rail(args.signoff_dir, level, rail, cell)
+    for rail in RAILS:
+        for level, here in (("calcorr", top_own[rail]), ("rxquad", partition_own[rail][0])):
+            figures = signoff_worst(args.signoff_dir, level, rail)
             if figures is None:
                 missing.append(f"{level} {rail}")
                 continue
             rows.append([level, rail, f"{figures['power'] * 1e3:.1f}", f"{figures['worst'] * 1e3:.3f}",
-                         f"{number(summary, 'power_W') * 1e3:.1f}", f"{number(summary, f'{rail}_worst_V') * 1e3:.3f}",
-                         f"{figures['at_cell'] * 1e3:.3f}" if "at_cell" in figures else "-",
-                         f"{figures['cell_power'] * 1e6:.1f}" if "cell_power" in figures else "-",
-                         f"{number(summary, f'{rail}_worst_power_W') * 1e6:.1f}"])
+                         f"{here * 1e3:.3f}"])
     if rows:
-        out.append("The sign-off solves each level on activity of its own. The last three columns compare both "
-                   "solves at the cell of the worst point here.")
+        out.append("The sign-off solves each level alone on activity of its own, and joins all of a partition's "
+                   "pins of one net into one node. Its worst drop stands beside the level's own drop here, the "
+                   "top's with the copies' pins and the partition's own part.")
         out.append("")
-        out.append(table(["Level", "Rail", "Sign-off (mW)", "Sign-off (mV)", "Here (mW)", "Here (mV)",
-                          "Sign-off at the cell (mV)", "Cell power, sign-off (uW)", "Cell power, here (uW)"], rows))
+        out.append(table(["Level", "Rail", "Sign-off (mW)", "Sign-off (mV)", "Here (mV)"], rows))
         out.append("")
-    compared = {}
-    for row in rows:
-        if row[6] != "-":
-            compared.setdefault(row[0], []).append(float(row[5]) / float(row[6]))
-    if "calcorr" in compared and "rxquad" in compared:
-        top_low, top_high = min(compared["calcorr"]), max(compared["calcorr"])
-        part_low, part_high = min(compared["rxquad"]), max(compared["rxquad"])
-        out.append(
-            f"At the cells of the worst points here, the top's drop is {top_low:.2f} to {top_high:.2f} times the "
-            f"sign-off's and the partition's {part_low:.2f} to {part_high:.2f} times, with the cell powers "
-            "given above.")
-        if len(at_back) == len(RAILS):
-            out[-1] += (" The partition's worst points sit where Metal1 rails end beside a memory, so they "
-                        "follow each solve's Metal1 and via resistances more than the power.")
-        out.append("")
+        compared = []
+        for rail in RAILS:
+            name = top_worst[rail][0]
+            at_cell = signoff_at(args.signoff_dir, rail, name)
+            if at_cell is not None:
+                compared.append(f"{rail} {at_cell * 1e3:.3f} mV at ``{name}``, against "
+                                f"{float(top_worst[rail][6]) * 1e3:.3f} mV here")
+        if compared:
+            out.append("At the top's own worst cells the sign-off reads " + "; ".join(compared) + ".")
+            out.append("")
     if missing:
         out.append(f"No sign-off solve was found under {args.signoff_dir} for " + ", ".join(missing) + ".")
         out.append("")
@@ -388,6 +355,10 @@ def main():
     if args.pictures:
         out.append("Pictures")
         out.append("--------")
+        out.append("")
+        out.append("The top's pictures give every cell of the strip with the copies outlined. The partition's "
+                   "give the own part of the copy with the largest, in its own coordinates, with its landings "
+                   "as dots.")
         out.append("")
         for picture in args.pictures:
             out.append(f"- ``{picture}``")
@@ -398,12 +369,24 @@ def main():
     with open(args.output, "w") as target:
         target.write("\n".join(text) + "\n")
 
+    block_worst = []
+    for rail in RAILS:
+        name, level, copy, kind, x, y, drop, *_ = worst[rail]
+        where = f"the top's ``{name}``" if copy == "-" else f"``{name}`` of ``{copy}``"
+        block_worst.append(f"{rail} {pct(float(drop), factor):.3f}% at {where} ({float(x):.0f}, {float(y):.0f}) um")
     if failures:
-        print("FAIL: " + ", ".join(failures) + f", at {args.factor:g} times the virus power")
-        sys.exit(1)
-    print("PASS: " + "; ".join(verdicts) + f", at {args.factor:g} times the virus power against "
-          f"{args.limit_pct:g}%")
+        print("FAIL: " + ", ".join(failures))
+    else:
+        print("PASS: " + "; ".join(verdicts) + f", against {args.limit_pct:g}% and the shares of {top_share:g}% "
+              f"and {partition_share:g}%")
     print("worst cell of the block: " + "; ".join(block_worst))
+    for rail in RAILS:
+        currents = ", ".join(f"{float(fields[2]) * 1e3:.2f}" for fields in top[f"{rail}_tap"])
+        print(f"{rail} tap currents (mA, west to east): {currents}")
+    for goal in goals:
+        print(f"target: {goal}")
+    if failures:
+        sys.exit(1)
 
 
 if __name__ == "__main__":
