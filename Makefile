@@ -15,16 +15,14 @@ $(STAMP_DIR)/%.sha: % .FORCE
 
 include tools/tools.mk
 
-# The partition ships as release 1.0's routed layout with the ECO of
-# release 1.1 (eco.mk); the top ships as release 1.0's routed layout with the
-# supply landing of release 1.2 (supply.mk).
-FINAL_rxquad = 15_eco_final
-FINAL_calcorr = 13_supply
+# Both levels ship as built from rtl/ by the stages below.
+FINAL_rxquad = 12_final
+FINAL_calcorr = 12_final
 
 OPENROAD ?= openroad
 PYTHON ?= python3
 
-FLOW_BASE = flow/common.tcl flow/checks.tcl
+FLOW_BASE = flow/common.tcl flow/checks.tcl flow/landing.tcl signoff/calcorr.limits.toml $(LAYOUT_SETTINGS)
 PNR_STAGES = 1_floorplan:floorplan 2_macros:macros 3_pins:pins 4_scan_swap:scan_swap \
   5_pdn:pdn 6_global_place:place 7_scan_stitch:scan_stitch 8_detail_place:detail_place \
   9_cts:cts 10_global_route:global_route 11_detail_route:detail_route 11_eco:eco 12_final:final
@@ -40,7 +38,7 @@ GDS_CELLS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(SRAM_MASTER
 GDS_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 PYTHON_EXE ?= python3
 
-all: place picture ir views check-floorplan eco-route eco-top eco-gds eco-views eco-picture supply-picture
+all: place picture ir views check-floorplan route gds
 
 # layout stages of one level, each from the database of the one before
 # $(1) level, $(2) inputs of the first stage, $(3) further inputs of the IR estimate,
@@ -92,28 +90,44 @@ build/$(1)/pnr/$(2).odb: $$(call stamp,$$($(1)_PREVIOUS) flow/$(3).tcl flow/$(1)
 $(1)_PREVIOUS = build/$(1)/pnr/$(2).odb
 endef
 
-# views of a routed level, one session a corner
+# Views of a routed level. Each corner's Liberty is written from the
+# parasitics that sign-off extracts at that corner, in a timer session of its
+# own, because with several corners loaded every view takes the slow corner's
+# clock to output.
+VIEW_SPEF_slow = slow_1p08V_125C
+VIEW_SPEF_typ = typ_1p20V_25C
+VIEW_SPEF_fast = fast_1p32V_m40C
+
+# DEF and SPEF are written by the final stage with its database
+build/rxquad/pnr/12_final.def build/rxquad/pnr/12_final.spef: build/rxquad/pnr/12_final.odb ;
+build/calcorr/pnr/12_final.def build/calcorr/pnr/12_final.spef: build/calcorr/pnr/12_final.odb ;
+
+# $(1) level, $(2) what its extraction needs besides its GDS, $(3) a script that finishes the LEF view
 define views
 $(1)_VIEWS = build/$(1)/views/$(1).lef $$(foreach corner,$$(VIEW_CORNERS),build/$(1)/views/$(1)_$$(corner).lib)
 
-build/$(1)/views/$(1).lef: $$(call stamp,build/$(1)/pnr/12_final.odb flow/abstract.tcl)
+build/$(1)/views/$(1).lef build/$(1)/views/$(1).v: build/$(1)/views/$(1).%: $$(call stamp,build/$(1)/pnr/$$(FINAL_$(1)).odb flow/views.tcl $(3))
 	@mkdir -p build/$(1)/views
-	LEVEL=$(1) VIEW=lef $$(PNR) flow/abstract.tcl > build/$(1)/views/lef.log 2>&1 || (tail -20 build/$(1)/views/lef.log; exit 1)
+	LEVEL=$(1) STAGE=$$(FINAL_$(1)) VIEW_DIR=build/$(1)/views VIEW=$$(if $$(filter lef,$$*),lef,netlist) $$(PNR) flow/views.tcl \
+	  > build/$(1)/views/$$*.log 2>&1 || (tail -20 build/$(1)/views/$$*.log; exit 1)
+	$(if $(3),$$(if $$(filter lef,$$*),$$(PYTHON) $(3) $$@ -o $$@ >> build/$(1)/views/lef.log || (tail -5 build/$(1)/views/lef.log; exit 1)))
 
-build/$(1)/views/$(1).v: $$(call stamp,build/$(1)/pnr/12_final.odb flow/abstract.tcl)
-	@mkdir -p build/$(1)/views
-	LEVEL=$(1) VIEW=netlist $$(PNR) flow/abstract.tcl > build/$(1)/views/netlist.log 2>&1 || (tail -20 build/$(1)/views/netlist.log; exit 1)
+build/$(1)/extraction/report.json: $$(call stamp,build/$(1)/pnr/$$(FINAL_$(1)).def build/$(1)/gds/$(1).gds signoff/$(1).toml $(2))
+	$$(SIGNOFF) run signoff/$(1).toml --only parasitics -j 4 --out build/$(1)/extraction > build/$(1)/extraction.log 2>&1 \
+	  || (tail -20 build/$(1)/extraction.log; exit 1)
+	@grep -q '^PASS  parasitics' build/$(1)/extraction.log || (tail -20 build/$(1)/extraction.log; exit 1)
 
-$$(filter %.lib,$$($(1)_VIEWS)): build/$(1)/views/$(1)_%.lib: $$(call stamp,build/$(1)/views/$(1).v flow/abstract.tcl constraints/$(1).sdc)
-	@mkdir -p build/$(1)/views
-	LEVEL=$(1) VIEW=$$* $$(PNR) flow/abstract.tcl > build/$(1)/views/$$*.log 2>&1 || (tail -20 build/$(1)/views/$$*.log; exit 1)
+$$(filter %.lib,$$($(1)_VIEWS)): build/$(1)/views/$(1)_%.lib: $$(call stamp,build/$(1)/views/$(1).v flow/views.tcl constraints/$(1).sdc) build/$(1)/extraction/report.json
+	LEVEL=$(1) STAGE=$$(FINAL_$(1)) VIEW_DIR=build/$(1)/views VIEW=$$* SPEF=build/$(1)/extraction/parasitics/$$(VIEW_SPEF_$$*).spef \
+	  $$(PNR) flow/views.tcl > build/$(1)/views/$$*.log 2>&1 || (tail -20 build/$(1)/views/$$*.log; exit 1)
 
 $(1)-views: $$($(1)_VIEWS) build/$(1)/views/$(1).v
 .PHONY: $(1)-views
 endef
 
-$(eval $(call views,rxquad))
-$(eval $(call views,calcorr))
+$(eval $(call views,rxquad,,))
+# The top's LEF view obstructs TopMetal2 only between its landing stripes.
+$(eval $(call views,calcorr,$(rxquad_VIEWS) build/rxquad/gds/rxquad.gds,scripts/lef_landing.py))
 
 $(eval $(call pnr_level,rxquad,build/rxquad/synth/rxquad.v constraints/rxquad.sdc))
 $(eval $(call pnr_level,calcorr,build/calcorr/synth/calcorr.v constraints/calcorr.sdc $(rxquad_VIEWS),build/rxquad/pnr/reports/ir_VDD.rpt,build/rxquad/views/rxquad.lef build/rxquad/gds/rxquad.gds))
@@ -148,12 +162,12 @@ clean-pnr:
 SIGNOFF ?= signoff
 CI_CORES ?= 8
 
-ci: ci-function eco-miss model-test rxquad-check test-check-floorplan test-check-views equiv-rxquad equiv-rxquad-eco ci-early
+ci: ci-function eco-miss model-test rxquad-check test-check-floorplan test-check-views equiv-rxquad ci-early
 
 # the function checks of the released RTL and testbench
 ci-function:
-	$(SIGNOFF) run signoff/calcorr_eco.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff/ci-calcorr-function
-	$(SIGNOFF) run signoff/rxquad_eco.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff/ci-rxquad-function
+	$(SIGNOFF) run signoff/calcorr.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff/ci-calcorr-function
+	$(SIGNOFF) run signoff/rxquad.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff/ci-rxquad-function
 
 ci-early: build/rxquad/pnr/8_detail_place.odb build/calcorr/synth/calcorr.v
 	$(SIGNOFF) run signoff/rxquad.toml --early build/rxquad/pnr/8_detail_place.def -j $(CI_CORES) --out build/signoff/ci-rxquad-early
@@ -169,7 +183,7 @@ check-bist: check-bist-calcorr
 check-x: check-x-rtl check-x-netlist
 check-latency: check-latency-calcorr
 test-own-checks: test-scan-case test-scan-crossed-case test-bist-case test-x-case test-latency-case \
-  eco-miss test-eco-patch-check test-sources-1.0 test-check-start test-check-landing test-check-metal-only
+  eco-miss test-sources-1.0 test-check-landing test-check-supply-reach test-check-pins
 
 .PHONY: check-scan check-bist check-x check-latency test-own-checks
 
@@ -183,9 +197,10 @@ test-timing-checks: test-flat-timing-case test-skew-case test-power-case test-ir
 
 .PHONY: check-flat-timing check-skew check-power test-timing-checks
 
-include eco.mk
-include supply.mk
-include tools/eco.mk
+include restart.mk
+include landing.mk
+include reach.mk
+include tools/restart.mk
 include tools/ir.mk
 include handoff.mk
 
@@ -195,12 +210,12 @@ include handoff.mk
 SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS ?=
 OWN_CHECKS = check-floorplan check-scan check-bist check-x check-latency check-flat-timing check-skew check-power check-views ir-maps \
-  check-start eco-patch-check eco-miss-netlist check-restart check-landing check-metal-only
+  check-restart check-landing check-supply-reach check-pins
 
-signoff: eco-top eco-gds eco-views ir picture supply-picture
+signoff: gds views ir picture supply-picture
 	@status=0; \
-	$(SIGNOFF) run signoff/rxquad_eco.toml -j $(SIGNOFF_CORES) --out build/signoff/rxquad $(SIGNOFF_ARGS) || status=1; \
-	$(SIGNOFF) run signoff/calcorr_eco.toml -j $(SIGNOFF_CORES) --out build/signoff/calcorr $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run signoff/rxquad.toml -j $(SIGNOFF_CORES) --out build/signoff/rxquad $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run signoff/calcorr.toml -j $(SIGNOFF_CORES) --out build/signoff/calcorr $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 
@@ -211,8 +226,8 @@ signoff: eco-top eco-gds eco-views ir picture supply-picture
 # hand-off views
 release: signoff
 	@status=0; \
-	$(SIGNOFF) run signoff/rxquad_eco.toml --release -j $(SIGNOFF_CORES) --out build/signoff/rxquad-release || status=1; \
-	$(SIGNOFF) run signoff/calcorr_eco.toml --release -j $(SIGNOFF_CORES) --out build/signoff/calcorr-release || status=1; \
+	$(SIGNOFF) run signoff/rxquad.toml --release -j $(SIGNOFF_CORES) --out build/signoff/rxquad-release || status=1; \
+	$(SIGNOFF) run signoff/calcorr.toml --release -j $(SIGNOFF_CORES) --out build/signoff/calcorr-release || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
 
@@ -277,7 +292,7 @@ hold-compare: $(REPORT_DIR)/rxquad/hold_compare.txt $(REPORT_DIR)/calcorr/hold_c
 # from each corner's sign-off extraction.
 VIEWS_NOMINAL_DIR = $(REPORT_DIR)/views_nominal
 
-views-compare: $(rxquad_ECO_VIEWS) $(calcorr_ECO_VIEWS) scripts/views_compare.py scripts/check_views.py
+views-compare: $(rxquad_VIEWS) $(calcorr_VIEWS) scripts/views_compare.py scripts/check_views.py
 	@mkdir -p $(VIEWS_NOMINAL_DIR)
 	for level in rxquad calcorr; do \
 	  stage=$$(case $$level in rxquad) echo $(FINAL_rxquad);; *) echo $(FINAL_calcorr);; esac); \
@@ -286,10 +301,10 @@ views-compare: $(rxquad_ECO_VIEWS) $(calcorr_ECO_VIEWS) scripts/views_compare.py
 	      $(PNR) flow/views.tcl > $(VIEWS_NOMINAL_DIR)/$$level-$$corner.log 2>&1 || { tail -5 $(VIEWS_NOMINAL_DIR)/$$level-$$corner.log; exit 1; }; \
 	  done; \
 	done
-	$(call check_views,rxquad,$(PARTITION_ECO)/views/rxquad.lef,$(VIEWS_NOMINAL_DIR)/rxquad/rxquad_%.lib) > $(VIEWS_NOMINAL_DIR)/rxquad_nominal.txt || true
-	$(call check_views,rxquad,$(PARTITION_ECO)/views/rxquad.lef,$(PARTITION_ECO)/views/rxquad_%.lib) > $(VIEWS_NOMINAL_DIR)/rxquad_corner.txt || true
-	$(call check_views,calcorr,$(TOP_ECO)/views/calcorr.lef,$(VIEWS_NOMINAL_DIR)/calcorr/calcorr_%.lib) > $(VIEWS_NOMINAL_DIR)/calcorr_nominal.txt || true
-	$(call check_views,calcorr,$(TOP_ECO)/views/calcorr.lef,$(TOP_ECO)/views/calcorr_%.lib) > $(VIEWS_NOMINAL_DIR)/calcorr_corner.txt || true
+	$(call check_views,rxquad,build/rxquad/views/rxquad.lef,$(VIEWS_NOMINAL_DIR)/rxquad/rxquad_%.lib) > $(VIEWS_NOMINAL_DIR)/rxquad_nominal.txt || true
+	$(call check_views,rxquad,build/rxquad/views/rxquad.lef,build/rxquad/views/rxquad_%.lib) > $(VIEWS_NOMINAL_DIR)/rxquad_corner.txt || true
+	$(call check_views,calcorr,build/calcorr/views/calcorr.lef,$(VIEWS_NOMINAL_DIR)/calcorr/calcorr_%.lib) > $(VIEWS_NOMINAL_DIR)/calcorr_nominal.txt || true
+	$(call check_views,calcorr,build/calcorr/views/calcorr.lef,build/calcorr/views/calcorr_%.lib) > $(VIEWS_NOMINAL_DIR)/calcorr_corner.txt || true
 	for level in rxquad calcorr; do \
 	  echo "$$level"; \
 	  $(PYTHON) scripts/views_compare.py $(VIEWS_NOMINAL_DIR)/$${level}_nominal.txt $(VIEWS_NOMINAL_DIR)/$${level}_corner.txt || exit 1; \

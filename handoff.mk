@@ -6,8 +6,8 @@
 HANDOFF_DIR = build/handoff
 HANDOFF_LEVELS = rxquad calcorr
 HANDOFF_MODES = func shift bist
-HANDOFF_SOURCE_rxquad = $(PARTITION_ECO)
-HANDOFF_SOURCE_calcorr = $(TOP_ECO)
+HANDOFF_SOURCE_rxquad = build/rxquad
+HANDOFF_SOURCE_calcorr = build/calcorr
 PNR_TOOL = $(firstword $(PNR))
 GDS_TOOL = $(notdir $(firstword $(PYTHON_EXE)))
 
@@ -20,17 +20,17 @@ $(1)_HANDOFF_COPIES = $(1).lef $(1).v $$(foreach corner,$$(VIEW_CORNERS),$(1)_$$
 $(1)_HANDOFF = $(HANDOFF_DIR)/$(1)/$(1).gds $$(addprefix $(HANDOFF_DIR)/$(1)/,$$($(1)_HANDOFF_COPIES)) \
   $$(foreach corner,$$(VIEW_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$$(corner).spef) \
   $$(foreach mode,$$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(1)_$$(mode).sdc)
-$(1)_HANDOFF_ENTRIES = $$(call handoff_entry,$(1)/$(1).gds,$$(GDS_TOOL),flow/gds.py,eco-gds) \
-  $$(call handoff_entry,$(1)/$(1).lef,$$(PNR_TOOL),flow/views.tcl VIEW=lef,eco-views) \
-  $$(call handoff_entry,$(1)/$(1).v,$$(PNR_TOOL),flow/views.tcl VIEW=netlist,eco-views) \
-  $$(foreach corner,$$(VIEW_CORNERS),$$(call handoff_entry,$(1)/$(1)_$$(corner).lib,$$(PNR_TOOL),flow/views.tcl VIEW=$$(corner) on the $$(corner) SPEF,eco-views)) \
-  $$(foreach corner,$$(VIEW_CORNERS),$$(call handoff_entry,$(1)/$(1)_$$(corner).spef,signoff,signoff/$(1)_eco.toml --only parasitics,eco-views)) \
+$(1)_HANDOFF_ENTRIES = $$(call handoff_entry,$(1)/$(1).gds,$$(GDS_TOOL),flow/gds.py,gds) \
+  $$(call handoff_entry,$(1)/$(1).lef,$$(PNR_TOOL),flow/views.tcl VIEW=lef,views) \
+  $$(call handoff_entry,$(1)/$(1).v,$$(PNR_TOOL),flow/views.tcl VIEW=netlist,views) \
+  $$(foreach corner,$$(VIEW_CORNERS),$$(call handoff_entry,$(1)/$(1)_$$(corner).lib,$$(PNR_TOOL),flow/views.tcl VIEW=$$(corner) on the $$(corner) SPEF,views)) \
+  $$(foreach corner,$$(VIEW_CORNERS),$$(call handoff_entry,$(1)/$(1)_$$(corner).spef,signoff,signoff/$(1).toml --only parasitics,views)) \
   $$(foreach mode,$$(HANDOFF_MODES),$$(call handoff_entry,$(1)/$(1)_$$(mode).sdc,$$(PNR_TOOL),flow/sdc.tcl MODE=$$(mode) from $$(call handoff_sdc_source,$(1),$$(mode)),handoff))
 
 $(1)_HANDOFF += $(HANDOFF_DIR)/$(1)/$(1)_virus.saif.gz \
   $$(foreach net,VDD VSS,$(HANDOFF_DIR)/$(1)/$(1)_ir_$$(net).csv $(HANDOFF_DIR)/$(1)/$(1)_ir_$$(net).png)
 $(1)_HANDOFF_ENTRIES += $$(call handoff_entry,$(1)/$(1)_virus.saif.gz,$$(PNR_TOOL),scripts/ir_activity.tcl,ir-maps) \
-  $$(foreach net,VDD VSS,$$(call handoff_entry,$(1)/$(1)_ir_$$(net).csv,$$(PNR_TOOL),scripts/ir_map.tcl,ir-maps) \
+  $$(foreach net,VDD VSS,$$(call handoff_entry,$(1)/$(1)_ir_$$(net).csv,$$(notdir $$(firstword $$(PYTHON))),scripts/ir_levels.py from scripts/ir_map.tcl,ir-maps) \
     $$(call handoff_entry,$(1)/$(1)_ir_$$(net).png,$$(notdir $$(firstword $$(PYTHON))),scripts/ir_picture.py,ir-maps))
 
 # the power-virus activity and the static IR map of each rail
@@ -57,7 +57,7 @@ $$(addprefix $(HANDOFF_DIR)/$(1)/,$$($(1)_HANDOFF_COPIES)): $(HANDOFF_DIR)/$(1)/
 # the parasitics that sign-off extracts, from which the Liberty views are written
 $(HANDOFF_DIR)/$(1)/$(1)_%.spef: $$(HANDOFF_SOURCE_$(1))/extraction/report.json
 	@mkdir -p $$(@D)
-	cp $$(HANDOFF_SOURCE_$(1))/extraction/parasitics/$$(ECO_SPEF_$$*).spef $$@.part && mv $$@.part $$@
+	cp $$(HANDOFF_SOURCE_$(1))/extraction/parasitics/$$(VIEW_SPEF_$$*).spef $$@.part && mv $$@.part $$@
 
 $$(foreach mode,$$(HANDOFF_MODES),$$(eval $$(call handoff_sdc,$(1),$$(mode))))
 endef

@@ -1,181 +1,0 @@
-include = "signoff/calcorr.limits.toml"
-name = "calcorr"
-design = "design.json"
-patience = 4
-
-# release 1.2: the supply landing as a metal-only ECO of release 1.1's routed
-# top, around the partition patched by its ECO
-[vars]
-build = "build/calcorr"
-partition = "build/rxquad/eco"
-
-[files]
-synth = "$build/synth/calcorr.v"
-def = "$build/eco/calcorr.def"
-gds = "$build/eco/gds/calcorr.gds"
-
-# Only TopMetal2 and TopVia2 change, so every layer below them is compared
-# with release 1.1's routed top. The layout writes each TopVia2 on TopMetal1,
-# its lower layer, so the supply nets' new and removed TopVia2 arrays count
-# as TopMetal1 changes of VDD and VSS; check-metal-only compares those nets'
-# own TopMetal1 wires instead.
-[frozen]
-start = "$build/pnr/12_final.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
-except = ["VDD", "VSS"]
-reason = "the supply nets gain TopVia2 arrays under their landing stripes and lose those under the cut straps, which the layout lists on TopMetal1; their supply pins move onto the stripes"
-
-# the ECO's own targets: the top's cells stay as they are
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/calcorr.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/calcorr_shift.sdc"]
-
-[[mode]]
-name = "bist"
-sdc = ["constraints/calcorr_bist.sdc"]
-
-[power]
-workload = "test=virus"
-mode = "func"
-
-# the routed partition's views
-[[macro]]
-name = "rxquad"
-lef = "$partition/views/rxquad.lef"
-gds = "$partition/gds/rxquad.gds"
-lib = { slow = "$partition/views/rxquad_slow.lib", typical = "$partition/views/rxquad_typ.lib", fast = "$partition/views/rxquad_fast.lib" }
-
-# the read clock of the readout FIFO during memory BIST
-[[timing.clock]]
-name = "clk_fifo_rd"
-modes = ["bist"]
-period_ns = 7.407
-uncertainty_ns = [0.05, 0.22]
-
-# test access port, driven and sampled by the tester on tck
-[[timing.port]]
-name = "tms"
-input_ns = [0.0, 5.0]
-
-[[timing.port]]
-name = "tdi"
-input_ns = [0.0, 5.0]
-
-[[timing.port]]
-name = "tdo"
-output_ns = [0.0, 10.0]
-
-# scan pins take the tester's share of a shift cycle
-[[timing.port]]
-name = "scan_*"
-input_pct = [0.0, 30.0]
-output_pct = [0.0, 30.0]
-
-# in shift mode the functional ports keep their functional budgets
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 3.0]
-output_ns = [0.0, 3.3]
-
-[[timing.port]]
-name = "*"
-driver = "sg13g2_buf_4"
-load_ff = 40
-
-# scan is stitched after placement, with lockup latches at partition and clock boundaries
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*", "g_partition_lockup*"]
-reason = "lockup latches between scan chain segments of different clocks or partitions"
-
-# crossings
-[[crossing]]
-scheme = "reset"
-modes = ["func", "bist"]
-from = ["rst_sample_n", "rst_link_n"]
-reason = "outside pins, released through a reset synchronizer of their own domain"
-
-[[crossing]]
-scheme = "reset"
-modes = ["func", "bist"]
-from = ["u_test.u_mbist.hold_reset"]
-reason = "the memory test holds both functional domains in reset from the test clock, and each release is synchronized in its own domain"
-
-[[crossing]]
-scheme = "reset"
-modes = ["func", "bist"]
-from = ["u_reset_east.held_n"]
-reason = "the east end's sample reset reaches the link domain only through the reset handshake's synchronizers"
-
-[[crossing]]
-scheme = "other"
-from = ["trst_n"]
-reason = "IEEE 1149.1 test reset of the TAP, applied and released while tck is held"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_link.u_cfg_crossing.acknowledge", "u_link.u_cfg_crossing.request", "u_link.u_error_crossing.acknowledge", "u_link.u_error_crossing.request", "u_link.u_reset_handshake.link_acknowledge", "u_link.u_reset_handshake.link_answered", "u_link.u_reset_handshake.sample_acknowledge", "u_link.u_reset_handshake.sample_answered"]
-reason = "request and acknowledge of the four-phase handshakes between the sample and link domains"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_link.u_fifo.read_gray", "u_link.u_fifo.write_gray"]
-reason = "Gray-coded pointers of the readout FIFO"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_test.u_mbist.run", "u_test.u_mbist.clock_select", "u_test.u_fifo_clock.output_select", "u_test.u_fifo_clock.enable_a", "u_mbist.done", "u_rxquad*.bist_done"]
-reason = "memory test start, clock switch and done flags between the test clock and the functional clocks"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_link.u_cfg_crossing.held_data", "u_link.u_error_crossing.held_data"]
-reason = "held configuration items and error counters, loaded when the synchronized request arrives"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_mbist.fail", "u_rxquad*.bist_fail"]
-reason = "memory test failure flags, held until done and captured after the synchronized done"
-
-# The top engine shares the FIFO SRAM's BIST port, whose clock is the read
-# clock: clk_link in operation and clk_sample during the memory test.
-[[crossing]]
-scheme = "other"
-from = ["u_mbist.bist_rd_en", "u_mbist.bist_rd_addr", "u_link.u_fifo.u_sram.rd_data"]
-to = ["u_link.u_fifo.u_sram.u_mem", "u_mbist.fail"]
-reason = "the engine drives and compares the FIFO SRAM only during the memory test, when its read port runs on clk_sample; otherwise the engine is idle and its flags clear at the next start"
-
-# While MBIST holds the link domain in reset, the FIFO's read port runs on
-# clk_sample through the clock mux, so the link-side registers around it are still.
-[[crossing]]
-scheme = "other"
-modes = ["bist"]
-from = ["u_link.u_fifo.read_enable", "u_link.u_fifo.read_address", "u_link.u_fifo.u_sram.rd_data"]
-reason = "the memory test reads the FIFO SRAM on clk_sample through the clock mux while the link domain is held in reset"
