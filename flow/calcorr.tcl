@@ -55,8 +55,18 @@ set top_strap_pitch 100.0
 set centre_strap_width 20.0
 set band_strap_width 30.0
 set partition_edge_strap 4.0
-set taps 6
-set tap_length 20.0
+# The chip's straps are 20 um wide, and a landing stripe adds TopMetal2's
+# wide-line spacing on either side of one.
+set taps_per_rail 6
+set chip_strap_width 20.0
+set wide_spacing 5.0
+set topvia2_enclosure 0.5
+# Bridges reach 30 um under the island strap, keep 5 um from the other
+# net's TopMetal1 and 3 um from the partitions.
+set bridge_overlap 30.0
+set bridge_clearance 5.0
+set bridge_partition_gap 3.0
+set bridge_min_width 10.0
 
 # routing
 # The trunks to the far partitions run about 2.5 mm, which on the lower
@@ -99,6 +109,4 @@ set place_density 0.62
 # The layout extracts at nominal RC, and the slow corner's wires carry 12% more
 # capacitance, which on the paths across the strip is worth about 0.5 ns.
 set setup_margin 0.5
-# the power detectors' constants span the south band
-set tie_separation 5.0
 set partition_clock_pin clk_sample

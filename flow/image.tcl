@@ -1,7 +1,10 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "8_detail_place"}]
-set name [dict get {8_detail_place placed 12_final routed 15_eco_final eco 13_supply supply} $stage]
+set name [dict get {8_detail_place placed 12_final routed} $stage]
+if {[info exists ::env(IMAGE_NAME)]} {
+  set name $::env(IMAGE_NAME)
+}
 
 read_lef $tech_lef
 read_lef $cell_lef
@@ -40,33 +43,25 @@ if {$name eq "supply"} {
   }
 }
 
-# the cells that an ECO patch added, in magenta
-if {[info exists ::env(ECO_PATCH)]} {
-  set patch [open $::env(ECO_PATCH) r]
-  while {[gets $patch line] >= 0} {
-    if {[regexp {^(cell|register) (\S+) } $line -> kind inst_name]} {
-      # repair may have taken a patch cell out again
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} {
-        continue
+# the bridges, in green
+if {$name eq "supply"} {
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq $strap_layer && [$box getWireShapeType] eq "STRIPE"
+            && [$box dx] > [$box dy]} {
+          puts $marks [format "%.2f,%.2f,%.2f,%.2f,20c020" [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+        }
       }
-      set box [$inst getBBox]
-      puts $marks [format "%.2f,%.2f,ff00ff" [um [expr {([$box xMin] + [$box xMax]) / 2}]] \
-        [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
     }
   }
-  close $patch
 }
 close $marks
 
 # supply straps hide the cells, so the picture leaves them out
-set width [dict get [dict create placed {rxquad 800 calcorr 1600} routed {rxquad 600 calcorr 1600} eco {rxquad 800} \
+set width [dict get [dict create placed {rxquad 800 calcorr 1600} routed {rxquad 600 calcorr 1600} \
   supply {calcorr 1600}] $name $level]
-# the ECO's picture shows the cells alone, so that its marks stand out
 set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
-if {$name eq "eco"} {
-  lappend options -display_option {Nets/Signal false} -display_option {Nets/Clock false}
-}
 # the supply landing shows TopMetal2 alone, over the cells
 if {$name eq "supply"} {
   set options [list -display_option {Nets/Signal false} -display_option {Nets/Clock false}]

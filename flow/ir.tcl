@@ -25,7 +25,7 @@ if {[info exists partition_master]} {
   }
 }
 
-# sources: partition pins, top taps
+# sources: the top's taps, each over a square as wide as its stripe
 foreach net_name {VDD VSS} volts {1.2 0.0} {
   set sources {}
   set bterm [$block findBTerm $net_name]
@@ -35,7 +35,7 @@ foreach net_name {VDD VSS} volts {1.2 0.0} {
     foreach pin [$bterm getBPins] {
       foreach box [$pin getBoxes] {
         puts $out [format "%.3f, %.3f, %.3f, %.2f" [um [expr {([$box xMin] + [$box xMax]) / 2}]] \
-          [um [expr {([$box yMin] + [$box yMax]) / 2}]] [um [$box dy]] $volts]
+          [um [expr {([$box yMin] + [$box yMax]) / 2}]] [um [expr {min([$box dx], [$box dy])}]] $volts]
       }
     }
     close $out

@@ -133,25 +133,9 @@ dict for {key insts} $groups {
 
 pdngen
 
-# supply taps at the odd twelfths of the width
+# landing stripes, cut straps and bridges
 if {[info exists top_strap_layer]} {
-  set layer [[[ord::get_db] getTech] findLayer $top_strap_layer]
-  set die [$block getDieArea]
-  foreach net_name {VDD VSS} sign {1 -1} type {POWER GROUND} {
-    set net [$block findNet $net_name]
-    set bterm [odb::dbBTerm_create $net $net_name]
-    $bterm setSigType $type
-    $bterm setIoType INOUT
-    $bterm setSpecial
-    set y [expr {$centre_y + $sign * ($centre_strap_width + $pair_gap) / 2.0}]
-    for {set k 0} {$k < $taps} {incr k} {
-      set x [expr {(2 * $k + 1) * [um [$die dx]] / (2.0 * $taps)}]
-      set pin [odb::dbBPin_create $bterm]
-      odb::dbBox_create $pin $layer [dbu [expr {$x - $tap_length / 2}]] [dbu [expr {$y - $centre_strap_width / 2}]] \
-        [dbu [expr {$x + $tap_length / 2}]] [dbu [expr {$y + $centre_strap_width / 2}]]
-      $pin setPlacementStatus FIRM
-    }
-  }
+  source $flow_dir/landing.tcl
 }
 
 check_supplies
