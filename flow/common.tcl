@@ -50,6 +50,13 @@ set lockup_master sg13g2_dllrq_1
 set sync_first_stages {{*.stage\\\[0\\\]*}}
 set tie_high_master sg13g2_tiehi
 set tie_low_master sg13g2_tielo
+# A tie cell drives at most eight pins, the library's default fanout limit,
+# spread over at most 100 um of width and height together, so that a tie net
+# carries some 400 um of wire and 0.1 pF, a third of the library's load limit.
+# Legalization may move a tie cell 20 um further.
+set tie_max_fanout 8
+set tie_reach 100.0
+set tie_legal_move 20.0
 
 # repair corners and modes
 set repair_corners {slow fast}
@@ -61,20 +68,26 @@ set test_modes {shift bist}
 set clock_gate_master sg13g2_slgcp_1
 set clock_mux_master sg13g2_mux2_1
 set cts_cluster_size 8
+# Left to itself the tree builder split the leaves of some placements into
+# clusters of one to four registers, with twice the buffers; a span of 150 um
+# lets each leaf take eight.
+set cts_cluster_diameter 150
 set cts_max_skew 0.15
 set clock_buffer_pattern {^sg13g2_(buf|inv)_}
 set small_clock_buffer sg13g2_buf_8
 
 # repair after the tree
-# Constant nets such as scan_mode get no slew repair, so long wires are
-# split for length alone.
-set max_wire_length 800
-# Hold into the SRAMs comes out short at sign-off unless repaired with this
-# margin.
-set hold_margin 0.1
-# Sign-off's fast corner read some routed input paths 0.1 ns tighter than the
-# layout's own extraction, so the routed repair keeps more.
-set eco_hold_margin 0.15
+# Wires are buffered for the library's slew and load limits alone, never for
+# length.
+set max_wire_length 0
+# Hold is repaired to the largest difference between the layout's own
+# extraction and sign-off's that make hold-compare measured on release 1.2
+# (0.055 ns at the fast corner), with a guard of 0.025 ns.
+set hold_margin 0.08
+set eco_hold_margin $hold_margin
+# Hold is mended with delay cells alone. Chains of small buffers met the
+# SRAM inputs' hold of up to 1 ns at the slow corner with five cells a pin.
+set hold_dont_use {sg13g2_buf_*}
 
 # routing
 set min_signal_layer Metal2
@@ -124,6 +137,14 @@ proc load_netlist {} {
   read_libraries slow
   read_verilog $::netlist
   link_design $::level
+  tool_settings
+}
+
+# settings of the router's own, kept in the database
+proc tool_settings {} {
+  if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+    source $::env(LAYOUT_SETTINGS)
+  }
 }
 
 # One corner is read as the default one, several as named corners.
@@ -139,6 +160,7 @@ proc load_stage {stage {corners slow}} {
     }
   }
   read_db $::result_dir/$stage.odb
+  tool_settings
 }
 
 proc save_stage {stage} {
@@ -179,14 +201,52 @@ proc add_test_modes {} {
   set_mode func
 }
 
-# Repair may buffer the net of a tie cell. Such a chain carries a constant, so
-# the timer never checks its transitions, and a long one breaks the slew
-# limit. The buffers go, a level at a time, and every tied pin gets a tie
-# cell of its own.
-proc untie_buffers {} {
-  if {![info exists ::tie_separation]} {
-    return
+# Pins are taken in rows of the given height, west to east and back, and a
+# group closes at the size limit or, with a reach, once its box would span
+# more than the reach, width and height added. Each group comes back as its
+# box followed by its pins.
+proc local_groups {iterms row_height size {reach 0}} {
+  set ordered {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] ok x y
+    set row [expr {$y / $row_height}]
+    lappend ordered [list $row [expr {$row % 2 ? -$x : $x}] $x $y $iterm]
   }
+  set ordered [lsort -integer -index 1 $ordered]
+  set ordered [lsort -integer -index 0 $ordered]
+  set groups {}
+  set group {}
+  foreach item $ordered {
+    lassign $item row key x y iterm
+    if {[llength $group] > 0} {
+      lassign [lindex $group 0] gx0 gy0 gx1 gy1
+      set nx0 [expr {min($gx0, $x)}]
+      set ny0 [expr {min($gy0, $y)}]
+      set nx1 [expr {max($gx1, $x)}]
+      set ny1 [expr {max($gy1, $y)}]
+      if {[llength $group] > $size || ($reach > 0 && ($nx1 - $nx0) + ($ny1 - $ny0) > $reach)} {
+        lappend groups $group
+        set group {}
+      }
+    }
+    if {[llength $group] == 0} {
+      set group [list [list $x $y $x $y]]
+    } else {
+      lset group 0 [list [expr {min($gx0, $x)}] [expr {min($gy0, $y)}] [expr {max($gx1, $x)}] [expr {max($gy1, $y)}]]
+    }
+    lappend group $iterm
+  }
+  if {[llength $group] > 0} {
+    lappend groups $group
+  }
+  return $groups
+}
+
+# Tie cells are shared: each drives at most the library's fanout limit of
+# tied pins, all within a short reach of it. The tie nets are then held, so
+# that no repair buffers a constant, whose slew the timer never checks.
+# Buffers that repair put behind a tie cell before go first.
+proc share_ties {} {
   set block [ord::get_db_block]
   set removed 0
   for {set round 0} {$round < 50} {incr round} {
@@ -212,9 +272,108 @@ proc untie_buffers {} {
     remove_buffers {*}$names
     incr removed [llength $names]
   }
-  repair_tie_fanout -separation $::tie_separation $::tie_low_master/L_LO
-  repair_tie_fanout -separation $::tie_separation $::tie_high_master/L_HI
-  puts "constants: $removed buffers behind tie cells removed"
+
+  set reach [dbu $::tie_reach]
+  set legal_move [dbu $::tie_legal_move]
+  set regrouped 0
+  set added 0
+  foreach master_name [list $::tie_high_master $::tie_low_master] pin_name {L_HI L_LO} {
+    set master [[ord::get_db] findMaster $master_name]
+
+    # tie nets over the fanout limit or the reach are grouped again
+    set loads {}
+    set old_ties {}
+    foreach inst [instances_of $master_name] {
+      set net [[$inst findITerm $pin_name] getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      if {[llength [$net getBTerms]] > 0} {
+        continue
+      }
+      set sinks [lmap iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set iterm
+      }]
+      lassign [$inst getLocation] tie_x tie_y
+      set bad [expr {[llength $sinks] > $::tie_max_fanout || ![$inst isPlaced]}]
+      foreach iterm $sinks {
+        lassign [$iterm getAvgXY] ok x y
+        if {abs($x - $tie_x) + abs($y - $tie_y) > $reach + $legal_move} {
+          set bad 1
+        }
+      }
+      if {$bad} {
+        lappend loads {*}$sinks
+        lappend old_ties $inst
+      }
+    }
+    if {[llength $old_ties] == 0} {
+      continue
+    }
+    foreach inst $old_ties {
+      set net [[$inst findITerm $pin_name] getNet]
+      unset_dont_touch [$net getName]
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr regrouped
+    }
+
+    # Each tie cell stands at its group's centre, so that no load lies
+    # farther than the reach from it.
+    set groups [local_groups $loads $reach $::tie_max_fanout $reach]
+    foreach group $groups {
+      set name tie_${pin_name}_[incr ::tie_count]
+      while {[$block findInst $name] ne "NULL"} {
+        set name tie_${pin_name}_[incr ::tie_count]
+      }
+      set inst [odb::dbInst_create $block $master $name]
+      set net [odb::dbNet_create $block ${name}_net]
+      [$inst findITerm $pin_name] connect $net
+      lassign [lindex $group 0] gx0 gy0 gx1 gy1
+      foreach iterm [lrange $group 1 end] {
+        $iterm connect $net
+      }
+      $inst setLocation [expr {($gx0 + $gx1) / 2}] [expr {($gy0 + $gy1) / 2}]
+      $inst setPlacementStatus PLACED
+      incr added
+    }
+  }
+
+  # hold every tie net
+  foreach inst [$block getInsts] {
+    if {[string match $::tie_cell_pattern [[$inst getMaster] getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          set_dont_touch [[$iterm getNet] getName]
+        }
+      }
+    }
+  }
+  puts "constants: $removed buffers behind tie cells removed, $regrouped tie cells grouped again into $added"
+}
+set tie_count 0
+
+
+# Setup repair runs only where a path misses the margin. On a design that
+# meets it, the repair trades buffers for area and leaves nets over the
+# fanout limit for the next stage to buffer again.
+proc repair_setup {margin} {
+  set slack [worst_slack -max]
+  if {$slack >= $margin} {
+    puts [format "setup: worst slack %.3f ns meets the margin of %.3f ns" $slack $margin]
+    return
+  }
+  repair_timing -setup -setup_margin $margin
+}
+
+proc repair_hold {margin} {
+  set_dont_use $::hold_dont_use
+  repair_timing -hold -hold_margin $margin
+  unset_dont_use $::hold_dont_use
 }
 
 proc set_layer_limits {} {

@@ -21,7 +21,7 @@ set kept_masters [lmap inst $kept {$inst getMaster}]
 # With the clock gates and the mux dont_touch, the tree builder delays the
 # whole sample clock by about 0.4 ns. They are held only after the tree, and
 # any cell that it resized goes back to the RTL's.
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -no_gate_clones
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter -max_skew $cts_max_skew -no_gate_clones
 report_cts
 foreach inst $kept master $kept_masters {
   if {[$inst getMaster] ne $master} {
@@ -139,9 +139,9 @@ estimate_parasitics -placement
 
 # repair
 repair_design -max_wire_length $max_wire_length
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-untie_buffers
+repair_setup $setup_margin
+repair_hold $hold_margin
+share_ties
 detailed_placement
 check_placement -verbose
 

@@ -4,6 +4,9 @@ load_stage 7_scan_stitch
 read_constraints
 set_layer_limits
 
+# constants
+share_ties
+
 # repair
 # Every port that switches gets a buffer of its own, so that its slew and
 # load do not depend on the logic behind it.
@@ -19,8 +22,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-untie_buffers
+repair_setup $setup_margin
 
 # legalize
 detailed_placement

@@ -26,7 +26,7 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_hold $eco_hold_margin
 repair_design -max_wire_length $max_wire_length
 detailed_placement
 

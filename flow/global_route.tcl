@@ -33,6 +33,11 @@ if {[info exists partition_master]} {
       if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} {
         continue
       }
+      # a tie cell's output guards the gates of its net
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && [string match $tie_cell_pattern [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
       if {[$iterm isInputSignal]} {
         add_diode $net $iterm
         continue
@@ -61,9 +66,9 @@ report_worst_slack -min -digits 3
 # repair on the routes
 global_route -start_incremental
 repair_design -max_wire_length $max_wire_length
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-untie_buffers
+repair_setup $setup_margin
+repair_hold $hold_margin
+share_ties
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
