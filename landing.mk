@@ -8,7 +8,7 @@ supply-picture: build/calcorr/pnr/calcorr_supply.png
 
 # the pictures of the run record
 supply-record: supply-picture
-	cp build/calcorr/pnr/calcorr_supply.png build/calcorr/pnr/calcorr_supply_crossing.png runs/
+	cp build/calcorr/pnr/calcorr_supply.png build/calcorr/pnr/calcorr_supply_crossing.png build/calcorr/pnr/calcorr_supply_bridge.png runs/
 
 # Each chip strap must touch TopMetal2 of its own net only and lie on its
 # landing stripe from edge to edge, in the routed layout and in the LEF view.

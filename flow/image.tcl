@@ -49,7 +49,7 @@ if {$name eq "supply"} {
     foreach swire [[$block findNet $net_name] getSWires] {
       foreach box [$swire getWires] {
         if {![$box isVia] && [[$box getTechLayer] getName] eq $strap_layer && [$box getWireShapeType] eq "STRIPE"
-            && [$box dx] > [$box dy]} {
+            && [$box xMax] - [$box xMin] > [$box yMax] - [$box yMin]} {
           puts $marks [format "%.2f,%.2f,%.2f,%.2f,20c020" [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
         }
       }
@@ -74,7 +74,9 @@ save_image -width $width \
   {*}$options \
   $result_dir/${level}_${name}.png
 
-# one crossing of the landing, from the die's south edge up into the partition
+# one crossing of the landing, from the die's south edge up into the
+# partition, and its TopMetal1 alone, which shows the bridge under the first
+# stripe
 if {$name eq "supply"} {
   set pins [lsort -integer -index 0 [lmap pin [[$block findBTerm VDD] getBPins] {
     set box [lindex [$pin getBoxes] 0]
@@ -84,4 +86,10 @@ if {$name eq "supply"} {
   set centre [expr {[um [expr {$x1 + $x0}]] / 2.0 + $chip_strap_width}]
   save_image -width 800 -area [list [expr {$centre - 90}] [um [$die yMin]] [expr {$centre + 90}] [expr {[um [$die yMin]] + 180}]] \
     {*}$options $result_dir/${level}_${name}_crossing.png
+  set options [list -display_option {Nets/Signal false} -display_option {Nets/Clock false}]
+  foreach layer {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1 TopVia2 TopMetal2} {
+    lappend options -display_option "Layers/$layer false"
+  }
+  save_image -width 800 -area [list [expr {$centre - 90}] [um [$die yMin]] [expr {$centre + 90}] [expr {[um [$die yMin]] + 180}]] \
+    {*}$options $result_dir/${level}_${name}_bridge.png
 }
