@@ -15,12 +15,20 @@ RTL_FILES ?= rtl/calcorr_pkg.sv $(filter-out rtl/calcorr_pkg.sv,$(sort $(wildcar
 # synthesis
 SYNTH_SCRIPT = tools/synth.tcl
 
-build/rxquad/synth/rxquad.v: $(call stamp,$(RTL_FILES) constraints/rxquad.sdc $(SYNTH_SCRIPT))
+# The list of RTL files is an input of its own, so that a netlist made from
+# another set of files with the same content is made again.
+SYNTH_SOURCES = build/synth_sources.txt
+
+$(SYNTH_SOURCES): .FORCE
+	@mkdir -p $(@D)
+	@echo '$(RTL_FILES)' | cmp -s - $@ || echo '$(RTL_FILES)' > $@
+
+build/rxquad/synth/rxquad.v: $(call stamp,$(SYNTH_SOURCES) $(RTL_FILES) constraints/rxquad.sdc $(SYNTH_SCRIPT))
 	rm -rf build/rxquad/synth
 	mkdir -p build/rxquad/synth
 	$(SYNTH) $(SYNTH_SCRIPT) rxquad build/rxquad/synth $(RTL_FILES) > build/rxquad/synth/synth.log 2>&1
 
-build/calcorr/synth/calcorr.v: $(call stamp,$(RTL_FILES) constraints/calcorr.sdc $(SYNTH_SCRIPT))
+build/calcorr/synth/calcorr.v: $(call stamp,$(SYNTH_SOURCES) $(RTL_FILES) constraints/calcorr.sdc $(SYNTH_SCRIPT))
 	rm -rf build/calcorr/synth
 	mkdir -p build/calcorr/synth
 	$(SYNTH) $(SYNTH_SCRIPT) calcorr build/calcorr/synth $(RTL_FILES) > build/calcorr/synth/synth.log 2>&1
@@ -32,7 +40,7 @@ synth: build/rxquad/synth/rxquad.v build/calcorr/synth/calcorr.v
 # so it runs in the real build folder with every input one level down.
 EQUIV_DIR = $(realpath build)/rxquad
 
-build/rxquad/ref/rxquad.v: $(call stamp,$(RTL_FILES))
+build/rxquad/ref/rxquad.v: $(call stamp,$(SYNTH_SOURCES) $(RTL_FILES))
 	mkdir -p build/rxquad/ref
 	$(SYNTH) ref --top rxquad --lib $(CELL_LIB_SLOW) --lib $(SRAM_LIB_SLOW) \
 	  --findings build/rxquad/ref/findings.txt -o $@ $(RTL_FILES) 2> build/rxquad/ref/ref.log
