@@ -109,4 +109,7 @@ set place_density 0.62
 # The layout extracts at nominal RC, and the slow corner's wires carry 12% more
 # capacitance, which on the paths across the strip is worth about 0.5 ns.
 set setup_margin 0.5
+# That margin already stands for the slow corner's wires, so a stage that
+# meets it is left alone: repair there only traded buffers for area.
+set setup_repair_always 0
 set partition_clock_pin clk_sample

@@ -85,6 +85,8 @@ set max_wire_length 0
 # (0.055 ns at the fast corner), with a guard of 0.025 ns.
 set hold_margin 0.08
 set eco_hold_margin $hold_margin
+# setup repair at every stage, unless a level sets otherwise
+set setup_repair_always 1
 # Hold is mended with delay cells alone. Chains of small buffers met the
 # SRAM inputs' hold of up to 1 ns at the slow corner with five cells a pin.
 set hold_dont_use {sg13g2_buf_*}
@@ -358,12 +360,12 @@ proc share_ties {} {
 set tie_count 0
 
 
-# Setup repair runs only where a path misses the margin. On a design that
-# meets it, the repair trades buffers for area and leaves nets over the
-# fanout limit for the next stage to buffer again.
+
+# Where a level repairs setup only once a path misses the margin, a stage
+# that meets it is left alone.
 proc repair_setup {margin} {
   set slack [worst_slack -max]
-  if {$slack >= $margin} {
+  if {!$::setup_repair_always && $slack >= $margin} {
     puts [format "setup: worst slack %.3f ns meets the margin of %.3f ns" $slack $margin]
     return
   }
