@@ -239,16 +239,18 @@ on release 1.0's routed partition.
        change is built as a functional ECO on release 1.0's routed partition.
      - The partition testbench's restart case: stops at seven points of a run,
        each followed by a start 1 to 9, 12 and 30 cycles later. It fails on
-       release 1.0's RTL and routed netlist (``make eco-miss``,
-       ``make eco-miss-netlist``) and passes on the ECO's routed netlist
-       (``make check-restart``) and in sign-off.
+       release 1.0's RTL (``make eco-miss``, in CI) and passes on the routed
+       netlist (``make check-restart``) and in sign-off.
 
 Points found after release
 --------------------------
 
 A check of the released hand-off against the chip's power plan found that its
-supply could not be connected. It is fixed in release 1.2 by an ECO on the
-top's TopMetal2 and TopVia2 alone.
+supply could not be connected. It was fixed in release 1.2 by an ECO on the
+top's TopMetal2 and TopVia2 alone. The review of release 1.2 found the two
+ends that this left without a stripe of their net (P2) and the cells that
+serve no function (P3). Both are addressed by building both
+levels again from the released sources, which is not yet signed off.
 
 .. list-table::
    :header-rows: 1
@@ -275,7 +277,43 @@ top's TopMetal2 and TopVia2 alone.
        The LEF view gives the stripes as the supply pins and obstructs
        TopMetal2 only between them (Plan, Power grid).
      - ``make check-landing`` draws each chip strap over the routed top and
-       its LEF view and finds it on its own net alone, and
-       ``make test-check-landing`` sees release 1.1's top fail it. The top's
-       sign-off with ``[frozen]`` against release 1.1's routed top, its IR at
-       the new taps, and ``make ir-maps`` at 1.25 times the virus power.
+       its LEF view and finds it on its own net alone. Release 1.1's top
+       failed it, and ``make test-check-landing`` sees a strap drawn across a
+       stripe and a full TopMetal2 obstruction fail it. The top's sign-off
+       with its IR at the taps, and ``make ir-maps`` at 1.25 times the virus
+       power.
+   * - P2
+     - The cut straps leave the VSS straps west of the first VDD stripe (the
+       west end and a third of ``u_rxquad0``) and the VDD straps east of the
+       last VSS stripe (the east end) with no stripe of their net. They reach
+       their rail only through the first partition's grid and the cell rails.
+       The top's sign-off drop on VDD rose from 0.220% to 0.548% in the east
+       end, the own map read the top's own VSS drop at 1.489% at 1.25 times
+       the virus power, and the east VSS tap carried 7.0 mA against 19 to
+       31 mA at the others. A change of TopMetal2 alone cannot join the ends,
+       because every path passes under a stripe of the other net.
+     - high
+     - Rebuild, not yet signed off: the grid stage builds the landing, and four TopMetal1
+       bridges in the bands join each end to its net's nearest stripe under
+       the other net's outermost stripe, with the other net's TopMetal1 cut
+       around them (Plan, Power grid).
+     - ``make check-supply-reach`` finds every TopMetal2 shape of VDD and VSS
+       joined to a stripe of its net through the top's own metal, partition
+       pins and cell rails left out. Release 1.2's top fails it with 22
+       straps, and ``make test-check-supply-reach`` sees the layout without
+       its bridges fail it. ``make ir-maps`` solves both levels' grids flat,
+       with each end's drop beside the middle crossings'.
+   * - P3
+     - Release 1.2 routes 102,101 standard cells from 77,585 synthesized.
+       Every tied pin has a tie cell of its own (791 in a partition, 1,625 at
+       the top), routed hold repair works to 0.15 ns where the measured
+       extraction difference is at most 0.055 ns (826 and 1,528 hold
+       buffers), and repair adds 2,831 and 3,306 buffers and resized gates.
+     - medium
+     - Rebuild, not yet signed off: tie cells shared, hold repaired to the measured
+       difference and a guard with delay cells, and the repairs that the
+       settings asked for turned off (Plan, Layout settings).
+     - ``make cell-origin`` with the repair buffers by net class, and the
+       power of ``make check-power``, beside release 1.2's (the release
+       not yet made), with hold met at the fast corner in every mode at
+       both levels and flat.

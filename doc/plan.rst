@@ -761,24 +761,50 @@ where the final clock buffers and the SRAM pin edges also lie, so the grid is
 sized for that peak from the start and no strap is added later over a pin
 edge.
 
-Since release 1.2 the top's TopMetal2 holds a landing stripe of each net under
-each chip strap, over the full height of the die. A stripe is 30 um wide, the
-strap's 20 um and TopMetal2's wide-line spacing of 5 um on either side, so a
-chip strap placed anywhere on it keeps that spacing to the block's other
-metal, and the stripes of a pair stay 10 um apart. The east-west straps of the
-other net stop 5 um short of a stripe, and TopVia2 joins each stripe to every
-TopMetal1 strap and partition pin of its net along their whole overlap. The
-taps are where the stripes meet the centreline (y = 487.62 um), and the LEF
-view gives the stripes as the supply pins.
+The top's TopMetal2 holds a landing stripe of each net under each chip strap,
+over the full height of the die. A stripe is 30 um wide, the strap's 20 um and
+TopMetal2's wide-line spacing of 5 um on either side, so a chip strap placed
+anywhere on it keeps that spacing to the block's other metal, and the stripes
+of a pair stay 10 um apart. The east-west straps of the other net stop 5 um
+short of a stripe, and TopVia2 joins each stripe to every TopMetal1 strap and
+partition pin of its net along their whole overlap. The taps are where the
+stripes meet the centreline (y = 487.62 um), and the LEF view gives the
+stripes as the supply pins. The grid stage builds all of this from the taps
+of the locked limits (``flow/landing.tcl``).
 
 The cut straps are fed from one end. Every VSS segment between two VDD stripes
 holds one VSS stripe at its west end, and every VDD segment one VDD stripe at
-its east end. West of the first VDD stripe the VSS straps hold no stripe at
-all, and neither do the VDD straps east of the last VSS stripe. Those two
-islands reach their rail only through lower metal, the first partition's own
-grid for the west end's VSS, and the bands' Metal1 rails for both. The drop
-therefore peaks in the west end on VSS and in the east end on VDD (Release 1.2
-ECO).
+its east end. West of the first VDD stripe the VSS straps hold no stripe, and
+neither do the VDD straps east of the last VSS stripe. TopMetal2 cannot join
+these ends to their net, because every path passes under a stripe of the
+other net, so four bridges on TopMetal1 do it in the top's own area. Each
+runs east-west under the outermost stripe of the other net, in the south or
+the north band, from 30 um under the island's band strap to the far edge of
+its net's nearest stripe. It fills the band from its edge (or 3 um from the
+partitions) to 5 um short of the other net's band strap, and the other net's
+TopMetal1 straps and their vias are cut 5 um around it. TopVia2 joins each
+bridge to the TopMetal2 of its net above it: the island's strap at one end and
+the stripe at the other.
+
+======= ====== ===================== ===================
+Bridge  Net    x (um)                y (um)
+======= ====== ===================== ===================
+SW      VSS    417.60 to 522.60      3.78 to 51.81
+NW      VSS    417.60 to 522.60      932.88 to 947.67
+SE      VDD    5,328.60 to 5,433.60  57.81 to 102.84
+NE      VDD    5,328.60 to 5,433.60  953.67 to 971.46
+======= ====== ===================== ===================
+
+A south bridge is 48 or 45 um wide and 105 um long, about 0.05 ohm on
+TopMetal1's 0.021 ohm a square, and a north bridge 15 or 18 um wide, about
+0.14 ohm. They carry the current of an end from its band straps to the nearest
+stripe, and the west end's island also reaches its straps over the partition
+through the west end's own TopMetal1. The width is what the band leaves, and
+the IR map of the flat grid (Integration notes, Supplies) sets whether more is
+needed. ``make check-supply-reach`` finds every TopMetal2 shape of the top
+joined to a stripe of its net through the top's own metal alone, with the
+partitions' pins and the cell rails left out, and fails on the same layout
+without its bridges, as on release 1.2's.
 
 Static drop is linear in current, so the specification's limit of 2% per rail
 at 1.25 times the power-virus power is 1.6% at the power-virus power. The
@@ -813,38 +839,58 @@ arrived before the next swap. Its limit is 100%. The power-virus run gives the
 switching activity for the power and IR analysis, and the project's own
 check requires its power to be at least that of the sustained run.
 
+Layout settings
+---------------
+
+Each cell that the layout adds must answer to a limit of the library or to
+the timing. The settings below are those of the rebuild from the released sources, and Cell count gives
+what each added.
+
+Tie cells
+  A tie cell drives at most eight pins, the libraries' default fanout limit
+  that the constraints repeat, spread over at most 100 um of width and height
+  together, and stands at their centre. A tie net then carries some 400 um of
+  wire and about 0.1 pF with its pins, a third of the libraries' default load
+  limit of 0.3 pF. The tie nets are held, so that no repair buffers a
+  constant, whose slew the timer never checks. No antenna diode goes on a
+  tied partition input, because the tie cell's output guards it.
+
+Hold repair
+  Hold is repaired to 0.08 ns: the largest difference that ``make
+  hold-compare`` measured on release 1.2 between the layout's own extraction
+  and the sign-off's at the fast corner (0.055 ns at the top, 0.037 ns in the
+  partition), and a guard of 0.025 ns. The repair takes delay cells alone,
+  because chains of small buffers met the SRAM inputs' hold of up to 1 ns at
+  the slow corner with five cells a pin.
+
+Setup repair
+  Setup is repaired only where a path misses the margin (0.05 ns in the
+  partition, 0.5 ns at the top, where the layout's nominal extraction reads
+  the long paths across the strip about 0.5 ns faster than the slow corner).
+  On a design that meets the margin, the repair traded buffers for area and
+  left nets over the fanout limit for the next stage.
+
+Placement and wires
+  Timing-driven placement leaves the netlist alone, so that each repair cell
+  comes from a stage that names its cause. No wire is buffered for its length
+  alone.
+
+Clock tree
+  A leaf cluster spans at most 150 um. Left to itself the tree builder split
+  the leaves of some placements into clusters of one to four registers, with
+  almost twice the buffers.
+
+Crosstalk
+  The router's own cures against crosstalk on resets, SRAM inputs and wires
+  over the partitions are off (``tools/``), because no limit of the sign-off
+  asks for them.
+
 Cell count
 ----------
 
-The layout adds buffers and tie cells to the synthesized netlist at each stage.
-``make cell-origin`` names the stage at which each routed cell first appears
-and sorts the cells by kind. Counts are standard cells, with fill, decap and
-antenna cells aside, from the routed build of run ``signoff-lock``.
-
-========================================= ============ ============
-Kind                                      ``rxquad``   ``calcorr``
-========================================= ============ ============
-synthesized netlist                       16,407       11,957
-synthesized cells that repair removed     -900         -407
-or rebuilt
-repair buffers and resized gates          2,831        3,306
-(placement, clock tree, global route)
-tie cells, one per tied pin               791          1,625
-clock tree buffers                        536          623
-hold buffers                              826          1,528
-port buffers                              224          313
-scan lockups and scan-out gates added     0            32
-by the stitch
-after routing                             20,715       18,977
-========================================= ============ ============
-
-Scan itself adds no cell in a partition, because each flop is swapped for its
-scan twin in place and the chains run through the scan data pins. The 24
-lockup latches between partitions at the top are in the RTL and count with the
-synthesized netlist. Tie cells are many because every tied pin gets a tie cell
-of its own within 5 um, after repair had buffered tie nets into long chains
-(run ``signoff-freeze``). Of the hold buffers, 374 in a partition and 1,146 at
-the top come from the hold repair on the routed layout.
+``make cell-origin`` names the stage at which each routed cell first appears,
+sorts the cells by kind and the repair buffers by the class of net they
+serve. Counts are standard cells, with fill, decap and antenna cells aside.
 
 RTL freeze
 ----------
@@ -870,97 +916,28 @@ chain length                        1,858 to 1,939 flops, 77.6 us of shift at 25
 Clock insertion delays and slack are results of the layout, not part of the
 freeze. They are recorded with each run.
 
-Release 1.1 ECO
----------------
+Releases
+--------
 
-Release 1.1 changes the partition's RTL after the freeze for one reason, the
-false pass of Design review, W1. The change holds the march engine's run low
-for 8 cycles after every stop (Interface, Partition march pins). It is made as
-a functional ECO on release 1.0's routed partition, so that every other cell
-and wire of the signed-off layout stays where it is. The RTL and test changes
-are kept as patches in ``eco/``. Since release 1.2 they are folded into
-``rtl/`` and ``tb/``, which hold the released sources, and
-``scripts/release_1_0_sources.sh`` makes release 1.0's sources from them by
-taking the patches out again and checks every file against release 1.0's
-checksums. ``make`` builds release 1.0's databases, the start of both ECOs,
-from that copy, and ``make check-start`` holds their netlists and routed DEFs
-to release 1.0's checksums.
+Release 1.0 was built from the frozen RTL. Release 1.1 changed the
+partition's RTL after the freeze for the false pass of Design review, W1: the
+march engine holds its run low for 8 cycles after every stop (Interface,
+Partition march pins). It was made as a functional ECO on release 1.0's routed
+partition. Release 1.2 added the supply landing of Design review, P1, as a
+metal-only ECO of TopMetal2 and TopVia2 on release 1.1's routed top.
 
-=============== ==============================================================
-Stage           Content
-=============== ==============================================================
-patch           the registers whose fan-in differs between the synthesis of
-                release 1.0 and of release 1.1's RTL, their cones from the new
-                netlist, and the routed gates that then drive nothing
-                (``scripts/eco_patch.py``, committed as
-                ``eco/march_restart_cells.txt``)
-13_eco_patch    the patch applied with every start cell locked, new cells at
-                the weighted middle of their pins, new registers on nearby
-                clock, reset and scan-enable leaves with room under the fanout
-                limit and in the nearest chain, repair of the patch's nets
-                only, incremental global routing
-14_eco_route    detailed routing of the changed nets, antenna repair
-15_eco_final    fill, checks, DEF, extraction and timing reports
-=============== ==============================================================
+The rebuild builds both levels again from ``rtl/`` and ``tb/``, which hold
+release 1.1's sources, through every stage to GDS, with no ECO stage. It
+keeps release 1.2's outline, partition size and places, macro places, signal
+pins and supply pins, so the chip can take it in place of release 1.2, and
+``make check-pins`` holds the top's LEF view to the pin tables of Integration
+notes, Pins. The new layout lets the grid stage build the landing with its
+bridges (Design review, P2) and recovers the cells of Design review, P3
+(Layout settings).
 
-The patch adds four registers to each partition, so the block holds 15,120
-scan flops and its longest chain 1,955 (Integration notes, Scan). It adds 305
-cells to a partition and removes 239, which leaves 20,781 after routing
-(run ``release-1.1``). The top
-keeps release 1.0's layout and reads the patched partition through
-its new views. Both levels' Liberty views are written from the sign-off's
-extraction at each corner. The sign-off of each level checks the ECO with
-``[frozen]`` against release 1.0's routed DEF, and the partition's with
-``equiv`` against the synthesis of release 1.1's RTL.
-
-Release 1.2 ECO
----------------
-
-Release 1.2 changes the top's TopMetal2 and TopVia2 after release for one
-reason, Design review, P1: the chip's supply could not reach the taps. The
-change is a metal-only ECO on release 1.1's routed top, ``13_supply``
-(``flow/eco_supply.tcl``), which takes the taps from the locked limits and
-finds every other object in the database.
-
-=============== ==============================================================
-Step            Content
-=============== ==============================================================
-stripes         a VDD or VSS stripe 30 um wide over the full height, centred
-                on each tap
-straps          each east-west TopMetal2 strap cut 5 um short of every stripe
-                of the other net
-TopVia2         kept where the TopMetal2 above stays whole, removed where a
-                strap is cut over it or where a stripe joins its TopMetal1
-                along the whole overlap, and a smaller array where a cut end
-                leaves room for one
-pins            the stripes as the supply pins, on TopMetal2
-views           the LEF view's TopMetal2 obstruction cut into the columns
-                between the stripes (``scripts/lef_landing.py``)
-=============== ==============================================================
-
-The stripes' and straps' widths were chosen from the top's IR map at the
-virus power (``make ir-maps``, worst drop of the top's own cells and pins). A
-wider stripe joins more TopMetal1 under it, and a wider strap carries more
-current along the strip, but the drop hardly moves with either, because it is
-set by the two islands of Power grid, which no TopMetal2 shape can reach. The
-stripes therefore take the width that the chip strap's spacing asks for, and
-the straps keep their width. The same map with the straps left whole, which
-would short a chip strap to the other net, shows the islands' cost.
-
-============================================== ============ ============
-Top's TopMetal2, same taps                     VDD (mV)     VSS (mV)
-============================================== ============ ============
-stripes 24 um, straps cut 2 um short           11.27        14.65
-stripes 30 um, straps cut 5 um short (built)   11.16        14.30
-stripes 40 um, straps cut 10 um short          10.62        13.99
-stripes 30 um, every strap 10 um wider         11.03        13.79
-stripes 30 um, straps left whole (not legal)   1.15         1.16
-============================================== ============ ============
-
-The map takes each partition as a current sink at each of its pins, so the
-first partition's pins west of the first VDD stripe draw their current
-through the west end's island. In the partition itself its own Metal5 straps
-join those pins to the ones east of the stripe. The sign-off's solver joins a
-macro's pins of one net, and reads the top's drop at 0.548% on VDD, in the
-east end, and 0.110% on VSS (run ``release-1.2``). The east end's VDD island
-holds no partition, so both solvers find it.
+The patches of release 1.1 stay in ``eco/``. ``scripts/release_1_0_sources.sh``
+makes release 1.0's sources from ``rtl/`` and ``tb/`` by taking them out
+again and checks every file against release 1.0's checksums, and ``make
+eco-miss`` shows the restart case failing on release 1.0's RTL. An earlier
+release is rebuilt from its own commit: release 1.2 from 3c98a21 and
+release 1.1 from 76981a9, each with ``make release``.

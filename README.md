@@ -39,6 +39,33 @@ Each figure names the run that made it. Run records are in `runs/`.
 | Hand-off views against the LEF and the port budgets | agree, met | agree; port margins at least 1.893 ns setup, 0.079 ns hold | `release-1.2` |
 | Cells | about 85,000 | 4 x 20,781 + 18,977 = 102,101 routed, fill, decap and antenna cells aside (Plan, Cell count) | `release-1.2` |
 
+## Rebuild from the released sources (not signed off)
+
+The targets above are release 1.2's, commit 3c98a21, which is the signed-off
+release. This checkout builds both levels again from `rtl/` and `tb/` with
+no ECO stage, and it is not signed off. Its first complete `make signoff`
+(this commit's layout settings, 94 minutes on 10 cores) gave SIGNOFF FAIL at
+both levels:
+
+| Item | Result |
+|---|---|
+| Partition DRC | 3 Metal2 spacing errors (M2.b) at the pin edge of three SRAMs, which the router's own check does not report |
+| Top DRC | 14 M2.b errors at the same places in the partitions' copies, and 2 TopMetal1 wide-metal slit errors (Slt.c.TM1), one in each south-band bridge, which are wider than 30 um |
+| Top LVS | fails on the partition's contents, which follows from the partition's failed sign-off |
+| Top electrical | 22 pins over the 0.75 ns slew limit, on nets that repair leaves alone under case analysis; no wire is buffered for length any more, which split them in release 1.2 |
+| Top scan | 7 of 8 chains complete (`check-scan`) |
+| Setup, hold at the slow and fast corners | partition +0.679 / +0.096 ns, top +0.479 / +0.104 ns |
+| Power, virus run, typical corner | top 155.66 mW with the partitions, partition 32.58 mW (release 1.2: 162.95 and 34.20 mW) |
+| Routed standard cells | partition 19,535, top 16,418, 94,558 in all (release 1.2: 20,781 and 18,977) |
+| Sign-off IR at the virus power | top VDD 0.131%, VSS 0.112%; partition 0.024%, 0.027% |
+| Own flat IR map at 1.25 times | VDD 0.198%, VSS 0.298% worst cell (release 1.2's layout in the same model: 1.166%, 0.700%) |
+| `check-supply-reach`, `check-pins`, `check-landing` | pass |
+
+The bridges of the south band must be cut into parts of at most 30 um, and
+the three SRAM pin-edge spacings need a scripted repair on the routed
+partition, before a release can be made. Until then the chip takes release
+1.2.
+
 ## Release 1.2
 
 Release 1.2 is commit 3c98a21 (runs/release-1.2.rst). It changes two
@@ -109,37 +136,34 @@ The test command, which CI runs on a clean clone:
 It runs the function checks of the sign-off command (lock, design
 description, every bench run, coverage and mutants) for both levels of the
 released RTL and testbench in `rtl/` and `tb/`, and the reference model's own
-test, makes release 1.0's sources by taking the ECO patches out again and
-checks them against release 1.0's checksums, shows the partition's restart
-case failing on release 1.0's RTL (`eco-miss`), synthesizes and places the
-partition with the floorplan check, checks that the floorplan and view checks
-fail on their bad cases, proves the partition netlists of release 1.0's and of
-the released RTL equal to their RTL, and runs the early constraint checks of
-both levels.
+test, makes release 1.0's sources by taking the patches in `eco/` out again
+and checks them against release 1.0's checksums, shows the partition's
+restart case failing on release 1.0's RTL (`eco-miss`), synthesizes and
+places the partition with the floorplan check, checks that the floorplan and
+view checks fail on their bad cases, proves the partition's netlist equal to
+its RTL, and runs the early constraint checks of both levels.
 
     make signoff
 
-rebuilds both levels of release 1.0 from its sources to GDS, applies the ECO
-of release 1.1 to the routed partition (`eco.mk`) and the supply landing of
-release 1.2 to the routed top (`supply.mk`), writes the views of both levels
-from the sign-off's extraction at each corner, runs the sign-off command on
-the partition and then on the top, and then the project's own checks: the
-start databases against release 1.0's checksums (`check-start`), the chip's
-strap pairs over the top's layout and LEF view (`check-landing`), the top's
-change confined to TopMetal2 and TopVia2 (`check-metal-only`), the restart
-case on release 1.0's routed netlist, where it must fail, and on the patched
-one (`eco-miss-netlist`, `check-restart`), flat timing
-across the hierarchy in every mode at the slow and fast corners
-(`check-flat-timing`), sample-clock skew (`check-skew`), utilization, pins and
-scan targets of the placed design (`check-floorplan`), scan shift through every
-chain (`check-scan`), memory BIST through the TAP (`check-bist`), unknown
-control outputs after reset (`check-x`), sample-to-aligned latency
-(`check-latency`), power-virus against workload power (`check-power`), the
-hand-off views against the LEF and the port budgets (`check-views`) and the
-static IR maps of both levels at the power-virus activity against 2% per rail
-(`ir-maps`). Each own check is seen to fail on a bad input by `make
-test-own-checks test-timing-checks test-check-floorplan test-check-views`.
-`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
+builds both levels from `rtl/` to GDS, the partition first and the top around
+its views, writes the views of both levels from the sign-off's extraction at
+each corner, runs the sign-off command on the partition and then on the top,
+and then the project's own checks: flat timing across the hierarchy in every
+mode at the slow and fast corners (`check-flat-timing`), sample-clock skew
+(`check-skew`), utilization, pins and scan targets of the placed design
+(`check-floorplan`), scan shift through every chain (`check-scan`), memory
+BIST through the TAP (`check-bist`), unknown control outputs after reset
+(`check-x`), sample-to-aligned latency (`check-latency`), power-virus against
+workload power (`check-power`), the hand-off views against the LEF and the
+port budgets (`check-views`), the static IR map of both levels' grids solved
+flat at the power-virus activity (`ir-maps`), the restart case on the routed
+partition (`check-restart`), the chip's strap pairs over the top's layout and
+LEF view (`check-landing`), every TopMetal2 supply shape of the top joined to
+a landing stripe of its net through the top's own metal (`check-supply-reach`),
+and the top's LEF view against the committed pin tables and the landing
+stripes (`check-pins`). Each own check is seen to fail on a bad input by
+`make test-own-checks test-timing-checks test-check-floorplan
+test-check-views`. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
 
     make release
 
@@ -154,24 +178,25 @@ fast corners, SPEF of each extraction corner, the SDC of each mode, the
 power-virus activity as SAIF and the static IR maps of each rail, and a
 manifest of the files with the tool, script and commit that made each.
 
-Other targets: `make synth`, `make place`, `make route`, `make gds`, `make views`
-(release 1.0's views, which the top's layout reads), `make eco-route`, `make
-eco-gds`, `make eco-views` and `make eco-picture` (release 1.1's ECO stages,
-GDS, views and the partition with the patch's cells marked), `make
-supply-picture`, `make supply-record`, `make tap-currents` and `make
-tm2-density` (the top's TopMetal2 with the chip's straps outlined and its copy
-into `runs/`, each tap's current from the top's sign-off run, and TopMetal2's
-global density), `make
-sources-1.0` (release 1.0's sources in `build/src-1.0/`), `make
-eco-patch-check` (the committed cell patch against its generator), `make
-views-compare` and `make boundary-slack` (views from nominal against corner
-parasitics, and the top's partition paths against release 1.0's run), `make picture`
-(placed and routed layouts), `make ir` (IR estimates at placement), `make
-ir-maps` and `make ir-record` (the power-virus activity as SAIF and the IR
-maps, and their copy into `runs/`), `make cell-origin`, `make hold-compare`,
-`make worst-paths` and `make routed-utilization` (reports of the run records),
-and `make doc-pins` (the pin tables of the integration notes). A stage is
-redone only when the content of one of its inputs changes.
+An earlier release is built from its own commit with `make release`:
+release 1.2 from 3c98a21 (release 1.0's layouts with the ECOs of releases 1.1
+and 1.2) and release 1.1 from 76981a9.
+
+Other targets: `make synth`, `make place`, `make route`, `make gds`, `make
+views`, `make picture` (placed and routed layouts), `make ir` (IR estimates at
+placement), `make supply-picture` and `make supply-record` (the top's
+TopMetal2 with the chip's straps and the bridges outlined, the first crossing
+and its TopMetal1, and their copy into `runs/`), `make tap-currents` and `make
+tm2-density` (each tap's current from the top's sign-off run, and
+TopMetal2's global density), `make sources-1.0` (release 1.0's sources in
+`build/src-1.0/`), `make views-compare` and `make boundary-slack` (views from
+nominal against corner parasitics, and the top's partition paths against an
+earlier run), `make ir-maps` and `make ir-record` (the power-virus activity
+as SAIF and the IR maps, and their copy into `runs/`), `make cell-origin`,
+`make hold-compare`, `make worst-paths` and `make routed-utilization`
+(reports of the run records), and `make doc-pins` (the pin tables of the
+integration notes). A stage is redone only when the content of one of its
+inputs changes.
 
 ## Tools
 
@@ -179,22 +204,23 @@ The project needs the installed sign-off command `signoff`, which is the
 project's sign-off and is configured in `signoff/`. Synthesis, the router,
 the simulator and the equivalence checker are named, with their versions and
 the steps they run, in `tools/README.rst`. Open tools do the rest: OpenROAD
-for pictures and, through its Python database, the landing and metal-only
+for pictures and, through its Python database, the landing and supply-reach
 checks, Verilator for the sign-off bench, KLayout for GDS.
 
 ## Layout of the repository
 
 | Folder | Content |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file, as released (release 1.1) |
-| `tb/` | testbenches and reference model, as released (release 1.1) |
+| `rtl/` | SystemVerilog, one module per file, as released (release 1.1's RTL) |
+| `tb/` | testbenches and reference model, as released (release 1.1's testbench) |
 | `tests/cases/` | test inputs written for this project |
 | `constraints/` | SDC by level and mode |
-| `flow/` | layout stages (floorplan, macros, pins, scan, power grid, placement, clock tree, routing, routed hold repair, fill, GDS, views) |
-| `tools/` | synthesis script and the make includes that name the tools |
-| `eco/` | release 1.1: the RTL and test patches and the generated cell patch of the ECO |
-| `eco.mk` | release 1.0's sources, release 1.1's ECO stages, views from the sign-off's extraction, GDS |
-| `supply.mk` | release 1.2: the supply landing on the routed top, its picture and checks |
+| `flow/` | layout stages (floorplan, macros, pins, scan, power grid with the supply landing, placement, clock tree, routing, routed hold repair, fill, GDS, views) |
+| `tools/` | synthesis script, the router's own settings and the make includes that name the tools |
+| `eco/` | release 1.1's RTL and test patches, from which release 1.0's sources are made |
+| `restart.mk` | release 1.0's sources for the restart case |
+| `landing.mk` | the supply landing's pictures and checks, and the pin check |
+| `reach.mk` | the supply reach check |
 | `handoff.mk` | hand-off views and their check |
 | `signoff/` | sign-off configurations, locked limits and open items |
 | `doc/` | specification, interface, microarchitecture, design review, integration notes |
