@@ -57,6 +57,13 @@ set tie_low_master sg13g2_tielo
 set tie_max_fanout 8
 set tie_reach 100.0
 set tie_legal_move 20.0
+# Two pins of one macro closer than this never share a tie net. The router
+# joins such neighbours across their gap in Metal2, and at the SRAMs' data
+# pins (0.26 um wide, 0.25 um apart) its joins left notches of 0.03 um that
+# the deck's Metal2 space-or-notch rule (M2.b, 0.21 um) counts and the
+# router's own rules do not. Pins two apart (1.02 um) may share one.
+set tie_pin_gap 1.0
+
 
 # repair corners and modes
 set repair_corners {slow fast}
@@ -244,6 +251,40 @@ proc local_groups {iterms row_height size {reach 0}} {
   return $groups
 }
 
+# Tied pins in two classes: a macro's pins along its edge alternate between
+# them wherever two lie closer than tie_pin_gap, and every other pin is in
+# the first. A tie net takes pins of one class only.
+proc tie_classes {iterms} {
+  set classes [list {} {}]
+  set by_macro [dict create]
+  foreach iterm $iterms {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      lassign [$iterm getAvgXY] ok x y
+      dict lappend by_macro [$inst getName] [list $x $y $iterm]
+    } else {
+      lset classes 0 [concat [lindex $classes 0] [list $iterm]]
+    }
+  }
+  set gap [dbu $::tie_pin_gap]
+  dict for {name pins} $by_macro {
+    set pins [lsort -integer -index 0 [lsort -integer -index 1 $pins]]
+    set class 0
+    set previous {}
+    foreach pin $pins {
+      lassign $pin x y iterm
+      if {[llength $previous] > 0 && abs($x - [lindex $previous 0]) + abs($y - [lindex $previous 1]) < $gap} {
+        set class [expr {1 - $class}]
+      } else {
+        set class 0
+      }
+      lset classes $class [concat [lindex $classes $class] [list $iterm]]
+      set previous [list $x $y]
+    }
+  }
+  return $classes
+}
+
 # Tie cells are shared: each drives at most the library's fanout limit of
 # tied pins, all within a short reach of it. The tie nets are then held, so
 # that no repair buffers a constant, whose slew the timer never checks.
@@ -299,6 +340,9 @@ proc share_ties {} {
       }]
       lassign [$inst getLocation] tie_x tie_y
       set bad [expr {[llength $sinks] > $::tie_max_fanout || ![$inst isPlaced]}]
+      if {[llength [lindex [tie_classes $sinks] 1]] > 0} {
+        set bad 1
+      }
       foreach iterm $sinks {
         lassign [$iterm getAvgXY] ok x y
         if {abs($x - $tie_x) + abs($y - $tie_y) > $reach + $legal_move} {
@@ -326,7 +370,10 @@ proc share_ties {} {
 
     # Each tie cell stands at its group's centre, so that no load lies
     # farther than the reach from it.
-    set groups [local_groups $loads $reach $::tie_max_fanout $reach]
+    set groups {}
+    foreach class [tie_classes $loads] {
+      lappend groups {*}[local_groups $class $reach $::tie_max_fanout $reach]
+    }
     foreach group $groups {
       set name tie_${pin_name}_[incr ::tie_count]
       while {[$block findInst $name] ne "NULL"} {
