@@ -64,6 +64,11 @@ set tie_legal_move 20.0
 # router's own rules do not. Pins two apart (1.02 um) may share one.
 set tie_pin_gap 1.0
 
+# Every mode holds these ports constant by case analysis (scan_mode: 0 in
+# the functional and BIST modes, 1 in shift). The timer gives a held net no
+# transitions, so repair would leave its slew and load alone, while the
+# sign-off's electrical check reads them. Design-rule repair sees them free.
+set drv_free_ports {scan_mode}
 
 # repair corners and modes
 set repair_corners {slow fast}
@@ -417,6 +422,15 @@ proc repair_setup {margin} {
     return
   }
   repair_timing -setup -setup_margin $margin
+}
+
+# design-rule repair with the ports in drv_free_ports free of case analysis,
+# in the functional mode, whose values are set again after it
+proc repair_drv {args} {
+  set ports [get_ports $::drv_free_ports]
+  unset_case_analysis $ports
+  repair_design {*}$args
+  set_case_analysis 0 $ports
 }
 
 proc repair_hold {margin} {

@@ -138,7 +138,7 @@ add_test_modes
 estimate_parasitics -placement
 
 # repair
-repair_design -max_wire_length $max_wire_length
+repair_drv -max_wire_length $max_wire_length
 repair_setup $setup_margin
 repair_hold $hold_margin
 share_ties

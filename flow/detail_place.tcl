@@ -21,7 +21,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     set_dont_touch [$net getName]
   }
 }
-repair_design
+repair_drv
 repair_setup $setup_margin
 
 # legalize

@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_hold $eco_hold_margin
-repair_design -max_wire_length $max_wire_length
+repair_drv -max_wire_length $max_wire_length
 detailed_placement
 
 # Nets of new or moved cells lose their wires and are routed again.
