@@ -101,6 +101,8 @@ VIEW_SPEF_fast = fast_1p32V_m40C
 # DEF and SPEF are written by the final stage with its database
 build/rxquad/pnr/12_final.def build/rxquad/pnr/12_final.spef: build/rxquad/pnr/12_final.odb ;
 build/calcorr/pnr/12_final.def build/calcorr/pnr/12_final.spef: build/calcorr/pnr/12_final.odb ;
+# and the landing summary by the grid stage
+build/calcorr/pnr/reports/landing.txt: build/calcorr/pnr/5_pdn.odb ;
 
 # $(1) level, $(2) what its extraction needs besides its GDS, $(3) a script that finishes the LEF view
 define views

@@ -66,7 +66,18 @@ set topvia2_enclosure 0.5
 set bridge_overlap 30.0
 set bridge_clearance 5.0
 set bridge_partition_gap 3.0
+# A bridge carries at most 3 mA at the virus power: the flat IR map of the
+# first rebuild from rtl/ (whose bridges filled their bands) gave 2.5 and
+# 1.8 mA for the VSS bridges and 2.9 and 2.3 mA for the VDD ones, at the
+# crossing under the other net's stripe. At 1.25 times that, a bridge drops
+# at most 0.6 mV (0.05% of the supply) along its length; at 105 um that
+# takes 13.8 um of TopMetal1, and TopMetal1's current limit of 15 mA/um
+# needs 0.25 um. Bars are at most 20 um wide, below the 30 um above which
+# the kit asks for slits in TopMetal1.
+set bridge_current 3.0
+set bridge_drop 0.6
 set bridge_min_width 10.0
+set bridge_bar_width 20.0
 
 # routing
 # The trunks to the far partitions run about 2.5 mm, which on the lower

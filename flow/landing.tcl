@@ -148,8 +148,13 @@ foreach stripe $stripes {
 # The straps west of the first stripe and east of the last hold no stripe of
 # their own net. In each band a bridge on TopMetal1 runs from under the island
 # strap, beneath the outermost stripe of the other net, to the nearest stripe
-# of its own. It takes the band from its edge to the other net's band strap,
-# less the clearance, and the other net's TopMetal1 and vias there are cut.
+# of its own. It is drawn as bars along the band, centred under its net's
+# band strap, between the band's edge and the other net's band strap less
+# the clearance; the other net's TopMetal1 and vias around each bar are cut.
+# The bars together are as wide as the bridge's current needs for its drop
+# (bridge_current at 1.25 times, over the bridge's length, within
+# bridge_drop), at least bridge_min_width, each at most bridge_bar_width and
+# the wide-line spacing apart. The band's other tracks are left to signals.
 set partitions [instances_of $partition_master]
 set partition_y0 [[[lindex $partitions 0] getBBox] yMin]
 set partition_y1 [[[lindex $partitions 0] getBBox] yMax]
@@ -205,6 +210,7 @@ proc bridge_rows {net_name x0 x1 band} {
     fail "no band straps of $net_name and [other $net_name] between y [um $band_y0] and [um $band_y1]"
   }
   set own_y [lindex [lindex $own 0] 1]
+  set own_centre [expr {($own_y + [lindex [lindex $own 0] 3]) / 2}]
   set y0 $band_y0
   set y1 $band_y1
   foreach shape $others {
@@ -215,18 +221,42 @@ proc bridge_rows {net_name x0 x1 band} {
       set y0 [expr {max($y0, $sy1 + $::clearance)}]
     }
   }
-  return [list $y0 $y1]
+  return [list $y0 $y1 $own_centre]
+}
+
+# the bars of a bridge of the given length between y0 and y1, centred on
+# centre as far as the room allows: a list of {y0 y1}
+set tm1_sheet_resistance [$tm1 getResistance]
+proc bridge_bars {length y0 y1 centre} {
+  set needed [expr {$::tm1_sheet_resistance * [um $length] * 1.25 * $::bridge_current / $::bridge_drop}]
+  set needed [expr {max($needed, $::bridge_min_width)}]
+  set count [expr {int(ceil($needed / $::bridge_bar_width))}]
+  set width [expr {int(ceil($needed / $count * [dbu 1.0] / 5.0)) * 5}]
+  set spacing [dbu $::wide_spacing]
+  set total [expr {$count * $width + ($count - 1) * $spacing}]
+  if {$total > $y1 - $y0} {
+    fail "a bridge of $count bars of [um $width] um does not fit between y [um $y0] and [um $y1]"
+  }
+  set start [expr {int(round(($centre - $total / 2) / 5.0)) * 5}]
+  set start [expr {min(max($start, $y0), $y1 - $total)}]
+  set bars {}
+  for {set bar 0} {$bar < $count} {incr bar} {
+    set bar_y0 [expr {$start + $bar * ($width + $spacing)}]
+    lappend bars [list $bar_y0 [expr {$bar_y0 + $width}]]
+  }
+  puts [format "bridge: %.2f um needed over %.2f um, %d bars of %.2f um" $needed [um $length] $count [um $width]]
+  return $bars
 }
 
 set bridges {}
 foreach end {west east} {
   lassign [bridge_span $end] net_name x0 x1
   foreach band $bands {
-    lassign [bridge_rows $net_name $x0 $x1 $band] y0 y1
-    if {$y1 - $y0 < [dbu $bridge_min_width]} {
-      fail "the $end bridge of $net_name between y [um $y0] and [um $y1] is narrower than $bridge_min_width um"
+    lassign [bridge_rows $net_name $x0 $x1 $band] y0 y1 centre
+    foreach bar [bridge_bars [expr {$x1 - $x0}] $y0 $y1 $centre] {
+      lassign $bar bar_y0 bar_y1
+      lappend bridges [list $net_name [snap $x0 5] $bar_y0 [snap $x1 5] $bar_y1]
     }
-    lappend bridges [list $net_name [snap $x0 5] [snap $y0 5] [snap $x1 5] [snap $y1 5]]
   }
 }
 

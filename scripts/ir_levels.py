@@ -89,6 +89,55 @@ def tap_currents(path, layer, taps):
     return totals
 
 
+def read_bridges(path):
+    """The bridges that the grid stage lists in its landing summary."""
+    bridges = []
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    for line in lines:
+        fields = line.split()
+        if fields[:1] != ["bridge"]:
+            continue
+        if len(fields) != 10 or fields[2] != "x" or fields[4] != "to" or fields[6] != "y" or fields[8] != "to":
+            fail(f"cannot read the line '{line}' of {path}")
+        bridges.append((fields[1], float(fields[3]), float(fields[7]), float(fields[5]), float(fields[9])))
+    if not bridges:
+        fail(f"{path} lists no bridge")
+    return bridges
+
+
+def bridge_current(path, box):
+    """The largest current through a bridge: at each micron along it, the
+    currents of its TopMetal1 wires that span that point, summed with the
+    sign of their direction along the bridge."""
+    x0, y0, x1, y1 = box
+    segments = []
+    with open(path) as source:
+        reader = csv.reader(source)
+        next(reader, None)
+        for row in reader:
+            if row[0] != "TopMetal1" or row[3] != "TopMetal1":
+                continue
+            try:
+                ax, ay, bx, by, current = (float(value) for value in (row[1], row[2], row[4], row[5], row[6]))
+            except ValueError:
+                fail(f"cannot read the line '{','.join(row)}' of {path}")
+            if ay != by or not (y0 - 1e-3 <= ay <= y1 + 1e-3):
+                continue
+            if min(ax, bx) < x0 - 1e-3 or max(ax, bx) > x1 + 1e-3:
+                continue
+            segments.append((min(ax, bx), max(ax, bx), current if ax < bx else -current))
+    if not segments:
+        fail(f"no TopMetal1 wire of {path} lies along the bridge at x {x0:.2f} to {x1:.2f}, y {y0:.2f} to {y1:.2f}")
+    peak = 0.0
+    for step in range(1, int(x1 - x0)):
+        x = x0 + step
+        peak = max(peak, abs(sum(current for low, high, current in segments if low < x < high)))
+    return peak
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--flat-dir", required=True)
@@ -96,6 +145,7 @@ def main():
     parser.add_argument("--ir-dir", required=True)
     parser.add_argument("--activity-dir", required=True)
     parser.add_argument("--output-dir", required=True)
+    parser.add_argument("--landing", required=True, help="the grid stage's landing summary, which lists the bridges")
     args = parser.parse_args()
     solve_dir = args.solve_dir or args.flat_dir
     os.makedirs(args.output_dir, exist_ok=True)
@@ -207,6 +257,11 @@ def main():
         fail(f"{solve_dir}/solve.tsv gives no die")
     for line in solve.get("resistance", []):
         summary["calcorr"].append(["resistance"] + line)
+    sheet = [line for line in solve.get("resistance", []) if line[0] == "TopMetal1"]
+    if len(sheet) != 1:
+        fail(f"{solve_dir}/solve.tsv gives no resistance for TopMetal1")
+    sheet_resistance = float(sheet[0][-1])
+    bridges = read_bridges(args.landing)
     summary["calcorr"].append(["level", "calcorr"])
     summary["calcorr"].append(["die"] + [f"{value:.3f}" for value in die])
     total = sum(cell["power"] for cell in cells.values())
@@ -285,6 +340,16 @@ def main():
             fail(f"the {net} taps carry {sum(currents) * 1e3:.2f} mA, against {expected * 1e3:.2f} mA drawn")
         for (x, y, size, _), current in zip(sources, currents):
             summary["calcorr"].append([f"{net}_tap", f"{x:.3f}", f"{y:.3f}", f"{current:.6e}"])
+
+        # bridges: the peak current along each, and the drop that it gives
+        # over the bridge's whole length as an upper bound
+        for bridge_net, bx0, by0, bx1, by1 in bridges:
+            if bridge_net != net:
+                continue
+            current = bridge_current(os.path.join(solve_dir, f"{net}_current.csv"), (bx0, by0, bx1, by1))
+            drop = current * sheet_resistance * (bx1 - bx0) / (by1 - by0)
+            summary["calcorr"].append([f"{net}_bridge", f"{bx0:.3f}", f"{by0:.3f}", f"{bx1:.3f}", f"{by1:.3f}",
+                                       f"{current:.6e}", f"{drop:.6e}"])
 
     # the partition's own map, of the copy with the largest own part of each rail
     partition = summary["rxquad"]

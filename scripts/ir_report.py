@@ -113,7 +113,7 @@ def main():
 
     keys = ["level", "die", "power_W", "own_power_W", "played_power_W", "copy"] + [
         f"{rail}_{item}" for rail in RAILS
-        for item in ("worst", "top_worst", "landing_worst", "partition", "region", "tap", "sources")]
+        for item in ("worst", "top_worst", "landing_worst", "partition", "region", "tap", "sources", "bridge")]
     top = read_summary(args.top, keys)
     part = read_summary(args.partition, ["level"] + [f"{rail}_copy" for rail in RAILS])
     top_share = share(args.top_limits)
@@ -269,6 +269,25 @@ def main():
     out.append(table(["Rail"] + [f"Tap {index + 1} (mA)" for index in range(taps)] + ["Sum (mA)"], rows))
     out.append("")
 
+    # bridges
+    out.append("Bridges")
+    out.append("-------")
+    out.append("")
+    rows = []
+    for rail in RAILS:
+        if not top.get(f"{rail}_bridge"):
+            fail(f"{args.top} gives no {rail} bridge")
+        for x0, y0, x1, y1, current, drop in top[f"{rail}_bridge"]:
+            rows.append([rail, f"{float(x0):.2f} to {float(x1):.2f}", f"{float(y0):.2f} to {float(y1):.2f}",
+                         f"{float(y1) - float(y0):.2f}", f"{float(current) * 1e3:.2f}",
+                         f"{float(current) * factor * 1e3:.2f}", f"{float(drop) * factor * 1e3:.3f}"])
+    out.append("Each bridge's current is the largest, along it, of the currents through its TopMetal1 at one "
+               "point; the drop is that current over the bridge's whole length, an upper bound.")
+    out.append("")
+    out.append(table(["Rail", "x (um)", "y (um)", "Width (um)", "Current (mA)", f"At {factor:g} times (mA)",
+                      f"Drop at {factor:g} times (mV)"], rows))
+    out.append("")
+
     # margin
     out.append("Margin")
     out.append("------")
@@ -383,6 +402,9 @@ def main():
     for rail in RAILS:
         currents = ", ".join(f"{float(fields[2]) * 1e3:.2f}" for fields in top[f"{rail}_tap"])
         print(f"{rail} tap currents (mA, west to east): {currents}")
+        bridges = ", ".join(f"{float(fields[4]) * 1e3:.2f} mA, {float(fields[5]) * factor * 1e3:.3f} mV at {factor:g} times"
+                            for fields in top[f"{rail}_bridge"])
+        print(f"{rail} bridges: {bridges}")
     for goal in goals:
         print(f"target: {goal}")
     if failures:
