@@ -54,9 +54,9 @@ $(IR_FLAT_DIR)/solve.tsv: $(IR_FLAT_DIR)/flat.def $(IR_DIR)/calcorr_power.tsv $(
 
 # Each level's summary, voltage tables and cell tables come from the one
 # flat solve.
-$(IR_DIR)/calcorr_summary.tsv: $(IR_FLAT_DIR)/solve.tsv scripts/ir_levels.py
+$(IR_DIR)/calcorr_summary.tsv: $(IR_FLAT_DIR)/solve.tsv scripts/ir_levels.py build/calcorr/pnr/reports/landing.txt
 	$(PYTHON) scripts/ir_levels.py --flat-dir $(IR_FLAT_DIR) --ir-dir $(IR_DIR) --activity-dir $(IR_ACTIVITY_DIR) \
-	  --output-dir $(IR_DIR) > $(IR_DIR)/levels.log || { cat $(IR_DIR)/levels.log; rm -f $@; exit 1; }
+	  --landing build/calcorr/pnr/reports/landing.txt --output-dir $(IR_DIR) > $(IR_DIR)/levels.log || { cat $(IR_DIR)/levels.log; rm -f $@; exit 1; }
 	@grep '^PASS: ' $(IR_DIR)/levels.log
 
 $(IR_DIR)/rxquad_summary.tsv: $(IR_DIR)/calcorr_summary.tsv
@@ -96,7 +96,8 @@ test-ir-case: $(IR_FLAT_DIR)/solve.tsv
 	IR_DIR=$(IR_DIR) IR_FLAT_DIR=$(IR_FLAT_DIR) IR_SOURCES_DIR=$(IR_CASE_DIR) IR_OUT_DIR=$(IR_CASE_DIR) \
 	  $(IR_PNR) scripts/ir_map.tcl > $(IR_CASE_DIR)/flat.log 2>&1 || { tail -20 $(IR_CASE_DIR)/flat.log; exit 1; }
 	$(PYTHON) scripts/ir_levels.py --flat-dir $(IR_FLAT_DIR) --solve-dir $(IR_CASE_DIR) --ir-dir $(IR_DIR) \
-	  --activity-dir $(IR_ACTIVITY_DIR) --output-dir $(IR_CASE_DIR) > $(IR_CASE_DIR)/levels.log \
+	  --activity-dir $(IR_ACTIVITY_DIR) --landing build/calcorr/pnr/reports/landing.txt \
+	  --output-dir $(IR_CASE_DIR) > $(IR_CASE_DIR)/levels.log \
 	  || { cat $(IR_CASE_DIR)/levels.log; exit 1; }
 	! $(PYTHON) scripts/ir_report.py --top $(IR_CASE_DIR)/calcorr_summary.tsv --partition $(IR_CASE_DIR)/rxquad_summary.tsv \
 	  $(IR_LIMITS) --signoff-dir $(IR_SIGNOFF_DIR) --target 'make test-ir-case' --commit '$(IR_COMMIT)' \
