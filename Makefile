@@ -61,7 +61,12 @@ build/$(1)/pnr/$(1)_routed.png: $$(call stamp,build/$(1)/pnr/12_final.odb flow/i
 build/$(1)/pnr/reports/ir_VDD.rpt: $$(call stamp,build/$(1)/pnr/8_detail_place.odb flow/ir.tcl flow/$(1).tcl $$(FLOW_BASE) $(3))
 	LEVEL=$(1) $$(PNR) flow/ir.tcl > build/$(1)/pnr/logs/ir.log 2>&1 || (tail -20 build/$(1)/pnr/logs/ir.log; exit 1)
 
-build/$(1)/gds/$(1).gds: $$(call stamp,build/$(1)/pnr/12_final.odb flow/gds.py $(4))
+# The routed layout's scan chains are traced before its GDS is written, so
+# that a stage which breaks a chain stops the build.
+build/$(1)/pnr/reports/scan_chains.txt: $$(call stamp,build/$(1)/pnr/12_final.odb scripts/check_floorplan.py)
+	$$(PYTHON) scripts/check_floorplan.py --scan-only $(1) build/$(1)/pnr/12_final.def > $$@ || { cat $$@; rm -f $$@; exit 1; }
+
+build/$(1)/gds/$(1).gds: $$(call stamp,build/$(1)/pnr/12_final.odb flow/gds.py $(4)) | build/$(1)/pnr/reports/scan_chains.txt
 	@mkdir -p build/$(1)/gds
 	$$(PYTHON_EXE) flow/gds.py --tech $$(PLATFORM_DIR)/sg13g2.lyt --map $$(PLATFORM_DIR)/sg13g2.map \
 	  --def build/$(1)/pnr/12_final.def $$(addprefix --lef ,$$(GDS_LEFS) $$(filter %.lef,$(4))) \
@@ -152,10 +157,18 @@ ci-place: build/rxquad/pnr/7_scan_stitch.odb
 test-check-floorplan:
 	! $(PYTHON) scripts/check_floorplan.py rxquad tests/cases/check_floorplan_bad.def
 
+# the chain trace on the routed partition with one scan input cut
+test-check-chains: build/rxquad/pnr/12_final.odb scripts/check_floorplan.py tests/cases/scan_cut.py
+	@mkdir -p $(CHECK_DIR)/cases
+	$(PYTHON) tests/cases/scan_cut.py build/rxquad/pnr/12_final.def $(CHECK_DIR)/cases/scan_cut.def
+	! $(PYTHON) scripts/check_floorplan.py --scan-only rxquad $(CHECK_DIR)/cases/scan_cut.def > $(CHECK_DIR)/cases/scan_cut.txt
+	grep -q '^FAIL: 7 complete scan chains' $(CHECK_DIR)/cases/scan_cut.txt || { cat $(CHECK_DIR)/cases/scan_cut.txt; exit 1; }
+	@echo "test-check-chains: the routed partition with a cut chain fails as expected"
+
 clean-pnr:
 	rm -rf build/rxquad/pnr build/rxquad/views build/rxquad/gds build/calcorr/pnr build/calcorr/views build/calcorr/gds
 
-.PHONY: all synth floorplan place cts route gds picture ir views handoff check-floorplan ci-place test-check-floorplan clean-pnr
+.PHONY: all synth floorplan place cts route gds picture ir views handoff check-floorplan ci-place test-check-floorplan test-check-chains clean-pnr
 
 # continuous integration
 # The function checks, the partition through detailed placement with the
@@ -185,7 +198,7 @@ check-bist: check-bist-calcorr
 check-x: check-x-rtl check-x-netlist
 check-latency: check-latency-calcorr
 test-own-checks: test-scan-case test-scan-crossed-case test-bist-case test-x-case test-latency-case \
-  eco-miss test-sources-1.0 test-check-landing test-check-supply-reach test-check-pins
+  eco-miss test-sources-1.0 test-check-landing test-check-supply-reach test-check-pins test-check-chains
 
 .PHONY: check-scan check-bist check-x check-latency test-own-checks
 

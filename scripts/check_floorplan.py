@@ -321,14 +321,15 @@ def check_scan(design, settings):
                     found.extend(next_step(net_of.get((inst, "X")), chain, depth + 1, inverted))
         return found
 
-    # whether a net is the port's, through buffers
-    def from_port(net, port, depth=0):
+    # whether a net is the port's, through buffers and an even number of
+    # inverters (repair may drive a wide net through a pair of them)
+    def from_port(net, port, depth=0, inverted=0):
         for inst, pin in terms.get(net, []):
             if inst == "PIN":
                 if pin == port:
-                    return True
-            elif pin == PASS_THROUGH.get(kind(masters[inst])) and kind(masters[inst]) != "inv" and depth < 30:
-                return from_port(net_of.get((inst, "A")), port, depth + 1)
+                    return inverted == 0
+            elif pin == PASS_THROUGH.get(kind(masters[inst])) and depth < 30:
+                return from_port(net_of.get((inst, "A")), port, depth + 1, inverted ^ (kind(masters[inst]) == "inv"))
         return False
 
     scan_flops = {n for n, m in masters.items() if m.startswith("sg13g2_sdf")}
@@ -365,6 +366,8 @@ def main():
     parser.add_argument("level", choices=sorted(PIN_RULES))
     parser.add_argument("def_file")
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--scan-only", action="store_true",
+                        help="trace the scan chains alone, as on a routed layout")
     args = parser.parse_args()
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/ihp-sg13g2/lef")
@@ -376,10 +379,11 @@ def main():
     settings = read_settings(args.level)
     design = read_def(args.def_file)
 
-    if args.level == "rxquad":
-        check_utilization(design, macros, settings)
-    check_macros(args.level, design, macros)
-    check_pins(args.level, design, macros, settings)
+    if not args.scan_only:
+        if args.level == "rxquad":
+            check_utilization(design, macros, settings)
+        check_macros(args.level, design, macros)
+        check_pins(args.level, design, macros, settings)
     check_scan(design, settings)
     print("%s: %s" % (args.level, "FAIL (%d)" % len(failures) if failures else "PASS"))
     return 1 if failures else 0
