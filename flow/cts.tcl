@@ -21,7 +21,9 @@ set kept_masters [lmap inst $kept {$inst getMaster}]
 # With the clock gates and the mux dont_touch, the tree builder delays the
 # whole sample clock by about 0.4 ns. They are held only after the tree, and
 # any cell that it resized goes back to the RTL's.
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter -max_skew $cts_max_skew -no_gate_clones
+set leaf_options [expr {[info exists cts_leaf_buffer] ? [list -sink_clustering_buffer $cts_leaf_buffer] : {}}]
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter -max_skew $cts_max_skew \
+  {*}$leaf_options -no_gate_clones
 report_cts
 foreach inst $kept master $kept_masters {
   if {[$inst getMaster] ne $master} {
@@ -107,6 +109,80 @@ if {[info exists early_branch_ports]} {
   $branch setPlacementStatus PLACED
   detailed_placement
   puts "early branch: [llength $registers] registers from [$tap getName], aim [format %.3f $target] ns"
+}
+
+# SRAM clocks
+# Each SRAM takes its clock from a buffer of its own on a net higher in the
+# tree, sram_clock_levels drivers above its leaf and of the leaf's polarity,
+# so that it is clocked ahead of the registers around it. Its inputs then
+# need fewer delay cells for their hold, and its read path has more time.
+if {[info exists sram_clock_levels]} {
+  set block [ord::get_db_block]
+  set macros [lmap inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set inst
+  }]
+  set lifted 0
+  foreach inst $macros {
+    set pins [lmap iterm [$inst getITerms] {
+      if {![string match *CLK [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+      set iterm
+    }]
+    if {[llength $pins] == 0} {
+      continue
+    }
+    set net [[lindex $pins 0] getNet]
+    set climbed 0
+    set inverted 0
+    set tap ""
+    while {1} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      if {[string match *inv* [[[$driver getInst] getMaster] getName]]} {
+        set inverted [expr {!$inverted}]
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+      if {$net eq "NULL"} {
+        break
+      }
+      incr climbed
+      if {$climbed >= $sram_clock_levels && !$inverted} {
+        set tap $net
+        break
+      }
+    }
+    if {$tap eq ""} {
+      fail "no net of the tree lies $sram_clock_levels drivers above the clock of [$inst getName]"
+    }
+    regsub -all {[^A-Za-z0-9_]} [$inst getName] _ name
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] sram_clock_$name]
+    set branch [odb::dbNet_create $block sram_clock_${name}_net]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $tap
+    [$buffer findITerm X] connect $branch
+    foreach iterm $pins {
+      set old [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $branch
+      # leaf cells left without loads go
+      if {[llength [$old getITerms]] == 1} {
+        odb::dbInst_destroy [[$old getFirstOutput] getInst]
+        odb::dbNet_destroy $old
+      }
+      incr lifted
+    }
+    lassign [[lindex $pins 0] getAvgXY] ok x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set loads [expr {[llength [$tap getITerms]] - 1}]
+    if {$loads > $cts_cluster_size} {
+      fail "[$tap getName] drives $loads pins with the SRAM clock buffers, over the fanout limit of $cts_cluster_size"
+    }
+  }
+  detailed_placement
+  puts "sram clocks: $lifted clock pins of [llength $macros] SRAMs on buffers $sram_clock_levels drivers up the tree"
 }
 
 # small clocks

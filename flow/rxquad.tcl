@@ -49,3 +49,20 @@ set scan_exclude {}
 # placement
 set place_density 0.62
 set setup_margin 0.05
+
+# clock tree
+# The leaves are driven by sg13g2_buf_4. Left to pick them, the tree builder
+# took sg13g2_buf_16 for 206 of its 452 leaves wherever the rows had room
+# (a placement with other tie cells was enough), which raised the
+# partition's clock power at sign-off from 6.3 to 10.6 mW for 0.1 ns less
+# latency. With buf_4 the tree had 482 cells and 97 ps of slew at the
+# registers.
+set cts_leaf_buffer sg13g2_buf_4
+# Each SRAM is clocked from a buffer of its own four drivers up the tree (a
+# net of the first levels, which then drives eight pins). Routed, against
+# SRAMs on leaves of the tree: hold delay cells 418 to 238 and routed cells
+# 19,521 to 19,186, with the layout's own setup slack +0.653 ns and hold
+# +0.116 ns. Three drivers up gave 376 hold cells; five gave the same tap
+# as four.
+set sram_clock_levels 4
+set sram_clock_buffer sg13g2_buf_8
