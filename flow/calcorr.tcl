@@ -99,6 +99,11 @@ set early_branch_clock clk_sample
 set early_branch_lead 0.15
 set early_branch_buffer sg13g2_buf_4
 set early_branch_buffer_delay 0.2
+# Leaves are driven by sg13g2_buf_4. Left to pick them after the partition's
+# tree changed, the tree builder took 628 sg13g2_buf_2 for the sample clock
+# (891 tree cells); with buf_4 it built 615 and the top routed 16,835 cells
+# against 17,106.
+set cts_leaf_buffer sg13g2_buf_4
 
 # scan
 # The TAP and the memory test controller run on the test clock, which the
