@@ -26,6 +26,8 @@ release-1.1       rxquad  ECO, GDS, release   +0.639   0        +0.159   0      
 release-1.1       calcorr GDS, release        +0.693   0        +0.147   28         0     337,727
 release-1.2       rxquad  ECO, GDS, release   +0.639   0        +0.159   0          0     374,420
 release-1.2       calcorr ECO, GDS, release   +0.692   0        +0.147   28         0     337,727
+release-1.3       rxquad  GDS, release        +0.604   0        +0.114   1          0     357,139
+release-1.3       calcorr GDS, release        +0.414   0        +0.104   53         0     325,598
 ================= ======= =================== ======== ======== ======== ========== ===== =============
 
 From ``signoff-top-1`` on, WNS, TNS and hold are the sign-off command's, and
@@ -40,5 +42,7 @@ by ``make release``. ``release-1.1`` is the same for release 1.1: release
 1.0's layouts, the ECO on the partition and the top unchanged around it; its
 overflow is release 1.0's placement's. ``release-1.2`` is the same for
 release 1.2: release 1.1's layouts with the supply landing on the top's
-TopMetal2 and TopVia2. The bench's figure ``walsh_delivered_pct`` is 100% in
+TopMetal2 and TopVia2. ``release-1.3`` is a clean checkout of commit 5bfbdce,
+both levels built from the released sources with no ECO stage; its overflow
+is the global router's after its repairs, with no edge short of tracks. The bench's figure ``walsh_delivered_pct`` is 100% in
 every run.
