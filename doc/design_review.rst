@@ -249,8 +249,10 @@ A check of the released hand-off against the chip's power plan found that its
 supply could not be connected. It was fixed in release 1.2 by an ECO on the
 top's TopMetal2 and TopVia2 alone. The review of release 1.2 found the two
 ends that this left without a stripe of their net (P2) and the cells that
-serve no function (P3). Both are addressed by building both
-levels again from the released sources, which is not yet signed off.
+serve no function (P3). Release 1.3 builds both levels again from the
+released sources and addresses both. The first sign-off of that rebuild
+found the bridges sized by their band's space rather than their current
+(P4) and the nets that every mode holds constant left unrepaired (P5).
 
 .. list-table::
    :header-rows: 1
@@ -293,7 +295,7 @@ levels again from the released sources, which is not yet signed off.
        31 mA at the others. A change of TopMetal2 alone cannot join the ends,
        because every path passes under a stripe of the other net.
      - high
-     - Rebuild, not yet signed off: the grid stage builds the landing, and four TopMetal1
+     - Release 1.3: the grid stage builds the landing, and four TopMetal1
        bridges in the bands join each end to its net's nearest stripe under
        the other net's outermost stripe, with the other net's TopMetal1 cut
        around them (Plan, Power grid).
@@ -302,7 +304,10 @@ levels again from the released sources, which is not yet signed off.
        pins and cell rails left out. Release 1.2's top fails it with 22
        straps, and ``make test-check-supply-reach`` sees the layout without
        its bridges fail it. ``make ir-maps`` solves both levels' grids flat,
-       with each end's drop beside the middle crossings'.
+       with each end's drop beside the middle crossings'. Run
+       ``release-1.3``: the check passes, and the worst cell reads 0.208%
+       and 0.302% at 1.25 times the virus power (release 1.2's layout in
+       the same model: 1.166% and 0.700%).
    * - P3
      - Release 1.2 routes 102,101 standard cells from 77,585 synthesized.
        Every tied pin has a tie cell of its own (791 in a partition, 1,625 at
@@ -310,10 +315,43 @@ levels again from the released sources, which is not yet signed off.
        extraction difference is at most 0.055 ns (826 and 1,528 hold
        buffers), and repair adds 2,831 and 3,306 buffers and resized gates.
      - medium
-     - Rebuild, not yet signed off: tie cells shared, hold repaired to the measured
-       difference and a guard with delay cells, and the repairs that the
-       settings asked for turned off (Plan, Layout settings).
+     - Release 1.3: tie cells shared, hold repaired to the measured
+       difference and a guard with delay cells, the repairs that the
+       settings asked for turned off, clock tree leaves of sg13g2_buf_4, and
+       each SRAM clocked from its own buffer four levels up the tree
+       (Plan, Layout settings). The job's target of 19,000 cells a
+       partition is missed (Plan, Cell count).
      - ``make cell-origin`` with the repair buffers by net class, and the
-       power of ``make check-power``, beside release 1.2's (the release
-       not yet made), with hold met at the fast corner in every mode at
-       both levels and flat.
+       sign-off's power, beside release 1.2's, with hold met at the fast
+       corner in every mode at both levels and flat. Run ``release-1.3``:
+       19,186 cells a partition and 16,835 at the top, 93,579 in all
+       (release 1.2: 20,781, 18,977 and 102,101), hold met at every
+       level and flat; virus power 154.44 mW (release 1.2: 162.95 mW).
+   * - P4
+     - The rebuild's bridges filled their bands, from the band's edge to the
+       other net's strap: 45 and 48 um of TopMetal1 in the south band. The
+       kit asks for slits in TopMetal1 wider than 30 um, and the top's DRC
+       found two errors (Slt.c.TM1), while the bridges carry at most 2.9 mA.
+     - medium
+     - Release 1.3: each bridge is as wide as its current needs, 1.25 times
+       3 mA within 0.6 mV over its 105 um (13.8 um), drawn as bars of at most
+       20 um at the wide-line spacing and centred under its net's band
+       strap; the band's other tracks are left to signals (Plan, Power grid).
+     - The top's sign-off DRC, with the slit rule, on all four bridges.
+       ``make ir-maps`` gives each bridge's current and drop. Run
+       ``release-1.3``: no DRC error; the bridges carry 1.9 to 2.6 mA and drop at most
+       0.52 mV at 1.25 times the virus power.
+   * - P5
+     - Every mode holds ``scan_mode`` constant (0 in the functional and BIST
+       modes, 1 in shift). The timer gives a held net no transitions, so
+       repair left the nets behind it alone, while the sign-off's electrical
+       check reads their slew: the rebuild's top had 22 pins over the
+       0.75 ns limit, worst 1.82 ns on the reset bypass gates. Release 1.2
+       had split them only by the wire length limit, which the rebuild turned
+       off.
+     - medium
+     - Release 1.3: design-rule repair runs with the case analysis on
+       ``scan_mode`` lifted at every stage, and puts it back after (Plan,
+       Layout settings).
+     - The top's sign-off electrical check at every corner and mode. Run
+       ``release-1.3``: no pin over the limit.

@@ -6,9 +6,17 @@ that contains four placed instances of the partition ``rxquad``. It is placed
 in orientation N between the ADC capture block to the south and the
 visibility correlator to the north, and it is integrated as a single macro.
 The partition views are needed only to rebuild the block. Figures in this
-chapter come from the build of run ``signoff-freeze``, which runs
-``release-1.0`` and ``release-1.1`` rebuilt figure for figure at the top,
-unless another source is named.
+chapter come from run ``release-1.3``, unless another source is named.
+
+What changed for the chip from release 1.2 to release 1.3: the outline, the
+signal pins, the supply pins (the twelve landing stripes) and the chip's
+straps are the same, and ``make check-pins`` holds the LEF view to the pin
+tables below. The layout inside is new: both ends of the strip are now
+joined to their nets' stripes inside the block, so the chip's share of the
+IR budget is larger (Supplies), the virus power is lower (Power), and the
+clock arrivals at the block's registers have moved, so the chip's clock tree
+must be balanced to the new mean arrivals (Clocks), and the scan chains hold
+their flops in a new order (Scan).
 
 Views
 -----
@@ -77,24 +85,24 @@ TopMetal2 of the block, and ``make check-landing`` draws each strap over the
 routed layout and the LEF view to show that it does. The taps of the sign-off
 lie where the stripes meet the centreline, y = 487.62 um.
 
-At the power-virus power of 162.95 mW (sign-off of ``calcorr``, typical
-corner) each rail carries 135.8 mA at 1.2 V, and 169.7 mA at 1.25 times that
+At the power-virus power of 154.44 mW (sign-off of ``calcorr``, typical
+corner) each rail carries 128.7 mA at 1.2 V, and 160.9 mA at 1.25 times that
 power. The split over the taps below is that of the sign-off's static IR
 solution, which holds every tap at the same ideal voltage (``make
 tap-currents``). A chip grid that feeds the taps unequally moves current
 between them, so the split is an estimate for the chip. The VSS tap of the
-east crossing carries little, because the VSS straps east of it hold no other
-stripe and feed only the east end.
+east crossing carries little, because only the east end lies east of the
+last VSS stripe.
 
 === ========== ========== ================== ================== ============================
 Tap VDD x (um) VSS x (um) VDD, virus (mA)    VSS, virus (mA)    Larger rail at 1.25 x (mA)
 === ========== ========== ================== ================== ============================
-0   467.60     507.60     18.5               30.7               38.4
-1   1,442.80   1,482.80   17.8               19.4               24.2
-2   2,418.00   2,458.00   25.8               19.9               32.3
-3   3,393.20   3,433.20   26.8               29.5               36.9
-4   4,368.40   4,408.40   22.0               29.3               36.6
-5   5,343.60   5,383.60   25.0               7.0                31.2
+0   467.60     507.60     17.4               28.9               36.1
+1   1,442.80   1,482.80   16.7               18.3               22.8
+2   2,418.00   2,458.00   24.3               18.7               30.4
+3   3,393.20   3,433.20   25.1               27.7               34.6
+4   4,368.40   4,408.40   20.3               27.6               34.5
+5   5,343.60   5,383.60   24.9               7.6                31.1
 === ========== ========== ================== ================== ============================
 
 The specification's limit of 2% per rail at 1.25 times the power-virus power is
@@ -108,29 +116,29 @@ and the rest of the 2% is left for the chip's grid up to the taps.
 ==== ==================== ==================== ===================== ======================
 Rail Top, virus           Partition, virus     Block at 1.25 x       Left to the chip
 ==== ==================== ==================== ===================== ======================
-VDD  6.58 mV (0.548%)     0.54 mV (0.045%)     8.90 mV (0.742%)      15.10 mV (1.258%)
-VSS  1.32 mV (0.110%)     0.49 mV (0.041%)     2.26 mV (0.188%)      21.74 mV (1.812%)
+VDD  1.43 mV (0.119%)     0.52 mV (0.043%)     2.43 mV (0.203%)      21.57 mV (1.797%)
+VSS  1.37 mV (0.114%)     0.46 mV (0.038%)     2.29 mV (0.190%)      21.71 mV (1.810%)
 ==== ==================== ==================== ===================== ======================
 
-The top's worst VDD drop lies in the east end (``_12459_`` at 5,563, 756
-um). The VDD straps east of the last VSS stripe hold no VDD
-stripe, so the east end is fed only through the bands' Metal1 rails. In the
-same way the VSS straps west of the first VDD stripe hold no VSS stripe. The
-sign-off's solver joins the pins of one net of a partition, so the first
-partition carries that west end's VSS in its own grid. The project's own map
-(``make ir-maps``), which takes each partition pin as a current sink of its
-own and plays the busiest window of the virus run, reads the block's drop at
-1.25 times the power as 1.162% on VDD and 1.569% on VSS, which leaves 0.838%
-and 0.431% to the chip. The chip should plan for the smaller shares until the
-two ends are joined to their rails inside the block.
+The project's own map (``make ir-maps``) solves both levels' grids flat, each
+partition's grid between its pins, at 1.25 times the busiest window of the
+virus run, and reads the block's worst cell at 0.208% on VDD (the top's
+``clkbuf_7_6_0_clk_sample`` in the east end) and 0.302% on VSS
+(``clkbuf_3_1_0_clk_sample`` of ``u_rxquad0``), which leaves the chip 1.792%
+and 1.698%. In release 1.2 the VSS straps west of the first VDD stripe and
+the VDD straps east of the last VSS stripe held no stripe of their net, and
+the same map read 1.166% and 0.700%. Release 1.3 joins both ends to their
+nets' nearest stripes by four TopMetal1 bridges inside the block, each
+carrying 1.9 to 2.6 mA at the virus power (Plan, Power grid).
 
-The chip's drop from its supply to the taps must therefore stay within 15.10 mV
-on VDD and 21.74 mV on VSS by the sign-off's figures, with 169.7 mA through
-each rail's six taps. These shares rest on the measured drops of this layout
-(run ``release-1.2``). The block's own limits (1.0% for the top and 0.6% for
-the partition at the virus power) add up to the whole 2% at 1.25 times the
-power, so a rebuilt block must be measured again before the chip relies on a
-share.
+The chip's drop from its supply to the taps must therefore stay within
+21.50 mV on VDD and 20.38 mV on VSS by the own map, or 21.57 and 21.71 mV by
+the sign-off's figures, with
+160.9 mA through each rail's six taps. These shares rest on the measured
+drops of this layout (run ``release-1.3``). The block's own limits (1.0% for
+the top and 0.6% for the partition at the virus power) add up to the whole
+2% at 1.25 times the power, so a rebuilt block must be measured again before
+the chip relies on a share.
 
 Routing and keep-outs
 ---------------------
@@ -215,16 +223,17 @@ Liberty views carry the block's clock tree path for the chip's own timing.
 ============== ============================== ====================== ====================== ======================
 Clock          Mean arrival, slow/typ/fast    Liberty, slow          Liberty, typical       Liberty, fast
 ============== ============================== ====================== ====================== ======================
-``clk_sample`` 1.929 / 1.240 / 0.844 ns       1.55 to 2.00 ns        1.00 to 1.31 ns        0.68 to 0.91 ns
-``clk_link``   1.853 / 1.204 / 0.831 ns       1.81 to 1.94 ns        1.17 to 1.25 ns        0.80 to 0.87 ns
-``tck``        0.842 / 0.529 / 0.354 ns       0.83 ns                0.54 ns                0.37 ns
+``clk_sample`` 2.258 / 1.473 / 1.025 ns       1.72 to 2.39 ns        1.16 to 1.63 ns        0.84 to 1.18 ns
+``clk_link``   1.063 / 0.670 / 0.447 ns       0.89 to 1.04 ns        0.59 to 0.70 ns        0.41 to 0.50 ns
+``tck``        0.492 / 0.315 / 0.218 ns       0.50 to 0.52 ns        0.33 to 0.34 ns        0.24 ns
 ============== ============================== ====================== ====================== ======================
 
 The mean arrivals are the sign-off's figures for the ``func`` mode, with the
-driving cell of the constraints at the pin. The Liberty columns give the
-minimum and maximum clock tree path of the rising edge at an input transition
-of 0.1 ns. The ``fe_`` output registers take an early branch of the
-``clk_sample`` tree and lie 0.354 ns ahead of the mean at the slow corner.
+driving cell of the constraints at the pin (release 1.2: 1.929, 1.853 and
+0.842 ns at the slow corner). The Liberty columns give the minimum and
+maximum clock tree path of the rising edge at an input transition of 0.1 ns.
+The ``fe_`` output registers take an early branch of the ``clk_sample``
+tree, ahead of the mean.
 
 In shift mode ``clk_sample`` and ``clk_link`` are timed as one clock with
 equal arrival at the two pins, because the chains pass between their flops.
@@ -337,12 +346,11 @@ measured on the flat block alone.
 ============================== ============================================= ==========
 Level and run                  Source                                        Power
 ============================== ============================================= ==========
-``rxquad``, one copy, virus    sign-off of ``rxquad``                        34.2 mW
-``calcorr`` with its four      sign-off of ``calcorr``                       162.7 mW
+``rxquad``, one copy, virus    sign-off of ``rxquad``                        32.1 mW
+``calcorr`` with its four      sign-off of ``calcorr``                       154.4 mW
 partitions, virus
-top's own cells, virus         same run, less its SRAMs and partitions       25.6 mW
-whole block flat, virus        ``check-power``, 60.7 us                      135.7 mW
-whole block flat, sustained    ``check-power``, 60.7 us                      130.0 mW
+whole block flat, virus        ``check-power``, 60.7 us                      127.3 mW
+whole block flat, sustained    ``check-power``, 60.7 us                      121.6 mW
 ============================== ============================================= ==========
 
 Scan
@@ -359,14 +367,19 @@ routed netlist (``check-scan``).
 ====== ===== =================== ================= ======================
 Chain  Flops On ``clk_sample``   On ``clk_link``   On the FIFO read clock
 ====== ===== =================== ================= ======================
-0      1,936 1,750               174               12
-1      1,955 1,769               175               11
-2      1,939 1,754               176               9
-3 to 7 1,858 1,857               1                 0
+0      1,867 1,727               131               9
+1      1,867 1,728               132               7
+2      1,871 1,732               131               8
+3      1,866 1,727               131               8
+4      1,911 1,909               2                 0
+5      1,914 1,913               1                 0
+6      1,910 1,909               1                 0
+7      1,914 1,913               1                 0
 ====== ===== =================== ================= ======================
 
-The 15,120 scan flops load in 1,955 shift cycles, 78.2 us at 25 MHz. Chain 1
-holds the four registers that release 1.1 added to each partition.
+The 15,120 scan flops load in 1,914 shift cycles, 76.6 us at 25 MHz. The
+chains are stitched by place, so release 1.3's order differs from release
+1.2's, and the chip's patterns must be made from the hand-off netlist.
 ``scan_mode`` is held high for the whole test. It holds every reset
 synchronizer released, so the reset pins do not reach the functional flops,
 and it keeps the readout FIFO's read clock on ``clk_link``.
@@ -432,13 +445,9 @@ MBIST bits   SRAM                       Instance
 State of delivery
 -----------------
 
-Release 1.1 is commit 76981a9 (run ``release-1.1``). It keeps release 1.0's
-top layout (commit 95f1da0) and changes each partition by a functional ECO,
-so that a start of the memory test at the partition's pins is taken at any
-spacing after a stop (Interface, Partition march pins). The top's pins and
-the TAP's procedure are unchanged. Each corner's Liberty view and
-SPEF now come from the sign-off's extraction of that corner. Both levels pass
-the whole sign-off under the locked limits and the release bars, and every own
-check passes on the final netlists. The views of ``build/handoff/`` and their
-manifest are written from that build by ``make handoff``. What stays open is
-listed in the run record of the release.
+Release 1.3 is commit 5bfbdce (run ``release-1.3``). Both levels are built
+from the released sources with no ECO stage, on release 1.2's outline, pins
+and supply pins. Both levels pass the whole sign-off under the locked limits
+and the release bars, and every own check passes on the final netlists. The
+views of ``build/handoff/`` and their manifest are written from that build by
+``make handoff``. What stays open is listed in the run record of the release.

@@ -780,31 +780,36 @@ these ends to their net, because every path passes under a stripe of the
 other net, so four bridges on TopMetal1 do it in the top's own area. Each
 runs east-west under the outermost stripe of the other net, in the south or
 the north band, from 30 um under the island's band strap to the far edge of
-its net's nearest stripe. It fills the band from its edge (or 3 um from the
-partitions) to 5 um short of the other net's band strap, and the other net's
-TopMetal1 straps and their vias are cut 5 um around it. TopVia2 joins each
-bridge to the TopMetal2 of its net above it: the island's strap at one end and
-the stripe at the other.
+its net's nearest stripe, 105 um in all, centred under its net's band strap
+and kept 3 um from the partitions and 5 um from the other net's band strap.
+The other net's TopMetal1 straps and their vias are cut 5 um around it.
+TopVia2 joins each bridge to the TopMetal2 of its net above it: the island's
+strap at one end and the stripe at the other.
+
+A bridge is sized from the current it carries. The flat IR map of the first
+rebuild, whose bridges filled their bands, gave at most 2.9 mA in a bridge
+at the virus power. At 1.25 times 3 mA, a drop of at most 0.6 mV (0.05% of
+the supply) over 105 um of TopMetal1 at 0.021 ohm a square takes 13.8 um;
+TopMetal1's current limit of 15 mA/um asks for 0.25 um. A bridge is drawn as
+bars of at most 20 um, below the 30 um above which the kit asks for slits in
+TopMetal1 (Slt.c.TM1), the wide-line spacing of 5 um apart, so each is one bar
+of 13.8 um, and the band's other tracks are left to signals. The first
+rebuild's bridges, 45 and 48 um in the south band, broke the slit rule.
 
 ======= ====== ===================== ===================
 Bridge  Net    x (um)                y (um)
 ======= ====== ===================== ===================
-SW      VSS    417.60 to 522.60      3.78 to 51.81
-NW      VSS    417.60 to 522.60      932.88 to 947.67
-SE      VDD    5,328.60 to 5,433.60  57.81 to 102.84
-NE      VDD    5,328.60 to 5,433.60  953.67 to 971.46
+SW      VSS    417.60 to 522.60      30.92 to 44.70
+NW      VSS    417.60 to 522.60      933.88 to 947.67
+SE      VDD    5,328.60 to 5,433.60  64.92 to 78.70
+NE      VDD    5,328.60 to 5,433.60  953.67 to 967.46
 ======= ====== ===================== ===================
 
-A south bridge is 48 or 45 um wide and 105 um long, about 0.05 ohm on
-TopMetal1's 0.021 ohm a square, and a north bridge 15 or 18 um wide, about
-0.14 ohm. They carry the current of an end from its band straps to the nearest
-stripe, and the west end's island also reaches its straps over the partition
-through the west end's own TopMetal1. The width is what the band leaves, and
-the IR map of the flat grid (Integration notes, Supplies) sets whether more is
-needed. ``make check-supply-reach`` finds every TopMetal2 shape of the top
-joined to a stripe of its net through the top's own metal alone, with the
-partitions' pins and the cell rails left out, and fails on the same layout
-without its bridges, as on release 1.2's.
+``make ir-maps`` gives each bridge's current and the drop along it
+(Integration notes, Supplies). ``make check-supply-reach`` finds every
+TopMetal2 shape of the top joined to a stripe of its net through the top's
+own metal alone, with the partitions' pins and the cell rails left out, and
+fails on the same layout without its bridges, as on release 1.2's.
 
 Static drop is linear in current, so the specification's limit of 2% per rail
 at 1.25 times the power-virus power is 1.6% at the power-virus power. The
@@ -843,7 +848,7 @@ Layout settings
 ---------------
 
 Each cell that the layout adds must answer to a limit of the library or to
-the timing. The settings below are those of the rebuild from the released sources, and Cell count gives
+the timing. The settings below are those of release 1.3, and Cell count gives
 what each added.
 
 Tie cells
@@ -853,7 +858,15 @@ Tie cells
   wire and about 0.1 pF with its pins, a third of the libraries' default load
   limit of 0.3 pF. The tie nets are held, so that no repair buffers a
   constant, whose slew the timer never checks. No antenna diode goes on a
-  tied partition input, because the tie cell's output guards it.
+  tied partition input, because the tie cell's output guards it. Two pins of
+  one macro less than 1 um apart never share a tie net: with the SRAMs'
+  neighbouring A_DIN and A_BIST_DIN pins (0.26 um wide, 0.25 um apart) on one
+  net, the router joined them across their gap in Metal2 and left notches of
+  0.03 um at three pin ends, which the deck's Metal2 space-or-notch rule
+  (M2.b, 0.21 um) counts and the router's rules, which hold no notch rule for
+  Metal2, do not. The SRAM's GDS matches its LEF pins there. A macro's tied
+  pins now alternate between two classes along its edge, and a tie net takes
+  one class.
 
 Hold repair
   Hold is repaired to 0.08 ns: the largest difference that ``make
@@ -864,11 +877,20 @@ Hold repair
   the slow corner with five cells a pin.
 
 Setup repair
-  Setup is repaired only where a path misses the margin (0.05 ns in the
-  partition, 0.5 ns at the top, where the layout's nominal extraction reads
-  the long paths across the strip about 0.5 ns faster than the slow corner).
-  On a design that meets the margin, the repair traded buffers for area and
-  left nets over the fanout limit for the next stage.
+  The partition repairs setup at every stage to a margin of 0.05 ns; with
+  repair only where a path missed it, its reset tree's recovery paths closed
+  at +0.111 ns at sign-off. The top repairs only where a path misses its
+  margin of 0.5 ns, which stands for the slow corner's wires on the long
+  paths across the strip that the layout's nominal extraction reads about
+  0.5 ns faster.
+
+Design-rule repair
+  Every mode holds ``scan_mode`` constant (0 in the functional and BIST
+  modes, 1 in shift), and the timer gives a held net no transitions, so
+  repair left the nets behind it alone while the sign-off's electrical check
+  read 22 pins over the slew limit at the top (Design review, P5). Repair for
+  slew, load and fanout therefore runs with the case analysis on
+  ``scan_mode`` lifted, and puts it back after.
 
 Placement and wires
   Timing-driven placement leaves the netlist alone, so that each repair cell
@@ -878,7 +900,18 @@ Placement and wires
 Clock tree
   A leaf cluster spans at most 150 um. Left to itself the tree builder split
   the leaves of some placements into clusters of one to four registers, with
-  almost twice the buffers.
+  almost twice the buffers. The leaves are driven by sg13g2_buf_4 at both
+  levels: left to pick them, the tree builder took sg13g2_buf_16 for 206 of
+  the partition's 452 leaves where the rows had room (the partition's clock
+  power at sign-off rose from 6.3 to 10.6 mW), and 628 sg13g2_buf_2 at the top
+  (891 tree cells against 615).
+
+SRAM clocks
+  Each SRAM of the partition takes its clock from a buffer of its own on a net
+  four drivers up the tree, which then drives eight pins, so that the SRAM is
+  clocked ahead of the registers around it. The hold delay cells on its inputs
+  fell from 418 to 238 in the partition, and its read path gained time; three
+  drivers up left 376.
 
 Crosstalk
   The router's own cures against crosstalk on resets, SRAM inputs and wires
@@ -891,6 +924,36 @@ Cell count
 ``make cell-origin`` names the stage at which each routed cell first appears,
 sorts the cells by kind and the repair buffers by the class of net they
 serve. Counts are standard cells, with fill, decap and antenna cells aside.
+Release 1.2 beside release 1.3 (run ``release-1.3``):
+
+========================================= ============ ============ ============ ============
+Kind                                      1.2 rxquad   1.3 rxquad   1.2 calcorr  1.3 calcorr
+========================================= ============ ============ ============ ============
+synthesized cells that stay               15,507       15,793       11,550       11,485
+repair buffers                            2,831        2,036        3,306        3,205
+resized gates and logic rebuilt by        (in the      80           (in the      146
+repair                                    above)                    above)
+tie cells                                 791          331          1,625        280
+clock tree                                536          482          623          615
+hold cells                                826          238          1,528        771
+port buffers                              224          226          313          317
+scan lockups and scan-out gates added     0            0            32           32
+by the stitch
+total                                     20,781       19,186       18,977       16,835
+========================================= ============ ============ ============ ============
+
+Release 1.2's breakdown is release 1.0's (run ``signoff-lock``), and its
+partition's total adds the 66 cells of release 1.1's ECO. Release 1.2's
+hold cells were buffers, release 1.3's are delay cells.
+
+The job's targets were at most 19,000 cells a partition and 17,000 at the
+top, 93,000 in all. The top meets its target; the partition misses it by
+186 cells, and the block has 93,579 (release 1.2: 102,101). What limits the partition is
+the fanout floor of its widest nets (at least 443 buffers on ``scan_en`` and
+264 on ``rst_sample_n`` at a fanout of 8, against 587 and 380 built, the
+rest timing repair of the scan-enable paths, which the functional mode times
+at the sample clock), the clock tree (at least 444 cells for 3,123 sinks at a
+fanout of 8, 482 built), and repair on the data nets.
 
 RTL freeze
 ----------
@@ -926,7 +989,7 @@ Partition march pins). It was made as a functional ECO on release 1.0's routed
 partition. Release 1.2 added the supply landing of Design review, P1, as a
 metal-only ECO of TopMetal2 and TopVia2 on release 1.1's routed top.
 
-The rebuild builds both levels again from ``rtl/`` and ``tb/``, which hold
+Release 1.3 builds both levels again from ``rtl/`` and ``tb/``, which hold
 release 1.1's sources, through every stage to GDS, with no ECO stage. It
 keeps release 1.2's outline, partition size and places, macro places, signal
 pins and supply pins, so the chip can take it in place of release 1.2, and

@@ -7,11 +7,11 @@ filters, correlates each against the noise reference over 24 one-bit and 4
 two-bit lags for every switching state of the correlated noise source, drives
 that source's Walsh sequence, and sends the sums as packets over a 32-bit
 link. It is a 6:1 strip of one top level and four copies of the hardened
-partition `rxquad`, with 18 two-port SRAMs and 102,101 standard cells.
+partition `rxquad`, with 18 two-port SRAMs and 93,579 standard cells.
 
 ![calcorr routed, partitions u_rxquad0 to u_rxquad3, supply taps marked (VDD red, VSS blue)](runs/calcorr_routed.png)
 
-![calcorr TopMetal2 of release 1.2, the chip's strap pairs outlined and the taps marked (VDD red, VSS blue)](runs/calcorr_supply.png)
+![calcorr TopMetal2 of release 1.3, the chip's strap pairs outlined, the bridges in green and the taps marked (VDD red, VSS blue)](runs/calcorr_supply.png)
 
 ## Targets and results
 
@@ -19,57 +19,88 @@ Each figure names the run that made it. Run records are in `runs/`.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Sample clock, setup at the slow corner | 135 MHz (7.407 ns) | partition +0.639 ns, top +0.692 ns; flat across the hierarchy +0.566 ns | `release-1.2` |
-| Hold, fast corner | 0 ns | partition +0.159 ns, top +0.147 ns; flat +0.155 ns | `release-1.2` |
-| Timing in every mode (func, shift, bist) | met | met at slow and fast, both levels and flat | `release-1.2` |
-| Partition utilization | 52% at the floorplan | 52.0% at the floorplan, 55.2% placed, 58.7% routed | `signoff-lock` |
-| Channels between partitions | at most 30 um | 30 um | `release-1.2` |
-| Outline, 6:1 | die area at most 5,706,400 um2 | 5,851.20 x 975.24 um, 5,706,324 um2 | `release-1.2` |
-| Sample input to realigned output | at most 10 cycles, equal for all receivers | 7 cycles on every receiver, routed netlist | `release-1.2` |
-| Walsh cycles delivered in the sustained run | 100% | 100% (bench `workload`) | `release-1.2` |
-| Static IR drop at the power-virus power, per level, at the chip's strap pairs | partition 0.6%, top 1.0% | partition VDD 0.045%, VSS 0.041%; top VDD 0.548% (east end), VSS 0.110% | `release-1.2` |
-| Static IR drop, every cell of the block at 1.25 times the virus power | 2% per rail | VDD 1.162% at the top's `clkbuf_7_15_0_clk_sample` (5565, 755) um in the east end; VSS 1.569% at `clkbuf_2_0_0_clk_sample` of `u_rxquad0` (749, 375) um with the top's drop at its pins (the top's own cells 1.489%); the chip keeps 0.838% and 0.431% (Integration notes, Supplies) | `release-1.2`, `ir-virus` |
-| Sample-clock skew across the hierarchy | 0.7 ns | 0.439 ns slow, 0.196 ns fast | `release-1.2` |
-| Power-virus power at least the sustained workload's | ratio at least 1 | 135.9 mW against 130.2 mW (1.044), flat netlist, typical corner | `release-1.2` |
-| Power, virus run | | 163.0 mW with the partitions (34.2 mW each), typical corner, 135.8 mA a rail over six taps of 7.0 to 30.7 mA | `release-1.2` |
-| Chip supply straps on TopMetal2 land on their own net alone (Design review, P1) | every strap, routed layout and LEF view | 12 of 12 in both views; release 1.1's top fails | `release-1.2` |
-| Memory BIST and scan shift on the final netlists | pass | BIST passes; 8 chains of 1,858 to 1,955 flops shift without loss | `release-1.2` |
-| Partition march restart at any spacing (Design review, W1) | a full march after every start | fails on release 1.0, passes on the ECO's routed netlist | `release-1.2` |
-| Mutants caught at the release bars | 85% of 30, 70% of 20 | partition 26 of 30 and 14 of 20, top 28 of 30 and 17 of 20 | `release-1.2` |
-| Hand-off views against the LEF and the port budgets | agree, met | agree; port margins at least 1.893 ns setup, 0.079 ns hold | `release-1.2` |
-| Cells | about 85,000 | 4 x 20,781 + 18,977 = 102,101 routed, fill, decap and antenna cells aside (Plan, Cell count) | `release-1.2` |
+| Sample clock, setup at the slow corner | 135 MHz (7.407 ns) | partition +0.604 ns, top +0.414 ns; flat across the hierarchy +0.637 ns | `release-1.3` |
+| Hold, fast corner | 0 ns | partition +0.114 ns, top +0.104 ns; flat +0.105 ns | `release-1.3` |
+| Timing in every mode (func, shift, bist) | met | met at slow and fast, both levels and flat | `release-1.3` |
+| Partition utilization | 52% at the floorplan | 52.0% at the floorplan | `signoff-lock` |
+| Channels between partitions | at most 30 um | 30 um | `release-1.3` |
+| Outline, 6:1 | die area at most 5,706,400 um2 | 5,851.20 x 975.24 um, 5,706,324 um2 | `release-1.3` |
+| Sample input to realigned output | at most 10 cycles, equal for all receivers | 7 cycles on every receiver, routed netlist | `release-1.3` |
+| Walsh cycles delivered in the sustained run | 100% | 100% (bench `workload`) | `release-1.3` |
+| Static IR drop at the power-virus power, per level, at the chip's strap pairs | partition 0.6%, top 1.0% | partition VDD 0.043%, VSS 0.038%; top VDD 0.119%, VSS 0.114% | `release-1.3` |
+| Static IR drop, every cell of the block at 1.25 times the virus power | 2% per rail | VDD 0.208% at the top's `clkbuf_7_6_0_clk_sample` (5565, 414) um in the east end; VSS 0.302% at `clkbuf_3_1_0_clk_sample` of `u_rxquad0` (425, 565) um; both levels' grids solved flat; the chip keeps 1.792% and 1.698% (Integration notes, Supplies) | `release-1.3` |
+| Sample-clock skew across the hierarchy | 0.7 ns | 0.408 ns slow, 0.154 ns fast | `release-1.3` |
+| Power-virus power at least the sustained workload's | ratio at least 1 | 127.3 mW against 121.6 mW (1.048), flat netlist, typical corner | `release-1.3` |
+| Power, virus run | | 154.4 mW with the partitions (32.1 mW each), typical corner, 128.7 mA a rail over six taps of 7.6 to 28.9 mA | `release-1.3` |
+| Chip supply straps on TopMetal2 land on their own net alone (Design review, P1) | every strap, routed layout and LEF view | 12 of 12 in both views | `release-1.3` |
+| Every TopMetal2 supply shape reaches a stripe of its net through the top's own metal (Design review, P2) | all | 83 of 83 a rail; release 1.2's top fails with 22 straps | `release-1.3` |
+| Memory BIST and scan shift on the final netlists | pass | BIST passes; 8 chains of 1,866 to 1,914 flops shift without loss | `release-1.3` |
+| Partition march restart at any spacing (Design review, W1) | a full march after every start | fails on release 1.0's RTL, passes on the routed netlist | `release-1.3` |
+| Mutants caught at the release bars | 85% of 30, 70% of 20 | partition 27 of 30 and 17 of 20, top 28 of 30 and 17 of 20 | `release-1.3` |
+| Hand-off views against the LEF and the port budgets | agree, met | agree; port margins at least 1.728 ns setup, 0.026 ns hold | `release-1.3` |
+| Cells | about 85,000 | 4 x 19,186 + 16,835 = 93,579 routed, fill, decap and antenna cells aside (Plan, Cell count) | `release-1.3` |
 
-## Rebuild from the released sources (not signed off)
+## Release 1.3
 
-The targets above are release 1.2's, commit 3c98a21, which is the signed-off
-release. This checkout builds both levels again from `rtl/` and `tb/` with
-no ECO stage, and it is not signed off. Its first complete `make signoff`
-(this commit's layout settings, 94 minutes on 10 cores) gave SIGNOFF FAIL at
-both levels:
+Release 1.3 is commit 5bfbdce (runs/release-1.3.rst). It builds both levels
+again from `rtl/` and `tb/`, the released sources, through every stage to GDS
+with no ECO stage, on release 1.2's outline, partition places, macro places,
+signal pins and supply pins, so the chip can take it in place of release 1.2
+(`check-pins`). Against release 1.2:
 
-| Item | Result |
-|---|---|
-| Partition DRC | 3 Metal2 spacing errors (M2.b) at the pin edge of three SRAMs, which the router's own check does not report |
-| Top DRC | 14 M2.b errors at the same places in the partitions' copies, and 2 TopMetal1 wide-metal slit errors (Slt.c.TM1), one in each south-band bridge, which are wider than 30 um |
-| Top LVS | fails on the partition's contents, which follows from the partition's failed sign-off |
-| Top electrical | 22 pins over the 0.75 ns slew limit, on nets that repair leaves alone under case analysis; no wire is buffered for length any more, which split them in release 1.2 |
-| Top scan | 7 of 8 chains complete (`check-scan`) |
-| Setup, hold at the slow and fast corners | partition +0.679 / +0.096 ns, top +0.479 / +0.104 ns |
-| Power, virus run, typical corner | top 155.66 mW with the partitions, partition 32.58 mW (release 1.2: 162.95 and 34.20 mW) |
-| Routed standard cells | partition 19,535, top 16,418, 94,558 in all (release 1.2: 20,781 and 18,977) |
-| Sign-off IR at the virus power | top VDD 0.131%, VSS 0.112%; partition 0.024%, 0.027% |
-| Own flat IR map at 1.25 times | VDD 0.198%, VSS 0.298% worst cell (release 1.2's layout in the same model: 1.166%, 0.700%) |
-| `check-supply-reach`, `check-pins`, `check-landing` | pass |
+- The grid stage builds the supply landing, and four TopMetal1 bridges join
+  the VSS straps west of the first VDD stripe and the VDD straps east of the
+  last VSS stripe to their nets' nearest stripes (Design review, P2). Each
+  bridge is one bar of 13.8 um, sized from the 3 mA it carries at most,
+  within the kit's 30 um without slits (P4). `check-supply-reach` finds every
+  TopMetal2 supply shape joined to a stripe of its net, and fails on release
+  1.2's top and on the layout without its bridges. The own IR map of both
+  levels' grids reads 0.208% and 0.302% at 1.25 times the virus power
+  (release 1.2's layout in the same model: 1.166% and 0.700%).
+- The cells that served no function are recovered (P3): shared tie cells,
+  hold repaired to the measured extraction difference and a guard with delay
+  cells, no repairs that the settings alone asked for, clock tree leaves of
+  sg13g2_buf_4 and each SRAM clocked from its own buffer four levels up the
+  tree: 93,579 routed cells against 102,101, and 154.4 mW of virus power
+  against 162.95 mW.
+- Design-rule repair sees the nets that every mode holds constant by
+  `scan_mode` (P5), and a tie net never takes two pins of one macro less
+  than 1 um apart, whose joins left Metal2 notches at three SRAM pins.
+- The scan chain trace follows inverter pairs and runs on each routed layout
+  before its GDS, so that a broken chain stops the build.
 
-The bridges of the south band must be cut into parts of at most 30 um, and
-the three SRAM pin-edge spacings need a scripted repair on the routed
-partition, before a release can be made. Until then the chip takes release
-1.2.
+From a clean checkout of the release commit, `make release` gave SIGNOFF PASS
+at both levels under `make signoff` and under the release bars, and every own
+check passed, in 55 minutes on 10 cores. The design is signed off.
+
+What stays open:
+
+- The job's target of 19,000 routed cells a partition is missed: 19,186. The
+  partition's widest nets and clock tree lie within 38 to 144 cells of their
+  fanout floors (`scan_en` 587 against 443, `rst_sample_n`'s class 380
+  against 269, the clock tree 482 against 444), and the data nets take 536
+  above theirs, half for timing (Plan, Cell count). The top's 16,835 meet its
+  17,000.
+- The top's setup slack fell from +0.692 to +0.414 ns, above the 0.370 ns (5%
+  of the period) that the release keeps; the partition's port view has
+  0.026 ns of hold margin at `rsp_data_in[1]` at the fast corner.
+- The clock arrivals at the top's registers and the scan chains' order
+  changed; the chip balances its tree to the new mean arrivals and makes its
+  patterns from the hand-off netlist (Integration notes, Clocks and Scan).
+- The partition's mutants are caught at 27 of 30 and 17 of 20 by the top's
+  testbench.
+- An SRAM fault cannot be made from the RTL testbench, so the march engines'
+  failure path is tested only on the netlist, by the bad case of `check-bist`.
+- The restart hold of 8 cycles is exactly the engine's worst case.
+- Capture at speed in scan is not timed, and the scan check simulates shift
+  only.
+- The sign-off's DRC leaves TopMetal2's global density out; `make
+  tm2-density` reads 32.93% against the kit's 25% to 70%.
 
 ## Release 1.2
 
-Release 1.2 is commit 3c98a21 (runs/release-1.2.rst). It changes two
-things against release 1.1 (commit 76981a9):
+Release 1.2 is commit 3c98a21 (runs/release-1.2.rst), the release before
+1.3. It changed two things against release 1.1 (commit 76981a9):
 
 - The chip's supply can now reach the block (Design review, P1). The chip's
   straps cross the strip north to south as a VDD and VSS pair at each of six
@@ -101,7 +132,7 @@ each TopVia2 on TopMetal1, its lower layer, so the new and removed TopVia2
 arrays count as TopMetal1 changes of those nets. `check-metal-only` stands in
 for the excepted part.
 
-What stays open:
+What stayed open at release 1.2, of which release 1.3 closes the first:
 
 - The cut straps leave two islands that no TopMetal2 shape can reach: the VSS
   straps west of the first VDD stripe and the VDD straps east of the last VSS
@@ -161,9 +192,11 @@ partition (`check-restart`), the chip's strap pairs over the top's layout and
 LEF view (`check-landing`), every TopMetal2 supply shape of the top joined to
 a landing stripe of its net through the top's own metal (`check-supply-reach`),
 and the top's LEF view against the committed pin tables and the landing
-stripes (`check-pins`). Each own check is seen to fail on a bad input by
-`make test-own-checks test-timing-checks test-check-floorplan
-test-check-views`. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
+stripes (`check-pins`). The scan chains of each routed layout are traced
+before its GDS is written, and a broken chain stops the build. Each own check
+is seen to fail on a bad input by `make test-own-checks test-timing-checks
+test-check-floorplan test-check-views` (the chain trace by
+`test-check-chains`). `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
 
     make release
 
@@ -179,7 +212,7 @@ power-virus activity as SAIF and the static IR maps of each rail, and a
 manifest of the files with the tool, script and commit that made each.
 
 An earlier release is built from its own commit with `make release`:
-release 1.2 from 3c98a21 (release 1.0's layouts with the ECOs of releases 1.1
+release 1.3 from 5bfbdce, release 1.2 from 3c98a21 (release 1.0's layouts with the ECOs of releases 1.1
 and 1.2) and release 1.1 from 76981a9.
 
 Other targets: `make synth`, `make place`, `make route`, `make gds`, `make
