@@ -88,6 +88,7 @@
       "+test=straddle",
       "+test=badpkt",
       "+test=bist",
+      "+test=memfault",
       "+test=backpressure",
       "+test=longdwell"
     ]

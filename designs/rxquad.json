@@ -74,6 +74,7 @@
       "+test=straddle",
       "+test=badpkt",
       "+test=bist",
+      "+test=memfault",
       "+test=backpressure",
       "+test=longdwell"
     ]

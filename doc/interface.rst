@@ -302,6 +302,23 @@ less than 2,560 ``clk_sample`` cycles after the Update-DR that started the run.
 It reads 1 at every Capture-DR from 2,600 ``clk_sample`` cycles plus 4 ``tck``
 cycles after that Update-DR.
 
+The length of a run started from the port is fixed. The start reaches the
+march engines through a two-stage synchronizer, and the last engine raises
+its done at the rising edge of ``clk_sample`` 2,570 cycles after the second
+rising edge of ``clk_sample`` that follows the rising edge of ``tck`` leaving
+Update-DR. Done returns to ``tck`` through a two-stage synchronizer and the
+result register, so a Capture-DR reads done as 1 exactly when at least three
+rising edges of ``tck`` come after that ``clk_sample`` edge and before the
+rising edge of ``tck`` that leaves Capture-DR. This holds for every run
+started from the port that no reset interrupts.
+
+The mode begins and ends at fixed rising edges of ``tck`` once the clock
+switch of the readout FIFO can settle between them, which a low phase of
+``tck`` of 1 us allows. The first rising edge of ``tck`` after the one
+leaving Update-IR with MBIST applies the functional resets. After the rising
+edge leaving Update-IR with another instruction, the functional resets are
+released at the fourth rising edge of ``tck`` and not before it.
+
 A scan that goes from Capture-DR to Update-DR without passing Shift-DR writes
 the captured bit 0 back. It therefore stops a run that has not finished, and
 after a finished run has been stopped it starts a new one. Two Update-DRs are

@@ -12,8 +12,10 @@ synth = "$build/synth/calcorr.v"
 def = "$build/pnr/12_final.def"
 gds = "$build/gds/calcorr.gds"
 
+# the kit's behavioural core behind the kit's pins, with one cell that the testbench can hold stuck
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/sram_fault_pkg.sv", "tb/sram_fault_model.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
 [[mode]]
 name = "func"
