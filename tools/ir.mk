@@ -14,7 +14,7 @@ IR_PICTURES = runs/ir_calcorr_VDD.png runs/ir_calcorr_VSS.png runs/ir_rxquad_VDD
 IR_WIDTH_calcorr = 1600
 IR_WIDTH_rxquad = 800
 IR_LIMITS = --top-limits signoff/calcorr.limits.toml --partition-limits signoff/rxquad.limits.toml
-IR_COMMIT = $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain -- . ':!runs/ir*'), with local changes)
+IR_COMMIT = $(SOURCE_STATE)
 
 $(IR_ACTIVITY_DIR)/power.tsv: $(call stamp,$(POWER_RUNS)/virus.vcd $(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST) \
     $(FLAT_TOP_SPEF) $(FLAT_PARTITION_SPEF) scripts/ir_activity.tcl scripts/flat_design.tcl tools/power_activity.tcl)
