@@ -13,6 +13,13 @@ $(STAMP_DIR)/%.sha: % .FORCE
 
 .FORCE:
 
+# The checkout as it stood when make began, which the reports name. A release
+# run renews runs/signoff.csv before its own checks write their reports.
+ifndef SOURCE_STATE
+SOURCE_STATE := $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain -- . ':!runs/ir*'), with local changes)
+endif
+export SOURCE_STATE
+
 include tools/tools.mk
 
 # Both levels ship as built from rtl/ by the stages below.
@@ -268,6 +275,25 @@ $(REPORT_DIR)/$(1)/cell_origin.txt: $$(call stamp,$$(foreach stage,$$(CELL_STAGE
 endef
 $(eval $(call cell_origin,rxquad))
 $(eval $(call cell_origin,calcorr))
+
+# checksums of both levels' routed netlists, DEFs and GDS, the GDS also with
+# their write dates set to zero
+LAYOUT_DIGEST_FILES = $(foreach level,rxquad calcorr,build/$(level)/views/$(level).v build/$(level)/pnr/$(FINAL_$(level)).def \
+  build/$(level)/gds/$(level).gds)
+
+layout-digests: $(LAYOUT_DIGEST_FILES) scripts/layout_digest.py
+	@mkdir -p $(REPORT_DIR)
+	$(PYTHON) scripts/layout_digest.py $(LAYOUT_DIGEST_FILES) --out $(REPORT_DIR)/layout_digests.tsv
+
+# A GDS cut short must fail.
+test-layout-digest: build/rxquad/gds/rxquad.gds scripts/layout_digest.py
+	@mkdir -p $(CHECK_DIR)/digest
+	head -c 100000 $< > $(CHECK_DIR)/digest/cut.gds
+	! $(PYTHON) scripts/layout_digest.py $(CHECK_DIR)/digest/cut.gds --out $(CHECK_DIR)/digest/cut.tsv > $(CHECK_DIR)/digest/cut.txt
+	grep -q '^FAIL: .*cut.gds: ' $(CHECK_DIR)/digest/cut.txt || { cat $(CHECK_DIR)/digest/cut.txt; exit 1; }
+	@echo "test-layout-digest: a GDS cut short fails as expected"
+
+.PHONY: layout-digests test-layout-digest
 
 $(REPORT_DIR)/%/hold_compare.txt: .FORCE
 	@mkdir -p $(REPORT_DIR)/$*

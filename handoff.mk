@@ -84,7 +84,7 @@ $(HANDOFF_DIR)/ir-virus.rst: $(IR_DIR)/ir-virus.rst
 HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$($(level)_HANDOFF)) $(HANDOFF_DIR)/ir-virus.rst
 
 $(HANDOFF_DIR)/manifest.tsv: $(HANDOFF_FILES) scripts/handoff_manifest.py .FORCE
-	@$(PYTHON) scripts/handoff_manifest.py $(HANDOFF_DIR) --out $@ $(foreach level,$(HANDOFF_LEVELS),$($(level)_HANDOFF_ENTRIES)) \
+	@$(PYTHON) scripts/handoff_manifest.py $(HANDOFF_DIR) --out $@ --state '$(SOURCE_STATE)' $(foreach level,$(HANDOFF_LEVELS),$($(level)_HANDOFF_ENTRIES)) \
 	  $(call handoff_entry,ir-virus.rst,$(notdir $(firstword $(PYTHON))),scripts/ir_report.py,ir-maps)
 
 handoff: $(HANDOFF_DIR)/manifest.tsv
@@ -134,3 +134,14 @@ test-check-views:
 	@echo "test-check-views: the good case passes and each bad case fails as expected"
 
 .PHONY: check-views $(addprefix check-views-,$(HANDOFF_LEVELS)) test-check-views
+
+# A manifest for a checkout other than the one the run began from must fail.
+test-handoff-state: scripts/handoff_manifest.py
+	@mkdir -p $(CHECK_DIR)/handoff_state/folder
+	echo view > $(CHECK_DIR)/handoff_state/folder/view.txt
+	! $(PYTHON) scripts/handoff_manifest.py $(CHECK_DIR)/handoff_state/folder --out $(CHECK_DIR)/handoff_state/folder/manifest.tsv \
+	  --state 0000000 --file view.txt none none none > $(CHECK_DIR)/handoff_state/out.txt
+	grep -q '^FAIL: the checkout moved from 0000000' $(CHECK_DIR)/handoff_state/out.txt || { cat $(CHECK_DIR)/handoff_state/out.txt; exit 1; }
+	@echo "test-handoff-state: a manifest for another commit fails as expected"
+
+.PHONY: test-handoff-state

@@ -4,11 +4,16 @@ build/calcorr/pnr/calcorr_supply.png: $(call stamp,build/calcorr/pnr/12_final.de
 	  > build/calcorr/pnr/logs/image_supply.log 2>&1 || (tail -20 build/calcorr/pnr/logs/image_supply.log; exit 1)
 	$(PYTHON) scripts/png_marks.py $@ $@ build/calcorr/pnr/calcorr_supply_taps.txt
 
-supply-picture: build/calcorr/pnr/calcorr_supply.png
+# TopMetal1 of VDD and VSS around the southwest bridge (Plan, Power grid)
+build/calcorr/pnr/calcorr_bridge.png: $(call stamp,build/calcorr/pnr/12_final.def scripts/bridge_picture.py scripts/png_marks.py)
+	$(PYTHON) scripts/bridge_picture.py build/calcorr/pnr/12_final.def $@ --area 380 0 560 180
+
+supply-picture: build/calcorr/pnr/calcorr_supply.png build/calcorr/pnr/calcorr_bridge.png
 
 # the pictures of the run record
 supply-record: supply-picture
-	cp build/calcorr/pnr/calcorr_supply.png build/calcorr/pnr/calcorr_supply_crossing.png build/calcorr/pnr/calcorr_supply_bridge.png runs/
+	cp build/calcorr/pnr/calcorr_supply.png build/calcorr/pnr/calcorr_supply_crossing.png runs/
+	cp build/calcorr/pnr/calcorr_bridge.png runs/calcorr_supply_bridge.png
 
 # Each chip strap must touch TopMetal2 of its own net only and lie on its
 # landing stripe from edge to edge, in the routed layout and in the LEF view.

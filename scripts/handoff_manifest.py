@@ -24,6 +24,7 @@ def main():
     parser.add_argument("folder")
     parser.add_argument("--out", required=True)
     parser.add_argument("--file", nargs=4, action="append", default=[], metavar=("PATH", "TOOL", "SCRIPT", "RULE"))
+    parser.add_argument("--state", default="", help="the checkout as make found it, which a run's own records then change")
     args = parser.parse_args()
 
     try:
@@ -32,6 +33,11 @@ def main():
     except (OSError, subprocess.CalledProcessError) as error:
         print("FAIL: no commit to record: %s" % error)
         return 1
+    if args.state.strip():
+        if not commit.startswith(args.state.split()[0]):
+            print("FAIL: the checkout moved from %s to %s during the run" % (args.state, commit))
+            return 1
+        modified = "local changes" in args.state
 
     # every file of the folder is listed, and every listed file is there
     present = set()
