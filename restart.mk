@@ -1,8 +1,9 @@
 # release 1.0's sources
-# rtl/ and tb/ hold the march restart fix of release 1.1, whose RTL and test
-# changes stay in eco/ as patches. Release 1.0's sources are made by taking
-# the patches out again, so that the restart case can be run on them.
-ECO_PATCHES = eco/march_restart.patch eco/march_restart_test.patch
+# rtl/ and tb/ hold the march restart fix of release 1.1 and the memory test
+# of release 1.4, whose RTL and test changes stay in eco/ as patches. Release
+# 1.0's sources are made by taking the patches out again, so that the restart
+# case can be run on them; a later change to tb/ goes into the 1.4 patch.
+ECO_PATCHES = eco/march_restart.patch eco/march_restart_test.patch eco/memory_test.patch
 SOURCES_1_0_SCRIPT = scripts/release_1_0_sources.sh
 SOURCES_1_0_DIR = build/src-1.0
 
