@@ -44,7 +44,8 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   logic [31:0] stuck_mask = 32'd0;
   logic [31:0] stuck_bits = 32'd0;
 
-  // netlists escape the flattened names, so backslashes and spaces are dropped
+  // Netlists escape the flattened names and may prefix them, so the target's
+  // parts are found in order, each ending a part of the path, the last at its end.
   function automatic string plain(string name);
     string result;
     result = "";
@@ -53,19 +54,36 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     return result;
   endfunction
 
-  function automatic bit ends_with(string name, string tail);
+  function automatic bit path_matches(string name, string target);
+    int position;
     int start;
-    if (tail.len() == 0 || tail.len() > name.len()) return 0;
-    start = name.len() - tail.len();
-    if (name.substr(start, name.len() - 1) != tail) return 0;
-    return start == 0 || name[start - 1] == ".";
+    int stop;
+    bit found;
+    if (target.len() == 0) return 0;
+    position = 0;
+    start = 0;
+    while (start <= target.len()) begin
+      stop = start;
+      while (stop < target.len() && target[stop] != ".") stop++;
+      found = 0;
+      for (int i = position; i + stop - start <= name.len() && !found; i++) begin
+        if (name.substr(i, i + stop - start - 1) == target.substr(start, stop - 1)
+            && (i + stop - start == name.len() || name[i + stop - start] == ".")) begin
+          found = 1;
+          position = i + stop - start;
+        end
+      end
+      if (!found) return 0;
+      start = stop + 1;
+    end
+    return position == name.len();
   endfunction
 
   initial begin
     path = plain($sformatf("%m"));
     forever begin
       @(sram_fault::serial);
-      selected = ends_with(path, plain(sram_fault::target));
+      selected = path_matches(path, plain(sram_fault::target));
       stuck_address = 8'(sram_fault::address);
       stuck_mask = selected ? 32'd1 << sram_fault::bit_index : 32'd0;
       stuck_bits = sram_fault::value ? stuck_mask : 32'd0;
