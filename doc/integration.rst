@@ -425,8 +425,7 @@ A run makes ten accesses to each of the 256 words of every SRAM, one per
 ``clk_sample`` cycle, which is 2,560 cycles. With the engines' entry and
 drain and the crossings, done rises at the TAP about 2,572 ``clk_sample``
 cycles and 3 ``tck`` cycles after the Update-DR that started the run (19.2 us
-at 135 MHz and 20 MHz, from the RTL of the march engine and the BIST
-controller). The interface guarantees done from 2,600 ``clk_sample`` cycles
+at 135 MHz and 20 MHz). Interface, Test access port gives the exact edges. The interface guarantees done from 2,600 ``clk_sample`` cycles
 plus 4 ``tck`` cycles, which is 390 ``tck`` cycles at the nominal clocks, so a
 poll no earlier than that reads the result. ``check-bist`` polls every 45
 ``tck`` cycles and read done 22.5 us after the start, with no failure.

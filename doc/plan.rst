@@ -998,9 +998,17 @@ notes, Pins. The new layout lets the grid stage build the landing with its
 bridges (Design review, P2) and recovers the cells of Design review, P3
 (Layout settings).
 
-The patches of release 1.1 stay in ``eco/``. ``scripts/release_1_0_sources.sh``
-makes release 1.0's sources from ``rtl/`` and ``tb/`` by taking them out
-again and checks every file against release 1.0's checksums, and ``make
-eco-miss`` shows the restart case failing on release 1.0's RTL. An earlier
-release is rebuilt from its own commit: release 1.2 from 3c98a21 and
+Release 1.4 keeps release 1.3's layout and changes the testbench alone. The
+SRAMs' model of the sign-off's benches is the kit's behavioural core behind
+the kit's pins with one cell that the testbench can hold stuck, and the run
+``memfault`` makes each kind of SRAM fail through the TAP. Interface, Test
+access port gives the exact edges of the memory test's done and of the mode's
+entry and exit, which the same run checks.
+
+The patches of release 1.1 and the testbench patch of release 1.4 stay in
+``eco/``. ``scripts/release_1_0_sources.sh`` makes release 1.0's sources
+from ``rtl/`` and ``tb/`` by taking them out again and checks every file
+against release 1.0's checksums, and ``make eco-miss`` shows the restart case
+failing on release 1.0's RTL. An earlier release is rebuilt from its own
+commit: release 1.3 from 5bfbdce, release 1.2 from 3c98a21 and
 release 1.1 from 76981a9, each with ``make release``.
