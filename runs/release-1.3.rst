@@ -258,14 +258,17 @@ hold, fast           +0.159 ns              +0.114 ns              +0.147 ns    
 IR drop, VDD         0.045%                 0.043%                 0.548%                     0.119%
 IR drop, VSS         0.041%                 0.038%                 0.110%                     0.114%
 power, virus run     34.20 mW               32.10 mW               162.95 mW                  154.44 mW
-mutants, release     26 of 30, 14 of 20     27 of 30, 17 of 20     28 of 30, 17 of 20         28 of 30, 17 of 20
+mutants, release     26 of 30, 14 of 20     26 of 30, 14 of 20     28 of 30, 17 of 20         28 of 30, 17 of 20
 DRC, LVS             clean, clean           clean, clean           clean, clean               clean, clean
 ==================== ====================== ====================== ========================== ==========================
 
-Release 1.2 ran ``[frozen]`` against release 1.1's layouts; release 1.3 is a
-new layout and freezes nothing, which is one check fewer. Under ``make
-signoff`` the ``--record`` runs leave the ``record`` check out, as they write
-its figures; the release bars ran it. The top's setup slack fell from +0.692
+The partition's mutants at the release bars count by the top's testbench
+alone. With the extra bench ``rxquad_tb`` they are 27 of 30 and 17 of 20,
+which this record first gave as the release figure (corrected in Release 1.4,
+Mutants at the release bars). Release 1.2 ran ``[frozen]`` against release
+1.1's layouts; release 1.3 is a new layout and freezes nothing, which is one
+check fewer. Under ``make signoff`` the ``--record`` runs leave the
+``record`` check out, as they write its figures; the release bars ran it. The top's setup slack fell from +0.692
 to +0.414 ns, above the 0.370 ns (5% of the period) that the release keeps:
 the top repairs setup only where a path misses its 0.5 ns margin. The
 partition's power is 32.10 mW, of which 5.90 mW is its clock.
@@ -305,8 +308,8 @@ Open
   (Cells above).
 * The partition's port view has 0.026 ns of hold margin at
   ``rsp_data_in[1]`` at the fast corner.
-* The partition's mutants are caught at 27 of 30 and 17 of 20 by the top's
-  testbench, against bars of 85% and 70%.
+* The partition's mutants are caught at 26 of 30 and 14 of 20 by the top's
+  testbench alone, exactly at the bars of 85% and 70%.
 * An SRAM fault cannot be made from the RTL testbench, so the march engines'
   failure path is tested only on the netlist, by the bad case of
   ``check-bist``.

@@ -28,6 +28,8 @@ release-1.2       rxquad  ECO, GDS, release   +0.639   0        +0.159   0      
 release-1.2       calcorr ECO, GDS, release   +0.692   0        +0.147   28         0     337,727
 release-1.3       rxquad  GDS, release        +0.604   0        +0.114   1          0     357,139
 release-1.3       calcorr GDS, release        +0.414   0        +0.104   53         0     325,598
+release-1.4       rxquad  GDS, release        +0.604   0        +0.114   1          0     357,139
+release-1.4       calcorr GDS, release        +0.414   0        +0.104   53         0     325,598
 ================= ======= =================== ======== ======== ======== ========== ===== =============
 
 From ``signoff-top-1`` on, WNS, TNS and hold are the sign-off command's, and
@@ -44,5 +46,8 @@ overflow is release 1.0's placement's. ``release-1.2`` is the same for
 release 1.2: release 1.1's layouts with the supply landing on the top's
 TopMetal2 and TopVia2. ``release-1.3`` is a clean checkout of commit 5bfbdce,
 both levels built from the released sources with no ECO stage; its overflow
-is the global router's after its repairs, with no edge short of tracks. The bench's figure ``walsh_delivered_pct`` is 100% in
+is the global router's after its repairs, with no edge short of tracks.
+``release-1.4`` is a clean checkout of commit 427b83e, release 1.3's sources
+and flow with release 1.4's testbench; its routed netlists and DEFs equal
+those of release 1.3 rebuilt from 5bfbdce. The bench's figure ``walsh_delivered_pct`` is 100% in
 every run.

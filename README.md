@@ -19,30 +19,79 @@ Each figure names the run that made it. Run records are in `runs/`.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Sample clock, setup at the slow corner | 135 MHz (7.407 ns) | partition +0.604 ns, top +0.414 ns; flat across the hierarchy +0.637 ns | `release-1.3` |
-| Hold, fast corner | 0 ns | partition +0.114 ns, top +0.104 ns; flat +0.105 ns | `release-1.3` |
-| Timing in every mode (func, shift, bist) | met | met at slow and fast, both levels and flat | `release-1.3` |
+| Sample clock, setup at the slow corner | 135 MHz (7.407 ns) | partition +0.604 ns, top +0.414 ns; flat across the hierarchy +0.637 ns | `release-1.4` |
+| Hold, fast corner | 0 ns | partition +0.114 ns, top +0.104 ns; flat +0.105 ns | `release-1.4` |
+| Timing in every mode (func, shift, bist) | met | met at slow and fast, both levels and flat | `release-1.4` |
 | Partition utilization | 52% at the floorplan | 52.0% at the floorplan | `signoff-lock` |
-| Channels between partitions | at most 30 um | 30 um | `release-1.3` |
-| Outline, 6:1 | die area at most 5,706,400 um2 | 5,851.20 x 975.24 um, 5,706,324 um2 | `release-1.3` |
-| Sample input to realigned output | at most 10 cycles, equal for all receivers | 7 cycles on every receiver, routed netlist | `release-1.3` |
-| Walsh cycles delivered in the sustained run | 100% | 100% (bench `workload`) | `release-1.3` |
-| Static IR drop at the power-virus power, per level, at the chip's strap pairs | partition 0.6%, top 1.0% | partition VDD 0.043%, VSS 0.038%; top VDD 0.119%, VSS 0.114% | `release-1.3` |
-| Static IR drop, every cell of the block at 1.25 times the virus power | 2% per rail | VDD 0.208% at the top's `clkbuf_7_6_0_clk_sample` (5565, 414) um in the east end; VSS 0.302% at `clkbuf_3_1_0_clk_sample` of `u_rxquad0` (425, 565) um; both levels' grids solved flat; the chip keeps 1.792% and 1.698% (Integration notes, Supplies) | `release-1.3` |
-| Sample-clock skew across the hierarchy | 0.7 ns | 0.408 ns slow, 0.154 ns fast | `release-1.3` |
-| Power-virus power at least the sustained workload's | ratio at least 1 | 127.3 mW against 121.6 mW (1.048), flat netlist, typical corner | `release-1.3` |
-| Power, virus run | | 154.4 mW with the partitions (32.1 mW each), typical corner, 128.7 mA a rail over six taps of 7.6 to 28.9 mA | `release-1.3` |
-| Chip supply straps on TopMetal2 land on their own net alone (Design review, P1) | every strap, routed layout and LEF view | 12 of 12 in both views | `release-1.3` |
-| Every TopMetal2 supply shape reaches a stripe of its net through the top's own metal (Design review, P2) | all | 83 of 83 a rail; release 1.2's top fails with 22 straps | `release-1.3` |
-| Memory BIST and scan shift on the final netlists | pass | BIST passes; 8 chains of 1,866 to 1,914 flops shift without loss | `release-1.3` |
-| Partition march restart at any spacing (Design review, W1) | a full march after every start | fails on release 1.0's RTL, passes on the routed netlist | `release-1.3` |
-| Mutants caught at the release bars | 85% of 30, 70% of 20 | partition 27 of 30 and 17 of 20, top 28 of 30 and 17 of 20 | `release-1.3` |
-| Hand-off views against the LEF and the port budgets | agree, met | agree; port margins at least 1.728 ns setup, 0.026 ns hold | `release-1.3` |
+| Channels between partitions | at most 30 um | 30 um | `release-1.4` |
+| Outline, 6:1 | die area at most 5,706,400 um2 | 5,851.20 x 975.24 um, 5,706,324 um2 | `release-1.4` |
+| Sample input to realigned output | at most 10 cycles, equal for all receivers | 7 cycles on every receiver, routed netlist | `release-1.4` |
+| Walsh cycles delivered in the sustained run | 100% | 100% (bench `workload`) | `release-1.4` |
+| Static IR drop at the power-virus power, per level, at the chip's strap pairs | partition 0.6%, top 1.0% | partition VDD 0.043%, VSS 0.038%; top VDD 0.119%, VSS 0.114% | `release-1.4` |
+| Static IR drop, every cell of the block at 1.25 times the virus power | 2% per rail | VDD 0.208% at the top's `clkbuf_7_6_0_clk_sample` (5565, 414) um in the east end; VSS 0.302% at `clkbuf_3_1_0_clk_sample` of `u_rxquad0` (425, 565) um; both levels' grids solved flat; the chip keeps 1.792% and 1.698% (Integration notes, Supplies) | `release-1.4` |
+| Sample-clock skew across the hierarchy | 0.7 ns | 0.408 ns slow, 0.154 ns fast | `release-1.4` |
+| Power-virus power at least the sustained workload's | ratio at least 1 | 127.3 mW against 121.6 mW (1.048), flat netlist, typical corner | `release-1.4` |
+| Power, virus run | | 154.4 mW with the partitions (32.1 mW each), typical corner, 128.7 mA a rail over six taps of 7.6 to 28.9 mA | `release-1.4` |
+| Chip supply straps on TopMetal2 land on their own net alone (Design review, P1) | every strap, routed layout and LEF view | 12 of 12 in both views | `release-1.4` |
+| Every TopMetal2 supply shape reaches a stripe of its net through the top's own metal (Design review, P2) | all | 83 of 83 a rail; release 1.2's top fails with 22 straps | `release-1.4` |
+| Memory BIST and scan shift on the final netlists | pass | BIST passes; 8 chains of 1,866 to 1,914 flops shift without loss | `release-1.4` |
+| Partition march restart at any spacing (Design review, W1) | a full march after every start | fails on release 1.0's RTL, passes on the routed netlist | `release-1.4` |
+| Mutants caught at the release bars, by the top's testbench alone | 85% of 30, 70% of 20 | partition 27 of 30 and 17 of 20, top 29 of 30 and 18 of 20; each survivor has a written argument | `release-1.4` |
+| March engines' failure path from the RTL testbench | a stuck cell raises its SRAM's bit alone | receivers 9 and 2, the power SRAM and the readout FIFO, each alone; RTL and both netlists of each level | `release-1.4` |
+| Hand-off views against the LEF and the port budgets | agree, met | agree; port margins at least 1.728 ns setup, 0.026 ns hold | `release-1.4` |
 | Cells | about 85,000 | 4 x 19,186 + 16,835 = 93,579 routed, fill, decap and antenna cells aside (Plan, Cell count) | `release-1.3` |
+
+## Release 1.4
+
+Release 1.4 is commit 427b83e (runs/release-1.4.rst). It keeps release 1.3's
+layout: `rtl/`, `constraints/`, `flow/` and the layout settings are
+unchanged, and the testbench and the specification change.
+
+- The SRAMs' model in the sign-off's benches is the kit's behavioural core
+  behind the kit's pins, with one cell that the testbench can hold stuck
+  (`tb/sram_fault_model.sv`). The new run `memfault` of the top's testbench
+  makes a cell of receiver 9's SRAM, receiver 2's SRAM, the power SRAM and
+  the readout FIFO fail in turn, and each raises its own bit of the MBIST
+  register alone, on the RTL and on both netlists of each level. A stop keeps
+  the result, a run with the fault gone clears it, and leaving the mode
+  clears the register.
+- Interface, Test access port now gives the exact edge of the memory test's
+  done and the `tck` edges at which the mode begins and ends, and the same
+  run checks them. These checks and the stuck cells catch seven mutants that
+  survived the top's testbench at release 1.3. Each remaining survivor has a
+  written argument that no port sees it (runs/release-1.4.rst).
+- The IR report and the hand-off manifest name the checkout as make found
+  it, so a release run's own record of its figures no longer reads as a
+  local change.
+
+From a clean checkout of the release commit, `make release` gave SIGNOFF PASS
+at both levels under `make signoff` and under the release bars, and every own
+check passed, in 56 minutes on 10 cores. The sign-off's figures equal release
+1.3's, and `runs/signoff.csv` was written unchanged. The routed netlists and
+DEFs equal those of release 1.3 rebuilt from 5bfbdce byte for byte, and the
+GDS equal them once their write dates are set to zero (`make
+layout-digests`). The design is signed off.
+
+What stays open:
+
+- The partition has 19,186 routed cells against the job's target of 19,000.
+- The top's setup slack is +0.414 ns, above the 0.370 ns that the release
+  keeps; the partition's port view has 0.026 ns of hold margin at
+  `rsp_data_in[1]` at the fast corner.
+- Nine mutants survive the top's testbench (partition 12, 24, 28, 102, 107,
+  111; top 23, 98, 108), each with a written argument and no check.
+- `check-bist`, the own check on the routed netlist, still runs the kit's
+  model and makes its fault by its bad case.
+- The restart hold of 8 cycles is exactly the engine's worst case.
+- Capture at speed in scan is not timed, and the scan check simulates shift
+  only.
+- The sign-off's DRC leaves TopMetal2's global density out; `make
+  tm2-density` reads 32.93% against the kit's 25% to 70%.
 
 ## Release 1.3
 
-Release 1.3 is commit 5bfbdce (runs/release-1.3.rst). It builds both levels
+Release 1.3 is commit 5bfbdce (runs/release-1.3.rst), the release before
+1.4. It builds both levels
 again from `rtl/` and `tb/`, the released sources, through every stage to GDS
 with no ECO stage, on release 1.2's outline, partition places, macro places,
 signal pins and supply pins, so the chip can take it in place of release 1.2
@@ -87,8 +136,10 @@ What stays open:
 - The clock arrivals at the top's registers and the scan chains' order
   changed; the chip balances its tree to the new mean arrivals and makes its
   patterns from the hand-off netlist (Integration notes, Clocks and Scan).
-- The partition's mutants are caught at 27 of 30 and 17 of 20 by the top's
-  testbench.
+- The partition's mutants were caught at 26 of 30 and 14 of 20 by the top's
+  testbench alone, exactly at the release bars. Release 1.3's record first
+  gave 27 and 17, the count with `rxquad_tb`, which does not count at a
+  release.
 - An SRAM fault cannot be made from the RTL testbench, so the march engines'
   failure path is tested only on the netlist, by the bad case of `check-bist`.
 - The restart hold of 8 cycles is exactly the engine's worst case.
@@ -196,7 +247,9 @@ stripes (`check-pins`). The scan chains of each routed layout are traced
 before its GDS is written, and a broken chain stops the build. Each own check
 is seen to fail on a bad input by `make test-own-checks test-timing-checks
 test-check-floorplan test-check-views` (the chain trace by
-`test-check-chains`). `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
+`test-check-chains`, the layout digests by `test-layout-digest` and the
+hand-off manifest's checkout by `test-handoff-state`). `SIGNOFF_ARGS=--record`
+renews `runs/signoff.csv`.
 
     make release
 
@@ -221,7 +274,9 @@ placement), `make supply-picture` and `make supply-record` (the top's
 TopMetal2 with the chip's straps and the bridges outlined, the first crossing
 and its TopMetal1, and their copy into `runs/`), `make tap-currents` and `make
 tm2-density` (each tap's current from the top's sign-off run, and
-TopMetal2's global density), `make sources-1.0` (release 1.0's sources in
+TopMetal2's global density), `make layout-digests` (checksums of both
+levels' routed netlists, DEFs and GDS, the GDS also with their write dates
+set to zero), `make sources-1.0` (release 1.0's sources in
 `build/src-1.0/`), `make views-compare` and `make boundary-slack` (views from
 nominal against corner parasitics, and the top's partition paths against an
 earlier run), `make ir-maps` and `make ir-record` (the power-virus activity
@@ -245,12 +300,12 @@ checks, Verilator for the sign-off bench, KLayout for GDS.
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, as released (release 1.1's RTL) |
-| `tb/` | testbenches and reference model, as released (release 1.1's testbench) |
+| `tb/` | testbenches, reference model and the SRAM model with a stuck cell, as released (release 1.4's testbench) |
 | `tests/cases/` | test inputs written for this project |
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout stages (floorplan, macros, pins, scan, power grid with the supply landing, placement, clock tree, routing, routed hold repair, fill, GDS, views) |
 | `tools/` | synthesis script, the router's own settings and the make includes that name the tools |
-| `eco/` | release 1.1's RTL and test patches, from which release 1.0's sources are made |
+| `eco/` | release 1.1's RTL and test patches and release 1.4's test patch, from which release 1.0's sources are made |
 | `restart.mk` | release 1.0's sources for the restart case |
 | `landing.mk` | the supply landing's pictures and checks, and the pin check |
 | `reach.mk` | the supply reach check |
