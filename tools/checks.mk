@@ -1,19 +1,19 @@
-CHECK_DIR = build/checks
+CHECK_DIR = $(B)/checks
 CHECK_STAGES = 12_final 11_detail_route 10_global_route 9_cts 8_detail_place
 CHECK_SEED ?= 1
 CHECK_TIMEOUT ?= 300
 
 # netlists of the latest stage of each level, unless named
-check_stage = $(basename $(notdir $(firstword $(wildcard $(foreach stage,$(CHECK_STAGES),build/$(1)/pnr/$(stage).odb)))))
-RXQUAD_NETLIST ?= build/rxquad/pnr/$(call check_stage,rxquad)_netlist.v
-CALCORR_NETLIST ?= build/calcorr/pnr/$(call check_stage,calcorr)_netlist.v
+check_stage = $(basename $(notdir $(firstword $(wildcard $(foreach stage,$(CHECK_STAGES),$(B)/$(1)/pnr/$(stage).odb)))))
+RXQUAD_NETLIST ?= $(B)/rxquad/pnr/$(call check_stage,rxquad)_netlist.v
+CALCORR_NETLIST ?= $(B)/calcorr/pnr/$(call check_stage,calcorr)_netlist.v
 TOP_NETLISTS = $(CALCORR_NETLIST) $(RXQUAD_NETLIST)
 
 # simulator and models
 # The SRAM model needs FUNCTIONAL once timing is off. The project's flop and
 # latch models come ahead of the library files, which supply only the cells
 # still missing.
-CHECK_SIM = timeout $(CHECK_TIMEOUT) $(SIM) -nospecify +define+FUNCTIONAL --threads 4 --build-threads 4 --seed $(CHECK_SEED)
+CHECK_SIM = timeout $(CHECK_TIMEOUT) $(SIM) -nospecify +define+FUNCTIONAL $(SIM_DEFINES) --threads 4 --build-threads 4 --seed $(CHECK_SEED)
 CHECK_MODELS = $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v tb/netlist/sequential_cells.v \
   -v $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   -v $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
@@ -26,11 +26,11 @@ LATENCY_BENCH = tb/netlist/latency_tb.sv
 # netlists
 # A netlist is written again whenever its database is newer. The database is
 # never a prerequisite, so that a check never runs the layout.
-build/%_netlist.v: .FORCE
-	@test -f build/$*.odb || { echo "no placed or routed database build/$*.odb"; exit 1; }
-	@if [ ! -f $@ ] || [ build/$*.odb -nt $@ ]; then \
-	  echo "DATABASE=build/$*.odb NETLIST=$@ $(PNR) scripts/netlist_write.tcl"; \
-	  DATABASE=build/$*.odb NETLIST=$@ $(PNR) scripts/netlist_write.tcl > $@.log 2>&1 || { tail -20 $@.log; rm -f $@; exit 1; }; \
+$(B)/%_netlist.v: .FORCE
+	@test -f $(B)/$*.odb || { echo "no placed or routed database $(B)/$*.odb"; exit 1; }
+	@if [ ! -f $@ ] || [ $(B)/$*.odb -nt $@ ]; then \
+	  echo "DATABASE=$(B)/$*.odb NETLIST=$@ $(PNR) scripts/netlist_write.tcl"; \
+	  DATABASE=$(B)/$*.odb NETLIST=$@ $(PNR) scripts/netlist_write.tcl > $@.log 2>&1 || { tail -20 $@.log; rm -f $@; exit 1; }; \
 	fi
 
 # $(1) case, $(2) level
@@ -38,7 +38,7 @@ define check_case_netlist
 $(CHECK_DIR)/cases/$(1).v: .FORCE
 	@mkdir -p $(CHECK_DIR)/cases
 	@test -n "$$(call check_stage,$(2))" || { echo "no placed or routed database of $(2)"; exit 1; }
-	DATABASE=build/$(2)/pnr/$$(call check_stage,$(2)).odb NETLIST=$$@ NETLIST_EDIT=tests/cases/$(1).tcl \
+	DATABASE=$(B)/$(2)/pnr/$$(call check_stage,$(2)).odb NETLIST=$$@ NETLIST_EDIT=tests/cases/$(1).tcl \
 	  $$(PNR) scripts/netlist_write.tcl > $$@.log 2>&1 || (tail -20 $$@.log; exit 1)
 endef
 
@@ -111,7 +111,7 @@ test-latency-case: $(CHECK_DIR)/cases/latency_extra_stage.v $(RXQUAD_NETLIST)
 # the reference model's own test
 model-test:
 	@mkdir -p $(CHECK_DIR)
-	timeout $(CHECK_TIMEOUT) $(SIM) --seed $(CHECK_SEED) -f tb/files.f tb/calcorr_model_test.sv --top calcorr_model_test \
+	timeout $(CHECK_TIMEOUT) $(SIM) $(SIM_DEFINES) --seed $(CHECK_SEED) -f tb/files.f tb/calcorr_model_test.sv --top calcorr_model_test \
 	  > $(CHECK_DIR)/model_test.log 2>&1 || { tail -20 $(CHECK_DIR)/model_test.log; exit 1; }
 	@grep -q -x 'BENCH PASS' $(CHECK_DIR)/model_test.log && ! grep -q 'BENCH FAIL' $(CHECK_DIR)/model_test.log \
 	  || { tail -20 $(CHECK_DIR)/model_test.log; echo "FAIL: the model test does not pass"; exit 1; }

@@ -4,16 +4,16 @@
 # as SAIF. Each level's timer session gives its cells' powers on that
 # activity, and both levels' grids are solved flat, one rail at a time, from
 # the top's routed layout with every copy's cells and supply wiring in place.
-IR_DIR = build/ir
+IR_DIR = $(B)/ir
 IR_ACTIVITY_DIR = $(IR_DIR)/activity
 IR_FLAT_DIR = $(IR_DIR)/flat
 IR_PNR = timeout $(IR_TIMEOUT) $(PNR) -threads 4
 IR_TIMEOUT ?= 600
-IR_SIGNOFF_DIR ?= build/signoff
+IR_SIGNOFF_DIR ?= $(B)/signoff
 IR_PICTURES = runs/ir_calcorr_VDD.png runs/ir_calcorr_VSS.png runs/ir_rxquad_VDD.png runs/ir_rxquad_VSS.png
 IR_WIDTH_calcorr = 1600
 IR_WIDTH_rxquad = 800
-IR_LIMITS = --top-limits signoff/calcorr.limits.toml --partition-limits signoff/rxquad.limits.toml
+IR_LIMITS = --top-limits signoff/calcorr$(G).limits.toml --partition-limits signoff/rxquad$(G).limits.toml
 IR_COMMIT = $(SOURCE_STATE)
 
 $(IR_ACTIVITY_DIR)/power.tsv: $(call stamp,$(POWER_RUNS)/virus.vcd $(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST) \
@@ -28,22 +28,22 @@ $(IR_ACTIVITY_DIR)/power.tsv: $(call stamp,$(POWER_RUNS)/virus.vcd $(FLAT_TOP_NE
 
 # $(1) level, $(2) what its timer session reads besides its layout
 define ir_power
-$(IR_DIR)/$(1)_power.tsv: $(IR_ACTIVITY_DIR)/power.tsv $$(call stamp,build/$(1)/pnr/$$(FINAL_$(1)).odb \
-    build/$(1)/pnr/$$(FINAL_$(1)).spef scripts/ir_power.tcl flow/$(1).tcl $$(FLOW_BASE) constraints/$(1).sdc $(2))
+$(IR_DIR)/$(1)_power.tsv: $(IR_ACTIVITY_DIR)/power.tsv $$(call stamp,$(B)/$(1)/pnr/$$(FINAL_$(1)).odb \
+    $(B)/$(1)/pnr/$$(FINAL_$(1)).spef scripts/ir_power.tcl flow/$(1).tcl $$(FLOW_BASE) constraints/$(1)$(G).sdc $(2))
 	LEVEL=$(1) STAGE=$$(FINAL_$(1)) IR_DIR=$(IR_DIR) IR_ACTIVITY_DIR=$(IR_ACTIVITY_DIR) $$(IR_PNR) scripts/ir_power.tcl \
 	  > $(IR_DIR)/$(1)_power.log 2>&1 || { tail -20 $(IR_DIR)/$(1)_power.log; rm -f $$@; exit 1; }
 	@grep '^PASS: ' $(IR_DIR)/$(1)_power.log || { echo "FAIL: no verdict in $(IR_DIR)/$(1)_power.log"; rm -f $$@; exit 1; }
 endef
 
-$(eval $(call ir_power,calcorr,build/rxquad/views/rxquad_typ.lib))
+$(eval $(call ir_power,calcorr,$(B)/rxquad/views/rxquad_typ.lib))
 $(eval $(call ir_power,rxquad,))
 
 # flat layout of both levels, with the taps as sources
-$(IR_FLAT_DIR)/flat.def: $(call stamp,build/calcorr/pnr/$(FINAL_calcorr).def build/rxquad/pnr/$(FINAL_rxquad).def \
-    signoff/calcorr.limits.toml scripts/ir_flat_def.py)
+$(IR_FLAT_DIR)/flat.def: $(call stamp,$(B)/calcorr/pnr/$(FINAL_calcorr).def $(B)/rxquad/pnr/$(FINAL_rxquad).def \
+    signoff/calcorr$(G).limits.toml scripts/ir_flat_def.py)
 	@rm -rf $(IR_FLAT_DIR) && mkdir -p $(IR_FLAT_DIR)
-	$(PYTHON) scripts/ir_flat_def.py --top-def build/calcorr/pnr/$(FINAL_calcorr).def \
-	  --partition-def build/rxquad/pnr/$(FINAL_rxquad).def --limits signoff/calcorr.limits.toml \
+	$(PYTHON) scripts/ir_flat_def.py --top-def $(B)/calcorr/pnr/$(FINAL_calcorr).def \
+	  --partition-def $(B)/rxquad/pnr/$(FINAL_rxquad).def --limits signoff/calcorr$(G).limits.toml \
 	  --output-dir $(IR_FLAT_DIR) > $(IR_DIR)/flat_def.log || { cat $(IR_DIR)/flat_def.log; rm -f $@; exit 1; }
 	@grep '^PASS: ' $(IR_DIR)/flat_def.log
 
@@ -54,9 +54,9 @@ $(IR_FLAT_DIR)/solve.tsv: $(IR_FLAT_DIR)/flat.def $(IR_DIR)/calcorr_power.tsv $(
 
 # Each level's summary, voltage tables and cell tables come from the one
 # flat solve.
-$(IR_DIR)/calcorr_summary.tsv: $(IR_FLAT_DIR)/solve.tsv scripts/ir_levels.py build/calcorr/pnr/reports/landing.txt
+$(IR_DIR)/calcorr_summary.tsv: $(IR_FLAT_DIR)/solve.tsv scripts/ir_levels.py $(B)/calcorr/pnr/reports/landing.txt
 	$(PYTHON) scripts/ir_levels.py --flat-dir $(IR_FLAT_DIR) --ir-dir $(IR_DIR) --activity-dir $(IR_ACTIVITY_DIR) \
-	  --landing build/calcorr/pnr/reports/landing.txt --output-dir $(IR_DIR) > $(IR_DIR)/levels.log || { cat $(IR_DIR)/levels.log; rm -f $@; exit 1; }
+	  --landing $(B)/calcorr/pnr/reports/landing.txt --output-dir $(IR_DIR) > $(IR_DIR)/levels.log || { cat $(IR_DIR)/levels.log; rm -f $@; exit 1; }
 	@grep '^PASS: ' $(IR_DIR)/levels.log
 
 $(IR_DIR)/rxquad_summary.tsv: $(IR_DIR)/calcorr_summary.tsv
@@ -72,7 +72,7 @@ IR_BUILT_PICTURES = $(patsubst runs/%,$(IR_DIR)/%,$(IR_PICTURES))
 # The report is written whatever the margin, and ir-maps reads its verdict.
 # It names the pictures as ir-record commits them.
 $(IR_DIR)/ir-virus.rst: $(IR_DIR)/calcorr_summary.tsv $(IR_DIR)/rxquad_summary.tsv scripts/ir_report.py $(IR_BUILT_PICTURES) \
-    signoff/calcorr.limits.toml signoff/rxquad.limits.toml
+    signoff/calcorr$(G).limits.toml signoff/rxquad$(G).limits.toml
 	$(PYTHON) scripts/ir_report.py --top $(IR_DIR)/calcorr_summary.tsv --partition $(IR_DIR)/rxquad_summary.tsv \
 	  $(IR_LIMITS) --signoff-dir $(IR_SIGNOFF_DIR) --target 'make ir-maps' --commit '$(IR_COMMIT)' \
 	  --pictures $(IR_PICTURES) --output $@ > $(IR_DIR)/margin.txt; \
@@ -96,7 +96,7 @@ test-ir-case: $(IR_FLAT_DIR)/solve.tsv
 	IR_DIR=$(IR_DIR) IR_FLAT_DIR=$(IR_FLAT_DIR) IR_SOURCES_DIR=$(IR_CASE_DIR) IR_OUT_DIR=$(IR_CASE_DIR) \
 	  $(IR_PNR) scripts/ir_map.tcl > $(IR_CASE_DIR)/flat.log 2>&1 || { tail -20 $(IR_CASE_DIR)/flat.log; exit 1; }
 	$(PYTHON) scripts/ir_levels.py --flat-dir $(IR_FLAT_DIR) --solve-dir $(IR_CASE_DIR) --ir-dir $(IR_DIR) \
-	  --activity-dir $(IR_ACTIVITY_DIR) --landing build/calcorr/pnr/reports/landing.txt \
+	  --activity-dir $(IR_ACTIVITY_DIR) --landing $(B)/calcorr/pnr/reports/landing.txt \
 	  --output-dir $(IR_CASE_DIR) > $(IR_CASE_DIR)/levels.log \
 	  || { cat $(IR_CASE_DIR)/levels.log; exit 1; }
 	! $(PYTHON) scripts/ir_report.py --top $(IR_CASE_DIR)/calcorr_summary.tsv --partition $(IR_CASE_DIR)/rxquad_summary.tsv \

@@ -28,7 +28,7 @@ check-restart: $(RXQUAD_NETLIST)
 # against the partition's testbench. The top's testbench is left out, because
 # a patch of the engine changes all five engines there. A survivor is
 # reported, and a mutant whose run gives no verdict fails.
-RESTART_MUTANT_DIR = build/restart_mutants
+RESTART_MUTANT_DIR = $(B)/restart_mutants
 RESTART_MUTANTS = $(basename $(notdir $(wildcard tests/cases/restart_mutants/*.patch)))
 RESTART_MUTANT_VERDICTS = $(foreach mutant,$(RESTART_MUTANTS),$(RESTART_MUTANT_DIR)/$(mutant)/verdict.txt)
 

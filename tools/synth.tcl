@@ -1,5 +1,8 @@
 lassign $argv level out_dir
 set sources [lrange $argv 2 end]
+# a grade's constraints and RTL defines, from the make include
+set sdc_file [expr {[info exists ::env(SYNTH_SDC)] ? $::env(SYNTH_SDC) : "constraints/$level.sdc"}]
+set defines [expr {[info exists ::env(SYNTH_DEFINES)] ? $::env(SYNTH_DEFINES) : ""}]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set sram RM_IHPSG13_2P_256x32_c2_bm_bist
 
@@ -29,8 +32,11 @@ set_keep_registers
 if {$level eq "calcorr"} {
     read_rtl -blackbox rxquad
 }
+foreach define $defines {
+    read_rtl -define $define
+}
 read_rtl -top $level {*}$sources
-read_sdc -read_dir /opt/signoff constraints/$level.sdc
+read_sdc -read_dir /opt/signoff $sdc_file
 
 synthesize -stages $out_dir/stages
 report_results > $out_dir/results.txt

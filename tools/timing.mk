@@ -5,10 +5,10 @@ FLAT_CORNERS = slow fast
 SKEW_LIMIT = 0.7
 
 # routed netlists, written again from their databases when those are newer
-FLAT_TOP_NETLIST ?= build/calcorr/pnr/$(FINAL_calcorr)_netlist.v
-FLAT_PARTITION_NETLIST ?= build/rxquad/pnr/$(FINAL_rxquad)_netlist.v
-FLAT_TOP_SPEF = build/calcorr/pnr/$(FINAL_calcorr).spef
-FLAT_PARTITION_SPEF = build/rxquad/pnr/$(FINAL_rxquad).spef
+FLAT_TOP_NETLIST ?= $(B)/calcorr/pnr/$(FINAL_calcorr)_netlist.v
+FLAT_PARTITION_NETLIST ?= $(B)/rxquad/pnr/$(FINAL_rxquad)_netlist.v
+FLAT_TOP_SPEF = $(B)/calcorr/pnr/$(FINAL_calcorr).spef
+FLAT_PARTITION_SPEF = $(B)/rxquad/pnr/$(FINAL_rxquad).spef
 FLAT_INPUTS = TOP_NETLIST=$(1) PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
   TOP_SPEF=$(FLAT_TOP_SPEF) PARTITION_SPEF=$(FLAT_PARTITION_SPEF)
 
@@ -55,12 +55,12 @@ check-skew-calcorr: $(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST)
 # power
 # The bench runs on the RTL, whose ports the routed netlist shares, and the
 # router plays the dumped ports on the flat netlist.
-POWER_SIM = timeout $(CHECK_TIMEOUT) $(SIM) --threads 2 --build-threads 4 --seed $(CHECK_SEED)
+POWER_SIM = timeout $(CHECK_TIMEOUT) $(SIM) $(SIM_DEFINES) --threads 2 --build-threads 4 --seed $(CHECK_SEED)
 POWER_RUNS = $(CHECK_DIR)/power_runs
 
 $(POWER_RUNS)/%.vcd: .FORCE
 	@mkdir -p $(POWER_RUNS)
-	$(POWER_SIM) -f tb/files.f tb/power_ports_tb.sv --top power_ports_tb +test=$* +dump=$@ > $(POWER_RUNS)/$*.log 2>&1 \
+	$(POWER_SIM) -f tb/files.f tb/power_ports_tb.sv --top power_ports_tb +test=$* +period_ns=$(SAMPLE_PERIOD_NS) +dump=$@ > $(POWER_RUNS)/$*.log 2>&1 \
 	  || { tail -5 $(POWER_RUNS)/$*.log; rm -f $@; echo "FAIL: the $* run cannot run"; exit 1; }
 	@grep -q -x 'BENCH PASS' $(POWER_RUNS)/$*.log && ! grep -q 'BENCH FAIL' $(POWER_RUNS)/$*.log \
 	  || { rm -f $@; echo "FAIL: the $* run does not pass, see $(POWER_RUNS)/$*.log"; exit 1; }
@@ -80,16 +80,16 @@ test-flat-timing-case: FLAT_TOP_SPEF = $(CASE_TOP_SPEF)
 
 test-flat-timing-case: $(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST)
 	@mkdir -p $(CHECK_DIR)/cases
-	@test -f build/calcorr/pnr/12_final.spef || { echo "no parasitics build/calcorr/pnr/12_final.spef"; exit 1; }
-	tclsh tests/cases/top_wires_heavy.tcl build/calcorr/pnr/12_final.spef $(CASE_TOP_SPEF)
+	@test -f $(B)/calcorr/pnr/12_final.spef || { echo "no parasitics $(B)/calcorr/pnr/12_final.spef"; exit 1; }
+	tclsh tests/cases/top_wires_heavy.tcl $(B)/calcorr/pnr/12_final.spef $(CASE_TOP_SPEF)
 	$(call flat_sessions,test-flat-timing-case,$(CHECK_DIR)/case_flat_timing,scripts/flat_timing.tcl,func,slow,$(FLAT_TOP_NETLIST),$(FLAT_HEADING),^FAIL: func slow setup WNS -)
 
 # The clock buffer that feeds u_rxquad3 becomes a delay cell, which the levels
 # alone cannot see.
 $(CHECK_DIR)/cases/partition_clock_delay.v: .FORCE
 	@mkdir -p $(CHECK_DIR)/cases
-	@test -f build/calcorr/pnr/12_final.odb || { echo "no routed database build/calcorr/pnr/12_final.odb"; exit 1; }
-	DATABASE=build/calcorr/pnr/12_final.odb NETLIST=$@ NETLIST_EDIT=tests/cases/partition_clock_delay.tcl \
+	@test -f $(B)/calcorr/pnr/12_final.odb || { echo "no routed database $(B)/calcorr/pnr/12_final.odb"; exit 1; }
+	DATABASE=$(B)/calcorr/pnr/12_final.odb NETLIST=$@ NETLIST_EDIT=tests/cases/partition_clock_delay.tcl \
 	  $(PNR) scripts/netlist_write.tcl > $@.log 2>&1 || (tail -20 $@.log; exit 1)
 
 test-skew-case: $(CHECK_DIR)/cases/partition_clock_delay.v $(FLAT_PARTITION_NETLIST)

@@ -17,38 +17,38 @@ SYNTH_SCRIPT = tools/synth.tcl
 
 # The list of RTL files is an input of its own, so that a netlist made from
 # another set of files with the same content is made again.
-SYNTH_SOURCES = build/synth_sources.txt
+SYNTH_SOURCES = $(B)/synth_sources.txt
 
 $(SYNTH_SOURCES): .FORCE
 	@mkdir -p $(@D)
-	@echo '$(RTL_FILES)' | cmp -s - $@ || echo '$(RTL_FILES)' > $@
+	@echo '$(strip $(RTL_FILES) $(RTL_DEFINES))' | cmp -s - $@ || echo '$(strip $(RTL_FILES) $(RTL_DEFINES))' > $@
 
-build/rxquad/synth/rxquad.v: $(call stamp,$(SYNTH_SOURCES) $(RTL_FILES) constraints/rxquad.sdc $(SYNTH_SCRIPT))
-	rm -rf build/rxquad/synth
-	mkdir -p build/rxquad/synth
-	$(SYNTH) $(SYNTH_SCRIPT) rxquad build/rxquad/synth $(RTL_FILES) > build/rxquad/synth/synth.log 2>&1
+$(B)/rxquad/synth/rxquad.v: $(call stamp,$(SYNTH_SOURCES) $(RTL_FILES) constraints/rxquad$(G).sdc $(SYNTH_SCRIPT) $(GRADE_INPUTS))
+	rm -rf $(B)/rxquad/synth
+	mkdir -p $(B)/rxquad/synth
+	SYNTH_SDC=constraints/rxquad$(G).sdc SYNTH_DEFINES='$(RTL_DEFINES)' $(SYNTH) $(SYNTH_SCRIPT) rxquad $(B)/rxquad/synth $(RTL_FILES) > $(B)/rxquad/synth/synth.log 2>&1
 
-build/calcorr/synth/calcorr.v: $(call stamp,$(SYNTH_SOURCES) $(RTL_FILES) constraints/calcorr.sdc $(SYNTH_SCRIPT))
-	rm -rf build/calcorr/synth
-	mkdir -p build/calcorr/synth
-	$(SYNTH) $(SYNTH_SCRIPT) calcorr build/calcorr/synth $(RTL_FILES) > build/calcorr/synth/synth.log 2>&1
+$(B)/calcorr/synth/calcorr.v: $(call stamp,$(SYNTH_SOURCES) $(RTL_FILES) constraints/calcorr$(G).sdc $(SYNTH_SCRIPT) $(GRADE_INPUTS))
+	rm -rf $(B)/calcorr/synth
+	mkdir -p $(B)/calcorr/synth
+	SYNTH_SDC=constraints/calcorr$(G).sdc SYNTH_DEFINES='$(RTL_DEFINES)' $(SYNTH) $(SYNTH_SCRIPT) calcorr $(B)/calcorr/synth $(RTL_FILES) > $(B)/calcorr/synth/synth.log 2>&1
 
-synth: build/rxquad/synth/rxquad.v build/calcorr/synth/calcorr.v
+synth: $(B)/rxquad/synth/rxquad.v $(B)/calcorr/synth/calcorr.v
 
 # equivalence of the partition's netlist with its RTL
 # The checker refuses a path through a link and inputs in its working folder,
 # so it runs in the real build folder with every input one level down.
-EQUIV_DIR = $(realpath build)/rxquad
+EQUIV_DIR = $(realpath $(B))/rxquad
 
-build/rxquad/ref/rxquad.v: $(call stamp,$(SYNTH_SOURCES) $(RTL_FILES))
-	mkdir -p build/rxquad/ref
-	$(SYNTH) ref --top rxquad --lib $(CELL_LIB_SLOW) --lib $(SRAM_LIB_SLOW) \
-	  --findings build/rxquad/ref/findings.txt -o $@ $(RTL_FILES) 2> build/rxquad/ref/ref.log
+$(B)/rxquad/ref/rxquad.v: $(call stamp,$(SYNTH_SOURCES) $(RTL_FILES))
+	mkdir -p $(B)/rxquad/ref
+	$(SYNTH) ref --top rxquad $(addprefix -D ,$(RTL_DEFINES)) --lib $(CELL_LIB_SLOW) --lib $(SRAM_LIB_SLOW) \
+	  --findings $(B)/rxquad/ref/findings.txt -o $@ $(RTL_FILES) 2> $(B)/rxquad/ref/ref.log
 
-equiv-rxquad: build/rxquad/synth/rxquad.v build/rxquad/ref/rxquad.v tools/rxquad_equiv.yaml
-	mkdir -p build/rxquad/equiv
+equiv-rxquad: $(B)/rxquad/synth/rxquad.v $(B)/rxquad/ref/rxquad.v tools/rxquad_equiv.yaml
+	mkdir -p $(B)/rxquad/equiv
 	sed -e 's|@CELL_LIB@|$(CELL_LIB_SLOW)|' -e 's|@SRAM_LIB@|$(SRAM_LIB_SLOW)|' \
-	  tools/rxquad_equiv.yaml > build/rxquad/equiv/job.yaml
+	  tools/rxquad_equiv.yaml > $(B)/rxquad/equiv/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV) --config equiv/job.yaml
 
 check-tools:
