@@ -1,10 +1,27 @@
 all:
 
+# grades
+# The 135 MHz grade (24 one-bit lags, sample clock 7.407 ns) builds under
+# build/. The 150 MHz grade (GRADE=150: 16 one-bit lags, 6.666 ns) builds
+# from the same sources under build/150, with the constraints, limits,
+# sign-off configurations and design files named after it, and its own
+# settings in flow/LEVEL_150.tcl after the level's.
+GRADE ?=
+G = $(if $(GRADE),_$(GRADE))
+B = build$(if $(GRADE),/$(GRADE))
+SAMPLE_PERIOD_NS = $(if $(filter 150,$(GRADE)),6.666,7.407)
+RTL_DEFINES = $(if $(filter 150,$(GRADE)),CALCORR_ONEBIT_LAGS=16)
+SIM_DEFINES = $(addprefix +define+,$(RTL_DEFINES))
+# a grade's constraints source the 135 MHz grade's, and its settings follow the level's
+GRADE_INPUTS = $(if $(G),constraints/rxquad.sdc constraints/calcorr.sdc $(wildcard flow/rxquad$(G).tcl flow/calcorr$(G).tcl))
+BUILD_ROOT = $(B)
+export GRADE BUILD_ROOT
+
 # content stamps
 # A stage depends on the stamps of its inputs, which change only when an
 # input's content does, so that a new checkout or a rebuilt but unchanged
 # database redoes nothing after it.
-STAMP_DIR = build/stamps
+STAMP_DIR = $(B)/stamps
 stamp = $(addprefix $(STAMP_DIR)/,$(addsuffix .sha,$(1)))
 
 $(STAMP_DIR)/%.sha: % .FORCE
@@ -20,6 +37,7 @@ SOURCE_STATE := $(shell git rev-parse --short HEAD)$(if $(shell git status --por
 endif
 export SOURCE_STATE
 
+
 include tools/tools.mk
 
 # Both levels ship as built from rtl/ by the stages below.
@@ -29,7 +47,7 @@ FINAL_calcorr = 12_final
 OPENROAD ?= openroad
 PYTHON ?= python3
 
-FLOW_BASE = flow/common.tcl flow/checks.tcl flow/landing.tcl signoff/calcorr.limits.toml $(LAYOUT_SETTINGS)
+FLOW_BASE = flow/common.tcl flow/checks.tcl flow/landing.tcl signoff/calcorr$(G).limits.toml $(LAYOUT_SETTINGS) $(GRADE_INPUTS)
 PNR_STAGES = 1_floorplan:floorplan 2_macros:macros 3_pins:pins 4_scan_swap:scan_swap \
   5_pdn:pdn 6_global_place:place 7_scan_stitch:scan_stitch 8_detail_place:detail_place \
   9_cts:cts 10_global_route:global_route 11_detail_route:detail_route 11_eco:eco 12_final:final
@@ -55,51 +73,51 @@ $(1)_FIRST_INPUTS = $(2)
 $(1)_PREVIOUS = $$($(1)_FIRST_INPUTS)
 $$(foreach pair,$$(PNR_STAGES),$$(eval $$(call pnr_stage,$(1),$$(word 1,$$(subst :, ,$$(pair))),$$(word 2,$$(subst :, ,$$(pair))))))
 
-build/$(1)/pnr/reports/summary.txt: $$(call stamp,build/$(1)/pnr/8_detail_place.odb flow/report.tcl flow/$(1).tcl $$(FLOW_BASE))
-	LEVEL=$(1) $$(PNR) flow/report.tcl > build/$(1)/pnr/logs/report.log 2>&1 || (tail -20 build/$(1)/pnr/logs/report.log; exit 1)
+$(B)/$(1)/pnr/reports/summary.txt: $$(call stamp,$(B)/$(1)/pnr/8_detail_place.odb flow/report.tcl flow/$(1).tcl $$(FLOW_BASE))
+	LEVEL=$(1) $$(PNR) flow/report.tcl > $(B)/$(1)/pnr/logs/report.log 2>&1 || (tail -20 $(B)/$(1)/pnr/logs/report.log; exit 1)
 
-build/$(1)/pnr/$(1)_placed.png: $$(call stamp,build/$(1)/pnr/8_detail_place.odb flow/image.tcl)
-	LEVEL=$(1) QT_QPA_PLATFORM=offscreen $$(OPENROAD) -no_splash -exit flow/image.tcl > build/$(1)/pnr/logs/image.log 2>&1 || (tail -20 build/$(1)/pnr/logs/image.log; exit 1)
+$(B)/$(1)/pnr/$(1)_placed.png: $$(call stamp,$(B)/$(1)/pnr/8_detail_place.odb flow/image.tcl)
+	LEVEL=$(1) QT_QPA_PLATFORM=offscreen $$(OPENROAD) -no_splash -exit flow/image.tcl > $(B)/$(1)/pnr/logs/image.log 2>&1 || (tail -20 $(B)/$(1)/pnr/logs/image.log; exit 1)
 
-build/$(1)/pnr/$(1)_routed.png: $$(call stamp,build/$(1)/pnr/12_final.odb flow/image.tcl scripts/png_marks.py)
-	LEVEL=$(1) IMAGE_STAGE=12_final QT_QPA_PLATFORM=offscreen $$(OPENROAD) -no_splash -exit flow/image.tcl > build/$(1)/pnr/logs/image_routed.log 2>&1 || (tail -20 build/$(1)/pnr/logs/image_routed.log; exit 1)
-	$$(PYTHON) scripts/png_marks.py $$@ $$@ build/$(1)/pnr/$(1)_routed_taps.txt
+$(B)/$(1)/pnr/$(1)_routed.png: $$(call stamp,$(B)/$(1)/pnr/12_final.odb flow/image.tcl scripts/png_marks.py)
+	LEVEL=$(1) IMAGE_STAGE=12_final QT_QPA_PLATFORM=offscreen $$(OPENROAD) -no_splash -exit flow/image.tcl > $(B)/$(1)/pnr/logs/image_routed.log 2>&1 || (tail -20 $(B)/$(1)/pnr/logs/image_routed.log; exit 1)
+	$$(PYTHON) scripts/png_marks.py $$@ $$@ $(B)/$(1)/pnr/$(1)_routed_taps.txt
 
-build/$(1)/pnr/reports/ir_VDD.rpt: $$(call stamp,build/$(1)/pnr/8_detail_place.odb flow/ir.tcl flow/$(1).tcl $$(FLOW_BASE) $(3))
-	LEVEL=$(1) $$(PNR) flow/ir.tcl > build/$(1)/pnr/logs/ir.log 2>&1 || (tail -20 build/$(1)/pnr/logs/ir.log; exit 1)
+$(B)/$(1)/pnr/reports/ir_VDD.rpt: $$(call stamp,$(B)/$(1)/pnr/8_detail_place.odb flow/ir.tcl flow/$(1).tcl $$(FLOW_BASE) $(3))
+	LEVEL=$(1) $$(PNR) flow/ir.tcl > $(B)/$(1)/pnr/logs/ir.log 2>&1 || (tail -20 $(B)/$(1)/pnr/logs/ir.log; exit 1)
 
 # The routed layout's scan chains are traced before its GDS is written, so
 # that a stage which breaks a chain stops the build.
-build/$(1)/pnr/reports/scan_chains.txt: $$(call stamp,build/$(1)/pnr/12_final.odb scripts/check_floorplan.py)
-	$$(PYTHON) scripts/check_floorplan.py --scan-only $(1) build/$(1)/pnr/12_final.def > $$@ || { cat $$@; rm -f $$@; exit 1; }
+$(B)/$(1)/pnr/reports/scan_chains.txt: $$(call stamp,$(B)/$(1)/pnr/12_final.odb scripts/check_floorplan.py)
+	$$(PYTHON) scripts/check_floorplan.py --scan-only $(1) $(B)/$(1)/pnr/12_final.def > $$@ || { cat $$@; rm -f $$@; exit 1; }
 
-build/$(1)/gds/$(1).gds: $$(call stamp,build/$(1)/pnr/12_final.odb flow/gds.py $(4)) | build/$(1)/pnr/reports/scan_chains.txt
-	@mkdir -p build/$(1)/gds
+$(B)/$(1)/gds/$(1).gds: $$(call stamp,$(B)/$(1)/pnr/12_final.odb flow/gds.py $(4)) | $(B)/$(1)/pnr/reports/scan_chains.txt
+	@mkdir -p $(B)/$(1)/gds
 	$$(PYTHON_EXE) flow/gds.py --tech $$(PLATFORM_DIR)/sg13g2.lyt --map $$(PLATFORM_DIR)/sg13g2.map \
-	  --def build/$(1)/pnr/12_final.def $$(addprefix --lef ,$$(GDS_LEFS) $$(filter %.lef,$(4))) \
+	  --def $(B)/$(1)/pnr/12_final.def $$(addprefix --lef ,$$(GDS_LEFS) $$(filter %.lef,$(4))) \
 	  $$(addprefix --gds ,$$(GDS_CELLS) $$(filter %.gds,$(4))) --allow-empty '$$(GDS_EMPTY)' \
-	  $$@ > build/$(1)/gds/gds.log 2>&1 || (tail -20 build/$(1)/gds/gds.log; exit 1)
+	  $$@ > $(B)/$(1)/gds/gds.log 2>&1 || (tail -20 $(B)/$(1)/gds/gds.log; exit 1)
 
-$(1)-synth: build/$(1)/synth/$(1).v
-$(1)-floorplan: build/$(1)/pnr/5_pdn.odb
-$(1)-place: build/$(1)/pnr/reports/summary.txt
-$(1)-cts: build/$(1)/pnr/9_cts.odb
-$(1)-route: build/$(1)/pnr/12_final.odb
-$(1)-gds: build/$(1)/gds/$(1).gds
-$(1)-picture: build/$(1)/pnr/$(1)_placed.png build/$(1)/pnr/$(1)_routed.png
-$(1)-ir: build/$(1)/pnr/reports/ir_VDD.rpt
-$(1)-check: build/$(1)/pnr/8_detail_place.odb scripts/check_floorplan.py
-	$$(PYTHON) scripts/check_floorplan.py $(1) build/$(1)/pnr/8_detail_place.def
+$(1)-synth: $(B)/$(1)/synth/$(1).v
+$(1)-floorplan: $(B)/$(1)/pnr/5_pdn.odb
+$(1)-place: $(B)/$(1)/pnr/reports/summary.txt
+$(1)-cts: $(B)/$(1)/pnr/9_cts.odb
+$(1)-route: $(B)/$(1)/pnr/12_final.odb
+$(1)-gds: $(B)/$(1)/gds/$(1).gds
+$(1)-picture: $(B)/$(1)/pnr/$(1)_placed.png $(B)/$(1)/pnr/$(1)_routed.png
+$(1)-ir: $(B)/$(1)/pnr/reports/ir_VDD.rpt
+$(1)-check: $(B)/$(1)/pnr/8_detail_place.odb scripts/check_floorplan.py
+	$$(PYTHON) scripts/check_floorplan.py $(1) $(B)/$(1)/pnr/8_detail_place.def
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-gds $(1)-picture $(1)-ir $(1)-check
 endef
 
 # $(1) level, $(2) stage, $(3) script
 define pnr_stage
-build/$(1)/pnr/$(2).odb: $$(call stamp,$$($(1)_PREVIOUS) flow/$(3).tcl flow/$(1).tcl $$(FLOW_BASE))
-	@mkdir -p build/$(1)/pnr/logs
-	LEVEL=$(1) $$(PNR) flow/$(3).tcl > build/$(1)/pnr/logs/$(2).log 2>&1 || (tail -20 build/$(1)/pnr/logs/$(2).log; exit 1)
-$(1)_PREVIOUS = build/$(1)/pnr/$(2).odb
+$(B)/$(1)/pnr/$(2).odb: $$(call stamp,$$($(1)_PREVIOUS) flow/$(3).tcl flow/$(1).tcl $$(FLOW_BASE))
+	@mkdir -p $(B)/$(1)/pnr/logs
+	LEVEL=$(1) $$(PNR) flow/$(3).tcl > $(B)/$(1)/pnr/logs/$(2).log 2>&1 || (tail -20 $(B)/$(1)/pnr/logs/$(2).log; exit 1)
+$(1)_PREVIOUS = $(B)/$(1)/pnr/$(2).odb
 endef
 
 # Views of a routed level. Each corner's Liberty is written from the
@@ -111,40 +129,40 @@ VIEW_SPEF_typ = typ_1p20V_25C
 VIEW_SPEF_fast = fast_1p32V_m40C
 
 # DEF and SPEF are written by the final stage with its database
-build/rxquad/pnr/12_final.def build/rxquad/pnr/12_final.spef: build/rxquad/pnr/12_final.odb ;
-build/calcorr/pnr/12_final.def build/calcorr/pnr/12_final.spef: build/calcorr/pnr/12_final.odb ;
+$(B)/rxquad/pnr/12_final.def $(B)/rxquad/pnr/12_final.spef: $(B)/rxquad/pnr/12_final.odb ;
+$(B)/calcorr/pnr/12_final.def $(B)/calcorr/pnr/12_final.spef: $(B)/calcorr/pnr/12_final.odb ;
 # and the landing summary by the grid stage
-build/calcorr/pnr/reports/landing.txt: build/calcorr/pnr/5_pdn.odb ;
+$(B)/calcorr/pnr/reports/landing.txt: $(B)/calcorr/pnr/5_pdn.odb ;
 
 # $(1) level, $(2) what its extraction needs besides its GDS, $(3) a script that finishes the LEF view
 define views
-$(1)_VIEWS = build/$(1)/views/$(1).lef $$(foreach corner,$$(VIEW_CORNERS),build/$(1)/views/$(1)_$$(corner).lib)
+$(1)_VIEWS = $(B)/$(1)/views/$(1).lef $$(foreach corner,$$(VIEW_CORNERS),$(B)/$(1)/views/$(1)_$$(corner).lib)
 
-build/$(1)/views/$(1).lef build/$(1)/views/$(1).v: build/$(1)/views/$(1).%: $$(call stamp,build/$(1)/pnr/$$(FINAL_$(1)).odb flow/views.tcl $(3))
-	@mkdir -p build/$(1)/views
-	LEVEL=$(1) STAGE=$$(FINAL_$(1)) VIEW_DIR=build/$(1)/views VIEW=$$(if $$(filter lef,$$*),lef,netlist) $$(PNR) flow/views.tcl \
-	  > build/$(1)/views/$$*.log 2>&1 || (tail -20 build/$(1)/views/$$*.log; exit 1)
-	$(if $(3),$$(if $$(filter lef,$$*),$$(PYTHON) $(3) $$@ -o $$@ >> build/$(1)/views/lef.log || (tail -5 build/$(1)/views/lef.log; exit 1)))
+$(B)/$(1)/views/$(1).lef $(B)/$(1)/views/$(1).v: $(B)/$(1)/views/$(1).%: $$(call stamp,$(B)/$(1)/pnr/$$(FINAL_$(1)).odb flow/views.tcl $(3))
+	@mkdir -p $(B)/$(1)/views
+	LEVEL=$(1) STAGE=$$(FINAL_$(1)) VIEW_DIR=$(B)/$(1)/views VIEW=$$(if $$(filter lef,$$*),lef,netlist) $$(PNR) flow/views.tcl \
+	  > $(B)/$(1)/views/$$*.log 2>&1 || (tail -20 $(B)/$(1)/views/$$*.log; exit 1)
+	$(if $(3),$$(if $$(filter lef,$$*),$$(PYTHON) $(3) $$@ -o $$@ >> $(B)/$(1)/views/lef.log || (tail -5 $(B)/$(1)/views/lef.log; exit 1)))
 
-build/$(1)/extraction/report.json: $$(call stamp,build/$(1)/pnr/$$(FINAL_$(1)).def build/$(1)/gds/$(1).gds signoff/$(1).toml $(2))
-	$$(SIGNOFF) run signoff/$(1).toml --only parasitics -j 4 --out build/$(1)/extraction > build/$(1)/extraction.log 2>&1 \
-	  || (tail -20 build/$(1)/extraction.log; exit 1)
-	@grep -q '^PASS  parasitics' build/$(1)/extraction.log || (tail -20 build/$(1)/extraction.log; exit 1)
+$(B)/$(1)/extraction/report.json: $$(call stamp,$(B)/$(1)/pnr/$$(FINAL_$(1)).def $(B)/$(1)/gds/$(1).gds signoff/$(1)$(G).toml $(2))
+	$$(SIGNOFF) run signoff/$(1)$(G).toml --only parasitics -j 4 --out $(B)/$(1)/extraction > $(B)/$(1)/extraction.log 2>&1 \
+	  || (tail -20 $(B)/$(1)/extraction.log; exit 1)
+	@grep -q '^PASS  parasitics' $(B)/$(1)/extraction.log || (tail -20 $(B)/$(1)/extraction.log; exit 1)
 
-$$(filter %.lib,$$($(1)_VIEWS)): build/$(1)/views/$(1)_%.lib: $$(call stamp,build/$(1)/views/$(1).v flow/views.tcl constraints/$(1).sdc) build/$(1)/extraction/report.json
-	LEVEL=$(1) STAGE=$$(FINAL_$(1)) VIEW_DIR=build/$(1)/views VIEW=$$* SPEF=build/$(1)/extraction/parasitics/$$(VIEW_SPEF_$$*).spef \
-	  $$(PNR) flow/views.tcl > build/$(1)/views/$$*.log 2>&1 || (tail -20 build/$(1)/views/$$*.log; exit 1)
+$$(filter %.lib,$$($(1)_VIEWS)): $(B)/$(1)/views/$(1)_%.lib: $$(call stamp,$(B)/$(1)/views/$(1).v flow/views.tcl constraints/$(1)$(G).sdc) $(B)/$(1)/extraction/report.json
+	LEVEL=$(1) STAGE=$$(FINAL_$(1)) VIEW_DIR=$(B)/$(1)/views VIEW=$$* SPEF=$(B)/$(1)/extraction/parasitics/$$(VIEW_SPEF_$$*).spef \
+	  $$(PNR) flow/views.tcl > $(B)/$(1)/views/$$*.log 2>&1 || (tail -20 $(B)/$(1)/views/$$*.log; exit 1)
 
-$(1)-views: $$($(1)_VIEWS) build/$(1)/views/$(1).v
+$(1)-views: $$($(1)_VIEWS) $(B)/$(1)/views/$(1).v
 .PHONY: $(1)-views
 endef
 
 $(eval $(call views,rxquad,,))
 # The top's LEF view obstructs TopMetal2 only between its landing stripes.
-$(eval $(call views,calcorr,$(rxquad_VIEWS) build/rxquad/gds/rxquad.gds,scripts/lef_landing.py))
+$(eval $(call views,calcorr,$(rxquad_VIEWS) $(B)/rxquad/gds/rxquad.gds,scripts/lef_landing.py))
 
-$(eval $(call pnr_level,rxquad,build/rxquad/synth/rxquad.v constraints/rxquad.sdc))
-$(eval $(call pnr_level,calcorr,build/calcorr/synth/calcorr.v constraints/calcorr.sdc $(rxquad_VIEWS),build/rxquad/pnr/reports/ir_VDD.rpt,build/rxquad/views/rxquad.lef build/rxquad/gds/rxquad.gds))
+$(eval $(call pnr_level,rxquad,$(B)/rxquad/synth/rxquad.v constraints/rxquad$(G).sdc))
+$(eval $(call pnr_level,calcorr,$(B)/calcorr/synth/calcorr.v constraints/calcorr$(G).sdc $(rxquad_VIEWS),$(B)/rxquad/pnr/reports/ir_VDD.rpt,$(B)/rxquad/views/rxquad.lef $(B)/rxquad/gds/rxquad.gds))
 
 floorplan: rxquad-floorplan calcorr-floorplan
 place: rxquad-place calcorr-place
@@ -159,21 +177,21 @@ check-floorplan: rxquad-check calcorr-check
 # CI: the partition through global placement and scan stitching, whose
 # stages stop on an unconstrained endpoint, a constraint that matches
 # nothing, an illegal macro or an open supply
-ci-place: build/rxquad/pnr/7_scan_stitch.odb
+ci-place: $(B)/rxquad/pnr/7_scan_stitch.odb
 
 test-check-floorplan:
 	! $(PYTHON) scripts/check_floorplan.py rxquad tests/cases/check_floorplan_bad.def
 
 # the chain trace on the routed partition with one scan input cut
-test-check-chains: build/rxquad/pnr/12_final.odb scripts/check_floorplan.py tests/cases/scan_cut.py
+test-check-chains: $(B)/rxquad/pnr/12_final.odb scripts/check_floorplan.py tests/cases/scan_cut.py
 	@mkdir -p $(CHECK_DIR)/cases
-	$(PYTHON) tests/cases/scan_cut.py build/rxquad/pnr/12_final.def $(CHECK_DIR)/cases/scan_cut.def
+	$(PYTHON) tests/cases/scan_cut.py $(B)/rxquad/pnr/12_final.def $(CHECK_DIR)/cases/scan_cut.def
 	! $(PYTHON) scripts/check_floorplan.py --scan-only rxquad $(CHECK_DIR)/cases/scan_cut.def > $(CHECK_DIR)/cases/scan_cut.txt
 	grep -q '^FAIL: 7 complete scan chains' $(CHECK_DIR)/cases/scan_cut.txt || { cat $(CHECK_DIR)/cases/scan_cut.txt; exit 1; }
 	@echo "test-check-chains: the routed partition with a cut chain fails as expected"
 
 clean-pnr:
-	rm -rf build/rxquad/pnr build/rxquad/views build/rxquad/gds build/calcorr/pnr build/calcorr/views build/calcorr/gds
+	rm -rf $(B)/rxquad/pnr $(B)/rxquad/views $(B)/rxquad/gds $(B)/calcorr/pnr $(B)/calcorr/views $(B)/calcorr/gds
 
 .PHONY: all synth floorplan place cts route gds picture ir views handoff check-floorplan ci-place test-check-floorplan test-check-chains clean-pnr
 
@@ -188,12 +206,12 @@ ci: ci-function eco-miss model-test rxquad-check test-check-floorplan test-check
 
 # the function checks of the released RTL and testbench
 ci-function:
-	$(SIGNOFF) run signoff/calcorr.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff/ci-calcorr-function
-	$(SIGNOFF) run signoff/rxquad.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff/ci-rxquad-function
+	$(SIGNOFF) run signoff/calcorr$(G).toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(B)/signoff/ci-calcorr-function
+	$(SIGNOFF) run signoff/rxquad$(G).toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(B)/signoff/ci-rxquad-function
 
-ci-early: build/rxquad/pnr/8_detail_place.odb build/calcorr/synth/calcorr.v
-	$(SIGNOFF) run signoff/rxquad.toml --early build/rxquad/pnr/8_detail_place.def -j $(CI_CORES) --out build/signoff/ci-rxquad-early
-	$(SIGNOFF) run signoff/calcorr.toml --early build/calcorr/synth/calcorr.v -j $(CI_CORES) --out build/signoff/ci-calcorr-early
+ci-early: $(B)/rxquad/pnr/8_detail_place.odb $(B)/calcorr/synth/calcorr.v
+	$(SIGNOFF) run signoff/rxquad$(G).toml --early $(B)/rxquad/pnr/8_detail_place.def -j $(CI_CORES) --out $(B)/signoff/ci-rxquad-early
+	$(SIGNOFF) run signoff/calcorr$(G).toml --early $(B)/calcorr/synth/calcorr.v -j $(CI_CORES) --out $(B)/signoff/ci-calcorr-early
 
 .PHONY: ci ci-function ci-early
 
@@ -226,49 +244,67 @@ include tools/restart.mk
 include tools/ir.mk
 include handoff.mk
 
-# sign-off of both levels, from the sources to GDS: the sign-off command on
-# the partition and on the top, then the own checks. Every step runs, and the
-# target fails if any failed. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# sign-off of both levels of both grades, from the sources to GDS: for each
+# grade the sign-off command on the partition and on the top, then the own
+# checks. Every step runs, and the target fails if any failed.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS ?=
+GRADES = 135 150
 OWN_CHECKS = check-floorplan check-scan check-bist check-x check-latency check-flat-timing check-skew check-power check-views ir-maps \
   check-restart check-landing check-supply-reach check-pins
 
-signoff: gds views ir picture supply-picture
+# $(1) target, made once for each grade
+define each_grade
 	@status=0; \
-	$(SIGNOFF) run signoff/rxquad.toml -j $(SIGNOFF_CORES) --out build/signoff/rxquad $(SIGNOFF_ARGS) || status=1; \
-	$(SIGNOFF) run signoff/calcorr.toml -j $(SIGNOFF_CORES) --out build/signoff/calcorr $(SIGNOFF_ARGS) || status=1; \
+	for grade in $(GRADES); do \
+	  echo "== $(1) of the $$grade MHz grade"; \
+	  $(MAKE) GRADE=$${grade#135} $(1) || status=1; \
+	done; \
+	exit $$status
+endef
+
+signoff:
+	$(call each_grade,signoff-grade)
+
+signoff-grade: gds views ir picture supply-picture
+	@status=0; \
+	$(SIGNOFF) run signoff/rxquad$(G).toml -j $(SIGNOFF_CORES) --out $(B)/signoff/rxquad $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run signoff/calcorr$(G).toml -j $(SIGNOFF_CORES) --out $(B)/signoff/calcorr $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 
-.PHONY: signoff
+.PHONY: signoff signoff-grade
 
-# release: the sign-off of both levels from the sources with the own checks,
-# then the release bars of the sign-off command on both levels, and the
-# hand-off views
+# release: the sign-off of both grades from the sources with the own checks,
+# then for each grade the release bars of the sign-off command on both
+# levels, and the hand-off views
 release: signoff
+	$(call each_grade,release-grade)
+
+release-grade:
 	@status=0; \
-	$(SIGNOFF) run signoff/rxquad.toml --release -j $(SIGNOFF_CORES) --out build/signoff/rxquad-release || status=1; \
-	$(SIGNOFF) run signoff/calcorr.toml --release -j $(SIGNOFF_CORES) --out build/signoff/calcorr-release || status=1; \
-	$(MAKE) handoff || status=1; \
+	$(SIGNOFF) run signoff/rxquad$(G).toml --release -j $(SIGNOFF_CORES) --out $(B)/signoff/rxquad-release || status=1; \
+	$(SIGNOFF) run signoff/calcorr$(G).toml --release -j $(SIGNOFF_CORES) --out $(B)/signoff/calcorr-release || status=1; \
+	$(MAKE) handoff-grade || status=1; \
 	exit $$status
 
-.PHONY: release
+.PHONY: release release-grade
 
 # reports for the run records
 # Each level's cells by the stage that added them and by kind, the routed
 # utilization on the floorplan's definition, and the layout's own hold slack
 # at the fast corner against the sign-off run in SIGNOFF_OUT_<level>.
-REPORT_DIR = build/reports
+REPORT_DIR = $(B)/reports
 CELL_STAGES = 1_floorplan 4_scan_swap 6_global_place 7_scan_stitch 8_detail_place 9_cts 10_global_route 11_detail_route 11_eco 12_final
-SIGNOFF_OUT_rxquad ?= build/signoff/rxquad
-SIGNOFF_OUT_calcorr ?= build/signoff/calcorr
+SIGNOFF_OUT_rxquad ?= $(B)/signoff/rxquad
+SIGNOFF_OUT_calcorr ?= $(B)/signoff/calcorr
 
 define cell_origin
-$(REPORT_DIR)/$(1)/cell_origin.txt: $$(call stamp,$$(foreach stage,$$(CELL_STAGES),build/$(1)/pnr/$$(stage).odb) scripts/cell_list.tcl scripts/cell_origin.py)
+$(REPORT_DIR)/$(1)/cell_origin.txt: $$(call stamp,$$(foreach stage,$$(CELL_STAGES),$(B)/$(1)/pnr/$$(stage).odb) scripts/cell_list.tcl scripts/cell_origin.py)
 	@mkdir -p $(REPORT_DIR)/$(1)/cells
 	for stage in $$(CELL_STAGES); do \
-	  DATABASE=build/$(1)/pnr/$$$$stage.odb CELL_LIST=$(REPORT_DIR)/$(1)/cells/$$$$stage.txt $$(PNR) scripts/cell_list.tcl \
+	  DATABASE=$(B)/$(1)/pnr/$$$$stage.odb CELL_LIST=$(REPORT_DIR)/$(1)/cells/$$$$stage.txt $$(PNR) scripts/cell_list.tcl \
 	    > $(REPORT_DIR)/$(1)/cells/$$$$stage.log 2>&1 || { tail -5 $(REPORT_DIR)/$(1)/cells/$$$$stage.log; exit 1; }; \
 	done
 	$$(PYTHON) scripts/cell_origin.py $(1) $$(foreach stage,$$(CELL_STAGES),$(REPORT_DIR)/$(1)/cells/$$(stage).txt) > $$@
@@ -278,15 +314,15 @@ $(eval $(call cell_origin,calcorr))
 
 # checksums of both levels' routed netlists, DEFs and GDS, the GDS also with
 # their write dates set to zero
-LAYOUT_DIGEST_FILES = $(foreach level,rxquad calcorr,build/$(level)/views/$(level).v build/$(level)/pnr/$(FINAL_$(level)).def \
-  build/$(level)/gds/$(level).gds)
+LAYOUT_DIGEST_FILES = $(foreach level,rxquad calcorr,$(B)/$(level)/views/$(level).v $(B)/$(level)/pnr/$(FINAL_$(level)).def \
+  $(B)/$(level)/gds/$(level).gds)
 
 layout-digests: $(LAYOUT_DIGEST_FILES) scripts/layout_digest.py
 	@mkdir -p $(REPORT_DIR)
 	$(PYTHON) scripts/layout_digest.py $(LAYOUT_DIGEST_FILES) --out $(REPORT_DIR)/layout_digests.tsv
 
 # A GDS cut short must fail.
-test-layout-digest: build/rxquad/gds/rxquad.gds scripts/layout_digest.py
+test-layout-digest: $(B)/rxquad/gds/rxquad.gds scripts/layout_digest.py
 	@mkdir -p $(CHECK_DIR)/digest
 	head -c 100000 $< > $(CHECK_DIR)/digest/cut.gds
 	! $(PYTHON) scripts/layout_digest.py $(CHECK_DIR)/digest/cut.gds --out $(CHECK_DIR)/digest/cut.tsv > $(CHECK_DIR)/digest/cut.txt
@@ -297,15 +333,15 @@ test-layout-digest: build/rxquad/gds/rxquad.gds scripts/layout_digest.py
 
 $(REPORT_DIR)/%/hold_compare.txt: .FORCE
 	@mkdir -p $(REPORT_DIR)/$*
-	LEVEL=$* SPEF=build/$*/pnr/12_final.spef OUT=$(REPORT_DIR)/$*/hold_own.txt $(PNR) scripts/hold_endpoints.tcl \
+	LEVEL=$* SPEF=$(B)/$*/pnr/12_final.spef OUT=$(REPORT_DIR)/$*/hold_own.txt $(PNR) scripts/hold_endpoints.tcl \
 	  > $(REPORT_DIR)/$*/hold_own.log 2>&1 || { tail -5 $(REPORT_DIR)/$*/hold_own.log; exit 1; }
 	LEVEL=$* SPEF=$(SIGNOFF_OUT_$*)/parasitics/fast_1p32V_m40C.spef OUT=$(REPORT_DIR)/$*/hold_signoff.txt $(PNR) scripts/hold_endpoints.tcl \
 	  > $(REPORT_DIR)/$*/hold_signoff.log 2>&1 || { tail -5 $(REPORT_DIR)/$*/hold_signoff.log; exit 1; }
 	$(PYTHON) scripts/hold_compare.py $(REPORT_DIR)/$*/hold_own.txt $(REPORT_DIR)/$*/hold_signoff.txt \
 	  $(SIGNOFF_OUT_$*)/timing/func/fast_1p32V_m40C/sta.tsv > $@
 
-routed-utilization: build/rxquad/pnr/12_final.odb scripts/check_floorplan.py
-	$(PYTHON) scripts/check_floorplan.py rxquad build/rxquad/pnr/12_final.def
+routed-utilization: $(B)/rxquad/pnr/12_final.odb scripts/check_floorplan.py
+	$(PYTHON) scripts/check_floorplan.py rxquad $(B)/rxquad/pnr/12_final.def
 
 # worst setup path at the slow corner and worst hold path at the fast one, by
 # level and mode, from the sign-off reports
@@ -338,14 +374,14 @@ views-compare: $(rxquad_VIEWS) $(calcorr_VIEWS) scripts/views_compare.py scripts
 	for level in rxquad calcorr; do \
 	  stage=$$(case $$level in rxquad) echo $(FINAL_rxquad);; *) echo $(FINAL_calcorr);; esac); \
 	  for corner in $(VIEW_CORNERS); do \
-	    LEVEL=$$level STAGE=$$stage VIEW_DIR=$(VIEWS_NOMINAL_DIR)/$$level VIEW=$$corner SPEF=build/$$level/pnr/$$stage.spef \
+	    LEVEL=$$level STAGE=$$stage VIEW_DIR=$(VIEWS_NOMINAL_DIR)/$$level VIEW=$$corner SPEF=$(B)/$$level/pnr/$$stage.spef \
 	      $(PNR) flow/views.tcl > $(VIEWS_NOMINAL_DIR)/$$level-$$corner.log 2>&1 || { tail -5 $(VIEWS_NOMINAL_DIR)/$$level-$$corner.log; exit 1; }; \
 	  done; \
 	done
-	$(call check_views,rxquad,build/rxquad/views/rxquad.lef,$(VIEWS_NOMINAL_DIR)/rxquad/rxquad_%.lib) > $(VIEWS_NOMINAL_DIR)/rxquad_nominal.txt || true
-	$(call check_views,rxquad,build/rxquad/views/rxquad.lef,build/rxquad/views/rxquad_%.lib) > $(VIEWS_NOMINAL_DIR)/rxquad_corner.txt || true
-	$(call check_views,calcorr,build/calcorr/views/calcorr.lef,$(VIEWS_NOMINAL_DIR)/calcorr/calcorr_%.lib) > $(VIEWS_NOMINAL_DIR)/calcorr_nominal.txt || true
-	$(call check_views,calcorr,build/calcorr/views/calcorr.lef,build/calcorr/views/calcorr_%.lib) > $(VIEWS_NOMINAL_DIR)/calcorr_corner.txt || true
+	$(call check_views,rxquad,$(B)/rxquad/views/rxquad.lef,$(VIEWS_NOMINAL_DIR)/rxquad/rxquad_%.lib) > $(VIEWS_NOMINAL_DIR)/rxquad_nominal.txt || true
+	$(call check_views,rxquad,$(B)/rxquad/views/rxquad.lef,$(B)/rxquad/views/rxquad_%.lib) > $(VIEWS_NOMINAL_DIR)/rxquad_corner.txt || true
+	$(call check_views,calcorr,$(B)/calcorr/views/calcorr.lef,$(VIEWS_NOMINAL_DIR)/calcorr/calcorr_%.lib) > $(VIEWS_NOMINAL_DIR)/calcorr_nominal.txt || true
+	$(call check_views,calcorr,$(B)/calcorr/views/calcorr.lef,$(B)/calcorr/views/calcorr_%.lib) > $(VIEWS_NOMINAL_DIR)/calcorr_corner.txt || true
 	for level in rxquad calcorr; do \
 	  echo "$$level"; \
 	  $(PYTHON) scripts/views_compare.py $(VIEWS_NOMINAL_DIR)/$${level}_nominal.txt $(VIEWS_NOMINAL_DIR)/$${level}_corner.txt || exit 1; \
@@ -353,13 +389,13 @@ views-compare: $(rxquad_VIEWS) $(calcorr_VIEWS) scripts/views_compare.py scripts
 
 # boundary slack of the top's sign-off: release 1.0's run, kept in
 # SIGNOFF_BEFORE_calcorr, against the current one
-SIGNOFF_BEFORE_calcorr ?= build/signoff/calcorr-1.0
+SIGNOFF_BEFORE_calcorr ?= $(B)/signoff/calcorr-1.0
 
 boundary-slack:
 	$(PYTHON) scripts/boundary_slack.py --run 1.0 $(SIGNOFF_BEFORE_calcorr) --run now $(SIGNOFF_OUT_calcorr)
 
 # pin tables of the integration notes, from the top's LEF view
-doc-pins: build/calcorr/views/calcorr.lef scripts/pin_table.py
-	$(PYTHON) scripts/pin_table.py build/calcorr/views/calcorr.lef -o doc/pins.rst
+doc-pins: $(B)/calcorr/views/calcorr.lef scripts/pin_table.py
+	$(PYTHON) scripts/pin_table.py $(B)/calcorr/views/calcorr.lef -o doc/pins.rst
 
 .PHONY: routed-utilization cell-origin hold-compare worst-paths doc-pins views-compare boundary-slack

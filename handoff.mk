@@ -3,15 +3,15 @@
 # one folder with a manifest, together with the power-virus activity and the
 # static IR maps of each level. A copy follows the stamp of its source and a
 # written view the stamps of its inputs, so only what changed is redone.
-HANDOFF_DIR = build/handoff
+HANDOFF_DIR = $(B)/handoff
 HANDOFF_LEVELS = rxquad calcorr
 HANDOFF_MODES = func shift bist
-HANDOFF_SOURCE_rxquad = build/rxquad
-HANDOFF_SOURCE_calcorr = build/calcorr
+HANDOFF_SOURCE_rxquad = $(B)/rxquad
+HANDOFF_SOURCE_calcorr = $(B)/calcorr
 PNR_TOOL = $(firstword $(PNR))
 GDS_TOOL = $(notdir $(firstword $(PYTHON_EXE)))
 
-handoff_sdc_source = constraints/$(1)$(if $(filter-out func,$(2)),_$(2)).sdc
+handoff_sdc_source = constraints/$(1)$(G)$(if $(filter-out func,$(2)),_$(2)).sdc
 handoff_entry = --file '$(1)' '$(2)' '$(3)' '$(4)'
 
 # $(1) level
@@ -24,7 +24,7 @@ $(1)_HANDOFF_ENTRIES = $$(call handoff_entry,$(1)/$(1).gds,$$(GDS_TOOL),flow/gds
   $$(call handoff_entry,$(1)/$(1).lef,$$(PNR_TOOL),flow/views.tcl VIEW=lef,views) \
   $$(call handoff_entry,$(1)/$(1).v,$$(PNR_TOOL),flow/views.tcl VIEW=netlist,views) \
   $$(foreach corner,$$(VIEW_CORNERS),$$(call handoff_entry,$(1)/$(1)_$$(corner).lib,$$(PNR_TOOL),flow/views.tcl VIEW=$$(corner) on the $$(corner) SPEF,views)) \
-  $$(foreach corner,$$(VIEW_CORNERS),$$(call handoff_entry,$(1)/$(1)_$$(corner).spef,signoff,signoff/$(1).toml --only parasitics,views)) \
+  $$(foreach corner,$$(VIEW_CORNERS),$$(call handoff_entry,$(1)/$(1)_$$(corner).spef,signoff,signoff/$(1)$(G).toml --only parasitics,views)) \
   $$(foreach mode,$$(HANDOFF_MODES),$$(call handoff_entry,$(1)/$(1)_$$(mode).sdc,$$(PNR_TOOL),flow/sdc.tcl MODE=$$(mode) from $$(call handoff_sdc_source,$(1),$$(mode)),handoff))
 
 $(1)_HANDOFF += $(HANDOFF_DIR)/$(1)/$(1)_virus.saif.gz \
@@ -66,11 +66,11 @@ endef
 # parasitics and written out whole, so that the file stands alone.
 # $(1) level, $(2) mode
 define handoff_sdc
-$(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc: $$(call stamp,build/$(1)/pnr/$$(FINAL_$(1)).odb flow/sdc.tcl flow/$(1).tcl $$(FLOW_BASE) \
-  constraints/$(1).sdc $$(call handoff_sdc_source,$(1),$(2))) $(HANDOFF_DIR)/$(1)/$(1)_slow.spef $(HANDOFF_DIR)/$(1)/$(1)_fast.spef
-	@mkdir -p $$(@D) build/$(1)/views
-	LEVEL=$(1) MODE=$(2) STAGE=$$(FINAL_$(1)) SPEF_DIR=$(HANDOFF_DIR)/$(1) SDC_OUT=$$@.part $$(PNR) flow/sdc.tcl > build/$(1)/views/sdc_$(2).log 2>&1 \
-	  || (tail -20 build/$(1)/views/sdc_$(2).log; rm -f $$@.part; exit 1)
+$(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc: $$(call stamp,$(B)/$(1)/pnr/$$(FINAL_$(1)).odb flow/sdc.tcl flow/$(1).tcl $$(FLOW_BASE) \
+  constraints/$(1)$(G).sdc $$(call handoff_sdc_source,$(1),$(2))) $(HANDOFF_DIR)/$(1)/$(1)_slow.spef $(HANDOFF_DIR)/$(1)/$(1)_fast.spef
+	@mkdir -p $$(@D) $(B)/$(1)/views
+	LEVEL=$(1) MODE=$(2) STAGE=$$(FINAL_$(1)) SPEF_DIR=$(HANDOFF_DIR)/$(1) SDC_OUT=$$@.part $$(PNR) flow/sdc.tcl > $(B)/$(1)/views/sdc_$(2).log 2>&1 \
+	  || (tail -20 $(B)/$(1)/views/sdc_$(2).log; rm -f $$@.part; exit 1)
 	mv $$@.part $$@
 endef
 
@@ -87,7 +87,13 @@ $(HANDOFF_DIR)/manifest.tsv: $(HANDOFF_FILES) scripts/handoff_manifest.py .FORCE
 	@$(PYTHON) scripts/handoff_manifest.py $(HANDOFF_DIR) --out $@ --state '$(SOURCE_STATE)' $(foreach level,$(HANDOFF_LEVELS),$($(level)_HANDOFF_ENTRIES)) \
 	  $(call handoff_entry,ir-virus.rst,$(notdir $(firstword $(PYTHON))),scripts/ir_report.py,ir-maps)
 
-handoff: $(HANDOFF_DIR)/manifest.tsv
+handoff-grade: $(HANDOFF_DIR)/manifest.tsv
+
+# both grades' hand-off, each in its own folder with its own manifest
+handoff:
+	$(call each_grade,handoff-grade)
+
+.PHONY: handoff handoff-grade
 
 # check of the hand-off views
 # Port budgets count from the mean clock arrival at the registers, as the
@@ -97,10 +103,10 @@ handoff: $(HANDOFF_DIR)/manifest.tsv
 # for the block (Integration notes, Clocks). scan_out is held at 0 in
 # functional operation, so the functional views have no arc there. The tester
 # drives tms and tdi from the falling edge of tck.
-CHECK_VIEWS_rxquad = --limits signoff/rxquad.limits.toml --limits signoff/rxquad.toml \
-  --sdc constraints/rxquad.sdc --reference registers
-CHECK_VIEWS_calcorr = --limits signoff/calcorr.limits.toml --limits signoff/calcorr.toml \
-  --sdc constraints/calcorr.sdc --ports doc/interface.rst --static scan_out --launch-fall tck \
+CHECK_VIEWS_rxquad = --limits signoff/rxquad$(G).limits.toml --limits signoff/rxquad$(G).toml \
+  --sdc constraints/rxquad$(G).sdc --reference registers
+CHECK_VIEWS_calcorr = --limits signoff/calcorr$(G).limits.toml --limits signoff/calcorr$(G).toml \
+  --sdc constraints/calcorr$(G).sdc --ports doc/interface.rst --static scan_out --launch-fall tck \
   --reference registers
 
 # $(1) level, $(2) LEF, $(3) Liberty file with % for the corner

@@ -2,9 +2,9 @@
 # Every TopMetal2 shape of VDD and VSS must reach a landing stripe of its net
 # through the top's own special wiring. Partition pins and the cell rails are
 # left out, so an end fed only through a partition's grid or the rails fails.
-REACH_DEF ?= build/calcorr/pnr/$(FINAL_calcorr).def
-REACH_PARTITION_LEF ?= build/rxquad/views/rxquad.lef
-REACH_LIMITS = signoff/calcorr.limits.toml
+REACH_DEF ?= $(B)/calcorr/pnr/$(FINAL_calcorr).def
+REACH_PARTITION_LEF ?= $(B)/rxquad/views/rxquad.lef
+REACH_LIMITS = signoff/calcorr$(G).limits.toml
 REACH_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   $(SRAM_DIR)/lef/$(SRAM_MASTER).lef $(REACH_PARTITION_LEF)
 REACH_CASES = $(CHECK_DIR)/supply_reach

@@ -5,7 +5,7 @@
 # case can be run on them; a later change to tb/ goes into the 1.4 patch.
 ECO_PATCHES = eco/march_restart.patch eco/march_restart_test.patch eco/memory_test.patch
 SOURCES_1_0_SCRIPT = scripts/release_1_0_sources.sh
-SOURCES_1_0_DIR = build/src-1.0
+SOURCES_1_0_DIR = $(B)/src-1.0
 
 $(SOURCES_1_0_DIR)/made: $(call stamp,$(wildcard rtl/*.sv tb/*.sv tb/*.f tb/netlist/*.sv tb/netlist/*.v) $(ECO_PATCHES) $(SOURCES_1_0_SCRIPT))
 	bash $(SOURCES_1_0_SCRIPT) . $(SOURCES_1_0_DIR)

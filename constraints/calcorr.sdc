@@ -7,7 +7,8 @@ if {$sdc_mode eq "shift"} {
     set sample_period 40.0
     set link_period 40.0
 } else {
-    set sample_period 7.407
+    # 7.407 ns (135 MHz), unless a grade's constraints set their own period first
+    set sample_period [expr {[info exists grade_sample_period] ? $grade_sample_period : 7.407}]
     set link_period 20.0
 }
 set test_period 50.0

@@ -6,7 +6,8 @@ if {![info exists sdc_mode]} {
 if {$sdc_mode eq "shift"} {
     set sample_period 40.0
 } else {
-    set sample_period 7.407
+    # 7.407 ns (135 MHz), unless a grade's constraints set their own period first
+    set sample_period [expr {[info exists grade_sample_period] ? $grade_sample_period : 7.407}]
 }
 create_clock -name clk_sample -period $sample_period [get_ports clk_sample]
 set_clock_uncertainty -setup 0.22 [get_clocks clk_sample]

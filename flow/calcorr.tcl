@@ -1,6 +1,6 @@
 # partition views
 set partition_master rxquad
-set partition_views build/rxquad/views
+set partition_views $build_root/rxquad/views
 lappend macro_lefs $partition_views/rxquad.lef
 foreach corner {slow typ fast} {
   lappend macro_libs_$corner $partition_views/rxquad_$corner.lib
@@ -8,8 +8,10 @@ foreach corner {slow typ fast} {
 
 # outline
 set outline_rule strip
+# The die is fixed at release 1.4's 5,851.20 x 975.24 um (6:1 on the site
+# grid), which both grades keep.
+set die_width 5851.20
 set die_height 975.24
-set aspect 6.0
 set core_margin 3.6
 set min_south_band 100.0
 set north_band 40.0

@@ -1,6 +1,11 @@
 set level $::env(LEVEL)
 set flow_dir [file dirname [file normalize [info script]]]
-set result_dir build/$level/pnr
+# The 135 MHz grade builds under build/, and a further grade (GRADE=150)
+# under its own folder with constraints and limits named after it.
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : ""}]
+set grade_suffix [expr {$grade eq "" ? "" : "_$grade"}]
+set build_root [expr {[info exists ::env(BUILD_ROOT)] ? $::env(BUILD_ROOT) : "build"}]
+set result_dir $build_root/$level/pnr
 file mkdir $result_dir
 
 set_thread_count 4
@@ -22,11 +27,11 @@ set macro_libs_fast [list $sram_dir/lib/${sram_master}_fast_1p32V_m55C.lib]
 set macro_libs_typ [list $sram_dir/lib/${sram_master}_typ_1p20V_25C.lib]
 
 # inputs of the level
-set netlist build/$level/synth/$level.v
+set netlist $build_root/$level/synth/$level.v
 if {[info exists ::env(NETLIST)]} {
   set netlist $::env(NETLIST)
 }
-set sdc_file constraints/$level.sdc
+set sdc_file constraints/$level$grade_suffix.sdc
 if {[info exists ::env(SDC)]} {
   set sdc_file $::env(SDC)
 }
@@ -117,6 +122,10 @@ set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rc_rules $platform_dir/IHP_rcx_patterns.rules
 
 source $flow_dir/$level.tcl
+# a grade's own settings, after the level's
+if {$grade ne "" && [file exists $flow_dir/$level$grade_suffix.tcl]} {
+  source $flow_dir/$level$grade_suffix.tcl
+}
 source $flow_dir/checks.tcl
 
 if {![info exists route_layer_adjustments]} {
@@ -209,7 +218,7 @@ proc add_test_modes {} {
     foreach corner $::repair_corners {
       define_scene ${mode}_$corner -mode $mode -liberty [concat [set ::cell_lib_$corner] [set ::macro_libs_$corner]]
     }
-    read_constraints $mode constraints/${::level}_$mode.sdc
+    read_constraints $mode constraints/${::level}${::grade_suffix}_$mode.sdc
     set_propagated_clock [all_clocks]
   }
   set_mode func

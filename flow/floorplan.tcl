@@ -13,9 +13,11 @@ set sram_long [um [$sram getWidth]]
 set sram_short [um [$sram getHeight]]
 set sram_count [llength [instances_of $sram_master]]
 
-if {$outline_rule eq "area"} {
-  # Flops are counted at their scan twin's area because the swap comes
-  # before placement.
+if {$outline_rule eq "columns"} {
+  # The outline is a fixed figure, so that every synthesis gives the same
+  # partition and the top keeps its pins. The flow reports the utilization
+  # that results; flops are counted at their scan twin's area because the
+  # swap comes before placement.
   set cell_area 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
@@ -33,9 +35,12 @@ if {$outline_rule eq "area"} {
   set sram_keepout [expr {$sram_count * $sram_column * ($sram_long + 2 * $sram_halo_ends)}]
 
   set core_height [expr {floor(($die_height - 2 * ceil($core_margin / $row_height) * $row_height) / $row_height + 1e-6) * $row_height}]
-  set core_width [expr {($cell_area / $utilization + $sram_keepout) / $core_height}]
+  set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
+  set core_width [expr {$die_width - 2 * $margin_x}]
   set slice_step [expr {$slices * $site_width}]
-  set core_width [expr {ceil($core_width / $slice_step) * $slice_step}]
+  if {abs($core_width / $slice_step - round($core_width / $slice_step)) > 1e-6} {
+    fail [format "core width %.2f um is not a whole number of %d-site slices" $core_width $slices]
+  }
 
   set logic_column [expr {$core_width / $slices - $sram_column}]
   if {$logic_column < $min_logic_column} {
@@ -44,11 +49,14 @@ if {$outline_rule eq "area"} {
   if {$sram_long + 2 * $sram_halo_ends > $core_height} {
     fail "receiver memory does not fit the core height"
   }
-
-  set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
-  set die_width [expr {$core_width + 2 * $margin_x}]
-  puts [format "outline: cells %.0f um2, memories with halos %.0f um2, core %.2f x %.2f um" \
-    $cell_area $sram_keepout $core_width $core_height]
+  set free_area [expr {$core_width * $core_height - $sram_keepout}]
+  if {$cell_area > $max_utilization * $free_area} {
+    fail [format "cells of %.0f um2 fill %.1f%% of the %.0f um2 beside the memories, over %.0f%%" \
+      $cell_area [expr {100.0 * $cell_area / $free_area}] $free_area [expr {100.0 * $max_utilization}]]
+  }
+  puts [format "outline: cells %.0f um2, memories with halos %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
+    $cell_area $sram_keepout $core_width $core_height $die_width $die_height]
+  puts [format "utilization: %.1f%% of the core beside the memories" [expr {100.0 * $cell_area / $free_area}]]
 } else {
   # strip of west end, partitions and channels, east end
   set partition [[ord::get_db] findMaster $partition_master]
@@ -59,21 +67,17 @@ if {$outline_rule eq "area"} {
   set core_width [expr {$west_end + $partition_count * $partition_width + ($partition_count - 1) * $channel + $east_end}]
   set core_width [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
 
-  # A fixed aspect sets the width, and the east end takes what the
-  # partitions leave.
-  if {[info exists aspect]} {
-    set die_width [expr {floor($aspect * $die_height / $site_width + 1e-6) * $site_width}]
-    if {$die_width - 2 * $margin_x < $core_width} {
-      fail [format "west end, partitions, channels and east end need a core of %.2f um, the %.1f:1 outline gives %.2f um" \
-        $core_width $aspect [expr {$die_width - 2 * $margin_x}]]
-    }
-    set core_width [expr {$die_width - 2 * $margin_x}]
+  # The die is a fixed figure, and the east end takes what the partitions
+  # leave.
+  if {$die_width - 2 * $margin_x < $core_width} {
+    fail [format "west end, partitions, channels and east end need a core of %.2f um, the die gives %.2f um" \
+      $core_width [expr {$die_width - 2 * $margin_x}]]
   }
+  set core_width [expr {$die_width - 2 * $margin_x}]
   set core_height [expr {floor(($die_height - 2 * ceil($core_margin / $row_height) * $row_height) / $row_height + 1e-6) * $row_height}]
   if {$min_south_band + $partition_height + $north_band > $core_height} {
     fail "bands and partitions do not fit the core height of $core_height um"
   }
-  set die_width [expr {$core_width + 2 * $margin_x}]
   puts [format "outline: %d partitions of %.2f x %.2f um, core %.2f x %.2f um, die %.2f x %.2f um" \
     $partition_count $partition_width $partition_height $core_width $core_height $die_width $die_height]
 }

@@ -16,7 +16,7 @@ report_power > $report_dir/power.rpt
 # partition power from its own estimate
 set block [ord::get_db_block]
 if {[info exists partition_master]} {
-  set power_file build/$partition_master/pnr/reports/power.rpt
+  set power_file $build_root/$partition_master/pnr/reports/power.rpt
   if {![regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} [read [open $power_file]] -> partition_power]} {
     fail "no total power in $power_file"
   }

@@ -19,7 +19,7 @@ set landing_width [expr {$chip_strap_width + 2 * $wide_spacing}]
 set cut_gap $wide_spacing
 
 # taps
-set limits_file signoff/$level.limits.toml
+set limits_file signoff/$level$grade_suffix.limits.toml
 set limits [read [open $limits_file]]
 set stripes {}
 foreach net_name {VDD VSS} {

@@ -1,6 +1,12 @@
 # outline
-set outline_rule area
+# The partition's outline is fixed at release 1.4's, which the 135 MHz grade's
+# cells filled to 52% beside the memories (core 1,286.40 x 816.48 um). Both
+# grades keep it, so that the top keeps its partition places and pins; the
+# floorplan reports the utilization that results and stops above 56%.
+set outline_rule columns
 set utilization 0.52
+set max_utilization 0.56
+set die_width 1294.08
 set die_height 824.04
 set core_margin 3.6
 set slices 4

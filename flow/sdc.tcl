@@ -3,9 +3,9 @@ source [file join [file dirname [info script]] common.tcl]
 set mode $::env(MODE)
 set sdc_out $::env(SDC_OUT)
 set spef_dir $::env(SPEF_DIR)
-set constraints constraints/$level.sdc
+set constraints constraints/$level$grade_suffix.sdc
 if {$mode ne "func"} {
-  set constraints constraints/${level}_$mode.sdc
+  set constraints constraints/$level${grade_suffix}_$mode.sdc
 }
 
 # The port delays count from the mean clock arrival at the registers, which

@@ -110,7 +110,10 @@ if {[llength $unannotated] > 0} {
 # constraints
 # The tree is built, so the SDC measures port budgets from the mean clock
 # arrival. Its loads are only timed right once the parasitics are read again.
-set sdc_files {func constraints/calcorr.sdc shift constraints/calcorr_shift.sdc bist constraints/calcorr_bist.sdc}
+# a grade other than the 135 MHz one reads the constraints named after it
+set grade_suffix [expr {[info exists ::env(GRADE)] && $::env(GRADE) ne "" ? "_$::env(GRADE)" : ""}]
+set sdc_files [list func constraints/calcorr$grade_suffix.sdc shift constraints/calcorr${grade_suffix}_shift.sdc \
+  bist constraints/calcorr${grade_suffix}_bist.sdc]
 if {![dict exists $sdc_files $mode]} {
   fail "is no mode of this check"
 }
