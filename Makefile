@@ -394,8 +394,15 @@ SIGNOFF_BEFORE_calcorr ?= $(B)/signoff/calcorr-1.0
 boundary-slack:
 	$(PYTHON) scripts/boundary_slack.py --run 1.0 $(SIGNOFF_BEFORE_calcorr) --run now $(SIGNOFF_OUT_calcorr)
 
-# pin tables of the integration notes, from the top's LEF view
-doc-pins: $(B)/calcorr/views/calcorr.lef scripts/pin_table.py
-	$(PYTHON) scripts/pin_table.py $(B)/calcorr/views/calcorr.lef -o doc/pins.rst
+# Pin tables of the integration notes, and the table of outlines, block places
+# and partition pins that check-pins holds both grades to, from release 1.4's
+# layout under build/. The places come first, because they are made only from
+# DEFs whose checksums are release 1.4's.
+doc-pins: scripts/pin_table.py scripts/place_table.py runs/release-1.4-layout-digests.tsv
+	$(PYTHON) scripts/place_table.py --release 1.4 --digests runs/release-1.4-layout-digests.tsv \
+	  --top-def build/calcorr/pnr/12_final.def --partition-def build/rxquad/pnr/12_final.def \
+	  --partition-lef build/rxquad/views/rxquad.lef --macro-lef $(SRAM_DIR)/lef/$(SRAM_MASTER).lef \
+	  -o runs/release-1.4-places.tsv
+	$(PYTHON) scripts/pin_table.py build/calcorr/views/calcorr.lef -o doc/pins.rst
 
 .PHONY: routed-utilization cell-origin hold-compare worst-paths doc-pins views-compare boundary-slack

@@ -64,19 +64,52 @@ tm2-density: $(B)/calcorr/gds/calcorr.gds scripts/layer_density.py
 
 .PHONY: tm2-density
 
-# The top's LEF view must keep the signal pins and outline of the committed pin
-# tables, and its supply pins must be the landing stripes of the locked taps.
-check_pins = $(PYTHON) scripts/check_pins.py --lef $(1) --table doc/pins.rst --limits signoff/calcorr$(G).limits.toml --python $(PYTHON)
+# Both grades must keep release 1.4's pins and places, in the LEF views and the
+# routed DEFs: the top's signal pins and outline those of the committed pin
+# tables, its supply pins the landing stripes of the locked taps, and the
+# outlines, block places and partition pins those of the table made from
+# release 1.4's layout (doc-pins).
+RELEASE_PLACES = runs/release-1.4-places.tsv
+PARTITION_VIEW = $(B)/rxquad/views/rxquad.lef
+PARTITION_DEF = $(B)/rxquad/pnr/$(FINAL_rxquad).def
+PINS_INPUTS = $(LANDING_VIEW) $(LANDING_DEF) $(PARTITION_VIEW) $(PARTITION_DEF) doc/pins.rst $(RELEASE_PLACES) \
+  scripts/check_pins.py scripts/place_table.py scripts/pin_table.py
+PINS_DIR = $(CHECK_DIR)/pins
+# $(1) top LEF view, $(2) top routed DEF, $(3) partition routed DEF
+check_pins = $(PYTHON) scripts/check_pins.py --lef $(1) --def $(2) --partition-lef $(PARTITION_VIEW) --partition-def $(3) \
+  --macro-lef $(SRAM_DIR)/lef/$(SRAM_MASTER).lef --table doc/pins.rst --places $(RELEASE_PLACES) \
+  --limits signoff/calcorr$(G).limits.toml
 
-check-pins: $(LANDING_VIEW) scripts/check_pins.py scripts/pin_table.py doc/pins.rst
-	$(call check_pins,$(LANDING_VIEW))
+check-pins: $(PINS_INPUTS)
+	@mkdir -p $(PINS_DIR)
+	@$(call check_pins,$(LANDING_VIEW),$(LANDING_DEF),$(PARTITION_DEF)) > $(PINS_DIR)/final.txt; \
+	  status=$$?; cat $(PINS_DIR)/final.txt; exit $$status
 
-# adc_rx_data[3] moved by one pin pitch must fail
-test-check-pins: $(LANDING_VIEW) scripts/check_pins.py scripts/pin_table.py tests/cases/pin_moved.py
-	@mkdir -p $(CHECK_DIR)/pins
-	$(PYTHON) tests/cases/pin_moved.py $(LANDING_VIEW) $(CHECK_DIR)/pins/moved.lef
-	! $(call check_pins,$(CHECK_DIR)/pins/moved.lef) > $(CHECK_DIR)/pins/moved.txt
-	grep -q '^FAIL: doc/pins.rst line .*adc_rx_data\[5:0\]' $(CHECK_DIR)/pins/moved.txt || { cat $(CHECK_DIR)/pins/moved.txt; exit 1; }
-	@echo "test-check-pins: a moved pin fails as expected"
+# Each case must fail with its own message: adc_rx_data[3] moved by one pin
+# pitch in the LEF view and in the routed DEF, u_rxquad2 moved by one site, and
+# the second receiver's memory in the partition moved by one site.
+PINS_CASES = $(PINS_DIR)/cases
+SITE_WIDTH = 0.48
+# $(1) case, $(2) top LEF view, $(3) top routed DEF, $(4) partition routed DEF, $(5) its fail line
+pins_case = $(call check_pins,$(2),$(3),$(4)) > $(PINS_CASES)/$(1).txt; \
+  test $$? -ne 0 && grep -q $(5) $(PINS_CASES)/$(1).txt || { cat $(PINS_CASES)/$(1).txt; exit 1; }
+
+test-check-pins: $(PINS_INPUTS) tests/cases/pin_moved.py tests/cases/place_moved.py
+	@mkdir -p $(PINS_CASES)
+	$(PYTHON) tests/cases/pin_moved.py $(LANDING_VIEW) $(PINS_CASES)/pin_moved.lef
+	$(call pins_case,pin_moved_lef,$(PINS_CASES)/pin_moved.lef,$(LANDING_DEF),$(PARTITION_DEF),\
+	  '^FAIL: doc/pins.rst line .*adc_rx_data\[5:0\].*the top.s LEF view gives')
+	$(PYTHON) tests/cases/place_moved.py $(LANDING_DEF) $(PINS_CASES)/pin_moved.def --pin 'adc_rx_data[3]' --east 1.92
+	$(call pins_case,pin_moved_def,$(LANDING_VIEW),$(PINS_CASES)/pin_moved.def,$(PARTITION_DEF),\
+	  '^FAIL: doc/pins.rst line .*adc_rx_data\[5:0\].*the top.s routed DEF gives')
+	$(PYTHON) tests/cases/place_moved.py $(LANDING_DEF) $(PINS_CASES)/partition_moved.def --component u_rxquad2 --east $(SITE_WIDTH)
+	$(call pins_case,partition_moved,$(LANDING_VIEW),$(PINS_CASES)/partition_moved.def,$(PARTITION_DEF),\
+	  '^FAIL: calcorr routed DEF instance u_rxquad2 at .*moved +0.480 +0.000 um')
+	$(PYTHON) tests/cases/place_moved.py $(PARTITION_DEF) $(PINS_CASES)/sram_moved.def \
+	  --component 'gen_receiver[1].u_sram.u_mem' --east $(SITE_WIDTH)
+	$(call pins_case,sram_moved,$(LANDING_VIEW),$(LANDING_DEF),$(PINS_CASES)/sram_moved.def,\
+	  '^FAIL: rxquad routed DEF instance gen_receiver\[1\]\.u_sram\.u_mem at .*moved +0.480 +0.000 um')
+	@rm -f $(PINS_CASES)/*.def
+	@echo "test-check-pins: a pin moved in the LEF view and in the DEF, a moved partition and a moved memory fail as expected"
 
 .PHONY: check-pins test-check-pins

@@ -8,7 +8,16 @@ from fnmatch import fnmatchcase
 
 UTILIZATION = 0.52
 ROW_HEIGHT = 3.78
-UTILIZATION_PLACED = (0.50, 0.62)
+# placed utilization by grade
+# the 150 MHz grade fills the same outline with 16 one-bit lags instead of 24
+# (44.0% at floorplan and 46% placed, against 51.9% and 54.2%). its lower bound
+# is what 12 lags, the fewest the block may have, would give at floorplan,
+# because the 8 lags took 49,900 um2 of cells, some 6,200 um2 a lag.
+UTILIZATION_PLACED = {"": (0.50, 0.62), "150": (0.40, 0.62)}
+# fixed outlines of both grades, width and height in um
+OUTLINE = {"calcorr": (5851.20, 975.24), "rxquad": (1294.08, 824.04)}
+PARTITION = "rxquad"
+TOLERANCE = 0.005
 MAX_CHANNEL_UM = 30.0
 SCAN_CHAINS = 8
 CENTRE_SHARE = 0.05
@@ -59,8 +68,6 @@ def statements(text, section):
 def read_lef_macros(paths):
     macros = {}
     for path in paths:
-        if not os.path.exists(path):
-            continue
         name = None
         for line in open(path):
             words = line.split()
@@ -82,9 +89,12 @@ def read_lef_macros(paths):
     return macros
 
 
-def read_settings(level):
+def read_settings(level, grade):
     settings = {}
-    for path in ("flow/common.tcl", "flow/%s.tcl" % level):
+    paths = ["flow/common.tcl", "flow/%s.tcl" % level]
+    if grade and os.path.exists("flow/%s_%s.tcl" % (level, grade)):
+        paths.append("flow/%s_%s.tcl" % (level, grade))
+    for path in paths:
         for line in open(path):
             match = re.match(r"set (\w+) (.+)$", line.strip())
             if match:
@@ -94,8 +104,12 @@ def read_settings(level):
 
 def read_def(path):
     text = open(path).read()
-    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    die = [float(v) / units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text)
+    if not units or not die:
+        raise ValueError("%s gives no %s" % (path, "units" if not units else "rectangular die area"))
+    units = float(units.group(1))
+    die = [float(v) / units for v in die.groups()]
     rows = []
     for match in re.finditer(r"^ROW \S+ \S+ (\S+) (\S+) \S+ DO (\d+) BY (\d+) STEP (\S+) (\S+)", text, re.M):
         x, y, count, _, step, _ = (float(v) for v in match.groups())
@@ -172,9 +186,53 @@ def side_of(xy, die):
     return min(gaps, key=gaps.get)
 
 
-def check_utilization(design, macros, settings):
-    if float(settings.get("utilization", 0)) != UTILIZATION:
+def setting(settings, name):
+    try:
+        return float(settings[name])
+    except (KeyError, ValueError):
+        fail("flow gives no number for %s" % name)
+        return None
+
+
+def same_size(size, fixed):
+    return all(abs(a - b) <= TOLERANCE for a, b in zip(size, fixed))
+
+
+def check_outline(level, design, macros, settings):
+    die = design["die"]
+    size = (die[2] - die[0], die[3] - die[1])
+    fixed = OUTLINE[level]
+    partition = OUTLINE[PARTITION]
+    names = sorted(name for name, item in design["components"].items() if item["master"] == PARTITION)
+    if level == PARTITION:
+        print("outline: partition %.2f x %.2f um, fixed at %.2f x %.2f um" % (size + fixed))
+    elif names and PARTITION in macros:
+        print("outline: die %.2f x %.2f um and %d partitions of %.2f x %.2f um, fixed at %.2f x %.2f and %.2f x %.2f um"
+              % (size + (len(names),) + macros[PARTITION]["size"] + fixed + partition))
+    else:
+        fail("no %s instance with a LEF view" % PARTITION)
+
+    if die[:2] != [0.0, 0.0] or not same_size(size, fixed):
+        fail("die (%.2f, %.2f) to (%.2f, %.2f), fixed at %.2f x %.2f um" % (tuple(die) + fixed))
+    flow = (setting(settings, "die_width"), setting(settings, "die_height"))
+    if None not in flow and not same_size(flow, fixed):
+        fail("flow die %.2f x %.2f um, fixed at %.2f x %.2f um" % (flow + fixed))
+    if level != PARTITION and PARTITION in macros:
+        for name in names:
+            b = box(design, macros, name)
+            if not same_size((b[2] - b[0], b[3] - b[1]), partition):
+                fail("%s is %.2f x %.2f um, fixed at %.2f x %.2f um" % ((name, b[2] - b[0], b[3] - b[1]) + partition))
+
+
+def check_utilization(design, macros, settings, grade):
+    target = setting(settings, "utilization")
+    stop = setting(settings, "max_utilization")
+    if target is not None and target != UTILIZATION:
         fail("flow utilization %s, target %.2f" % (settings.get("utilization"), UTILIZATION))
+    if grade not in UTILIZATION_PLACED:
+        fail("no placed utilization band for grade %s" % grade)
+        return
+    low, high = UTILIZATION_PLACED[grade]
     core = [min(r[0] for r in design["rows"]), min(r[1] for r in design["rows"]),
             max(r[2] for r in design["rows"]), max(r[1] for r in design["rows"]) + ROW_HEIGHT]
     cells = 0.0
@@ -192,10 +250,14 @@ def check_utilization(design, macros, settings):
             cells += macro["size"][0] * macro["size"][1]
     area = (core[2] - core[0]) * (core[3] - core[1]) - keepout
     utilization = cells / area
-    print("utilization %.1f%% (cells %.0f um2 over %.0f um2)" % (100 * utilization, cells, area))
-    if not UTILIZATION_PLACED[0] <= utilization <= UTILIZATION_PLACED[1]:
-        fail("placed utilization %.1f%% outside %.0f%% to %.0f%%" % (
-            100 * utilization, 100 * UTILIZATION_PLACED[0], 100 * UTILIZATION_PLACED[1]))
+    print("utilization: placed %.1f%% (cells %.0f um2 over %.0f um2), accepted %.0f%% to %.0f%%, flow target %.0f%%, "
+          "floorplan limit %s%%" % (100 * utilization, cells, area, 100 * low, 100 * high, 100 * UTILIZATION,
+                                   "%.0f" % (100 * stop) if stop is not None else "none"))
+    if grade and utilization < UTILIZATION:
+        print("utilization: the %s MHz grade keeps the 135 MHz grade's outline with fewer cells, "
+              "so it lies %.1f points below the target by intent" % (grade, 100 * (UTILIZATION - utilization)))
+    if not low <= utilization <= high:
+        fail("placed utilization %.1f%% outside %.0f%% to %.0f%%" % (100 * utilization, 100 * low, 100 * high))
 
 
 def check_macros(level, design, macros):
@@ -370,18 +432,30 @@ def main():
                         help="trace the scan chains alone, as on a routed layout")
     args = parser.parse_args()
 
+    grade = os.environ.get("GRADE", "")
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/ihp-sg13g2/lef")
     sram = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.ref/sg13g2_sram/lef")
     lefs = [os.path.join(platform, "sg13g2_stdcell.lef"),
-            os.path.join(sram, "RM_IHPSG13_2P_256x32_c2_bm_bist.lef"),
-            "build/rxquad/views/rxquad.lef"] + args.lef
-    macros = read_lef_macros(lefs)
-    settings = read_settings(args.level)
-    design = read_def(args.def_file)
+            os.path.join(sram, "RM_IHPSG13_2P_256x32_c2_bm_bist.lef")] + args.lef
+    if args.level != PARTITION:
+        lefs.append(os.path.join(os.environ.get("BUILD_ROOT", "build"), PARTITION, "views", PARTITION + ".lef"))
+    try:
+        macros = read_lef_macros(lefs)
+        settings = read_settings(args.level, grade)
+        design = read_def(args.def_file)
+    except OSError as error:
+        print("FAIL: cannot read %s: %s" % (error.filename, error.strerror))
+        print("%s: FAIL (cannot run)" % args.level)
+        return 1
+    except ValueError as error:
+        print("FAIL: %s" % error)
+        print("%s: FAIL (cannot run)" % args.level)
+        return 1
 
     if not args.scan_only:
-        if args.level == "rxquad":
-            check_utilization(design, macros, settings)
+        check_outline(args.level, design, macros, settings)
+        if args.level == PARTITION:
+            check_utilization(design, macros, settings, grade)
         check_macros(args.level, design, macros)
         check_pins(args.level, design, macros, settings)
     check_scan(design, settings)
