@@ -13,7 +13,8 @@ SAMPLE_PERIOD_NS = $(if $(filter 150,$(GRADE)),6.666,7.407)
 RTL_DEFINES = $(if $(filter 150,$(GRADE)),CALCORR_ONEBIT_LAGS=16)
 SIM_DEFINES = $(addprefix +define+,$(RTL_DEFINES))
 # a grade's constraints source the 135 MHz grade's, and its settings follow the level's
-GRADE_INPUTS = $(if $(G),constraints/rxquad.sdc constraints/calcorr.sdc $(wildcard flow/rxquad$(G).tcl flow/calcorr$(G).tcl))
+GRADE_INPUTS = $(if $(G),constraints/rxquad.sdc constraints/calcorr.sdc)
+grade_settings = $(if $(G),$(wildcard flow/$(1)$(G).tcl))
 BUILD_ROOT = $(B)
 export GRADE BUILD_ROOT
 
@@ -114,7 +115,7 @@ endef
 
 # $(1) level, $(2) stage, $(3) script
 define pnr_stage
-$(B)/$(1)/pnr/$(2).odb: $$(call stamp,$$($(1)_PREVIOUS) flow/$(3).tcl flow/$(1).tcl $$(FLOW_BASE))
+$(B)/$(1)/pnr/$(2).odb: $$(call stamp,$$($(1)_PREVIOUS) flow/$(3).tcl flow/$(1).tcl $$(call grade_settings,$(1)) $$(FLOW_BASE))
 	@mkdir -p $(B)/$(1)/pnr/logs
 	LEVEL=$(1) $$(PNR) flow/$(3).tcl > $(B)/$(1)/pnr/logs/$(2).log 2>&1 || (tail -20 $(B)/$(1)/pnr/logs/$(2).log; exit 1)
 $(1)_PREVIOUS = $(B)/$(1)/pnr/$(2).odb
@@ -202,7 +203,7 @@ clean-pnr:
 SIGNOFF ?= signoff
 CI_CORES ?= 8
 
-ci: ci-function eco-miss model-test rxquad-check test-check-floorplan test-check-views equiv-rxquad ci-early
+ci: ci-function eco-miss model-test rxquad-check test-check-floorplan test-check-views equiv-rxquad ci-early ci-150
 
 # the function checks of the released RTL and testbench
 ci-function:
@@ -213,7 +214,19 @@ ci-early: $(B)/rxquad/pnr/8_detail_place.odb $(B)/calcorr/synth/calcorr.v
 	$(SIGNOFF) run signoff/rxquad$(G).toml --early $(B)/rxquad/pnr/8_detail_place.def -j $(CI_CORES) --out $(B)/signoff/ci-rxquad-early
 	$(SIGNOFF) run signoff/calcorr$(G).toml --early $(B)/calcorr/synth/calcorr.v -j $(CI_CORES) --out $(B)/signoff/ci-calcorr-early
 
-.PHONY: ci ci-function ci-early
+# the 150 MHz grade: the lock, design and testbench runs of both levels, and
+# the partition through detailed placement with the floorplan check's outline
+# and utilization lines and the early constraint checks
+ci-150:
+	$(MAKE) GRADE=150 ci-grade
+
+ci-grade: $(B)/rxquad/pnr/8_detail_place.odb
+	$(SIGNOFF) run signoff/calcorr$(G).toml --only lock,design,bench -j $(CI_CORES) --out $(B)/signoff/ci-calcorr-function
+	$(SIGNOFF) run signoff/rxquad$(G).toml --only lock,design,bench -j $(CI_CORES) --out $(B)/signoff/ci-rxquad-function
+	$(MAKE) rxquad-check
+	$(SIGNOFF) run signoff/rxquad$(G).toml --early $(B)/rxquad/pnr/8_detail_place.def -j $(CI_CORES) --out $(B)/signoff/ci-rxquad-early
+
+.PHONY: ci ci-function ci-early ci-150 ci-grade
 
 # own checks
 include tools/checks.mk

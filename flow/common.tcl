@@ -102,6 +102,9 @@ set max_wire_length 0
 # (0.055 ns at the fast corner), with a guard of 0.025 ns.
 set hold_margin 0.08
 set eco_hold_margin $hold_margin
+# share of each slew limit that the routed layout's design-rule repair keeps
+# in hand, in percent
+set eco_slew_margin 0
 # setup repair at every stage, unless a level sets otherwise
 set setup_repair_always 1
 # Hold is mended with delay cells alone. Chains of small buffers met the

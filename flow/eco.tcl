@@ -27,7 +27,11 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_hold $eco_hold_margin
-repair_drv -max_wire_length $max_wire_length
+if {$eco_slew_margin > 0} {
+  repair_drv -max_wire_length $max_wire_length -slew_margin $eco_slew_margin
+} else {
+  repair_drv -max_wire_length $max_wire_length
+}
 detailed_placement
 
 # Nets of new or moved cells lose their wires and are routed again.
