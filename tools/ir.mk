@@ -10,7 +10,9 @@ IR_FLAT_DIR = $(IR_DIR)/flat
 IR_PNR = timeout $(IR_TIMEOUT) $(PNR) -threads 4
 IR_TIMEOUT ?= 600
 IR_SIGNOFF_DIR ?= $(B)/signoff
-IR_PICTURES = runs/ir_calcorr_VDD.png runs/ir_calcorr_VSS.png runs/ir_rxquad_VDD.png runs/ir_rxquad_VSS.png
+# a grade other than the 135 MHz one names its report and pictures after it
+IR_PICTURES = $(foreach level,calcorr rxquad,$(foreach net,VDD VSS,runs/ir_$(level)$(G)_$(net).png))
+IR_RECORD = runs/ir-virus$(G).rst
 IR_WIDTH_calcorr = 1600
 IR_WIDTH_rxquad = 800
 IR_LIMITS = --top-limits signoff/calcorr$(G).limits.toml --partition-limits signoff/rxquad$(G).limits.toml
@@ -61,7 +63,7 @@ $(IR_DIR)/calcorr_summary.tsv: $(IR_FLAT_DIR)/solve.tsv scripts/ir_levels.py $(B
 
 $(IR_DIR)/rxquad_summary.tsv: $(IR_DIR)/calcorr_summary.tsv
 
-$(foreach level,calcorr rxquad,$(foreach net,VDD VSS,$(IR_DIR)/ir_$(level)_$(net).png)): $(IR_DIR)/ir_%.png: \
+$(foreach level,calcorr rxquad,$(foreach net,VDD VSS,$(IR_DIR)/ir_$(level)$(G)_$(net).png)): $(IR_DIR)/ir_%.png: \
     $(IR_DIR)/calcorr_summary.tsv scripts/ir_picture.py
 	$(PYTHON) scripts/ir_picture.py --cells $(IR_DIR)/$(firstword $(subst _, ,$*))_cells.tsv \
 	  --summary $(IR_DIR)/$(firstword $(subst _, ,$*))_summary.tsv --net $(lastword $(subst _, ,$*)) \
@@ -84,7 +86,7 @@ ir-maps: $(IR_DIR)/ir-virus.rst $(IR_BUILT_PICTURES)
 
 # the report and pictures of the run record
 ir-record: ir-maps
-	cp $(IR_DIR)/ir-virus.rst runs/ir-virus.rst
+	cp $(IR_DIR)/ir-virus.rst $(IR_RECORD)
 	cp $(IR_BUILT_PICTURES) runs/
 
 # The top fed at its westmost tap alone must break the margin.
