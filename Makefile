@@ -267,13 +267,30 @@ GRADES = 135 150
 OWN_CHECKS = check-floorplan check-scan check-bist check-x check-latency check-flat-timing check-skew check-power check-views ir-maps \
   check-restart check-landing check-supply-reach check-pins
 
-# $(1) target, made once for each grade
+# $(1) target, made once for each grade. With GRADE_JOBS=2 both grades are
+# made at once, each into a log of its own that is printed when both end.
+GRADE_JOBS ?= 1
+
 define each_grade
 	@status=0; \
-	for grade in $(GRADES); do \
-	  echo "== $(1) of the $$grade MHz grade"; \
-	  $(MAKE) GRADE=$${grade#135} $(1) || status=1; \
-	done; \
+	if [ "$(GRADE_JOBS)" = 2 ]; then \
+	  mkdir -p build/grades; \
+	  for grade in $(GRADES); do \
+	    ( $(MAKE) GRADE=$${grade#135} $(1) > build/grades/$(1)-$$grade.log 2>&1; \
+	      echo $$? > build/grades/$(1)-$$grade.status ) & \
+	  done; \
+	  wait; \
+	  for grade in $(GRADES); do \
+	    echo "== $(1) of the $$grade MHz grade"; \
+	    cat build/grades/$(1)-$$grade.log; \
+	    [ "$$(cat build/grades/$(1)-$$grade.status)" = 0 ] || status=1; \
+	  done; \
+	else \
+	  for grade in $(GRADES); do \
+	    echo "== $(1) of the $$grade MHz grade"; \
+	    $(MAKE) GRADE=$${grade#135} $(1) || status=1; \
+	  done; \
+	fi; \
 	exit $$status
 endef
 

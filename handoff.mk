@@ -42,7 +42,7 @@ $(HANDOFF_DIR)/$(1)/$(1)_ir_%.csv: $(IR_DIR)/$(1)_summary.tsv
 	@mkdir -p $$(@D)
 	cp $(IR_DIR)/$(1)_$$*.csv $$@
 
-$(HANDOFF_DIR)/$(1)/$(1)_ir_%.png: $(IR_DIR)/ir_$(1)_%.png
+$(HANDOFF_DIR)/$(1)/$(1)_ir_%.png: $(IR_DIR)/ir_$(1)$(G)_%.png
 	@mkdir -p $$(@D)
 	cp $$< $$@
 

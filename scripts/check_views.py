@@ -3,6 +3,7 @@
 import argparse
 import fnmatch
 import itertools
+import os
 import re
 import sys
 import tomllib
@@ -326,6 +327,11 @@ def read_loads(path):
         return []
     loads = []
     for line in text.splitlines():
+        # a grade's constraints source the ones beside them
+        sourced = re.match(r"\s*source\s+\[file join \[file dirname \[info script\]\] (\S+)\]\s*$", line)
+        if sourced:
+            loads.extend(read_loads(os.path.join(os.path.dirname(path), sourced.group(1))))
+            continue
         if not re.match(r"\s*set_load\b", line):
             continue
         match = re.match(r"\s*set_load\s+([0-9.]+)\s+\[get_ports\s+(\{[^}]*\}|\S+)\]\s*$", line)
