@@ -101,6 +101,10 @@ set early_branch_clock clk_sample
 set early_branch_lead 0.15
 set early_branch_buffer sg13g2_buf_4
 set early_branch_buffer_delay 0.2
+# The tap's driver takes the branch's wire too. In the 150 MHz grade's first
+# trees the tap was a sg13g2_buf_1 with 940 um added, whose 0.79 ns of slew
+# made its own subtree 0.58 ns later than the mean at the slow corner.
+set early_branch_tap_drive 8
 # Leaves are driven by sg13g2_buf_4. Left to pick them after the partition's
 # tree changed, the tree builder took 628 sg13g2_buf_2 for the sample clock
 # (891 tree cells); with buf_4 it built 615 and the top routed 16,835 cells

@@ -84,6 +84,14 @@ if {[info exists early_branch_ports]} {
     fail "no net of the tree is early enough for [llength $registers] registers behind $early_branch_ports"
   }
 
+  # The branch's wire joins the tap's net, so a weaker driver there is raised
+  # to the tap strength.
+  set tap_driver [[$tap getFirstOutput] getInst]
+  if {[regexp {^sg13g2_(buf|inv)_(\d+)$} [[$tap_driver getMaster] getName] -> kind drive] && $drive < $early_branch_tap_drive} {
+    $tap_driver swapMaster [[ord::get_db] findMaster sg13g2_${kind}_$early_branch_tap_drive]
+    puts "early branch: [$tap_driver getName] raised to sg13g2_${kind}_$early_branch_tap_drive"
+  }
+
   set branch [odb::dbInst_create $block [[ord::get_db] findMaster $early_branch_buffer] early_branch]
   set branch_net [odb::dbNet_create $block early_branch_clock]
   $branch_net setSigType CLOCK
