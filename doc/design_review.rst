@@ -51,8 +51,8 @@ row.
      - The accumulators freeze ``L/2`` cycles before the transition, which
        gives the dump 44 cycles to the end of the blanking at 24 lags (Plan,
        Dump).
-     - RTL assertion on the last dump write, in ``workload`` at 16 lags and
-       in ``scripts/sim_lags24.sh`` at 24 lags, both at dwell 512.
+     - RTL assertion on the last dump write, in the testbench's runs of both
+       grades, at 24 lags in ``calcorr`` and at 16 lags in ``calcorr_150``.
    * - R4
      - A link-domain reset alone in mid-readout clears the FIFO's read pointer
        but not its write pointer. The link resends stale words, and the Gray
@@ -355,3 +355,74 @@ found the bridges sized by their band's space rather than their current
        Layout settings).
      - The top's sign-off electrical check at every corner and mode. Run
        ``release-1.3``: no pin over the limit.
+
+The 150 MHz grade
+-----------------
+
+The plan of the 150 MHz grade was checked in the same way, by recomputing its
+budgets at 6.666 ns against the specification and both grades' limits. The
+internal shares of the port budgets, the SRAM read path, the dump against
+the blanking, the latency, the memory test's edges and the IR margins are
+sound at 150 MHz. The three faults below were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - G1
+     - At dwell 512 and 150 MHz a Walsh cycle lasts 2,731 link cycles, and a
+       readout of 1,934 words at 24 lags needs 0.708 words per link cycle.
+       The testbench's ``backpressure`` run holds ``link_out_ready`` high in
+       75% of link cycles with random stalls of 19 cycles, about 0.705 words
+       per link cycle, and after the cut readout of cycle 0 it requires
+       cycle 1 to arrive in full. A model of that host ends cycle 1 about
+       15 words short on average, so 63 to 69% of random draws overrun at
+       150 MHz and none at 135 MHz. A deeper FIFO only fills with cycle 0's
+       words during a stall.
+     - high
+     - The 150 MHz grade is a derivative at 16 one-bit lags, the
+       specification's planned value: 1,422 words a cycle, 52% of the link.
+       The 135 MHz grade keeps 24 lags (Plan, 150 MHz grade).
+     - ``backpressure`` and ``workload`` at 6.666 ns on the grade's RTL and
+       on both netlists, in the sign-off of ``calcorr_150`` (bench and
+       gate-level simulation), with ``walsh_delivered_pct`` at 100. CI runs
+       them on the RTL (``ci-150``).
+   * - G2
+     - The floorplan derived the partition's core width from the synthesized
+       cell area at 52%. Release 1.4's 330,217 um2 gives 1,286.40 um, and
+       only 330,138 to 330,953 um2 give the same core. A netlist 0.5% larger
+       (331,868 um2, from a shorter period in the synthesis constraints)
+       gives 1,290.24 um, moves ``u_rxquad1`` to ``u_rxquad3`` east by 3.84
+       to 11.52 um with their SRAM columns and their sample and aligned pins,
+       and breaks pin compatibility with release 1.4.
+     - medium
+     - The die (5,851.20 x 975.24 um) and the partition outline
+       (1,294.08 x 824.04 um) are fixed figures of both grades' flows, and
+       the floorplan reports the utilization that results (Plan, Partition
+       outline).
+     - ``make check-pins`` on both grades' routed layouts and LEF views
+       against release 1.4's pins, outlines and places. The floorplan
+       check's outline and utilization lines in CI, for the 150 MHz grade
+       in ``ci-150``.
+   * - G3
+     - The port budgets count from the block's mean clock arrivals, which
+       the chip's tree is balanced to (Integration notes, Clocks). The
+       rebuild from release 1.2 to 1.3 moved the slow-corner means by
+       +0.329, -0.790 and -0.350 ns. The link inputs have a minimum input
+       delay of 0 ns and 0.180 ns of hold margin at the fast corner in
+       release 1.4's view, so a new tree whose fast ``clk_link`` mean lands
+       0.2 ns later misses hold in a chip balanced to release 1.4.
+     - medium
+     - A grade whose clock tree is built again is not a drop-in for clock
+       balance. Its integration notes give its own mean arrivals per clock
+       and corner beside release 1.4's, with its views' port margins, and
+       the chip balances to them. A 135 MHz build whose layout is unchanged
+       keeps release 1.4's figures.
+     - ``make check-views`` with the views' port margins at every corner for
+       both grades, and the table of mean arrivals against release 1.4 in
+       Integration notes, Clocks.

@@ -10,7 +10,8 @@ against the noise reference separately for the four switching states of the
 correlated noise source, drives that source's Walsh sequence, and sends the
 sums as packets over a 32-bit link at its east end. What is seen at the ports
 is specified in the chapter Interface and the module boundaries in the chapter
-Microarchitecture.
+Microarchitecture. A second grade of the same RTL, with 16 one-bit lags and a
+sample clock of 150 MHz, fits the same place in the chip (150 MHz grade).
 
 Design
 ------
@@ -37,8 +38,9 @@ synthesized netlist (Cell count below).
 The number of one-bit lags per receiver, ``ONEBIT_LAGS`` (``L`` below), may
 lie between 12 and 24 with the same throughput, and it moves the partition's
 size more than anything else. The first synthesis gave 14,031 cells at 16 lags
-and 16,407 at 24, so this build uses 24 lags, which comes nearest the planned
-18,000 cells.
+and 16,407 at 24, so the 135 MHz grade uses 24 lags, which comes nearest the
+planned 18,000 cells. The 150 MHz grade uses 16, because the link sets the
+count at that clock.
 
 All 18 SRAMs are ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (702.83 x 136.97 um,
 signal pins on one long edge). Each receiver has one for its lag sums, and the
@@ -84,6 +86,9 @@ Clock          Period    Frequency Entry                    Reset
 ``clk_link``   20 ns     50 MHz    east end                 ``rst_link_n``
 ``tck``        50 ns     20 MHz    west end                 ``trst_n``
 ============== ========= ========= ======================== ========================
+
+The 150 MHz grade runs ``clk_sample`` at 6.666 ns in ``func`` and ``bist``
+and keeps every other period in both tables.
 
 The three clocks are asynchronous to each other. No clock is divided or
 generated inside the block. The only clock switch is the glitch-free mux that
@@ -404,10 +409,11 @@ and a trailer.
      - 64%
 
 At ``D = 512`` a Walsh cycle lasts 8,192 sample cycles, which is 3,034 link
-cycles, and the link moves one word per link cycle. At ``L = 16`` the host
-can therefore hold ``link_out_ready`` low for about 1,600 link cycles in each
-Walsh cycle before an overrun, and about 1,100 at ``L = 24``. A longer dwell
-only adds to that margin.
+cycles at 135 MHz, and the link moves one word per link cycle. At ``L = 16``
+the host can therefore hold ``link_out_ready`` low for about 1,600 link cycles
+in each Walsh cycle before an overrun, and about 1,100 at ``L = 24``. A longer
+dwell only adds to that margin. The link load column is at 135 MHz, and 150 MHz
+grade gives the figures at 150 MHz.
 
 The FIFO is one 256 x 32 SRAM, written on ``clk_sample`` and read on
 ``clk_link``. The sequencer issues a read only when it has reserved a FIFO
@@ -518,7 +524,7 @@ interface (Test access port). The BIST controller in the top starts the
 march engine of each partition (four SRAMs each) and its own engine for the
 power SRAM and the FIFO SRAM, so all 18 SRAMs are tested together at speed on
 ``clk_sample``. March C- makes 10 accesses per address, so a run takes about
-2,600 cycles, about 19 us. The engines drive the macros' BIST ports and
+2,600 cycles, about 19 us (17 us in the 150 MHz grade). The engines drive the macros' BIST ports and
 compare the registered read data. Each BIST clock pin shares the net of its
 functional clock pin, because the read-data arcs of the macro start only at
 the functional clock pins.
@@ -543,15 +549,15 @@ Floorplan
 ---------
 
 The die height is set by the two neighbouring blocks to about 950 um, and the
-outline is 6:1. It was fixed at RTL freeze from the first synthesis, as
-Partition outline derives it.
+outline is 6:1. It was derived at RTL freeze from the first synthesis, as
+Partition outline shows, and both grades now keep it as a fixed figure.
 
 =============== ==================== ==============================================
 Outline         Size                 Note
 =============== ==================== ==============================================
 die             5,851.20 x 975.24 um 5.706 mm2, aspect 6:1 to within a site
 core            5,843.52 x 967.68 um 256 rows, margins 3.84 um across, 3.78 um up
-partition       1,294.08 x 824.04 um core 1,286.40 x 816.48 um, 216 rows, 52.0%
+partition       1,294.08 x 824.04 um core 1,286.40 x 816.48 um, 216 rows
 =============== ==================== ==============================================
 
 ============== ============================= =====================================================================
@@ -578,22 +584,17 @@ Partition utilization is the standard-cell area over the core area less the
 SRAMs and their halos. Flops are counted at the area of their scan
 equivalents, because the scan swap comes before placement. The
 specification's 52% is measured at the floorplan, on the synthesized netlist,
-because it sizes the outline, and the outline is fixed before the layout adds
-its buffers. On the same definition the partition reads 55.2% after detailed
-placement and 58.7% after routing (351,531 and 373,627 um2 over 636,448 um2,
-``check-floorplan`` and ``make routed-utilization`` on the routed build of
-run ``signoff-lock``). The 6.7 points between floorplan and routing are the
-repair, clock tree, hold and tie cells of Cell count below. Each SRAM stands
-upright with a halo of 6 um on its pin edge, 3 um on its back and 3 um at its
-ends, so the four SRAMs keep out
+because it sized the outline before the layout added its buffers. Each SRAM
+stands upright with a halo of 6 um on its pin edge, 3 um on its back and 3 um
+at its ends, so the four SRAMs keep out
 
 .. math::
 
    A_\mathrm{SRAM} = 4 \times (136.97 + 6 + 3) \times (702.83 + 2 \times 3) = 413{,}872\ \mathrm{um^2}
 
-The core height ``H_core`` is a whole number of rows inside a margin of one
-row. The core width follows from the cell area ``A_cells`` of the first
-synthesis:
+At RTL freeze the core height ``H_core`` was chosen as a whole number of rows
+inside a margin of one row, and the core width followed from the cell area
+``A_cells`` of the first synthesis:
 
 .. math::
 
@@ -603,17 +604,40 @@ rounded up to a multiple of four sites. A taller partition is narrower at the
 same utilization, and the top must hold four partitions, three channels of
 30 um, a west end of 100 um and an east end of at least 450 um in a width of
 six times its height. The height is the least that meets both, with a south
-band of 100 um and a north band of 40 um.
+band of 100 um and a north band of 40 um. With ``A_cells`` = 330,217 um2
+(24 lags), 216 rows give a core of 1,286.40 x 816.48 um and a partition of
+1,294.08 x 824.04 um. The top then needs 256 rows (967.68 um), a die of
+5,851.20 x 975.24 um, and leaves 477.20 um for the east end. The south band
+carries the configuration writes, the reference broadcast and the power
+detectors' sums along the strip. At 62 um it overflowed global routing under
+the east partitions, and at 100 um it routes.
 
-With ``A_cells`` = 330,217 um2 (ONEBIT_LAGS = 24, flops at their scan
-twins' area), 216 rows give ``H_core`` = 816.48 um and ``W_core`` =
-1,286.40 um, a partition of 1,294.08 x 824.04 um. The top then needs 256 rows
-(967.68 um), a die height of 975.24 um and a width of 5,851.20 um, which
-leaves 477.20 um for the east end. The south band carries the configuration
-writes, the reference broadcast and the power detectors' sums along the
-strip. At 62 um it overflowed global routing under the east partitions, and
-at 100 um it routes. At 800 um the partitions had come out 1,336.32 um wide
-and the die 6.31:1.
+The formula is no longer applied. Only 330,138 to 330,953 um2 of cells give
+that core, and a netlist 0.5% larger would have widened it by four sites and
+moved ``u_rxquad1`` to ``u_rxquad3`` with their SRAMs and pins (Design
+review, G2). The die and the partition outline are therefore fixed figures of
+both grades' flows (``flow/calcorr.tcl`` and ``flow/rxquad.tcl``), and the
+floorplan reports the utilization that results. It stops if the cells would
+fill more than 56% of the core beside the SRAMs.
+
+========= ================== ============== ==================== =============================
+Grade     Cells at the       At the         After detailed       Accepted by the floorplan
+          floorplan          floorplan      placement            check after placement
+========= ================== ============== ==================== =============================
+135 MHz   330,232 um2        51.9%          54.2%                50% to 62%
+150 MHz   280,347 um2        44.0%          46.0%                40% to 62%
+========= ================== ============== ==================== =============================
+
+The 135 MHz grade's figures come from its floorplan's report on the current
+sources, whose layout equals release 1.4's, and from ``check-floorplan`` in
+run ``release-1.4`` (344,912 um2 placed over 636,448 um2). The 150 MHz
+grade's come from its floorplan's report and its placed partition (``make
+GRADE=150 check-floorplan``) and are taken again in run ``release-2.0``. The 150 MHz
+grade lies below 52% by intent. It keeps the 135 MHz grade's outline so that
+both grades have the same pins and places in the chip, and the spare area
+serves timing at 6.666 ns. Each one-bit lag costs about 6,200 um2 of cells,
+so 12 lags, the fewest that the specification accepts, would land near 40%,
+the lower bound of the check.
 
 Receiver slice
 ~~~~~~~~~~~~~~
@@ -700,6 +724,9 @@ buffer, the wire and the port load, which leaves about 2 ns for the clock
 latency of the registers and their clock-to-output delay. The library gives
 about 0.45 to 0.6 ns clock to output for a plain flop at the slow corner, so
 the branch may have a latency of about 1.5 ns.
+
+The shares above are the 135 MHz grade's, and 150 MHz grade gives them at
+6.666 ns.
 
 The minimum input delay is 0 ns, so at the fast corner each input path must
 be slower than its register's clock arrival less the mean arrival, plus the
@@ -978,6 +1005,222 @@ chain length                        1,858 to 1,939 flops, 77.6 us of shift at 25
 
 Clock insertion delays and slack are results of the layout, not part of the
 freeze. They are recorded with each run.
+
+150 MHz grade
+-------------
+
+The 150 MHz grade serves an ADC capture block that runs at 150 MHz. It is
+built from the same ``rtl/`` with 16 one-bit lags, the specification's
+planned value, and closed at a sample clock of 6.666 ns. Its sign-off
+configurations are ``rxquad_150`` and ``calcorr_150``, whose limits are those
+of ``rxquad`` and ``calcorr`` except for the period of ``clk_sample`` in
+``func`` and ``bist``. The 135 MHz grade (``rxquad`` and ``calcorr``,
+24 lags) stays as released in release 1.4 and is built beside it.
+
+Lags and link load
+~~~~~~~~~~~~~~~~~~
+
+The link clock stays at 20 ns while the Walsh cycle shortens with the sample
+clock. At ``D`` = 512 a Walsh cycle of 8,192 sample cycles lasts 54.6 us,
+which is 2,731 link cycles at 150 MHz against 3,034 at 135 MHz. The words per
+cycle are those of Readout.
+
+============== ===== ================ =============== ========= ==========================
+Grade          ``L`` Words per cycle  Link cycles     Link load ``link_out_ready`` may be
+                                      per cycle                 low per cycle
+============== ===== ================ =============== ========= ==========================
+135 MHz        24    1,934            3,034           64%       about 1,100 link cycles
+150 MHz        16    1,422            2,731           52%       about 1,300 link cycles
+150 MHz        24    1,934            2,731           71%       about 800 link cycles
+(not built)
+============== ===== ================ =============== ========= ==========================
+
+The testbench's ``backpressure`` run holds ``link_out_ready`` high in 75% of
+link cycles with random stalls of 19 cycles, about 0.705 words per link
+cycle, and requires the Walsh cycle after the cut readout of cycle 0 to
+arrive in full. At 24 lags and 150 MHz the readout needs 0.708 words per link
+cycle, so most random draws of that run would overrun, and a deeper FIFO would
+only fill with cycle 0's words during a stall (Design review, G1). At 16 lags
+the readout needs 0.521 words per link cycle, and the host keeps more stall
+allowance than at 135 MHz with 24 lags.
+
+What the grade keeps
+~~~~~~~~~~~~~~~~~~~~
+
+Both grades pass release 1.4's testbench unchanged, so every port keeps its
+behaviour in cycles. The latency is 7 cycles on every receiver, the dump of
+20 words needs at most 25 cycles from the freeze against 40 (Dump), and the
+memory test keeps its exact edges. At ``L`` = 16 the branch delay ``C`` is
+7 cycles and the control delay 9 cycles, a slice holds 256 accumulator bits,
+and a receiver's packet has 84 words (Lag alignment, Accumulators, Readout).
+
+The grade is pin-compatible with release 1.4. It keeps the die of
+5,851.20 x 975.24 um, the partition outline of 1,294.08 x 824.04 um, the
+places of the partitions and SRAMs, the signal pins, the supply pins with
+their landing stripes and the taps. ``make check-pins`` holds the routed
+layout and the LEF views of each grade to the pin tables of Integration
+notes, Pins and to release 1.4's outlines, block places and partition pins
+(``runs/release-1.4-places.tsv``).
+
+Only the sample clock's period changes, in ``func`` and ``bist``. The link
+clock (20 ns), ``tck`` (50 ns) and the 40 ns shift clock are those of the
+135 MHz grade. Memory BIST runs at 6.666 ns, and the readout FIFO's read port
+(``clk_fifo_rd`` in ``bist``) runs on ``clk_sample`` at the same period
+during the test. The clock trees are built again, so the mean arrivals that
+the chip balances to are the grade's own (Integration notes, Clocks).
+
+Port budgets at 6.666 ns
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification's port delays are in ns and do not scale with the clock,
+so each port on ``clk_sample`` loses the whole 0.741 ns of the shorter period
+from its internal share. The shares below count from the mean clock arrival
+and are taken after the setup uncertainty of 0.22 ns, as in Port budgets.
+
+============== ============== ===================== =====================
+Ports          External delay Left inside, 7.407 ns Left inside, 6.666 ns
+============== ============== ===================== =====================
+``adc_*``      3.0 ns input   4.19 ns               3.446 ns
+``aligned_*``  3.3 ns output  3.89 ns               3.146 ns
+``fe_*``       4.1 ns output  3.09 ns               2.346 ns
+``link_*``     10 ns both     9.78 ns               9.78 ns
+============== ============== ===================== =====================
+
+The ``fe_`` outputs are the tightest. With about 1 ns kept for the output
+buffer, the wire and the port load, about 1.35 ns remains for the early
+branch's latency and the clock to output, so the branch may have a latency
+of about 0.8 ns. In release 1.4's views the
+tightest port of the top is ``fe_state[0]``, with 1.728 ns of setup-side
+margin at the slow corner, so the same arcs would keep about 0.99 ns at
+6.666 ns.
+
+Every partition port meets a top register within 60% of the period
+(``boundary`` in the partition's constraints, ``input_pct`` and
+``output_pct`` of the sign-off's port timing), which gives the following
+split.
+
+======= ======== ======== ============ ================================================
+Side    7.407 ns 6.666 ns Needed       Made of, at the slow corner with 5% derates
+======= ======== ======== ============ ================================================
+outside 4.444 ns 4.000 ns about 1.9 ns clock to output 0.5 ns, up to 1 mm of repeated
+                                       wire 0.7 ns and skew across the hierarchy 0.7 ns
+inside  2.963 ns 2.666 ns about 0.7 ns port buffer and setup, or clock to output and
+                                       port buffer
+======= ======== ======== ============ ================================================
+
+At 6.666 ns the outer side keeps about 2.1 ns and the inner side, after the
+uncertainty, about 1.75 ns. The response chain's outputs drive 180 fF and
+take longer inside. Release 1.4's partition view gives ``rsp_data_out[2]``
+0.683 ns of margin at the slow corner, the partition's tightest, and the
+inner share shrinks by 40% of 0.741 ns, so the same arcs would keep about
+0.39 ns.
+
+SRAM timing at 6.666 ns
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM's clock to read data is about 5.3 ns at the slow corner, 5.57 ns
+with the 5% derate. With the uncertainty of 0.22 ns, 0.88 ns of the
+6.666 ns period remains for the wire to the read register at the pin edge and
+its setup, against 1.62 ns at 7.407 ns. Each SRAM of the partition takes its
+clock from a buffer of its own four drivers up the tree (Layout settings), so
+the macro is clocked ahead of its read register and the path gains that
+difference. The SRAM inputs' hold does not depend on the period.
+
+Memory test at 150 MHz
+~~~~~~~~~~~~~~~~~~~~~~
+
+The march takes the same number of ``clk_sample`` cycles in both grades. The
+last engine raises its done 2,570 cycles after the second ``clk_sample`` edge
+that follows the ``tck`` edge leaving Update-DR, which is 17.13 us at
+6.666 ns against 19.04 us at 7.407 ns. Done then returns through a two-stage
+synchronizer and the result register, and a Capture-DR reads it once three
+``tck`` edges have passed (Interface, Test access port). From the Update-DR
+that started the run, done can be read after about 2,572 ``clk_sample`` and
+3 ``tck`` cycles, about 17.3 us at 150 MHz and 20 MHz (19.2 us at 135 MHz).
+The interface's bound of 2,600 ``clk_sample`` cycles plus 4 ``tck`` cycles is
+17.53 us, or 351 ``tck`` cycles (390 at 135 MHz). Two Update-DRs stay at
+least 4 ``tck`` cycles apart, which is 30 ``clk_sample`` cycles at 150 MHz,
+still longer than the march engine's 8-cycle drain. The testbench's
+``memfault`` run checks these edges at the grade's period.
+
+Timing closure
+~~~~~~~~~~~~~~
+
+The top's worst path in release 1.4, readout sequencing at +0.414 ns with
+7.407 ns, would miss 6.666 ns by about 0.33 ns on the same layout. The grade
+was closed by layout alone. Its first layout, with no settings of its own,
+met setup at both levels (partition +0.412 ns, top +0.313 ns), because the
+top's repair works to a margin of 0.5 ns at every period and so repaired
+the readout sequencing at 6.666 ns too. No RTL has changed, and the 135 MHz
+grade built from the current sources gives release 1.4's netlists and DEFs
+byte for byte (``make layout-digests`` against release 1.4's checksums).
+The runs that decided the settings below are recorded in run
+``release-2.0``.
+
+Power per cycle falls with the lags and rises with the clock, so the IR
+limits are held at each grade's own virus power, and the virus power must be
+at least the workload's in each grade. Hold margins, skew and the port views'
+hold margins are kept at least at release 1.4's.
+
+Flow settings
+~~~~~~~~~~~~~
+
+A grade's settings (``flow/LEVEL_150.tcl``) are read after the level's.
+
+============================== ============ =====================================================
+Setting                        Level        Reason
+============================== ============ =====================================================
+``eco_slew_margin`` 20         top          design-rule repair on the routed layout keeps a
+                                            fifth of each slew limit in hand
+``hold_margin`` and            both         hold repair keeps 0.13 ns instead of 0.08 ns
+``eco_hold_margin`` 0.13
+============================== ============ =====================================================
+
+The first layout left long nets into the east end (readout sequencing, and a
+configuration word to ``u_rxquad3``) at 0.76 to 0.87 ns of slew at the
+sign-off's slow corner against the limit of 0.75 ns, while the layout's own
+extraction had them under it. Kept at every stage, the slew margin buffered
+the paths across the die again and took the top's setup slack from +0.31 to
++0.08 ns, so only the routed repair keeps it. A length limit of 1 mm cleared
+the last such net in one layout but put ``sg13g2_buf_1`` repeaters on the
+readout FIFO's paths in the next (-0.10 ns), and is not used.
+
+The timing views count port hold from the midpoint of the shortest and
+longest clock paths, which at the fast corner lies about 0.08 ns before the
+mean arrival that the constraints and the repair count from. At a margin of
+0.08 ns the partition's view came out up to 0.023 ns short of its hold
+budget on five input groups, and the top's 0.007 ns short at
+``adc_rx_data[69]``. With 0.13 ns both views keep at least release 1.4's
+0.026 ns.
+
+The early branch of the ``fe_`` registers (Clock tree) joins the tree at the
+last net that is early enough, and its wire is added to that net. In the
+grade's tree that net was driven by a ``sg13g2_buf_1``, and the added 940 um
+gave 0.79 ns of slew at the slow corner and made its own subtree 0.58 ns
+late against the mean (the sign-off's port skew limit is 0.5 ns). The flow
+of both grades now raises a weaker driver of the tap to ``sg13g2_buf_8``
+(``early_branch_tap_drive``). Release 1.4's tap was already a
+``sg13g2_buf_8``, so the 135 MHz grade is unchanged.
+
+Build and CI
+~~~~~~~~~~~~
+
+``make GRADE=150 TARGET`` builds any target of the grade under
+``build/150``, from its design files (``designs/rxquad_150.json`` and
+``designs/calcorr_150.json``, which set ``CALCORR_ONEBIT_LAGS=16``), its
+constraints (``constraints/*_150*.sdc``, which set the period and source the
+135 MHz grade's) and its sign-off configurations (``signoff/rxquad_150.toml``
+and ``signoff/calcorr_150.toml``). Without ``GRADE`` the 135 MHz grade builds
+under ``build``. ``make signoff``, ``make release`` and ``make handoff`` run
+both grades in turn.
+
+``make ci`` includes ``ci-150``, which runs the sign-off's lock, design and
+testbench steps on both levels of the grade, with every run of the testbench
+on the RTL at 6.666 ns and 16 lags. It takes the partition through detailed
+placement, runs the floorplan check with its outline and utilization lines,
+and runs the sign-off's early checks on the placed partition. The top's
+layout, the equivalence check, coverage and mutants of the grade are not in
+CI. They run in ``make signoff``.
 
 Releases
 --------
