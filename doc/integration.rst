@@ -5,8 +5,12 @@ Integration notes
 that contains four placed instances of the partition ``rxquad``. It is placed
 in orientation N between the ADC capture block to the south and the
 visibility correlator to the north, and it is integrated as a single macro.
-The partition views are needed only to rebuild the block. Figures in this
-chapter come from run ``release-1.3``, unless another source is named.
+The partition views are needed only to rebuild the block. Two grades are
+built from the same RTL, the 135 MHz grade of release 1.4 with 24 one-bit
+lags and the 150 MHz grade with 16, and either fits the same place in the
+chip (150 MHz grade). Figures in this chapter are the 135 MHz grade's from run
+``release-1.3``, whose layout release 1.4 keeps, unless another source is
+named.
 
 What changed for the chip from release 1.2 to release 1.3: the outline, the
 signal pins, the supply pins (the twelve landing stripes) and the chip's
@@ -22,7 +26,9 @@ Views
 -----
 
 ``make handoff`` writes the views of each level, the top and the partition,
-into ``build/handoff/<level>/`` together with a manifest that lists them.
+together with a manifest that lists them, for both grades: the 135 MHz
+grade's into ``build/handoff/<level>/`` and the 150 MHz grade's into
+``build/150/handoff/<level>/``.
 
 ======= =============================================================== ======================================
 View    Content                                                         Made from
@@ -50,11 +56,28 @@ sign-off extracts at that corner, which takes 1.12 times the nominal wire
 capacitance at the slow corner and 0.88 times at the fast one, and the
 hand-off's SPEF files are those extractions. ``make check-views`` holds every
 view to the LEF's pins and directions and each port's arcs to its budget at
-all three corners. On the release 1.1 build it passes with at least 1.893 ns
-of setup margin (``fe_state[0]`` at the slow corner) and 0.079 ns of hold
-margin (``link_out_ready`` at the fast corner) at the top's ports. Release
-1.0's views, written from the layout's own nominal extraction, read these
-hold requirements up to 0.15 ns lower (run ``release-1.1``).
+all three corners, for each grade at its own period. The table gives the
+smallest margin on each side at each corner, with the port that sets it.
+Release 1.4's figures come from ``check-views`` in run ``release-1.4``, and
+the 150 MHz grade's from ``make GRADE=150 check-views`` in run ``release-2.0``.
+
+=========== ====== ============================= ============================= ============================= =============================
+Level       Corner Release 1.4, setup side       Release 1.4, hold side        150 MHz grade, setup side     150 MHz grade, hold side
+=========== ====== ============================= ============================= ============================= =============================
+``calcorr`` slow   1.728 ns, ``fe_state[0]``     0.331 ns, ``adc_rx_data[12]`` 0.854 ns, ``fe_state[1]``     0.321 ns, ``adc_rx_data[67]``
+``calcorr`` typ    2.294 ns, ``fe_state[0]``     0.231 ns, ``adc_rx_data[10]`` 1.414 ns, ``fe_state[1]``     0.158 ns, ``adc_rx_data[67]``
+``calcorr`` fast   2.612 ns, ``fe_state[0]``     0.160 ns, ``scan_in[1]``      1.748 ns, ``fe_state[1]``     0.090 ns, ``adc_rx_data[67]``
+``rxquad``  slow   0.683 ns, ``rsp_data_out[2]`` 0.139 ns, ``rsp_data_in[1]``  0.422 ns, ``rsp_data_out[2]`` 0.173 ns, ``cfg_addr[7]``
+``rxquad``  typ    1.462 ns, ``rsp_data_out[2]`` 0.061 ns, ``rsp_data_in[1]``  1.181 ns, ``rsp_data_out[2]`` 0.082 ns, ``cfg_addr[7]``
+``rxquad``  fast   1.873 ns, ``rst_sample_n``    0.026 ns, ``rsp_data_in[1]``  1.635 ns, ``rsp_data_out[2]`` 0.034 ns, ``cfg_data[11]``
+=========== ====== ============================= ============================= ============================= =============================
+
+The setup-side budgets of the ports on ``clk_sample`` shrink with the period,
+by 0.741 ns at the top and by 0.296 ns in the partition, whose ports leave
+60% of the period outside. The hold-side budgets do not depend on the period.
+Release 1.0's views, written from the layout's own nominal
+extraction, read the hold requirements up to 0.15 ns lower (run
+``release-1.1``).
 
 The SRAM's fast model is characterized at -55 C, not at the -40 C of the
 standard cells, so the fast corner combines the two temperatures. Note this
@@ -206,34 +229,68 @@ synchronizer, a handshake with held data or the readout FIFO's Gray-coded
 pointers, as listed in Plan, Clocks, modes and crossings, so the chip needs no
 phase relation between them in functional operation or memory BIST.
 
-============== ============================ ==================== ========= ==================================
-Clock          Pin                          ``func``, ``bist``   ``shift`` Serves
-============== ============================ ==================== ========= ==================================
-``clk_sample`` south edge, x = 2,926.08 um  7.407 ns (135 MHz)   40 ns     datapath, partitions, BIST engines
-``clk_link``   east edge, y = 5.04 um       20 ns (50 MHz)       40 ns     link unit, readout FIFO read side
-``tck``        west edge, y = 20.16 um      50 ns (20 MHz)       50 ns     TAP and BIST controller
-============== ============================ ==================== ========= ==================================
+============== =========================== ================== =================== ========= ==================================
+Clock          Pin                         ``func``, ``bist`` ``func``, ``bist``, ``shift`` Serves
+                                                              150 MHz grade
+============== =========================== ================== =================== ========= ==================================
+``clk_sample`` south edge, x = 2,926.08 um 7.407 ns (135 MHz) 6.666 ns (150 MHz)  40 ns     datapath, partitions, BIST engines
+``clk_link``   east edge, y = 5.04 um      20 ns (50 MHz)     20 ns               40 ns     link unit, readout FIFO read side
+``tck``        west edge, y = 20.16 um     50 ns (20 MHz)     50 ns               50 ns     TAP and BIST controller
+============== =========================== ================== =================== ========= ==================================
 
 The port budgets count from the mean clock arrival at the top level's
 registers (the reference pin of each port delay in the constraints), not from
 the clock pin. The chip's tree must therefore reach the block's clock pins
-earlier than the neighbours' registers by the mean arrival below, or the budgets of Port timing shift by the difference. The
-Liberty views carry the block's clock tree path for the chip's own timing.
+earlier than the neighbours' registers by the mean arrival below, or the
+budgets of Port timing shift by the difference.
 
-============== ============================== ====================== ====================== ======================
-Clock          Mean arrival, slow/typ/fast    Liberty, slow          Liberty, typical       Liberty, fast
-============== ============================== ====================== ====================== ======================
-``clk_sample`` 2.258 / 1.473 / 1.025 ns       1.72 to 2.39 ns        1.16 to 1.63 ns        0.84 to 1.18 ns
-``clk_link``   1.063 / 0.670 / 0.447 ns       0.89 to 1.04 ns        0.59 to 0.70 ns        0.41 to 0.50 ns
-``tck``        0.492 / 0.315 / 0.218 ns       0.50 to 0.52 ns        0.33 to 0.34 ns        0.24 ns
-============== ============================== ====================== ====================== ======================
+============== ======= =========== =============
+Clock          Corner  Release 1.4 150 MHz grade
+============== ======= =========== =============
+``clk_sample`` slow    2.258 ns    1.976 ns
+``clk_sample`` typical 1.473 ns    1.292 ns
+``clk_sample`` fast    1.025 ns    0.897 ns
+``clk_link``   slow    1.063 ns    1.134 ns
+``clk_link``   typical 0.670 ns    0.717 ns
+``clk_link``   fast    0.447 ns    0.482 ns
+``tck``        slow    0.492 ns    0.504 ns
+``tck``        typical 0.315 ns    0.322 ns
+``tck``        fast    0.218 ns    0.220 ns
+============== ======= =========== =============
 
-The mean arrivals are the sign-off's figures for the ``func`` mode, with the
-driving cell of the constraints at the pin (release 1.2: 1.929, 1.853 and
-0.842 ns at the slow corner). The Liberty columns give the minimum and
-maximum clock tree path of the rising edge at an input transition of 0.1 ns.
-The ``fe_`` output registers take an early branch of the ``clk_sample``
-tree, ahead of the mean.
+The mean arrivals are the sign-off's figures for the ``func`` mode
+(``clock_arrival_<clock>_func_<corner>_ns`` of the sign-off report), with the
+driving cell of the constraints at the pin. Release 1.4's come from run
+``release-1.4`` (release 1.2: 1.929, 1.853 and 0.842 ns at the slow corner),
+and the 150 MHz grade's from its sign-off of ``calcorr_150`` in run
+``release-2.0``. The ``fe_``
+output registers take an early branch of the ``clk_sample`` tree, ahead of
+the mean.
+
+A grade whose clock tree is built again is not a drop-in for clock balance.
+The 150 MHz grade's trees are its own, so a chip that takes it must be
+balanced to its arrivals above and not to release 1.4's (Design review, G3).
+The link inputs, for example, have a minimum input delay of 0 ns and keep
+0.180 ns of hold margin at the fast corner in release 1.4's view
+(``link_in_data``), so a ``clk_link`` tree 0.2 ns later than the chip
+assumes would make them miss hold. The 150 MHz grade's ``clk_sample`` means
+lie 0.13 to 0.28 ns earlier than release 1.4's and its ``clk_link`` means
+0.035 to 0.071 ns later. A 135 MHz build whose layout is unchanged
+keeps release 1.4's figures, and the 135 MHz grade built from the current
+sources gives release 1.4's netlists and DEFs byte for byte.
+
+The Liberty views carry the block's clock tree path for the chip's own
+timing. For release 1.4 the minimum and maximum path of the rising edge at an
+input transition of 0.1 ns are these. The 150 MHz grade's views carry their
+own.
+
+============== =============== ================ ===============
+Clock          Liberty, slow   Liberty, typical Liberty, fast
+============== =============== ================ ===============
+``clk_sample`` 1.72 to 2.39 ns 1.16 to 1.63 ns  0.84 to 1.18 ns
+``clk_link``   0.89 to 1.04 ns 0.59 to 0.70 ns  0.41 to 0.50 ns
+``tck``        0.50 to 0.52 ns 0.33 to 0.34 ns  0.24 ns
+============== =============== ================ ===============
 
 In shift mode ``clk_sample`` and ``clk_link`` are timed as one clock with
 equal arrival at the two pins, because the chains pass between their flops.
@@ -305,7 +362,9 @@ Ports                                                 Clock            ``func``,
 
 The loads stand for a neighbour's input within about 200 um of ``aligned_data``
 and the ``fe_`` pins, and for up to 1 mm of wire on the link, test and scan
-outputs. The scan pins take 30% of the ``clk_sample`` period in every mode.
+outputs. The scan pins take 30% of the ``clk_sample`` period in every mode,
+so in ``func`` and ``bist`` the 150 MHz grade gives them 0 to 2.00 ns. Every
+other delay in the table holds for both grades.
 The resets have no input delay. The block bounds the path from each reset pin
 to the synchronizers of its domain to one period of that domain's clock, so
 the chip's reset may change at any time but must be free of glitches.
@@ -330,7 +389,8 @@ host side must observe the following.
   hunt for the next valid header as the block's decoder does.
 
 The time for which the host may hold ``link_out_ready`` low in each Walsh
-cycle without losing results is derived in Plan, Readout.
+cycle without losing results is derived in Plan, Readout and in Plan,
+150 MHz grade, and the section 150 MHz grade below gives it for both grades.
 
 Power
 -----
@@ -341,7 +401,10 @@ whole virus run, and the flat check takes the second Walsh cycle of
 the flat netlist. The two figures differ in window and in how the partitions
 are counted. The tap currents and the IR drops
 above rest on the sign-off figure, the larger one. The sustained workload was
-measured on the flat block alone.
+measured on the flat block alone. The figures are the 135 MHz grade's. The
+150 MHz grade has fewer lags and a faster clock, so its power, tap currents
+and IR shares come from its own sign-off and IR maps, and the chip must not
+take release 1.4's for it.
 
 ============================== ============================================= ==========
 Level and run                  Source                                        Power
@@ -349,7 +412,7 @@ Level and run                  Source                                        Pow
 ``rxquad``, one copy, virus    sign-off of ``rxquad``                        32.1 mW
 ``calcorr`` with its four      sign-off of ``calcorr``                       154.4 mW
 partitions, virus
-whole block flat, virus        ``check-power``, 60.7 us                      127.3 mW
+whole block flat, virus        ``check-power``, 60.7 us                      127.4 mW
 whole block flat, sustained    ``check-power``, 60.7 us                      121.6 mW
 ============================== ============================================= ==========
 
@@ -379,7 +442,9 @@ Chain  Flops On ``clk_sample``   On ``clk_link``   On the FIFO read clock
 
 The 15,120 scan flops load in 1,914 shift cycles, 76.6 us at 25 MHz. The
 chains are stitched by place, so release 1.3's order differs from release
-1.2's, and the chip's patterns must be made from the hand-off netlist.
+1.2's, and the chip's patterns must be made from the hand-off netlist. The
+150 MHz grade's chains hold fewer flops in another order, and its patterns
+must be made from its own hand-off netlist.
 ``scan_mode`` is held high for the whole test. It holds every reset
 synchronizer released, so the reset pins do not reach the functional flops,
 and it keeps the readout FIFO's read clock on ``clk_link``.
@@ -424,10 +489,12 @@ MBIST then waits for its release.
 A run makes ten accesses to each of the 256 words of every SRAM, one per
 ``clk_sample`` cycle, which is 2,560 cycles. With the engines' entry and
 drain and the crossings, done rises at the TAP about 2,572 ``clk_sample``
-cycles and 3 ``tck`` cycles after the Update-DR that started the run (19.2 us
-at 135 MHz and 20 MHz). Interface, Test access port gives the exact edges. The interface guarantees done from 2,600 ``clk_sample`` cycles
-plus 4 ``tck`` cycles, which is 390 ``tck`` cycles at the nominal clocks, so a
-poll no earlier than that reads the result. ``check-bist`` polls every 45
+cycles and 3 ``tck`` cycles after the Update-DR that started the run, which
+is 19.2 us at 135 MHz and 17.3 us at 150 MHz, with ``tck`` at 20 MHz.
+Interface, Test access port gives the exact edges. The interface guarantees
+done from 2,600 ``clk_sample`` cycles plus 4 ``tck`` cycles, which is 390
+``tck`` cycles at 135 MHz and 351 at 150 MHz, so a poll no earlier than that
+reads the result. ``check-bist`` polls every 45
 ``tck`` cycles and read done 22.5 us after the start, with no failure.
 
 ============ ========================== ============================================
@@ -441,6 +508,40 @@ MBIST bits   SRAM                       Instance
 19           readout FIFO               ``u_link.u_fifo.u_sram.u_mem``
 ============ ========================== ============================================
 
+150 MHz grade
+-------------
+
+The 150 MHz grade serves an ADC capture block that runs at 150 MHz. It is
+built from the same RTL with 16 one-bit lags and a sample clock of 6.666 ns
+(Plan, 150 MHz grade), and it takes release 1.4's place in the chip with no
+change to the chip's floorplan or supply. Its outline of
+5,851.20 x 975.24 um, its signal pins (Pins), its supply pins, which are the
+twelve landing stripes of Routing and keep-outs, and the taps on the
+centreline equal release 1.4's, so the chip's strap pairs stay where they
+are. ``make check-pins`` holds each grade's routed layout and LEF view to
+them. The link clock (20 ns), ``tck`` (50 ns), the 40 ns shift clock, the
+port delays of Port timing other than those of the scan pins, the resets and
+the MBIST register are also the same, and so is the packet format, with
+receiver packets of 84 words instead of 116.
+
+======================================= =========================== =======================
+Item                                    135 MHz grade (release 1.4) 150 MHz grade
+======================================= =========================== =======================
+one-bit lags                            24                          16
+``clk_sample`` in ``func`` and ``bist`` 7.407 ns                    6.666 ns
+Walsh cycle at dwell 512                3,034 link cycles           2,731 link cycles
+words per Walsh cycle                   1,934                       1,422
+link load at dwell 512                  64%                         52%
+``link_out_ready`` may be low,          about 1,100 link cycles     about 1,300 link cycles
+per Walsh cycle at dwell 512
+views                                   ``build/handoff/``          ``build/150/handoff/``
+======================================= =========================== =======================
+
+The scan pins' budget in ``func`` and ``bist``, the memory test's duration
+and the mean clock arrivals follow the grade's period and tree, and Port
+timing, Memory BIST and Clocks give them for both grades. The power, the tap
+currents and the IR shares of the 150 MHz grade are its own (Power).
+
 State of delivery
 -----------------
 
@@ -450,3 +551,10 @@ and supply pins. Both levels pass the whole sign-off under the locked limits
 and the release bars, and every own check passes on the final netlists. The
 views of ``build/handoff/`` and their manifest are written from that build by
 ``make handoff``. What stays open is listed in the run record of the release.
+
+Release 1.4 (commit 427b83e) keeps release 1.3's layout and views and changes
+the testbench alone. The 150 MHz grade is built from the same sources and
+signed off beside it by ``make signoff``. Its mean arrivals and view margins
+above come from its sign-off of ``calcorr_150`` and from ``make GRADE=150
+check-views``. Its power, tap currents, IR shares and scan chains are not
+given in this chapter.
