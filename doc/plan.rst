@@ -1248,6 +1248,11 @@ the kit's pins with one cell that the testbench can hold stuck, and the run
 access port gives the exact edges of the memory test's done and of the mode's
 entry and exit, which the same run checks.
 
+Release 2.0 adds the 150 MHz grade beside the 135 MHz one, from the same
+``rtl/`` and ``tb/`` (150 MHz grade). The flow fixes the outlines at release
+1.4's figures and gains the grade's settings, and the 135 MHz grade built
+from it keeps release 1.4's netlists and DEFs byte for byte.
+
 The patches of release 1.1 and the testbench patch of release 1.4 stay in
 ``eco/``. ``scripts/release_1_0_sources.sh`` makes release 1.0's sources
 from ``rtl/`` and ``tb/`` by taking them out again and checks every file

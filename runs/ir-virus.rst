@@ -1,7 +1,7 @@
 Static IR drop at the power-virus activity
 ==========================================
 
-Written by scripts/ir_report.py for ``make ir-maps`` at commit 427b83e.
+Written by scripts/ir_report.py for ``make ir-maps`` at commit 05f6a18.
 
 The testbench's power-virus run (full-scale uncorrelated noise on every input,
 dwell 512, readout streaming) is played on the flat routed netlist at the

@@ -7,30 +7,34 @@ the same corner, overflow is the global router's estimate after placement,
 and area is the placed standard-cell area. Clocks are ideal until a clock tree
 is built.
 
-================= ======= =================== ======== ======== ======== ========== ===== =============
-Run               Level   Stage reached       WNS (ns) TNS (ns) Hold(ns) Overflow   DRC   Area (um2)
-================= ======= =================== ======== ======== ======== ========== ===== =============
-placement-first   rxquad  detailed placement  +0.835   0        +0.547   1          --    349,951
-placement-first   calcorr detailed placement  +0.215   0        +0.754   556        --    310,578
-signoff-first     rxquad  GDS, sign-off       +0.367   0        +0.078   0          0     373,001
-signoff-first     calcorr GDS, flat timing    +0.700   0        +0.056   61         0     --
-signoff-top-1     calcorr GDS, sign-off       --       --       -0.015   61         --    --
-outline-6to1      calcorr global route        -0.603   -3.684   +0.034   4,782      --    --
-signoff-freeze    rxquad  GDS, sign-off       +0.816   0        +0.159   0          0     373,627
-signoff-freeze    calcorr GDS, sign-off       +0.693   0        +0.147   28         0     337,727
-signoff-lock      rxquad  GDS, release        +0.816   0        +0.159   0          0     373,627
-signoff-lock      calcorr GDS, release        +0.693   0        +0.147   28         0     337,727
-release-1.0       rxquad  GDS, release        +0.816   0        +0.159   0          0     373,627
-release-1.0       calcorr GDS, release        +0.693   0        +0.147   28         0     337,727
-release-1.1       rxquad  ECO, GDS, release   +0.639   0        +0.159   0          0     374,420
-release-1.1       calcorr GDS, release        +0.693   0        +0.147   28         0     337,727
-release-1.2       rxquad  ECO, GDS, release   +0.639   0        +0.159   0          0     374,420
-release-1.2       calcorr ECO, GDS, release   +0.692   0        +0.147   28         0     337,727
-release-1.3       rxquad  GDS, release        +0.604   0        +0.114   1          0     357,139
-release-1.3       calcorr GDS, release        +0.414   0        +0.104   53         0     325,598
-release-1.4       rxquad  GDS, release        +0.604   0        +0.114   1          0     357,139
-release-1.4       calcorr GDS, release        +0.414   0        +0.104   53         0     325,598
-================= ======= =================== ======== ======== ======== ========== ===== =============
+================= =========== =================== ======== ======== ======== ========== ===== =============
+Run               Level       Stage reached       WNS (ns) TNS (ns) Hold(ns) Overflow   DRC   Area (um2)
+================= =========== =================== ======== ======== ======== ========== ===== =============
+placement-first   rxquad      detailed placement  +0.835   0        +0.547   1          --    349,951
+placement-first   calcorr     detailed placement  +0.215   0        +0.754   556        --    310,578
+signoff-first     rxquad      GDS, sign-off       +0.367   0        +0.078   0          0     373,001
+signoff-first     calcorr     GDS, flat timing    +0.700   0        +0.056   61         0     --
+signoff-top-1     calcorr     GDS, sign-off       --       --       -0.015   61         --    --
+outline-6to1      calcorr     global route        -0.603   -3.684   +0.034   4,782      --    --
+signoff-freeze    rxquad      GDS, sign-off       +0.816   0        +0.159   0          0     373,627
+signoff-freeze    calcorr     GDS, sign-off       +0.693   0        +0.147   28         0     337,727
+signoff-lock      rxquad      GDS, release        +0.816   0        +0.159   0          0     373,627
+signoff-lock      calcorr     GDS, release        +0.693   0        +0.147   28         0     337,727
+release-1.0       rxquad      GDS, release        +0.816   0        +0.159   0          0     373,627
+release-1.0       calcorr     GDS, release        +0.693   0        +0.147   28         0     337,727
+release-1.1       rxquad      ECO, GDS, release   +0.639   0        +0.159   0          0     374,420
+release-1.1       calcorr     GDS, release        +0.693   0        +0.147   28         0     337,727
+release-1.2       rxquad      ECO, GDS, release   +0.639   0        +0.159   0          0     374,420
+release-1.2       calcorr     ECO, GDS, release   +0.692   0        +0.147   28         0     337,727
+release-1.3       rxquad      GDS, release        +0.604   0        +0.114   1          0     357,139
+release-1.3       calcorr     GDS, release        +0.414   0        +0.104   53         0     325,598
+release-1.4       rxquad      GDS, release        +0.604   0        +0.114   1          0     357,139
+release-1.4       calcorr     GDS, release        +0.414   0        +0.104   53         0     325,598
+release-2.0       rxquad      GDS, release        +0.604   0        +0.114   1          0     357,139
+release-2.0       calcorr     GDS, release        +0.414   0        +0.104   53         0     325,598
+release-2.0       rxquad_150  GDS, release        +0.549   0        +0.129   3          0     309,455
+release-2.0       calcorr_150 GDS, release        +0.216   0        +0.132   44         0     329,687
+================= =========== =================== ======== ======== ======== ========== ===== =============
 
 From ``signoff-top-1`` on, WNS, TNS and hold are the sign-off command's, and
 the flat timing check's where the stage stops before sign-off.
@@ -49,5 +53,8 @@ both levels built from the released sources with no ECO stage; its overflow
 is the global router's after its repairs, with no edge short of tracks.
 ``release-1.4`` is a clean checkout of commit 427b83e, release 1.3's sources
 and flow with release 1.4's testbench; its routed netlists and DEFs equal
-those of release 1.3 rebuilt from 5bfbdce. The bench's figure ``walsh_delivered_pct`` is 100% in
+those of release 1.3 rebuilt from 5bfbdce. ``release-2.0`` is a clean
+checkout of commit 05f6a18 with both grades, the 135 MHz grade's layouts
+equal to release 1.4's and the 150 MHz grade's at 6.666 ns (``rxquad_150``,
+``calcorr_150``). The bench's figure ``walsh_delivered_pct`` is 100% in
 every run.

@@ -1,45 +1,136 @@
 # calcorr
 
 `calcorr` is the noise-injection calibration correlator of a 16-channel
-L-band synthetic-aperture radiometer, in IHP SG13G2 at a sample clock of
-135 MHz. It realigns sixteen 6-bit receiver streams with 4-tap fractional-delay
-filters, correlates each against the noise reference over 24 one-bit and 4
-two-bit lags for every switching state of the correlated noise source, drives
-that source's Walsh sequence, and sends the sums as packets over a 32-bit
-link. It is a 6:1 strip of one top level and four copies of the hardened
-partition `rxquad`, with 18 two-port SRAMs and 93,579 standard cells.
+L-band synthetic-aperture radiometer, in IHP SG13G2. It realigns sixteen
+6-bit receiver streams with 4-tap fractional-delay filters, correlates each
+against the noise reference over its one-bit and 4 two-bit lags for every
+switching state of the correlated noise source, drives that source's Walsh
+sequence, and sends the sums as packets over a 32-bit link. It is a 6:1
+strip of one top level and four copies of the hardened partition `rxquad`,
+with 18 two-port SRAMs.
+
+The block ships in two grades built from the same RTL and testbench, with
+the same pins, outline and supply landing:
+
+| Grade | One-bit lags | Sample clock | Sign-off configurations | Build folder | Routed cells |
+|---|---|---|---|---|---|
+| 135 MHz | 24 | 7.407 ns | `rxquad`, `calcorr` | `build/` | 93,579 (`release-2.0`) |
+| 150 MHz | 16 | 6.666 ns | `rxquad_150`, `calcorr_150` | `build/150/` | 84,533 (`release-2.0`) |
 
 ![calcorr routed, partitions u_rxquad0 to u_rxquad3, supply taps marked (VDD red, VSS blue)](runs/calcorr_routed.png)
+
+![calcorr_150 routed, the 150 MHz grade on the same outline and pins (run release-2.0)](runs/calcorr_150_routed.png)
 
 ![calcorr TopMetal2 of release 1.3, the chip's strap pairs outlined, the bridges in green and the taps marked (VDD red, VSS blue)](runs/calcorr_supply.png)
 
 ## Targets and results
 
-Each figure names the run that made it. Run records are in `runs/`.
+Each figure names the run that made it. Run records are in `runs/`. The
+135 MHz grade's figures of run `release-2.0` equal release 1.4's, whose
+layout it rebuilds byte for byte.
+
+### 135 MHz grade
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Sample clock, setup at the slow corner | 135 MHz (7.407 ns) | partition +0.604 ns, top +0.414 ns; flat across the hierarchy +0.637 ns | `release-1.4` |
-| Hold, fast corner | 0 ns | partition +0.114 ns, top +0.104 ns; flat +0.105 ns | `release-1.4` |
-| Timing in every mode (func, shift, bist) | met | met at slow and fast, both levels and flat | `release-1.4` |
-| Partition utilization | 52% at the floorplan | 52.0% at the floorplan | `signoff-lock` |
-| Channels between partitions | at most 30 um | 30 um | `release-1.4` |
-| Outline, 6:1 | die area at most 5,706,400 um2 | 5,851.20 x 975.24 um, 5,706,324 um2 | `release-1.4` |
-| Sample input to realigned output | at most 10 cycles, equal for all receivers | 7 cycles on every receiver, routed netlist | `release-1.4` |
-| Walsh cycles delivered in the sustained run | 100% | 100% (bench `workload`) | `release-1.4` |
-| Static IR drop at the power-virus power, per level, at the chip's strap pairs | partition 0.6%, top 1.0% | partition VDD 0.043%, VSS 0.038%; top VDD 0.119%, VSS 0.114% | `release-1.4` |
-| Static IR drop, every cell of the block at 1.25 times the virus power | 2% per rail | VDD 0.208% at the top's `clkbuf_7_6_0_clk_sample` (5565, 414) um in the east end; VSS 0.302% at `clkbuf_3_1_0_clk_sample` of `u_rxquad0` (425, 565) um; both levels' grids solved flat; the chip keeps 1.792% and 1.698% (Integration notes, Supplies) | `release-1.4` |
-| Sample-clock skew across the hierarchy | 0.7 ns | 0.408 ns slow, 0.154 ns fast | `release-1.4` |
-| Power-virus power at least the sustained workload's | ratio at least 1 | 127.3 mW against 121.6 mW (1.048), flat netlist, typical corner | `release-1.4` |
-| Power, virus run | | 154.4 mW with the partitions (32.1 mW each), typical corner, 128.7 mA a rail over six taps of 7.6 to 28.9 mA | `release-1.4` |
-| Chip supply straps on TopMetal2 land on their own net alone (Design review, P1) | every strap, routed layout and LEF view | 12 of 12 in both views | `release-1.4` |
-| Every TopMetal2 supply shape reaches a stripe of its net through the top's own metal (Design review, P2) | all | 83 of 83 a rail; release 1.2's top fails with 22 straps | `release-1.4` |
-| Memory BIST and scan shift on the final netlists | pass | BIST passes; 8 chains of 1,866 to 1,914 flops shift without loss | `release-1.4` |
-| Partition march restart at any spacing (Design review, W1) | a full march after every start | fails on release 1.0's RTL, passes on the routed netlist | `release-1.4` |
-| Mutants caught at the release bars, by the top's testbench alone | 85% of 30, 70% of 20 | partition 27 of 30 and 17 of 20, top 29 of 30 and 18 of 20; each survivor has a written argument | `release-1.4` |
-| March engines' failure path from the RTL testbench | a stuck cell raises its SRAM's bit alone | receivers 9 and 2, the power SRAM and the readout FIFO, each alone; RTL and both netlists of each level | `release-1.4` |
-| Hand-off views against the LEF and the port budgets | agree, met | agree; port margins at least 1.728 ns setup, 0.026 ns hold | `release-1.4` |
-| Cells | about 85,000 | 4 x 19,186 + 16,835 = 93,579 routed, fill, decap and antenna cells aside (Plan, Cell count) | `release-1.3` |
+| Sample clock, setup at the slow corner | 135 MHz (7.407 ns) | partition +0.604 ns, top +0.414 ns; flat across the hierarchy +0.637 ns | `release-2.0` |
+| Hold, fast corner | 0 ns | partition +0.114 ns, top +0.104 ns; flat +0.105 ns | `release-2.0` |
+| Timing in every mode (func, shift, bist) | met | met at slow and fast, both levels and flat | `release-2.0` |
+| Partition utilization | 52% at the floorplan | 51.9% at the floorplan, 54.2% placed, on the fixed outline | `release-2.0` |
+| Channels between partitions | at most 30 um | 30 um | `release-2.0` |
+| Outline, 6:1 | die area at most 5,706,400 um2 | 5,851.20 x 975.24 um, 5,706,324 um2 | `release-2.0` |
+| Sample input to realigned output | at most 10 cycles, equal for all receivers | 7 cycles on every receiver, routed netlist | `release-2.0` |
+| Walsh cycles delivered in the sustained run | 100% | 100% (bench `workload`) | `release-2.0` |
+| Static IR drop at the power-virus power, per level, at the chip's strap pairs | partition 0.6%, top 1.0% | partition VDD 0.043%, VSS 0.038%; top VDD 0.119%, VSS 0.114% | `release-2.0` |
+| Static IR drop, every cell of the block at 1.25 times the virus power | 2% per rail | VDD 0.208% at the top's `clkbuf_7_6_0_clk_sample` (5565, 414) um in the east end; VSS 0.302% at `clkbuf_3_1_0_clk_sample` of `u_rxquad0` (425, 565) um; both levels' grids solved flat; the chip keeps 1.792% and 1.698% (Integration notes, Supplies) | `release-2.0` |
+| Sample-clock skew across the hierarchy | 0.7 ns | 0.408 ns slow, 0.154 ns fast | `release-2.0` |
+| Power-virus power at least the sustained workload's | ratio at least 1 | 127.4 mW against 121.6 mW (1.048), flat netlist, typical corner | `release-2.0` |
+| Power, virus run | | 154.4 mW with the partitions (32.1 mW each), typical corner, 128.7 mA a rail over six taps of 7.6 to 28.9 mA | `release-2.0` |
+| Chip supply straps on TopMetal2 land on their own net alone (Design review, P1) | every strap, routed layout and LEF view | 12 of 12 in both views | `release-2.0` |
+| Every TopMetal2 supply shape reaches a stripe of its net through the top's own metal (Design review, P2) | all | 83 of 83 a rail; release 1.2's top fails with 22 straps | `release-2.0` |
+| Memory BIST and scan shift on the final netlists | pass | BIST passes; 8 chains of 1,866 to 1,914 flops shift without loss | `release-2.0` |
+| Partition march restart at any spacing (Design review, W1) | a full march after every start | fails on release 1.0's RTL, passes on the routed netlist | `release-2.0` |
+| Mutants caught at the release bars, by the top's testbench alone | 85% of 30, 70% of 20 | partition 27 of 30 and 17 of 20, top 29 of 30 and 18 of 20; each survivor has a written argument (run `release-1.4`) | `release-2.0` |
+| March engines' failure path from the RTL testbench | a stuck cell raises its SRAM's bit alone | receivers 9 and 2, the power SRAM and the readout FIFO, each alone; RTL and both netlists of each level | `release-2.0` |
+| Hand-off views against the LEF and the port budgets | agree, met | agree; port margins at least 0.683 ns setup (partition, slow), 0.026 ns hold (partition, fast) | `release-2.0` |
+| Cells | about 85,000 | 4 x 19,186 + 16,835 = 93,579 routed, fill, decap and antenna cells aside (Plan, Cell count) | `release-2.0` |
+
+### 150 MHz grade
+
+The specification's limits of `rxquad_150` and `calcorr_150` are those of
+the 135 MHz grade with the sample clock at 6.666 ns in `func` and `bist`.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Sample clock, setup at the slow corner | 150 MHz (6.666 ns) | partition +0.549 ns, top +0.216 ns; flat across the hierarchy +0.302 ns | `release-2.0` |
+| Hold, fast corner | 0 ns | partition +0.129 ns, top +0.132 ns; flat +0.125 ns | `release-2.0` |
+| Timing in every mode (func, shift, bist) | met | met at slow and fast, both levels and flat | `release-2.0` |
+| Hold repair margin and the partition view's port hold margin | at least release 1.4's (0.08 ns, 0.026 ns) | 0.13 ns; 0.034 ns at `cfg_data[11]` (top's view 0.090 ns at `adc_rx_data[67]`) | `release-2.0` |
+| Pins, outline and places | release 1.4's | equal in the routed layouts and LEF views of both levels (`check-pins`) | `release-2.0` |
+| Partition utilization | below 52% by intent (fixed outline) | 44.0% at the floorplan, 46.0% placed | `release-2.0` |
+| Sample input to realigned output | 7 cycles, equal for all receivers | 7 cycles on every receiver, routed netlist | `release-2.0` |
+| Dump inside the blanking at 16 lags | every dump | the RTL assertion on the last dump write held in every testbench run | `release-2.0` |
+| Walsh cycles delivered in the sustained run | 100% | 100% (bench `workload`, and `backpressure` at 6.666 ns) | `release-2.0` |
+| Static IR drop at the power-virus power, per level | partition 0.6%, top 1.0% | partition VDD 0.064%, VSS 0.051%; top VDD 0.133%, VSS 0.122% | `release-2.0` |
+| Static IR drop, every cell of the block at 1.25 times the virus power | 2% per rail | VDD 0.226% at `clkbuf_0_clk_sample` of `u_rxquad3` (4700, 285) um; VSS 0.315% at `clkbuf_2_0_0_clk_sample` of `u_rxquad0` (424, 387) um | `release-2.0` |
+| Sample-clock skew across the hierarchy | 0.7 ns | 0.493 ns slow, 0.183 ns fast | `release-2.0` |
+| Power-virus power at least the sustained workload's | ratio at least 1 | 124.9 mW against 118.6 mW (1.054), flat netlist, typical corner | `release-2.0` |
+| Power, virus run | | 149.9 mW with the partitions (30.4 mW each), typical corner, 124.9 mA a rail over six taps of 8.1 to 27.8 mA | `release-2.0` |
+| Chip supply straps land on their own net alone, and every TopMetal2 supply shape reaches a stripe | every strap, all shapes | 12 of 12 in both views; 83 of 83 a rail | `release-2.0` |
+| Memory BIST and scan shift on the final netlists | pass | BIST passes; 8 chains of 1,633 to 1,677 flops shift without loss (function only: the netlist benches run at 7.407 ns) | `release-2.0` |
+| Mutants caught at the release bars, by the top's testbench alone | 85% of 30, 70% of 20 | partition 27 of 30 and 17 of 20, top 29 of 30 and 18 of 20, the same survivors as release 1.4 | `release-2.0` |
+| Cells | about 85,000 | 4 x 16,810 + 17,293 = 84,533 routed, fill, decap and antenna cells aside | `release-2.0` |
+
+The own netlist benches in `tb/netlist/` set the sample period to 7.407 ns,
+so on this grade's netlists they check function only. Its timing is judged
+by the sign-off's timing analysis and `check-flat-timing` at 6.666 ns.
+
+## Release 2.0
+
+Release 2.0 is commit 05f6a18 (runs/release-2.0.rst). It adds the 150 MHz
+grade, a pin-compatible derivative at 16 one-bit lags closed at 6.666 ns,
+and signs it off beside the 135 MHz grade. No RTL changed, and the testbench
+is release 1.4's.
+
+- `GRADE=150` builds the grade under `build/150/` from the same sources,
+  with its design files, constraints and sign-off configurations named
+  after it; `make signoff`, `make release` and `make handoff` run both
+  grades, side by side with `GRADE_JOBS=2`.
+- The partition outline and the die are fixed at release 1.4's figures
+  (Design review, G2), and `check-pins` compares both grades' routed layouts
+  and LEF views with release 1.4's pins, outlines, block places and
+  partition pins.
+- The grade closed by layout settings alone (Plan, 150 MHz grade): a slew
+  margin on the top's routed repair, hold repair to 0.13 ns at both levels,
+  and the early branch's tap raised to `sg13g2_buf_8`. The closure runs,
+  including the failed ones, are in the record.
+- The integration notes give the grade's mean clock arrivals and view
+  margins beside release 1.4's (Design review, G3), its link load and the
+  host's stall allowance, and the memory test's duration at 150 MHz.
+
+From a clean checkout of the release commit, `make release SIGNOFF_CORES=7
+GRADE_JOBS=2 SIGNOFF_ARGS=--record` gave SIGNOFF PASS for `rxquad`,
+`calcorr`, `rxquad_150` and `calcorr_150` under `make signoff` and under the
+release bars, and every own check of both grades passed, in 59 minutes. The
+135 MHz grade's routed netlists and DEFs equal release 1.4's byte for byte,
+and its GDS equal them with the write dates set to zero. Both grades are
+signed off.
+
+What stays open:
+
+- The netlist benches in `tb/netlist/` run at 7.407 ns, so the 150 MHz
+  grade's scan, BIST, unknown-output, latency and restart checks are
+  functional only.
+- The 150 MHz top follows its partition's timing views closely: a new
+  partition layout moved the top's slack by up to 0.4 ns and its clock
+  checks across their limits (runs/release-2.0.rst, Closure), so a change to
+  either level needs both signed off again. Its skew is 0.493 ns at the slow
+  corner (release 1.4: 0.408 ns).
+- Carried from release 1.4: the 135 MHz partition's 19,186 cells against
+  19,000, its view's hold margin of 0.026 ns, nine mutants with written
+  arguments only, `check-bist` on the kit's model, the restart hold at the
+  engine's worst case, scan capture untimed, and TopMetal2's density outside
+  the sign-off's DRC.
 
 ## Release 1.4
 
@@ -223,10 +314,15 @@ and checks them against release 1.0's checksums, shows the partition's
 restart case failing on release 1.0's RTL (`eco-miss`), synthesizes and
 places the partition with the floorplan check, checks that the floorplan and
 view checks fail on their bad cases, proves the partition's netlist equal to
-its RTL, and runs the early constraint checks of both levels.
+its RTL, and runs the early constraint checks of both levels. For the
+150 MHz grade it runs the lock, design and testbench steps of the sign-off
+command on both levels, places the partition with the floorplan check's
+outline and utilization lines, and runs the partition's early constraint
+checks (`ci-150`).
 
     make signoff
 
+builds both grades, each as follows, and fails if either fails. It
 builds both levels from `rtl/` to GDS, the partition first and the top around
 its views, writes the views of both levels from the sign-off's extraction at
 each corner, runs the sign-off command on the partition and then on the top,
@@ -242,8 +338,12 @@ flat at the power-virus activity (`ir-maps`), the restart case on the routed
 partition (`check-restart`), the chip's strap pairs over the top's layout and
 LEF view (`check-landing`), every TopMetal2 supply shape of the top joined to
 a landing stripe of its net through the top's own metal (`check-supply-reach`),
-and the top's LEF view against the committed pin tables and the landing
-stripes (`check-pins`). The scan chains of each routed layout are traced
+and the routed layouts and LEF views of both levels against release 1.4's
+pin tables, landing stripes, outlines, partition and SRAM places and
+partition pins (`check-pins`). The own netlist benches in `tb/netlist/` run
+the sample clock at 7.407 ns, so on the 150 MHz grade's netlists they check
+function only, and that grade's timing is judged by the sign-off's timing
+analysis and `check-flat-timing`. The scan chains of each routed layout are traced
 before its GDS is written, and a broken chain stops the build. Each own check
 is seen to fail on a bad input by `make test-own-checks test-timing-checks
 test-check-floorplan test-check-views` (the chain trace by
@@ -253,19 +353,25 @@ renews `runs/signoff.csv`.
 
     make release
 
-runs `make signoff`, then the release bars of the sign-off command on both
-levels, and then `make handoff`.
+runs `make signoff`, then for each grade the release bars of the sign-off
+command on both levels, and then `make handoff`. `GRADE_JOBS=2` makes the
+two grades side by side, each into its own log under `build/grades/`.
 
     make handoff
 
-writes the hand-off views of both levels into `build/handoff/`: GDS, the
+writes the hand-off views of both levels of each grade into `build/handoff/`
+and `build/150/handoff/`: GDS, the
 routed netlist with its scan chains, LEF, Liberty at the slow, typical and
 fast corners, SPEF of each extraction corner, the SDC of each mode, the
 power-virus activity as SAIF and the static IR maps of each rail, and a
 manifest of the files with the tool, script and commit that made each.
 
+`make GRADE=150 TARGET` makes any other target for the 150 MHz grade alone,
+under `build/150/`, from `designs/*_150.json`, `constraints/*_150*.sdc`,
+`signoff/*_150.toml` and the settings in `flow/*_150.tcl`.
+
 An earlier release is built from its own commit with `make release`:
-release 1.3 from 5bfbdce, release 1.2 from 3c98a21 (release 1.0's layouts with the ECOs of releases 1.1
+release 1.4 from 427b83e, release 1.3 from 5bfbdce, release 1.2 from 3c98a21 (release 1.0's layouts with the ECOs of releases 1.1
 and 1.2) and release 1.1 from 76981a9.
 
 Other targets: `make synth`, `make place`, `make route`, `make gds`, `make
@@ -283,7 +389,8 @@ earlier run), `make ir-maps` and `make ir-record` (the power-virus activity
 as SAIF and the IR maps, and their copy into `runs/`), `make cell-origin`,
 `make hold-compare`, `make worst-paths` and `make routed-utilization`
 (reports of the run records), and `make doc-pins` (the pin tables of the
-integration notes). A stage is redone only when the content of one of its
+integration notes and the table of release 1.4's outlines, places and
+partition pins, from release 1.4's layout under `build/`). A stage is redone only when the content of one of its
 inputs changes.
 
 ## Tools
@@ -302,8 +409,9 @@ checks, Verilator for the sign-off bench, KLayout for GDS.
 | `rtl/` | SystemVerilog, one module per file, as released (release 1.1's RTL) |
 | `tb/` | testbenches, reference model and the SRAM model with a stuck cell, as released (release 1.4's testbench) |
 | `tests/cases/` | test inputs written for this project |
-| `constraints/` | SDC by level and mode |
-| `flow/` | layout stages (floorplan, macros, pins, scan, power grid with the supply landing, placement, clock tree, routing, routed hold repair, fill, GDS, views) |
+| `constraints/` | SDC by level and mode, and the 150 MHz grade's, which set its period and read the 135 MHz grade's |
+| `designs/` | design descriptions of the partition and of the 150 MHz grade's levels (the 135 MHz top's is `design.json`) |
+| `flow/` | layout stages (floorplan, macros, pins, scan, power grid with the supply landing, placement, clock tree, routing, routed hold repair, fill, GDS, views), and the 150 MHz grade's settings |
 | `tools/` | synthesis script, the router's own settings and the make includes that name the tools |
 | `eco/` | release 1.1's RTL and test patches and release 1.4's test patch, from which release 1.0's sources are made |
 | `restart.mk` | release 1.0's sources for the restart case |
