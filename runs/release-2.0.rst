@@ -107,6 +107,13 @@ places and partition pins (``runs/release-1.4-places.tsv``), and both pass.
 Closure at 6.666 ns
 -------------------
 
+At detailed placement (slow corner, OCV and uncertainty, scan flops and
+clock gates in, ideal clocks, ``make GRADE=150 place`` on the release build)
+the partition read -0.040 ns, on ``rst_sample_n`` into
+``gen_receiver[0].u_slice.coef_active[20]``, a reset fan-out that the tree
+and repair stages take up, and the top +0.373 ns (135 MHz grade: +0.480 and
++1.061 ns). No path pointed to the RTL.
+
 The grade was closed by layout settings alone, each read from the sign-off's
 timing (``signoff run ... --only parasitics,slack,clocks,electrical``) and the
 view check on the layout it judged. The partition's first layout passed every
