@@ -2,6 +2,7 @@
   "top": "rxquad",
   "files": [
     "rtl/calcorr_pkg.sv",
+    "rtl/clock_gate.sv",
     "rtl/dump_engine.sv",
     "rtl/fir4.sv",
     "rtl/lag_accum.sv",
@@ -40,7 +41,6 @@
     "files": [
       "rtl/calcorr.sv",
       "rtl/cfg_unit.sv",
-      "rtl/clock_gate.sv",
       "rtl/clock_mux.sv",
       "rtl/crc32_word.sv",
       "rtl/handshake_crossing.sv",

@@ -163,7 +163,8 @@ module calcorr
     .part_addr       (part_addr),
     .part_data       (part_data),
     .applied_commits (applied_commits),
-    .refused_commits (refused_commits)
+    .refused_commits (refused_commits),
+    .scan_en         (scan_en)
   );
 
   // walsh sequencer
@@ -221,7 +222,8 @@ module calcorr
     .done_dwell      (done_dwell),
     .done_counts     (done_counts),
     .done_offset     (done_offset),
-    .done_half       (done_half)
+    .done_half       (done_half),
+    .scan_en         (scan_en)
   );
 
   // reference broadcast
@@ -285,7 +287,8 @@ module calcorr
     .bist_rd_addr (bist_rd_addr),
     .bist_wr_en   (bist_wr_en),
     .bist_wr_addr (bist_wr_addr),
-    .bist_wr_data (bist_wr_data)
+    .bist_wr_data (bist_wr_data),
+    .scan_en      (scan_en)
   );
 
   // partitions, west to east
@@ -505,7 +508,8 @@ module calcorr
     .fifo_wr_en      (fifo_wr_en),
     .fifo_wr_data    (fifo_wr_data),
     .fifo_free       (fifo_free),
-    .fifo_flush      (fifo_flush)
+    .fifo_flush      (fifo_flush),
+    .scan_en         (scan_en)
   );
 
   // link interface, packet decoder and readout FIFO
@@ -541,7 +545,8 @@ module calcorr
     .fifo_bist_wr_en   (bist_wr_en),
     .fifo_bist_wr_addr (bist_wr_addr),
     .fifo_bist_wr_data (bist_wr_data),
-    .fifo_bist_rd_data (fifo_bist_rd_data)
+    .fifo_bist_rd_data (fifo_bist_rd_data),
+    .scan_en           (scan_en)
   );
 
   // march engine for the power SRAM (fail bit 16) and the FIFO SRAM (fail bit 17)
@@ -559,7 +564,8 @@ module calcorr
     .bist_wr_en   (bist_wr_en),
     .bist_wr_addr (bist_wr_addr),
     .bist_wr_data (bist_wr_data),
-    .rd_data      ({fifo_bist_rd_data, power_rd_data})
+    .rd_data      ({fifo_bist_rd_data, power_rd_data}),
+    .scan_en      (scan_en)
   );
 
   // outputs with no use at this level

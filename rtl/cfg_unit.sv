@@ -29,7 +29,9 @@ module cfg_unit
   output logic [PARTITIONS-1:0][31:0] part_data,
 
   output logic [15:0] applied_commits,
-  output logic [15:0] refused_commits
+  output logic [15:0] refused_commits,
+
+  input  logic        scan_en
 );
 
   // cycles for a write to pass the broadcast chain and land in every partition
@@ -72,12 +74,8 @@ module cfg_unit
       phase <= IDLE;
       settle <= '0;
       timer <= '0;
-      load_count <= '0;
-      expected <= '0;
       revert <= 1'b0;
       link_reset_seen <= 1'b0;
-      applied_commits <= '0;
-      refused_commits <= '0;
     end else begin
       revert <= 1'b0;
       link_reset_seen <= link_reset;
@@ -88,16 +86,6 @@ module cfg_unit
         settle <= settle - 4'd1;
       end
 
-      if (link_reset || decide) begin
-        load_count <= '0;
-      end else if (write_move) begin
-        load_count <= load_count + 8'd1;
-      end
-
-      if (apply_sample) begin
-        applied_commits <= applied_commits + 16'd1;
-      end
-
       case (phase)
         IDLE: begin
           // a load cut by a link reset must not reach a later commit
@@ -105,7 +93,6 @@ module cfg_unit
             revert <= 1'b1;
           end
           if (cfg_valid && cfg_commit) begin
-            expected <= cfg_data[7:0];
             phase <= SETTLE;
           end
         end
@@ -114,7 +101,6 @@ module cfg_unit
             phase <= REQUEST;
           end else if (decide) begin
             revert <= 1'b1;
-            refused_commits <= refused_commits + 16'd1;
             timer <= 4'(HOLD_CYCLES);
             phase <= HOLD;
           end
@@ -139,42 +125,183 @@ module cfg_unit
     end
   end
 
-  // shadow and active registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  // counters and the expected count
+  logic count_load;
+  logic expected_load;
+  logic refused_load;
+  logic applied_load;
+  logic count_clk;
+  logic expected_clk;
+  logic refused_clk;
+  logic applied_clk;
+
+  // Every gate is also opened by the reset, because a simulation that starts
+  // with reset already low sees no reset edge.
+  assign count_load = !rst_n || link_reset || decide || write_move;
+  assign expected_load = !rst_n || ((phase == IDLE) && cfg_valid && cfg_commit);
+  assign refused_load = !rst_n || (decide && !count_match);
+  assign applied_load = !rst_n || apply_sample;
+
+  clock_gate u_gate_count (
+    .clk         (clk),
+    .enable      (count_load),
+    .test_enable (scan_en),
+    .clk_gated   (count_clk)
+  );
+
+  clock_gate u_gate_expected (
+    .clk         (clk),
+    .enable      (expected_load),
+    .test_enable (scan_en),
+    .clk_gated   (expected_clk)
+  );
+
+  clock_gate u_gate_refused (
+    .clk         (clk),
+    .enable      (refused_load),
+    .test_enable (scan_en),
+    .clk_gated   (refused_clk)
+  );
+
+  clock_gate u_gate_applied (
+    .clk         (clk),
+    .enable      (applied_load),
+    .test_enable (scan_en),
+    .clk_gated   (applied_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_count <= '0;
+    end else if (link_reset || decide) begin
+      load_count <= '0;
+    end else begin
+      load_count <= load_count + 8'd1;
+    end
+  end
+
+  always_ff @(posedge expected_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      expected <= '0;
+    end else begin
+      expected <= cfg_data[7:0];
+    end
+  end
+
+  always_ff @(posedge refused_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      refused_commits <= '0;
+    end else begin
+      refused_commits <= refused_commits + 16'd1;
+    end
+  end
+
+  // the sample-side threshold moves with the applied count
+  always_ff @(posedge applied_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      applied_commits <= '0;
+      thr_ref_active <= THR_REF_RESET;
+    end else begin
+      applied_commits <= applied_commits + 16'd1;
+      thr_ref_active <= thr_ref_shadow;
+    end
+  end
+
+  // shadow registers, written by address or restored by a revert
+  logic thr_ref_load;
+  logic dwell_load;
+  logic pattern_load;
+  logic offset_load;
+  logic active_load;
+  logic thr_ref_clk;
+  logic dwell_clk;
+  logic pattern_clk;
+  logic offset_clk;
+  logic active_clk;
+
+  assign thr_ref_load = !rst_n || revert || (write_move && (cfg_addr == ADDR_THR_REF));
+  assign dwell_load = !rst_n || revert || (write_move && (cfg_addr == ADDR_DWELL));
+  assign pattern_load = !rst_n || revert || (write_move && (cfg_addr == ADDR_PATTERN));
+  assign offset_load = !rst_n || revert || (write_move && (cfg_addr == ADDR_OFFSET));
+  assign active_load = !rst_n || apply_front;
+
+  clock_gate u_gate_thr_ref (
+    .clk         (clk),
+    .enable      (thr_ref_load),
+    .test_enable (scan_en),
+    .clk_gated   (thr_ref_clk)
+  );
+
+  clock_gate u_gate_dwell (
+    .clk         (clk),
+    .enable      (dwell_load),
+    .test_enable (scan_en),
+    .clk_gated   (dwell_clk)
+  );
+
+  clock_gate u_gate_pattern (
+    .clk         (clk),
+    .enable      (pattern_load),
+    .test_enable (scan_en),
+    .clk_gated   (pattern_clk)
+  );
+
+  clock_gate u_gate_offset (
+    .clk         (clk),
+    .enable      (offset_load),
+    .test_enable (scan_en),
+    .clk_gated   (offset_clk)
+  );
+
+  always_ff @(posedge thr_ref_clk or negedge rst_n) begin
     if (!rst_n) begin
       thr_ref_shadow <= THR_REF_RESET;
-      thr_ref_active <= THR_REF_RESET;
+    end else begin
+      thr_ref_shadow <= revert ? thr_ref_active : cfg_data[4:0];
+    end
+  end
+
+  always_ff @(posedge dwell_clk or negedge rst_n) begin
+    if (!rst_n) begin
       dwell_shadow <= DWELL_RESET;
-      dwell_active <= DWELL_RESET;
+    end else begin
+      dwell_shadow <= revert ? dwell_active : cfg_data[11:0];
+    end
+  end
+
+  always_ff @(posedge pattern_clk or negedge rst_n) begin
+    if (!rst_n) begin
       pattern_shadow <= PATTERN_RESET;
-      pattern_active <= PATTERN_RESET;
+    end else begin
+      pattern_shadow <= revert ? pattern_active : cfg_data;
+    end
+  end
+
+  always_ff @(posedge offset_clk or negedge rst_n) begin
+    if (!rst_n) begin
       offset_shadow <= OFFSET_RESET;
+    end else begin
+      offset_shadow <= revert ? offset_active : cfg_data[7:0];
+    end
+  end
+
+  // active registers, applied at a Walsh-cycle boundary
+  clock_gate u_gate_active (
+    .clk         (clk),
+    .enable      (active_load),
+    .test_enable (scan_en),
+    .clk_gated   (active_clk)
+  );
+
+  always_ff @(posedge active_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dwell_active <= DWELL_RESET;
+      pattern_active <= PATTERN_RESET;
       offset_active <= OFFSET_RESET;
     end else begin
-      if (revert) begin
-        thr_ref_shadow <= thr_ref_active;
-        dwell_shadow <= dwell_active;
-        pattern_shadow <= pattern_active;
-        offset_shadow <= offset_active;
-      end else if (write_move) begin
-        case (cfg_addr)
-          ADDR_THR_REF: thr_ref_shadow <= cfg_data[4:0];
-          ADDR_DWELL: dwell_shadow <= cfg_data[11:0];
-          ADDR_PATTERN: pattern_shadow <= cfg_data;
-          ADDR_OFFSET: offset_shadow <= cfg_data[7:0];
-          default: ;
-        endcase
-      end
-
-      if (apply_front) begin
-        dwell_active <= dwell_shadow;
-        pattern_active <= pattern_shadow;
-        offset_active <= offset_shadow;
-      end
-
-      if (apply_sample) begin
-        thr_ref_active <= thr_ref_shadow;
-      end
+      dwell_active <= dwell_shadow;
+      pattern_active <= pattern_shadow;
+      offset_active <= offset_shadow;
     end
   end
 
@@ -190,12 +317,31 @@ module cfg_unit
     end
   end
 
-  always_ff @(posedge clk) begin
-    part_addr[PARTITIONS-1] <= cfg_addr;
-    part_data[PARTITIONS-1] <= cfg_data;
-    for (int p = 0; p < PARTITIONS - 1; p++) begin
-      part_addr[p] <= part_addr[p+1];
-      part_data[p] <= part_data[p+1];
+  // Each stage of the broadcast loads with the write strobe that it passes on,
+  // because the partitions take address and data only under cfg_we.
+  logic [PARTITIONS-1:0] stage_load;
+  logic [PARTITIONS-1:0] stage_clk;
+
+  assign stage_load = {write_move, part_we[PARTITIONS-1:1]};
+
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_stage
+    clock_gate u_gate_stage (
+      .clk         (clk),
+      .enable      (stage_load[p]),
+      .test_enable (scan_en),
+      .clk_gated   (stage_clk[p])
+    );
+
+    if (p == PARTITIONS - 1) begin : g_east
+      always_ff @(posedge stage_clk[p]) begin
+        part_addr[p] <= cfg_addr;
+        part_data[p] <= cfg_data;
+      end
+    end else begin : g_west
+      always_ff @(posedge stage_clk[p]) begin
+        part_addr[p] <= part_addr[p+1];
+        part_data[p] <= part_data[p+1];
+      end
     end
   end
 

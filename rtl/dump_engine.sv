@@ -19,7 +19,8 @@ module dump_engine
   input  logic [31:0]                    rd_data,
   output logic                           wr_en,
   output logic [7:0]                     wr_addr,
-  output logic [31:0]                    wr_data
+  output logic [31:0]                    wr_data,
+  input  logic                           scan_en
 );
 
   localparam logic [4:0] LAST_SLOT = 5'(LAG_WORDS - 1);
@@ -29,13 +30,24 @@ module dump_engine
   logic [1:0] dump_state;
   logic       dump_half;
   logic       dump_first;
+  logic       fields_load;
+  logic       fields_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign fields_load = start;
+
+  clock_gate u_gate_fields (
+    .clk         (clk),
+    .enable      (fields_load),
+    .test_enable (scan_en),
+    .clk_gated   (fields_clk)
+  );
+
+  always_ff @(posedge fields_clk or negedge rst_n) begin
     if (!rst_n) begin
       dump_state <= '0;
       dump_half <= 1'b0;
       dump_first <= 1'b0;
-    end else if (start) begin
+    end else begin
       dump_state <= state;
       dump_half <= half;
       dump_first <= first;
@@ -45,15 +57,26 @@ module dump_engine
   // address stage
   logic       issue_valid;
   logic [4:0] issue_slot;
+  logic       issue_load;
+  logic       issue_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign issue_load = start || issue_valid;
+
+  clock_gate u_gate_issue (
+    .clk         (clk),
+    .enable      (issue_load),
+    .test_enable (scan_en),
+    .clk_gated   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_valid <= 1'b0;
       issue_slot <= '0;
     end else if (start) begin
       issue_valid <= 1'b1;
       issue_slot <= '0;
-    end else if (issue_valid) begin
+    end else begin
       issue_valid <= issue_slot != LAST_SLOT;
       issue_slot <= issue_slot + 5'd1;
     end
@@ -64,12 +87,25 @@ module dump_engine
   assign rd_addr = {dump_half, dump_state, issue_slot};
 
   // read and read-register stages
+  // Each stage copies the one before it only while a dump is in the pipeline. Outside it every
+  // stage already holds the value that it would copy, so the gate changes no register.
   logic       read_valid;
   logic [4:0] read_slot;
   logic       add_valid;
   logic [4:0] add_slot;
+  logic       slot_load;
+  logic       slot_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign slot_load = issue_valid || read_valid || add_valid;
+
+  clock_gate u_gate_slot (
+    .clk         (clk),
+    .enable      (slot_load),
+    .test_enable (scan_en),
+    .clk_gated   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
       read_slot <= '0;
@@ -103,7 +139,20 @@ module dump_engine
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the memory takes address and data only with wr_en, which follows add_valid
+  logic write_load;
+  logic write_clk;
+
+  assign write_load = add_valid;
+
+  clock_gate u_gate_write (
+    .clk         (clk),
+    .enable      (write_load),
+    .test_enable (scan_en),
+    .clk_gated   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     wr_addr <= {dump_half, dump_state, add_slot};
     wr_data <= base + addend;
   end

@@ -12,7 +12,8 @@ module handshake_crossing #(
   input  logic             dst_clear,
   output logic             dst_valid,
   input  logic             dst_ready,
-  output logic [WIDTH-1:0] dst_data
+  output logic [WIDTH-1:0] dst_data,
+  input  logic             scan_en
 );
 
   logic             request;
@@ -38,10 +39,20 @@ module handshake_crossing #(
 
   // The held word has no reset, so that a source reset cannot change it while
   // the destination is taking it.
-  always_ff @(posedge src_clk) begin
-    if (src_valid && src_ready) begin
-      held_data <= src_data;
-    end
+  logic held_load;
+  logic held_clk;
+
+  assign held_load = src_valid && src_ready;
+
+  clock_gate u_gate_held (
+    .clk         (src_clk),
+    .enable      (held_load),
+    .test_enable (scan_en),
+    .clk_gated   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_data <= src_data;
   end
 
   sync_bit u_acknowledge_at_src (
@@ -59,15 +70,22 @@ module handshake_crossing #(
     .q     (request_at_dst)
   );
 
+  logic take;
+  logic take_load;
+  logic take_clk;
+
+  assign take = request_at_dst && !acknowledge && !dst_valid && !dst_clear;
+
+  // the reset opens the gate too, for a simulation that sees no reset edge
+  assign take_load = !dst_rst_n || take;
+
   always_ff @(posedge dst_clk or negedge dst_rst_n) begin
     if (!dst_rst_n) begin
       dst_valid <= 1'b0;
       acknowledge <= 1'b0;
-      dst_data <= '0;
     end else begin
-      if (request_at_dst && !acknowledge && !dst_valid && !dst_clear) begin
+      if (take) begin
         dst_valid <= 1'b1;
-        dst_data <= held_data;
       end else if (dst_valid && dst_ready) begin
         dst_valid <= 1'b0;
         acknowledge <= 1'b1;
@@ -76,6 +94,21 @@ module handshake_crossing #(
       if (acknowledge && !request_at_dst) begin
         acknowledge <= 1'b0;
       end
+    end
+  end
+
+  clock_gate u_gate_take (
+    .clk         (dst_clk),
+    .enable      (take_load),
+    .test_enable (scan_en),
+    .clk_gated   (take_clk)
+  );
+
+  always_ff @(posedge take_clk or negedge dst_rst_n) begin
+    if (!dst_rst_n) begin
+      dst_data <= '0;
+    end else begin
+      dst_data <= held_data;
     end
   end
 

@@ -28,7 +28,8 @@ module link_unit (
   input  logic        fifo_bist_wr_en,
   input  logic [7:0]  fifo_bist_wr_addr,
   input  logic [31:0] fifo_bist_wr_data,
-  output logic [31:0] fifo_bist_rd_data
+  output logic [31:0] fifo_bist_rd_data,
+  input  logic        scan_en
 );
 
   logic        sample_clear;
@@ -105,7 +106,8 @@ module link_unit (
     .dst_clear (sample_clear),
     .dst_valid (cfg_valid),
     .dst_ready (cfg_ready),
-    .dst_data  ({cfg_commit, cfg_addr, cfg_data})
+    .dst_data  ({cfg_commit, cfg_addr, cfg_data}),
+    .scan_en   (scan_en)
   );
 
   // error counters to the sample domain
@@ -124,7 +126,8 @@ module link_unit (
     .dst_clear (sample_clear),
     .dst_valid (counts_valid),
     .dst_ready (counts_valid),
-    .dst_data  ({err_header, err_crc, err_range})
+    .dst_data  ({err_header, err_crc, err_range}),
+    .scan_en   (scan_en)
   );
 
   // readout fifo
@@ -148,7 +151,8 @@ module link_unit (
     .bist_wr_en   (fifo_bist_wr_en),
     .bist_wr_addr (fifo_bist_wr_addr),
     .bist_wr_data (fifo_bist_wr_data),
-    .bist_rd_data (fifo_bist_rd_data)
+    .bist_rd_data (fifo_bist_rd_data),
+    .scan_en      (scan_en)
   );
 
   // link output

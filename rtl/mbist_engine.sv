@@ -12,7 +12,8 @@ module mbist_engine #(
   output logic              bist_wr_en,
   output logic [7:0]        bist_wr_addr,
   output logic [31:0]       bist_wr_data,
-  input  logic [NUM*32-1:0] rd_data
+  input  logic [NUM*32-1:0] rd_data,
+  input  logic              scan_en
 );
 
   typedef enum logic [2:0] {
@@ -49,7 +50,21 @@ module mbist_engine #(
   assign element_end = descending ? address == 8'd0 : address == 8'd255;
   assign last_op = element == 3'd5 && element_end;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Every register of the engine holds outside a march, so one gate clocks all of them from the
+  // run request until the engine is back in IDLE with run low.
+  logic march_load;
+  logic march_clk;
+
+  assign march_load = run || run_last || phase != IDLE;
+
+  clock_gate u_gate_march (
+    .clk         (clk),
+    .enable      (march_load),
+    .test_enable (scan_en),
+    .clk_gated   (march_clk)
+  );
+
+  always_ff @(posedge march_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= IDLE;
       run_last <= 1'b0;
@@ -131,7 +146,7 @@ module mbist_engine #(
 
   assign issue = phase == MARCH && run;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge march_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_rd_en <= 1'b0;
       bist_wr_en <= 1'b0;
@@ -141,7 +156,7 @@ module mbist_engine #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge march_clk) begin
     bist_rd_addr <= address;
     write_bit <= write_value;
     expect_bit <= read_value;
@@ -156,7 +171,7 @@ module mbist_engine #(
   logic check_expect_read;
   logic check_expect_word;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge march_clk or negedge rst_n) begin
     if (!rst_n) begin
       check_read <= 1'b0;
       check_word <= 1'b0;
@@ -166,12 +181,20 @@ module mbist_engine #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge march_clk) begin
     check_expect_read <= expect_bit;
     check_expect_word <= check_expect_read;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic [NUM-1:0] mismatch;
+
+  always_comb begin
+    for (int i = 0; i < NUM; i++) begin
+      mismatch[i] = check_word && rd_data[32*i +: 32] != {32{check_expect_word}};
+    end
+  end
+
+  always_ff @(posedge march_clk or negedge rst_n) begin
     if (!rst_n) begin
       fail <= '0;
     end else if (phase == IDLE && run && !run_last) begin
@@ -179,11 +202,7 @@ module mbist_engine #(
     end else if (phase == FINISHED && !run) begin
       fail <= '0;
     end else begin
-      for (int i = 0; i < NUM; i++) begin
-        if (check_word && rd_data[32*i +: 32] != {32{check_expect_word}}) begin
-          fail[i] <= 1'b1;
-        end
-      end
+      fail <= fail | mismatch;
     end
   end
 

@@ -22,10 +22,13 @@ module power_det
   input  logic [7:0]  bist_rd_addr,
   input  logic        bist_wr_en,
   input  logic [7:0]  bist_wr_addr,
-  input  logic [31:0] bist_wr_data
+  input  logic [31:0] bist_wr_data,
+
+  input  logic        scan_en
 );
 
   localparam int SUM_BITS = $clog2((DWELL_MAX - BLANK_CYCLES) * 1024 + 1);
+  localparam int SUM_SPLIT = 11;
   localparam int GROUPS = PARTITIONS + 1;
   localparam int CENTRE = PARTITIONS;
   localparam int MIDDLE = RECEIVERS / 2;
@@ -66,12 +69,26 @@ module power_det
 
   assign shift_source = dump || (shift_count != 5'd0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic shift_load;
+  logic shift_clk;
+
+  // Every gate with a reset behind it is also opened by the reset itself,
+  // because a simulation that starts with reset already low sees no reset edge.
+  assign shift_load = !rst_n || shift_source;
+
+  clock_gate u_gate_shift (
+    .clk         (clk),
+    .enable      (shift_load),
+    .test_enable (scan_en),
+    .clk_gated   (shift_clk)
+  );
+
+  always_ff @(posedge shift_clk or negedge rst_n) begin
     if (!rst_n) begin
       shift_count <= '0;
     end else if (dump) begin
       shift_count <= 5'(POWER_INPUTS - 1);
-    end else if (shift_count != 5'd0) begin
+    end else begin
       shift_count <= shift_count - 5'd1;
     end
   end
@@ -110,6 +127,11 @@ module power_det
     logic [5:0]  sample;
     logic [10:0] square;
     logic [SUM_BITS-1:0] upstream;
+    logic [SUM_SPLIT-1:0] lower;
+    logic [SUM_BITS-SUM_SPLIT-1:0] upper;
+    logic [SUM_SPLIT:0] lower_next;
+    logic upper_load;
+    logic upper_clk;
 
     if (SOURCE == RECEIVERS) begin : g_reference
       assign sample = ref_sample;
@@ -127,15 +149,40 @@ module power_det
       square <= 11'($signed(sample) * $signed(sample));
     end
 
+    // split sum
+    // The square never exceeds the lower part, so the upper part moves only
+    // on a carry out of it, and on every cycle of the shift.
+    assign lower_next = {1'b0, lower} + (SUM_SPLIT + 1)'(square);
+    assign upper_load = !rst_n || leaf_shift[GROUP] || (leaf_window[GROUP] && lower_next[SUM_SPLIT]);
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        sum[j] <= '0;
+        lower <= '0;
       end else if (leaf_shift[GROUP]) begin
-        sum[j] <= upstream;
+        lower <= upstream[SUM_SPLIT-1:0];
       end else if (leaf_window[GROUP]) begin
-        sum[j] <= sum[j] + SUM_BITS'(square);
+        lower <= lower_next[SUM_SPLIT-1:0];
       end
     end
+
+    clock_gate u_gate_upper (
+      .clk         (clk),
+      .enable      (upper_load),
+      .test_enable (scan_en),
+      .clk_gated   (upper_clk)
+    );
+
+    always_ff @(posedge upper_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        upper <= '0;
+      end else if (leaf_shift[GROUP]) begin
+        upper <= upstream[SUM_BITS-1:SUM_SPLIT];
+      end else begin
+        upper <= upper + 1'b1;
+      end
+    end
+
+    assign sum[j] = {upper, lower};
   end
 
   // read-add-write at the east end
@@ -164,49 +211,129 @@ module power_det
     head <= head_near;
   end
 
+  logic east_load;
+  logic held_load;
+  logic read_load;
+  logic index_load;
+  logic write_load;
+  logic east_clk;
+  logic held_clk;
+  logic read_clk;
+  logic index_clk;
+  logic write_clk;
+
+  assign east_load = !rst_n || dump;
+  assign held_load = !rst_n || east_dump;
+  assign read_load = !rst_n || east_dump || reading;
+  assign index_load = !rst_n || reading || add_valid[0];
+  assign write_load = !rst_n || add_valid[1];
+
+  clock_gate u_gate_east (
+    .clk         (clk),
+    .enable      (east_load),
+    .test_enable (scan_en),
+    .clk_gated   (east_clk)
+  );
+
+  clock_gate u_gate_held (
+    .clk         (clk),
+    .enable      (held_load),
+    .test_enable (scan_en),
+    .clk_gated   (held_clk)
+  );
+
+  clock_gate u_gate_read (
+    .clk         (clk),
+    .enable      (read_load),
+    .test_enable (scan_en),
+    .clk_gated   (read_clk)
+  );
+
+  clock_gate u_gate_index (
+    .clk         (clk),
+    .enable      (index_load),
+    .test_enable (scan_en),
+    .clk_gated   (index_clk)
+  );
+
+  clock_gate u_gate_write (
+    .clk         (clk),
+    .enable      (write_load),
+    .test_enable (scan_en),
+    .clk_gated   (write_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       east_dump <= 1'b0;
+      add_valid <= '0;
+      wr_en <= 1'b0;
+    end else begin
+      east_dump <= dump;
+      add_valid <= {add_valid[0], reading};
+      wr_en <= add_valid[1];
+    end
+  end
+
+  // dump fields, read only under east_dump
+  always_ff @(posedge east_clk or negedge rst_n) begin
+    if (!rst_n) begin
       east_state <= '0;
       east_half <= 1'b0;
       east_first <= 1'b0;
-      dump_state_held <= '0;
-      dump_half_held <= 1'b0;
-      dump_first_held <= 1'b0;
-      reading <= 1'b0;
-      read_index <= '0;
-      add_valid <= '0;
-      add_index <= '0;
-      wr_en <= 1'b0;
-      wr_addr <= '0;
     end else begin
-      east_dump <= dump;
       east_state <= dump_state;
       east_half <= dump_half;
       east_first <= dump_first;
+    end
+  end
 
-      if (east_dump) begin
-        reading <= 1'b1;
-        read_index <= '0;
-        dump_state_held <= east_state;
-        dump_half_held <= east_half;
-        dump_first_held <= east_first;
-      end else if (reading) begin
-        reading <= (read_index != 5'(POWER_INPUTS - 1));
-        read_index <= read_index + 5'd1;
-      end
+  always_ff @(posedge held_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dump_state_held <= '0;
+      dump_half_held <= 1'b0;
+      dump_first_held <= 1'b0;
+    end else begin
+      dump_state_held <= east_state;
+      dump_half_held <= east_half;
+      dump_first_held <= east_first;
+    end
+  end
 
-      add_valid <= {add_valid[0], reading};
+  // read sequence
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reading <= 1'b0;
+      read_index <= '0;
+    end else if (east_dump) begin
+      reading <= 1'b1;
+      read_index <= '0;
+    end else begin
+      reading <= (read_index != 5'(POWER_INPUTS - 1));
+      read_index <= read_index + 5'd1;
+    end
+  end
+
+  always_ff @(posedge index_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      add_index <= '0;
+    end else begin
       add_index <= {add_index[0], read_index};
+    end
+  end
 
-      wr_en <= add_valid[1];
+  // write port, loaded for each word of the dump
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_addr <= '0;
+    end else begin
       wr_addr <= {dump_half_held, dump_state_held, input_arriving(add_index[1])};
     end
   end
 
   assign added = (dump_first_held ? 32'd0 : rd_data) + 32'(head);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
     wr_data <= added;
   end
 
@@ -232,7 +359,8 @@ module power_det
     .bist_rd_addr (bist_rd_addr),
     .bist_wr_en   (bist_wr_en),
     .bist_wr_addr (bist_wr_addr),
-    .bist_wr_data (bist_wr_data)
+    .bist_wr_data (bist_wr_data),
+    .scan_en      (scan_en)
   );
 
 endmodule

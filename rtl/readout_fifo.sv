@@ -18,7 +18,8 @@ module readout_fifo (
   input  logic        bist_wr_en,
   input  logic [7:0]  bist_wr_addr,
   input  logic [31:0] bist_wr_data,
-  output logic [31:0] bist_rd_data
+  output logic [31:0] bist_rd_data,
+  input  logic        scan_en
 );
 
   localparam logic [8:0] PLACES = 9'd256;
@@ -68,34 +69,60 @@ module readout_fifo (
   always_ff @(posedge clk_sample or negedge rst_sample_n) begin
     if (!rst_sample_n) begin
       write_valid <= 1'b0;
-      write_address <= '0;
-      write_pointer <= '0;
       write_gray <= '0;
       read_binary_at_sample <= '0;
       free <= '0;
     end else if (sample_clear) begin
       write_valid <= 1'b0;
-      write_address <= '0;
-      write_pointer <= '0;
       write_gray <= '0;
       read_binary_at_sample <= '0;
       free <= '0;
     end else begin
       write_valid <= write_accept;
-      if (write_accept) begin
-        write_address <= write_pointer[7:0];
-        write_pointer <= write_pointer + 9'd1;
-      end
       write_gray <= to_gray(write_pointer);
       read_binary_at_sample <= from_gray(read_gray_at_sample);
       free <= PLACES - (write_pointer + {8'd0, write_accept} - read_binary_at_sample);
     end
   end
 
-  always_ff @(posedge clk_sample) begin
-    if (write_accept) begin
-      write_word <= wr_data;
+  // write pointer and word
+  logic pointer_load;
+  logic word_load;
+  logic pointer_clk;
+  logic word_clk;
+
+  assign pointer_load = !rst_sample_n || write_accept || sample_clear;
+  assign word_load = write_accept;
+
+  clock_gate u_gate_pointer (
+    .clk         (clk_sample),
+    .enable      (pointer_load),
+    .test_enable (scan_en),
+    .clk_gated   (pointer_clk)
+  );
+
+  clock_gate u_gate_word (
+    .clk         (clk_sample),
+    .enable      (word_load),
+    .test_enable (scan_en),
+    .clk_gated   (word_clk)
+  );
+
+  always_ff @(posedge pointer_clk or negedge rst_sample_n) begin
+    if (!rst_sample_n) begin
+      write_address <= '0;
+      write_pointer <= '0;
+    end else if (sample_clear) begin
+      write_address <= '0;
+      write_pointer <= '0;
+    end else begin
+      write_address <= write_pointer[7:0];
+      write_pointer <= write_pointer + 9'd1;
     end
+  end
+
+  always_ff @(posedge word_clk) begin
+    write_word <= wr_data;
   end
 
   // pointers across
@@ -172,9 +199,22 @@ module readout_fifo (
     end
   end
 
-  always_ff @(posedge clk_link) begin
-    if (read_arrived) begin
-      buffer[buffer_write_index] <= read_data;
+  // one gate for each buffer word
+  for (genvar word = 0; word < 4; word++) begin : g_buffer
+    logic buffer_load;
+    logic buffer_clk;
+
+    assign buffer_load = read_arrived && (buffer_write_index == 2'(word));
+
+    clock_gate u_gate_buffer (
+      .clk         (clk_link),
+      .enable      (buffer_load),
+      .test_enable (scan_en),
+      .clk_gated   (buffer_clk)
+    );
+
+    always_ff @(posedge buffer_clk) begin
+      buffer[word] <= read_data;
     end
   end
 
@@ -196,7 +236,8 @@ module readout_fifo (
     .bist_rd_addr (bist_rd_addr),
     .bist_wr_en   (bist_wr_en),
     .bist_wr_addr (bist_wr_addr),
-    .bist_wr_data (bist_wr_data)
+    .bist_wr_data (bist_wr_data),
+    .scan_en      (scan_en)
   );
 
   assign bist_rd_data = read_data;

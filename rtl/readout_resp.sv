@@ -14,7 +14,8 @@ module readout_resp (
   output logic [31:0]  rsp_data_out,
   output logic [3:0]   rd_en,
   output logic [7:0]   rd_addr,
-  input  logic [127:0] rd_data
+  input  logic [127:0] rd_data,
+  input  logic         scan_en
 );
 
   // request input registers
@@ -62,12 +63,25 @@ module readout_resp (
   end
 
   // own word, two cycles after the read
+  // The stages are clocked from a hit until the word has left. The receiver fields are read only
+  // with their valid, so they may take other requests' fields while clocked.
   logic       read_valid;
   logic       word_valid;
   logic [1:0] read_receiver;
   logic [1:0] word_receiver;
+  logic       own_load;
+  logic       own_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign own_load = hit || read_valid || word_valid;
+
+  clock_gate u_gate_own (
+    .clk         (clk),
+    .enable      (own_load),
+    .test_enable (scan_en),
+    .clk_gated   (own_clk)
+  );
+
+  always_ff @(posedge own_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
       word_valid <= 1'b0;
@@ -77,7 +91,7 @@ module readout_resp (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge own_clk) begin
     read_receiver <= req_rx_reg[1:0];
     word_receiver <= read_receiver;
   end

@@ -31,7 +31,9 @@ module readout_seq
   output logic        fifo_wr_en,
   output logic [31:0] fifo_wr_data,
   input  logic [8:0]  fifo_free,
-  input  logic        fifo_flush
+  input  logic        fifo_flush,
+
+  input  logic        scan_en
 );
 
   localparam int POWER_SOURCE = RECEIVERS;
@@ -165,24 +167,9 @@ module readout_seq
       start_pending <= 1'b0;
       overrun_flag <= 1'b0;
       meta_overrun <= 1'b0;
-      overruns <= '0;
       quiet_reg <= 1'b0;
-      copy_crc <= '0;
-      copy_header <= '0;
-      copy_range <= '0;
-      copy_refused <= '0;
-      copy_overruns <= '0;
     end else begin
       quiet_reg <= quiet;
-      overruns <= overruns_next;
-
-      if (cycle_done) begin
-        copy_crc <= err_crc;
-        copy_header <= err_header;
-        copy_range <= err_range;
-        copy_refused <= refused_commits;
-        copy_overruns <= overruns_next;
-      end
 
       if (start) begin
         meta_overrun <= overrun_flag;
@@ -222,6 +209,55 @@ module readout_seq
           end
         end
       end
+    end
+  end
+
+  // overrun count and status copy
+  logic overrun_load;
+  logic copy_load;
+  logic overrun_clk;
+  logic copy_clk;
+
+  // Both gates are also opened by the reset, because a simulation that starts
+  // with reset already low sees no reset edge.
+  assign overrun_load = !rst_n || overrun;
+  assign copy_load = !rst_n || cycle_done;
+
+  clock_gate u_gate_overrun (
+    .clk         (clk),
+    .enable      (overrun_load),
+    .test_enable (scan_en),
+    .clk_gated   (overrun_clk)
+  );
+
+  clock_gate u_gate_copy (
+    .clk         (clk),
+    .enable      (copy_load),
+    .test_enable (scan_en),
+    .clk_gated   (copy_clk)
+  );
+
+  always_ff @(posedge overrun_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overruns <= '0;
+    end else begin
+      overruns <= overruns_next;
+    end
+  end
+
+  always_ff @(posedge copy_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      copy_crc <= '0;
+      copy_header <= '0;
+      copy_range <= '0;
+      copy_refused <= '0;
+      copy_overruns <= '0;
+    end else begin
+      copy_crc <= err_crc;
+      copy_header <= err_header;
+      copy_range <= err_range;
+      copy_refused <= refused_commits;
+      copy_overruns <= overruns_next;
     end
   end
 
@@ -329,7 +365,24 @@ module readout_seq
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The word register is loaded in a superset of the cycles that write a word,
+  // without the FIFO room check, to keep the comparator out of the enable.
+  // It is read only in the cycle after a write.
+  logic word_load;
+  logic word_clk;
+
+  assign word_load = word_valid
+      || (phase == HEADER)
+      || ((phase == BODY) && (in_flight == 6'd0) && (local_position || fill || body_done));
+
+  clock_gate u_gate_word (
+    .clk         (clk),
+    .enable      (word_load),
+    .test_enable (scan_en),
+    .clk_gated   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     stage_word <= next_word;
   end
 
@@ -338,8 +391,14 @@ module readout_seq
   // later than its packet's last word and the CRC step has a cycle of its own.
   logic [31:0] crc_base;
   logic [31:0] crc_next;
+  logic        crc_load;
+  logic        write_load;
+  logic        crc_clk;
+  logic        write_clk;
 
   assign crc_base = stage_header ? 32'hFFFF_FFFF : crc;
+  assign crc_load = !rst_n || (stage_valid && !stage_trailer);
+  assign write_load = stage_valid;
 
   crc32_word u_crc (
     .crc_in  (crc_base),
@@ -350,16 +409,34 @@ module readout_seq
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fifo_wr_en <= 1'b0;
-      crc <= '1;
     end else begin
       fifo_wr_en <= stage_valid;
-      if (stage_valid && !stage_trailer) begin
-        crc <= crc_next;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_gate_crc (
+    .clk         (clk),
+    .enable      (crc_load),
+    .test_enable (scan_en),
+    .clk_gated   (crc_clk)
+  );
+
+  clock_gate u_gate_write (
+    .clk         (clk),
+    .enable      (write_load),
+    .test_enable (scan_en),
+    .clk_gated   (write_clk)
+  );
+
+  always_ff @(posedge crc_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      crc <= '1;
+    end else begin
+      crc <= crc_next;
+    end
+  end
+
+  always_ff @(posedge write_clk) begin
     if (stage_trailer) begin
       fifo_wr_data <= stage_fill ? ~crc : crc;
     end else begin

@@ -22,7 +22,8 @@ module rx_slice
   input  logic [31:0]            rd_data,
   output logic                   wr_en,
   output logic [7:0]             wr_addr,
-  output logic [31:0]            wr_data
+  output logic [31:0]            wr_data,
+  input  logic                   scan_en
 );
 
   // accumulator widths from the longest correlation window
@@ -42,35 +43,76 @@ module rx_slice
   logic [6:0]  thr_shadow;
   logic [6:0]  thr_active;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic shadow_revert;
+  logic coef_shadow_load;
+  logic coef_shadow_clk;
+  logic thr_shadow_load;
+  logic thr_shadow_clk;
+  logic active_load;
+  logic active_clk;
+
+  assign shadow_revert = revert && !apply;
+  assign coef_shadow_load = coef_write || shadow_revert;
+  assign thr_shadow_load = thr_write || shadow_revert;
+  assign active_load = apply;
+
+  clock_gate u_gate_coef_shadow (
+    .clk         (clk),
+    .enable      (coef_shadow_load),
+    .test_enable (scan_en),
+    .clk_gated   (coef_shadow_clk)
+  );
+
+  clock_gate u_gate_thr_shadow (
+    .clk         (clk),
+    .enable      (thr_shadow_load),
+    .test_enable (scan_en),
+    .clk_gated   (thr_shadow_clk)
+  );
+
+  clock_gate u_gate_active (
+    .clk         (clk),
+    .enable      (active_load),
+    .test_enable (scan_en),
+    .clk_gated   (active_clk)
+  );
+
+  // The settings are stored as their difference from the reset value, so that every flop resets
+  // to zero. The simulator applies an asynchronous reset only on its falling edge, and the reset
+  // held from power-up has none, so a gated flop that resets to one would stay at zero.
+  logic [31:0] coef_shadow_stored;
+  logic [31:0] coef_active_stored;
+  logic [6:0]  thr_shadow_stored;
+  logic [6:0]  thr_active_stored;
+
+  assign coef_shadow = coef_shadow_stored ^ COEF_RESET;
+  assign coef_active = coef_active_stored ^ COEF_RESET;
+  assign thr_shadow = thr_shadow_stored ^ THR_RESET;
+  assign thr_active = thr_active_stored ^ THR_RESET;
+
+  always_ff @(posedge coef_shadow_clk or negedge rst_n) begin
     if (!rst_n) begin
-      coef_shadow <= COEF_RESET;
-      coef_active <= COEF_RESET;
+      coef_shadow_stored <= '0;
     end else begin
-      if (coef_write) begin
-        coef_shadow <= write_data;
-      end else if (revert && !apply) begin
-        coef_shadow <= coef_active;
-      end
-      if (apply) begin
-        coef_active <= coef_shadow;
-      end
+      coef_shadow_stored <= coef_write ? write_data ^ COEF_RESET : coef_active_stored;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge thr_shadow_clk or negedge rst_n) begin
     if (!rst_n) begin
-      thr_shadow <= THR_RESET;
-      thr_active <= THR_RESET;
+      thr_shadow_stored <= '0;
     end else begin
-      if (thr_write) begin
-        thr_shadow <= write_data[6:0];
-      end else if (revert && !apply) begin
-        thr_shadow <= thr_active;
-      end
-      if (apply) begin
-        thr_active <= thr_shadow;
-      end
+      thr_shadow_stored <= thr_write ? write_data[6:0] ^ THR_RESET : thr_active_stored;
+    end
+  end
+
+  always_ff @(posedge active_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coef_active_stored <= '0;
+      thr_active_stored <= '0;
+    end else begin
+      coef_active_stored <= coef_shadow_stored;
+      thr_active_stored <= thr_shadow_stored;
     end
   end
 
@@ -122,7 +164,8 @@ module rx_slice
     .onebit_shift    (onebit_shift),
     .twobit_shift    (twobit_shift),
     .onebit_head     (onebit_head),
-    .twobit_head     (twobit_head)
+    .twobit_head     (twobit_head),
+    .scan_en         (scan_en)
   );
 
   // dump
@@ -145,7 +188,8 @@ module rx_slice
     .rd_data      (rd_data),
     .wr_en        (wr_en),
     .wr_addr      (wr_addr),
-    .wr_data      (wr_data)
+    .wr_data      (wr_data),
+    .scan_en      (scan_en)
   );
 
 endmodule

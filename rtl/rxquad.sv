@@ -157,7 +157,8 @@ module rxquad
     .rsp_data_out  (rsp_data_out),
     .rd_en         (response_rd_en),
     .rd_addr       (response_rd_addr),
-    .rd_data       (sram_rd_data)
+    .rd_data       (sram_rd_data),
+    .scan_en       (scan_en)
   );
 
   // memory test
@@ -214,7 +215,8 @@ module rxquad
     .bist_wr_en   (bist_wr_en),
     .bist_wr_addr (bist_wr_addr),
     .bist_wr_data (bist_wr_data),
-    .rd_data      (sram_rd_data)
+    .rd_data      (sram_rd_data),
+    .scan_en      (scan_en)
   );
 
   // receivers
@@ -251,7 +253,8 @@ module rxquad
       .rd_data      (sram_rd_data[32*r +: 32]),
       .wr_en        (dump_wr_en[r]),
       .wr_addr      (dump_wr_addr[r]),
-      .wr_data      (dump_wr_data)
+      .wr_data      (dump_wr_data),
+      .scan_en      (scan_en)
     );
 
     // port A: the dump has priority over the responder
@@ -272,7 +275,8 @@ module rxquad
       .bist_rd_addr (bist_rd_addr),
       .bist_wr_en   (bist_wr_en),
       .bist_wr_addr (bist_wr_addr),
-      .bist_wr_data (bist_wr_data)
+      .bist_wr_data (bist_wr_data),
+      .scan_en      (scan_en)
     );
   end
 
@@ -286,7 +290,7 @@ module rxquad
   // scan chains are stitched after synthesis
   logic unused_scan;
 
-  assign unused_scan = ^{scan_en, scan_mode, scan_in};
+  assign unused_scan = ^{scan_mode, scan_in};
   assign scan_out = '0;
 
   // dump deadline and port A use

@@ -12,7 +12,8 @@ module sram_2p_256x32 (
   input  logic [7:0]  bist_rd_addr,
   input  logic        bist_wr_en,
   input  logic [7:0]  bist_wr_addr,
-  input  logic [31:0] bist_wr_data
+  input  logic [31:0] bist_wr_data,
+  input  logic        scan_en
 );
 
   logic [31:0] read_word;
@@ -57,8 +58,22 @@ module sram_2p_256x32 (
     .B_BIST_BM   ({32{1'b1}})
   );
 
-  // read data register at the pin edge
+  // read data register at the pin edge, clocked only after a read
+  logic read_done;
+  logic read_clk;
+
   always_ff @(posedge rd_clk) begin
+    read_done <= bist_en ? bist_rd_en : rd_en;
+  end
+
+  clock_gate u_gate_read (
+    .clk         (rd_clk),
+    .enable      (read_done),
+    .test_enable (scan_en),
+    .clk_gated   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     rd_data <= read_word;
   end
 

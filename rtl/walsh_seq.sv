@@ -40,7 +40,9 @@ module walsh_seq
   output logic [11:0] done_dwell,
   output logic [19:0] done_counts,
   output logic [7:0]  done_offset,
-  output logic        done_half
+  output logic        done_half,
+
+  input  logic        scan_en
 );
 
   localparam int HALF_LAGS = ONEBIT_LAGS / 2;
@@ -144,7 +146,6 @@ module walsh_seq
       apply_armed <= 1'b0;
       apply_waiting <= 1'b0;
       restart_waiting <= 1'b0;
-      countdown <= '0;
     end else begin
       if (!fe_freeze) begin
         apply_armed <= commit_request && !apply_waiting;
@@ -157,12 +158,30 @@ module walsh_seq
         apply_waiting <= 1'b1;
         restart_waiting <= restart_front;
       end
+    end
+  end
 
-      if (fe_cycle_next) begin
-        countdown <= offset_next;
-      end else if (countdown != 8'd0) begin
-        countdown <= countdown - 8'd1;
-      end
+  logic countdown_load;
+  logic countdown_clk;
+
+  // Every gate is also opened by the reset, because a simulation that starts
+  // with reset already low sees no reset edge.
+  assign countdown_load = !rst_n || fe_cycle_next || (countdown != 8'd0);
+
+  clock_gate u_gate_countdown (
+    .clk         (clk),
+    .enable      (countdown_load),
+    .test_enable (scan_en),
+    .clk_gated   (countdown_clk)
+  );
+
+  always_ff @(posedge countdown_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      countdown <= '0;
+    end else if (fe_cycle_next) begin
+      countdown <= offset_next;
+    end else begin
+      countdown <= countdown - 8'd1;
     end
   end
 
@@ -183,70 +202,164 @@ module walsh_seq
   logic [31:0] pattern_source;
   logic [1:0]  state_source;
   logic [1:0]  state_following;
+  logic        s_last;
   logic        s_dwell_end;
 
   assign len_source = start_with_front ? dwell_next : dwell_active;
   assign pattern_source = start_with_front ? pattern_next : pattern_active;
   assign state_source = pattern_source[1:0];
   assign state_following = s_rest[1:0];
-  assign s_dwell_end = s_run && (s_pos + 12'd1 == s_len);
+  assign s_dwell_end = s_run && s_last;
   assign start_swap = sample_start && s_started && !start_restart;
+
+  // The end of a dwell is decoded a cycle ahead, so that the dwell step's gate
+  // enable comes from a register. Each case is compared from registers and the
+  // start decision only selects one, to keep it off the adder.
+  logic [11:0] s_pos_next;
+  logic        last_after_start;
+  logic        last_after_wrap;
+  logic        last_after_step;
+  logic        s_last_next;
+
+  assign last_after_start = (start_with_front && apply_front) ? (dwell_shadow == 12'd1) : (dwell_active == 12'd1);
+  assign last_after_wrap = (s_len == 12'd1);
+  assign last_after_step = (s_pos + 12'd2 == s_len);
+
+  always_comb begin
+    if (sample_start) begin
+      s_pos_next = '0;
+      s_last_next = last_after_start;
+    end else if (restart_front) begin
+      s_pos_next = s_pos;
+      s_last_next = s_last;
+    end else if (s_dwell_end) begin
+      s_pos_next = '0;
+      s_last_next = last_after_wrap;
+    end else if (s_run) begin
+      s_pos_next = s_pos + 12'd1;
+      s_last_next = last_after_step;
+    end else begin
+      s_pos_next = s_pos;
+      s_last_next = s_last;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s_started <= 1'b0;
       s_run <= 1'b0;
       s_pos <= '0;
-      s_dwell <= '0;
+      s_last <= 1'b0;
+    end else begin
+      s_pos <= s_pos_next;
+      s_last <= s_last_next;
+      if (sample_start) begin
+        s_run <= 1'b1;
+      end else if (restart_front) begin
+        s_run <= 1'b0;
+      end else if (s_dwell_end && (s_dwell == 4'(WALSH_DWELLS - 1))) begin
+        s_run <= 1'b0;
+      end
+    end
+  end
+
+  // cycle start, dwell step and completed-cycle copy
+  logic start_load;
+  logic number_load;
+  logic step_load;
+  logic done_load;
+  logic start_clk;
+  logic number_clk;
+  logic step_clk;
+  logic done_clk;
+
+  assign start_load = !rst_n || sample_start;
+  assign number_load = !rst_n || (sample_start && s_started);
+  assign step_load = !rst_n || sample_start || (!restart_front && s_dwell_end && (s_dwell != 4'(WALSH_DWELLS - 1)));
+  assign done_load = !rst_n || start_swap;
+
+  clock_gate u_gate_start (
+    .clk         (clk),
+    .enable      (start_load),
+    .test_enable (scan_en),
+    .clk_gated   (start_clk)
+  );
+
+  clock_gate u_gate_number (
+    .clk         (clk),
+    .enable      (number_load),
+    .test_enable (scan_en),
+    .clk_gated   (number_clk)
+  );
+
+  clock_gate u_gate_step (
+    .clk         (clk),
+    .enable      (step_load),
+    .test_enable (scan_en),
+    .clk_gated   (step_clk)
+  );
+
+  clock_gate u_gate_done (
+    .clk         (clk),
+    .enable      (done_load),
+    .test_enable (scan_en),
+    .clk_gated   (done_clk)
+  );
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s_started <= 1'b0;
       s_len <= DWELL_RESET;
+    end else begin
+      s_started <= 1'b1;
+      s_len <= len_source;
+    end
+  end
+
+  always_ff @(posedge number_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycle_number <= '0;
+    end else begin
+      cycle_number <= cycle_number + 16'd1;
+    end
+  end
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s_dwell <= '0;
       s_rest <= '0;
       s_state <= '0;
       s_first <= 1'b0;
-      s_half <= 1'b0;
       s_seen <= '0;
       s_counts <= '0;
-      cycle_number <= '0;
     end else if (sample_start) begin
-      s_started <= 1'b1;
-      s_run <= 1'b1;
-      s_pos <= '0;
       s_dwell <= '0;
-      s_len <= len_source;
       s_rest <= pattern_source[31:2];
       s_state <= state_source;
       s_first <= 1'b1;
       s_seen <= 4'b0001 << state_source;
       s_counts <= '0;
       s_counts[state_source] <= 5'd1;
-      if (s_started) begin
-        cycle_number <= cycle_number + 16'd1;
-      end
-      if (start_swap) begin
-        s_half <= !s_half;
-      end
-    end else if (restart_front) begin
-      s_run <= 1'b0;
-    end else if (s_dwell_end) begin
-      s_pos <= '0;
-      if (s_dwell == 4'(WALSH_DWELLS - 1)) begin
-        s_run <= 1'b0;
-      end else begin
-        s_dwell <= s_dwell + 4'd1;
-        s_rest <= {2'b00, s_rest[29:2]};
-        s_state <= state_following;
-        s_first <= !s_seen[state_following];
-        s_seen[state_following] <= 1'b1;
-        s_counts[state_following] <= s_counts[state_following] + 5'd1;
-      end
-    end else if (s_run) begin
-      s_pos <= s_pos + 12'd1;
+    end else begin
+      s_dwell <= s_dwell + 4'd1;
+      s_rest <= {2'b00, s_rest[29:2]};
+      s_state <= state_following;
+      s_first <= !s_seen[state_following];
+      s_seen[state_following] <= 1'b1;
+      s_counts[state_following] <= s_counts[state_following] + 5'd1;
     end
   end
 
-  // copy of the completed cycle for the readout
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cycle_done <= 1'b0;
+    end else begin
+      cycle_done <= start_swap;
+    end
+  end
+
+  always_ff @(posedge done_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s_half <= 1'b0;
       done_cycle <= '0;
       done_applied <= '0;
       done_dwell <= DWELL_RESET;
@@ -254,15 +367,13 @@ module walsh_seq
       done_offset <= '0;
       done_half <= 1'b0;
     end else begin
-      cycle_done <= start_swap;
-      if (start_swap) begin
-        done_cycle <= cycle_number;
-        done_applied <= applied_commits;
-        done_dwell <= s_len;
-        done_counts <= s_counts;
-        done_offset <= offset_active;
-        done_half <= s_half;
-      end
+      s_half <= !s_half;
+      done_cycle <= cycle_number;
+      done_applied <= applied_commits;
+      done_dwell <= s_len;
+      done_counts <= s_counts;
+      done_offset <= offset_active;
+      done_half <= s_half;
     end
   end
 
