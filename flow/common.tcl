@@ -92,6 +92,9 @@ set cts_cluster_diameter 150
 set cts_max_skew 0.15
 set clock_buffer_pattern {^sg13g2_(buf|inv)_}
 set small_clock_buffer sg13g2_buf_8
+# buffer of a gated clock that the tree builder left bare, the size of the
+# tree's own leaf buffers
+set gated_clock_buffer sg13g2_buf_4
 
 # repair after the tree
 # Wires are buffered for the library's slew and load limits alone, never for
@@ -470,6 +473,22 @@ proc matches_any {name patterns} {
     }
   }
   return 0
+}
+
+proc gated_clock_pins {gate} {
+  set pins {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getInst] ne $gate} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+proc compare_x {a b} {
+  set ax [lindex [[$a getInst] getOrigin] 0]
+  set bx [lindex [[$b getInst] getOrigin] 0]
+  return [expr {$ax < $bx ? -1 : ($ax > $bx ? 1 : 0)}]
 }
 
 proc instances_of {master_name} {

@@ -16,6 +16,54 @@ foreach gate $kept {
 }
 set kept [lsort -unique $kept]
 set kept_masters [lmap inst $kept {$inst getMaster}]
+set kept_masters_of_mux {}
+foreach inst $kept {
+  if {[[$inst getMaster] getName] ne $clock_gate_master} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $clock_mux_master} {
+      lappend kept_masters_of_mux $inst
+    }
+  }
+}
+
+# gates beside their banks
+# Each functional gate is moved to the centre of the clock pins that it
+# drives, so that its gated net stays short. The gates of the clock mux stay
+# where placement put them.
+set functional_gates {}
+foreach gate [instances_of $clock_gate_master] {
+  if {[lsearch -exact $kept_masters_of_mux $gate] < 0} {
+    lappend functional_gates $gate
+  }
+}
+set gate_moves {}
+foreach gate $functional_gates {
+  set pins [gated_clock_pins $gate]
+  if {[llength $pins] == 0} {
+    fail "clock gate [$gate getName] drives no clock pin"
+  }
+  set x 0
+  set y 0
+  foreach iterm $pins {
+    lassign [[$iterm getInst] getOrigin] pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  set x [expr {$x / [llength $pins]}]
+  set y [expr {$y / [llength $pins]}]
+  lassign [$gate getOrigin] old_x old_y
+  lappend gate_moves [um [expr {abs($x - $old_x) + abs($y - $old_y)}]]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+}
+if {[llength $functional_gates] > 0} {
+  detailed_placement
+  set gate_moves [lsort -real $gate_moves]
+  puts [format "clock gates: %d placed at the centre of their banks, moves of median %.1f and at most %.1f um" \
+    [llength $functional_gates] [lindex $gate_moves [expr {[llength $gate_moves] / 2}]] [lindex $gate_moves end]]
+}
 
 # tree
 # With the clock gates and the mux dont_touch, the tree builder delays the
@@ -30,6 +78,42 @@ foreach inst $kept master $kept_masters {
     $inst swapMaster $master
   }
   set_dont_touch [$inst getName]
+}
+
+# gated clocks
+# The library has one clock gate, of the smallest drive, and the tree builder
+# may leave a small gated clock on the gate's own output. Such a net gets
+# buffers of its own, a buffer to each cluster of clock pins, to keep the
+# clock-pin slew and fanout limits.
+set gated_buffers 0
+set gated_nets 0
+foreach gate $functional_gates {
+  set net [[$gate findITerm GCLK] getNet]
+  set loads [lmap iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set iterm
+  }]
+  set masters [lmap iterm $loads {[[$iterm getInst] getMaster] getName}]
+  if {[llength [lsearch -all -regexp $masters $clock_buffer_pattern]] > 0} {
+    continue
+  }
+  set loads [lsort -command compare_x $loads]
+  set groups [expr {([llength $loads] + $cts_cluster_size - 1) / $cts_cluster_size}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set names [lmap iterm $group {
+      get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }]
+    insert_buffer -net [$net getName] -load_pins $names -buffer_cell $gated_clock_buffer \
+      -buffer_name gated_clock_buffer_$gated_buffers -net_name gated_clock_net_$gated_buffers
+    incr gated_buffers
+  }
+  incr gated_nets
+}
+if {[llength $functional_gates] > 0} {
+  detailed_placement
+  puts "gated clocks: $gated_buffers buffers on $gated_nets of [llength $functional_gates] gated nets"
 }
 
 # early branch
