@@ -236,9 +236,32 @@ check-bist: check-bist-calcorr
 check-x: check-x-rtl check-x-netlist
 check-latency: check-latency-calcorr
 test-own-checks: test-scan-case test-scan-crossed-case test-bist-case test-x-case test-latency-case \
-  eco-miss test-sources-1.0 test-check-landing test-check-supply-reach test-check-pins test-check-chains
+  eco-miss test-sources-1.0 test-check-landing test-check-supply-reach test-check-pins test-check-chains \
+  test-check-gating
 
 .PHONY: check-scan check-bist check-x check-latency test-own-checks
+
+# clock gates of each routed level: no port register behind a functional
+# gate, and the gated flops by register for the run record
+check-gating: $(B)/rxquad/pnr/12_final.def $(B)/calcorr/pnr/12_final.def scripts/check_gating.py
+	@status=0; \
+	for level in rxquad calcorr; do \
+	  mkdir -p $(B)/reports/$$level; \
+	  $(PYTHON) scripts/check_gating.py $(B)/$$level/pnr/12_final.def --report $(B)/reports/$$level/gating.rst || status=1; \
+	done; \
+	exit $$status
+
+test-check-gating: scripts/check_gating.py
+	$(PYTHON) scripts/check_gating.py tests/cases/gating_good.def > /dev/null
+	out=$$($(PYTHON) scripts/check_gating.py tests/cases/gating_port_register.def); \
+	  test $$? -eq 1 && echo "$$out" | tail -1 | grep -q 'FAIL (port register u_walsh.fe_state'
+	out=$$($(PYTHON) scripts/check_gating.py tests/cases/gating_clock_into_logic.def); \
+	  test $$? -eq 1 && echo "$$out" | tail -1 | grep -q 'FAIL (gated clock of .* reaches _0100_'
+	out=$$($(PYTHON) scripts/check_gating.py tests/cases/gating_no_gate.def); \
+	  test $$? -eq 1 && echo "$$out" | tail -1 | grep -q 'FAIL (no functional clock gate'
+	@echo "test-check-gating: a gated port register, a gated clock into logic and a layout without gates fail as expected"
+
+.PHONY: check-gating test-check-gating
 
 # own timing and power checks
 include tools/timing.mk
@@ -265,7 +288,7 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS ?=
 GRADES = 135 150
 OWN_CHECKS = check-floorplan check-scan check-bist check-x check-latency check-flat-timing check-skew check-power check-views ir-maps \
-  check-restart check-landing check-supply-reach check-pins
+  check-restart check-landing check-supply-reach check-pins check-gating
 
 # $(1) target, made once for each grade. With GRADE_JOBS=2 both grades are
 # made at once, each into a log of its own that is printed when both end.
