@@ -1,9 +1,10 @@
 # release 1.0's sources
-# rtl/ and tb/ hold the march restart fix of release 1.1 and the memory test
-# of release 1.4, whose RTL and test changes stay in eco/ as patches. Release
+# rtl/ and tb/ hold the march restart fix of release 1.1, the memory test
+# of release 1.4 and the clock gates of release 2.1, whose RTL and test
+# changes stay in eco/ as patches. Release
 # 1.0's sources are made by taking the patches out again, so that the restart
 # case can be run on them; a later change to tb/ goes into the 1.4 patch.
-ECO_PATCHES = eco/march_restart.patch eco/march_restart_test.patch eco/memory_test.patch
+ECO_PATCHES = eco/march_restart.patch eco/march_restart_test.patch eco/memory_test.patch eco/clock_gating.patch
 SOURCES_1_0_SCRIPT = scripts/release_1_0_sources.sh
 SOURCES_1_0_DIR = $(B)/src-1.0
 
