@@ -1,0 +1,46 @@
+# testbenches of the split accumulators, on two threads
+GATING_SIM = timeout $(CHECK_TIMEOUT) $(SIM) -nospecify $(SIM_DEFINES) --threads 2 --build-threads 2 --seed $(CHECK_SEED) \
+  -f tb/gating/files.f
+GATING_SRAM = rtl/sram_2p_256x32.sv \
+  -v $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  -v $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
+
+# $(1) run, $(2) bench, $(3) sources under test
+define gating_run
+	@mkdir -p $(GATING_DIR)/$(1)
+	$(GATING_SIM) $(3) tb/gating/$(2).sv --top $(2) > $(GATING_DIR)/$(1)/sim.log 2>&1; \
+	  echo "simulator exit $$?" >> $(GATING_DIR)/$(1)/sim.log
+	@grep -m 1 '^FAIL' $(GATING_DIR)/$(1)/sim.log || true
+	@grep -x -E 'BENCH (PASS|FAIL)|simulator exit [0-9]+' $(GATING_DIR)/$(1)/sim.log || true
+endef
+
+# $(1) run, $(2) bench, $(3) sources under test
+define gating_pass
+	$(call gating_run,$(1),$(2),$(3))
+	@grep -q -x 'BENCH PASS' $(GATING_DIR)/$(1)/sim.log && grep -q -x 'simulator exit 0' $(GATING_DIR)/$(1)/sim.log \
+	  && ! grep -q '^FAIL' $(GATING_DIR)/$(1)/sim.log \
+	  || { tail -5 $(GATING_DIR)/$(1)/sim.log; echo "FAIL: $(1): expected BENCH PASS"; exit 1; }
+	@echo "$(1): BENCH PASS as expected"
+endef
+
+# $(1) run, $(2) bench, $(3) sources under test, $(4) pattern of the first FAIL line
+# An expected failure needs the bench's verdict, exit 1 from its $fatal and
+# the named first finding, so that a crash or a time-out never counts as one.
+define gating_fail
+	$(call gating_run,$(1),$(2),$(3))
+	@grep -q -x 'BENCH FAIL' $(GATING_DIR)/$(1)/sim.log && grep -q -x 'simulator exit 1' $(GATING_DIR)/$(1)/sim.log \
+	  && grep -m 1 '^FAIL' $(GATING_DIR)/$(1)/sim.log | grep -q -E '$(4)' \
+	  || { tail -5 $(GATING_DIR)/$(1)/sim.log; echo "FAIL: $(1): expected BENCH FAIL with a first line '$(4)'"; exit 1; }
+	@echo "$(1): BENCH FAIL as expected"
+endef
+
+check-gating-benches:
+	$(call gating_pass,lag_accum,lag_accum_split_tb,rtl/lag_accum.sv)
+	$(call gating_pass,power_sum,power_sum_split_tb,$(GATING_SRAM) rtl/power_det.sv)
+
+test-gating-benches: check-gating-benches $(GATING_FAULT_COPIES)
+	$(call gating_fail,onebit_shift,lag_accum_split_tb,$(GATING_FAULTS)/onebit_shift/lag_accum.sv,^FAIL one-bit head in dwell 1)
+	$(call gating_fail,onebit_borrow,lag_accum_split_tb,$(GATING_FAULTS)/onebit_borrow/lag_accum.sv,^FAIL one-bit lag [0-9]+ in dwell 1. integration)
+	$(call gating_fail,leaf_shift,power_sum_split_tb,$(GATING_SRAM) $(GATING_FAULTS)/leaf_shift/power_det.sv,^FAIL .* in dwell 1. dump: )
+
+.PHONY: check-gating-benches test-gating-benches
