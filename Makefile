@@ -203,7 +203,7 @@ clean-pnr:
 SIGNOFF ?= signoff
 CI_CORES ?= 8
 
-ci: ci-function eco-miss model-test rxquad-check test-check-floorplan test-check-views equiv-rxquad ci-early ci-150
+ci: ci-function eco-miss model-test test-gating-benches rxquad-check test-check-floorplan test-check-views equiv-rxquad ci-early ci-150
 
 # the function checks of the released RTL and testbench
 ci-function:
@@ -237,9 +237,40 @@ check-x: check-x-rtl check-x-netlist
 check-latency: check-latency-calcorr
 test-own-checks: test-scan-case test-scan-crossed-case test-bist-case test-x-case test-latency-case \
   eco-miss test-sources-1.0 test-check-landing test-check-supply-reach test-check-pins test-check-chains \
-  test-check-gating
+  test-check-gating test-gating-benches
 
 .PHONY: check-scan check-bist check-x check-latency test-own-checks
+
+# split accumulators: unit testbenches on rtl/ and on copies of it with a
+# fault in the clock enable of an upper part
+GATING_DIR = $(CHECK_DIR)/gating
+GATING_FAULTS = $(GATING_DIR)/faults
+GATING_FAULT_COPIES = $(GATING_FAULTS)/onebit_shift/lag_accum.sv $(GATING_FAULTS)/onebit_borrow/lag_accum.sv \
+  $(GATING_FAULTS)/leaf_shift/power_det.sv
+
+# A copy must differ from its source in exactly one line, so that a change of
+# the RTL that the expression no longer matches stops here.
+fault_made = test "$$(diff $< $@ | grep -c '^>')" = 1 || { rm -f $@; echo "FAIL: the fault does not apply to $<"; exit 1; }
+
+# the dump shift missing from the one-bit upper enable
+$(GATING_FAULTS)/onebit_shift/lag_accum.sv: rtl/lag_accum.sv
+	@mkdir -p $(@D)
+	sed 's/ || onebit_shift;$$/;/' $< > $@
+	@$(fault_made)
+
+# a borrow that never clocks the one-bit upper part
+$(GATING_FAULTS)/onebit_borrow/lag_accum.sv: rtl/lag_accum.sv
+	@mkdir -p $(@D)
+	sed 's/(onebit_carry\[j\] ^ onebit_negative\[j\])/(onebit_carry[j] \&\& !onebit_negative[j])/' $< > $@
+	@$(fault_made)
+
+# the group's shift missing from the upper enable of a power sum
+$(GATING_FAULTS)/leaf_shift/power_det.sv: rtl/power_det.sv
+	@mkdir -p $(@D)
+	sed 's/ || leaf_shift\[GROUP\] || / || /' $< > $@
+	@$(fault_made)
+
+include tools/gating_benches.mk
 
 # clock gates of each routed level: no port register behind a functional
 # gate, and the gated flops by register for the run record
@@ -288,7 +319,7 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS ?=
 GRADES = 135 150
 OWN_CHECKS = check-floorplan check-scan check-bist check-x check-latency check-flat-timing check-skew check-power check-views ir-maps \
-  check-restart check-landing check-supply-reach check-pins check-gating
+  check-restart check-landing check-supply-reach check-pins check-gating check-gating-benches
 
 # $(1) target, made once for each grade. With GRADE_JOBS=2 both grades are
 # made at once, each into a log of its own that is printed when both end.
