@@ -319,7 +319,7 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS ?=
 GRADES = 135 150
 OWN_CHECKS = check-floorplan check-scan check-bist check-x check-latency check-flat-timing check-skew check-power check-views ir-maps \
-  check-restart check-landing check-supply-reach check-pins check-gating check-gating-benches
+  check-restart check-landing check-supply-reach check-pins check-gating check-gating-benches gating-report
 
 # $(1) target, made once for each grade. With GRADE_JOBS=2 both grades are
 # made at once, each into a log of its own that is printed when both end.
@@ -395,6 +395,30 @@ $(REPORT_DIR)/$(1)/cell_origin.txt: $$(call stamp,$$(foreach stage,$$(CELL_STAGE
 endef
 $(eval $(call cell_origin,rxquad))
 $(eval $(call cell_origin,calcorr))
+
+# clock gates of each routed level on the sign-off's extraction: the worst
+# enable setup and hold and the worst slew at a gated clock pin, by corner
+# and mode, with the worst paths in the logs
+GATING_RUNS = slow-func slow-shift slow-bist typ-func fast-func fast-shift fast-bist
+
+define gating_report
+$(REPORT_DIR)/$(1)/gating.txt: $$(call stamp,$(B)/$(1)/pnr/12_final.odb flow/gating_report.tcl)
+	@mkdir -p $(REPORT_DIR)/$(1)/gating
+	@$(foreach run,$(GATING_RUNS),LEVEL=$(1) CORNER=$(firstword $(subst -, ,$(run))) MODE=$(lastword $(subst -, ,$(run))) PATHS=1 \
+	  SPEF=$(B)/$(1)/extraction/parasitics/$(VIEW_SPEF_$(firstword $(subst -, ,$(run)))).spef \
+	  $$(PNR) flow/gating_report.tcl > $(REPORT_DIR)/$(1)/gating/$(run).log 2>&1 || { tail -5 $(REPORT_DIR)/$(1)/gating/$(run).log; exit 1; }; )
+	@for run in $(GATING_RUNS); do \
+	  echo "$$$$run"; \
+	  grep -E '^(gates|enable setup|enable hold|gated clock pins):' $(REPORT_DIR)/$(1)/gating/$$$$run.log | sed 's/^/  /'; \
+	done > $$@.part
+	@test $$$$(grep -c '^  ' $$@.part) -eq $$$$(( 4 * $(words $(GATING_RUNS)) )) || { echo "FAIL: a gating report run gave no figures"; exit 1; }
+	@mv $$@.part $$@
+	@cat $$@
+endef
+$(eval $(call gating_report,rxquad))
+$(eval $(call gating_report,calcorr))
+
+gating-report: $(REPORT_DIR)/rxquad/gating.txt $(REPORT_DIR)/calcorr/gating.txt
 
 # checksums of both levels' routed netlists, DEFs and GDS, the GDS also with
 # their write dates set to zero
@@ -489,4 +513,4 @@ doc-pins: scripts/pin_table.py scripts/place_table.py runs/release-1.4-layout-di
 	  -o runs/release-1.4-places.tsv
 	$(PYTHON) scripts/pin_table.py build/calcorr/views/calcorr.lef -o doc/pins.rst
 
-.PHONY: routed-utilization cell-origin hold-compare worst-paths doc-pins views-compare boundary-slack
+.PHONY: routed-utilization cell-origin hold-compare worst-paths doc-pins views-compare boundary-slack gating-report
