@@ -44,3 +44,19 @@ test-gating-benches: check-gating-benches $(GATING_FAULT_COPIES)
 	$(call gating_fail,leaf_shift,power_sum_split_tb,$(GATING_SRAM) $(GATING_FAULTS)/leaf_shift/power_det.sv,^FAIL .* in dwell 1. dump: )
 
 .PHONY: check-gating-benches test-gating-benches
+
+# enable duty of every clock gate and carry rates of the split sums, in the
+# top testbench's workload and virus runs at the grade's period
+GATE_DUTY_DIR = $(REPORT_DIR)/gate_duty
+
+gate-duty: tb/gating/gate_duty.sv scripts/gate_duty.py
+	@mkdir -p $(GATE_DUTY_DIR)
+	@for run in workload virus; do \
+	  timeout $(CHECK_TIMEOUT) $(SIM) $(SIM_DEFINES) --threads 2 --build-threads 4 --seed 1 -f tb/files.f tb/gating/gate_duty.sv \
+	    --top calcorr_tb +test=$$run +period_ns=$(SAMPLE_PERIOD_NS) > $(GATE_DUTY_DIR)/$$run.log 2>&1; \
+	  grep -q -x 'BENCH PASS' $(GATE_DUTY_DIR)/$$run.log || { tail -5 $(GATE_DUTY_DIR)/$$run.log; echo "FAIL: gate-duty: run $$run did not pass"; exit 1; }; \
+	done
+	cd $(GATE_DUTY_DIR) && $(PYTHON) $(CURDIR)/scripts/gate_duty.py workload.log virus.log > summary.md
+	@cat $(GATE_DUTY_DIR)/summary.md
+
+.PHONY: gate-duty
