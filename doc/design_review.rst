@@ -426,3 +426,66 @@ sound at 150 MHz. The three faults below were found.
      - ``make check-views`` with the views' port margins at every corner for
        both grades, and the table of mean arrivals against release 1.4 in
        Integration notes, Clocks.
+
+Clock gating
+------------
+
+The plan of the functional clock gates was checked against the requirements,
+the released RTL, flow and limits, and release 2.0's power table. Every
+power goal was found reachable by the method of the plan. The three faults
+below keep the IDs C1 to C3 that the check gave them, so they are cited as
+clock gating C1 to C3, apart from the second check's C1 to C4 above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C1
+     - ``fe_state``, ``fe_rest`` and ``fe_dwell`` load once a dwell, so they
+       would be gated. The tree stage moves every start register of the
+       ``fe_`` outputs onto the early branch by reconnecting its clock pin,
+       which bypasses any gate. With the hold multiplexer gone such a bank
+       takes every edge, and ``fe_state`` shows the next dwell's state from
+       the second cycle of each dwell. CI's equivalence check runs before the
+       tree and cannot see it.
+     - high
+     - The port registers of both levels, the ``fe_`` registers included,
+       are never gated (Plan, Clock gating).
+     - The locked testbench on both netlists of each grade and the sign-off's
+       equivalence check on the routed netlist. ``make check-gating`` fails
+       on any port register behind a functional gate in the routed layout
+       of either level, and on a bad case with a gated ``fe_state``.
+   * - C2
+     - The sums are not read in place. Each receiver's accumulators empty
+       through slot 0 and the power sums shift east for 17 cycles, with no
+       product valid, so an upper-part enable made of carry, borrow and
+       clear alone stays off during the shift. A sum split at bit 6 with
+       lag 0 at +40 and lag 1 at -3 would write lag 1 as +61.
+     - high
+     - The upper part of every split accumulator is also clocked in every
+       cycle of its dump shift.
+     - The locked testbench's model comparison of every packet at both
+       grades, and ``make check-gating-benches``, which compares every split
+       sum in every cycle with an unsplit model and fails on copies of the
+       RTL without the shift term (``test-gating-benches``, also in CI). A
+       sum has the parity of its product count, so the case is run as
+       +39 and -3 after 41 products and +40 and -4 after 40.
+   * - C3
+     - ``sg13g2_slgcp_1`` is the kit's only gate. Its output transition
+       reaches 150 ps at about 35 fF at the typical corner, and an upper part
+       of 8 scan flip-flops is 23.5 fF of pins and about 11 fF of wire. The
+       tree builder may leave a clock of ten registers or fewer without a
+       buffer, and the released tree stage repaired only the clock ports'
+       nets.
+     - medium
+     - The tree stage gives every gated net that the tree builder leaves on
+       the gate's own output a buffer for each cluster of at most eight
+       clock pins (Plan, Clock tree).
+     - The sign-off's clock check at every corner and mode, and ``make
+       gating-report``, which names the worst slew at a gated clock pin per
+       corner and mode.

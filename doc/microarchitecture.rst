@@ -52,18 +52,41 @@ Port                                                          Dir Description
 ``bist_en``                                                   in  BIST owns both ports (static during a run)
 ``bist_rd_en``, ``bist_rd_addr[7:0]``                         in  BIST read
 ``bist_wr_en``, ``bist_wr_addr[7:0]``, ``bist_wr_data[31:0]`` in  BIST write
+``scan_en``                                                   in  test enable of the read-data register's clock gate
 ============================================================= === =========================================================
+
+The read-data register is clocked only in the cycle after a read, functional
+or BIST, through a clock gate enabled by a one-bit registered read flag. The
+macro holds its output between reads, so the register's value is the same as
+when it was clocked in every cycle.
 
 ``mbist_engine #(NUM)`` has the ports ``clk``, ``rst_n``, ``run``, ``done``,
 ``fail[NUM-1:0]``, the shared BIST outputs ``bist_en``, ``bist_rd_en``,
 ``bist_rd_addr[7:0]``, ``bist_wr_en``, ``bist_wr_addr[7:0]``,
-``bist_wr_data[31:0]``, and ``rd_data[NUM*32-1:0]`` from the wrappers. It runs
+``bist_wr_data[31:0]``, ``rd_data[NUM*32-1:0]`` from the wrappers and
+``scan_en``. Its registers sit behind one clock gate that is enabled from
+``run`` until the engine is idle again, so every cycle of a test is clocked. It runs
 on ``clk`` with its own reset ``rst_n`` (the base sample reset, not held by
 BIST). It starts on the rising edge of ``run``, drives
 the BIST ports of its ``NUM`` SRAMs together, compares each ``rd_data``, and
 raises ``done`` at the end. ``done`` and the sticky ``fail[NUM-1:0]`` hold until
 ``run`` falls. It keeps every memory enable low for a cycle before and after
 ``bist_en`` changes.
+
+Clock gates
+-----------
+
+Every module with a gated bank takes ``scan_en`` as its last input, and each
+bank sits behind a ``clock_gate`` instance named ``u_gate_<bank>``, whose
+gated clock is ``<bank>_clk`` and whose enable is ``<bank>_load`` or the
+bank's load condition (Plan, Clock gating). A gated register is written
+unconditionally in its process. The split accumulators are the lower parts
+``onebit_lower``, ``twobit_lower`` and ``lower`` of ``power_det``, clocked in
+every cycle, and one upper part ``upper`` per sum in a generate block behind
+its own gate. The coefficient and threshold registers of ``rx_slice`` are
+stored as ``coef_shadow_stored`` and the like, their values XORed with the
+reset values, so that each resets to zero. The top's gates of a bank with a
+reset are also enabled while that reset is asserted.
 
 Internal interfaces
 -------------------

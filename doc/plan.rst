@@ -93,7 +93,9 @@ and keeps every other period in both tables.
 The three clocks are asynchronous to each other. No clock is divided or
 generated inside the block. The only clock switch is the glitch-free mux that
 moves the readout FIFO's read port from ``clk_link`` to ``clk_sample`` during
-memory BIST.
+memory BIST. Banks of registers that load on an event take their clock
+through a functional clock gate of their own domain, on ``clk_sample`` or
+``clk_link`` (Clock gating). No register of ``tck`` is gated.
 
 ====== ==================== ================== ======== ===============================================
 Mode   ``clk_sample``       ``clk_link``       ``tck``  Conditions
@@ -536,10 +538,13 @@ partition from west to east, and through the top's remaining flops back to
 partitions, which stand in the RTL, and one at each end of the partition
 group, which the stitch adds. The top's flops of ``clk_sample`` and
 ``clk_link`` follow one another along a chain without a lockup at each change
-of clock, so the tester pulses both clocks as one in shift. The only clock
-gates are the two of the FIFO clock mux. ``scan_mode`` holds the one of
-``clk_link`` open, and the test enable of the other is tied to 0. Also
-in scan mode ``scan_mode`` holds the reset synchronizers and the select of
+of clock, so the tester pulses both clocks as one in shift. Of the two gates
+of the FIFO clock mux, ``scan_mode`` holds the one of ``clk_link`` open, and
+the test enable of the other is tied to 0. Every functional clock gate has
+``scan_en`` on its test enable, so in shift every gated flip-flop takes every
+edge, and the chains pass through gated and ungated flip-flops of a domain
+alike. In ``bist`` the march engines and the SRAM read-data registers are
+clocked in every cycle of the test. Also in scan mode ``scan_mode`` holds the reset synchronizers and the select of
 the FIFO clock mux on ``clk_link``. A chain is about ``R / 8`` flops
 long, where ``R`` is the number of scan flops of the top and its four
 partitions, and shifts in ``R / 8 x 40 ns``. ``R`` comes from the first
@@ -685,7 +690,12 @@ not placed symmetrically about the die centre, because the east end is wider
 than the west end, so the trunk is balanced by its delay and not by its
 length. The top's tree allows for each partition's own insertion delay as its
 timing view gives it. Skew across the hierarchy must stay within 0.7 ns and is
-measured on flat timing of the whole block.
+measured on flat timing of the whole block, gated flip-flops included.
+
+The tree is built through the functional clock gates, each placed at the
+centre of its bank, and balanced with the ungated flip-flops. A gated net
+that the tree builder leaves without a buffer gets one for each cluster of at
+most eight clock pins (Clock gating).
 
 The ``fe_`` output registers take an early branch of the trunk near the clock
 entry, beside their pins, because their output budget leaves little room for
@@ -1221,6 +1231,170 @@ placement, runs the floorplan check with its outline and utilization lines,
 and runs the sign-off's early checks on the placed partition. The top's
 layout, the equivalence check, coverage and mutants of the grade are not in
 CI. They run in ``make signoff``.
+
+Clock gating
+------------
+
+Release 2.1 cuts the block's power with functional clock gates in the RTL of
+both levels, built from the same ``rtl/`` for both grades. Before it, every
+flip-flop took every edge of its clock. In release 2.0's sign-off power table
+(135 MHz grade, typical corner, power-virus activity) the partition draws
+32.10 mW, of which 21.12 mW is in its 3,107 flip-flops and 5.90 mW in its
+clock tree, and the top draws 26.06 mW of its own, of which 16.07 mW is in
+its flip-flops and 6.58 mW in its tree. A flip-flop that holds its value
+still costs its clock pin. The 128 coefficient shadow flops of a partition
+never change in the virus run and cost 5.84 uW each at 135 MHz (6.52 uW at
+150 MHz), and this figure is taken as the cost ``p`` of a held flip-flop.
+
+Method
+~~~~~~
+
+A gate serves one bank of registers of one clock domain that load together,
+and its enable replaces the bank's hold multiplexer, so a bank never keeps
+both. Every gate is a ``clock_gate`` instance, the kit's latch-based
+``sg13g2_slgcp_1``, with ``scan_en`` on its test enable. An enable comes from
+registers of the gate's own domain through a short cone, because the gate
+sits upstream of its bank in the tree and its clock arrives earlier. A bank
+of ``n`` flip-flops whose enable is on in a share ``e`` of the cycles saves
+about
+
+.. math::
+
+   S = n \, p \, (1 - e) - p
+
+where the last term is the gate itself, whose clock pin toggles in every
+cycle at about the cost of one flip-flop (the two gates of the FIFO clock
+mux in release 2.0's table). The tree before a gate then drives one pin in
+place of ``n``, which the estimate leaves out. Only banks of at least four
+flip-flops with an enable on in well under half of the cycles are gated.
+
+These are never gated: the port registers of both levels, which include the
+registers behind the ``fe_`` outputs on the early branch (Design review,
+clock gating C1),
+synchronizer and reset-synchronizer stages, lockup latches, the clock mux,
+and the pipelines that change in every cycle (the FIR, the reference delay
+lines, the branch delays, the lag products, the power squares and the head
+pipeline). The partition's timing views therefore keep their clock arrivals
+at the ports.
+
+Accumulator split
+~~~~~~~~~~~~~~~~~
+
+An accumulator of ``W`` bits is split at bit ``k``. The lower ``k`` bits are
+clocked in every cycle as before. The upper part is clocked when the lower
+part carries or borrows, when the accumulator clears, and in every cycle of
+the dump shift that empties the sums through slot 0 (Design review,
+clock gating C2). Its
+duty is ``e(k) = c(k) + s``, where ``c(k)`` is the share of cycles with a
+carry or borrow into bit ``k`` and ``s`` the share of shift cycles, which
+never overlap because no product is valid during a shift. The clock pins
+toggled per accumulator and cycle, gate included, are
+
+.. math::
+
+   k + (W - k) \, e(k) + 1
+
+and the split is the ``k`` that makes this smallest. The carry rates below
+were counted in the top testbench's ``virus`` and ``workload`` runs on the
+RTL at both grades by ``make gate-duty``, which also gives every gate's
+duty. The sums are release 2.0's, because the function is unchanged. A step of the two-bit sums reaches 9, so their lower part
+needs 5 bits, and the 11-bit squares need 11 bits in the power sums.
+
+============= === ============ ============================ ============================
+Sum           W   k            Pins per cycle, virus 135    Pins per cycle, workload 135
+============= === ============ ============================ ============================
+one-bit lag   12  2            5.69                         5.69
+one-bit lag   12  **3**        **5.43**                     **5.43**
+one-bit lag   12  4            5.85                         5.85
+two-bit lag   16  **5**        **7.66**                     **6.75**
+two-bit lag   16  6            7.81                         7.43
+power         21  **11**       **13.88**                    **12.54**
+power         21  12           13.99                        13.39
+============= === ============ ============================ ============================
+
+The one-bit sums carry into bit ``k`` at about half the rate of bit
+``k - 1`` up to bit 4 (0.223, 0.113 and 0.060 of the cycles into bits 2, 3
+and 4), and the shift adds 0.046 at 24 lags and 0.031 at 16. Above bit 4 the
+remaining changes are zero crossings, which change every bit. The 150 MHz
+grade gives the same choices (5.31 pins per cycle at ``k`` = 3 against 5.58
+and 5.73). The splits are therefore bit 3 for the one-bit sums, bit 5 for
+the two-bit sums and bit 11 for the power sums, in both grades.
+
+Banks and gates
+~~~~~~~~~~~~~~~
+
+The table gives the banks, their load conditions, the duty counted in the
+``virus`` run of each grade (``make gate-duty``), and the saving expected
+from ``S`` at each grade per instance of the level. ``p`` is 5.84 uW at 135 MHz and 6.52 uW at
+150 MHz, and 2.16 uW on ``clk_link`` in both grades. The SRAM read data
+banks add one flip-flop each, the registered read flag that enables them.
+
+================================================= =========== ======================================================================= ======= ========== ============= ===========
+Bank                                              Level       Load condition                                                          Gates   Flip-flops Duty          Saving, mW
+================================================= =========== ======================================================================= ======= ========== ============= ===========
+one-bit sum upper parts, bits 11..3               ``rxquad``  carry or borrow out of bits 2..0 with a product valid, or one-bit shift 96 / 64 864 / 576  0.159 / 0.145 3.68 / 2.79
+two-bit sum upper parts, bits 15..5               ``rxquad``  carry or borrow out of bits 4..0 with a product valid, or two-bit shift 16 / 16 176 / 176  0.151 / 0.156 0.78 / 0.86
+coefficient and threshold shadows                 ``rxquad``  write of the register, or revert without apply                          8 / 8   156 / 156  0.000 / 0.000 0.86 / 0.96
+coefficient and threshold actives                 ``rxquad``  apply                                                                   4 / 4   156 / 156  0.000 / 0.000 0.89 / 0.99
+dump fields, slots and write data                 ``rxquad``  dump start, or a dump stage valid                                       16 / 16 248 / 248  0.052 / 0.037 1.28 / 1.45
+SRAM read data                                    ``rxquad``  a read in the cycle before, functional or BIST                          4 / 4   128 / 128  0.049 / 0.035 0.66 / 0.75
+responder and march engine                        ``rxquad``  a request or word of the partition's own, or a march running            2 / 2   46 / 46    0.008 / 0.006 0.25 / 0.28
+power sum upper parts, bits 20..11                ``calcorr`` carry out of bits 10..0 in the window, or shift of its group            17 / 17 170 / 170  0.188 / 0.188 0.71 / 0.79
+power dump control and write data                 ``calcorr`` dump, or a read or add stage of the dump valid                          6 / 6   69 / 69    0.030 / 0.030 0.36 / 0.40
+configuration shadows, actives, stages, counters  ``calcorr`` write to its address, revert, apply, commit decision or stage move      13 / 13 322 / 322  0.002 / 0.002 1.80 / 2.01
+sequencer start, step and done copies             ``calcorr`` cycle start, dwell end or swap                                          5 / 5   172 / 172  0.002 / 0.002 0.97 / 1.09
+readout staging, CRC, copies and FIFO write       ``calcorr`` word staged, header or trailer, swap, overrun                           7 / 7   241 / 241  0.107 / 0.082 1.22 / 1.40
+crossing destinations                             ``calcorr`` request seen and not yet taken                                          2 / 2   89 / 89    0.027 / 0.025 0.49 / 0.55
+crossing held data, FIFO words and FIFO read data ``calcorr`` source handshake, write of its word, or a read (``clk_link``)           7 / 7   249 / 249  0.149 / 0.132 0.44 / 0.45
+SRAM read data and march engine                   ``calcorr`` a read in the cycle before, or a march running                          2 / 2   70 / 70    0.018 / 0.018 0.38 / 0.43
+================================================= =========== ======================================================================= ======= ========== ============= ===========
+
+The estimate is 8.41 mW per partition (26%) and 6.37 mW for the top alone
+(24%) at 135 MHz, and 8.10 mW (27%) and 7.11 mW (25%) at 150 MHz. For the
+block with its partitions it is 40.0 mW (26%) at 135 MHz and 39.5 mW (26%)
+at 150 MHz. The goals below are each grade's release 2.0 figures less 15%
+for each level alone and less 20% for the block and for the flat sustained
+workload (``check-power``).
+
+=========================================== ================== ==================
+Power at the typical corner                 135 MHz, at most   150 MHz, at most
+=========================================== ================== ==================
+partition, power-virus run                  27.28 mW (32.10)   25.85 mW (30.41)
+top alone, power-virus run                  22.15 mW (26.06)   24.04 mW (28.28)
+block with its partitions, power-virus run  123.55 mW (154.44) 119.93 mW (149.91)
+flat block, sustained workload              97.29 mW (121.61)  94.86 mW (118.57)
+=========================================== ================== ==================
+
+The power-virus power must stay at least the sustained workload's in each
+grade, so that the IR limits, which are held at 1.25 times the virus power,
+still cover the workload.
+
+Simulation of a gated bank with an asynchronous reset needs care. The
+testbench holds each reset low from time zero, so a register sees no falling
+edge of its reset, and a process of ``always_ff @(posedge clk or negedge
+rst_n)`` takes its reset value only at a clock edge. The top's gates are
+therefore also enabled while their domain's reset is asserted. The
+partition's coefficient and threshold registers, the only gated registers of
+the partition with a reset value other than zero, hold their value XORed with
+the reset value, so that every gated flip-flop of the partition resets to
+zero. Both cost no flip-flop.
+
+Test and layout
+~~~~~~~~~~~~~~~
+
+In ``shift`` the test enable opens every gate, so every flip-flop shifts. In
+``bist`` the march engines and every register that they use (the SRAM read
+data, the engines' own state) are clocked for every cycle of the test. The
+gates' setup and hold are timed in every mode at both corners by the
+timing analysis of the cell's own checks, with no exception.
+
+Each gate is moved to the centre of the clock pins that it drives before the
+tree is built, and the tree is built through the gates and balanced with the
+ungated flip-flops. The kit has one gate, of the smallest drive, so the tree
+stage gives every gated net that the tree builder left on the gate's own
+output a buffer for each cluster of at most eight clock pins (Design
+review, clock gating C3). Skew is measured across the hierarchy with the
+gated flip-flops counted.
 
 Releases
 --------
