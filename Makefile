@@ -237,7 +237,7 @@ check-x: check-x-rtl check-x-netlist
 check-latency: check-latency-calcorr
 test-own-checks: test-scan-case test-scan-crossed-case test-bist-case test-x-case test-latency-case \
   eco-miss test-sources-1.0 test-check-landing test-check-supply-reach test-check-pins test-check-chains \
-  test-check-gating test-gating-benches
+  test-check-gating test-gating-benches test-check-power-goals
 
 .PHONY: check-scan check-bist check-x check-latency test-own-checks
 
@@ -294,6 +294,22 @@ test-check-gating: scripts/check_gating.py
 
 .PHONY: check-gating test-check-gating
 
+# power of the grade against release 2.1's goals, from both levels' sign-off
+# reports and the flat check-power
+POWER_GOALS = runs/power-goals.tsv
+check-power-goals: scripts/check_power_goals.py $(POWER_GOALS)
+	$(PYTHON) scripts/check_power_goals.py $(if $(GRADE),$(GRADE),135) $(POWER_GOALS) \
+	  $(B)/signoff/rxquad/report.json $(B)/signoff/calcorr/report.json $(CHECK_DIR)/power.txt
+
+# release 2.0's figures of the 135 MHz grade miss every goal
+test-check-power-goals: scripts/check_power_goals.py $(POWER_GOALS)
+	out=$$($(PYTHON) scripts/check_power_goals.py 135 $(POWER_GOALS) tests/cases/power_goals/rxquad.json \
+	  tests/cases/power_goals/calcorr.json tests/cases/power_goals/power.txt); \
+	  test $$? -eq 1 && echo "$$out" | tail -1 | grep -q -x 'check-power-goals: FAIL (missed: partition_virus, top_alone_virus, block_virus, flat_workload)'
+	@echo "test-check-power-goals: release 2.0's figures miss every goal as expected"
+
+.PHONY: check-power-goals test-check-power-goals
+
 # own timing and power checks
 include tools/timing.mk
 
@@ -319,7 +335,7 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS ?=
 GRADES = 135 150
 OWN_CHECKS = check-floorplan check-scan check-bist check-x check-latency check-flat-timing check-skew check-power check-views ir-maps \
-  check-restart check-landing check-supply-reach check-pins check-gating check-gating-benches gating-report
+  check-restart check-landing check-supply-reach check-pins check-gating check-gating-benches gating-report check-power-goals
 
 # $(1) target, made once for each grade. With GRADE_JOBS=2 both grades are
 # made at once, each into a log of its own that is printed when both end.
