@@ -83,10 +83,9 @@ bank's load condition (Plan, Clock gating). A gated register is written
 unconditionally in its process. The split accumulators are the lower parts
 ``onebit_lower``, ``twobit_lower`` and ``lower`` of ``power_det``, clocked in
 every cycle, and one upper part ``upper`` per sum in a generate block behind
-its own gate. The coefficient and threshold registers of ``rx_slice`` are
-stored as ``coef_shadow_stored`` and the like, their values XORed with the
-reset values, so that each resets to zero. The top's gates of a bank with a
-reset are also enabled while that reset is asserted.
+its own gate. The gate of every bank with a reset is also enabled while that
+reset is asserted, so that a simulation that starts with the reset low, and
+so sees no reset edge, still gives the bank its reset value.
 
 Internal interfaces
 -------------------

@@ -1372,12 +1372,10 @@ still cover the workload.
 Simulation of a gated bank with an asynchronous reset needs care. The
 testbench holds each reset low from time zero, so a register sees no falling
 edge of its reset, and a process of ``always_ff @(posedge clk or negedge
-rst_n)`` takes its reset value only at a clock edge. The top's gates are
-therefore also enabled while their domain's reset is asserted. The
-partition's coefficient and threshold registers, the only gated registers of
-the partition with a reset value other than zero, hold their value XORed with
-the reset value, so that every gated flip-flop of the partition resets to
-zero. Both cost no flip-flop.
+rst_n)`` takes its reset value only at a clock edge. The gate of every bank
+with a reset is therefore also enabled while that reset is asserted, at both
+levels. The gate-level simulations of the sign-off start from random and
+from all-ones register states as well, and need it too.
 
 Test and layout
 ~~~~~~~~~~~~~~~

@@ -33,7 +33,8 @@ module dump_engine
   logic       fields_load;
   logic       fields_clk;
 
-  assign fields_load = start;
+  // every gate with a reset behind it is open while the reset is asserted
+  assign fields_load = !rst_n || start;
 
   clock_gate u_gate_fields (
     .clk         (clk),
@@ -60,7 +61,7 @@ module dump_engine
   logic       issue_load;
   logic       issue_clk;
 
-  assign issue_load = start || issue_valid;
+  assign issue_load = !rst_n || start || issue_valid;
 
   clock_gate u_gate_issue (
     .clk         (clk),
@@ -96,7 +97,7 @@ module dump_engine
   logic       slot_load;
   logic       slot_clk;
 
-  assign slot_load = issue_valid || read_valid || add_valid;
+  assign slot_load = !rst_n || issue_valid || read_valid || add_valid;
 
   clock_gate u_gate_slot (
     .clk         (clk),

@@ -58,11 +58,12 @@ module lag_accum
   logic [ONEBIT_LAGS-1:0]             onebit_upper_load;
   logic [ONEBIT_LAGS-1:0]             onebit_upper_clk;
 
+  // the upper parts' gates are also open while the reset is asserted
   always_comb begin
     for (int j = 0; j < ONEBIT_LAGS; j++) begin
       {onebit_carry[j], onebit_lower_next[j]} = {1'b0, onebit_lower[j]}
           + {1'b0, {(ONEBIT_SPLIT - 1){onebit_negative[j]}}, 1'b1};
-      onebit_upper_load[j] = (product_valid && (onebit_carry[j] ^ onebit_negative[j])) || onebit_shift;
+      onebit_upper_load[j] = !rst_n || (product_valid && (onebit_carry[j] ^ onebit_negative[j])) || onebit_shift;
     end
   end
 
@@ -128,7 +129,7 @@ module lag_accum
                        ^ {TWOBIT_SPLIT{twobit_negative[j]}};
       {twobit_carry[j], twobit_lower_next[j]} = {1'b0, twobit_lower[j]} + {1'b0, twobit_step[j]}
           + (TWOBIT_SPLIT + 1)'(twobit_negative[j]);
-      twobit_upper_load[j] = (product_valid && (twobit_carry[j] ^ twobit_negative[j])) || twobit_shift;
+      twobit_upper_load[j] = !rst_n || (product_valid && (twobit_carry[j] ^ twobit_negative[j])) || twobit_shift;
     end
   end
 

@@ -55,7 +55,8 @@ module mbist_engine #(
   logic march_load;
   logic march_clk;
 
-  assign march_load = run || run_last || phase != IDLE;
+  // also open while the reset is asserted, so that the engine takes its reset in simulation
+  assign march_load = !rst_n || run || run_last || phase != IDLE;
 
   clock_gate u_gate_march (
     .clk         (clk),

@@ -72,7 +72,8 @@ module readout_resp (
   logic       own_load;
   logic       own_clk;
 
-  assign own_load = hit || read_valid || word_valid;
+  // open while the reset is asserted, so that the bank takes its reset in simulation
+  assign own_load = !rst_n || hit || read_valid || word_valid;
 
   clock_gate u_gate_own (
     .clk         (clk),

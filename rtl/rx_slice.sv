@@ -51,10 +51,12 @@ module rx_slice
   logic active_load;
   logic active_clk;
 
+  // Each gate is also open while the reset is asserted, because a simulation
+  // that starts with the reset low sees no reset edge.
   assign shadow_revert = revert && !apply;
-  assign coef_shadow_load = coef_write || shadow_revert;
-  assign thr_shadow_load = thr_write || shadow_revert;
-  assign active_load = apply;
+  assign coef_shadow_load = !rst_n || coef_write || shadow_revert;
+  assign thr_shadow_load = !rst_n || thr_write || shadow_revert;
+  assign active_load = !rst_n || apply;
 
   clock_gate u_gate_coef_shadow (
     .clk         (clk),
@@ -77,42 +79,29 @@ module rx_slice
     .clk_gated   (active_clk)
   );
 
-  // The settings are stored as their difference from the reset value, so that every flop resets
-  // to zero. The simulator applies an asynchronous reset only on its falling edge, and the reset
-  // held from power-up has none, so a gated flop that resets to one would stay at zero.
-  logic [31:0] coef_shadow_stored;
-  logic [31:0] coef_active_stored;
-  logic [6:0]  thr_shadow_stored;
-  logic [6:0]  thr_active_stored;
-
-  assign coef_shadow = coef_shadow_stored ^ COEF_RESET;
-  assign coef_active = coef_active_stored ^ COEF_RESET;
-  assign thr_shadow = thr_shadow_stored ^ THR_RESET;
-  assign thr_active = thr_active_stored ^ THR_RESET;
-
   always_ff @(posedge coef_shadow_clk or negedge rst_n) begin
     if (!rst_n) begin
-      coef_shadow_stored <= '0;
+      coef_shadow <= COEF_RESET;
     end else begin
-      coef_shadow_stored <= coef_write ? write_data ^ COEF_RESET : coef_active_stored;
+      coef_shadow <= coef_write ? write_data : coef_active;
     end
   end
 
   always_ff @(posedge thr_shadow_clk or negedge rst_n) begin
     if (!rst_n) begin
-      thr_shadow_stored <= '0;
+      thr_shadow <= THR_RESET;
     end else begin
-      thr_shadow_stored <= thr_write ? write_data[6:0] ^ THR_RESET : thr_active_stored;
+      thr_shadow <= thr_write ? write_data[6:0] : thr_active;
     end
   end
 
   always_ff @(posedge active_clk or negedge rst_n) begin
     if (!rst_n) begin
-      coef_active_stored <= '0;
-      thr_active_stored <= '0;
+      coef_active <= COEF_RESET;
+      thr_active <= THR_RESET;
     end else begin
-      coef_active_stored <= coef_shadow_stored;
-      thr_active_stored <= thr_shadow_stored;
+      coef_active <= coef_shadow;
+      thr_active <= thr_shadow;
     end
   end
 

@@ -144,12 +144,14 @@ from = ["u_mbist.fail", "u_rxquad*.bist_fail"]
 reason = "memory test failure flags, held until done and captured after the synchronized done"
 
 # The top engine shares the FIFO SRAM's BIST port, whose clock is the read
-# clock: clk_link in operation and clk_sample during the memory test.
+# clock: clk_link in operation and clk_sample during the memory test. The
+# wrapper's read flag, which enables its read-data register's clock gate,
+# takes the engine's read enable on the same clock.
 [[crossing]]
 scheme = "other"
-from = ["u_mbist.bist_rd_en", "u_mbist.bist_rd_addr", "u_link.u_fifo.u_sram.rd_data"]
-to = ["u_link.u_fifo.u_sram.u_mem", "u_mbist.fail"]
-reason = "the engine drives and compares the FIFO SRAM only during the memory test, when its read port runs on clk_sample; otherwise the engine is idle and its flags clear at the next start"
+from = ["u_mbist.bist_en", "u_mbist.bist_rd_en", "u_mbist.bist_rd_addr", "u_link.u_fifo.u_sram.rd_data"]
+to = ["u_link.u_fifo.u_sram.u_mem", "u_link.u_fifo.u_sram.read_done", "u_mbist.fail"]
+reason = "the engine drives and compares the FIFO SRAM only during the memory test, when its read port runs on clk_sample; otherwise the engine is idle with bist_en low and its flags clear at the next start"
 
 # While MBIST holds the link domain in reset, the FIFO's read port runs on
 # clk_sample through the clock mux, so the link-side registers around it are still.
