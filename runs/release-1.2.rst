@@ -251,3 +251,68 @@ Open
 * The restart hold of 8 cycles is exactly the engine's worst case.
 * Capture at speed in scan is not timed, and the scan check simulates shift
   only.
+
+Release notes
+-------------
+
+The release's section of the README, as it stood while the release was
+current.
+
+Release 1.2 is commit 3c98a21 (runs/release-1.2.rst), the release before
+1.3. It changed two things against release 1.1 (commit 76981a9):
+
+- The chip's supply can now reach the block (Design review, P1). The chip's
+  straps cross the strip north to south as a VDD and VSS pair at each of six
+  crossings, and the top's TopMetal2 gives each strap a full-height landing
+  stripe of its own net, 30 um wide, with the top's own east-west straps cut
+  5 um short of every stripe of the other net. The stripes are the supply
+  pins of the LEF view, which obstructs TopMetal2 only between them. The
+  taps of the locked limits lie where the stripes meet the centreline. The
+  change is a metal-only ECO on release 1.1's routed top: TopMetal2 and
+  TopVia2 alone, no cell added, removed, moved or resized.
+- ``rtl/`` and ``tb/`` hold the released RTL and testbench of release 1.1, with
+  the ECO patches folded in. Release 1.0's sources, from which the start
+  databases of both ECOs are built, are made by taking the patches out again,
+  and are checked against release 1.0's checksums, as are the rebuilt start
+  netlists and routed DEFs (``check-start``).
+
+The partition is release 1.1's. From a clean checkout of the release commit,
+``make release`` gave SIGNOFF PASS at both levels under ``make signoff`` and under
+the release bars, with ``[frozen]`` and ``equiv`` among the checks, and every own
+check passed. ``check-landing`` finds each chip strap on its own net alone in
+the routed layout and the LEF view, and release 1.1's top fails it.
+``check-metal-only`` finds the top changed only in TopMetal2 and TopVia2 of VDD
+and VSS. The design is signed off.
+
+The top's ``[frozen]`` keeps ports, netlist, clock tree, placement, base layers
+and outline, and every layer from Metal1 to TopMetal1, against release 1.1's
+routed top. It excepts the supply nets VDD and VSS, because the layout lists
+each TopVia2 on TopMetal1, its lower layer, so the new and removed TopVia2
+arrays count as TopMetal1 changes of those nets. ``check-metal-only`` stands in
+for the excepted part.
+
+What stayed open at release 1.2, of which release 1.3 closes the first:
+
+- The cut straps leave two islands that no TopMetal2 shape can reach: the VSS
+  straps west of the first VDD stripe and the VDD straps east of the last VSS
+  stripe. They reach their rail through the first partition's grid and the
+  bands' Metal1 rails. The top's drop rose from 0.220% to 0.548% on VDD (in
+  the east end) at the virus power, within its limit of 1.0%, and the own map
+  at 1.25 times that power reads 1.162% on VDD and 1.569% on VSS against 2%,
+  which leaves the chip 0.838% and 0.431% (Integration notes, Supplies). The
+  own map takes each partition pin as a current sink of its own and so leaves
+  out the first partition's grid under the west end's island: there the top's
+  own VSS drop, 1.489% at 1.25 times the power, is above the top's share of
+  1.25%, while the sign-off's 0.110% meets it. Joining the ends to their rails
+  needs TopMetal1, which a metal-only change of TopMetal2 cannot touch.
+- The partition's mutants are caught exactly at the release bars, 26 of 30
+  and 14 of 20, by the top's testbench.
+- An SRAM fault cannot be made from the RTL testbench, so the march engines'
+  failure path is tested only on the netlist, by the bad case of ``check-bist``.
+- The restart hold of 8 cycles is exactly the engine's worst case.
+- The ECO of release 1.1 copies the changed cones whole; the partition's
+  setup slack fell from +0.816 to +0.639 ns.
+- Capture at speed in scan is not timed, and the scan check simulates shift
+  only.
+- The sign-off's DRC leaves TopMetal2's global density out; ``make
+  tm2-density`` reads 32.93% against the kit's 25% to 70%.

@@ -321,3 +321,67 @@ Open
 * ``runs/ir-virus.rst`` names "commit 5bfbdce with local changes": the change
   is ``runs/signoff.csv``, which the ``--record`` runs had written before the
   maps.
+
+Release notes
+-------------
+
+The release's section of the README, as it stood while the release was
+current.
+
+Release 1.3 is commit 5bfbdce (runs/release-1.3.rst), the release before
+1.4. It builds both levels
+again from ``rtl/`` and ``tb/``, the released sources, through every stage to GDS
+with no ECO stage, on release 1.2's outline, partition places, macro places,
+signal pins and supply pins, so the chip can take it in place of release 1.2
+(``check-pins``). Against release 1.2:
+
+- The grid stage builds the supply landing, and four TopMetal1 bridges join
+  the VSS straps west of the first VDD stripe and the VDD straps east of the
+  last VSS stripe to their nets' nearest stripes (Design review, P2). Each
+  bridge is one bar of 13.8 um, sized from the 3 mA it carries at most,
+  within the kit's 30 um without slits (P4). ``check-supply-reach`` finds every
+  TopMetal2 supply shape joined to a stripe of its net, and fails on release
+  1.2's top and on the layout without its bridges. The own IR map of both
+  levels' grids reads 0.208% and 0.302% at 1.25 times the virus power
+  (release 1.2's layout in the same model: 1.166% and 0.700%).
+- The cells that served no function are recovered (P3): shared tie cells,
+  hold repaired to the measured extraction difference and a guard with delay
+  cells, no repairs that the settings alone asked for, clock tree leaves of
+  sg13g2_buf_4 and each SRAM clocked from its own buffer four levels up the
+  tree: 93,579 routed cells against 102,101, and 154.4 mW of virus power
+  against 162.95 mW.
+- Design-rule repair sees the nets that every mode holds constant by
+  ``scan_mode`` (P5), and a tie net never takes two pins of one macro less
+  than 1 um apart, whose joins left Metal2 notches at three SRAM pins.
+- The scan chain trace follows inverter pairs and runs on each routed layout
+  before its GDS, so that a broken chain stops the build.
+
+From a clean checkout of the release commit, ``make release`` gave SIGNOFF PASS
+at both levels under ``make signoff`` and under the release bars, and every own
+check passed, in 55 minutes on 10 cores. The design is signed off.
+
+What stays open:
+
+- The job's target of 19,000 routed cells a partition is missed: 19,186. The
+  partition's widest nets and clock tree lie within 38 to 144 cells of their
+  fanout floors (``scan_en`` 587 against 443, ``rst_sample_n``'s class 380
+  against 269, the clock tree 482 against 444), and the data nets take 536
+  above theirs, half for timing (Plan, Cell count). The top's 16,835 meet its
+  17,000.
+- The top's setup slack fell from +0.692 to +0.414 ns, above the 0.370 ns (5%
+  of the period) that the release keeps; the partition's port view has
+  0.026 ns of hold margin at ``rsp_data_in[1]`` at the fast corner.
+- The clock arrivals at the top's registers and the scan chains' order
+  changed; the chip balances its tree to the new mean arrivals and makes its
+  patterns from the hand-off netlist (Integration notes, Clocks and Scan).
+- The partition's mutants were caught at 26 of 30 and 14 of 20 by the top's
+  testbench alone, exactly at the release bars. Release 1.3's record first
+  gave 27 and 17, the count with ``rxquad_tb``, which does not count at a
+  release.
+- An SRAM fault cannot be made from the RTL testbench, so the march engines'
+  failure path is tested only on the netlist, by the bad case of ``check-bist``.
+- The restart hold of 8 cycles is exactly the engine's worst case.
+- Capture at speed in scan is not timed, and the scan check simulates shift
+  only.
+- The sign-off's DRC leaves TopMetal2's global density out; ``make
+  tm2-density`` reads 32.93% against the kit's 25% to 70%.

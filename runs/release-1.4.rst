@@ -333,3 +333,54 @@ Open
   of 0.026 ns at ``rsp_data_in[1]``, the restart hold of 8 cycles at the
   engine's worst case, capture at speed in scan untimed, and TopMetal2's
   global density (32.93%) outside the sign-off's DRC.
+
+Release notes
+-------------
+
+The release's section of the README, as it stood while the release was
+current.
+
+Release 1.4 is commit 427b83e (runs/release-1.4.rst). It keeps release 1.3's
+layout: ``rtl/``, ``constraints/``, ``flow/`` and the layout settings are
+unchanged, and the testbench and the specification change.
+
+- The SRAMs' model in the sign-off's benches is the kit's behavioural core
+  behind the kit's pins, with one cell that the testbench can hold stuck
+  (``tb/sram_fault_model.sv``). The new run ``memfault`` of the top's testbench
+  makes a cell of receiver 9's SRAM, receiver 2's SRAM, the power SRAM and
+  the readout FIFO fail in turn, and each raises its own bit of the MBIST
+  register alone, on the RTL and on both netlists of each level. A stop keeps
+  the result, a run with the fault gone clears it, and leaving the mode
+  clears the register.
+- Interface, Test access port now gives the exact edge of the memory test's
+  done and the ``tck`` edges at which the mode begins and ends, and the same
+  run checks them. These checks and the stuck cells catch seven mutants that
+  survived the top's testbench at release 1.3. Each remaining survivor has a
+  written argument that no port sees it (runs/release-1.4.rst).
+- The IR report and the hand-off manifest name the checkout as make found
+  it, so a release run's own record of its figures no longer reads as a
+  local change.
+
+From a clean checkout of the release commit, ``make release`` gave SIGNOFF PASS
+at both levels under ``make signoff`` and under the release bars, and every own
+check passed, in 56 minutes on 10 cores. The sign-off's figures equal release
+1.3's, and ``runs/signoff.csv`` was written unchanged. The routed netlists and
+DEFs equal those of release 1.3 rebuilt from 5bfbdce byte for byte, and the
+GDS equal them once their write dates are set to zero (``make
+layout-digests``). The design is signed off.
+
+What stays open:
+
+- The partition has 19,186 routed cells against the job's target of 19,000.
+- The top's setup slack is +0.414 ns, above the 0.370 ns that the release
+  keeps; the partition's port view has 0.026 ns of hold margin at
+  ``rsp_data_in[1]`` at the fast corner.
+- Nine mutants survive the top's testbench (partition 12, 24, 28, 102, 107,
+  111; top 23, 98, 108), each with a written argument and no check.
+- ``check-bist``, the own check on the routed netlist, still runs the kit's
+  model and makes its fault by its bad case.
+- The restart hold of 8 cycles is exactly the engine's worst case.
+- Capture at speed in scan is not timed, and the scan check simulates shift
+  only.
+- The sign-off's DRC leaves TopMetal2's global density out; ``make
+  tm2-density`` reads 32.93% against the kit's 25% to 70%.

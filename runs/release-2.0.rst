@@ -246,3 +246,54 @@ Open
   arguments only, ``check-bist`` on the kit's model, the restart hold at the
   engine's worst case, scan capture untimed, and TopMetal2's density outside
   the sign-off's DRC (32.93%).
+
+Release notes
+-------------
+
+The release's section of the README, as it stood while the release was
+current.
+
+Release 2.0 is commit 05f6a18 (runs/release-2.0.rst). It adds the 150 MHz
+grade, a pin-compatible derivative at 16 one-bit lags closed at 6.666 ns,
+and signs it off beside the 135 MHz grade. No RTL changed, and the testbench
+is release 1.4's.
+
+- ``GRADE=150`` builds the grade under ``build/150/`` from the same sources,
+  with its design files, constraints and sign-off configurations named
+  after it; ``make signoff``, ``make release`` and ``make handoff`` run both
+  grades, side by side with ``GRADE_JOBS=2``.
+- The partition outline and the die are fixed at release 1.4's figures
+  (Design review, G2), and ``check-pins`` compares both grades' routed layouts
+  and LEF views with release 1.4's pins, outlines, block places and
+  partition pins.
+- The grade closed by layout settings alone (Plan, 150 MHz grade): a slew
+  margin on the top's routed repair, hold repair to 0.13 ns at both levels,
+  and the early branch's tap raised to ``sg13g2_buf_8``. The closure runs,
+  including the failed ones, are in the record.
+- The integration notes give the grade's mean clock arrivals and view
+  margins beside release 1.4's (Design review, G3), its link load and the
+  host's stall allowance, and the memory test's duration at 150 MHz.
+
+From a clean checkout of the release commit, ``make release SIGNOFF_CORES=7
+GRADE_JOBS=2 SIGNOFF_ARGS=--record`` gave SIGNOFF PASS for ``rxquad``,
+``calcorr``, ``rxquad_150`` and ``calcorr_150`` under ``make signoff`` and under the
+release bars, and every own check of both grades passed, in 59 minutes. The
+135 MHz grade's routed netlists and DEFs equal release 1.4's byte for byte,
+and its GDS equal them with the write dates set to zero. Both grades are
+signed off.
+
+What stays open:
+
+- The netlist benches in ``tb/netlist/`` run at 7.407 ns, so the 150 MHz
+  grade's scan, BIST, unknown-output, latency and restart checks are
+  functional only.
+- The 150 MHz top follows its partition's timing views closely: a new
+  partition layout moved the top's slack by up to 0.4 ns and its clock
+  checks across their limits (runs/release-2.0.rst, Closure), so a change to
+  either level needs both signed off again. Its skew is 0.493 ns at the slow
+  corner (release 1.4: 0.408 ns).
+- Carried from release 1.4: the 135 MHz partition's 19,186 cells against
+  19,000, its view's hold margin of 0.026 ns, nine mutants with written
+  arguments only, ``check-bist`` on the kit's model, the restart hold at the
+  engine's worst case, scan capture untimed, and TopMetal2's density outside
+  the sign-off's DRC.
