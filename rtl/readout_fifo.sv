@@ -61,7 +61,7 @@ module readout_fifo (
   logic [2:0]  stored;
   logic [1:0]  buffer_write_index;
   logic [1:0]  buffer_read_index;
-  logic [31:0] buffer [4];
+  logic [3:0][31:0] buffer;
 
   // write side
   assign write_accept = wr_en && !sample_clear;
