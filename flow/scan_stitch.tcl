@@ -258,8 +258,11 @@ if {![info exists partition_master]} {
     puts "chain $chain: [llength $elements] flops"
   }
 } else {
-  # A chain runs east through the west end's flops and the partitions, then
-  # back west through the rest of the top's flops to its output. The way
+  # A chain runs from its input through the partitions, then back west
+  # through the top's flops, ending with those of the west end beside its
+  # output. The partitions come first, so that their scan inputs stay on the
+  # input pins as in the netlist before the stitch, with no lockup latch
+  # that the equivalence check would have to pair. The way
   # back keeps to one band, because only the channels join the bands: some
   # chains take the east end and the north band, the others the south band,
   # in proportion to their flops. Each chain takes every n-th flop of its
@@ -282,7 +285,7 @@ if {![info exists partition_master]} {
       lappend south $flop
     }
   }
-  set west [serpentine $west east]
+  set west [serpentine $west west]
   set ways {}
   foreach way [list $north $south] {
     set way [serpentine $way west]
@@ -293,9 +296,6 @@ if {![info exists partition_master]} {
 
   for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set elements {}
-    for {set i $chain} {$i < [llength $west]} {incr i $scan_chains} {
-      lappend elements [lindex $west $i]
-    }
     # The RTL joins the partitions' chains through lockup latches of its
     # own, so the partitions stand as one element from the first one's scan
     # input to the last one's scan output.
@@ -312,6 +312,9 @@ if {![info exists partition_master]} {
     }
     for {set i $index} {$i < [llength $way]} {incr i $share} {
       lappend elements [lindex $way $i]
+    }
+    for {set i $chain} {$i < [llength $west]} {incr i $scan_chains} {
+      lappend elements [lindex $west $i]
     }
     stitch $chain [clear_end $elements]
     puts "chain $chain: [llength $elements] elements, clocks [lsort -unique [lmap element $elements {lindex $element 4}]]"
