@@ -135,3 +135,15 @@ set setup_margin 0.5
 # meets it is left alone: repair there only traded buffers for area.
 set setup_repair_always 0
 set partition_clock_pin clk_sample
+
+# routed design-rule repair
+# The sign-off's slow corner put long nets over the 0.75 ns slew limit where
+# the layout's own extraction had them under it: in the 150 MHz grade's
+# first layout nets into the east end at 0.76 to 0.87 ns, and with the clock
+# gates at 135 MHz a repair buffer's input at 0.837 ns and u_rxquad2/scan_mode
+# at 0.82 ns. The repair on the routed layout keeps a fifth of the limit in
+# hand. Kept at every stage, that margin buffered the cross-die paths again
+# and took the 150 MHz top's setup slack from +0.31 to +0.08 ns, and a
+# length limit of 1 mm put sg13g2_buf_1 on the readout FIFO's paths
+# (-0.10 ns).
+set eco_slew_margin 20
