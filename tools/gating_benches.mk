@@ -1,4 +1,4 @@
-# testbenches of the split accumulators, on two threads
+# unit testbenches of the gated registers, on two threads
 GATING_SIM = timeout $(CHECK_TIMEOUT) $(SIM) -nospecify $(SIM_DEFINES) --threads 2 --build-threads 2 --seed $(CHECK_SEED) \
   -f tb/gating/files.f
 GATING_SRAM = rtl/sram_2p_256x32.sv \
@@ -37,11 +37,17 @@ endef
 check-gating-benches:
 	$(call gating_pass,lag_accum,lag_accum_split_tb,rtl/lag_accum.sv)
 	$(call gating_pass,power_sum,power_sum_split_tb,$(GATING_SRAM) rtl/power_det.sv)
+	$(call gating_pass,cfg_revert,cfg_revert_tb,rtl/cfg_unit.sv)
+	$(call gating_pass,crossing_take,crossing_take_tb,rtl/sync_bit.sv rtl/handshake_crossing.sv)
+	$(call gating_pass,dump_fields,dump_fields_tb,rtl/dump_engine.sv)
 
 test-gating-benches: check-gating-benches $(GATING_FAULT_COPIES)
 	$(call gating_fail,onebit_shift,lag_accum_split_tb,$(GATING_FAULTS)/onebit_shift/lag_accum.sv,^FAIL one-bit head in dwell 1)
 	$(call gating_fail,onebit_borrow,lag_accum_split_tb,$(GATING_FAULTS)/onebit_borrow/lag_accum.sv,^FAIL one-bit lag [0-9]+ in dwell 1. integration)
 	$(call gating_fail,leaf_shift,power_sum_split_tb,$(GATING_SRAM) $(GATING_FAULTS)/leaf_shift/power_det.sv,^FAIL .* in dwell 1. dump: )
+	$(call gating_fail,revert_pattern,cfg_revert_tb,$(GATING_FAULTS)/revert_pattern/cfg_unit.sv,^FAIL pattern shadow in load 1. after the revert: )
+	$(call gating_fail,take_open,crossing_take_tb,rtl/sync_bit.sv $(GATING_FAULTS)/take_open/handshake_crossing.sv,^FAIL destination data .* without a take. after item 0. )
+	$(call gating_fail,fields_open,dump_fields_tb,$(GATING_FAULTS)/fields_open/dump_engine.sv,^FAIL write address in dump 1. slot 0. )
 
 .PHONY: check-gating-benches test-gating-benches
 
