@@ -241,12 +241,13 @@ test-own-checks: test-scan-case test-scan-crossed-case test-bist-case test-x-cas
 
 .PHONY: check-scan check-bist check-x check-latency test-own-checks
 
-# split accumulators: unit testbenches on rtl/ and on copies of it with a
-# fault in the clock enable of an upper part
+# gated registers: unit testbenches on rtl/ and on copies of it with a
+# fault in a clock enable
 GATING_DIR = $(CHECK_DIR)/gating
 GATING_FAULTS = $(GATING_DIR)/faults
 GATING_FAULT_COPIES = $(GATING_FAULTS)/onebit_shift/lag_accum.sv $(GATING_FAULTS)/onebit_borrow/lag_accum.sv \
-  $(GATING_FAULTS)/leaf_shift/power_det.sv
+  $(GATING_FAULTS)/leaf_shift/power_det.sv $(GATING_FAULTS)/revert_pattern/cfg_unit.sv \
+  $(GATING_FAULTS)/take_open/handshake_crossing.sv $(GATING_FAULTS)/fields_open/dump_engine.sv
 
 # A copy must differ from its source in exactly one line, so that a change of
 # the RTL that the expression no longer matches stops here.
@@ -268,6 +269,24 @@ $(GATING_FAULTS)/onebit_borrow/lag_accum.sv: rtl/lag_accum.sv
 $(GATING_FAULTS)/leaf_shift/power_det.sv: rtl/power_det.sv
 	@mkdir -p $(@D)
 	sed 's/ || leaf_shift\[GROUP\] || / || /' $< > $@
+	@$(fault_made)
+
+# a revert that leaves the pattern shadow as written
+$(GATING_FAULTS)/revert_pattern/cfg_unit.sv: rtl/cfg_unit.sv
+	@mkdir -p $(@D)
+	sed '/assign pattern_load = /s/ revert ||//' $< > $@
+	@$(fault_made)
+
+# the gate of the destination data open in every cycle
+$(GATING_FAULTS)/take_open/handshake_crossing.sv: rtl/handshake_crossing.sv
+	@mkdir -p $(@D)
+	sed "s/take_load = !dst_rst_n || take;/take_load = 1'b1 || take;/" $< > $@
+	@$(fault_made)
+
+# dump fields copied in every cycle instead of at the start
+$(GATING_FAULTS)/fields_open/dump_engine.sv: rtl/dump_engine.sv
+	@mkdir -p $(@D)
+	sed "s/assign fields_load = !rst_n || start;/assign fields_load = 1'b1;/" $< > $@
 	@$(fault_made)
 
 include tools/gating_benches.mk
