@@ -55,14 +55,19 @@ module lag_accum
   logic [ONEBIT_WIDTH-1:ONEBIT_SPLIT] onebit_upper [ONEBIT_LAGS];
   logic [ONEBIT_SPLIT-1:0]            onebit_lower_next [ONEBIT_LAGS];
   logic [ONEBIT_LAGS-1:0]             onebit_carry;
+  logic [ONEBIT_LAGS-1:0]             onebit_borrow;
   logic [ONEBIT_LAGS-1:0]             onebit_upper_load;
   logic [ONEBIT_LAGS-1:0]             onebit_upper_clk;
 
-  // the upper parts' gates are also open while the reset is asserted
+  // The upper parts' gates are also open while the reset is asserted. An
+  // upper part steps down only on a borrow, and its next value takes the
+  // borrow rather than the product's sign, so that it stays still while the
+  // gate is shut and the idle flops see no data transitions.
   always_comb begin
     for (int j = 0; j < ONEBIT_LAGS; j++) begin
       {onebit_carry[j], onebit_lower_next[j]} = {1'b0, onebit_lower[j]}
           + {1'b0, {(ONEBIT_SPLIT - 1){onebit_negative[j]}}, 1'b1};
+      onebit_borrow[j] = onebit_negative[j] && !onebit_carry[j];
       onebit_upper_load[j] = !rst_n || (product_valid && (onebit_carry[j] ^ onebit_negative[j])) || onebit_shift;
     end
   end
@@ -109,7 +114,7 @@ module lag_accum
       end else if (onebit_shift) begin
         upper <= shifted;
       end else begin
-        upper <= upper + {{(ONEBIT_WIDTH - ONEBIT_SPLIT - 1){onebit_negative[j]}}, 1'b1};
+        upper <= upper + {{(ONEBIT_WIDTH - ONEBIT_SPLIT - 1){onebit_borrow[j]}}, 1'b1};
       end
     end
   end
@@ -120,6 +125,7 @@ module lag_accum
   logic [TWOBIT_SPLIT-1:0]            twobit_lower_next [TWOBIT_LAGS];
   logic [TWOBIT_SPLIT-1:0]            twobit_step [TWOBIT_LAGS];
   logic [TWOBIT_LAGS-1:0]             twobit_carry;
+  logic [TWOBIT_LAGS-1:0]             twobit_borrow;
   logic [TWOBIT_LAGS-1:0]             twobit_upper_load;
   logic [TWOBIT_LAGS-1:0]             twobit_upper_clk;
 
@@ -129,6 +135,7 @@ module lag_accum
                        ^ {TWOBIT_SPLIT{twobit_negative[j]}};
       {twobit_carry[j], twobit_lower_next[j]} = {1'b0, twobit_lower[j]} + {1'b0, twobit_step[j]}
           + (TWOBIT_SPLIT + 1)'(twobit_negative[j]);
+      twobit_borrow[j] = twobit_negative[j] && !twobit_carry[j];
       twobit_upper_load[j] = !rst_n || (product_valid && (twobit_carry[j] ^ twobit_negative[j])) || twobit_shift;
     end
   end
@@ -175,7 +182,7 @@ module lag_accum
       end else if (twobit_shift) begin
         upper <= shifted;
       end else begin
-        upper <= upper + {{(TWOBIT_WIDTH - TWOBIT_SPLIT - 1){twobit_negative[j]}}, 1'b1};
+        upper <= upper + {{(TWOBIT_WIDTH - TWOBIT_SPLIT - 1){twobit_borrow[j]}}, 1'b1};
       end
     end
   end
