@@ -135,6 +135,12 @@ set setup_margin 0.5
 # meets it is left alone: repair there only traded buffers for area.
 set setup_repair_always 0
 set partition_clock_pin clk_sample
+# Later arrival of each partition clock pin than the tree builder gives it,
+# so that the partitions' registers meet the top's at their mean (Clock
+# tree); 0.4 ns is the offset of the first tree with the clock gates.
+set partition_clock_delay 0.4
+set partition_delay_buffer sg13g2_buf_2
+set partition_delay_buffers_max 8
 
 # routed design-rule repair
 # The sign-off's slow corner put long nets over the 0.75 ns slew limit where
@@ -147,3 +153,11 @@ set partition_clock_pin clk_sample
 # length limit of 1 mm put sg13g2_buf_1 on the readout FIFO's paths
 # (-0.10 ns).
 set eco_slew_margin 20
+
+# hold repair
+# As in the partition, the top's view counts port hold from the midpoint of
+# its shortest and longest clock paths, earlier than the mean arrival that
+# the repair counts from, and at 0.08 ns adc_rx_data[69] came out 0.007 ns
+# short of its hold budget in the view at the fast corner.
+set hold_margin 0.13
+set eco_hold_margin 0.13

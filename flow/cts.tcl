@@ -116,6 +116,50 @@ if {[llength $functional_gates] > 0} {
   puts "gated clocks: $gated_buffers buffers on $gated_nets of [llength $functional_gates] gated nets"
 }
 
+proc late_arrival {iterm} {
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  utl::teeStringBegin
+  report_arrival -scene slow -digits 4 [get_pins $name]
+  set text [utl::teeStringEnd]
+  if {![regexp {\^\) r [0-9.-]+:([0-9.-]+)} $text -> late]} {
+    fail "no rising clock arrival at $name"
+  }
+  return $late
+}
+
+# partition clock delay
+# The tree builder balances the top's registers against the latest register
+# of each partition's timing view. With the clock gates the partition's
+# registers spread more, so the latest lies well behind their mean, and the
+# first tree put the partitions' registers about 0.4 ns ahead of the top's
+# at the sign-off's slow corner. Buffers at each partition clock pin move it
+# later by partition_clock_delay, measured at the slow corner.
+if {[info exists partition_clock_delay]} {
+  set ::clock_tree_built 1
+  estimate_parasitics -placement
+  set block [ord::get_db_block]
+  foreach partition [instances_of $partition_master] {
+    set iterm [$partition findITerm $partition_clock_pin]
+    set pin_name [$partition getName]/$partition_clock_pin
+    set start [late_arrival $iterm]
+    lassign [$iterm getAvgXY] ok pin_x pin_y
+    set added 0
+    while {[late_arrival $iterm] - $start < $partition_clock_delay} {
+      if {$added >= $partition_delay_buffers_max} {
+        fail "$pin_name: $added buffers added [format %.3f [expr {[late_arrival $iterm] - $start}]] ns, short of $partition_clock_delay ns"
+      }
+      regsub -all {[^A-Za-z0-9_]} [$partition getName] _ name
+      insert_buffer -net [[$iterm getNet] getName] -load_pins [get_pins $pin_name] -buffer_cell $partition_delay_buffer \
+        -buffer_name partition_delay_${name}_$added -net_name partition_delay_${name}_${added}_net \
+        -location [list [um $pin_x] [expr {[um $pin_y] - 10.0}]]
+      incr added
+      estimate_parasitics -placement
+    }
+    puts [format "partition clock delay: %s later by %.3f ns with %d buffers" $pin_name [expr {[late_arrival $iterm] - $start}] $added]
+  }
+  detailed_placement
+}
+
 # early branch
 # The registers behind these ports take their clock from a buffer high in
 # the tree, so that they switch ahead of the mean arrival by about the lead.
@@ -124,16 +168,6 @@ if {[info exists early_branch_ports]} {
   estimate_parasitics -placement
   set block [ord::get_db_block]
 
-  proc late_arrival {iterm} {
-    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    utl::teeStringBegin
-    report_arrival -scene slow -digits 4 [get_pins $name]
-    set text [utl::teeStringEnd]
-    if {![regexp {\^\) r [0-9.-]+:([0-9.-]+)} $text -> late]} {
-      fail "no rising clock arrival at $name"
-    }
-    return $late
-  }
 
   set registers [lmap cell [get_fanin -to [get_ports $early_branch_ports] -startpoints_only -only_cells -flat] {
     $block findInst [get_full_name $cell]

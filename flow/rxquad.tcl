@@ -72,3 +72,15 @@ set cts_leaf_buffer sg13g2_buf_4
 # as four.
 set sram_clock_levels 4
 set sram_clock_buffer sg13g2_buf_8
+
+# hold repair
+# The partition's timing view counts port hold from the midpoint of its
+# shortest and longest clock paths, which at the fast corner lies 0.078 ns
+# before the mean arrival that the constraints and the repair count from.
+# At a margin of 0.08 ns the first layout at 6.666 ns left five input groups
+# 0.005 to 0.023 ns short of their hold budget in the view at the fast corner
+# (rx_data, cfg_data, req_valid_in, req_addr_in, req_rx_in), and with the
+# clock gates the 135 MHz layout left seven up to 0.010 ns short. A margin of
+# 0.13 ns keeps the view's port hold margin at release 1.4's 0.026 ns or more.
+set hold_margin 0.13
+set eco_hold_margin 0.13
