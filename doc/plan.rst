@@ -695,7 +695,14 @@ measured on flat timing of the whole block, gated flip-flops included.
 The tree is built through the functional clock gates, each placed at the
 centre of its bank, and balanced with the ungated flip-flops. A gated net
 that the tree builder leaves without a buffer gets one for each cluster of at
-most eight clock pins (Clock gating).
+most eight clock pins (Clock gating). The tree builder balances the top's
+registers against the latest register of each partition's timing view. With
+the gates a partition's registers spread more, and its latest lies about
+0.13 ns behind their mean, so the top's first tree with the gates put the
+partitions' registers 0.4 ns ahead of the top's at the slow corner (skew
+0.811 ns). The tree stage therefore adds buffers at each partition clock pin
+until it arrives ``partition_clock_delay`` (0.4 ns) later than the builder
+made it.
 
 The ``fe_`` output registers take an early branch of the trunk near the clock
 entry, beside their pins, because their output budget leaves little room for
@@ -1175,7 +1182,10 @@ hold margins are kept at least at release 1.4's.
 Flow settings
 ~~~~~~~~~~~~~
 
-A grade's settings (``flow/LEVEL_150.tcl``) are read after the level's.
+A grade's settings (``flow/LEVEL_150.tcl``) are read after the level's. In
+release 2.0 the 150 MHz grade had the two settings below. Release 2.1 needs
+both at 135 MHz too, so they stand in the level's files for both grades and
+no grade file remains.
 
 ============================== ============ =====================================================
 Setting                        Level        Reason
@@ -1425,10 +1435,16 @@ Release 2.0 adds the 150 MHz grade beside the 135 MHz one, from the same
 1.4's figures and gains the grade's settings, and the 135 MHz grade built
 from it keeps release 1.4's netlists and DEFs byte for byte.
 
-The patches of release 1.1 and the testbench patch of release 1.4 stay in
-``eco/``. ``scripts/release_1_0_sources.sh`` makes release 1.0's sources
+Release 2.1 gates the clocks of both levels in the RTL (Clock gating) and
+builds and signs off both grades again on release 1.4's pins, outlines and
+places. ``eco/clock_gating.patch``, which ``scripts/clock_gating_patch.sh``
+writes from release 2.0's commit, holds its changes to ``rtl/`` and ``tb/``.
+
+The patches of release 1.1, the testbench patch of release 1.4 and the
+clock gating patch of release 2.1 stay in ``eco/``. ``scripts/release_1_0_sources.sh`` makes release 1.0's sources
 from ``rtl/`` and ``tb/`` by taking them out again and checks every file
 against release 1.0's checksums, and ``make eco-miss`` shows the restart case
 failing on release 1.0's RTL. An earlier release is rebuilt from its own
-commit: release 1.3 from 5bfbdce, release 1.2 from 3c98a21 and
-release 1.1 from 76981a9, each with ``make release``.
+commit: release 2.0 from 05f6a18, release 1.4 from 427b83e, release 1.3
+from 5bfbdce, release 1.2 from 3c98a21 and release 1.1 from 76981a9, each
+with ``make release``.

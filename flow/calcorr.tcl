@@ -136,11 +136,17 @@ set setup_margin 0.5
 set setup_repair_always 0
 set partition_clock_pin clk_sample
 # Later arrival of each partition clock pin than the tree builder gives it,
-# so that the partitions' registers meet the top's at their mean (Clock
-# tree); 0.4 ns is the offset of the first tree with the clock gates.
-set partition_clock_delay 0.4
-set partition_delay_buffer sg13g2_buf_2
-set partition_delay_buffers_max 8
+# so that the partitions' registers fall inside the spread of the top's
+# (Clock tree). The first tree with the gates left them 0.4 ns early; with
+# the final partitions the builder left them 0.18 ns early at 135 MHz and
+# 0.2 ns at 150 MHz, and 0.43 ns of delay passed the skew check with
+# 0.669 ns and 0.592 ns, so 0.3 ns sits inside the window of both grades.
+set partition_clock_delay 0.3
+# The partition's clock pin is a large load: one sg13g2_buf_2 gave it
+# 0.88 ns of slew in the 150 MHz grade, so the chain is of drive 8.
+set partition_delay_buffer sg13g2_buf_8
+set partition_delay_buffers_max 12
+set partition_delay_slew_max 0.3
 
 # routed design-rule repair
 # The sign-off's slow corner put long nets over the 0.75 ns slew limit where

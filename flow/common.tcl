@@ -74,6 +74,8 @@ set tie_pin_gap 1.0
 # transitions, so repair would leave its slew and load alone, while the
 # sign-off's electrical check reads them. Design-rule repair sees them free.
 set drv_free_ports {scan_mode}
+set static_net_reach 600
+set static_net_buffer sg13g2_buf_4
 
 # repair corners and modes
 set repair_corners {slow fast}
@@ -446,6 +448,69 @@ proc repair_drv {args} {
   unset_case_analysis $ports
   repair_design {*}$args
   set_case_analysis 0 $ports
+}
+
+# Nets that every mode holds constant, the fan-out of drv_free_ports, carry
+# no timing, so repair leaves long hops between their buffers, and the
+# sign-off's slow corner read up to 1.0 ns of slew on a 1.3 mm hop into a
+# partition's scan_mode where the layout's own estimate was under 0.6 ns. A
+# load farther than static_net_reach from its driver gets a buffer halfway.
+proc buffer_static_nets {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {$::static_net_reach * $dbu}]
+  set queue {}
+  foreach port $::drv_free_ports {
+    set bterm [$block findBTerm $port]
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+      lappend queue [$bterm getNet]
+    }
+  }
+  set seen {}
+  set added 0
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      lassign [$driver getAvgXY] ok from_x from_y
+    } else {
+      set box [[lindex [$net getBTerms] 0] getBBox]
+      set from_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set from_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match *antenna* [[$inst getMaster] getName]]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] ok to_x to_y
+      if {abs($to_x - $from_x) + abs($to_y - $from_y) > $reach} {
+        if {$added >= 200} {
+          fail "static nets: over 200 buffers added"
+        }
+        set name static_net_buffer_$added
+        insert_buffer -net [$net getName] -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
+          -buffer_cell $::static_net_buffer -buffer_name $name -net_name static_net_$added \
+          -location [list [expr {double($from_x + $to_x) / 2 / $dbu}] [expr {double($from_y + $to_y) / 2 / $dbu}]]
+        incr added
+        lappend queue $net [[[$block findInst $name] findITerm X] getNet]
+        break
+      }
+      if {[regexp $::clock_buffer_pattern [[$inst getMaster] getName]] && [lsearch -exact $seen [$inst getName]] < 0} {
+        lappend seen [$inst getName]
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  puts "static nets: $added buffers for loads over $::static_net_reach um from their driver"
 }
 
 proc repair_hold {margin} {

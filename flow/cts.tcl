@@ -155,7 +155,11 @@ if {[info exists partition_clock_delay]} {
       incr added
       estimate_parasitics -placement
     }
-    puts [format "partition clock delay: %s later by %.3f ns with %d buffers" $pin_name [expr {[late_arrival $iterm] - $start}] $added]
+    set slew [get_property [get_pins $pin_name] slew_max]
+    if {$slew > $partition_delay_slew_max} {
+      fail [format "%s: slew %.3f ns after the delay buffers, over %.3f ns" $pin_name $slew $partition_delay_slew_max]
+    }
+    puts [format "partition clock delay: %s later by %.3f ns with %d buffers, slew %.3f ns" $pin_name [expr {[late_arrival $iterm] - $start}] $added $slew]
   }
   detailed_placement
 }

@@ -66,6 +66,7 @@ report_worst_slack -min -digits 3
 # repair on the routes
 global_route -start_incremental
 repair_drv -max_wire_length $max_wire_length
+buffer_static_nets
 repair_setup $setup_margin
 repair_hold $hold_margin
 share_ties
