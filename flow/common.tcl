@@ -497,7 +497,7 @@ proc buffer_static_nets {} {
           -buffer_cell $::static_net_buffer -buffer_name $name -net_name static_net_$added \
           -location [list [expr {double($from_x + $to_x) / 2 / $dbu}] [expr {double($from_y + $to_y) / 2 / $dbu}]]
         incr added
-        lappend queue $net [[[$block findInst $name] findITerm X] getNet]
+        lappend queue $net [$iterm getNet]
         break
       }
       if {[regexp $::clock_buffer_pattern [[$inst getMaster] getName]] && [lsearch -exact $seen [$inst getName]] < 0} {
