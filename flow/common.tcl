@@ -484,7 +484,8 @@ proc buffer_static_nets {} {
         continue
       }
       set inst [$iterm getInst]
-      if {[string match *antenna* [[$inst getMaster] getName]]} {
+      # the clock mux's gates are held as they are
+      if {[string match *antenna* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
         continue
       }
       lassign [$iterm getAvgXY] ok to_x to_y
