@@ -6,11 +6,20 @@ that contains four placed instances of the partition ``rxquad``. It is placed
 in orientation N between the ADC capture block to the south and the
 visibility correlator to the north, and it is integrated as a single macro.
 The partition views are needed only to rebuild the block. Two grades are
-built from the same RTL, the 135 MHz grade of release 1.4 with 24 one-bit
-lags and the 150 MHz grade with 16, and either fits the same place in the
-chip (150 MHz grade). Figures in this chapter are the 135 MHz grade's from run
-``release-1.3``, whose layout release 1.4 keeps, unless another source is
-named.
+built from the same RTL, the 135 MHz grade with 24 one-bit lags and the
+150 MHz grade with 16, and either fits the same place in the chip (150 MHz
+grade). Figures in this chapter are those of release 2.1 (run
+``release-2.1``) unless another source is named.
+
+What changed for the chip from release 2.0 to release 2.1: the outline, the
+signal pins, the supply pins, the taps and the places of the partitions and
+SRAMs are the same in both grades, and ``make check-pins`` holds the routed
+layouts and LEF views to release 1.4's. The RTL now has functional clock
+gates (Plan, Clock gating), so the clock trees of both levels are new: the
+mean arrivals have moved and the chip must be balanced to the figures below
+(Clocks), the power and the tap currents have fallen (Power, Supplies), and
+the scan chains hold their flops in a new order, with the gates opened by
+``scan_en`` in shift (Scan). The views of both grades must be taken anew.
 
 What changed for the chip from release 1.2 to release 1.3: the outline, the
 signal pins, the supply pins (the twelve landing stripes) and the chip's
@@ -58,30 +67,25 @@ hand-off's SPEF files are those extractions. ``make check-views`` holds every
 view to the LEF's pins and directions and each port's arcs to its budget at
 all three corners, for each grade at its own period. The table gives the
 smallest margin on each side at each corner, with the port that sets it.
-Release 1.4's figures come from ``check-views`` in run ``release-1.4``, and
-the 150 MHz grade's from ``make GRADE=150 check-views`` in run ``release-2.0``.
+The figures are release 2.1's, from ``make check-views`` and ``make
+GRADE=150 check-views`` in run ``release-2.1``. Release 2.0's stand in its
+record (``runs/release-2.0.rst``).
 
-=========== ====== ============================= ============================= ============================= =============================
-Level       Corner Release 1.4, setup side       Release 1.4, hold side        150 MHz grade, setup side     150 MHz grade, hold side
-=========== ====== ============================= ============================= ============================= =============================
-``calcorr`` slow   1.728 ns, ``fe_state[0]``     0.331 ns, ``adc_rx_data[12]`` 0.854 ns, ``fe_state[1]``     0.321 ns, ``adc_rx_data[67]``
-``calcorr`` typ    2.294 ns, ``fe_state[0]``     0.231 ns, ``adc_rx_data[10]`` 1.414 ns, ``fe_state[1]``     0.158 ns, ``adc_rx_data[67]``
-``calcorr`` fast   2.612 ns, ``fe_state[0]``     0.160 ns, ``scan_in[1]``      1.748 ns, ``fe_state[1]``     0.090 ns, ``adc_rx_data[67]``
-``rxquad``  slow   0.683 ns, ``rsp_data_out[2]`` 0.139 ns, ``rsp_data_in[1]``  0.422 ns, ``rsp_data_out[2]`` 0.173 ns, ``cfg_addr[7]``
-``rxquad``  typ    1.462 ns, ``rsp_data_out[2]`` 0.061 ns, ``rsp_data_in[1]``  1.181 ns, ``rsp_data_out[2]`` 0.082 ns, ``cfg_addr[7]``
-``rxquad``  fast   1.873 ns, ``rst_sample_n``    0.026 ns, ``rsp_data_in[1]``  1.635 ns, ``rsp_data_out[2]`` 0.034 ns, ``cfg_data[11]``
-=========== ====== ============================= ============================= ============================= =============================
+=========== ====== =============================== ============================= =========================== =============================
+Level       Corner 135 MHz, setup side             135 MHz, hold side            150 MHz, setup side         150 MHz, hold side
+=========== ====== =============================== ============================= =========================== =============================
+``calcorr`` slow   1.147 ns, ``aligned_data[121]`` 0.277 ns, ``adc_rx_data[85]`` 0.839 ns, ``fe_state[1]``   0.488 ns, ``link_in_data[1]``
+``calcorr`` typ    2.057 ns, ``fe_dwell_start``    0.210 ns, ``adc_rx_data[85]`` 1.477 ns, ``fe_state[1]``   0.285 ns, ``link_in_data[1]``
+``calcorr`` fast   2.475 ns, ``fe_dwell_start``    0.150 ns, ``adc_rx_data[52]`` 1.847 ns, ``fe_state[1]``   0.171 ns, ``link_in_data[1]``
+``rxquad``  slow   0.499 ns, ``rsp_data_out[17]``  0.140 ns, ``rst_bist_n``      0.279 ns, ``rsp_valid_out`` 0.146 ns, ``rst_sample_n``
+``rxquad``  typ    1.356 ns, ``rsp_data_out[17]``  0.051 ns, ``rst_bist_n``      1.132 ns, ``rsp_valid_out`` 0.061 ns, ``rst_sample_n``
+``rxquad``  fast   1.865 ns, ``rsp_data_out[17]``  0.000 ns, ``rx_data[4]``      1.623 ns, ``rsp_valid_out`` 0.009 ns, ``req_rx_in[3]``
+=========== ====== =============================== ============================= =========================== =============================
 
-The setup-side budgets of the ports on ``clk_sample`` shrink with the period,
-by 0.741 ns at the top and by 0.296 ns in the partition, whose ports leave
-60% of the period outside. The hold-side budgets do not depend on the period.
-Release 1.0's views, written from the layout's own nominal
-extraction, read the hold requirements up to 0.15 ns lower (run
-``release-1.1``).
-
-The SRAM's fast model is characterized at -55 C, not at the -40 C of the
-standard cells, so the fast corner combines the two temperatures. Note this
-when the chip's hold analysis uses the block's fast view.
+Both partitions' hold margins at the fast corner lie below release 1.4's
+0.026 ns, the target of release 2.1 (0.000 ns at 135 MHz, 0.009 ns at
+150 MHz). Every port meets its budget, so the views pass, but the margin
+that the chip's own hold repair can lean on is smaller than before.
 
 Pins
 ----
@@ -108,25 +112,25 @@ TopMetal2 of the block, and ``make check-landing`` draws each strap over the
 routed layout and the LEF view to show that it does. The taps of the sign-off
 lie where the stripes meet the centreline, y = 487.62 um.
 
-At the power-virus power of 154.44 mW (sign-off of ``calcorr``, typical
-corner) each rail carries 128.7 mA at 1.2 V, and 160.9 mA at 1.25 times that
-power. The split over the taps below is that of the sign-off's static IR
-solution, which holds every tap at the same ideal voltage (``make
-tap-currents``). A chip grid that feeds the taps unequally moves current
-between them, so the split is an estimate for the chip. The VSS tap of the
-east crossing carries little, because only the east end lies east of the
-last VSS stripe.
+At the power-virus power of 114.06 mW (sign-off of ``calcorr``, typical
+corner, run ``release-2.1``) each rail carries 95.0 mA at 1.2 V in the 135 MHz
+grade, and 89.3 mA at 107.16 mW in the 150 MHz grade. The split over the
+taps below, in mA, is that of the sign-off's static IR solution, which holds
+every tap at the same ideal voltage (``make tap-currents``). A chip grid that
+feeds the taps unequally moves current between them, so the split is an
+estimate for the chip. The VSS tap of the east crossing carries little,
+because only the east end lies east of the last VSS stripe.
 
-=== ========== ========== ================== ================== ============================
-Tap VDD x (um) VSS x (um) VDD, virus (mA)    VSS, virus (mA)    Larger rail at 1.25 x (mA)
-=== ========== ========== ================== ================== ============================
-0   467.60     507.60     17.4               28.9               36.1
-1   1,442.80   1,482.80   16.7               18.3               22.8
-2   2,418.00   2,458.00   24.3               18.7               30.4
-3   3,393.20   3,433.20   25.1               27.7               34.6
-4   4,368.40   4,408.40   20.3               27.6               34.5
-5   5,343.60   5,383.60   24.9               7.6                31.1
-=== ========== ========== ================== ================== ============================
+=== ========== ========== =========== =========== =========== ===========
+Tap VDD x (um) VSS x (um) VDD 135 MHz VSS 135 MHz VDD 150 MHz VSS 150 MHz
+=== ========== ========== =========== =========== =========== ===========
+0   467.60     507.60     13.0        21.9        12.2        20.6
+1   1442.80    1482.80    12.8        13.9        12.1        13.1
+2   2418.00    2458.00    18.5        14.4        17.3        13.5
+3   3393.20    3433.20    19.2        20.5        18.0        19.2
+4   4368.40    4408.40    14.6        20.0        13.5        18.6
+5   5343.60    5383.60    17.1        4.4         16.2        4.3
+=== ========== ========== =========== =========== =========== ===========
 
 The specification's limit of 2% per rail at 1.25 times the power-virus power is
 shared between the block's two levels and the chip's grid up to the taps. The
@@ -158,7 +162,7 @@ The chip's drop from its supply to the taps must therefore stay within
 21.50 mV on VDD and 20.38 mV on VSS by the own map, or 21.57 and 21.71 mV by
 the sign-off's figures, with
 160.9 mA through each rail's six taps. These shares rest on the measured
-drops of this layout (run ``release-1.3``). The block's own limits (1.0% for
+drops of this layout (run ``release-1.3``). Release 2.1 draws less: the own map reads 0.151% on VDD and 0.226% on VSS at 1.25 times its virus power at 135 MHz, and 0.168% and 0.207% at 150 MHz (run ``release-2.1``), so the shares above stay on the safe side. The block's own limits (1.0% for
 the top and 0.6% for the partition at the virus power) add up to the whole
 2% at 1.25 times the power, so a rebuilt block must be measured again before
 the chip relies on a share.
@@ -244,40 +248,36 @@ the clock pin. The chip's tree must therefore reach the block's clock pins
 earlier than the neighbours' registers by the mean arrival below, or the
 budgets of Port timing shift by the difference.
 
-============== ======= =========== =============
-Clock          Corner  Release 1.4 150 MHz grade
-============== ======= =========== =============
-``clk_sample`` slow    2.258 ns    1.976 ns
-``clk_sample`` typical 1.473 ns    1.292 ns
-``clk_sample`` fast    1.025 ns    0.897 ns
-``clk_link``   slow    1.063 ns    1.134 ns
-``clk_link``   typical 0.670 ns    0.717 ns
-``clk_link``   fast    0.447 ns    0.482 ns
-``tck``        slow    0.492 ns    0.504 ns
-``tck``        typical 0.315 ns    0.322 ns
-``tck``        fast    0.218 ns    0.220 ns
-============== ======= =========== =============
+============== ======= ============ ============ ============ ============
+Clock          Corner  2.0, 135 MHz 2.0, 150 MHz 2.1, 135 MHz 2.1, 150 MHz
+============== ======= ============ ============ ============ ============
+``clk_sample`` slow    2.257 ns     1.976 ns     2.494 ns     2.445 ns
+``clk_sample`` typical 1.473 ns     1.292 ns     1.596 ns     1.554 ns
+``clk_sample`` fast    1.025 ns     0.897 ns     1.083 ns     1.052 ns
+``clk_link``   slow    1.063 ns     1.134 ns     1.713 ns     1.455 ns
+``clk_link``   typical 0.670 ns     0.717 ns     1.067 ns     0.949 ns
+``clk_link``   fast    0.447 ns     0.482 ns     0.703 ns     0.660 ns
+``tck``        slow    0.492 ns     0.504 ns     0.520 ns     0.524 ns
+``tck``        typical 0.315 ns     0.322 ns     0.332 ns     0.339 ns
+``tck``        fast    0.218 ns     0.220 ns     0.227 ns     0.237 ns
+============== ======= ============ ============ ============ ============
 
 The mean arrivals are the sign-off's figures for the ``func`` mode
 (``clock_arrival_<clock>_func_<corner>_ns`` of the sign-off report), with the
-driving cell of the constraints at the pin. Release 1.4's come from run
-``release-1.4`` (release 1.2: 1.929, 1.853 and 0.842 ns at the slow corner),
-and the 150 MHz grade's from its sign-off of ``calcorr_150`` in run
-``release-2.0``. The ``fe_``
-output registers take an early branch of the ``clk_sample`` tree, ahead of
-the mean.
+driving cell of the constraints at the pin, from run ``release-2.0`` and
+run ``release-2.1``. The ``fe_`` output registers take an early branch of the
+``clk_sample`` tree, ahead of the mean.
 
-A grade whose clock tree is built again is not a drop-in for clock balance.
-The 150 MHz grade's trees are its own, so a chip that takes it must be
-balanced to its arrivals above and not to release 1.4's (Design review, G3).
-The link inputs, for example, have a minimum input delay of 0 ns and keep
-0.180 ns of hold margin at the fast corner in release 1.4's view
-(``link_in_data``), so a ``clk_link`` tree 0.2 ns later than the chip
-assumes would make them miss hold. The 150 MHz grade's ``clk_sample`` means
-lie 0.13 to 0.28 ns earlier than release 1.4's and its ``clk_link`` means
-0.035 to 0.071 ns later. A 135 MHz build whose layout is unchanged
-keeps release 1.4's figures, and the 135 MHz grade built from the current
-sources gives release 1.4's netlists and DEFs byte for byte.
+A block whose clock tree is built again is not a drop-in for clock balance
+(Design review, G3). Release 2.1's trees are new in both grades: the
+functional clock gates add a level in front of half the flip-flops, and the
+tree stage delays the partitions' clock pins to keep them inside the top's
+spread (Plan, Clock tree). The ``clk_sample`` means lie 0.11 to 0.44 ns
+later than release 2.0's and the ``clk_link`` means 0.16 to 0.63 ns later,
+so a chip that takes release 2.1 must be balanced to the arrivals above.
+The link inputs, for example, have a minimum input delay of 0 ns, so a
+``clk_link`` tree that the chip assumes at release 2.0's arrival would now
+see their hold margin grow and their setup margin shrink by the difference.
 
 The Liberty views carry the block's clock tree path for the chip's own
 timing. For release 1.4 the minimum and maximum path of the rising edge at an
@@ -395,56 +395,61 @@ cycle without losing results is derived in Plan, Readout and in Plan,
 Power
 -----
 
-All figures are taken at the typical corner. For the power-virus run the
-sign-off counts each partition copy with the partition's own run over the
-whole virus run, and the flat check takes the second Walsh cycle of
-the flat netlist. The two figures differ in window and in how the partitions
-are counted. The tap currents and the IR drops
-above rest on the sign-off figure, the larger one. The sustained workload was
-measured on the flat block alone. The figures are the 135 MHz grade's. The
-150 MHz grade has fewer lags and a faster clock, so its power, tap currents
-and IR shares come from its own sign-off and IR maps, and the chip must not
-take release 1.4's for it.
+All figures are taken at the typical corner, from run ``release-2.1``. For the
+power-virus run the sign-off counts each partition copy with the
+partition's own run over the whole virus run, and the flat check takes the
+second Walsh cycle of the flat netlist (60.7 us at 135 MHz, 54.6 us at
+150 MHz). The two figures differ in window and in how the partitions are
+counted. The tap currents and the IR drops rest on the sign-off figure, the
+larger one. Release 2.1's clock gates cut the block's virus power by 26% at
+135 MHz and 29% at 150 MHz against release 2.0 (154.4 and 149.9 mW), and the
+virus run stays above the sustained workload in both grades.
 
-============================== ============================================= ==========
-Level and run                  Source                                        Power
-============================== ============================================= ==========
-``rxquad``, one copy, virus    sign-off of ``rxquad``                        32.1 mW
-``calcorr`` with its four      sign-off of ``calcorr``                       154.4 mW
+============================== ============================= ========== ==========
+Level and run                  Source                        135 MHz    150 MHz
+============================== ============================= ========== ==========
+``rxquad``, one copy, virus    sign-off of the partition     23.7 mW    21.7 mW
+``calcorr`` with its four      sign-off of the top           114.1 mW   107.2 mW
 partitions, virus
-whole block flat, virus        ``check-power``, 60.7 us                      127.4 mW
-whole block flat, sustained    ``check-power``, 60.7 us                      121.6 mW
-============================== ============================================= ==========
+whole block flat, virus        ``check-power``               98.8 mW    93.0 mW
+whole block flat, sustained    ``check-power``               92.7 mW    86.4 mW
+============================== ============================= ========== ==========
 
 Scan
 ----
 
 Scan uses mux-D flops in 8 chains. Chain ``k`` runs from ``scan_in[k]``
-through the top's flops at the west end, chain ``k`` of ``u_rxquad0`` to
-``u_rxquad3``, and the rest of the top's flops to ``scan_out[k]``. Each chain
-holds 5 lockup latches, three between the partitions and one at each end of
-the partition group. The ``tck`` flops of the TAP and the BIST controller are
-on no chain. The chains below passed a shift of 256 bits without loss on the
-routed netlist (``check-scan``).
+through chain ``k`` of ``u_rxquad0`` to ``u_rxquad3``, then back west
+through the top's flops to ``scan_out[k]``, the west end's flops last. Each
+chain holds 5 lockup latches, three between the partitions and the others
+where the stitch changes clock or leaves the partitions. The ``tck`` flops
+of the TAP and the BIST controller are on no chain. Every functional clock
+gate has ``scan_en`` on its test enable, so in shift every gated flop takes
+every edge. In capture, with ``scan_en`` low, a gated bank takes the edge
+only when its gate's enable is on, so the chip's pattern generator must
+model the gates (``sg13g2_slgcp_1``, a latch on the clock's low phase and an
+AND gate). The chains below, run ``release-2.1``, 135 MHz grade with the 150 MHz
+grade's in brackets, passed a shift of 256 bits without loss on the routed
+netlist (``check-scan``).
 
-====== ===== =================== ================= ======================
-Chain  Flops On ``clk_sample``   On ``clk_link``   On the FIFO read clock
-====== ===== =================== ================= ======================
-0      1,867 1,727               131               9
-1      1,867 1,728               132               7
-2      1,871 1,732               131               8
-3      1,866 1,727               131               8
-4      1,911 1,909               2                 0
-5      1,914 1,913               1                 0
-6      1,910 1,909               1                 0
-7      1,914 1,913               1                 0
-====== ===== =================== ================= ======================
+====== ============= =================== ================= ======================
+Chain  Flops         On ``clk_sample``   On ``clk_link``   On the FIFO read clock
+====== ============= =================== ================= ======================
+0      1,871 (1,639) 1,731 (1,501)       132 (129)         8 (9)
+1      1,875 (1,639) 1,735 (1,502)       132 (130)         8 (7)
+2      1,875 (1,643) 1,736 (1,506)       130 (129)         9 (8)
+3      1,875 (1,639) 1,736 (1,502)       131 (128)         8 (9)
+4      1,911 (1,675) 1,909 (1,671)       2 (4)             0 (0)
+5      1,911 (1,679) 1,910 (1,675)       1 (4)             0 (0)
+6      1,911 (1,675) 1,910 (1,672)       1 (3)             0 (0)
+7      1,910 (1,678) 1,909 (1,675)       1 (3)             0 (0)
+====== ============= =================== ================= ======================
 
-The 15,120 scan flops load in 1,914 shift cycles, 76.6 us at 25 MHz. The
-chains are stitched by place, so release 1.3's order differs from release
-1.2's, and the chip's patterns must be made from the hand-off netlist. The
-150 MHz grade's chains hold fewer flops in another order, and its patterns
-must be made from its own hand-off netlist.
+The 15,139 scan flops of the 135 MHz grade load in 1,911 shift cycles
+(13,267 and 1,679 in the 150 MHz grade). The chains are stitched by place,
+so each release's and each grade's order is its own, and the chip's patterns
+must be made from the hand-off netlist of the grade it takes.
+
 ``scan_mode`` is held high for the whole test. It holds every reset
 synchronizer released, so the reset pins do not reach the functional flops,
 and it keeps the readout FIFO's read clock on ``clk_link``.
@@ -544,6 +549,13 @@ currents and the IR shares of the 150 MHz grade are its own (Power).
 
 State of delivery
 -----------------
+
+Release 2.1 is the commit named in the README, run ``release-2.1``: both grades
+built from ``rtl/`` with the clock gates, on release 1.4's outline, pins and
+places, with the views of ``build/handoff/`` and ``build/150/handoff/`` and
+their manifests written by ``make handoff``. What stays open is listed in
+the run record of the release. The sections below hold release 1.3's and
+1.4's state as it stood.
 
 Release 1.3 is commit 5bfbdce (run ``release-1.3``). Both levels are built
 from the released sources with no ECO stage, on release 1.2's outline, pins
