@@ -132,6 +132,8 @@ VIEW_SPEF_fast = fast_1p32V_m40C
 # DEF and SPEF are written by the final stage with its database
 $(B)/rxquad/pnr/12_final.def $(B)/rxquad/pnr/12_final.spef: $(B)/rxquad/pnr/12_final.odb ;
 $(B)/calcorr/pnr/12_final.def $(B)/calcorr/pnr/12_final.spef: $(B)/calcorr/pnr/12_final.odb ;
+# and the partition's register latency, to which the top aligns its clock pins
+$(B)/rxquad/pnr/reports/register_latency.txt: $(B)/rxquad/pnr/12_final.odb ;
 # and the landing summary by the grid stage
 $(B)/calcorr/pnr/reports/landing.txt: $(B)/calcorr/pnr/5_pdn.odb ;
 
@@ -163,7 +165,7 @@ $(eval $(call views,rxquad,,))
 $(eval $(call views,calcorr,$(rxquad_VIEWS) $(B)/rxquad/gds/rxquad.gds,scripts/lef_landing.py))
 
 $(eval $(call pnr_level,rxquad,$(B)/rxquad/synth/rxquad.v constraints/rxquad$(G).sdc))
-$(eval $(call pnr_level,calcorr,$(B)/calcorr/synth/calcorr.v constraints/calcorr$(G).sdc $(rxquad_VIEWS),$(B)/rxquad/pnr/reports/ir_VDD.rpt,$(B)/rxquad/views/rxquad.lef $(B)/rxquad/gds/rxquad.gds))
+$(eval $(call pnr_level,calcorr,$(B)/calcorr/synth/calcorr.v constraints/calcorr$(G).sdc $(rxquad_VIEWS) $(B)/rxquad/pnr/reports/register_latency.txt,$(B)/rxquad/pnr/reports/ir_VDD.rpt,$(B)/rxquad/views/rxquad.lef $(B)/rxquad/gds/rxquad.gds))
 
 floorplan: rxquad-floorplan calcorr-floorplan
 place: rxquad-place calcorr-place

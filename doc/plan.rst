@@ -688,21 +688,33 @@ trunk balanced by delay to the four partition clock pins at the centres of
 the partitions' south edges and to the top's own bands. The partitions are
 not placed symmetrically about the die centre, because the east end is wider
 than the west end, so the trunk is balanced by its delay and not by its
-length. The top's tree allows for each partition's own insertion delay as its
-timing view gives it. Skew across the hierarchy must stay within 0.7 ns and is
+length. Each partition's pin is fed early by the partition's own mean
+register latency (below). Skew across the hierarchy must stay within 0.7 ns and is
 measured on flat timing of the whole block, gated flip-flops included.
 
 The tree is built through the functional clock gates, each placed at the
 centre of its bank, and balanced with the ungated flip-flops. A gated net
 that the tree builder leaves without a buffer gets one for each cluster of at
-most eight clock pins (Clock gating). The tree builder balances the top's
-registers against the latest register of each partition's timing view. With
-the gates a partition's registers spread more, and its latest lies about
-0.13 ns behind their mean, so the top's first tree with the gates put the
-partitions' registers 0.4 ns ahead of the top's at the slow corner (skew
-0.811 ns). The tree stage therefore adds buffers at each partition clock pin
-until it arrives ``partition_clock_delay`` (0.4 ns) later than the builder
-made it.
+most eight clock pins (Clock gating).
+
+The partitions' clock pins are not sinks of the tree builder. Left as sinks,
+they were balanced against each partition's latest register, which the gates
+moved well behind the partition's mean, and the builder's result changed
+with every partition layout. A fixed delay at the pins that suited one
+placement gave 0.768 ns of skew with the next, where the builder fed
+``u_rxquad2`` and ``u_rxquad3`` through the east end, 0.45 ns after the
+other two, and delayed the top's registers to match. The tree stage now
+takes the pins off the clock before the tree and feeds each after it by a
+chain of its own, a ``sg13g2_buf_16`` at each end and every 600 um between,
+from the net of the tree that brings the pin in closest to its aim. Delay
+buffers at the pin make up the rest. The aim is the top registers' mean
+arrival at the slow corner, less the partition's mean register latency
+behind its pin, which the partition's final stage writes (1.10 ns at
+135 MHz, 0.94 ns at 150 MHz), plus 0.35 ns, because routing slows the top's
+tree by about 0.5 ns from the estimate after the tree and the chains by
+0.05 to 0.25 ns. A chain runs upright from its feed to the partitions' south
+edges and then along them, so feeds whose upright leg would cross a
+partition are not used.
 
 The ``fe_`` output registers take an early branch of the trunk near the clock
 entry, beside their pins, because their output budget leaves little room for
@@ -1194,6 +1206,9 @@ Setting                        Level        Reason
                                             fifth of each slew limit in hand
 ``hold_margin`` and            both         hold repair keeps 0.13 ns instead of 0.08 ns
 ``eco_hold_margin`` 0.13
+``port_hold_margin`` 0.04      partition    every input's hold is repaired 0.04 ns further
+``port_hold_margin`` 0.12      top          ``adc_rx_data`` and ``adc_ref_data`` hold is
+                                            repaired 0.12 ns further
 ============================== ============ =====================================================
 
 The first layout left long nets into the east end (readout sequencing, and a
@@ -1211,7 +1226,23 @@ mean arrival that the constraints and the repair count from. At a margin of
 0.08 ns the partition's view came out up to 0.023 ns short of its hold
 budget on five input groups, and the top's 0.007 ns short at
 ``adc_rx_data[69]``. With 0.13 ns both views keep at least release 1.4's
-0.026 ns.
+0.026 ns. The gates moved the midpoint further ahead, and at 0.13 ns the
+partition's fast view gave ``rx_data[4]`` no margin at 135 MHz and
+``req_rx_in[3]`` 0.009 ns at 150 MHz (run ``release-2.1``). The partition's
+inputs alone take 0.04 ns more, which the shift paths inside need not. With
+the partitions fed after the tree the top's view gave ``adc_rx_data`` up to
+0.064 ns too little at 135 MHz, so its sample inputs take 0.12 ns more.
+Only the repair sees the earlier minimum input delay; the constraints, the
+views and the sign-off keep the budget.
+
+The layout's own extraction of the routed stages takes each cut's
+resistance from the kit's technology LEF (20 ohms for Via1 to Via4), as the
+sign-off's extraction does, and not the flow's technology LEF (2 ohms). On
+the 150 MHz top's 1.2 mm net of ``u_walsh.cycle_done`` the layout's
+extraction had summed 894 ohms and the sign-off's 3,325, and the routed
+repair had left the net's far loads at 0.947 ns of slew at the slow corner
+(run ``release-2.1``). The database keeps its own values, which the grid's
+drop analysis reads.
 
 The early branch of the ``fe_`` registers (Clock tree) joins the tree at the
 last net that is early enough, and its wire is added to that net. In the

@@ -134,16 +134,28 @@ set setup_margin 0.5
 # That margin already stands for the slow corner's wires, so a stage that
 # meets it is left alone: repair there only traded buffers for area.
 set setup_repair_always 0
+
+# partition clock feeds
+# The partitions' clock pins are fed by chains of their own after the tree
+# (Clock tree). Chains of sg13g2_buf_8 every 300 um took 0.13 ns a buffer
+# and brought the far partitions 0.45 ns after the top's mean; drive 16
+# every 600 um takes 0.16 to 0.17 ns a buffer at the slow corner.
+set partition_clock_hop 600.0
+set partition_clock_buffer sg13g2_buf_16
+set partition_clock_hop_delay 0.17
+# The far partitions lie up to 2.3 mm from the root, and their chains may
+# bring them in up to this much after the top's mean.
+set partition_clock_late_max 0.35
+# Routing slowed the top's tree by 0.50 to 0.57 ns from the estimate after
+# it, and the chains by 0.05 to 0.25 ns, so that the partitions' registers
+# came in 0.3 to 0.4 ns ahead of the top's (skew 0.644 and 0.692 ns at the
+# slow corner), so the pins are aimed this much later than the estimate.
+set partition_clock_routing_lag 0.35
+# A feed deep in the tree takes the tree's own slowing by routing: chains
+# fed at 1.0 to 1.3 ns of the 150 MHz tree came in up to 0.47 ns later than
+# their estimate, those fed at 0.4 ns or less 0.03 to 0.16 ns.
+set partition_clock_feed_latest 0.45
 set partition_clock_pin clk_sample
-# Later arrival of each partition clock pin than the tree builder gives it,
-# so that the partitions' registers fall inside the spread of the top's
-# (Clock tree). The first tree with the gates left them 0.4 ns early; with
-# the final partitions the builder left them 0.18 ns early at 135 MHz and
-# 0.2 ns at 150 MHz, and 0.43 ns of delay passed the skew check with
-# 0.669 ns and 0.592 ns, so 0.3 ns sits inside the window of both grades.
-set partition_clock_delay 0.3
-# The partition's clock pin is a large load: one sg13g2_buf_2 gave it
-# 0.88 ns of slew in the 150 MHz grade, so the chain is of drive 8.
 set partition_delay_buffer sg13g2_buf_8
 set partition_delay_buffers_max 12
 set partition_delay_slew_max 0.3
@@ -167,3 +179,9 @@ set eco_slew_margin 20
 # short of its hold budget in the view at the fast corner.
 set hold_margin 0.13
 set eco_hold_margin 0.13
+# With the partitions fed after the tree the view's midpoint lay further
+# ahead of the mean, and adc_rx_data came out 0.064 ns short of its hold
+# budget at the fast corner. The sample inputs take 0.12 ns more.
+set port_hold_margin 0.12
+set port_hold_clock clk_sample
+set port_hold_ports {adc_rx_data* adc_ref_data*}

@@ -107,6 +107,8 @@ set max_wire_length 0
 # (0.055 ns at the fast corner), with a guard of 0.025 ns.
 set hold_margin 0.08
 set eco_hold_margin $hold_margin
+# extra hold margin of the input ports (add_port_hold_margin)
+set port_hold_margin 0
 # share of each slew limit that the routed layout's design-rule repair keeps
 # in hand, in percent
 set eco_slew_margin 0
@@ -128,6 +130,16 @@ set route_threads 8
 # fill and extraction
 set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rc_rules $platform_dir/IHP_rcx_patterns.rules
+# The flow's technology LEF gives each cut of Via1 to Via4 2 ohms; the kit's
+# own technology LEF gives 20, and the sign-off's extraction takes the kit's.
+# On the 150 MHz top's 1.2 mm net of u_walsh.cycle_done (a drive-8 buffer
+# into the east end) the layout's extraction summed 894 ohms of segments and
+# the sign-off's 3,325, and the slow corner's slew read 0.947 ns against the
+# 0.75 ns limit where the routed repair, with a fifth of the limit in hand,
+# had seen it under 0.6 ns. The routed stages extract with the kit's cut
+# resistances and put the database's back afterwards, so that the grid's own
+# drop analysis is unchanged.
+set kit_tech_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 
 source $flow_dir/$level.tcl
 # a grade's own settings, after the level's
@@ -512,6 +524,79 @@ proc buffer_static_nets {} {
     }
   }
   puts "static nets: $added buffers for loads over $::static_net_reach um from their driver"
+}
+
+# Each cut layer's resistance in ohms, as the kit's technology LEF gives it.
+proc kit_cut_resistances {} {
+  set found [dict create]
+  set layer ""
+  set cut 0
+  set file [open $::kit_tech_lef]
+  foreach line [split [read $file] "\n"] {
+    set line [string trim [regsub {#.*$} $line ""]]
+    if {[regexp {^LAYER\s+(\S+)$} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {$layer eq ""} {
+      continue
+    } elseif {[regexp {^TYPE\s+CUT\s*;$} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^RESISTANCE\s+([0-9.]+)\s*;$} $line -> ohms]} {
+      dict set found $layer $ohms
+    } elseif {$line eq "END $layer"} {
+      set layer ""
+    }
+  }
+  close $file
+  if {[dict size $found] == 0} {
+    fail "no cut resistance in $::kit_tech_lef"
+  }
+  return $found
+}
+
+# Routed parasitics with the kit's cut resistances, written to and read back
+# from the given SPEF; the database's own values are restored.
+proc extract_routed {spef} {
+  set tech [ord::get_db_tech]
+  set saved [dict create]
+  dict for {name ohms} [kit_cut_resistances] {
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL"} {
+      fail "cut layer $name of the kit is not in the database"
+    }
+    dict set saved $name [$layer getResistance]
+    $layer setResistance $ohms
+  }
+  puts "extraction: cut resistances [dict values [kit_cut_resistances]] ohms on [dict keys $saved]"
+  extract_parasitics -ext_model_file $::rc_rules
+  dict for {name ohms} $saved {
+    [$tech findLayer $name] setResistance $ohms
+  }
+  write_spef $spef
+  read_spef $spef
+}
+
+# Input ports whose hold the repair keeps port_hold_margin further from their
+# budget than hold_margin alone. The view counts port hold from the midpoint
+# of its shortest and longest clock paths, and with the clock gates that
+# midpoint moved further ahead of the mean arrival that the repair counts
+# from. Only the repair sees the earlier minimum input delay; the
+# constraints, the views and the sign-off keep the budget, a minimum input
+# delay of zero at the mean arrival.
+proc add_port_hold_margin {} {
+  if {$::port_hold_margin <= 0} {
+    return
+  }
+  if {[info exists ::port_hold_ports]} {
+    set ports [get_ports $::port_hold_ports]
+  } else {
+    set ports [all_inputs -no_clocks]
+  }
+  if {[llength $ports] == 0} {
+    fail "port hold margin: no input ports"
+  }
+  set_input_delay {*}[at_mean_arrival $::port_hold_clock] -min [expr {-$::port_hold_margin}] $ports
+  puts [format "hold: %d input ports repaired %.3f ns beyond the margin" [llength $ports] $::port_hold_margin]
 }
 
 proc repair_hold {margin} {

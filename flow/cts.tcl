@@ -65,6 +65,22 @@ if {[llength $functional_gates] > 0} {
     [llength $functional_gates] [lindex $gate_moves [expr {[llength $gate_moves] / 2}]] [lindex $gate_moves end]]
 }
 
+# partition clocks
+# The partitions' clock pins are taken off the clock for the tree builder and
+# fed after it. Left as sinks, the builder balanced the top against each
+# partition's latest register, and one placement put u_rxquad2 and u_rxquad3
+# behind a branch through the east end, 0.45 ns after u_rxquad0 and
+# u_rxquad1, with the top's registers delayed to match and a skew of
+# 0.768 ns at the slow corner.
+set partition_clock_feeds {}
+if {[info exists partition_clock_pin]} {
+  foreach partition [instances_of $partition_master] {
+    set iterm [$partition findITerm $partition_clock_pin]
+    lappend partition_clock_feeds $iterm [$iterm getNet]
+    $iterm disconnect
+  }
+}
+
 # tree
 # With the clock gates and the mux dont_touch, the tree builder delays the
 # whole sample clock by about 0.4 ns. They are held only after the tree, and
@@ -127,28 +143,150 @@ proc late_arrival {iterm} {
   return $late
 }
 
-# partition clock delay
-# The tree builder balances the top's registers against the latest register
-# of each partition's timing view. With the clock gates the partition's
-# registers spread more, so the latest lies well behind their mean, and the
-# first tree put the partitions' registers about 0.4 ns ahead of the top's
-# at the sign-off's slow corner. Buffers at each partition clock pin move it
-# later by partition_clock_delay, measured at the slow corner.
-if {[info exists partition_clock_delay]} {
+# partition clock feeds
+# Each partition's clock pin gets a chain of its own, a buffer at each end
+# and every partition_clock_hop between, from the net of the tree that can
+# reach the pin in time, and then delay buffers at the pin until the
+# partition's registers, partition_latency behind the pin, sit at the top
+# registers' mean arrival at the slow corner once routed. Only nets of the
+# tree's own polarity below the root through buffers and inverters, with
+# room for one more load and an arrival no later than
+# partition_clock_feed_latest, can feed a chain.
+proc tree_nets {root} {
+  set found [list $root 0]
+  set queue [list $root 0]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net inverted]
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[$iterm isOutputSignal] || ![regexp $::clock_buffer_pattern $master]} {
+        continue
+      }
+      set polarity [expr {$inverted ^ [string match *inv* $master]}]
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found [$output getNet] $polarity
+          lappend queue [$output getNet] $polarity
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# A chain runs upright from its feed to the partitions' south edges, then
+# along them, so a feed whose upright leg would cross a partition is left out.
+proc crosses_partition {x y pin_y} {
+  foreach partition [instances_of $::partition_master] {
+    set box [$partition getBBox]
+    if {$x > [$box xMin] && $x < [$box xMax] && max($y, $pin_y) > [$box yMin] && min($y, $pin_y) < [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+if {[llength $partition_clock_feeds] > 0} {
   set ::clock_tree_built 1
   estimate_parasitics -placement
   set block [ord::get_db_block]
-  foreach partition [instances_of $partition_master] {
-    set iterm [$partition findITerm $partition_clock_pin]
-    set pin_name [$partition getName]/$partition_clock_pin
-    set start [late_arrival $iterm]
-    lassign [$iterm getAvgXY] ok pin_x pin_y
-    set added 0
-    while {[late_arrival $iterm] - $start < $partition_clock_delay} {
-      if {$added >= $partition_delay_buffers_max} {
-        fail "$pin_name: $added buffers added [format %.3f [expr {[late_arrival $iterm] - $start}]] ns, short of $partition_clock_delay ns"
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer_master [[ord::get_db] findMaster $partition_clock_buffer]
+  set latency_file $build_root/$partition_master/pnr/reports/register_latency.txt
+  if {![file exists $latency_file] || ![regexp "^$partition_clock_pin slow (\\S+)" [read [open $latency_file]] -> partition_latency]} {
+    fail "no slow-corner register latency of $partition_master in $latency_file"
+  }
+  set target [expr {[mean_clock_arrival $partition_clock_pin slow] - $partition_latency + $partition_clock_routing_lag}]
+  puts [format "partition clock feeds: pins aimed at %.3f ns, %.3f ns ahead of the top's mean and %.3f ns behind for routing" $target $partition_latency $partition_clock_routing_lag]
+
+  # candidate nets with their driver's place and arrival
+  set candidates {}
+  foreach {iterm root} $partition_clock_feeds {
+    foreach {net inverted} [tree_nets $root] {
+      set loads [lmap load [$net getITerms] {if {[$load isOutputSignal]} continue; set load}]
+      if {$inverted || [llength $loads] == 0 || [llength $loads] >= $cts_cluster_size} {
+        continue
       }
-      regsub -all {[^A-Za-z0-9_]} [$partition getName] _ name
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        lassign [[lindex $loads 0] getAvgXY] ok x y
+        set arrival [late_arrival [lindex $loads 0]]
+      } else {
+        lassign [$driver getAvgXY] ok x y
+        set arrival [late_arrival $driver]
+      }
+      if {$arrival > $partition_clock_feed_latest} {
+        continue
+      }
+      lappend candidates [list $net $x $y $arrival]
+    }
+    break
+  }
+
+  foreach {iterm root} $partition_clock_feeds {
+    set partition [$iterm getInst]
+    regsub -all {[^A-Za-z0-9_]} [$partition getName] _ name
+    set pin_name [$partition getName]/$partition_clock_pin
+    lassign [$iterm getAvgXY] ok pin_x pin_y
+
+    # The latest feed that the chain still brings in before the target, or
+    # else the earliest, at most partition_clock_late_max after it.
+    set best ""
+    set earliest ""
+    foreach candidate $candidates {
+      lassign $candidate net x y arrival
+      if {[llength [$net getITerms]] > $cts_cluster_size || [crosses_partition $x $y [expr {$pin_y - int(10.0 * $dbu)}]]} {
+        continue
+      }
+      set length [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+      set hops [expr {max(1, int(ceil(double($length) / ($partition_clock_hop * $dbu))))}]
+      set estimate [expr {$arrival + ($hops + 1) * $partition_clock_hop_delay}]
+      set feed [list $net $x $y $hops $estimate $length]
+      if {$estimate <= $target && ($best eq "" || $estimate > [lindex $best 4])} {
+        set best $feed
+      }
+      if {$earliest eq "" || $estimate < [lindex $earliest 4]} {
+        set earliest $feed
+      }
+    }
+    if {$best eq ""} {
+      set best $earliest
+    }
+    if {$best eq "" || [lindex $best 4] > $target + $partition_clock_late_max} {
+      fail [format "%s: no net of the tree reaches the pin by %.3f ns" $pin_name [expr {$target + $partition_clock_late_max}]]
+    }
+    lassign $best net feed_x feed_y hops estimate length
+    set lane_y [expr {$pin_y - int(10.0 * $dbu)}]
+
+    for {set hop 0} {$hop <= $hops} {incr hop} {
+      set buffer [odb::dbInst_create $block $buffer_master partition_clock_${name}_$hop]
+      set next [odb::dbNet_create $block partition_clock_${name}_${hop}_net]
+      $next setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $next
+      set along [expr {double($length) * $hop / $hops}]
+      # the last stands beside the pin, whose view carries the wire inside
+      set rise [expr {abs($lane_y - $feed_y)}]
+      if {$along <= $rise} {
+        set x $feed_x
+        set y [expr {$feed_y + ($lane_y > $feed_y ? $along : -$along)}]
+      } else {
+        set x [expr {$feed_x + ($pin_x > $feed_x ? $along - $rise : $rise - $along)}]
+        set y $lane_y
+      }
+      $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+      $buffer setPlacementStatus PLACED
+      set net $next
+    }
+    $iterm connect $net
+    estimate_parasitics -placement
+    set start [late_arrival $iterm]
+
+    set added 0
+    while {[late_arrival $iterm] < $target} {
+      if {$added >= $partition_delay_buffers_max} {
+        fail [format "%s: %d delay buffers give %.3f ns, short of %.3f ns" $pin_name $added [late_arrival $iterm] $target]
+      }
       insert_buffer -net [[$iterm getNet] getName] -load_pins [get_pins $pin_name] -buffer_cell $partition_delay_buffer \
         -buffer_name partition_delay_${name}_$added -net_name partition_delay_${name}_${added}_net \
         -location [list [um $pin_x] [expr {[um $pin_y] - 10.0}]]
@@ -157,9 +295,10 @@ if {[info exists partition_clock_delay]} {
     }
     set slew [get_property [get_pins $pin_name] slew_max]
     if {$slew > $partition_delay_slew_max} {
-      fail [format "%s: slew %.3f ns after the delay buffers, over %.3f ns" $pin_name $slew $partition_delay_slew_max]
+      fail [format "%s: slew %.3f ns at the pin, over %.3f ns" $pin_name $slew $partition_delay_slew_max]
     }
-    puts [format "partition clock delay: %s later by %.3f ns with %d buffers, slew %.3f ns" $pin_name [expr {[late_arrival $iterm] - $start}] $added $slew]
+    puts [format "partition clock feeds: %s at %.3f ns, %d buffers over %.0f um from a net at %.3f ns (%.3f ns at the pin) and %d delay buffers, slew %.3f ns" \
+      $pin_name [late_arrival $iterm] [expr {$hops + 1}] [um $length] [expr {$estimate - ($hops + 1) * $partition_clock_hop_delay}] $start $added $slew]
   }
   detailed_placement
 }
@@ -339,6 +478,7 @@ foreach clock [all_clocks] {
 # are read again once it stands.
 set ::clock_tree_built 1
 read_constraints
+add_port_hold_margin
 set_propagated_clock [all_clocks]
 add_test_modes
 estimate_parasitics -placement

@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage 11_detail_route $repair_corners
 set ::clock_tree_built 1
 read_constraints
+add_port_hold_margin
 set_propagated_clock [all_clocks]
 add_test_modes
 set_layer_limits
@@ -13,9 +14,7 @@ set report_dir $result_dir/reports
 file mkdir $report_dir
 
 # parasitics of the drawn wires
-extract_parasitics -ext_model_file $rc_rules
-write_spef $result_dir/11_eco_routed.spef
-read_spef $result_dir/11_eco_routed.spef
+extract_routed $result_dir/11_eco_routed.spef
 report_worst_slack -min -digits 3
 
 # cells before the repair, with their places

@@ -24,9 +24,7 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 add_test_modes
-extract_parasitics -ext_model_file $rc_rules
-write_spef $result_dir/12_final.spef
-read_spef $result_dir/12_final.spef
+extract_routed $result_dir/12_final.spef
 set timing [open $report_dir/routed_timing.txt w]
 foreach scene [lmap scene [get_scenes *] {get_name $scene}] {
   foreach side {max min} {
@@ -43,6 +41,21 @@ foreach corner $repair_corners {
   report_clock_latency -scenes $corner -digits 3 > $report_dir/clock_latency_$corner.rpt
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/routed_electrical.rpt
+
+# mean register latency behind the clock port at the slow corner, to which
+# the top aligns this level's clock pin
+if {[info exists register_latency_clock]} {
+  # counted from the pin past the port's driving cell, which the top replaces
+  set loads [get_pins -of_objects [get_nets -of_objects [get_ports $register_latency_clock]] -filter "direction==input"]
+  if {[llength $loads] == 0} {
+    fail "$register_latency_clock drives no pin"
+  }
+  set port_arrival [tcl::mathfunc::max {*}[lmap load $loads {get_property $load arrival_max_rise}]]
+  set mean [mean_clock_arrival $register_latency_clock slow]
+  set latency [open $report_dir/register_latency.txt w]
+  puts $latency [format "%s slow %.4f" $register_latency_clock [expr {$mean - $port_arrival}]]
+  close $latency
+}
 
 # cells
 set counts [dict create cells 0 fill 0 diodes 0 clock_cells 0]

@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage 9_cts $repair_corners
 set ::clock_tree_built 1
 read_constraints
+add_port_hold_margin
 set_propagated_clock [all_clocks]
 add_test_modes
 set_layer_limits

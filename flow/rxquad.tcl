@@ -84,3 +84,12 @@ set sram_clock_buffer sg13g2_buf_8
 # 0.13 ns keeps the view's port hold margin at release 1.4's 0.026 ns or more.
 set hold_margin 0.13
 set eco_hold_margin 0.13
+# With the gates the midpoint lay further ahead: at 0.13 ns the 135 MHz
+# grade's fast view gave rx_data[4] no margin at all and the 150 MHz grade's
+# req_rx_in[3] 0.009 ns (run release-2.1). The inputs alone take 0.04 ns
+# more, which the scan shift paths inside do not need.
+set port_hold_margin 0.04
+set port_hold_clock clk_sample
+
+# the top aligns the partition's registers by their mean latency
+set register_latency_clock clk_sample
