@@ -1209,6 +1209,8 @@ Setting                        Level        Reason
 ``port_hold_margin`` 0.04      partition    every input's hold is repaired 0.04 ns further
 ``port_hold_margin`` 0.12      top          ``adc_rx_data`` and ``adc_ref_data`` hold is
                                             repaired 0.12 ns further
+``eco_setup_margin`` 0.55      top          the routed layout repairs setup on paths with
+                                            less than 0.55 ns of slack
 ============================== ============ =====================================================
 
 The first layout left long nets into the east end (readout sequencing, and a
@@ -1243,6 +1245,16 @@ extraction had summed 894 ohms and the sign-off's 3,325, and the routed
 repair had left the net's far loads at 0.947 ns of slew at the slow corner
 (run ``release-2.1``). The database keeps its own values, which the grid's
 drop analysis reads.
+
+With the partitions fed after the tree, the 150 MHz top's reset path to
+``u_rxquad0`` (``g_reset[0].u_reset_rxquad.held_n``, an ``sg13g2_or2_1`` and
+eight rebuffering inverters at up to 0.53 ns of slew) met setup by
+0.043 ns in the sign-off with the partition's view and missed it by
+0.082 ns in flat timing, and the layout's own routed extraction, at
+nominal RC, read 0.334 ns on it. The routed layout now repairs setup on any
+path under 0.55 ns by that extraction, which leaves room for the 0.29 ns of
+the slow corner's wires and the 0.125 ns that flat timing read below the
+view.
 
 The early branch of the ``fe_`` registers (Clock tree) joins the tree at the
 last net that is early enough, and its wire is added to that net. In the

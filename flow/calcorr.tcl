@@ -160,6 +160,17 @@ set partition_delay_buffer sg13g2_buf_8
 set partition_delay_buffers_max 12
 set partition_delay_slew_max 0.3
 
+# routed setup repair
+# With the partitions fed after the tree, the 150 MHz top's reset of
+# u_rxquad0 (g_reset[0].u_reset_rxquad.held_n through an or2_1 and eight
+# rebuffering inverters at up to 0.53 ns of slew) met setup by 0.043 ns at
+# sign-off with the partition's view and missed by 0.082 ns flat. The
+# layout's own routed extraction, at nominal RC, read 0.334 ns on it. The
+# routed layout repairs paths under 0.55 ns by that extraction, which leaves
+# room for the 0.29 ns of the slow corner's wires and the 0.125 ns that flat
+# timing read below the view.
+set eco_setup_margin 0.55
+
 # routed design-rule repair
 # The sign-off's slow corner put long nets over the 0.75 ns slew limit where
 # the layout's own extraction had them under it: in the 150 MHz grade's

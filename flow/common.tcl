@@ -107,6 +107,8 @@ set max_wire_length 0
 # (0.055 ns at the fast corner), with a guard of 0.025 ns.
 set hold_margin 0.08
 set eco_hold_margin $hold_margin
+# setup repair on the routed layout, below this slack only (0: none)
+set eco_setup_margin 0
 # extra hold margin of the input ports (add_port_hold_margin)
 set port_hold_margin 0
 # share of each slew limit that the routed layout's design-rule repair keeps

@@ -25,6 +25,9 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+if {$eco_setup_margin > 0} {
+  repair_setup $eco_setup_margin
+}
 repair_hold $eco_hold_margin
 if {$eco_slew_margin > 0} {
   repair_drv -max_wire_length $max_wire_length -slew_margin $eco_slew_margin
