@@ -71,21 +71,22 @@ The figures are release 2.1's, from ``make check-views`` and ``make
 GRADE=150 check-views`` in run ``release-2.1``. Release 2.0's stand in its
 record (``runs/release-2.0.rst``).
 
-=========== ====== =============================== ============================= =========================== =============================
-Level       Corner 135 MHz, setup side             135 MHz, hold side            150 MHz, setup side         150 MHz, hold side
-=========== ====== =============================== ============================= =========================== =============================
-``calcorr`` slow   1.147 ns, ``aligned_data[121]`` 0.277 ns, ``adc_rx_data[85]`` 0.839 ns, ``fe_state[1]``   0.488 ns, ``link_in_data[1]``
-``calcorr`` typ    2.057 ns, ``fe_dwell_start``    0.210 ns, ``adc_rx_data[85]`` 1.477 ns, ``fe_state[1]``   0.285 ns, ``link_in_data[1]``
-``calcorr`` fast   2.475 ns, ``fe_dwell_start``    0.150 ns, ``adc_rx_data[52]`` 1.847 ns, ``fe_state[1]``   0.171 ns, ``link_in_data[1]``
-``rxquad``  slow   0.499 ns, ``rsp_data_out[17]``  0.140 ns, ``rst_bist_n``      0.279 ns, ``rsp_valid_out`` 0.146 ns, ``rst_sample_n``
-``rxquad``  typ    1.356 ns, ``rsp_data_out[17]``  0.051 ns, ``rst_bist_n``      1.132 ns, ``rsp_valid_out`` 0.061 ns, ``rst_sample_n``
-``rxquad``  fast   1.865 ns, ``rsp_data_out[17]``  0.000 ns, ``rx_data[4]``      1.623 ns, ``rsp_valid_out`` 0.009 ns, ``req_rx_in[3]``
-=========== ====== =============================== ============================= =========================== =============================
+=========== ====== =============================== ============================= ========================== ============================
+Level       Corner 135 MHz, setup side             135 MHz, hold side            150 MHz, setup side        150 MHz, hold side
+=========== ====== =============================== ============================= ========================== ============================
+``calcorr`` slow   1.264 ns, ``aligned_data[120]`` 0.506 ns, ``adc_rx_data[41]`` 0.713 ns, ``fe_state[1]``  0.490 ns, ``link_out_ready``
+``calcorr`` typ    2.095 ns, ``fe_state[0]``       0.316 ns, ``adc_rx_data[41]`` 1.337 ns, ``fe_state[1]``  0.301 ns, ``link_out_ready``
+``calcorr`` fast   2.453 ns, ``fe_state[0]``       0.157 ns, ``scan_in[4]``      1.714 ns, ``fe_state[1]``  0.159 ns, ``scan_in[4]``
+``rxquad``  slow   0.420 ns, ``rsp_data_out[21]``  0.229 ns, ``rst_sample_n``    0.381 ns, ``rst_sample_n`` 0.207 ns, ``scan_en``
+``rxquad``  typ    1.315 ns, ``rsp_data_out[21]``  0.119 ns, ``rst_sample_n``    1.200 ns, ``rst_sample_n`` 0.115 ns, ``ctl_dump``
+``rxquad``  fast   1.844 ns, ``rsp_data_out[21]``  0.065 ns, ``rst_sample_n``    1.627 ns, ``rst_sample_n`` 0.049 ns, ``ctl_dump``
+=========== ====== =============================== ============================= ========================== ============================
 
-Both partitions' hold margins at the fast corner lie below release 1.4's
-0.026 ns, the target of release 2.1 (0.000 ns at 135 MHz, 0.009 ns at
-150 MHz). Every port meets its budget, so the views pass, but the margin
-that the chip's own hold repair can lean on is smaller than before.
+The partitions' hold margins at the fast corner are 0.065 ns at 135 MHz
+(``rst_sample_n``) and 0.049 ns at 150 MHz (``ctl_dump``), at least release
+1.4's 0.026 ns. The layout's hold repair keeps 0.04 ns more on every
+partition input and 0.12 ns more on the top's sample inputs than on the
+paths inside (Plan, Flow settings).
 
 Pins
 ----
@@ -112,9 +113,9 @@ TopMetal2 of the block, and ``make check-landing`` draws each strap over the
 routed layout and the LEF view to show that it does. The taps of the sign-off
 lie where the stripes meet the centreline, y = 487.62 um.
 
-At the power-virus power of 114.06 mW (sign-off of ``calcorr``, typical
+At the power-virus power of 113.99 mW (sign-off of ``calcorr``, typical
 corner, run ``release-2.1``) each rail carries 95.0 mA at 1.2 V in the 135 MHz
-grade, and 89.3 mA at 107.16 mW in the 150 MHz grade. The split over the
+grade, and 90.2 mA at 108.25 mW in the 150 MHz grade. The split over the
 taps below, in mA, is that of the sign-off's static IR solution, which holds
 every tap at the same ideal voltage (``make tap-currents``). A chip grid that
 feeds the taps unequally moves current between them, so the split is an
@@ -124,12 +125,12 @@ because only the east end lies east of the last VSS stripe.
 === ========== ========== =========== =========== =========== ===========
 Tap VDD x (um) VSS x (um) VDD 135 MHz VSS 135 MHz VDD 150 MHz VSS 150 MHz
 === ========== ========== =========== =========== =========== ===========
-0   467.60     507.60     13.0        21.9        12.2        20.6
-1   1442.80    1482.80    12.8        13.9        12.1        13.1
-2   2418.00    2458.00    18.5        14.4        17.3        13.5
-3   3393.20    3433.20    19.2        20.5        18.0        19.2
-4   4368.40    4408.40    14.6        20.0        13.5        18.6
-5   5343.60    5383.60    17.1        4.4         16.2        4.3
+0   467.60     507.60     13.0        21.9        12.3        20.8
+1   1442.80    1482.80    12.8        13.9        12.2        13.4
+2   2418.00    2458.00    18.5        14.4        17.8        13.7
+3   3393.20    3433.20    19.1        20.6        18.1        19.4
+4   4368.40    4408.40    14.6        19.9        13.6        18.6
+5   5343.60    5383.60    17.0        4.4         16.3        4.3
 === ========== ========== =========== =========== =========== ===========
 
 The specification's limit of 2% per rail at 1.25 times the power-virus power is
@@ -162,7 +163,7 @@ The chip's drop from its supply to the taps must therefore stay within
 21.50 mV on VDD and 20.38 mV on VSS by the own map, or 21.57 and 21.71 mV by
 the sign-off's figures, with
 160.9 mA through each rail's six taps. These shares rest on the measured
-drops of this layout (run ``release-1.3``). Release 2.1 draws less: the own map reads 0.151% on VDD and 0.226% on VSS at 1.25 times its virus power at 135 MHz, and 0.168% and 0.207% at 150 MHz (run ``release-2.1``), so the shares above stay on the safe side. The block's own limits (1.0% for
+drops of this layout (run ``release-1.3``). Release 2.1 draws less: the own map reads 0.161% on VDD and 0.226% on VSS at 1.25 times its virus power at 135 MHz, and 0.173% and 0.210% at 150 MHz (run ``release-2.1``), so the shares above stay on the safe side. The block's own limits (1.0% for
 the top and 0.6% for the partition at the virus power) add up to the whole
 2% at 1.25 times the power, so a rebuilt block must be measured again before
 the chip relies on a share.
@@ -251,15 +252,15 @@ budgets of Port timing shift by the difference.
 ============== ======= ============ ============ ============ ============
 Clock          Corner  2.0, 135 MHz 2.0, 150 MHz 2.1, 135 MHz 2.1, 150 MHz
 ============== ======= ============ ============ ============ ============
-``clk_sample`` slow    2.257 ns     1.976 ns     2.494 ns     2.445 ns
-``clk_sample`` typical 1.473 ns     1.292 ns     1.596 ns     1.554 ns
-``clk_sample`` fast    1.025 ns     0.897 ns     1.083 ns     1.052 ns
-``clk_link``   slow    1.063 ns     1.134 ns     1.713 ns     1.455 ns
-``clk_link``   typical 0.670 ns     0.717 ns     1.067 ns     0.949 ns
-``clk_link``   fast    0.447 ns     0.482 ns     0.703 ns     0.660 ns
-``tck``        slow    0.492 ns     0.504 ns     0.520 ns     0.524 ns
-``tck``        typical 0.315 ns     0.322 ns     0.332 ns     0.339 ns
-``tck``        fast    0.218 ns     0.220 ns     0.227 ns     0.237 ns
+``clk_sample`` slow    2.257 ns     1.976 ns     2.105 ns     2.715 ns
+``clk_sample`` typical 1.473 ns     1.292 ns     1.357 ns     1.778 ns
+``clk_sample`` fast    1.025 ns     0.897 ns     0.931 ns     1.237 ns
+``clk_link``   slow    1.063 ns     1.134 ns     1.588 ns     1.752 ns
+``clk_link``   typical 0.670 ns     0.717 ns     1.024 ns     1.114 ns
+``clk_link``   fast    0.447 ns     0.482 ns     0.704 ns     0.751 ns
+``tck``        slow    0.492 ns     0.504 ns     0.593 ns     0.544 ns
+``tck``        typical 0.315 ns     0.322 ns     0.386 ns     0.346 ns
+``tck``        fast    0.218 ns     0.220 ns     0.270 ns     0.237 ns
 ============== ======= ============ ============ ============ ============
 
 The mean arrivals are the sign-off's figures for the ``func`` mode
@@ -271,13 +272,13 @@ run ``release-2.1``. The ``fe_`` output registers take an early branch of the
 A block whose clock tree is built again is not a drop-in for clock balance
 (Design review, G3). Release 2.1's trees are new in both grades: the
 functional clock gates add a level in front of half the flip-flops, and the
-tree stage delays the partitions' clock pins to keep them inside the top's
-spread (Plan, Clock tree). The ``clk_sample`` means lie 0.11 to 0.44 ns
-later than release 2.0's and the ``clk_link`` means 0.16 to 0.63 ns later,
-so a chip that takes release 2.1 must be balanced to the arrivals above.
-The link inputs, for example, have a minimum input delay of 0 ns, so a
-``clk_link`` tree that the chip assumes at release 2.0's arrival would now
-see their hold margin grow and their setup margin shrink by the difference.
+partitions' clock pins are fed by chains of their own after the tree
+(Plan, Clock tree). The ``clk_sample`` means lie between 0.15 ns earlier
+and 0.74 ns later than release 2.0's and the ``clk_link`` means 0.26 to
+0.62 ns later, so a chip that takes release 2.1 must be balanced to the
+arrivals above. The link inputs, for example, have a minimum input delay of
+0 ns, so a ``clk_link`` tree that the chip assumes at release 2.0's arrival
+would see their hold and setup margins move by the difference.
 
 The Liberty views carry the block's clock tree path for the chip's own
 timing. For release 1.4 the minimum and maximum path of the rising edge at an
@@ -402,17 +403,17 @@ second Walsh cycle of the flat netlist (60.7 us at 135 MHz, 54.6 us at
 150 MHz). The two figures differ in window and in how the partitions are
 counted. The tap currents and the IR drops rest on the sign-off figure, the
 larger one. Release 2.1's clock gates cut the block's virus power by 26% at
-135 MHz and 29% at 150 MHz against release 2.0 (154.4 and 149.9 mW), and the
+135 MHz and 28% at 150 MHz against release 2.0 (154.4 and 149.9 mW), and the
 virus run stays above the sustained workload in both grades.
 
 ============================== ============================= ========== ==========
 Level and run                  Source                        135 MHz    150 MHz
 ============================== ============================= ========== ==========
 ``rxquad``, one copy, virus    sign-off of the partition     23.7 mW    21.7 mW
-``calcorr`` with its four      sign-off of the top           114.1 mW   107.2 mW
+``calcorr`` with its four      sign-off of the top           114.0 mW   108.3 mW
 partitions, virus
-whole block flat, virus        ``check-power``               98.8 mW    93.0 mW
-whole block flat, sustained    ``check-power``               92.7 mW    86.4 mW
+whole block flat, virus        ``check-power``               98.8 mW    94.2 mW
+whole block flat, sustained    ``check-power``               92.7 mW    87.5 mW
 ============================== ============================= ========== ==========
 
 Scan
@@ -436,13 +437,13 @@ netlist (``check-scan``).
 Chain  Flops         On ``clk_sample``   On ``clk_link``   On the FIFO read clock
 ====== ============= =================== ================= ======================
 0      1,871 (1,639) 1,731 (1,501)       132 (129)         8 (9)
-1      1,875 (1,639) 1,735 (1,502)       132 (130)         8 (7)
-2      1,875 (1,643) 1,736 (1,506)       130 (129)         9 (8)
-3      1,875 (1,639) 1,736 (1,502)       131 (128)         8 (9)
-4      1,911 (1,675) 1,909 (1,671)       2 (4)             0 (0)
+1      1,875 (1,639) 1,735 (1,502)       132 (128)         8 (9)
+2      1,875 (1,643) 1,736 (1,506)       130 (130)         9 (7)
+3      1,874 (1,637) 1,735 (1,500)       131 (129)         8 (8)
+4      1,911 (1,676) 1,909 (1,672)       2 (4)             0 (0)
 5      1,911 (1,679) 1,910 (1,675)       1 (4)             0 (0)
 6      1,911 (1,675) 1,910 (1,672)       1 (3)             0 (0)
-7      1,910 (1,678) 1,909 (1,675)       1 (3)             0 (0)
+7      1,911 (1,679) 1,910 (1,676)       1 (3)             0 (0)
 ====== ============= =================== ================= ======================
 
 The 15,139 scan flops of the 135 MHz grade load in 1,911 shift cycles

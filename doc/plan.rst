@@ -1230,7 +1230,7 @@ budget on five input groups, and the top's 0.007 ns short at
 ``adc_rx_data[69]``. With 0.13 ns both views keep at least release 1.4's
 0.026 ns. The gates moved the midpoint further ahead, and at 0.13 ns the
 partition's fast view gave ``rx_data[4]`` no margin at 135 MHz and
-``req_rx_in[3]`` 0.009 ns at 150 MHz (run ``release-2.1``). The partition's
+``req_rx_in[3]`` 0.009 ns at 150 MHz (run ``release-2.1-b``). The partition's
 inputs alone take 0.04 ns more, which the shift paths inside need not. With
 the partitions fed after the tree the top's view gave ``adc_rx_data`` up to
 0.064 ns too little at 135 MHz, so its sample inputs take 0.12 ns more.
@@ -1243,7 +1243,7 @@ sign-off's extraction does, and not the flow's technology LEF (2 ohms). On
 the 150 MHz top's 1.2 mm net of ``u_walsh.cycle_done`` the layout's
 extraction had summed 894 ohms and the sign-off's 3,325, and the routed
 repair had left the net's far loads at 0.947 ns of slew at the slow corner
-(run ``release-2.1``). The database keeps its own values, which the grid's
+(run ``release-2.1-b``). The database keeps its own values, which the grid's
 drop analysis reads.
 
 With the partitions fed after the tree, the 150 MHz top's reset path to

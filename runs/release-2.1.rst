@@ -9,30 +9,31 @@ release 1.4 passes as it is on the RTL and on both netlists of each grade.
 The partition has 146 gates at 135 MHz and 114 at 150 MHz, the top 59, and
 57% of the partition's and 49% of the top's flip-flops sit behind them.
 
-Two release runs were made from clean checkouts, each with
-``make release SIGNOFF_CORES=7 GRADE_JOBS=2 SIGNOFF_ARGS=--record``. Run
-``release-2.1-a`` (commit 902b4d3) signed off both partitions, passed every
-own check of both grades and met every power goal, and failed the sign-off
-of both tops on slew alone (Closure, run 5). Run ``release-2.1`` (commit
-2585798) followed with the fixes. It signed off both levels of the 135 MHz grade and the 150 MHz partition, passed every own check and power goal of both grades, and failed the 150 MHz top's electrical check on one net.
+Three release runs were made from clean checkouts, each with
+``make release SIGNOFF_CORES=7 GRADE_JOBS=2 SIGNOFF_ARGS=--record``. Runs
+``release-2.1-a`` (commit 902b4d3) and ``release-2.1-b`` (commit 2585798)
+failed the sign-off of tops on slew and are described under Closure. Run
+``release-2.1`` (commit e133795) is the release.
 
 Sign-off
 --------
 
-================ ========================== ====================
-Configuration    ``make signoff``           Own checks
-================ ========================== ====================
-``rxquad``       SIGNOFF PASS, 28 passed    every one passed
-``calcorr``      SIGNOFF PASS, 30 passed    every one passed
-``rxquad_150``   SIGNOFF PASS, 28 passed    every one passed
-``calcorr_150``  SIGNOFF FAIL, electrical   every one passed
-================ ========================== ====================
+================ ========================== ========================== ================
+Configuration    ``make signoff``           ``--release``              Own checks
+================ ========================== ========================== ================
+``rxquad``       SIGNOFF PASS, 28 passed    SIGNOFF PASS, 29 passed    every one passed
+``calcorr``      SIGNOFF PASS, 30 passed    SIGNOFF PASS, 31 passed    every one passed
+``rxquad_150``   SIGNOFF PASS, 28 passed    SIGNOFF PASS, 29 passed    every one passed
+``calcorr_150``  SIGNOFF PASS, 30 passed    SIGNOFF PASS, 31 passed    every one passed
+================ ========================== ========================== ================
 
-The 135 MHz grade is signed off under ``make signoff``. The 150 MHz top
-fails the sign-off's electrical check on one net (What stays open), so
-``make release`` stopped after ``make signoff`` and neither the release bars
-nor the hand-off were run. The ``--record`` runs renewed
-``runs/signoff.csv``.
+Both grades are signed off from one clean checkout. The ``--record`` runs
+renewed ``runs/signoff.csv``, and ``make handoff`` wrote ``build/handoff``
+and ``build/150/handoff``, each with a manifest naming commit e133795.
+``make restart-mutants`` was run on the same commit outside the release:
+release 1.0's guard mutants of the march engine, rebased on the gated
+engine, give m03 and m111 killed and the other five surviving, as in
+release 1.1's record.
 
 Power
 -----
@@ -46,16 +47,16 @@ and the flat block's from ``check-power`` over the second Walsh cycle.
 ======= ==================== =========== =========== ====== ====== ===========
 Grade   Figure               Release 2.0 Release 2.1 Change Goal   Verdict
 ======= ==================== =========== =========== ====== ====== ===========
-135 MHz partition, virus     32.10       23.75       -26.0% 27.28  met
-135 MHz top alone, virus     26.06       19.07       -26.8% 22.15  met
-135 MHz block, virus         154.44      114.06      -26.1% 123.55 met
-135 MHz flat block, workload 121.61      92.72       -23.8% 97.29  met
-135 MHz flat block, virus    127.40      98.81       -22.4% --     ratio 1.066
-150 MHz partition, virus     30.41       21.72       -28.6% 25.85  met
-150 MHz top alone, virus     28.29       20.30       -28.2% 24.04  met
-150 MHz block, virus         149.91      107.16      -28.5% 119.93 met
-150 MHz flat block, workload 118.57      86.40       -27.1% 94.86  met
-150 MHz flat block, virus    124.93      93.02       -25.5% --     ratio 1.077
+135 MHz partition, virus     32.10       23.74       -26.0% 27.28  met
+135 MHz top alone, virus     26.06       19.02       -27.0% 22.15  met
+135 MHz block, virus         154.44      113.99      -26.2% 123.55 met
+135 MHz flat block, workload 121.61      92.74       -23.7% 97.29  met
+135 MHz flat block, virus    127.40      98.81       -22.4% --     ratio 1.065
+150 MHz partition, virus     30.41       21.71       -28.6% 25.85  met
+150 MHz top alone, virus     28.29       21.40       -24.4% 24.04  met
+150 MHz block, virus         149.91      108.25      -27.8% 119.93 met
+150 MHz flat block, workload 118.57      87.51       -26.2% 94.86  met
+150 MHz flat block, virus    124.93      94.17       -24.6% --     ratio 1.076
 ======= ==================== =========== =========== ====== ====== ===========
 
 By group, at the typical corner under the virus run (sign-off), in mW:
@@ -63,45 +64,48 @@ By group, at the typical corner under the virus run (sign-off), in mW:
 ======= ========= ============== ============ ============= ============
 Grade   Level     Sequential     Clock tree   Combinational Macros
 ======= ========= ============== ============ ============= ============
-135 MHz partition 21.12 to 14.27 5.90 to 4.97 4.77 to 4.35  0.30 to 0.15
-135 MHz top alone 16.07 to 9.91  6.58 to 5.51 2.85 to 3.15  0.56 to 0.51
+135 MHz partition 21.12 to 14.28 5.90 to 4.97 4.77 to 4.34  0.30 to 0.15
+135 MHz top alone 16.07 to 9.92  6.58 to 5.37 2.85 to 3.21  0.56 to 0.51
 150 MHz partition 19.88 to 13.02 5.73 to 4.42 4.53 to 4.18  0.27 to 0.10
-150 MHz top alone 17.69 to 10.81 7.00 to 5.98 3.17 to 3.13  0.43 to 0.38
+150 MHz top alone 17.69 to 10.82 7.00 to 6.70 3.17 to 3.50  0.43 to 0.38
 ======= ========= ============== ============ ============= ============
 
 The sequential power of a partition falls by a third, and its clock tree by
 a sixth, because the tree's last levels stand behind the gates and switch
 only when a gate opens. The partition's combinational power falls too, with
-the hold multiplexers gone; the top's rises a little with the enables. The first build with the gates left the accumulators'
-upper parts at 2.6 uW a flip-flop, against about 1 uW of clock at their
-duty: their next value followed the product's sign in every cycle, so their
-data pins switched while the gate was shut. Stepping on the borrow instead
-(commit 98c151e) took the partition from 25.44 to 23.75 mW and the flat
-workload at 135 MHz from 98.66 mW, 1.4 mW over its goal, to 92.65 mW.
+the hold multiplexers gone. The top's rises a little with the enables, and
+its clock tree less than the partition's, because the chains that feed the
+partitions' clock pins (Closure, run 6) are part of it. The first build with
+the gates left the accumulators' upper parts at 2.6 uW a flip-flop, against
+about 1 uW of clock at their duty: their next value followed the product's
+sign in every cycle, so their data pins switched while the gate was shut.
+Stepping on the borrow instead (commit 98c151e) took the partition from
+25.44 to 23.75 mW and the flat workload at 135 MHz from 98.66 mW, 1.4 mW
+over its goal, to 92.65 mW.
 
 The ten banks that save most, 135 MHz grade, block (a partition's bank
 counted four times), from ``scripts/bank_savings.py`` on the power tables of
-runs ``release-2.0`` and ``release-2.1-a`` (the partitions are the same in run ``release-2.1``):
+runs ``release-2.0`` and ``release-2.1``:
 
 ===================================== ========== ========== ========== =====
 Bank                                  Before, mW After, mW  Saved, mW  Gates
 ===================================== ========== ========== ========== =====
-one-bit lag sums (partitions)         28.79      18.78      10.01      384
-dump engines (partitions)             5.79       1.18       4.60       64
+one-bit lag sums (partitions)         28.79      18.78      10.02      384
+dump engines (partitions)             5.79       1.19       4.60       64
 coefficient and threshold shadows     3.66       0.16       3.50       32
 coefficient and threshold actives     3.43       0.19       3.24       16
-SRAM read data (partitions)           2.64       0.54       2.10       16
+SRAM read data (partitions)           2.64       0.54       2.11       16
 two-bit lag sums (partitions)         6.61       4.64       1.96       64
 configuration unit (top)              2.02       0.16       1.86       13
 readout sequencer (top)               1.74       0.78       0.96       5
-sequencer copies (top)                1.03       0.11       0.91       5
+sequencer copies (top)                1.03       0.12       0.91       5
 march engines (partitions)            0.93       0.07       0.86       4
 ===================================== ========== ========== ========== =====
 
 Each row holds the bank's registers, the lower and upper parts of a split
 sum included, and its gates. The plan's estimate (Plan, Clock gating,
 Banks and gates) was 8.4 mW a partition and 6.4 mW for the top; the banks
-saved 6.58 mW a partition and 6.06 mW at the top, and the trees another
+saved 6.6 mW a partition and 6.1 mW at the top, and the trees another
 0.9 mW a partition.
 
 Before and after, by grade
@@ -112,26 +116,28 @@ Grade   Figure                                        Release 2.0            Rel
 ======= ============================================= ====================== ======================
 135 MHz gates, partition and top                      0 and 2 (clock mux)    146 and 59 (+2)
         gated flip-flops, partition and top           0                      1774 and 1382
-        routed cells, partition, top, block           19,186, 16,835, 93,579 20,265, 16,303, 97,363
-        setup, partition, top, flat (slow)            +0.604 +0.414 +0.637   +0.526 +0.889 +0.821
-        hold, partition, top, flat (fast)             +0.114 +0.104 +0.105   +0.139 +0.070 +0.113
-        skew across the hierarchy, slow and fast      0.408, 0.154           0.606, 0.244
-        IR, partition and top (sign-off, %)           0.043, 0.119           0.032, 0.079
-        IR, flat map at 1.25 x virus, VDD and VSS (%) 0.208, 0.302           0.151, 0.226
+        routed cells, partition, top, block           19,186, 16,835, 93,579 20,255, 16,299, 97,319
+        setup, partition, top, flat (slow)            +0.604 +0.414 +0.637   +0.521 +1.030 +0.777
+        hold, partition, top, flat (fast)             +0.114 +0.104 +0.105   +0.147 +0.139 +0.140
+        skew across the hierarchy, slow and fast      0.408, 0.154           0.532, 0.260
+        IR, partition and top (sign-off, %)           0.043, 0.119           0.040, 0.087
+        IR, flat map at 1.25 x virus, VDD and VSS (%) 0.208, 0.302           0.161, 0.226
 150 MHz gates, partition and top                      0 and 2 (clock mux)    114 and 59 (+2)
         gated flip-flops, partition and top           0                      1486 and 1382
-        routed cells, partition, top, block           16,810, 17,293, 84,533 17,188, 16,535, 85,287
-        setup, partition, top, flat (slow)            +0.549 +0.216 +0.302   +0.243 +0.222 +0.238
-        hold, partition, top, flat (fast)             +0.129 +0.132 +0.125   +0.139 +0.140 +0.095
-        skew across the hierarchy, slow and fast      0.493, 0.183           0.391, 0.203
-        IR, partition and top (sign-off, %)           0.064, 0.133           0.060, 0.089
-        IR, flat map at 1.25 x virus, VDD and VSS (%) 0.226, 0.315           0.168, 0.207
+        routed cells, partition, top, block           16,810, 17,293, 84,533 17,216, 16,734, 85,598
+        setup, partition, top, flat (slow)            +0.549 +0.216 +0.302   +0.037 +0.316 +0.322
+        hold, partition, top, flat (fast)             +0.129 +0.132 +0.125   +0.153 +0.138 +0.140
+        skew across the hierarchy, slow and fast      0.493, 0.183           0.509, 0.315
+        IR, partition and top (sign-off, %)           0.064, 0.133           0.060, 0.122
+        IR, flat map at 1.25 x virus, VDD and VSS (%) 0.226, 0.315           0.173, 0.21
 ======= ============================================= ====================== ======================
 
-Slack and skew in ns, power in mW. Routed cells leave fill, decap, antenna
-cells and macros aside. The partitions grow by about 1,000 cells at
-135 MHz (the gates, the clock buffers behind them, and hold cells for the
-margin of 0.13 ns), above the plan's 19,000, which stays listed below.
+Slack and skew in ns. Routed cells leave fill, decap, antenna cells and
+macros aside. The partitions grow by about 1,000 cells at 135 MHz (the
+gates, the clock buffers behind them, and hold cells for the margins of
+Plan, Flow settings), above the plan's 19,000, which stays listed below.
+The 150 MHz partition's setup slack is +0.037 ns, at the enable of a
+two-bit sum's upper gate.
 
 Gates and gate timing
 ---------------------
@@ -142,21 +148,20 @@ flip-flops in the routed layouts and fails on a port register behind a gate
 enable setup and hold and the worst slew at a gated clock pin at each corner
 and mode, on the sign-off's extraction.
 
-======= ========= ================================================================= ============================================================================================== =================================================================================
-Grade   Level     Worst enable setup, slow, func                                    Worst enable hold, fast, func                                                                  Worst gated slew, typical
-======= ========= ================================================================= ============================================================================================== =================================================================================
-135 MHz partition +0.520 ``gen_receiver[3].u_slice.u_gate_active.u_cell/GATE``      +0.251 ``gen_receiver[1].u_slice.u_gate_thr_shadow.u_cell/GATE``                               0.056 (slow 0.086) ``u_responder.word_receiver[0]$_DFF_P_/CLK``
-135 MHz top       +1.279 ``u_walsh.u_gate_done.u_cell/GATE``                        +0.273 ``u_link.u_fifo.u_sram.u_gate_read.u_cell/GATE``                                        0.055 (slow 0.085) ``u_cfg.offset_shadow[3]$_DFF_PP0_/CLK``
-150 MHz partition +0.269 ``gen_receiver[3].u_slice.u_gate_coef_shadow.u_cell/GATE`` +0.295 ``gen_receiver[0].u_slice.u_accum.gen_onebit_upper[5].u_gate_onebit_upper.u_cell/GATE`` 0.062 (slow 0.096) ``gen_receiver[2].u_slice.u_dump.issue_slot[4]$_DFF_PN0_/CLK``
-150 MHz top       +0.721 ``u_walsh.u_gate_done.u_cell/GATE``                        +0.285 ``u_link.u_fifo.u_sram.u_gate_read.u_cell/GATE``                                        0.063 (slow 0.096) ``u_power.reading$_DFF_PP0_/CLK``
-======= ========= ================================================================= ============================================================================================== =================================================================================
+======= ========= ============================================================================================== =================================================================== =================================================================================
+Grade   Level     Worst enable setup, slow, func                                                                 Worst enable hold, fast, func                                       Worst gated slew, typical
+======= ========= ============================================================================================== =================================================================== =================================================================================
+135 MHz partition +0.504 ``gen_receiver[3].u_slice.u_gate_active.u_cell/GATE``                                   +0.250 ``gen_receiver[1].u_slice.u_gate_thr_shadow.u_cell/GATE``    0.056 (slow 0.088) ``u_responder.word_receiver[1]$_DFF_P_/CLK``
+135 MHz top       +1.030 ``u_walsh.u_gate_number.u_cell/GATE``                                                   +0.294 ``u_link.u_fifo.u_sram.u_gate_read.u_cell/GATE``             0.061 (slow 0.095) ``u_cfg.offset_shadow[1]$_DFF_PP0_/CLK``
+150 MHz partition +0.062 ``gen_receiver[3].u_slice.u_accum.gen_twobit_upper[0].u_gate_twobit_upper.u_cell/GATE`` +0.232 ``gen_receiver[0].u_slice.u_dump.u_gate_fields.u_cell/GATE`` 0.063 (slow 0.096) ``gen_receiver[2].u_slice.u_dump.issue_slot[4]$_DFF_PN0_/CLK``
+150 MHz top       +1.055 ``u_walsh.u_gate_done.u_cell/GATE``                                                     +0.287 ``u_power.g_detector[0].u_gate_upper.u_cell/GATE``           0.061 (slow 0.094) ``u_power.wr_addr[5]$_DFF_PP0_/CLK``
+======= ========= ============================================================================================== =================================================================== =================================================================================
 
 The table names the gate that ends the worst enable path of each level;
-every enable meets its gate's setup and hold with room. Every gated
-net had a tree of its own from the builder, so the tree stage's buffers for
-bare gated nets (Design review, clock gating C3) found none to add; the
-worst gated slew is named above and the sign-off's clock check passes at
-every corner and mode.
+every enable meets its gate's setup and hold. Every gated net had a tree of
+its own from the builder, so the tree stage's buffers for bare gated nets
+(Design review, clock gating C3) found none to add; the worst gated slew is
+named above and the sign-off's clock check passes at every corner and mode.
 
 Tests
 -----
@@ -173,7 +178,7 @@ split lag sums and power sums against unsplit models in every cycle
 top's testbench left open. ``test-gating-benches`` runs them on six mutant
 copies of the RTL, each of which fails with its expected first finding.
 
-Mutants by the top's testbench alone, run ``release-2.1-a``:
+Mutants by the top's testbench alone, run ``release-2.1``:
 
 =========== ===================== =====================
 Level       all, at least 85%     control, at least 70%
@@ -182,7 +187,8 @@ partition   27 of 30              20 of 20
 top         27 of 30              18 of 20
 =========== ===================== =====================
 
-Both grades give the same counts and survivors:
+Both grades give the same counts and the same surviving mutations; the
+150 MHz top numbers the last two 98 and 104:
 
 - partition 2 and 14, the dump fields' gate held open: a better test,
   ``dump_fields_tb``, fails on it. At the partition's pins the fields change
@@ -226,9 +232,9 @@ with the gates), which now lies well behind the partition's mean.
 The partition's view at 135 MHz was also up to 0.010 ns short of its hold
 budget, and the flat workload at 135 MHz missed its goal by 1.4 mW.
 
-Run 3, ``release-2.1-a``, with buffers at each partition clock pin
-(0.43 ns), the hold margin of 0.13 ns at both levels and grades, and the
-borrow step. The partitions signed off, and every own check and power goal
+Run 3, ``release-2.1-a`` (commit 902b4d3), with buffers at each partition
+clock pin (0.43 ns), the hold margin of 0.13 ns at both levels and
+grades, and the borrow step. The partitions signed off, and every own check and power goal
 passed in both grades: skew 0.669 ns and 0.592 ns, flat hold +0.138 ns and
 +0.058 ns at the fast corner. The tops failed slew: one ``sg13g2_buf_2``
 drove the 150 MHz partitions' clock pins at 0.88 ns, and at 135 MHz a
@@ -236,10 +242,51 @@ drove the 150 MHz partitions' clock pins at 0.88 ns, and at 135 MHz a
 layout's own repair had it under 0.6 ns. The partitions' registers now lay
 0.2 to 0.3 ns behind the top's mean.
 
-Run 4, ``release-2.1``: the delay chain of ``sg13g2_buf_8`` with a slew
-check and a target of 0.3 ns, which keeps the partitions inside the top's
-spread at both grades, and the global-route stage halves every hop of the
-constant nets longer than 600 um (20 buffers at 135 MHz). Both partitions and the 135 MHz top signed off and every own check of both grades passed; the 150 MHz top failed slew on one long net (What stays open).
+Run 4, ``release-2.1-b`` (commit 2585798): the delay chain of
+``sg13g2_buf_8`` with a slew check and a target of 0.3 ns, which kept the
+partitions inside the top's spread at both grades, and the global-route
+stage halving every hop of the constant nets longer than 600 um (20 buffers
+at 135 MHz). Both partitions and the 135 MHz top signed off and every own
+check of both grades passed. The 150 MHz top failed slew on five pins of
+``u_walsh.cycle_done``, a 1.2 mm net from a ``sg13g2_buf_8`` into the east
+end, at 0.947 ns against 0.75 ns at the slow corner, and the partition
+views' fast hold margin was 0.000 ns at 135 MHz (``rx_data[4]``) and
+0.009 ns at 150 MHz (``req_rx_in[3]``), below release 1.4's 0.026 ns.
+
+Run 5, in the working tree. The sign-off's extraction gives each cut of
+Via1 to Via4 the kit's 20 ohms, where the layout's own took the flow LEF's
+2 ohms; on ``cycle_done``'s net it summed 3,325 ohms against 894. The
+routed stages now extract with the kit's cut resistances, and the routed
+repair buffered the net (the sign-off's electrical check then passed). Hold
+repair kept 0.04 ns more on every partition input, which raised the views'
+margins to 0.065 ns and 0.049 ns. With the new partitions the fixed delay
+at the partition clock pins no longer fitted: the tree builder fed
+``u_rxquad2`` and ``u_rxquad3`` through the east end, 0.45 ns after the
+other two, and delayed the top's registers to match, so the skew at
+135 MHz read 0.768 ns.
+
+Run 6. The partitions' clock pins left the tree builder and were fed after
+the tree by chains of their own, aimed at the top's mean less the
+partition's mean register latency (Plan, Clock tree). Chains of
+``sg13g2_buf_8`` every 300 um from the root took 0.13 ns a buffer and
+brought the far partitions in 0.45 ns late, so they became
+``sg13g2_buf_16`` every 600 um. A chain drawn straight across a partition
+put its last buffer 520 um from the pin, at 0.58 ns of slew, so chains run
+upright and then along the partitions' south edges, with a buffer beside
+the pin. Routed, the top's tree came out 0.5 ns slower than its estimate
+and the chains only 0.05 to 0.25 ns, which left the partitions 0.3 to
+0.4 ns early (skew 0.644 and 0.692 ns), and feeds deep in the 150 MHz tree
+took its slowing too (0.47 ns). The pins are now aimed 0.35 ns later and
+fed from nets at 0.45 ns or less: skew 0.532 ns and 0.509 ns. The top's
+view then gave ``adc_rx_data`` 0.064 ns too little hold at the fast corner,
+and its sample inputs take 0.12 ns more in the hold repair. The 150 MHz
+top's reset path into ``u_rxquad0`` met setup by 0.043 ns at sign-off and
+missed by 0.082 ns in flat timing, so the top repairs setup on the routed
+layout below 0.55 ns by its own extraction (flat +0.322 ns).
+
+Run 7, ``release-2.1`` (commit e133795), with the fixes of runs 5 and 6.
+Both levels of both grades signed off under ``make signoff`` and
+``--release``, and every own check and power goal of both grades passed.
 
 Layout digests
 --------------
@@ -253,31 +300,21 @@ check-pins`` holds both to release 1.4's pins, outlines and places.
 What stays open
 ---------------
 
-- The 150 MHz top does not sign off: the sign-off's electrical check finds
-  five pins on the net of ``u_walsh.cycle_done`` into the east end at up to
-  0.947 ns of slew against 0.75 ns at the slow corner, where the routed
-  repair had them under its 20% margin by the layout's own extraction. The
-  row stands in ``signoff/pending``. The next step is to buffer that net's
-  far loads as the long hops of the constant nets are, or a length limit on
-  the routed repair of the top alone.
-- The partition views' port hold margin at the fast corner is 0.000 ns at
-  135 MHz and 0.009 ns at 150 MHz, against release 1.4's 0.026 ns, the
-  target of this release. Every port meets its budget (``check-views``
-  passes). The likely fix is a partition hold margin of about 0.16 ns; it
-  was not tried (``views-hold-margin`` in ``signoff/pending``).
-- The release bars (``--release``) and the hand-off were not run for
-  release 2.1, since ``make release`` stops when ``make signoff`` fails on
-  the 150 MHz top.
-- ``partition_clock_delay`` is a fixed figure. The tree builder's balance of
-  the partitions against the top moved by 0.6 ns between partition layouts
-  (0.4 ns early, then 0.2 ns early), so a change to either level needs the
-  skew check read again (0.669 ns at 135 MHz in run ``release-2.1-a``,
-  against 0.7 ns).
-- The 135 MHz partition has 20265 routed cells against the plan's 19,000,
-  and the 150 MHz partition's setup slack fell from +0.549 to +0.243 ns.
-- Release 1.0's guard mutants of the march engine (``make
-  restart-mutants``) were not run; their patches were written against the
-  engine before its gate.
+- The 135 MHz partition has 20,255 routed cells against the plan's 19,000,
+  and the block 97,319 against about 85,000; the 150 MHz block has 85,598.
+- The 150 MHz partition's setup slack fell from +0.549 ns in release 2.0 to
+  +0.037 ns, at a gate enable of a two-bit sum; the margin for a change of
+  either level is small.
+- The partitions' clock feeds are aimed by figures measured on these
+  layouts (0.17 ns a chain buffer, 0.35 ns of routing lag, feeds at
+  0.45 ns or less). The skew has 0.17 ns (135 MHz) and 0.19 ns (150 MHz) in
+  hand against 0.7 ns, and a change to either level needs it read again.
+- The layout's own routed extraction is at nominal RC for every corner, so
+  the top's routed setup repair reads the slow corner's paths about 0.3 ns
+  better than the sign-off and relies on its 0.55 ns margin.
+- Of release 1.0's seven guard mutants of the march engine, five survive
+  the partition's testbench, as in release 1.1, with the arguments of
+  release 1.1's record.
 - The deletion of the two grade settings files landed in commit ddf7d26,
   whose message speaks only of the clock gating patch.
 - Carried from release 2.0: the netlist benches run at 7.407 ns, so the

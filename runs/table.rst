@@ -34,6 +34,14 @@ release-2.0       rxquad      GDS, release        +0.604   0        +0.114   1  
 release-2.0       calcorr     GDS, release        +0.414   0        +0.104   53         0     325,598
 release-2.0       rxquad_150  GDS, release        +0.549   0        +0.129   3          0     309,455
 release-2.0       calcorr_150 GDS, release        +0.216   0        +0.132   44         0     329,687
+release-2.1-b     rxquad      GDS, sign-off       +0.526   0        +0.139   1          0     373,730
+release-2.1-b     calcorr     GDS, sign-off       +0.889   0        +0.070   21         0     328,403
+release-2.1-b     rxquad_150  GDS, sign-off       +0.243   0        +0.139   3          0     315,094
+release-2.1-b     calcorr_150 GDS, sign-off       +0.222   0        +0.140   27         0     328,657
+release-2.1       rxquad      GDS, release        +0.521   0        +0.147   1          0     374,008
+release-2.1       calcorr     GDS, release        +1.030   0        +0.139   39         0     328,330
+release-2.1       rxquad_150  GDS, release        +0.037   0        +0.153   2          0     314,695
+release-2.1       calcorr_150 GDS, release        +0.316   0        +0.138   21         0     335,043
 ================= =========== =================== ======== ======== ======== ========== ===== =============
 
 From ``signoff-top-1`` on, WNS, TNS and hold are the sign-off command's, and
@@ -56,5 +64,7 @@ and flow with release 1.4's testbench; its routed netlists and DEFs equal
 those of release 1.3 rebuilt from 5bfbdce. ``release-2.0`` is a clean
 checkout of commit 05f6a18 with both grades, the 135 MHz grade's layouts
 equal to release 1.4's and the 150 MHz grade's at 6.666 ns (``rxquad_150``,
-``calcorr_150``). The bench's figure ``walsh_delivered_pct`` is 100% in
-every run.
+``calcorr_150``). ``release-2.1-b`` is a clean checkout of commit 2585798
+with the clock gates, whose ``calcorr_150`` failed the sign-off's electrical
+check on one net. ``release-2.1`` is a clean checkout of commit e133795, the
+release. The bench's figure ``walsh_delivered_pct`` is 100% in every run.

@@ -24,30 +24,30 @@ the same pins, outline and supply landing:
 ## Targets and results
 
 Each figure names the run that made it; the run records are in `runs/`.
-The figures are those of run `release-2.1` (commit 2585798), both grades from one clean checkout.
+The figures are those of run `release-2.1` (commit e133795), both grades from one clean checkout.
 
 | Target (the specification's) | Limit | 135 MHz grade | 150 MHz grade |
 |---|---|---|---|
-| Sample clock, setup at the slow corner | 7.407 ns / 6.666 ns | partition +0.526, top +0.889, flat +0.821 ns | partition +0.243, top +0.222, flat +0.238 ns |
-| Hold, fast corner | 0 ns | partition +0.139, top +0.070, flat +0.113 ns | partition +0.139, top +0.140, flat +0.095 ns |
+| Sample clock, setup at the slow corner | 7.407 ns / 6.666 ns | partition +0.521, top +1.030, flat +0.777 ns | partition +0.037, top +0.316, flat +0.322 ns |
+| Hold, fast corner | 0 ns | partition +0.147, top +0.139, flat +0.140 ns | partition +0.153, top +0.138, flat +0.140 ns |
 | Timing in every mode (func, shift, bist), both levels and flat | met | met | met |
-| Skew across the hierarchy, gated flip-flops counted | 0.7 ns | 0.606 ns slow, 0.244 ns fast | 0.391 ns slow, 0.203 ns fast |
+| Skew across the hierarchy, gated flip-flops counted | 0.7 ns | 0.532 ns slow, 0.260 ns fast | 0.509 ns slow, 0.315 ns fast |
 | Sample input to realigned output | 7 cycles, equal for all receivers | 7 cycles | 7 cycles |
 | Walsh cycles delivered in the sustained run | 100% | 100% | 100% |
-| Power-virus power, sign-off, typical (release 2.0 less 15% a level, 20% the block) | 135: 123.55 / 27.28 / 22.15 mW; 150: 119.93 / 25.85 / 24.04 mW | block 114.1 mW (partition 23.75, top alone 19.07) | block 107.2 mW (partition 21.72, top alone 20.30) |
-| Flat power, check-power (workload at most release 2.0 less 20%; virus at least workload) | 135: 97.29 mW; 150: 94.86 mW | virus 98.8 mW, workload 92.7 mW (ratio 1.066) | virus 93.0 mW, workload 86.4 mW (ratio 1.077) |
-| Static IR drop at the virus power, per level | partition 0.6%, top 1.0% | partition 0.032%, top 0.079% | partition 0.060%, top 0.089% |
-| Static IR drop, every cell, 1.25 times the virus power | 2% per rail | VDD 0.151%, VSS 0.226% | VDD 0.168%, VSS 0.207% |
+| Power-virus power, sign-off, typical (release 2.0 less 15% a level, 20% the block) | 135: 123.55 / 27.28 / 22.15 mW; 150: 119.93 / 25.85 / 24.04 mW | block 114.0 mW (partition 23.74, top alone 19.02) | block 108.3 mW (partition 21.71, top alone 21.40) |
+| Flat power, check-power (workload at most release 2.0 less 20%; virus at least workload) | 135: 97.29 mW; 150: 94.86 mW | virus 98.8 mW, workload 92.7 mW (ratio 1.065) | virus 94.2 mW, workload 87.5 mW (ratio 1.076) |
+| Static IR drop at the virus power, per level | partition 0.6%, top 1.0% | partition 0.040%, top 0.087% | partition 0.060%, top 0.122% |
+| Static IR drop, every cell, 1.25 times the virus power | 2% per rail | VDD 0.161%, VSS 0.226% | VDD 0.173%, VSS 0.210% |
 | Chip straps land on their own net; TopMetal2 supply shapes reach a stripe | all | 12 of 12; 83 of 83 | 12 of 12; 83 of 83 |
 | Pins, outline, partition and SRAM places | release 1.4's | equal (`check-pins`) | equal (`check-pins`) |
-| Scan shift through every chain; memory BIST | pass | 8 chains of 1,871 to 1,911 flops shift; BIST passes | 8 chains of 1,639 to 1,679 flops shift; BIST passes |
+| Scan shift through every chain; memory BIST | pass | 8 chains of 1,871 to 1,911 flops shift; BIST passes | 8 chains of 1,637 to 1,679 flops shift; BIST passes |
 | Mutants caught by the top's testbench alone (all, control) | 85% of 30, 70% of 20 | partition 27 of 30 and 20 of 20, top 27 of 30 and 18 of 20 | partition 27 of 30 and 20 of 20, top 27 of 30 and 18 of 20 |
-| Views' port hold margin, partition, fast corner | at least release 1.4's 0.026 ns | **missed**: 0.000 ns at `rx_data[4]` | **missed**: 0.009 ns at `req_rx_in[3]` |
-| Routed cells, fill, decap, antenna and macros aside | about 85,000 | 4 x 20,265 + 16,303 = 97,363 | 4 x 17,188 + 16,535 = 85,287 |
+| Views' port hold margin, partition, fast corner | at least release 1.4's 0.026 ns | 0.065 ns at `rst_sample_n` | 0.049 ns at `ctl_dump` |
+| Routed cells, fill, decap, antenna and macros aside | about 85,000 | 4 x 20,255 + 16,299 = 97,319 | 4 x 17,216 + 16,734 = 85,598 |
 
 ## Release 2.1
 
-Release 2.1 is commit 2585798 (runs/release-2.1.rst). It gates the
+Release 2.1 is commit e133795 (runs/release-2.1.rst). It gates the
 clocks of both levels in the RTL, for both grades from the same `rtl/`, and
 builds both grades again on release 1.4's pins, outlines, places and taps.
 
@@ -57,50 +57,38 @@ builds both grades again on release 1.4's pins, outlines, places and taps.
   carry rates (Plan, Clock gating). The locked testbench of release 1.4
   passes unchanged on the RTL and on both netlists of each grade.
 - Power at the typical corner under the virus run falls by 26% (135 MHz)
-  and 29% (150 MHz) for the block, and the flat sustained workload by 24%
-  and 27%, against goals of 20%; each level alone falls by 26 to 29%
+  and 28% (150 MHz) for the block, and the flat sustained workload by 24%
+  and 26%, against goals of 20%; each level alone falls by 24 to 29%
   against 15% (`check-power-goals`).
 - Design review, clock gating C1 to C3 are covered by `check-gating`, the
   unit testbenches of `check-gating-benches` and `gating-report`.
 - The tree stage places each gate at its bank, buffers bare gated nets and
-  delays the partitions' clock pins into the top's spread; the routed repair
-  of the top keeps a slew margin and long hops of constant nets are
-  buffered, at both grades.
+  feeds the partitions' clock pins by chains of their own after the tree,
+  aimed at the top's mean arrival. The routed stages extract with the kit's
+  cut resistances, hold repair keeps more on the inputs whose views were
+  short, and the top repairs setup on the routed layout (Plan, Clock tree
+  and Flow settings).
 
-From a clean checkout of 2585798, `make release SIGNOFF_CORES=7 GRADE_JOBS=2
-SIGNOFF_ARGS=--record` gave SIGNOFF PASS for `rxquad`, `calcorr` and
-`rxquad_150` under `make signoff`, and every own check of both grades
-passed. `calcorr_150` failed the sign-off's electrical check on one net, so
-the 150 MHz grade is **not signed off**, and the release bars and the
-hand-off were not run for either grade.
+From a clean checkout of e133795, `make release SIGNOFF_CORES=7 GRADE_JOBS=2
+SIGNOFF_ARGS=--record` gave SIGNOFF PASS for `rxquad`, `calcorr`,
+`rxquad_150` and `calcorr_150` under `make signoff` and under `--release`,
+every own check of both grades passed, and `make handoff` wrote both
+grades' hand-off with manifests naming the commit.
 
 What stays open:
 
-- The 150 MHz top does not sign off: the sign-off's electrical check finds
-  five pins on the net of `u_walsh.cycle_done` into the east end at up to
-  0.947 ns of slew against 0.75 ns at the slow corner, where the routed
-  repair had them under its 20% margin by the layout's own extraction. The
-  row stands in `signoff/pending`. The next step is to buffer that net's
-  far loads as the long hops of the constant nets are, or a length limit on
-  the routed repair of the top alone.
-- The partition views' port hold margin at the fast corner is 0.000 ns at
-  135 MHz and 0.009 ns at 150 MHz, against release 1.4's 0.026 ns, the
-  target of this release. Every port meets its budget (`check-views`
-  passes). The likely fix is a partition hold margin of about 0.16 ns; it
-  was not tried (`views-hold-margin` in `signoff/pending`).
-- The release bars (`--release`) and the hand-off were not run for
-  release 2.1, since `make release` stops when `make signoff` fails on
-  the 150 MHz top.
-- `partition_clock_delay` is a fixed figure. The tree builder's balance of
-  the partitions against the top moved by 0.6 ns between partition layouts
-  (0.4 ns early, then 0.2 ns early), so a change to either level needs the
-  skew check read again (0.669 ns at 135 MHz in run `release-2.1-a`,
-  against 0.7 ns).
-- The 135 MHz partition has 20265 routed cells against the plan's 19,000,
-  and the 150 MHz partition's setup slack fell from +0.549 to +0.243 ns.
-- Release 1.0's guard mutants of the march engine (`make
-  restart-mutants`) were not run; their patches were written against the
-  engine before its gate.
+- The 135 MHz partition has 20,255 routed cells against the plan's 19,000,
+  and the block 97,319 against about 85,000.
+- The 150 MHz partition's setup slack is +0.037 ns (+0.549 ns in release
+  2.0), at a gate enable of a two-bit sum.
+- The partitions' clock feeds are aimed by figures measured on these
+  layouts; skew has 0.17 ns and 0.19 ns in hand, and a change to either
+  level needs it read again.
+- The layout's own routed extraction is at nominal RC for every corner; the
+  top's routed setup repair relies on its 0.55 ns margin for the slow
+  corner's wires.
+- Five of release 1.0's seven guard mutants of the march engine survive
+  the partition's testbench (`make restart-mutants`), as in release 1.1.
 - The deletion of the two grade settings files landed in commit ddf7d26,
   whose message speaks only of the clock gating patch.
 - Carried from release 2.0: the netlist benches run at 7.407 ns, so the
