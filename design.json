@@ -90,7 +90,9 @@
       "+test=bist",
       "+test=memfault",
       "+test=backpressure",
-      "+test=longdwell"
+      "+test=longdwell",
+      "+test=linkcommit",
+      "+test=linktail"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1766,6 +1766,69 @@ module calcorr_tb;
     if (cut_count != 1) fail($sformatf("%0d packets closed with an error trailer, expected 1", cut_count));
   endtask
 
+  task automatic test_linkcommit();
+    int boundary;
+    noise_defaults();
+    ready_percent = 100;
+    start_run();
+
+    // a link reset while an accepted commit waits for its boundary, with the
+    // next load offered as soon as the link is out of reset
+    wait_done(0);
+    load_add(ADDR_PATTERN, 32'hFFFF_FFFF);
+    load_send();
+    if (!model.pending) fail("the first load's commit is not waiting for its boundary");
+    repeat (300) @(negedge clk_link);
+    set_link_reset(0);
+    repeat (19) @(negedge clk_link);
+    set_link_reset(1);
+    send(write_packet(ADDR_COEF + 2, fraction_set(3)));
+    send(write_packet(ADDR_PATTERN, 32'h0000_0000));
+    send(commit_packet(2));
+    boundary = model.next_cycle_edge();
+    wait_sent();
+    if (sample_edge < boundary) fail("the second load was taken before the first one applied");
+
+    // a one-cycle link reset while the second load waits, and a lone commit behind it
+    // a reset less than three clk_sample cycles after a readout's last word can still count an overrun
+    wait_done(1);
+    repeat (20) @(negedge clk_link);
+    if (!model.pending) fail("the second load's commit is not waiting for its boundary");
+    set_link_reset(0);
+    set_link_reset(1);
+    send(commit_packet(0));
+    wait_sent();
+
+    wait_done(4);
+    if (model.refused != 0) fail($sformatf("%0d commits refused", model.refused));
+    for (int number = 2; number <= 4; number++) begin
+      cycle_result c;
+      c = find_cycle(number);
+      if (c == null) fail($sformatf("model: cycle %0d not found", number));
+      else if (c.config_number != number - 1)
+        fail($sformatf("model: cycle %0d ran under configuration %0d, expected %0d", number, c.config_number, number - 1));
+    end
+  endtask
+
+  // link resets in the last words of a readout, after the sequencer has
+  // written the whole cycle, each counted as an overrun
+  task automatic test_linktail();
+    int left[3] = '{75, 1, 200};
+    noise_defaults();
+    ready_percent = 100;
+    start_run();
+
+    for (int number = 0; number < 3; number++) begin
+      wait_words(number, CYCLE_WORDS - left[number]);
+      set_link_reset(0);
+      repeat (6) @(negedge clk_link);
+      set_link_reset(1);
+    end
+
+    wait_done(3);
+    if (abandon_count != 3) fail($sformatf("%0d readouts abandoned, expected 3", abandon_count));
+  endtask
+
   task automatic test_longdwell();
     noise_defaults();
     ready_percent = 95;
@@ -1854,7 +1917,7 @@ module calcorr_tb;
     prepared = 1;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!(test_name inside {"workload", "virus", "lags", "step", "resets", "reconfig", "straddle", "badpkt",
-                            "bist", "memfault", "backpressure", "longdwell"})) begin
+                            "bist", "memfault", "backpressure", "longdwell", "linkcommit", "linktail"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -1955,6 +2018,22 @@ module calcorr_tb;
     wait (started);
     if (test_name == "longdwell") begin
       test_longdwell();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "linkcommit") begin
+      test_linkcommit();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "linktail") begin
+      test_linktail();
       finish_run();
     end
   end
