@@ -74,11 +74,18 @@ module handshake_crossing #(
   logic take_load;
   logic take_clk;
 
-  assign take = request_at_dst && !acknowledge && !dst_valid && !dst_clear;
+  assign take = request_at_dst && !acknowledge && !dst_clear;
 
   // the reset opens the gate too, for a simulation that sees no reset edge
   assign take_load = !dst_rst_n || take;
 
+  // The acknowledge rises when an item is taken and falls only once the item
+  // has been used and its request withdrawn. A source cleared on its own side
+  // then waits for an item that it can no longer see, instead of taking its
+  // acknowledge as the answer to the next request. The source's clear lasts
+  // longer than the round trip of an acknowledge raised by a request that the
+  // clear withdrew, because the reset handshake answers only after a sample
+  // clock edge at which that request is gone.
   always_ff @(posedge dst_clk or negedge dst_rst_n) begin
     if (!dst_rst_n) begin
       dst_valid <= 1'b0;
@@ -86,13 +93,14 @@ module handshake_crossing #(
     end else begin
       if (take) begin
         dst_valid <= 1'b1;
-      end else if (dst_valid && dst_ready) begin
-        dst_valid <= 1'b0;
         acknowledge <= 1'b1;
-      end
-
-      if (acknowledge && !request_at_dst) begin
-        acknowledge <= 1'b0;
+      end else begin
+        if (dst_valid && dst_ready) begin
+          dst_valid <= 1'b0;
+        end
+        if (acknowledge && !dst_valid && !request_at_dst) begin
+          acknowledge <= 1'b0;
+        end
       end
     end
   end
