@@ -5,6 +5,7 @@ module link_output (
   input  logic        word_valid,
   input  logic [31:0] word_data,
   output logic        word_take,
+  output logic        word_sent,
   output logic [31:0] out_data,
   output logic        out_valid,
   input  logic        out_ready
@@ -65,6 +66,21 @@ module link_output (
       filling <= (filling || abort) && (out_valid || in_packet);
     end
   end
+
+  // readout words sent, fill words aside
+  logic holds_word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      holds_word <= 1'b0;
+    end else if (abort) begin
+      holds_word <= 1'b0;
+    end else if (free) begin
+      holds_word <= word_take;
+    end
+  end
+
+  assign word_sent = sent && holds_word && !abort;
 
   // output register
   always_ff @(posedge clk or negedge rst_n) begin

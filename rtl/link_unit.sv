@@ -48,6 +48,7 @@ module link_unit (
   logic        head_valid;
   logic [31:0] head_data;
   logic        head_take;
+  logic        word_sent;
 
   // resets of the two domains
   reset_handshake u_reset_handshake (
@@ -145,6 +146,7 @@ module link_unit (
     .head_valid   (head_valid),
     .head_data    (head_data),
     .head_take    (head_take),
+    .word_sent    (word_sent),
     .bist_en      (fifo_bist_en),
     .bist_rd_en   (fifo_bist_rd_en),
     .bist_rd_addr (fifo_bist_rd_addr),
@@ -163,6 +165,7 @@ module link_unit (
     .word_valid (head_valid),
     .word_data  (head_data),
     .word_take  (head_take),
+    .word_sent  (word_sent),
     .out_data   (link_out_data),
     .out_valid  (link_out_valid),
     .out_ready  (link_out_ready)

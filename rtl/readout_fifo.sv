@@ -12,6 +12,7 @@ module readout_fifo (
   output logic        head_valid,
   output logic [31:0] head_data,
   input  logic        head_take,
+  input  logic        word_sent,
   input  logic        bist_en,
   input  logic        bist_rd_en,
   input  logic [7:0]  bist_rd_addr,
@@ -49,7 +50,7 @@ module readout_fifo (
   logic [8:0]  write_gray_at_link;
   logic [8:0]  write_binary_at_link;
   logic [8:0]  issue_pointer;
-  logic [8:0]  done_pointer;
+  logic [8:0]  sent_pointer;
   logic [8:0]  read_gray;
   logic        issue;
   logic        read_enable;
@@ -143,6 +144,9 @@ module readout_fifo (
   end
 
   // read side
+  // The pointer returned to the write side counts words that have left the
+  // link output, from the edge at which each leaves, so that a link reset
+  // that finds words still to send is counted as an overrun.
   // A read is issued only against a credit, one for each word in flight or
   // buffered, so the four-word buffer covers the SRAM's two-cycle read and keeps
   // one word per cycle flowing under back-pressure.
@@ -154,7 +158,7 @@ module readout_fifo (
     if (!rst_link_n) begin
       write_binary_at_link <= '0;
       issue_pointer <= '0;
-      done_pointer <= '0;
+      sent_pointer <= '0;
       read_gray <= '0;
       read_enable <= 1'b0;
       read_address <= '0;
@@ -167,7 +171,7 @@ module readout_fifo (
     end else if (link_clear) begin
       write_binary_at_link <= '0;
       issue_pointer <= '0;
-      done_pointer <= '0;
+      sent_pointer <= '0;
       read_gray <= '0;
       read_enable <= 1'b0;
       read_address <= '0;
@@ -188,9 +192,11 @@ module readout_fifo (
       read_arrived <= read_pending;
       if (read_arrived) begin
         buffer_write_index <= buffer_write_index + 2'd1;
-        done_pointer <= done_pointer + 9'd1;
       end
-      read_gray <= to_gray(done_pointer);
+      if (word_sent) begin
+        sent_pointer <= sent_pointer + 9'd1;
+      end
+      read_gray <= to_gray(sent_pointer + {8'd0, word_sent});
       if (head_take) begin
         buffer_read_index <= buffer_read_index + 2'd1;
       end

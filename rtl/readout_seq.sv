@@ -46,6 +46,7 @@ module readout_seq
   // Places kept free for words that the FIFO has taken but not yet counted
   // in fifo_free, because its count lags the write port by a few cycles.
   localparam int FREE_MARGIN = 5;
+  localparam logic [8:0] FIFO_PLACES = 9'd256;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -139,6 +140,9 @@ module readout_seq
   logic word_valid;
   logic write_response;
   logic reading;
+  logic flush_start;
+  logic flush_seen;
+  logic unsent;
   logic overrun;
   logic [15:0] overruns_next;
 
@@ -154,7 +158,8 @@ module readout_seq
   assign write_response = word_valid && (phase == BODY) && !fifo_flush;
 
   assign reading = start_pending || ((phase != IDLE) && !fill);
-  assign overrun = reading && (cycle_done || fifo_flush);
+  assign flush_start = fifo_flush && !flush_seen;
+  assign overrun = (reading && cycle_done) || (flush_start && (reading || unsent));
   assign overruns_next = overruns + {15'd0, overrun};
 
   // sequencing
@@ -209,6 +214,21 @@ module readout_seq
           end
         end
       end
+    end
+  end
+
+  // Words written and not yet sent, for the overrun at a link reset. In the
+  // flush's first cycle this still holds the FIFO's count from before the reset
+  // cleared its read pointer, because that pointer passes a synchronizer and two
+  // registers and the flush a synchronizer and one. The FIFO already refuses the
+  // word written in the cycle before the flush, so that word counts too.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush_seen <= 1'b0;
+      unsent <= 1'b0;
+    end else begin
+      flush_seen <= fifo_flush;
+      unsent <= fifo_wr_en || (fifo_free != FIFO_PLACES);
     end
   end
 
