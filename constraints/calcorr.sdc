@@ -51,7 +51,12 @@ if {$sdc_mode eq "shift"} {
 }
 
 # drivers
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# A timing view is written without the clock ports' driver, which the model would
+# otherwise count into every arc.
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+if {![info exists sdc_for_views] || !$sdc_for_views} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {clk_sample clk_link tck}]
+}
 
 # loads
 # aligned_data and fe_ go to abutting neighbours: a port buffer (5 fF) behind up to
