@@ -1,6 +1,6 @@
 #!/bin/bash
 # Makes release 1.0's RTL and testbench from rtl/ and tb/ by taking the
-# patches of releases 1.1, 1.4 and 2.1 out again. The start databases of the ECOs
+# patches of releases 1.1, 1.4, 2.1 and 2.2 out again. The start databases of the ECOs
 # are built from these files, so each must match release 1.0 exactly.
 set -euo pipefail
 
@@ -12,7 +12,7 @@ mkdir -p "$out_dir"
 cp -r "$source_dir/rtl" "$source_dir/tb" "$out_dir/"
 
 # patches out, the last applied first
-for patch_file in eco/clock_gating.patch eco/memory_test.patch eco/march_restart_test.patch eco/march_restart.patch; do
+for patch_file in eco/link_reset.patch eco/clock_gating.patch eco/memory_test.patch eco/march_restart_test.patch eco/march_restart.patch; do
   if ! output=$(patch --reverse --force --fuzz=0 --reject-file=- --no-backup-if-mismatch \
       -p1 -d "$out_dir" < "$source_dir/$patch_file" 2>&1); then
     echo "$output"
