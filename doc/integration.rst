@@ -321,19 +321,20 @@ Reset            Release                                   Also held
 The march engines take their own synchronized copy of ``rst_sample_n``, which
 MBIST does not hold. Each functional reset is also passed to the other
 functional domain through a handshake, so that the readout FIFO is cleared as
-one unit. A reset of one domain alone leaves the other domain running. A
-sample-domain reset restarts the Walsh sequence and clears the configuration,
-and a link-domain reset abandons the readout in progress and counts an
-overrun, with the effects at the ports given in Interface, Resets. Results
-reach the link only while both domains are out of reset and both clocks run.
+one unit. Outside MBIST a reset of one domain alone leaves the other domain
+running. A sample-domain reset restarts the Walsh sequence and clears the
+configuration, and a link-domain reset abandons a cycle whose packets have
+not all left and counts an overrun, with the effects at the ports given in
+Interface, Resets. Results reach the link only while both domains are out of
+reset and both clocks run.
 
 Both functional resets must be asserted at power-up and released while their
 clocks run, in either order. ``trst_n`` must also be asserted at power-up,
 because a TAP left in an arbitrary state could select MBIST, which holds both
 functional domains in reset. A chip that never uses the TAP can tie ``trst_n``
 low. ``scan_en`` and ``scan_mode`` must be held low in functional operation.
-``scan_mode`` high holds every reset synchronizer released, and ``scan_en``
-high shifts the chains.
+``scan_mode`` high holds the outputs of the reset synchronizers released, and
+``scan_en`` high shifts the chains.
 
 Port timing
 -----------
@@ -451,16 +452,19 @@ The 15,139 scan flops of the 135 MHz grade load in 1,911 shift cycles
 so each release's and each grade's order is its own, and the chip's patterns
 must be made from the hand-off netlist of the grade it takes.
 
-``scan_mode`` is held high for the whole test. It holds every reset
-synchronizer released, so the reset pins do not reach the functional flops,
-and it keeps the readout FIFO's read clock on ``clk_link``.
+``scan_mode`` is held high for the whole test. ``rst_sample_n`` and
+``rst_link_n`` are held high and ``trst_n`` low for the whole test, because
+the reset pins and the TAP still clear the second stage of each reset
+synchronizer, which is on a chain. ``scan_mode`` holds the synchronizers'
+outputs released, and it keeps the readout FIFO's read clock on
+``clk_link``.
 
-======= ============= =========== ================================================
-Step    ``scan_mode`` ``scan_en`` Clocks
-======= ============= =========== ================================================
-shift   1             1           ``clk_sample`` and ``clk_link`` together at 40 ns
-capture 1             0           one pulse on both, at the shift rate
-======= ============= =========== ================================================
+======= ============= =========== ================ ================ =========== ================================================
+Step    ``scan_mode`` ``scan_en`` ``rst_sample_n`` ``rst_link_n``   ``trst_n``  Clocks
+======= ============= =========== ================ ================ =========== ================================================
+shift   1             1           1                1                0           ``clk_sample`` and ``clk_link`` together at 40 ns
+capture 1             0           1                1                0           one pulse on both, at the shift rate
+======= ============= =========== ================ ================ =========== ================================================
 
 No mode times a capture with ``scan_mode`` high at the functional period, so a
 capture at speed is not covered by the sign-off, and ``check-scan`` simulates
@@ -473,8 +477,8 @@ The TAP starts a March C- run of all 18 SRAMs at full speed on ``clk_sample``.
 The instruction codes and the 20-bit MBIST register are given in Interface,
 Test access port. A run needs ``clk_sample`` and ``clk_link`` running and
 ``rst_sample_n`` released, because the march engines and the switch of the
-FIFO's read clock work on them. ``rst_link_n`` may stay asserted, and leaving
-MBIST then waits for its release.
+FIFO's read clock work on them. ``rst_link_n`` may stay asserted, and both
+functional domains then stay in reset until it is released.
 
 #. Release ``trst_n`` and move the TAP to Run-Test/Idle. A scan of IDCODE
    (``0001``) reads ``0x0CA1C001``.

@@ -64,9 +64,11 @@ where ``c_{r,i}`` are the receiver's signed 8-bit coefficients and
 :math:`\mathrm{sat}_8` clips to -128 and 127. A coefficient of 64 gives a gain
 of four, so a 6-bit input fills the 8-bit output. ``y_r(n)`` is on
 ``aligned_data`` from edge ``n + 6`` until edge ``n + 7``, which is a latency of
-7 cycles for every receiver. The coefficients that apply to ``y_r(n)`` are those
-active for sample ``n - 4`` (see Registers), so a new set is first used for
-``y_r(t_0 + off + 4)``, which lies inside the blanking.
+7 cycles for every receiver. After ``rst_sample_n`` rises, this holds for every
+sample captured from the ninth rising edge of ``clk_sample``. The coefficients
+that apply to ``y_r(n)`` are those active for sample ``n - 4`` (see
+Registers), so a new set is first used for ``y_r(t_0 + off + 4)``, which lies
+inside the blanking.
 
 Each receiver output and the reference are requantized as follows.
 
@@ -124,8 +126,10 @@ sums (source 16), and a status packet. A cycle's results are complete when all
 18 packets have left. Readout of cycle ``w`` starts after its last dump, which
 ends inside the blanking of dwell 0 of cycle ``w + 1``, and must end before the
 swap, which comes at sample ``t_0 + off`` of cycle ``w + 2``. At ``D = 512`` the
-1,934 words of a cycle fill 64% of the 3,034 link cycles that it lasts. If the readout has not
-finished at the swap it is abandoned: the packet in progress is completed with
+1,934 words of a cycle fill 64% of the 3,034 link cycles that it lasts. The
+readout has finished once its last word is in the readout FIFO, which still
+sends the words it holds after the swap. If the readout has not finished at
+the swap it is abandoned: the packet in progress is completed with
 zero words up to its declared length and closed with an error trailer, the
 rest of the cycle's packets are not sent, and the overrun counter increments.
 
@@ -155,7 +159,8 @@ Host to block
 Type Name      ``N``  Body
 ==== ========= ====== ==================================================================
 1    write     2      register address, register value
-2    commit    1      ``[7:0]`` number of write packets in the load, ``[31:8]`` zero
+2    commit    1      ``[7:0]`` number of write packets in the load, ``[31:8]`` zero,
+                      else a range error
 ==== ========= ====== ==================================================================
 
 The decoder expects a header. A word that is not a valid header (wrong sync or
@@ -163,9 +168,9 @@ check, unknown type, or a length that does not match the type) is discarded and
 counted as a header error, and the next word is tried as a header. After a
 valid header the decoder takes ``N`` body words and the trailer whatever they
 hold. If the trailer does not match, the packet is dropped and counted as a
-CRC error. If the address is unknown or a value is out of range, the packet is
-dropped and counted as a range error. Only a packet that passes every check
-takes effect.
+CRC error alone. If the address is unknown or a value is out of range, the
+packet is dropped and counted as a range error. Only a packet that passes
+every check takes effect.
 
 A load is any number of write packets followed by one commit packet. The commit
 names the number of write packets accepted since the previous commit. If the
@@ -184,9 +189,10 @@ Registers
 Writes go to shadow registers. A committed load is applied at the start of the
 next Walsh cycle: the pattern and dwell from edge ``t_0``, every other value
 from sample ``t_0 + off``, with ``off`` taken from the load being applied. The
-load then has a new configuration number. A commit that arrives shortly
-before a boundary can be applied at the following one instead, and the
-configuration number in the results tells which cycle first used the load.
+load then has a new configuration number. A commit whose trailer is taken
+less than 200 sample cycles before ``t_0`` can be applied at the following
+boundary instead, and the configuration number in the results tells which
+cycle first used the load.
 
 ============ ======= ============= ============================= ======================
 Address      Name    Bits          Range                         Reset
@@ -200,10 +206,12 @@ Address      Name    Bits          Range                         Reset
 ============ ======= ============= ============================= ======================
 
 A load that changes ``offset`` restarts the sequence. At the edge ``t_0`` where
-it is applied, the Walsh cycle still being integrated is discarded: its last
-dwell is not integrated further and it is not read out. Integration starts
-again with dwell 0 under the new offset, and a readout in progress goes on. A
-load that leaves ``offset`` unchanged loses no cycle.
+it is applied, the Walsh cycle still being integrated (with an old offset of
+0, the cycle that ends at ``t_0``) is discarded: its last dwell is not
+integrated further and it is not read out. Integration starts again with
+dwell 0 under the new offset, and a readout in progress goes on until the
+swap that ends the first cycle under the new offset. A load that leaves
+``offset`` unchanged loses no cycle.
 
 Block to host
 ~~~~~~~~~~~~~
@@ -222,7 +230,8 @@ Type     Name   ``N``  Body
 Word      Fields
 ========= ============================================================================
 meta 0    ``[31:16]`` Walsh cycle number, ``[15:8]`` configuration number,
-          ``[7]`` overrun in the previous cycle, ``[6:5]`` zero, ``[4:0]`` source
+          ``[7]`` an overrun was counted since the previous readout started,
+          ``[6:5]`` zero, ``[4:0]`` source
 meta 1    ``[31:20]`` dwell ``D``, ``[19:15]`` to ``[4:0]`` dwells of state 3, 2, 1, 0
 status 0  ``[31:16]`` CRC errors, ``[15:0]`` header errors
 status 1  ``[31:16]`` range errors, ``[15:0]`` refused commits
@@ -231,33 +240,41 @@ status 3  ``[31:16]`` Walsh cycle number, ``[15:8]`` configuration number, ``[7:
 ========= ============================================================================
 
 A state with no dwell in the cycle reads as zero sums with a count of zero.
-Every counter is 16 bits and wraps. Walsh cycles are numbered from 0 after a
-sample-domain reset, a discarded cycle included. The configuration number is 0
-after reset and increments at every applied load. Meta words and the status
-packet describe the cycle whose results they carry, from a copy taken at its
-end.
+Every counter is 16 bits and wraps. The header, CRC and range error counters
+clear on either functional reset, the other counters on ``rst_sample_n``
+alone. Walsh cycles are numbered from 0 after a sample-domain reset, a
+discarded cycle included. The configuration number is 0 after reset and
+increments at every applied load. Meta words and the status packet describe
+the cycle whose results they carry, from a copy taken at its end.
 
 Resets
 ------
 
 Each reset asserts asynchronously and is released through a synchronizer in its
 own domain. No port accepts a transfer while the logic behind it is in reset.
+A packet taken just before a functional reset takes effect before the reset
+acts or is lost.
 
 ================= ========================================================================
 Reset             Effect
 ================= ========================================================================
 ``rst_sample_n``  Configuration returns to its reset values, the sequence restarts at
-                  dwell 0 of Walsh cycle 0 after release, and the readout FIFO clears.
+                  dwell 0 of Walsh cycle 0 after release, with ``t_0`` at most five
+                  rising edges of ``clk_sample`` after it, and the readout FIFO clears.
                   ``link_in_ready`` is low during the reset, and the decoder drops a packet
                   in progress. The link output holds any offered word until it is taken,
                   then completes the packet in progress with zero words and an error
                   trailer.
 ``rst_link_n``    The decoder and link output reset, ``link_in_ready`` and ``link_out_valid``
-                  are low, and the readout FIFO clears. The readout in progress is
-                  abandoned and counted as an overrun. Readout starts again with the next
-                  completed cycle. The write count clears and, unless an accepted commit
-                  is waiting, every shadow register is restored from its active value.
-                  The sample domain keeps running.
+                  are low, and the readout FIFO clears. A cycle whose packets have not
+                  all left is abandoned and counted as an overrun, and a cycle that
+                  completes during the reset is skipped without one. A reset less than
+                  three ``clk_sample`` cycles after a cycle's last word has left can
+                  still count an overrun. Readout starts again
+                  with the next cycle that completes after the reset. The write count
+                  clears and, unless an accepted commit is waiting, every shadow register
+                  is restored from its active value. Outside MBIST the sample domain
+                  keeps running.
 ``trst_n``        The test access port resets to Test-Logic-Reset with IDCODE selected.
 ================= ========================================================================
 
@@ -267,7 +284,8 @@ its pointers, and neither side moves until both domains are out of reset.
 After ``rst_link_n`` rises, the link domain leaves reset only once the readout
 FIFO's read clock runs on ``clk_link`` again and both sides of the FIFO are out
 of reset. ``link_in_ready`` and ``link_out_valid`` are therefore low at the
-first ten rising edges of ``clk_link``.
+first ten rising edges of ``clk_link`` after ``rst_link_n`` rises. After MBIST
+they are low until the functional resets are released (Test access port).
 
 Test access port
 ----------------
@@ -317,7 +335,8 @@ switch of the readout FIFO can settle between them, which a low phase of
 ``tck`` of 1 us allows. The first rising edge of ``tck`` after the one
 leaving Update-IR with MBIST applies the functional resets. After the rising
 edge leaving Update-IR with another instruction, the functional resets are
-released at the fourth rising edge of ``tck`` and not before it.
+released at the fourth rising edge of ``tck`` and not before it, or, while
+``rst_link_n`` is low, once it rises.
 
 A scan that goes from Capture-DR to Update-DR without passing Shift-DR writes
 the captured bit 0 back. It therefore stops a run that has not finished, and

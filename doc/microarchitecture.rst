@@ -102,8 +102,10 @@ Readout words, sample domain, from ``readout_seq`` to ``link_unit``:
 ``fifo_wr_en``, ``fifo_wr_data[31:0]``, and ``fifo_free[8:0]``, the number of
 free places as seen from the write side. The sequencer writes only into places
 that it has reserved. ``fifo_flush`` is high in the sample domain while the FIFO
-is held in reset by the link-domain reset; the sequencer then abandons its
-readout, counts an overrun and waits for the next completed cycle.
+is held in reset by the link-domain reset. The sequencer then drops its
+readout, counts an overrun if a cycle's packets have not all left, skips a
+cycle that completes during the flush, and starts again with the next cycle
+that completes after it.
 
 Error counters, sample domain, from ``link_unit``: ``err_header[15:0]``,
 ``err_crc[15:0]``, ``err_range[15:0]``. They are counted in the link domain and

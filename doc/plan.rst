@@ -466,7 +466,7 @@ packet differs from the count held, the load is refused, and ``ctl_revert``
 restores every shadow register in the top and the partitions from the active
 values. If they agree, the commit request goes to the sequencer, which applies
 the load at the next Walsh-cycle boundary that is at least 32 cycles away
-(``APPLY_LEAD``), so that the readout can stop before a restart. The pattern
+(``APPLY_LEAD``), so that read requests can pause before a restart. The pattern
 and the dwell take effect at the front-end boundary ``t_0``, and
 ``ctl_apply`` makes every other value active from sample ``t_0 + off``, the
 correlator-side boundary, so that the last dwell of the old cycle is
@@ -506,15 +506,17 @@ the interface (Resets). Inside the block the rules are these.
 * The readout FIFO is reset as one unit. Either reset clears both pointers
   and their synchronizers, and neither side moves until both domains are out
   of reset. ``fifo_flush`` tells the readout sequencer in the sample domain
-  that the link domain is in reset, so that it abandons the readout and counts
-  the overrun.
+  that the link domain is in reset, so that it abandons a cycle whose packets
+  have not all left and counts the overrun.
 * A sample-domain reset alone leaves the link output stage running. It holds
   the word on offer and completes the packet in progress as described under
   Readout.
 * A link-domain reset alone leaves the sequencer, the integration and the
-  dumps running. The readout restarts with the next completed cycle.
+  dumps running. The readout restarts with the next cycle that completes
+  after the reset.
 * While MBIST is the current instruction both functional resets are held, and
-  leaving the instruction releases them as a reset of both domains does.
+  leaving the instruction releases them as a reset of both domains does, but
+  not while ``rst_link_n`` is low.
 * In scan mode ``scan_mode`` holds every reset synchronizer output inactive.
 
 Test
@@ -544,11 +546,11 @@ the test enable of the other is tied to 0. Every functional clock gate has
 ``scan_en`` on its test enable, so in shift every gated flip-flop takes every
 edge, and the chains pass through gated and ungated flip-flops of a domain
 alike. In ``bist`` the march engines and the SRAM read-data registers are
-clocked in every cycle of the test. Also in scan mode ``scan_mode`` holds the reset synchronizers and the select of
-the FIFO clock mux on ``clk_link``. A chain is about ``R / 8`` flops
-long, where ``R`` is the number of scan flops of the top and its four
-partitions, and shifts in ``R / 8 x 40 ns``. ``R`` comes from the first
-synthesis.
+clocked in every cycle of the test. Also in scan mode ``scan_mode`` holds the
+outputs of the reset synchronizers released and the select of the FIFO clock
+mux on ``clk_link``. A chain is about ``R / 8`` flops long, where ``R`` is the
+number of scan flops of the top and its four partitions, and shifts in
+``R / 8 x 40 ns``. ``R`` comes from the first synthesis.
 
 Floorplan
 ---------
