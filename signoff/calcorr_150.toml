@@ -111,12 +111,14 @@ reason = "the memory test holds both functional domains in reset from the test c
 scheme = "reset"
 modes = ["func", "bist"]
 from = ["u_reset_east.held_n"]
-reason = "the east end's sample reset reaches the link domain only through the reset handshake's synchronizers"
+to = ["u_link.u_sample_up.stage"]
+reason = "the assertion drops the packet decoder's enable through u_sample_up at any point of clk_link, which can upset the decoder at that edge. The reset handshake raises link_clear within three link edges, at least one edge before the four stages open the input again, and link_clear returns the decoder to its hunt state with nothing pending and its counters cleared"
 
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-reason = "IEEE 1149.1 test reset of the TAP, applied and released while tck is held"
+to = ["u_test.u_tap.state", "u_test.u_tap.instruction", "u_test.u_tap.instruction_shift", "u_test.u_tap.data_shift", "u_test.u_tap.tdo", "u_test.u_mbist.state", "u_test.u_mbist.hold_reset", "u_test.u_mbist.clock_select", "u_test.u_mbist.active", "u_test.u_mbist.run", "u_test.u_mbist.armed", "u_test.u_mbist.result_valid", "u_test.u_mbist.fail_hold", "u_test.u_mbist.u_link_on.stage", "u_test.u_mbist.u_sample_on.stage", "u_test.u_mbist.g_done[*].u_done.stage"]
+reason = "IEEE 1149.1 test reset, released at any point of tck. At the release the TAP is in Test-Logic-Reset with IDCODE, so MBIST is not selected, and at the next edge every register listed takes its reset value again but the TAP's state, which moves to Run-Test/Idle if tms is low, and the first stages of the u_link_on and done synchronizers, which sample their inputs as at any other edge. Either outcome is legal, because link_on and the done flags are read only after an instruction scan has selected MBIST"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -126,7 +128,7 @@ reason = "request and acknowledge of the four-phase handshakes between the sampl
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_link.u_fifo.read_gray", "u_link.u_fifo.write_gray"]
-reason = "Gray-coded pointers of the readout FIFO"
+reason = "Gray-coded pointers of the readout FIFO, which move one bit at a time. A reset of one side clears its pointer in one step, and the reset handshake's clear on the other side blocks that side's reads or writes no later than the edge at which the jump can first be used, and then clears its copy"
 
 [[crossing]]
 scheme = "synchroniser"
