@@ -216,17 +216,18 @@ ci-early: $(B)/rxquad/pnr/8_detail_place.odb $(B)/calcorr/synth/calcorr.v
 	$(SIGNOFF) run signoff/rxquad$(G).toml --early $(B)/rxquad/pnr/8_detail_place.def -j $(CI_CORES) --out $(B)/signoff/ci-rxquad-early
 	$(SIGNOFF) run signoff/calcorr$(G).toml --early $(B)/calcorr/synth/calcorr.v -j $(CI_CORES) --out $(B)/signoff/ci-calcorr-early
 
-# the 150 MHz grade: the lock, design and testbench runs of both levels, and
-# the partition through detailed placement with the floorplan check's outline
-# and utilization lines and the early constraint checks
+# the 150 MHz grade: the lock, design and testbench runs of both levels, the
+# partition through detailed placement with the floorplan check's outline and
+# utilization lines, and the early constraint checks of both levels
 ci-150:
 	$(MAKE) GRADE=150 ci-grade
 
-ci-grade: $(B)/rxquad/pnr/8_detail_place.odb
+ci-grade: $(B)/rxquad/pnr/8_detail_place.odb $(B)/calcorr/synth/calcorr.v
 	$(SIGNOFF) run signoff/calcorr$(G).toml --only lock,design,bench -j $(CI_CORES) --out $(B)/signoff/ci-calcorr-function
 	$(SIGNOFF) run signoff/rxquad$(G).toml --only lock,design,bench -j $(CI_CORES) --out $(B)/signoff/ci-rxquad-function
 	$(MAKE) rxquad-check
 	$(SIGNOFF) run signoff/rxquad$(G).toml --early $(B)/rxquad/pnr/8_detail_place.def -j $(CI_CORES) --out $(B)/signoff/ci-rxquad-early
+	$(SIGNOFF) run signoff/calcorr$(G).toml --early $(B)/calcorr/synth/calcorr.v -j $(CI_CORES) --out $(B)/signoff/ci-calcorr-early
 
 .PHONY: ci ci-function ci-early ci-150 ci-grade
 
