@@ -93,9 +93,7 @@
       "+test=bist",
       "+test=memfault",
       "+test=backpressure",
-      "+test=longdwell",
-      "+test=linkcommit",
-      "+test=linktail"
+      "+test=longdwell"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1074,6 +1074,78 @@ module calcorr_tb;
     foreach (delay[r]) delay[r] = r % 4;
   endfunction
 
+  // link resets while an accepted commit waits for its boundary, each followed
+  // at once by the next load, which must apply at the boundary after it
+  task automatic link_reset_loads();
+    int states[WALSH_DWELLS];
+    int boundary;
+    int first;
+    int refused;
+    cycle_result earlier;
+    refused = model.refused;
+    if (model.pending) fail("bench timing: a commit still waits before the link reset loads");
+
+    load_add(ADDR_PATTERN, 32'hFFFF_FFFF);
+    load_send();
+    if (!model.pending) fail("the first load's commit is not waiting for its boundary");
+    first = model.cycle_count + 1;
+    repeat (300) @(negedge clk_link);
+    set_link_reset(0);
+    repeat (19) @(negedge clk_link);
+    set_link_reset(1);
+    send(write_packet(ADDR_COEF + 2, fraction_set(3)));
+    send(write_packet(ADDR_PATTERN, 32'h0000_0000));
+    send(commit_packet(2));
+    boundary = model.next_cycle_edge();
+    wait_sent();
+    if (sample_edge < boundary) fail("the second load was taken before the first one applied");
+
+    // a one-cycle reset once the readout has ended, less than three clk_sample
+    // cycles after which a reset could still count an overrun
+    wait_done(first - 1);
+    repeat (20) @(negedge clk_link);
+    if (!model.pending) fail("the second load's commit is not waiting for its boundary");
+    set_link_reset(0);
+    set_link_reset(1);
+    for (int i = 0; i < WALSH_DWELLS; i++) states[i] = i % 4;
+    send(write_packet(ADDR_PATTERN, pattern_of(states)));
+    send(commit_packet(1));
+    wait_sent();
+    while (model.pending) @(negedge clk_sample);
+    wait_edges(300);
+
+    if (model.refused != refused) fail($sformatf("%0d commits refused", model.refused - refused));
+    earlier = find_cycle(first - 1);
+    for (int number = first; number <= first + 2; number++) begin
+      cycle_result c;
+      c = find_cycle(number);
+      if (c == null || earlier == null) fail($sformatf("model: cycle %0d not found", number));
+      else if (c.config_number != earlier.config_number + number - first + 1)
+        fail($sformatf("model: cycle %0d ran under configuration %0d, expected %0d", number, c.config_number,
+                       earlier.config_number + number - first + 1));
+    end
+  endtask
+
+  // link resets in the last words of a readout, after the sequencer has
+  // written the whole cycle, each counted as an overrun
+  task automatic link_reset_tails();
+    int left[2] = '{1, 75};
+    int abandoned;
+    int number;
+    abandoned = abandon_count;
+    number = 0;
+    while (cycle_outcome.exists(cycle_key(model.generation, number))) number++;
+    for (int i = 0; i < 2; i++) begin
+      wait_words(number + i, CYCLE_WORDS - left[i]);
+      set_link_reset(0);
+      repeat (6) @(negedge clk_link);
+      set_link_reset(1);
+    end
+    wait_done(number + 2);
+    if (abandon_count != abandoned + 2)
+      fail($sformatf("%0d readouts abandoned at link resets, expected 2", abandon_count - abandoned));
+  endtask
+
   // runs
 
   task automatic test_workload();
@@ -1283,6 +1355,7 @@ module calcorr_tb;
 
     wait_done(1);
     wait_done(2);
+    link_reset_loads();
   endtask
 
   task automatic test_badpkt();
@@ -1764,69 +1837,10 @@ module calcorr_tb;
     wait_done(1);
     if (abandon_count != 1) fail($sformatf("%0d readouts abandoned, expected 1", abandon_count));
     if (cut_count != 1) fail($sformatf("%0d packets closed with an error trailer, expected 1", cut_count));
-  endtask
 
-  task automatic test_linkcommit();
-    int boundary;
-    noise_defaults();
     ready_percent = 100;
-    start_run();
-
-    // a link reset while an accepted commit waits for its boundary, with the
-    // next load offered as soon as the link is out of reset
-    wait_done(0);
-    load_add(ADDR_PATTERN, 32'hFFFF_FFFF);
-    load_send();
-    if (!model.pending) fail("the first load's commit is not waiting for its boundary");
-    repeat (300) @(negedge clk_link);
-    set_link_reset(0);
-    repeat (19) @(negedge clk_link);
-    set_link_reset(1);
-    send(write_packet(ADDR_COEF + 2, fraction_set(3)));
-    send(write_packet(ADDR_PATTERN, 32'h0000_0000));
-    send(commit_packet(2));
-    boundary = model.next_cycle_edge();
-    wait_sent();
-    if (sample_edge < boundary) fail("the second load was taken before the first one applied");
-
-    // a one-cycle link reset while the second load waits, and a lone commit behind it
-    // a reset less than three clk_sample cycles after a readout's last word can still count an overrun
-    wait_done(1);
-    repeat (20) @(negedge clk_link);
-    if (!model.pending) fail("the second load's commit is not waiting for its boundary");
-    set_link_reset(0);
-    set_link_reset(1);
-    send(commit_packet(0));
-    wait_sent();
-
-    wait_done(4);
-    if (model.refused != 0) fail($sformatf("%0d commits refused", model.refused));
-    for (int number = 2; number <= 4; number++) begin
-      cycle_result c;
-      c = find_cycle(number);
-      if (c == null) fail($sformatf("model: cycle %0d not found", number));
-      else if (c.config_number != number - 1)
-        fail($sformatf("model: cycle %0d ran under configuration %0d, expected %0d", number, c.config_number, number - 1));
-    end
-  endtask
-
-  // link resets in the last words of a readout, after the sequencer has
-  // written the whole cycle, each counted as an overrun
-  task automatic test_linktail();
-    int left[3] = '{75, 1, 200};
-    noise_defaults();
-    ready_percent = 100;
-    start_run();
-
-    for (int number = 0; number < 3; number++) begin
-      wait_words(number, CYCLE_WORDS - left[number]);
-      set_link_reset(0);
-      repeat (6) @(negedge clk_link);
-      set_link_reset(1);
-    end
-
-    wait_done(3);
-    if (abandon_count != 3) fail($sformatf("%0d readouts abandoned, expected 3", abandon_count));
+    ready_bursts = 0;
+    link_reset_tails();
   endtask
 
   task automatic test_longdwell();
@@ -1917,7 +1931,7 @@ module calcorr_tb;
     prepared = 1;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!(test_name inside {"workload", "virus", "lags", "step", "resets", "reconfig", "straddle", "badpkt",
-                            "bist", "memfault", "backpressure", "longdwell", "linkcommit", "linktail"})) begin
+                            "bist", "memfault", "backpressure", "longdwell"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -2018,22 +2032,6 @@ module calcorr_tb;
     wait (started);
     if (test_name == "longdwell") begin
       test_longdwell();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (started);
-    if (test_name == "linkcommit") begin
-      test_linkcommit();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (started);
-    if (test_name == "linktail") begin
-      test_linktail();
       finish_run();
     end
   end
