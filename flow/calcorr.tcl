@@ -196,3 +196,9 @@ set eco_hold_margin 0.13
 set port_hold_margin 0.12
 set port_hold_clock clk_sample
 set port_hold_ports {adc_rx_data* adc_ref_data*}
+# The flat check times each corner in a session of its own, whose reference
+# register at the fast corner's mean arrival came about 0.14 ns later than the
+# repair's, and aligned_data[46], on the tree's earliest branch, was 0.002 ns
+# short there. The realigned outputs take 0.15 ns more.
+set port_hold_output_margin 0.15
+set port_hold_outputs {aligned_data*}

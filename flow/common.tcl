@@ -109,8 +109,9 @@ set hold_margin 0.08
 set eco_hold_margin $hold_margin
 # setup repair on the routed layout, below this slack only (0: none)
 set eco_setup_margin 0
-# extra hold margin of the input ports (add_port_hold_margin)
+# extra hold margin of the input and output ports (add_port_hold_margin)
 set port_hold_margin 0
+set port_hold_output_margin 0
 # share of each slew limit that the routed layout's design-rule repair keeps
 # in hand, in percent
 set eco_slew_margin 0
@@ -585,20 +586,29 @@ proc extract_routed {spef} {
 # from. Only the repair sees the earlier minimum input delay; the
 # constraints, the views and the sign-off keep the budget, a minimum input
 # delay of zero at the mean arrival.
+# Outputs in port_hold_outputs take port_hold_output_margin more in the same
+# way, through a later minimum output delay seen only by the repair.
 proc add_port_hold_margin {} {
-  if {$::port_hold_margin <= 0} {
-    return
+  if {$::port_hold_margin > 0} {
+    if {[info exists ::port_hold_ports]} {
+      set ports [get_ports $::port_hold_ports]
+    } else {
+      set ports [all_inputs -no_clocks]
+    }
+    if {[llength $ports] == 0} {
+      fail "port hold margin: no input ports"
+    }
+    set_input_delay {*}[at_mean_arrival $::port_hold_clock] -min [expr {-$::port_hold_margin}] $ports
+    puts [format "hold: %d input ports repaired %.3f ns beyond the margin" [llength $ports] $::port_hold_margin]
   }
-  if {[info exists ::port_hold_ports]} {
-    set ports [get_ports $::port_hold_ports]
-  } else {
-    set ports [all_inputs -no_clocks]
+  if {$::port_hold_output_margin > 0} {
+    set ports [get_ports $::port_hold_outputs]
+    if {[llength $ports] == 0} {
+      fail "port hold margin: no output ports"
+    }
+    set_output_delay {*}[at_mean_arrival $::port_hold_clock] -min [expr {-$::port_hold_output_margin}] $ports
+    puts [format "hold: %d output ports repaired %.3f ns beyond the margin" [llength $ports] $::port_hold_output_margin]
   }
-  if {[llength $ports] == 0} {
-    fail "port hold margin: no input ports"
-  }
-  set_input_delay {*}[at_mean_arrival $::port_hold_clock] -min [expr {-$::port_hold_margin}] $ports
-  puts [format "hold: %d input ports repaired %.3f ns beyond the margin" [llength $ports] $::port_hold_margin]
 }
 
 proc repair_hold {margin} {
