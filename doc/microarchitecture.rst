@@ -95,13 +95,16 @@ Configuration items, sample domain, from ``link_unit`` to ``cfg_unit``:
 ``cfg_data[31:0]``. An item moves when valid and ready are both high. A write
 item is one checked write packet. A commit item carries the expected count in
 ``cfg_data[7:0]``, and ``cfg_unit`` raises ``cfg_ready`` for it only when the
-load has been applied or refused. ``link_unit`` acknowledges the link side only
-after the item has moved, so the decoder stalls behind a waiting commit.
+load has been applied or refused. The crossing in ``link_unit`` holds its
+acknowledge from the take of an item until the item has moved, and the link
+side sends the next item only once that acknowledge has fallen, also after a
+link-domain reset. The decoder therefore stalls behind a waiting commit.
 
 Readout words, sample domain, from ``readout_seq`` to ``link_unit``:
 ``fifo_wr_en``, ``fifo_wr_data[31:0]``, and ``fifo_free[8:0]``, the number of
-free places as seen from the write side. The sequencer writes only into places
-that it has reserved. ``fifo_flush`` is high in the sample domain while the FIFO
+free places as seen from the write side. A place is free again once its word
+has left the link output. The sequencer writes only into places that it has
+reserved. ``fifo_flush`` is high in the sample domain while the FIFO
 is held in reset by the link-domain reset. The sequencer then drops its
 readout, counts an overrun if a cycle's packets have not all left, skips a
 cycle that completes during the flush, and starts again with the next cycle

@@ -481,9 +481,11 @@ boundary.
 
 ``cfg_unit`` takes the commit item only 8 cycles after the load has been
 applied or refused (``HOLD_CYCLES``), when ``ctl_apply`` or ``ctl_revert`` has
-reached every partition, and the link unit acknowledges an item only after it
-has moved. The decoder therefore stalls behind a waiting commit once it holds
-the next packet, and a second load cannot reach the shadows while the first
+reached every partition, and the link unit's crossing holds its acknowledge
+from the take of an item until the item has moved, so that the link side,
+also after a link-domain reset, sends the next item only after it. The
+decoder therefore stalls behind a waiting commit once it holds the next
+packet, and a second load cannot reach the shadows while the first
 waits for its boundary. The stall lasts at most one Walsh cycle and a few tens
 of cycles, about 243 us (12,136 link cycles) at ``D = 2,048``.
 
@@ -1211,6 +1213,8 @@ Setting                        Level        Reason
 ``port_hold_margin`` 0.04      partition    every input's hold is repaired 0.04 ns further
 ``port_hold_margin`` 0.12      top          ``adc_rx_data`` and ``adc_ref_data`` hold is
                                             repaired 0.12 ns further
+``port_hold_output_margin``    top          ``aligned_data`` hold is repaired 0.15 ns further
+0.15
 ``eco_setup_margin`` 0.55      top          the routed layout repairs setup on paths with
                                             less than 0.55 ns of slack
 ============================== ============ =====================================================
@@ -1236,8 +1240,14 @@ partition's fast view gave ``rx_data[4]`` no margin at 135 MHz and
 inputs alone take 0.04 ns more, which the shift paths inside need not. With
 the partitions fed after the tree the top's view gave ``adc_rx_data`` up to
 0.064 ns too little at 135 MHz, so its sample inputs take 0.12 ns more.
-Only the repair sees the earlier minimum input delay; the constraints, the
-views and the sign-off keep the budget.
+The flat check times each corner in a session of its own, where the
+register at the fast corner's mean arrival, the reference of the port
+delays, lies about 0.14 ns later than in the repair's session of both
+corners. ``aligned_data``, whose registers sit on the tree's earliest
+branch, came out 0.002 ns short there at 135 MHz (release 2.2's first
+layout), so the realigned outputs take 0.15 ns more. Only the repair sees
+the earlier minimum input delay and the later minimum output delay; the
+constraints, the views and the sign-off keep the budget.
 
 The layout's own extraction of the routed stages takes each cut's
 resistance from the kit's technology LEF (20 ohms for Via1 to Via4), as the
@@ -1485,11 +1495,19 @@ builds and signs off both grades again on release 1.4's pins, outlines and
 places. ``eco/clock_gating.patch``, which ``scripts/clock_gating_patch.sh``
 writes from release 2.0's commit, holds its changes to ``rtl/`` and ``tb/``.
 
-The patches of release 1.1, the testbench patch of release 1.4 and the
-clock gating patch of release 2.1 stay in ``eco/``. ``scripts/release_1_0_sources.sh`` makes release 1.0's sources
+Release 2.2 mends two faults at a link-domain reset, in the handshake
+crossing and in the readout's overrun count, and writes the top's timing
+views without the clock ports' driver. Both grades are built and signed off
+again on release 1.4's pins, outlines and places. ``eco/link_reset.patch``,
+which ``scripts/link_reset_patch.sh`` writes from release 2.1's commit,
+holds its changes to ``rtl/`` and ``tb/``.
+
+The patches of release 1.1, the testbench patch of release 1.4, the clock
+gating patch of release 2.1 and the link reset patch of release 2.2 stay in
+``eco/``. ``scripts/release_1_0_sources.sh`` makes release 1.0's sources
 from ``rtl/`` and ``tb/`` by taking them out again and checks every file
 against release 1.0's checksums, and ``make eco-miss`` shows the restart case
 failing on release 1.0's RTL. An earlier release is rebuilt from its own
-commit: release 2.0 from 05f6a18, release 1.4 from 427b83e, release 1.3
-from 5bfbdce, release 1.2 from 3c98a21 and release 1.1 from 76981a9, each
-with ``make release``.
+commit: release 2.1 from e133795, release 2.0 from 05f6a18, release 1.4
+from 427b83e, release 1.3 from 5bfbdce, release 1.2 from 3c98a21 and
+release 1.1 from 76981a9, each with ``make release``.
