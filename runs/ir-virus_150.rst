@@ -1,13 +1,13 @@
 Static IR drop at the power-virus activity
 ==========================================
 
-Written by scripts/ir_report.py for ``make ir-maps`` at commit e133795.
+Written by scripts/ir_report.py for ``make ir-maps`` at commit 3dc6178.
 
 The testbench's power-virus run (full-scale uncorrelated noise on every input,
 dwell 512, readout streaming) is played on the flat routed netlist at the
 typical corner. The activity of its second Walsh cycle, the window of the power
 check, is written as SAIF for the top and for each partition copy, whose powers
-lie between 18.84 and 19.04 mW. Each level's timer session reads its own routed
+lie between 18.84 and 19.05 mW. Each level's timer session reads its own routed
 database, extracted parasitics and SAIF, and gives every cell its power, each
 copy on its own activity.
 
@@ -20,9 +20,9 @@ landing stripe under it, with the kit's layer resistances. A zero-power probe
 sits on TopMetal1 under every TopVia2 where the top lands on a copy, and gives
 the drop at the copy's supply pins.
 
-On the SAIF the timer gives the top's cells 18.65 mW against 18.40 mW from the
+On the SAIF the timer gives the top's cells 18.61 mW against 18.36 mW from the
 played energy, and the copies 18.93 to 19.15 mW, because it shares a cell's
-internal power among its inputs by their activity. The solve draws 94.76 mW in
+internal power among its inputs by their activity. The solve draws 94.72 mW in
 all.
 
 Worst cells
@@ -34,10 +34,10 @@ columns give the distance to the nearest tap and the cells within 20 um.
 ====  =========  ====================================  ==================  =============  =========  ==========  ========  =====================================================  ================
 Rail  Over       Cell                                  Level               Place (um)     Drop (mV)  x 1.25 (%)  Tap (um)  Cells within 20 um                                     Their power (uW)
 ====  =========  ====================================  ==================  =============  =========  ==========  ========  =====================================================  ================
-VDD   strip      ``partition_delay_u_rxquad3_116628``  calcorr             4720.6, 100.2  1.661      0.173       524       13 registers, 5 clock buffers, 25 logic cells          185
-VDD   top's own  ``partition_delay_u_rxquad3_116628``  calcorr             4720.6, 100.2  1.661      0.173       524       13 registers, 5 clock buffers, 25 logic cells          185
-VSS   strip      ``clkbuf_leaf_5_clk_sample``          rxquad (u_rxquad0)  423.6, 534.9   2.012      0.210       96        6 registers, 2 clock buffers, 36 logic cells, 1 macro  136
-VSS   top's own  ``clkbuf_4_0_0_clk_sample``           calcorr             97.2, 345.9    1.922      0.200       434       1 clock buffer, 1 macro                                66
+VDD   strip      ``partition_delay_u_rxquad3_016205``  calcorr             4725.4, 100.2  1.710      0.178       527       14 registers, 2 clock buffers, 20 logic cells          127
+VDD   top's own  ``partition_delay_u_rxquad3_016205``  calcorr             4725.4, 100.2  1.710      0.178       527       14 registers, 2 clock buffers, 20 logic cells          127
+VSS   strip      ``clkbuf_leaf_5_clk_sample``          rxquad (u_rxquad0)  423.6, 534.9   1.926      0.201       96        6 registers, 2 clock buffers, 36 logic cells, 1 macro  136
+VSS   top's own  ``load_slew12784``                    calcorr             5.0, 413.9     1.607      0.167       508       3 logic cells                                          11
 ====  =========  ====================================  ==================  =============  =========  ==========  ========  =====================================================  ================
 
 Shares of the levels
@@ -51,17 +51,17 @@ share of 0.6%.
 ====  ================  =====================  =============  =====================  ===================
 Rail  Top's cells (mV)  Copies' pins (mV)      Top's own (%)  Partition's own (mV)   Partition's own (%)
 ====  ================  =====================  =============  =====================  ===================
-VDD   1.661             1.213 (``u_rxquad3``)  0.138          0.607 (``u_rxquad3``)  0.051
-VSS   1.922             1.711 (``u_rxquad0``)  0.160          0.659 (``u_rxquad2``)  0.055
+VDD   1.710             1.222 (``u_rxquad3``)  0.143          0.607 (``u_rxquad3``)  0.051
+VSS   1.607             1.625 (``u_rxquad0``)  0.135          0.660 (``u_rxquad2``)  0.055
 ====  ================  =====================  =============  =====================  ===================
 
 =============  ==========  ==============  ==============  ============  ==============  ==============  ============
 Copy           Power (mW)  VDD pins (mV)   VDD cells (mV)  VDD own (mV)  VSS pins (mV)   VSS cells (mV)  VSS own (mV)
 =============  ==========  ==============  ==============  ============  ==============  ==============  ============
-``u_rxquad0``  18.98       0.040 to 0.746  1.030           0.588         0.066 to 1.711  2.012           0.556
-``u_rxquad1``  19.05       0.057 to 0.727  1.089           0.522         0.050 to 1.197  1.661           0.623
-``u_rxquad2``  18.93       0.038 to 0.998  1.304           0.576         0.042 to 1.095  1.736           0.659
-``u_rxquad3``  19.15       0.045 to 1.213  1.496           0.607         0.119 to 1.333  1.857           0.643
+``u_rxquad0``  18.98       0.039 to 0.742  1.026           0.584         0.065 to 1.625  1.926           0.556
+``u_rxquad1``  19.05       0.056 to 0.715  1.084           0.523         0.050 to 1.184  1.649           0.623
+``u_rxquad2``  18.93       0.038 to 1.022  1.329           0.576         0.043 to 1.086  1.728           0.660
+``u_rxquad3``  19.15       0.046 to 1.222  1.505           0.607         0.122 to 1.346  1.870           0.656
 =============  ==========  ==============  ==============  ============  ==============  ==============  ============
 
 Pins give the least and most drop over a copy's landings, cells the worst cell
@@ -75,22 +75,22 @@ taps. The west end (x below 100 um) and east end (x above 5,400 um) are the
 top's own area beyond the outer copies, and the first and sixth crossings are
 given without them.
 
-==========  ============  ========  ==========  ================================================================  ========  ==========  ===================================================================
-Region      x (um)        VDD (mV)  x 1.25 (%)  VDD worst cell                                                    VSS (mV)  x 1.25 (%)  VSS worst cell
-==========  ============  ========  ==========  ================================================================  ========  ==========  ===================================================================
-west end    0 to 100      0.399     0.042       ``clkbuf_4_0_0_clk_sample``                                       1.922     0.200       ``clkbuf_4_0_0_clk_sample``
-crossing 1  100 to 975    1.267     0.132       ``partition_delay_u_rxquad0_616612``                              2.012     0.210       ``clkbuf_leaf_5_clk_sample of u_rxquad0``
-crossing 2  975 to 1950   1.365     0.142       ``clkbuf_2_0_0_clk_sample``                                       1.582     0.165       ``gen_receiver[3].u_slice.u_fir.pair_high[1]$_DFF_P_ of u_rxquad0``
-crossing 3  1950 to 2926  1.391     0.145       ``partition_delay_u_rxquad1_816621``                              1.661     0.173       ``clkbuf_0_clk_sample of u_rxquad1``
-crossing 4  2926 to 3901  1.304     0.136       ``gen_receiver[1].u_slice.u_fir.result[0]$_DFF_P_ of u_rxquad2``  1.736     0.181       ``clkbuf_0_clk_sample of u_rxquad2``
-crossing 5  3901 to 4876  1.661     0.173       ``partition_delay_u_rxquad3_116628``                              1.386     0.144       ``clkbuf_0_clk_sample of u_rxquad3``
-crossing 6  4876 to 5400  1.456     0.152       ``clkbuf_7_6_0_clk_sample``                                       1.857     0.193       ``gen_receiver[3].u_slice.u_fir.pair_high[1]$_DFF_P_ of u_rxquad3``
-east end    5400 to 5851  1.403     0.146       ``clkbuf_13_20__f_clk_sample``                                    0.790     0.082       ``load_slew14686``
-==========  ============  ========  ==========  ================================================================  ========  ==========  ===================================================================
+==========  ============  ========  ==========  ====================================  ========  ==========  ===================================================================
+Region      x (um)        VDD (mV)  x 1.25 (%)  VDD worst cell                        VSS (mV)  x 1.25 (%)  VSS worst cell
+==========  ============  ========  ==========  ====================================  ========  ==========  ===================================================================
+west end    0 to 100      0.339     0.035       ``clkbuf_3_0_0_clk_sample``           1.607     0.167       ``load_slew12784``
+crossing 1  100 to 975    1.073     0.112       ``partition_delay_u_rxquad0_016196``  1.926     0.201       ``clkbuf_leaf_5_clk_sample of u_rxquad0``
+crossing 2  975 to 1950   1.131     0.118       ``clkbuf_6_2_0_clk_sample``           1.573     0.164       ``gen_receiver[3].u_slice.u_fir.pair_high[1]$_DFF_P_ of u_rxquad0``
+crossing 3  1950 to 2926  1.258     0.131       ``partition_delay_u_rxquad1_216199``  1.649     0.172       ``clkbuf_0_clk_sample of u_rxquad1``
+crossing 4  2926 to 3901  1.509     0.157       ``partition_clock_u_rxquad0_0``       1.728     0.180       ``clkbuf_0_clk_sample of u_rxquad2``
+crossing 5  3901 to 4876  1.710     0.178       ``partition_delay_u_rxquad3_016205``  1.397     0.146       ``clkbuf_0_clk_sample of u_rxquad3``
+crossing 6  4876 to 5400  1.434     0.149       ``clkbuf_leaf_2_clk_sample``          1.870     0.195       ``gen_receiver[3].u_slice.u_fir.pair_high[1]$_DFF_P_ of u_rxquad3``
+east end    5400 to 5851  1.288     0.134       ``clkbuf_leaf_8_clk_sample``          0.690     0.072       ``_11989_``
+==========  ============  ========  ==========  ====================================  ========  ==========  ===================================================================
 
-The middle crossings (2 to 5) reach at most 1.661 mV on VDD and 1.736 mV on
-VSS. The west end with the first crossing reaches 1.267 mV on VDD and 2.012 mV
-on VSS, the east end 1.403 mV on VDD and 0.790 mV on VSS.
+The middle crossings (2 to 5) reach at most 1.710 mV on VDD and 1.728 mV on
+VSS. The west end with the first crossing reaches 1.073 mV on VDD and 1.926 mV
+on VSS, the east end 1.288 mV on VDD and 0.690 mV on VSS.
 
 Tap currents
 ------------
@@ -101,8 +101,8 @@ square, west to east.
 ====  ==========  ==========  ==========  ==========  ==========  ==========  ========
 Rail  Tap 1 (mA)  Tap 2 (mA)  Tap 3 (mA)  Tap 4 (mA)  Tap 5 (mA)  Tap 6 (mA)  Sum (mA)
 ====  ==========  ==========  ==========  ==========  ==========  ==========  ========
-VDD   8.69        13.34       14.77       11.26       12.69       18.22       78.97
-VSS   18.11       14.84       13.83       11.30       17.42       3.46        78.97
+VDD   8.41        13.27       14.40       11.09       13.38       18.40       78.94
+VSS   17.82       14.44       13.54       11.92       17.85       3.37        78.93
 ====  ==========  ==========  ==========  ==========  ==========  ==========  ========
 
 Bridges
@@ -115,10 +115,10 @@ length, an upper bound.
 ====  ==================  ================  ==========  ============  ==================  =======================
 Rail  x (um)              y (um)            Width (um)  Current (mA)  At 1.25 times (mA)  Drop at 1.25 times (mV)
 ====  ==================  ================  ==========  ============  ==================  =======================
-VDD   5328.60 to 5433.60  64.92 to 78.70    13.78       1.34          1.67                0.268
-VDD   5328.60 to 5433.60  953.67 to 967.46  13.79       1.61          2.01                0.322
-VSS   417.60 to 522.60    30.92 to 44.70    13.78       1.37          1.71                0.273
-VSS   417.60 to 522.60    933.88 to 947.67  13.79       1.25          1.57                0.251
+VDD   5328.60 to 5433.60  64.92 to 78.70    13.78       1.23          1.54                0.247
+VDD   5328.60 to 5433.60  953.67 to 967.46  13.79       1.59          1.99                0.318
+VSS   417.60 to 522.60    30.92 to 44.70    13.78       1.25          1.56                0.249
+VSS   417.60 to 522.60    933.88 to 947.67  13.79       1.12          1.40                0.224
 ====  ==================  ================  ==========  ============  ==================  =======================
 
 Margin
@@ -127,16 +127,16 @@ Margin
 ====  =====================  =========  =============  =========  ===================  =========
 Rail  Worst cell x 1.25 (%)  Limit (%)  Top's own (%)  Share (%)  Partition's own (%)  Share (%)
 ====  =====================  =========  =============  =========  ===================  =========
-VDD   0.173                  2          0.138          1          0.051                0.6
-VSS   0.210                  2          0.160          1          0.055                0.6
+VDD   0.178                  2          0.143          1          0.051                0.6
+VSS   0.201                  2          0.135          1          0.055                0.6
 ====  =====================  =========  =============  =========  ===================  =========
 
 Both rails meet the specification's 2% per rail and both levels' shares.
 
 The current work aims at 1% for the worst cell at 1.25 times and 1% for the
-top's own drop at the virus power: VDD worst cell 0.173% at 1.25 times against
-1% (met), top's own 0.138% against 1% (met); VSS worst cell 0.210% at 1.25
-times against 1% (met), top's own 0.160% against 1% (met).
+top's own drop at the virus power: VDD worst cell 0.178% at 1.25 times against
+1% (met), top's own 0.143% against 1% (met); VSS worst cell 0.201% at 1.25
+times against 1% (met), top's own 0.135% against 1% (met).
 
 Layer resistances
 -----------------
@@ -174,15 +174,15 @@ part.
 =======  ====  =============  =============  =========
 Level    Rail  Sign-off (mW)  Sign-off (mV)  Here (mV)
 =======  ====  =============  =============  =========
-calcorr  VDD   108.0          1.110          1.661
+calcorr  VDD   108.0          1.150          1.710
 rxquad   VDD   21.7           0.716          0.607
-calcorr  VSS   108.0          1.460          1.922
-rxquad   VSS   21.7           0.478          0.659
+calcorr  VSS   108.0          1.020          1.625
+rxquad   VSS   21.7           0.478          0.660
 =======  ====  =============  =============  =========
 
-At the top's own worst cells the sign-off reads VDD 1.111 mV at
-``partition_delay_u_rxquad3_116628``, against 1.661 mV here; VSS 0.722 mV at
-``clkbuf_4_0_0_clk_sample``, against 1.922 mV here.
+At the top's own worst cells the sign-off reads VDD 1.150 mV at
+``partition_delay_u_rxquad3_016205``, against 1.710 mV here; VSS 0.486 mV at
+``load_slew12784``, against 1.607 mV here.
 
 Pictures
 --------

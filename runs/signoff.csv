@@ -1,32 +1,32 @@
 name,figure,value
 calcorr,bench_walsh_delivered_pct,100
-calcorr,cell_area_um2,328330
+calcorr,cell_area_um2,336925
 calcorr,core_area_um2,5.65466e+06
 calcorr,die_area_um2,5.70632e+06
-calcorr,excepted_endpoints,4686
+calcorr,excepted_endpoints,4688
 calcorr,exceptions,24
-calcorr,hold_slack_ns,0.1388
+calcorr,hold_slack_ns,0.136276
 calcorr,max_delays_ns,117.407
 calcorr,period_ns,7.407
-calcorr,power_mw,113.995
-calcorr,setup_slack_ns,1.0303
-calcorr,synth_cells,10532
-calcorr,timed_endpoints,28438
-calcorr,wire_length_um,1.54042e+06
+calcorr,power_mw,114.819
+calcorr,setup_slack_ns,0.296084
+calcorr,synth_cells,10593
+calcorr,timed_endpoints,28468
+calcorr,wire_length_um,1.50927e+06
 calcorr_150,bench_walsh_delivered_pct,100
-calcorr_150,cell_area_um2,335043
+calcorr_150,cell_area_um2,333287
 calcorr_150,core_area_um2,5.65466e+06
 calcorr_150,die_area_um2,5.70632e+06
-calcorr_150,excepted_endpoints,4698
+calcorr_150,excepted_endpoints,4700
 calcorr_150,exceptions,24
-calcorr_150,hold_slack_ns,0.138357
+calcorr_150,hold_slack_ns,0.14009
 calcorr_150,max_delays_ns,116.666
 calcorr_150,period_ns,6.666
-calcorr_150,power_mw,108.254
-calcorr_150,setup_slack_ns,0.31571
-calcorr_150,synth_cells,10494
-calcorr_150,timed_endpoints,28438
-calcorr_150,wire_length_um,1.52975e+06
+calcorr_150,power_mw,108.231
+calcorr_150,setup_slack_ns,0.347839
+calcorr_150,synth_cells,10562
+calcorr_150,timed_endpoints,28468
+calcorr_150,wire_length_um,1.52238e+06
 rxquad,bench_walsh_delivered_pct,100
 rxquad,cell_area_um2,374008
 rxquad,core_area_um2,1.05032e+06
@@ -35,7 +35,7 @@ rxquad,excepted_endpoints,0
 rxquad,exceptions,2
 rxquad,hold_slack_ns,0.146704
 rxquad,period_ns,7.407
-rxquad,power_mw,23.7439
+rxquad,power_mw,23.7438
 rxquad,setup_slack_ns,0.52096
 rxquad,synth_cells,16609
 rxquad,timed_endpoints,32812
@@ -48,7 +48,7 @@ rxquad_150,excepted_endpoints,0
 rxquad_150,exceptions,2
 rxquad_150,hold_slack_ns,0.152521
 rxquad_150,period_ns,6.666
-rxquad_150,power_mw,21.7143
+rxquad_150,power_mw,21.7145
 rxquad_150,setup_slack_ns,0.037205
 rxquad_150,synth_cells,14195
 rxquad_150,timed_endpoints,27732
