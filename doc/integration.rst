@@ -8,8 +8,20 @@ visibility correlator to the north, and it is integrated as a single macro.
 The partition views are needed only to rebuild the block. Two grades are
 built from the same RTL, the 135 MHz grade with 24 one-bit lags and the
 150 MHz grade with 16, and either fits the same place in the chip (150 MHz
-grade). Figures in this chapter are those of release 2.1 (run
-``release-2.1``) unless another source is named.
+grade). Figures in this chapter are those of release 2.2 (run
+``release-2.2``) unless another source is named.
+
+What changed for the chip from release 2.1 to release 2.2: the outline, the
+signal pins, the supply pins, the taps and the places of the partitions and
+SRAMs are the same in both grades, and ``make check-pins`` holds the routed
+layouts and LEF views to release 1.4's. Two faults at a link-domain reset
+are mended: a load sent at once after the reset while an accepted commit
+waited lost its first item, and a reset in the last words of a readout was
+not counted as an overrun (Interface, Resets). The partition is unchanged.
+The top is laid out again, so its clock tree, its mean arrivals (Clocks),
+its scan order (Scan) and its power are new, and the top's Liberty views
+are written without the clock ports' driver. The views of both grades must
+be taken anew.
 
 What changed for the chip from release 2.0 to release 2.1: the outline, the
 signal pins, the supply pins, the taps and the places of the partitions and
@@ -67,26 +79,28 @@ hand-off's SPEF files are those extractions. ``make check-views`` holds every
 view to the LEF's pins and directions and each port's arcs to its budget at
 all three corners, for each grade at its own period. The table gives the
 smallest margin on each side at each corner, with the port that sets it.
-The figures are release 2.1's, from ``make check-views`` and ``make
-GRADE=150 check-views`` in run ``release-2.1``. Release 2.0's stand in its
-record (``runs/release-2.0.rst``).
+The figures are release 2.2's, from ``make check-views`` and ``make
+GRADE=150 check-views`` in run ``release-2.2``. Release 2.1's top figures
+stand in the record of release 2.2 and release 2.0's in its own record.
 
-=========== ====== =============================== ============================= ========================== ============================
-Level       Corner 135 MHz, setup side             135 MHz, hold side            150 MHz, setup side        150 MHz, hold side
-=========== ====== =============================== ============================= ========================== ============================
-``calcorr`` slow   1.264 ns, ``aligned_data[120]`` 0.506 ns, ``adc_rx_data[41]`` 0.713 ns, ``fe_state[1]``  0.490 ns, ``link_out_ready``
-``calcorr`` typ    2.095 ns, ``fe_state[0]``       0.316 ns, ``adc_rx_data[41]`` 1.337 ns, ``fe_state[1]``  0.301 ns, ``link_out_ready``
-``calcorr`` fast   2.453 ns, ``fe_state[0]``       0.157 ns, ``scan_in[4]``      1.714 ns, ``fe_state[1]``  0.159 ns, ``scan_in[4]``
-``rxquad``  slow   0.420 ns, ``rsp_data_out[21]``  0.229 ns, ``rst_sample_n``    0.381 ns, ``rst_sample_n`` 0.207 ns, ``scan_en``
-``rxquad``  typ    1.315 ns, ``rsp_data_out[21]``  0.119 ns, ``rst_sample_n``    1.200 ns, ``rst_sample_n`` 0.115 ns, ``ctl_dump``
-``rxquad``  fast   1.844 ns, ``rsp_data_out[21]``  0.065 ns, ``rst_sample_n``    1.627 ns, ``rst_sample_n`` 0.049 ns, ``ctl_dump``
-=========== ====== =============================== ============================= ========================== ============================
+=========== ====== =============================== ============================ =============================== ============================
+Level       Corner 135 MHz, setup side             135 MHz, hold side           150 MHz, setup side             150 MHz, hold side
+=========== ====== =============================== ============================ =============================== ============================
+``calcorr`` slow   1.090 ns, ``aligned_data[119]`` 0.483 ns, ``link_out_ready`` 0.177 ns, ``aligned_data[114]`` 0.348 ns, ``link_out_ready``
+``calcorr`` typ    2.038 ns, ``fe_state[1]``       0.292 ns, ``link_out_ready`` 1.365 ns, ``aligned_data[114]`` 0.221 ns, ``scan_in[1]``
+``calcorr`` fast   2.396 ns, ``fe_state[1]``       0.162 ns, ``scan_in[4]``     1.734 ns, ``fe_cycle_start``    0.099 ns, ``scan_in[4]``
+``rxquad``  slow   0.420 ns, ``rsp_data_out[21]``  0.229 ns, ``rst_sample_n``   0.381 ns, ``rst_sample_n``      0.207 ns, ``scan_en``
+``rxquad``  typ    1.315 ns, ``rsp_data_out[21]``  0.119 ns, ``rst_sample_n``   1.200 ns, ``rst_sample_n``      0.115 ns, ``ctl_dump``
+``rxquad``  fast   1.844 ns, ``rsp_data_out[21]``  0.065 ns, ``rst_sample_n``   1.627 ns, ``rst_sample_n``      0.049 ns, ``ctl_dump``
+=========== ====== =============================== ============================ =============================== ============================
 
 The partitions' hold margins at the fast corner are 0.065 ns at 135 MHz
 (``rst_sample_n``) and 0.049 ns at 150 MHz (``ctl_dump``), at least release
 1.4's 0.026 ns. The layout's hold repair keeps 0.04 ns more on every
-partition input and 0.12 ns more on the top's sample inputs than on the
-paths inside (Plan, Flow settings).
+partition input, 0.12 ns more on the top's sample inputs and 0.15 ns more
+on ``aligned_data`` than on the paths inside (Plan, Flow settings). The
+150 MHz top's setup-side margin at the slow corner is 0.177 ns, at
+``aligned_data[114]``, whose hold the repair keeps that much later.
 
 Pins
 ----
@@ -113,9 +127,9 @@ TopMetal2 of the block, and ``make check-landing`` draws each strap over the
 routed layout and the LEF view to show that it does. The taps of the sign-off
 lie where the stripes meet the centreline, y = 487.62 um.
 
-At the power-virus power of 113.99 mW (sign-off of ``calcorr``, typical
-corner, run ``release-2.1``) each rail carries 95.0 mA at 1.2 V in the 135 MHz
-grade, and 90.2 mA at 108.25 mW in the 150 MHz grade. The split over the
+At the power-virus power of 114.82 mW (sign-off of ``calcorr``, typical
+corner, run ``release-2.2``) each rail carries 95.7 mA at 1.2 V in the 135 MHz
+grade, and 90.2 mA at 108.23 mW in the 150 MHz grade. The split over the
 taps below, in mA, is that of the sign-off's static IR solution, which holds
 every tap at the same ideal voltage (``make tap-currents``). A chip grid that
 feeds the taps unequally moves current between them, so the split is an
@@ -125,12 +139,12 @@ because only the east end lies east of the last VSS stripe.
 === ========== ========== =========== =========== =========== ===========
 Tap VDD x (um) VSS x (um) VDD 135 MHz VSS 135 MHz VDD 150 MHz VSS 150 MHz
 === ========== ========== =========== =========== =========== ===========
-0   467.60     507.60     13.0        21.9        12.3        20.8
-1   1442.80    1482.80    12.8        13.9        12.2        13.4
-2   2418.00    2458.00    18.5        14.4        17.8        13.7
-3   3393.20    3433.20    19.1        20.6        18.1        19.4
-4   4368.40    4408.40    14.6        19.9        13.6        18.6
-5   5343.60    5383.60    17.0        4.4         16.3        4.3
+0   467.60     507.60     13.1        22.0        12.0        20.5
+1   1442.80    1482.80    12.8        14.0        12.2        13.1
+2   2418.00    2458.00    18.7        14.3        17.4        13.5
+3   3393.20    3433.20    19.1        20.9        18.0        19.6
+4   4368.40    4408.40    15.1        20.2        14.2        19.1
+5   5343.60    5383.60    17.0        4.3         16.4        4.3
 === ========== ========== =========== =========== =========== ===========
 
 The specification's limit of 2% per rail at 1.25 times the power-virus power is
@@ -163,7 +177,9 @@ The chip's drop from its supply to the taps must therefore stay within
 21.50 mV on VDD and 20.38 mV on VSS by the own map, or 21.57 and 21.71 mV by
 the sign-off's figures, with
 160.9 mA through each rail's six taps. These shares rest on the measured
-drops of this layout (run ``release-1.3``). Release 2.1 draws less: the own map reads 0.161% on VDD and 0.226% on VSS at 1.25 times its virus power at 135 MHz, and 0.173% and 0.210% at 150 MHz (run ``release-2.1``), so the shares above stay on the safe side. The block's own limits (1.0% for
+drops of this layout (run ``release-1.3``). Release 2.2 draws less: the own map reads 0.151% on VDD and 0.228% on VSS
+at 1.25 times its virus power at 135 MHz, and 0.178% and 0.201% at 150 MHz
+(run ``release-2.2``), so the shares above stay on the safe side. The block's own limits (1.0% for
 the top and 0.6% for the partition at the virus power) add up to the whole
 2% at 1.25 times the power, so a rebuilt block must be measured again before
 the chip relies on a share.
@@ -250,48 +266,58 @@ earlier than the neighbours' registers by the mean arrival below, or the
 budgets of Port timing shift by the difference.
 
 ============== ======= ============ ============ ============ ============
-Clock          Corner  2.0, 135 MHz 2.0, 150 MHz 2.1, 135 MHz 2.1, 150 MHz
+Clock          Corner  2.1, 135 MHz 2.1, 150 MHz 2.2, 135 MHz 2.2, 150 MHz
 ============== ======= ============ ============ ============ ============
-``clk_sample`` slow    2.257 ns     1.976 ns     2.105 ns     2.715 ns
-``clk_sample`` typical 1.473 ns     1.292 ns     1.357 ns     1.778 ns
-``clk_sample`` fast    1.025 ns     0.897 ns     0.931 ns     1.237 ns
-``clk_link``   slow    1.063 ns     1.134 ns     1.588 ns     1.752 ns
-``clk_link``   typical 0.670 ns     0.717 ns     1.024 ns     1.114 ns
-``clk_link``   fast    0.447 ns     0.482 ns     0.704 ns     0.751 ns
-``tck``        slow    0.492 ns     0.504 ns     0.593 ns     0.544 ns
-``tck``        typical 0.315 ns     0.322 ns     0.386 ns     0.346 ns
-``tck``        fast    0.218 ns     0.220 ns     0.270 ns     0.237 ns
+``clk_sample`` slow    2.105 ns     2.715 ns     2.537 ns     2.210 ns
+``clk_sample`` typical 1.357 ns     1.778 ns     1.671 ns     1.435 ns
+``clk_sample`` fast    0.931 ns     1.237 ns     1.154 ns     0.987 ns
+``clk_link``   slow    1.588 ns     1.752 ns     1.631 ns     1.829 ns
+``clk_link``   typical 1.024 ns     1.114 ns     1.027 ns     1.155 ns
+``clk_link``   fast    0.704 ns     0.751 ns     0.692 ns     0.763 ns
+``tck``        slow    0.593 ns     0.544 ns     0.575 ns     0.557 ns
+``tck``        typical 0.386 ns     0.346 ns     0.361 ns     0.353 ns
+``tck``        fast    0.270 ns     0.237 ns     0.244 ns     0.239 ns
 ============== ======= ============ ============ ============ ============
 
 The mean arrivals are the sign-off's figures for the ``func`` mode
 (``clock_arrival_<clock>_func_<corner>_ns`` of the sign-off report), with the
-driving cell of the constraints at the pin, from run ``release-2.0`` and
-run ``release-2.1``. The ``fe_`` output registers take an early branch of the
+driving cell of the constraints at the pin, from run ``release-2.1`` and
+run ``release-2.2``. The ``fe_`` output registers take an early branch of the
 ``clk_sample`` tree, ahead of the mean.
 
 A block whose clock tree is built again is not a drop-in for clock balance
-(Design review, G3). Release 2.1's trees are new in both grades: the
-functional clock gates add a level in front of half the flip-flops, and the
+(Design review, G3). Release 2.2's top trees are new in both grades: its
+``clk_sample`` means lie 0.43 ns later than release 2.1's at 135 MHz and
+0.51 ns earlier at 150 MHz at the slow corner, so a chip that takes release
+2.2 must be balanced to the arrivals above. Release 2.1's trees were new in
+both grades against release 2.0's: the functional clock gates add a level
+in front of half the flip-flops, and the
 partitions' clock pins are fed by chains of their own after the tree
 (Plan, Clock tree). The ``clk_sample`` means lie between 0.15 ns earlier
 and 0.74 ns later than release 2.0's and the ``clk_link`` means 0.26 to
-0.62 ns later, so a chip that takes release 2.1 must be balanced to the
-arrivals above. The link inputs, for example, have a minimum input delay of
+0.62 ns later. The link inputs, for example, have a minimum input delay of
 0 ns, so a ``clk_link`` tree that the chip assumes at release 2.0's arrival
 would see their hold and setup margins move by the difference.
 
-The Liberty views carry the block's clock tree path for the chip's own
-timing. For release 1.4 the minimum and maximum path of the rising edge at an
-input transition of 0.1 ns are these. The 150 MHz grade's views carry their
-own.
+The Liberty views carry the block's clock tree path from the clock pin for
+the chip's own timing, with no driver in front of the pin, because the chip
+puts its own there. The minimum and maximum path of the rising edge at an
+input transition of 0.1 ns are these (``scripts/view_tree_table.py`` on the
+views of run ``release-2.2``).
 
-============== =============== ================ ===============
-Clock          Liberty, slow   Liberty, typical Liberty, fast
-============== =============== ================ ===============
-``clk_sample`` 1.72 to 2.39 ns 1.16 to 1.63 ns  0.84 to 1.18 ns
-``clk_link``   0.89 to 1.04 ns 0.59 to 0.70 ns  0.41 to 0.50 ns
-``tck``        0.50 to 0.52 ns 0.33 to 0.34 ns  0.24 ns
-============== =============== ================ ===============
+============== ======= =============== ===============
+Clock          Corner  135 MHz         150 MHz
+============== ======= =============== ===============
+``clk_sample`` slow    1.74 to 2.71 ns 1.47 to 2.41 ns
+``clk_sample`` typical 1.15 to 1.84 ns 0.96 to 1.56 ns
+``clk_sample`` fast    0.82 to 1.30 ns 0.66 to 1.08 ns
+``clk_link``   slow    1.58 to 1.80 ns 1.57 to 2.07 ns
+``clk_link``   typical 1.01 to 1.19 ns 1.02 to 1.41 ns
+``clk_link``   fast    0.68 to 0.84 ns 0.70 to 1.00 ns
+``tck``        slow    0.56 to 0.58 ns 0.50 to 0.53 ns
+``tck``        typical 0.36 to 0.38 ns 0.32 to 0.34 ns
+``tck``        fast    0.25 to 0.26 ns 0.22 to 0.23 ns
+============== ======= =============== ===============
 
 In shift mode ``clk_sample`` and ``clk_link`` are timed as one clock with
 equal arrival at the two pins, because the chains pass between their flops.
@@ -397,7 +423,7 @@ cycle without losing results is derived in Plan, Readout and in Plan,
 Power
 -----
 
-All figures are taken at the typical corner, from run ``release-2.1``. For the
+All figures are taken at the typical corner, from run ``release-2.2``. For the
 power-virus run the sign-off counts each partition copy with the
 partition's own run over the whole virus run, and the flat check takes the
 second Walsh cycle of the flat netlist (60.7 us at 135 MHz, 54.6 us at
@@ -411,10 +437,10 @@ virus run stays above the sustained workload in both grades.
 Level and run                  Source                        135 MHz    150 MHz
 ============================== ============================= ========== ==========
 ``rxquad``, one copy, virus    sign-off of the partition     23.7 mW    21.7 mW
-``calcorr`` with its four      sign-off of the top           114.0 mW   108.3 mW
+``calcorr`` with its four      sign-off of the top           114.8 mW   108.2 mW
 partitions, virus
-whole block flat, virus        ``check-power``               98.8 mW    94.2 mW
-whole block flat, sustained    ``check-power``               92.7 mW    87.5 mW
+whole block flat, virus        ``check-power``               99.6 mW    94.1 mW
+whole block flat, sustained    ``check-power``               93.3 mW    87.4 mW
 ============================== ============================= ========== ==========
 
 Scan
@@ -430,25 +456,25 @@ gate has ``scan_en`` on its test enable, so in shift every gated flop takes
 every edge. In capture, with ``scan_en`` low, a gated bank takes the edge
 only when its gate's enable is on, so the chip's pattern generator must
 model the gates (``sg13g2_slgcp_1``, a latch on the clock's low phase and an
-AND gate). The chains below, run ``release-2.1``, 135 MHz grade with the 150 MHz
+AND gate). The chains below, run ``release-2.2``, 135 MHz grade with the 150 MHz
 grade's in brackets, passed a shift of 256 bits without loss on the routed
 netlist (``check-scan``).
 
-====== ============= =================== ================= ======================
-Chain  Flops         On ``clk_sample``   On ``clk_link``   On the FIFO read clock
-====== ============= =================== ================= ======================
-0      1,871 (1,639) 1,731 (1,501)       132 (129)         8 (9)
-1      1,875 (1,639) 1,735 (1,502)       132 (128)         8 (9)
-2      1,875 (1,643) 1,736 (1,506)       130 (130)         9 (7)
-3      1,874 (1,637) 1,735 (1,500)       131 (129)         8 (8)
-4      1,911 (1,676) 1,909 (1,672)       2 (4)             0 (0)
-5      1,911 (1,679) 1,910 (1,675)       1 (4)             0 (0)
-6      1,911 (1,675) 1,910 (1,672)       1 (3)             0 (0)
-7      1,911 (1,679) 1,910 (1,676)       1 (3)             0 (0)
-====== ============= =================== ================= ======================
+===== ============= ================= =============== ======================
+Chain Flops         On ``clk_sample`` On ``clk_link`` On the FIFO read clock
+===== ============= ================= =============== ======================
+0     1,869 (1,635) 1,729 (1,495)     133 (134)       7 (6)
+1     1,873 (1,635) 1,733 (1,495)     130 (132)       10 (8)
+2     1,873 (1,638) 1,733 (1,498)     132 (130)       8 (10)
+3     1,873 (1,634) 1,734 (1,495)     131 (130)       8 (9)
+4     1,914 (1,680) 1,912 (1,678)     2 (2)           0 (0)
+5     1,914 (1,684) 1,913 (1,683)     1 (1)           0 (0)
+6     1,913 (1,680) 1,912 (1,679)     1 (1)           0 (0)
+7     1,913 (1,684) 1,912 (1,683)     1 (1)           0 (0)
+===== ============= ================= =============== ======================
 
-The 15,139 scan flops of the 135 MHz grade load in 1,911 shift cycles
-(13,267 and 1,679 in the 150 MHz grade). The chains are stitched by place,
+The 15,142 scan flops of the 135 MHz grade load in 1,914 shift cycles
+(13,270 and 1,684 in the 150 MHz grade). The chains are stitched by place,
 so each release's and each grade's order is its own, and the chip's patterns
 must be made from the hand-off netlist of the grade it takes.
 
@@ -555,12 +581,13 @@ currents and the IR shares of the 150 MHz grade are its own (Power).
 State of delivery
 -----------------
 
-Release 2.1 is the commit named in the README, run ``release-2.1``: both grades
-built from ``rtl/`` with the clock gates, on release 1.4's outline, pins and
-places, with the views of ``build/handoff/`` and ``build/150/handoff/`` and
-their manifests written by ``make handoff``. What stays open is listed in
-the run record of the release. The sections below hold release 1.3's and
-1.4's state as it stood.
+Release 2.2 is the commit named in the README, run ``release-2.2``: both grades
+built from ``rtl/`` with the link reset mends, on release 1.4's outline, pins
+and places, with the views of ``build/handoff/`` and ``build/150/handoff/``
+and their manifests written by ``make handoff``. What stays open is listed
+in the run record of the release. Release 2.1 (commit e133795, run
+``release-2.1``) had the same partitions and the same outline, pins and
+places. The sections below hold release 1.3's and 1.4's state as it stood.
 
 Release 1.3 is commit 5bfbdce (run ``release-1.3``). Both levels are built
 from the released sources with no ECO stage, on release 1.2's outline, pins

@@ -19,57 +19,64 @@ the same pins, outline and supply landing:
 | 135 MHz | 24 | 7.407 ns | `rxquad`, `calcorr` | `build/` |
 | 150 MHz | 16 | 6.666 ns | `rxquad_150`, `calcorr_150` | `build/150/` |
 
-![calcorr routed, release 2.1, partitions u_rxquad0 to u_rxquad3, supply taps marked (VDD red, VSS blue)](runs/calcorr_routed.png)
+![calcorr routed, release 2.2, partitions u_rxquad0 to u_rxquad3, supply taps marked (VDD red, VSS blue)](runs/calcorr_routed.png)
 
 ## Targets and results
 
 Each figure names the run that made it; the run records are in `runs/`.
-The figures are those of run `release-2.1` (commit e133795), both grades from one clean checkout.
+The figures are those of run `release-2.2` (commit 3dc6178), both grades from one clean checkout.
 
 | Target (the specification's) | Limit | 135 MHz grade | 150 MHz grade |
 |---|---|---|---|
-| Sample clock, setup at the slow corner | 7.407 ns / 6.666 ns | partition +0.521, top +1.030, flat +0.777 ns | partition +0.037, top +0.316, flat +0.322 ns |
-| Hold, fast corner | 0 ns | partition +0.147, top +0.139, flat +0.140 ns | partition +0.153, top +0.138, flat +0.140 ns |
+| Sample clock, setup at the slow corner | 7.407 ns / 6.666 ns | partition +0.521, top +0.296, flat +0.241 ns | partition +0.037, top +0.348, flat +0.134 ns |
+| Hold, fast corner | 0 ns | partition +0.147, top +0.136, flat +0.133 ns | partition +0.153, top +0.140, flat +0.141 ns |
 | Timing in every mode (func, shift, bist), both levels and flat | met | met | met |
-| Skew across the hierarchy, gated flip-flops counted | 0.7 ns | 0.532 ns slow, 0.260 ns fast | 0.509 ns slow, 0.315 ns fast |
+| Skew across the hierarchy, gated flip-flops counted | 0.7 ns | 0.530 ns slow, 0.293 ns fast | 0.370 ns slow, 0.194 ns fast |
 | Sample input to realigned output | 7 cycles, equal for all receivers | 7 cycles | 7 cycles |
 | Walsh cycles delivered in the sustained run | 100% | 100% | 100% |
-| Power-virus power, sign-off, typical (release 2.0 less 15% a level, 20% the block) | 135: 123.55 / 27.28 / 22.15 mW; 150: 119.93 / 25.85 / 24.04 mW | block 114.0 mW (partition 23.74, top alone 19.02) | block 108.3 mW (partition 21.71, top alone 21.40) |
-| Flat power, check-power (workload at most release 2.0 less 20%; virus at least workload) | 135: 97.29 mW; 150: 94.86 mW | virus 98.8 mW, workload 92.7 mW (ratio 1.065) | virus 94.2 mW, workload 87.5 mW (ratio 1.076) |
-| Static IR drop at the virus power, per level | partition 0.6%, top 1.0% | partition 0.040%, top 0.087% | partition 0.060%, top 0.122% |
-| Static IR drop, every cell, 1.25 times the virus power | 2% per rail | VDD 0.161%, VSS 0.226% | VDD 0.173%, VSS 0.210% |
+| Power-virus power, sign-off, typical (release 2.0 less 15% a level, 20% the block) | 135: 123.55 / 27.28 / 22.15 mW; 150: 119.93 / 25.85 / 24.04 mW | block 114.8 mW (partition 23.74, top alone 19.84) | block 108.2 mW (partition 21.71, top alone 21.37) |
+| Flat power, check-power (workload at most release 2.0 less 20%; virus at least workload) | 135: 97.29 mW; 150: 94.86 mW | virus 99.6 mW, workload 93.3 mW (ratio 1.068) | virus 94.1 mW, workload 87.4 mW (ratio 1.077) |
+| Static IR drop at the virus power, per level | partition 0.6%, top 1.0% | partition 0.040%, top 0.094% | partition 0.060%, top 0.096% |
+| Static IR drop, every cell, 1.25 times the virus power | 2% per rail | VDD 0.151%, VSS 0.228% | VDD 0.178%, VSS 0.201% |
 | Chip straps land on their own net; TopMetal2 supply shapes reach a stripe | all | 12 of 12; 83 of 83 | 12 of 12; 83 of 83 |
 | Pins, outline, partition and SRAM places | release 1.4's | equal (`check-pins`) | equal (`check-pins`) |
-| Scan shift through every chain; memory BIST | pass | 8 chains of 1,871 to 1,911 flops shift; BIST passes | 8 chains of 1,637 to 1,679 flops shift; BIST passes |
+| Scan shift through every chain; memory BIST | pass | 8 chains of 1,869 to 1,914 flops shift; BIST passes | 8 chains of 1,634 to 1,684 flops shift; BIST passes |
 | Mutants caught by the top's testbench alone (all, control) | 85% of 30, 70% of 20 | partition 27 of 30 and 20 of 20, top 27 of 30 and 18 of 20 | partition 27 of 30 and 20 of 20, top 27 of 30 and 18 of 20 |
 | Views' port hold margin, partition, fast corner | at least release 1.4's 0.026 ns | 0.065 ns at `rst_sample_n` | 0.049 ns at `ctl_dump` |
-| Routed cells, fill, decap, antenna and macros aside | about 85,000 | 4 x 20,255 + 16,299 = 97,319 | 4 x 17,216 + 16,734 = 85,598 |
+| Routed cells, fill, decap, antenna and macros aside | about 85,000 | 4 x 20,255 + 17,657 = 98,677 | 4 x 17,216 + 17,494 = 86,358 |
 
-## Release 2.1
+## Release 2.2
 
-Release 2.1 is commit e133795 (runs/release-2.1.rst). It gates the
-clocks of both levels in the RTL, for both grades from the same `rtl/`, and
-builds both grades again on release 1.4's pins, outlines, places and taps.
+Release 2.2 is commit 3dc6178 (runs/release-2.2.rst). It mends two faults
+at a reset of the link domain alone and lays out the top of both grades
+again; the partitions are release 2.1's.
 
-- 146 gates at 135 MHz (114 at 150 MHz) in each partition and 59 at the top
-  clock 57% and 49% of their flip-flops, each with `scan_en` on its test
-  enable; the accumulators split at bits 3, 5 and 11, chosen from the
-  carry rates (Plan, Clock gating). The locked testbench of release 1.4
-  passes unchanged on the RTL and on both netlists of each grade.
-- Power at the typical corner under the virus run falls by 26% (135 MHz)
-  and 28% (150 MHz) for the block, and the flat sustained workload by 24%
-  and 26%, against goals of 20%; each level alone falls by 24 to 29%
-  against 15% (`check-power-goals`).
-- Design review, clock gating C1 to C3 are covered by `check-gating`, the
-  unit testbenches of `check-gating-benches` and `gating-report`.
-- The tree stage places each gate at its bank, buffers bare gated nets and
-  feeds the partitions' clock pins by chains of their own after the tree,
-  aimed at the top's mean arrival. The routed stages extract with the kit's
-  cut resistances, hold repair keeps more on the inputs whose views were
-  short, and the top repairs setup on the routed layout (Plan, Clock tree
-  and Flow settings).
+- A load sent at once after a link reset, while an accepted commit waited
+  for its boundary, lost its first item, because the configuration
+  crossing answered the new request with the waiting commit's
+  acknowledge. The crossing's acknowledge now rises at the take and falls
+  only once the item has moved and its request is gone, in both crossings.
+- A link reset in a readout's last words, after the sequencer had written
+  the whole cycle, was not counted as an overrun. The FIFO's pointer back
+  to the sample side now counts words that have left the link output, and
+  the sequencer counts an overrun at the flush whenever a written word has
+  not been sent. A reset less than three `clk_sample` cycles after a
+  cycle's last word has left can still count one (Interface, Resets).
+- The top's testbench checks both in runs `straddle` and `backpressure`,
+  which fail on release 2.1's RTL and pass on release 2.2's in both grades.
+- The top's constraints leave the clock ports' driver out of the timing
+  views. Written with release 2.1's constraints on this layout, the views
+  come out byte for byte the same: the views that the router writes leave
+  the clock ports' driver out whatever the constraints say.
+- The sign-off's crossing waivers of the east end's sample reset and of
+  `trst_n` name their destinations, and CI runs the 150 MHz top's early
+  check. Interface and integration notes state the reset, readout and
+  commit rules that were open, and the scan steps hold the reset pins.
+- The top's hold repair keeps 0.15 ns more on `aligned_data`, because the
+  flat check found it 0.002 ns short in the first layout of this release
+  (Plan, Flow settings).
 
-From a clean checkout of e133795, `make release SIGNOFF_CORES=7 GRADE_JOBS=2
+From a checkout of 3dc6178, `make release SIGNOFF_CORES=7 GRADE_JOBS=2
 SIGNOFF_ARGS=--record` gave SIGNOFF PASS for `rxquad`, `calcorr`,
 `rxquad_150` and `calcorr_150` under `make signoff` and under `--release`,
 every own check of both grades passed, and `make handoff` wrote both
@@ -78,23 +85,28 @@ grades' hand-off with manifests naming the commit.
 What stays open:
 
 - The 135 MHz partition has 20,255 routed cells against the plan's 19,000,
-  and the block 97,319 against about 85,000.
-- The 150 MHz partition's setup slack is +0.037 ns (+0.549 ns in release
-  2.0), at a gate enable of a two-bit sum.
+  and the block 98,677 against about 85,000. The tops grew by 1,358
+  (135 MHz) and 760 (150 MHz) cells, mostly hold cells on `aligned_data`.
+- The 150 MHz partition's setup slack is +0.037 ns, at a gate enable of a
+  two-bit sum, and the 150 MHz top's view keeps 0.177 ns on the setup side
+  at `aligned_data[114]`.
+- The top's setup slack at 135 MHz fell from +1.030 to +0.296 ns, on
+  `scan_en` into a clock gate's test enable.
 - The partitions' clock feeds are aimed by figures measured on these
-  layouts; skew has 0.17 ns and 0.19 ns in hand, and a change to either
-  level needs it read again.
+  layouts; skew has 0.17 ns and 0.33 ns in hand.
 - The layout's own routed extraction is at nominal RC for every corner; the
-  top's routed setup repair relies on its 0.55 ns margin for the slow
-  corner's wires.
+  top's routed setup repair relies on its 0.55 ns margin.
+- The comments of both levels' constraints say that a view would count the
+  clock ports' driver into every arc, which this release measured to be
+  untrue of the views the router writes; they are left because a change of
+  the constraints' text lays both levels out again.
 - Five of release 1.0's seven guard mutants of the march engine survive
-  the partition's testbench (`make restart-mutants`), as in release 1.1.
-- The deletion of the two grade settings files landed in commit ddf7d26,
-  whose message speaks only of the clock gating patch.
+  the partition's testbench, as in release 1.1; `make restart-mutants` was
+  not run again, because the partition's RTL is unchanged.
 - Carried from release 2.0: the netlist benches run at 7.407 ns, so the
   150 MHz grade's netlist checks are functional only; mutants with written
   arguments only; `check-bist` on the kit's model; the restart hold at the
-  engine's worst case; scan capture untimed, now with the gates in capture;
+  engine's worst case; scan capture untimed, with the gates in capture;
   TopMetal2's density outside the sign-off's DRC.
 
 ## Build and test
@@ -110,7 +122,7 @@ release 1.0's sources made by taking the patches in `eco/` out again and
 the restart case failing on them, synthesis and placement of the partition
 with the floorplan check, the bad cases of the floorplan and view checks,
 the partition's netlist proved equal to its RTL, and the early constraint
-checks of both levels.
+checks of both levels in both grades.
 
     make signoff
 
@@ -145,8 +157,9 @@ side by side. `make GRADE=150 TARGET` makes any target for the 150 MHz
 grade alone. `make gate-duty` counts every gate's enable duty and the split
 sums' carry rates in the testbench's workload and virus runs. A stage is
 redone only when the content of one of its inputs changes. An earlier
-release is built from its own commit with `make release`: release 2.0 from
-05f6a18, release 1.4 from 427b83e, release 1.3 from 5bfbdce.
+release is built from its own commit with `make release`: release 2.1 from
+e133795, release 2.0 from 05f6a18, release 1.4 from 427b83e, release 1.3
+from 5bfbdce.
 
 ## Tools
 
@@ -161,14 +174,14 @@ checks, Verilator for the sign-off bench, KLayout for GDS.
 
 | Folder | Content |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file, release 2.1's RTL with the clock gates |
-| `tb/` | release 1.4's locked testbench, reference model and SRAM model with a stuck cell; the gated registers' unit testbenches and the duty probe in `tb/gating/` |
+| `rtl/` | SystemVerilog, one module per file, release 2.2's RTL with the clock gates |
+| `tb/` | the top's testbench with its reference model and the model's test, release 1.4's locked partition, netlist and power benches and SRAM model with a stuck cell; the gated registers' unit testbenches and the duty probe in `tb/gating/` |
 | `tests/cases/` | test inputs written for this project |
 | `constraints/` | SDC by level and mode, and the 150 MHz grade's, which set its period and read the 135 MHz grade's |
 | `designs/` | design descriptions of the partition and of the 150 MHz grade's levels (the 135 MHz top's is `design.json`) |
 | `flow/` | layout stages (floorplan, macros, pins, scan, power grid with the supply landing, placement, clock tree through the gates, routing, routed repair, fill, GDS, views) and the gates' report |
 | `tools/` | synthesis script, the router's own settings and the make includes that name the tools |
-| `eco/` | release 1.1's RTL and test patches, release 1.4's test patch and release 2.1's clock gating patch, from which release 1.0's sources are made |
+| `eco/` | release 1.1's RTL and test patches, release 1.4's test patch, release 2.1's clock gating patch and release 2.2's link reset patch, from which release 1.0's sources are made |
 | `restart.mk` | release 1.0's sources for the restart case |
 | `landing.mk` | the supply landing's pictures and checks, and the pin check |
 | `reach.mk` | the supply reach check |
