@@ -261,12 +261,22 @@ foreach end {west east} {
 }
 
 # the other net's TopMetal1 is cut around each bridge, and its vias there go
+# An end left beyond the zone that is shorter than TopMetal1's minimum width
+# goes too, with any via on it: it would break the width rule and is too
+# short to hold a via of its own, so it would hang unconnected.
 set cut_topmetal1 0
 set removed_bridge_vias 0
+set dropped_topmetal1_ends 0
+set tm1_min_width [$tm1 getWidth]
+proc touches_tm1 {box} {
+  set via [via_of $box]
+  return [expr {[$via getTopLayer] eq $::tm1 || [$via getBottomLayer] eq $::tm1}]
+}
 foreach bridge $bridges {
   lassign $bridge net_name x0 y0 x1 y1
   set zone [grow [list $x0 $y0 $x1 $y1] $clearance]
   lassign $zone zx0 zy0 zx1 zy1
+  set dropped {}
   foreach swire [[$block findNet [other $net_name]] getSWires] {
     foreach box [$swire getWires] {
       set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
@@ -274,8 +284,7 @@ foreach bridge $bridges {
         continue
       }
       if {[$box isVia]} {
-        set via [via_of $box]
-        if {[$via getTopLayer] eq $tm1 || [$via getBottomLayer] eq $tm1} {
+        if {[touches_tm1 $box]} {
           odb::dbSBox_destroy $box
           incr removed_bridge_vias
         }
@@ -289,11 +298,28 @@ foreach bridge $bridges {
       odb::dbSBox_destroy $box
       incr cut_topmetal1
       # TopMetal1 runs north to south, so a strap keeps its ends beyond the zone
-      if {$by0 < $zy0} {
-        odb::dbSBox_create $swire $tm1 $bx0 $by0 $bx1 $zy0 $shape
+      foreach {end_y0 end_y1} [list $by0 [expr {min($by1, $zy0)}] [expr {max($by0, $zy1)}] $by1] {
+        if {$end_y1 - $end_y0 >= $tm1_min_width} {
+          odb::dbSBox_create $swire $tm1 $bx0 $end_y0 $bx1 $end_y1 $shape
+        } elseif {$end_y1 > $end_y0} {
+          lappend dropped [list $bx0 $end_y0 $bx1 $end_y1]
+          incr dropped_topmetal1_ends
+        }
       }
-      if {$by1 > $zy1} {
-        odb::dbSBox_create $swire $tm1 $bx0 $zy1 $bx1 $by1 $shape
+    }
+  }
+  foreach swire [[$block findNet [other $net_name]] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || ![touches_tm1 $box]} {
+        continue
+      }
+      set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      foreach end $dropped {
+        if {[boxes_overlap $rect $end]} {
+          odb::dbSBox_destroy $box
+          incr removed_bridge_vias
+          break
+        }
       }
     }
   }
@@ -557,6 +583,7 @@ foreach bridge $bridges {
 }
 puts $summary "topmetal1_cut $cut_topmetal1"
 puts $summary "vias_removed_at_bridges $removed_bridge_vias"
+puts $summary "topmetal1_ends_dropped $dropped_topmetal1_ends"
 puts $summary "topvia2_kept $kept_vias"
 puts $summary "topvia2_removed $removed_vias"
 puts $summary "topvia2_added $added_vias"

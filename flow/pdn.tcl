@@ -44,8 +44,12 @@ add_pdn_stripe -grid core -layer $strap_layer -width $strap_width -pitch $pitch 
 add_pdn_connect -grid core -layers [list Metal1 $strap_layer]
 
 # strap pair centred on a line, VSS first
-# The offset counts to the centre line of the first strap.
-set pair_gap 4.0
+# The offset counts to the centre line of the first strap. The top's pairs
+# are TopMetal2 straps wider than 5 um that run the strip's length, so
+# their gap is TopMetal2's wide-line spacing (TM2.bR).
+if {[info exists top_strap_layer]} {
+  set pair_gap $wide_spacing
+}
 proc strap_pair {grid layer centre width} {
   set offset [snap [expr {$centre - ($width + $::pair_gap) / 2.0}] 0.01]
   add_pdn_stripe -grid $grid -layer $layer -nets {VSS VDD} -width $width -spacing $::pair_gap -number_of_straps 1 \
