@@ -205,7 +205,8 @@ clean-pnr:
 SIGNOFF ?= signoff
 CI_CORES ?= 8
 
-ci: ci-function eco-miss model-test test-gating-benches rxquad-check test-check-floorplan test-check-views equiv-rxquad ci-early ci-150
+ci: ci-function eco-miss model-test test-gating-benches rxquad-check test-check-floorplan test-check-views test-check-wide-spacing \
+  equiv-rxquad ci-early ci-150
 
 # the function checks of the released RTL and testbench
 ci-function:
@@ -240,7 +241,7 @@ check-x: check-x-rtl check-x-netlist
 check-latency: check-latency-calcorr
 test-own-checks: test-scan-case test-scan-crossed-case test-bist-case test-x-case test-latency-case \
   eco-miss test-sources-1.0 test-check-landing test-check-supply-reach test-check-pins test-check-chains \
-  test-check-gating test-gating-benches test-check-power-goals
+  test-check-gating test-gating-benches test-check-power-goals test-check-wide-spacing
 
 .PHONY: check-scan check-bist check-x check-latency test-own-checks
 
@@ -345,6 +346,7 @@ test-timing-checks: test-flat-timing-case test-skew-case test-power-case test-ir
 include restart.mk
 include landing.mk
 include reach.mk
+include widespacing.mk
 include tools/restart.mk
 include tools/ir.mk
 include handoff.mk
@@ -357,7 +359,8 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS ?=
 GRADES = 135 150
 OWN_CHECKS = check-floorplan check-scan check-bist check-x check-latency check-flat-timing check-skew check-power check-views ir-maps \
-  check-restart check-landing check-supply-reach check-pins check-gating check-gating-benches gating-report check-power-goals
+  check-restart check-landing check-supply-reach check-wide-spacing check-pins check-gating check-gating-benches gating-report \
+  check-power-goals
 
 # $(1) target, made once for each grade. With GRADE_JOBS=2 both grades are
 # made at once, each into a log of its own that is printed when both end.
