@@ -220,7 +220,9 @@ strap at least 2 um inside them, which allows a strap of up to 26 um centred
 on its stripe.
 
 Eleven VSS and VDD strap pairs run east to west along the strip (VSS from
-x = 20.82 to 5,820.96 um, VDD from x = 35.53 to 5,835.67 um). Each strap is cut
+x = 20.82 to 5,820.96 um, VDD from x = 35.53 to 5,835.67 um), the two straps
+of a pair 5 um apart (TopMetal2's wide-line spacing, the kit's rule TM2.bR).
+Each strap is cut
 5 um short of every stripe of the other net and runs through the stripes of
 its own net. The straps lie inside the obstruction, so the chip sees them only
 through the stripes.
@@ -228,17 +230,17 @@ through the stripes.
 ===================== ========== ========== ==========
 Pair                  VSS y (um) VDD y (um) Width (um)
 ===================== ========== ========== ==========
-south band            37.81      71.81      30
-over the partitions   112.84     126.84     10
-over the partitions   204.79     218.79     10
-over the partitions   296.73     310.73     10
-over the partitions   388.68     402.68     10
-centre                475.62     499.62     20
-over the partitions   566.27     580.27     10
-over the partitions   651.92     665.92     10
-over the partitions   737.58     751.58     10
-over the partitions   823.23     837.23     10
-north band            942.67     958.67     12
+south band            37.31      72.31      30
+over the partitions   112.34     127.34     10
+over the partitions   204.29     219.29     10
+over the partitions   296.23     311.23     10
+over the partitions   388.18     403.18     10
+centre                475.12     500.12     20
+over the partitions   565.77     580.77     10
+over the partitions   651.42     666.42     10
+over the partitions   737.08     752.08     10
+over the partitions   822.73     837.73     10
+north band            942.17     959.17     12
 ===================== ========== ========== ==========
 
 Clocks

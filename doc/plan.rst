@@ -796,11 +796,14 @@ and the SRAM pins through Metal5 straps laid over them and joined to
 TopMetal1.
 
 The top routes signals up to TopMetal1 and uses TopMetal2 for power only. Its
-TopMetal2 straps run east to west and join each partition's TopMetal1 pins,
-and its TopMetal1 straps serve the bands, the channels and the ends. Between
-the TopMetal2 straps the top has north-south paths only in the channels, at
-the ends and in the landing stripes, so the south and north bands are fed a
-long way from the taps. The top grid is sized from an IR estimate at the
+TopMetal2 straps run east to west in VSS and VDD pairs and join each
+partition's TopMetal1 pins. The straps are 10 to 30 um wide and run the
+strip's length, so the two of a pair keep TopMetal2's wide-line spacing of
+5 um (the kit's rule TM2.bR; ``make check-wide-spacing``). Its TopMetal1
+straps serve the bands, the channels and the ends. Between the TopMetal2
+straps the top has north-south paths only in the channels, at the ends and in
+the landing stripes, so the south and north bands are fed a long way from the
+taps. The top grid is sized from an IR estimate at the
 first placement.
 
 The chip's supply crosses the strip north to south on TopMetal2 as six pairs
@@ -842,7 +845,9 @@ runs east-west under the outermost stripe of the other net, in the south or
 the north band, from 30 um under the island's band strap to the far edge of
 its net's nearest stripe, 105 um in all, centred under its net's band strap
 and kept 3 um from the partitions and 5 um from the other net's band strap.
-The other net's TopMetal1 straps and their vias are cut 5 um around it.
+The other net's TopMetal1 straps and their vias are cut 5 um around it; an
+end left beyond that zone shorter than TopMetal1's minimum width of 1.64 um
+goes with its vias (two VSS ends of 0.135 um at the north-east bridge).
 TopVia2 joins each bridge to the TopMetal2 of its net above it: the island's
 strap at one end and the stripe at the other.
 
@@ -859,10 +864,10 @@ rebuild's bridges, 45 and 48 um in the south band, broke the slit rule.
 ======= ====== ===================== ===================
 Bridge  Net    x (um)                y (um)
 ======= ====== ===================== ===================
-SW      VSS    417.60 to 522.60      30.92 to 44.70
-NW      VSS    417.60 to 522.60      933.88 to 947.67
-SE      VDD    5,328.60 to 5,433.60  64.92 to 78.70
-NE      VDD    5,328.60 to 5,433.60  953.67 to 967.46
+SW      VSS    417.60 to 522.60      30.42 to 44.20
+NW      VSS    417.60 to 522.60      934.38 to 948.17
+SE      VDD    5,328.60 to 5,433.60  65.42 to 79.20
+NE      VDD    5,328.60 to 5,433.60  953.17 to 966.96
 ======= ====== ===================== ===================
 
 ``make ir-maps`` gives each bridge's current and the drop along it
