@@ -1,20 +1,20 @@
 name,figure,value
 calcorr,bench_walsh_delivered_pct,100
-calcorr,cell_area_um2,336925
+calcorr,cell_area_um2,336910
 calcorr,core_area_um2,5.65466e+06
 calcorr,die_area_um2,5.70632e+06
 calcorr,excepted_endpoints,4688
 calcorr,exceptions,24
-calcorr,hold_slack_ns,0.136276
+calcorr,hold_slack_ns,0.136274
 calcorr,max_delays_ns,117.407
 calcorr,period_ns,7.407
-calcorr,power_mw,114.819
-calcorr,setup_slack_ns,0.296084
+calcorr,power_mw,114.82
+calcorr,setup_slack_ns,0.295682
 calcorr,synth_cells,10593
 calcorr,timed_endpoints,28468
-calcorr,wire_length_um,1.50927e+06
+calcorr,wire_length_um,1.50919e+06
 calcorr_150,bench_walsh_delivered_pct,100
-calcorr_150,cell_area_um2,333287
+calcorr_150,cell_area_um2,333362
 calcorr_150,core_area_um2,5.65466e+06
 calcorr_150,die_area_um2,5.70632e+06
 calcorr_150,excepted_endpoints,4700
@@ -22,11 +22,11 @@ calcorr_150,exceptions,24
 calcorr_150,hold_slack_ns,0.14009
 calcorr_150,max_delays_ns,116.666
 calcorr_150,period_ns,6.666
-calcorr_150,power_mw,108.231
-calcorr_150,setup_slack_ns,0.347839
+calcorr_150,power_mw,108.237
+calcorr_150,setup_slack_ns,0.348494
 calcorr_150,synth_cells,10562
 calcorr_150,timed_endpoints,28468
-calcorr_150,wire_length_um,1.52238e+06
+calcorr_150,wire_length_um,1.52239e+06
 rxquad,bench_walsh_delivered_pct,100
 rxquad,cell_area_um2,374008
 rxquad,core_area_um2,1.05032e+06
