@@ -8,8 +8,20 @@ visibility correlator to the north, and it is integrated as a single macro.
 The partition views are needed only to rebuild the block. Two grades are
 built from the same RTL, the 135 MHz grade with 24 one-bit lags and the
 150 MHz grade with 16, and either fits the same place in the chip (150 MHz
-grade). Figures in this chapter are those of release 2.2 (run
-``release-2.2``) unless another source is named.
+grade). Figures in this chapter are those of release 2.3 (run
+``release-2.3``) unless another source is named.
+
+What changed for the chip from release 2.2 to release 2.3: the outline, the
+signal pins, the supply pins, the taps and the places of the partitions and
+SRAMs are the same in both grades, and ``make check-pins`` holds the routed
+layouts and LEF views to release 1.4's. The top's TopMetal2 strap pairs
+keep TopMetal2's wide-line spacing of 5 um, each strap 0.5 um further from
+its pair's centre line (Supplies); the straps lie inside the LEF's
+obstruction, so the chip sees no change on TopMetal2. RTL and partitions
+are release 2.2's. The top is laid out again: its mean arrivals lie within
+0.002 ns of release 2.2's (Clocks), and its views, power and tap currents
+are new to within the figures below. The views of both grades must be
+taken anew.
 
 What changed for the chip from release 2.1 to release 2.2: the outline, the
 signal pins, the supply pins, the taps and the places of the partitions and
@@ -79,16 +91,16 @@ hand-off's SPEF files are those extractions. ``make check-views`` holds every
 view to the LEF's pins and directions and each port's arcs to its budget at
 all three corners, for each grade at its own period. The table gives the
 smallest margin on each side at each corner, with the port that sets it.
-The figures are release 2.2's, from ``make check-views`` and ``make
-GRADE=150 check-views`` in run ``release-2.2``. Release 2.1's top figures
+The figures are release 2.3's, from ``make check-views`` and ``make
+GRADE=150 check-views`` in run ``release-2.3``. Release 2.1's top figures
 stand in the record of release 2.2 and release 2.0's in its own record.
 
 =========== ====== =============================== ============================ =============================== ============================
 Level       Corner 135 MHz, setup side             135 MHz, hold side           150 MHz, setup side             150 MHz, hold side
 =========== ====== =============================== ============================ =============================== ============================
-``calcorr`` slow   1.090 ns, ``aligned_data[119]`` 0.483 ns, ``link_out_ready`` 0.177 ns, ``aligned_data[114]`` 0.348 ns, ``link_out_ready``
-``calcorr`` typ    2.038 ns, ``fe_state[1]``       0.292 ns, ``link_out_ready`` 1.365 ns, ``aligned_data[114]`` 0.221 ns, ``scan_in[1]``
-``calcorr`` fast   2.396 ns, ``fe_state[1]``       0.162 ns, ``scan_in[4]``     1.734 ns, ``fe_cycle_start``    0.099 ns, ``scan_in[4]``
+``calcorr`` slow   1.090 ns, ``aligned_data[119]`` 0.483 ns, ``link_out_ready`` 0.183 ns, ``aligned_data[114]`` 0.343 ns, ``link_out_ready``
+``calcorr`` typ    2.038 ns, ``fe_state[1]``       0.292 ns, ``link_out_ready`` 1.367 ns, ``aligned_data[114]`` 0.219 ns, ``scan_in[1]``
+``calcorr`` fast   2.396 ns, ``fe_state[1]``       0.162 ns, ``scan_in[4]``     1.733 ns, ``fe_cycle_start``    0.098 ns, ``scan_in[4]``
 ``rxquad``  slow   0.420 ns, ``rsp_data_out[21]``  0.229 ns, ``rst_sample_n``   0.381 ns, ``rst_sample_n``      0.207 ns, ``scan_en``
 ``rxquad``  typ    1.315 ns, ``rsp_data_out[21]``  0.119 ns, ``rst_sample_n``   1.200 ns, ``rst_sample_n``      0.115 ns, ``ctl_dump``
 ``rxquad``  fast   1.844 ns, ``rsp_data_out[21]``  0.065 ns, ``rst_sample_n``   1.627 ns, ``rst_sample_n``      0.049 ns, ``ctl_dump``
@@ -99,7 +111,7 @@ The partitions' hold margins at the fast corner are 0.065 ns at 135 MHz
 1.4's 0.026 ns. The layout's hold repair keeps 0.04 ns more on every
 partition input, 0.12 ns more on the top's sample inputs and 0.15 ns more
 on ``aligned_data`` than on the paths inside (Plan, Flow settings). The
-150 MHz top's setup-side margin at the slow corner is 0.177 ns, at
+150 MHz top's setup-side margin at the slow corner is 0.183 ns, at
 ``aligned_data[114]``, whose hold the repair keeps that much later.
 
 Pins
@@ -128,8 +140,8 @@ routed layout and the LEF view to show that it does. The taps of the sign-off
 lie where the stripes meet the centreline, y = 487.62 um.
 
 At the power-virus power of 114.82 mW (sign-off of ``calcorr``, typical
-corner, run ``release-2.2``) each rail carries 95.7 mA at 1.2 V in the 135 MHz
-grade, and 90.2 mA at 108.23 mW in the 150 MHz grade. The split over the
+corner, run ``release-2.3``) each rail carries 95.7 mA at 1.2 V in the 135 MHz
+grade, and 90.2 mA at 108.24 mW in the 150 MHz grade. The split over the
 taps below, in mA, is that of the sign-off's static IR solution, which holds
 every tap at the same ideal voltage (``make tap-currents``). A chip grid that
 feeds the taps unequally moves current between them, so the split is an
@@ -139,12 +151,12 @@ because only the east end lies east of the last VSS stripe.
 === ========== ========== =========== =========== =========== ===========
 Tap VDD x (um) VSS x (um) VDD 135 MHz VSS 135 MHz VDD 150 MHz VSS 150 MHz
 === ========== ========== =========== =========== =========== ===========
-0   467.60     507.60     13.1        22.0        12.0        20.5
-1   1442.80    1482.80    12.8        14.0        12.2        13.1
-2   2418.00    2458.00    18.7        14.3        17.4        13.5
-3   3393.20    3433.20    19.1        20.9        18.0        19.6
-4   4368.40    4408.40    15.1        20.2        14.2        19.1
-5   5343.60    5383.60    17.0        4.3         16.4        4.3
+0   467.60     507.60     13.08       21.95       12.06       20.53
+1   1442.80    1482.80    12.85       14.05       12.18       13.09
+2   2418.00    2458.00    18.56       14.36       17.27       13.54
+3   3393.20    3433.20    19.07       20.91       18.03       19.60
+4   4368.40    4408.40    15.07       20.16       14.24       19.16
+5   5343.60    5383.60    17.05       4.26        16.42       4.28
 === ========== ========== =========== =========== =========== ===========
 
 The specification's limit of 2% per rail at 1.25 times the power-virus power is
@@ -177,9 +189,9 @@ The chip's drop from its supply to the taps must therefore stay within
 21.50 mV on VDD and 20.38 mV on VSS by the own map, or 21.57 and 21.71 mV by
 the sign-off's figures, with
 160.9 mA through each rail's six taps. These shares rest on the measured
-drops of this layout (run ``release-1.3``). Release 2.2 draws less: the own map reads 0.151% on VDD and 0.228% on VSS
-at 1.25 times its virus power at 135 MHz, and 0.178% and 0.201% at 150 MHz
-(run ``release-2.2``), so the shares above stay on the safe side. The block's own limits (1.0% for
+drops of this layout (run ``release-1.3``). Release 2.3 draws less: the own map reads 0.151% on VDD and 0.227% on VSS
+at 1.25 times its virus power at 135 MHz, and 0.178% and 0.200% at 150 MHz
+(run ``release-2.3``), so the shares above stay on the safe side. The block's own limits (1.0% for
 the top and 0.6% for the partition at the virus power) add up to the whole
 2% at 1.25 times the power, so a rebuilt block must be measured again before
 the chip relies on a share.
@@ -268,12 +280,12 @@ earlier than the neighbours' registers by the mean arrival below, or the
 budgets of Port timing shift by the difference.
 
 ============== ======= ============ ============ ============ ============
-Clock          Corner  2.1, 135 MHz 2.1, 150 MHz 2.2, 135 MHz 2.2, 150 MHz
+Clock          Corner  2.1, 135 MHz 2.1, 150 MHz 2.3, 135 MHz 2.3, 150 MHz
 ============== ======= ============ ============ ============ ============
-``clk_sample`` slow    2.105 ns     2.715 ns     2.537 ns     2.210 ns
-``clk_sample`` typical 1.357 ns     1.778 ns     1.671 ns     1.435 ns
+``clk_sample`` slow    2.105 ns     2.715 ns     2.538 ns     2.208 ns
+``clk_sample`` typical 1.357 ns     1.778 ns     1.671 ns     1.434 ns
 ``clk_sample`` fast    0.931 ns     1.237 ns     1.154 ns     0.987 ns
-``clk_link``   slow    1.588 ns     1.752 ns     1.631 ns     1.829 ns
+``clk_link``   slow    1.588 ns     1.752 ns     1.632 ns     1.829 ns
 ``clk_link``   typical 1.024 ns     1.114 ns     1.027 ns     1.155 ns
 ``clk_link``   fast    0.704 ns     0.751 ns     0.692 ns     0.763 ns
 ``tck``        slow    0.593 ns     0.544 ns     0.575 ns     0.557 ns
@@ -284,14 +296,17 @@ Clock          Corner  2.1, 135 MHz 2.1, 150 MHz 2.2, 135 MHz 2.2, 150 MHz
 The mean arrivals are the sign-off's figures for the ``func`` mode
 (``clock_arrival_<clock>_func_<corner>_ns`` of the sign-off report), with the
 driving cell of the constraints at the pin, from run ``release-2.1`` and
-run ``release-2.2``. The ``fe_`` output registers take an early branch of the
+run ``release-2.3``. The ``fe_`` output registers take an early branch of the
 ``clk_sample`` tree, ahead of the mean.
 
 A block whose clock tree is built again is not a drop-in for clock balance
-(Design review, G3). Release 2.2's top trees are new in both grades: its
+(Design review, G3). Release 2.2's top trees were new in both grades: its
 ``clk_sample`` means lie 0.43 ns later than release 2.1's at 135 MHz and
-0.51 ns earlier at 150 MHz at the slow corner, so a chip that takes release
-2.2 must be balanced to the arrivals above. Release 2.1's trees were new in
+0.51 ns earlier at 150 MHz at the slow corner. Release 2.3's top is laid out
+again and its means lie within 0.002 ns of release 2.2's (run
+``release-2.2``), so a chip balanced to release 2.2 stays balanced, and a
+chip that takes release 2.3 from release 2.1 must be balanced to the
+arrivals above. Release 2.1's trees were new in
 both grades against release 2.0's: the functional clock gates add a level
 in front of half the flip-flops, and the
 partitions' clock pins are fed by chains of their own after the tree
@@ -305,7 +320,7 @@ The Liberty views carry the block's clock tree path from the clock pin for
 the chip's own timing, with no driver in front of the pin, because the chip
 puts its own there. The minimum and maximum path of the rising edge at an
 input transition of 0.1 ns are these (``scripts/view_tree_table.py`` on the
-views of run ``release-2.2``).
+views of run ``release-2.3``).
 
 ============== ======= =============== ===============
 Clock          Corner  135 MHz         150 MHz
@@ -313,9 +328,9 @@ Clock          Corner  135 MHz         150 MHz
 ``clk_sample`` slow    1.74 to 2.71 ns 1.47 to 2.41 ns
 ``clk_sample`` typical 1.15 to 1.84 ns 0.96 to 1.56 ns
 ``clk_sample`` fast    0.82 to 1.30 ns 0.66 to 1.08 ns
-``clk_link``   slow    1.58 to 1.80 ns 1.57 to 2.07 ns
+``clk_link``   slow    1.58 to 1.80 ns 1.56 to 2.07 ns
 ``clk_link``   typical 1.01 to 1.19 ns 1.02 to 1.41 ns
-``clk_link``   fast    0.68 to 0.84 ns 0.70 to 1.00 ns
+``clk_link``   fast    0.68 to 0.84 ns 0.69 to 1.00 ns
 ``tck``        slow    0.56 to 0.58 ns 0.50 to 0.53 ns
 ``tck``        typical 0.36 to 0.38 ns 0.32 to 0.34 ns
 ``tck``        fast    0.25 to 0.26 ns 0.22 to 0.23 ns
@@ -425,7 +440,7 @@ cycle without losing results is derived in Plan, Readout and in Plan,
 Power
 -----
 
-All figures are taken at the typical corner, from run ``release-2.2``. For the
+All figures are taken at the typical corner, from run ``release-2.3``. For the
 power-virus run the sign-off counts each partition copy with the
 partition's own run over the whole virus run, and the flat check takes the
 second Walsh cycle of the flat netlist (60.7 us at 135 MHz, 54.6 us at
@@ -458,7 +473,7 @@ gate has ``scan_en`` on its test enable, so in shift every gated flop takes
 every edge. In capture, with ``scan_en`` low, a gated bank takes the edge
 only when its gate's enable is on, so the chip's pattern generator must
 model the gates (``sg13g2_slgcp_1``, a latch on the clock's low phase and an
-AND gate). The chains below, run ``release-2.2``, 135 MHz grade with the 150 MHz
+AND gate). The chains below, run ``release-2.3``, 135 MHz grade with the 150 MHz
 grade's in brackets, passed a shift of 256 bits without loss on the routed
 netlist (``check-scan``).
 
@@ -583,13 +598,14 @@ currents and the IR shares of the 150 MHz grade are its own (Power).
 State of delivery
 -----------------
 
-Release 2.2 is the commit named in the README, run ``release-2.2``: both grades
+Release 2.3 is the commit named in the README, run ``release-2.3``: both grades
 built from ``rtl/`` with the link reset mends, on release 1.4's outline, pins
 and places, with the views of ``build/handoff/`` and ``build/150/handoff/``
 and their manifests written by ``make handoff``. What stays open is listed
-in the run record of the release. Release 2.1 (commit e133795, run
-``release-2.1``) had the same partitions and the same outline, pins and
-places. The sections below hold release 1.3's and 1.4's state as it stood.
+in the run record of the release. Release 2.2 (commit 3dc6178, run
+``release-2.2``) had the same RTL, partitions, outline, pins and places,
+with the top's strap pairs 4 um apart. Release 2.1 (commit e133795, run
+``release-2.1``) had the same partitions, outline, pins and places. The sections below hold release 1.3's and 1.4's state as it stood.
 
 Release 1.3 is commit 5bfbdce (run ``release-1.3``). Both levels are built
 from the released sources with no ECO stage, on release 1.2's outline, pins

@@ -42,6 +42,10 @@ release-2.1       rxquad      GDS, release        +0.521   0        +0.147   1  
 release-2.1       calcorr     GDS, release        +1.030   0        +0.139   39         0     328,330
 release-2.1       rxquad_150  GDS, release        +0.037   0        +0.153   2          0     314,695
 release-2.1       calcorr_150 GDS, release        +0.316   0        +0.138   21         0     335,043
+release-2.3       rxquad      GDS, release        +0.521   0        +0.147   1          0     374,008
+release-2.3       calcorr     GDS, release        +0.296   0        +0.136   39         0     336,910
+release-2.3       rxquad_150  GDS, release        +0.037   0        +0.153   2          0     314,695
+release-2.3       calcorr_150 GDS, release        +0.348   0        +0.140   48         0     333,362
 ================= =========== =================== ======== ======== ======== ========== ===== =============
 
 From ``signoff-top-1`` on, WNS, TNS and hold are the sign-off command's, and
@@ -67,4 +71,8 @@ equal to release 1.4's and the 150 MHz grade's at 6.666 ns (``rxquad_150``,
 ``calcorr_150``). ``release-2.1-b`` is a clean checkout of commit 2585798
 with the clock gates, whose ``calcorr_150`` failed the sign-off's electrical
 check on one net. ``release-2.1`` is a clean checkout of commit e133795, the
-release. The bench's figure ``walsh_delivered_pct`` is 100% in every run.
+release. ``release-2.3`` is a clean checkout of commit c6c1184, with the
+top's TopMetal2 strap pairs 5 um apart; release 2.2 has no row here (its
+run record is Release 2.2). The DRC column is the sign-off's, which leaves
+TM2.bR out (Release 2.3, TopMetal2's wide-line spacing). The bench's figure ``walsh_delivered_pct`` is
+100% in every run.

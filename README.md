@@ -19,64 +19,56 @@ the same pins, outline and supply landing:
 | 135 MHz | 24 | 7.407 ns | `rxquad`, `calcorr` | `build/` |
 | 150 MHz | 16 | 6.666 ns | `rxquad_150`, `calcorr_150` | `build/150/` |
 
-![calcorr routed, release 2.2, partitions u_rxquad0 to u_rxquad3, supply taps marked (VDD red, VSS blue)](runs/calcorr_routed.png)
+![calcorr routed, release 2.3, partitions u_rxquad0 to u_rxquad3, supply taps marked (VDD red, VSS blue)](runs/calcorr_routed.png)
 
 ## Targets and results
 
 Each figure names the run that made it; the run records are in `runs/`.
-The figures are those of run `release-2.2` (commit 3dc6178), both grades from one clean checkout.
+The figures are those of run `release-2.3` (commit c6c1184), both grades from one clean checkout.
 
 | Target (the specification's) | Limit | 135 MHz grade | 150 MHz grade |
 |---|---|---|---|
-| Sample clock, setup at the slow corner | 7.407 ns / 6.666 ns | partition +0.521, top +0.296, flat +0.241 ns | partition +0.037, top +0.348, flat +0.134 ns |
+| Sample clock, setup at the slow corner | 7.407 ns / 6.666 ns | partition +0.521, top +0.296, flat +0.241 ns | partition +0.037, top +0.348, flat +0.193 ns |
 | Hold, fast corner | 0 ns | partition +0.147, top +0.136, flat +0.133 ns | partition +0.153, top +0.140, flat +0.141 ns |
 | Timing in every mode (func, shift, bist), both levels and flat | met | met | met |
-| Skew across the hierarchy, gated flip-flops counted | 0.7 ns | 0.530 ns slow, 0.293 ns fast | 0.370 ns slow, 0.194 ns fast |
+| Skew across the hierarchy, gated flip-flops counted | 0.7 ns | 0.530 ns slow, 0.293 ns fast | 0.364 ns slow, 0.190 ns fast |
 | Sample input to realigned output | 7 cycles, equal for all receivers | 7 cycles | 7 cycles |
 | Walsh cycles delivered in the sustained run | 100% | 100% | 100% |
-| Power-virus power, sign-off, typical (release 2.0 less 15% a level, 20% the block) | 135: 123.55 / 27.28 / 22.15 mW; 150: 119.93 / 25.85 / 24.04 mW | block 114.8 mW (partition 23.74, top alone 19.84) | block 108.2 mW (partition 21.71, top alone 21.37) |
+| Power-virus power, sign-off, typical (release 2.0 less 15% a level, 20% the block) | 135: 123.55 / 27.28 / 22.15 mW; 150: 119.93 / 25.85 / 24.04 mW | block 114.8 mW (partition 23.74, top alone 19.84) | block 108.2 mW (partition 21.71, top alone 21.38) |
 | Flat power, check-power (workload at most release 2.0 less 20%; virus at least workload) | 135: 97.29 mW; 150: 94.86 mW | virus 99.6 mW, workload 93.3 mW (ratio 1.068) | virus 94.1 mW, workload 87.4 mW (ratio 1.077) |
 | Static IR drop at the virus power, per level | partition 0.6%, top 1.0% | partition 0.040%, top 0.094% | partition 0.060%, top 0.096% |
-| Static IR drop, every cell, 1.25 times the virus power | 2% per rail | VDD 0.151%, VSS 0.228% | VDD 0.178%, VSS 0.201% |
+| Static IR drop, every cell, 1.25 times the virus power | 2% per rail | VDD 0.151%, VSS 0.227% | VDD 0.178%, VSS 0.200% |
 | Chip straps land on their own net; TopMetal2 supply shapes reach a stripe | all | 12 of 12; 83 of 83 | 12 of 12; 83 of 83 |
+| TopMetal2's wide-line spacing, the kit's rule TM2.bR (`check-wide-spacing`) | no marker | no marker | no marker |
 | Pins, outline, partition and SRAM places | release 1.4's | equal (`check-pins`) | equal (`check-pins`) |
 | Scan shift through every chain; memory BIST | pass | 8 chains of 1,869 to 1,914 flops shift; BIST passes | 8 chains of 1,634 to 1,684 flops shift; BIST passes |
 | Mutants caught by the top's testbench alone (all, control) | 85% of 30, 70% of 20 | partition 27 of 30 and 20 of 20, top 27 of 30 and 18 of 20 | partition 27 of 30 and 20 of 20, top 27 of 30 and 18 of 20 |
 | Views' port hold margin, partition, fast corner | at least release 1.4's 0.026 ns | 0.065 ns at `rst_sample_n` | 0.049 ns at `ctl_dump` |
-| Routed cells, fill, decap, antenna and macros aside | about 85,000 | 4 x 20,255 + 17,657 = 98,677 | 4 x 17,216 + 17,494 = 86,358 |
+| Routed cells, fill, decap, antenna and macros aside | about 85,000 | 4 x 20,255 + 16,901 = 97,921 | 4 x 17,216 + 16,744 = 85,608 |
 
-## Release 2.2
+## Release 2.3
 
-Release 2.2 is commit 3dc6178 (runs/release-2.2.rst). It mends two faults
-at a reset of the link domain alone and lays out the top of both grades
-again; the partitions are release 2.1's.
+Release 2.3 is commit c6c1184 (run record Release 2.3). It lays out the top
+of both grades again so that its TopMetal2 keeps the kit's wide-line
+spacing; RTL, constraints, testbench and the partitions' layouts are
+release 2.2's.
 
-- A load sent at once after a link reset, while an accepted commit waited
-  for its boundary, lost its first item, because the configuration
-  crossing answered the new request with the waiting commit's
-  acknowledge. The crossing's acknowledge now rises at the take and falls
-  only once the item has moved and its request is gone, in both crossings.
-- A link reset in a readout's last words, after the sequencer had written
-  the whole cycle, was not counted as an overrun. The FIFO's pointer back
-  to the sample side now counts words that have left the link output, and
-  the sequencer counts an overrun at the flush whenever a written word has
-  not been sent. A reset less than three `clk_sample` cycles after a
-  cycle's last word has left can still count one (Interface, Resets).
-- The top's testbench checks both in runs `straddle` and `backpressure`,
-  which fail on release 2.1's RTL and pass on release 2.2's in both grades.
-- The top's constraints leave the clock ports' driver out of the timing
-  views. Written with release 2.1's constraints on this layout, the views
-  come out byte for byte the same: the views that the router writes leave
-  the clock ports' driver out whatever the constraints say.
-- The sign-off's crossing waivers of the east end's sample reset and of
-  `trst_n` name their destinations, and CI runs the 150 MHz top's early
-  check. Interface and integration notes state the reset, readout and
-  commit rules that were open, and the scan steps hold the reset pins.
-- The top's hold repair keeps 0.15 ns more on `aligned_data`, because the
-  flat check found it 0.002 ns short in the first layout of this release
-  (Plan, Flow settings).
+- The top's east-west TopMetal2 strap pairs, 10 to 30 um wide and the
+  strip's length, keep TopMetal2's wide-line spacing of 5 um between their
+  two straps (the kit's rule TM2.bR; Integration notes, Supplies).
+- The sign-off's DRC does not report TM2.bR, and the kit's deck, run with
+  its recommended rules, never measures two wide lines against each other.
+  `make check-wide-spacing` checks the top's GDS against the rule's figures
+  from the kit's rule values: no marker in either grade. It finds 77 on
+  release 2.2's top, and its bad case fails in CI.
+- Where a bridge's clearance cut would leave an end of the other net's
+  TopMetal1 shorter than the layer's minimum width, the end goes with its
+  vias (two ends in each grade).
+- Routed cells leave out antenna cells, as the row says. Release 2.2's
+  record counted the top's 755 antenna cells in; without them its tops had
+  16,902 and 16,739 cells.
 
-From a checkout of 3dc6178, `make release SIGNOFF_CORES=7 GRADE_JOBS=2
+From a clean clone of c6c1184, `make release SIGNOFF_CORES=7 GRADE_JOBS=2
 SIGNOFF_ARGS=--record` gave SIGNOFF PASS for `rxquad`, `calcorr`,
 `rxquad_150` and `calcorr_150` under `make signoff` and under `--release`,
 every own check of both grades passed, and `make handoff` wrote both
@@ -85,21 +77,29 @@ grades' hand-off with manifests naming the commit.
 What stays open:
 
 - The 135 MHz partition has 20,255 routed cells against the plan's 19,000,
-  and the block 98,677 against about 85,000. The tops grew by 1,358
-  (135 MHz) and 760 (150 MHz) cells, mostly hold cells on `aligned_data`.
+  and the block 97,921 against about 85,000.
 - The 150 MHz partition's setup slack is +0.037 ns, at a gate enable of a
-  two-bit sum, and the 150 MHz top's view keeps 0.177 ns on the setup side
+  two-bit sum, and the 150 MHz top's view keeps 0.183 ns on the setup side
   at `aligned_data[114]`.
-- The top's setup slack at 135 MHz fell from +1.030 to +0.296 ns, on
-  `scan_en` into a clock gate's test enable.
+- The 135 MHz top's setup slack is +0.296 ns, on `scan_en` into a clock
+  gate's test enable; the path was not studied.
+- The kit's deck as installed never measures two wide lines of one layer
+  against each other in its wide-line rules (TM2.bR, and Metal1 to Metal5's
+  .e and .f rules). The project checks TM2.bR on the top; Metal2 to
+  Metal5's .f rules and Metal4's and Metal5's .e rules were probed once on
+  the 135 MHz top with no marker, and the others were not probed.
 - The partitions' clock feeds are aimed by figures measured on these
-  layouts; skew has 0.17 ns and 0.33 ns in hand.
+  layouts; skew has 0.17 ns and 0.34 ns in hand.
 - The layout's own routed extraction is at nominal RC for every corner; the
   top's routed setup repair relies on its 0.55 ns margin.
 - The comments of both levels' constraints say that a view would count the
-  clock ports' driver into every arc, which this release measured to be
+  clock ports' driver into every arc, which release 2.2 measured to be
   untrue of the views the router writes; they are left because a change of
   the constraints' text lays both levels out again.
+- A link reset less than three `clk_sample` cycles after a cycle's last
+  word has left can count an overrun (Interface, Resets), and the handshake
+  crossing's safety after a source-side clear rests on an argument by
+  synchronizer stages that no timing check bounds.
 - Five of release 1.0's seven guard mutants of the march engine survive
   the partition's testbench, as in release 1.1; `make restart-mutants` was
   not run again, because the partition's RTL is unchanged.
@@ -120,9 +120,9 @@ levels and both grades, the reference model's own test, the unit
 testbenches of the gated registers on `rtl/` and on their mutant copies,
 release 1.0's sources made by taking the patches in `eco/` out again and
 the restart case failing on them, synthesis and placement of the partition
-with the floorplan check, the bad cases of the floorplan and view checks,
-the partition's netlist proved equal to its RTL, and the early constraint
-checks of both levels in both grades.
+with the floorplan check, the bad cases of the floorplan, view and
+wide-line spacing checks, the partition's netlist proved equal to its RTL,
+and the early constraint checks of both levels in both grades.
 
     make signoff
 
@@ -135,7 +135,8 @@ shift (`check-scan`), memory BIST (`check-bist`), unknown outputs after reset
 (`check-power`), the views against the LEF and the port budgets
 (`check-views`), the flat IR map (`ir-maps`), the restart case
 (`check-restart`), the landing and supply reach (`check-landing`,
-`check-supply-reach`), pins and places against release 1.4 (`check-pins`),
+`check-supply-reach`), TopMetal2's wide-line spacing, the kit's rule TM2.bR
+that the sign-off's DRC does not report (`check-wide-spacing`), pins and places against release 1.4 (`check-pins`),
 the clock gates of the routed layouts (`check-gating`), the gated registers'
 unit testbenches (`check-gating-benches`), the gates' enable timing and
 gated slew (`gating-report`) and the power goals (`check-power-goals`). It
@@ -157,8 +158,8 @@ side by side. `make GRADE=150 TARGET` makes any target for the 150 MHz
 grade alone. `make gate-duty` counts every gate's enable duty and the split
 sums' carry rates in the testbench's workload and virus runs. A stage is
 redone only when the content of one of its inputs changes. An earlier
-release is built from its own commit with `make release`: release 2.1 from
-e133795, release 2.0 from 05f6a18, release 1.4 from 427b83e, release 1.3
+release is built from its own commit with `make release`: release 2.2 from
+3dc6178, release 2.1 from e133795, release 2.0 from 05f6a18, release 1.4 from 427b83e, release 1.3
 from 5bfbdce.
 
 ## Tools
@@ -168,7 +169,8 @@ project's sign-off and is configured in `signoff/`. Synthesis, the router,
 the simulator and the equivalence checker are named, with their versions and
 the steps they run, in `tools/README.rst`. Open tools do the rest: OpenROAD
 for pictures and, through its Python database, the landing and supply-reach
-checks, Verilator for the sign-off bench, KLayout for GDS.
+checks, Verilator for the sign-off bench, KLayout for GDS and, through its
+Python module, the wide-line spacing check.
 
 ## Layout of the repository
 
@@ -185,6 +187,7 @@ checks, Verilator for the sign-off bench, KLayout for GDS.
 | `restart.mk` | release 1.0's sources for the restart case |
 | `landing.mk` | the supply landing's pictures and checks, and the pin check |
 | `reach.mk` | the supply reach check |
+| `widespacing.mk` | TopMetal2's wide-line spacing check (TM2.bR) |
 | `handoff.mk` | hand-off views and their check |
 | `signoff/` | sign-off configurations, locked limits and open items |
 | `doc/` | specification, interface, microarchitecture, design review, integration notes |
